@@ -1,0 +1,39 @@
+# ephraim-trig build: RTL checks, bench cases, flow stages per level, sign-off
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+ROOT := $(CURDIR)
+BUILD := build
+PYTHON ?= python3
+
+LANE_RTL := rtl/trig_sram64x64.sv rtl/trig_clock_gate.sv rtl/lane_interp.sv \
+            rtl/lane_preamble.sv rtl/lane_edge_finder.sv rtl/lane_data_encoder.sv \
+            rtl/lane_queue.sv rtl/lane_matcher.sv rtl/trig_lane.sv
+TOP_RTL := rtl/trig_reset_sync.sv rtl/trig_fe_rx.sv rtl/trig_cfg_parser.sv \
+           rtl/trig_cmd_decoder.sv rtl/trig_desc_queue.sv rtl/trig_combiner.sv \
+           rtl/trig_link_tx.sv rtl/ephraim_trig.sv
+
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a fresh checkout with new dates rebuilds nothing.
+define stamp
+	@mkdir -p $(dir $@)
+	@cat $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+.PHONY: all help lint cases bench signoff FORCE
+FORCE:
+
+help:
+	@echo "targets: lint cases bench lane-synth lane-place top-synth top-place check-lane check-top early signoff"
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  -Ibuild/lint $(LANE_RTL) $(TOP_RTL) scripts/lint_models.v --top-module ephraim_trig
+
+cases: $(BUILD)/stamps/cases.sha
+$(BUILD)/stamps/cases.sha: tests/generate_cases.py model/ephraim_trig_model.py FORCE
+	$(stamp)
+
+-include flow/trig_lane/flow.mk
+-include flow/ephraim_trig/flow.mk

@@ -1,0 +1,355 @@
+ephraim-trig design specification
+=================================
+
+ephraim-trig is the memory-bus timing trigger of the oscilloscope's trigger
+ASIC. It watches a 32-bit DDR2 or LPDDR bus through the acquisition front end
+and raises a trigger when a data line changes inside the setup or hold window
+of its byte lane's strobe. Every clock it takes sixteen samples of each
+channel, finds the strobe edges to 1/16 sample, lines the strobe up with the
+data across the probe deskew, and checks every data transition against a
+window about each strobe edge. The ports and registers are given in the
+interface description. This page gives the algorithms, the formats inside the
+block, the pipeline, and the floorplan and clocking.
+
+Numbers that set the design
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Quantity
+     - Value
+     - Reason
+   * - Clock ``clk``, mode ``func``
+     - 137.5 MHz, 7.27 ns
+     - 16 samples at 2.2 GS/s
+   * - Clock ``clk``, mode ``shift``
+     - 25 MHz, 40 ns
+     - scan shift
+   * - Sample
+     - 454.5 ps
+     - 2.2 GS/s
+   * - Fine unit
+     - 28.4 ps, 256 to a clock
+     - 1/16 sample
+   * - Fine time
+     - 32 bits, coarse clock count in ``[31:8]``
+     - wraps after 122 ms
+   * - Probe deskew
+     - -100 ns to +100 ns
+     - 3520 fine units, 220 samples, 13.75 clocks
+   * - Window-check engines ``ENGINES``
+     - 3, buildable 2 or 3
+     - DDR2-400 has 2.9 strobe edges a clock
+   * - Strobe edges per clock
+     - ``ENGINES``, one more carried
+     - DDR2-400 write strobe at 35% duty
+   * - READ or WRITE commands per clock
+     - 2
+     - LPDDR at tCCD of one CK (5 ns)
+   * - Largest lateness ``L``
+     - 0 to 13 clocks
+     - whole-clock part of the largest deskew
+   * - Sample in to trigger out
+     - 22 + ``L`` clocks
+     - 22 at zero deskew
+   * - Queue residency
+     - 40 clocks at most
+     - two streams at opposite ends of the deskew range, 27 clocks, plus the
+       pipeline
+   * - Queue depth
+     - 128 clock records
+     - 64 words of two records
+
+Time and deskew
+---------------
+
+The pin registers count clocks from reset. The first word accepted after reset
+has coarse time 0. It is the word presented in the second cycle after the
+first cycle in which ``rst_n`` is high, since the synchronizer takes two clocks.
+The coarse time counts every clock, whether the word is valid or not.
+
+Each stream has a deskew ``d``, the delay of its probe path. A positive value
+means that the stream is seen late, and the design moves it earlier. The
+strobe of each lane has a deskew in fine units. The data group of each lane and
+the command group have deskews in samples.
+
+For a stream whose deskew is ``D`` samples (for a strobe, ``D`` is its fine
+deskew divided by 16 and rounded down), let ``dc = floor(D/16)`` and
+``dm = D mod 16``. Corrected clock ``C`` of the stream consists of samples
+``dm`` to 15 of the word of time ``C + dc``, followed by samples 0 to
+``dm - 1`` of the word of time ``C + dc + 1``. It is formed when the second
+word arrives. A corrected word is valid when both source words are valid (only
+the first when ``dm`` is 0). The strobe's remaining fraction, its fine deskew
+modulo 16, is subtracted from every edge time in the matcher.
+
+The largest lateness is ``L = max(0, dc)`` over all nine streams (four strobes,
+four data groups, the command group). The common matcher time is
+``M = T - 11 - L``, where ``T`` is the time of the samples arriving at the
+lanes in the same cycle. A stream with a smaller ``dc`` waits longer in its
+queue.
+
+Strobe path
+-----------
+
+Edge finder
+~~~~~~~~~~~
+
+The edge finder keeps a hysteresis level across words. For sample ``j`` of a
+valid corrected word with value ``s(j)``, the level ``v(j)`` is 1 if
+``s(j) >= high``, 0 if ``s(j) <= low``, and ``v(j-1)`` otherwise. ``v(-1)`` and
+``s(-1)`` are the level and last sample of the previous valid word, both 0 after
+reset. A crossing lies at sample ``j`` when ``v(j)`` differs from ``v(j-1)``. It
+is rising when ``v(j)`` is 1. An invalid word has no crossings and leaves the
+level and last sample as they were.
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolation level is ``mid = (high + low + 1) >> 1``. For a rising
+crossing let ``a = s(j) - mid`` and ``b = s(j) - s(j-1)``. For a falling
+crossing let ``a = mid - s(j)`` and ``b = s(j-1) - s(j)``. The fraction is
+``f = floor(16*a/b)`` when ``0 <= a < b``, 0 when ``a < 0``, and 15 otherwise.
+The edge lies ``f`` fine units before sample ``j``, at ``16*j - f`` from the
+start of the clock. It is stored as ``{j, f}`` in 8 bits. Each engine has its
+own interpolator, a four-stage restoring divider.
+
+Engines and the carry
+~~~~~~~~~~~~~~~~~~~~~
+
+A strobe record holds ``ENGINES`` edge slots. A crossing carried from the
+previous clock takes slot 0 and keeps its own ``{j, f}``, relative to the
+previous clock. The word's own crossings follow in time order. If the carried
+edge and the own crossings together exceed the slots, the first own crossing
+that has no slot is carried to the next clock, and the record is marked
+unresolved if any further crossing is left over. The carried crossing is
+interpolated in the next clock by engine 0, from the two samples that were kept
+for it. With three engines this never happens on a compliant bus, since seven
+crossings span more than two clocks.
+
+Preamble
+~~~~~~~~
+
+A train of bursts begins at a rising crossing that follows at least
+``PREAMBLE`` consecutive samples at or below the low threshold, while no train is
+active. The run of low samples carries across words. A train ends at the fourth
+consecutive sample strictly between the thresholds, where the strobe is
+tri-stated. Each recorded edge carries a bit that says whether the train is
+active at its sample. The starting edge is in the train. Invalid words change
+nothing. Seamless bursts have no preamble between them and stay in one train,
+which the matcher splits among descriptors by time.
+
+Strobe record
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``, ``[15:8]``, ``[23:16]``
+     - Edge slots 0 to 2, each ``{sample[3:0], fraction[3:0]}``
+   * - ``[25:24]``
+     - Edges recorded
+   * - ``[26]``
+     - Level at the start of the clock
+   * - ``[27]``
+     - Slot 0 was carried from the previous clock
+   * - ``[28]``
+     - Unresolved
+   * - ``[31:29]``
+     - In-train bit of slots 0 to 2
+
+Data path
+---------
+
+The data encoder compares every sample word of the nine lines (DQ0 to DQ7 in
+bits 0 to 7, DM in bit 8) with the one before it. ``w(-1)`` is the last word of
+the previous valid corrected word, 0 after reset.
+
+.. list-table:: Data record (96 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - DQ change mask, bit ``j`` set when ``w(j)[7:0]`` differs from
+       ``w(j-1)[7:0]``
+   * - ``[31:16]``
+     - DM change mask, the same for bit 8
+   * - ``[40:32]``
+     - Word at the start of the clock, ``w(-1)``
+   * - ``[53:41]``, ``[66:54]``, ``[79:67]``, ``[92:80]``
+     - Named events 0 to 3, each ``{word[8:0], sample[3:0]}`` for the first
+       four samples with any change
+   * - ``[95:93]``
+     - Samples with a change, 0 to 4, or 5 for more than four
+
+Unused event fields are zero. An invalid word gives a record of zeros with
+``w(-1)`` in its start field, and ``w(-1)`` is kept. DM is a mask only for
+writes. The matcher ignores the DM mask in read bursts, so the controller may
+move DM freely during reads.
+
+Command path
+------------
+
+The command decoder looks for CK rising edges in the corrected command word: a
+sample ``j`` with CK high where sample ``j - 1`` was low. At each such sample it
+decodes the command lines of that sample. A READ has CKE high, RAS_n high,
+CAS_n low and WE_n high, and a WRITE the same with WE_n low. The chip select is
+CS0 when CS0_n is low and CS0 is enabled, otherwise CS1 when CS1_n is low and
+CS1 is enabled. Anything else is no command.
+
+A READ or WRITE makes a 16-bit descriptor. The burst starts
+``(CL * CK_PERIOD + 8) >> 4`` samples after the command's sample for a read, and
+``(WL * CK_PERIOD + 8) >> 4`` for a write, counted from the start of the
+command's clock and limited to 1023.
+
+.. list-table:: Descriptor
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[0]``
+     - Valid
+   * - ``[1]``
+     - Write
+   * - ``[2]``
+     - Chip select 1
+   * - ``[4:3]``
+     - Burst length code from ``BURST``
+   * - ``[15:5]``
+     - Start, samples from the start of the command's clock
+
+A descriptor record holds the clock's first descriptor in ``[15:0]`` and its
+second in ``[31:16]``. A third is dropped and counted.
+
+Queues
+------
+
+Each queue is dense and indexed by corrected time. Record ``C`` lies in word
+``C[6:1]``, the even record in the low half. Each word is written once, when
+its odd record is complete, whether its records are valid or not. A read takes
+one word every second clock and a write one word every second clock. A
+one-word write buffer delays a write by one clock when it meets a read. The
+strobe queue uses ``u_strobe_ram``, the data queue ``u_data_ram0`` to
+``u_data_ram2`` (bits 0 to 63, 64 to 127 and 128 to 191 of the 192-bit word), and
+the top's descriptor queue ``u_desc_ram``.
+
+Matcher
+-------
+
+The matcher runs at the common matcher time and never stalls. For strobe record
+``C`` it uses the data records ``C - 2`` to ``C + 1`` and the eight most recent
+descriptors of command clocks up to ``C - 1``. All times below are fine units
+from the start of clock ``C``.
+
+1. Edge ``k`` (``k`` below the recorded count, in-train bit set) lies at
+   ``e = 16*sample - fraction - (strobe deskew mod 16)``, less 256 for a carried
+   slot 0.
+2. Descriptor ``n`` with command clock ``Cn`` starts at
+   ``S = 256*(Cn - C) + 16*start``. Its burst lasts ``D = CK_PERIOD << code``
+   and owns the edges in ``[S - Q, S + D - Q)``, where ``Q = CK_PERIOD >> 2``.
+   An edge belongs to the oldest descriptor that owns it. An edge that no
+   descriptor owns is not checked.
+3. A checked edge uses the window of its burst's direction, from
+   ``e - setup`` to ``e + hold``, both open. A data transition at sample ``j``
+   of record ``C'`` lies at ``x = 256*(C' - C) + 16*j - 8``. It is seen when its
+   DQ mask bit is set, or its DM bit in a write. It violates when it lies
+   strictly inside the window.
+4. Of all violating pairs the one with the smallest ``x`` is reported, and of
+   those the one with the lowest edge slot. Its lines are known when ``x`` falls
+   on a named event: the event's word XOR the word before it (the previous
+   event's, or the start word), without DM in a read.
+
+A clock marked unresolved is reported as such. The lane reports nothing while
+it is disabled or blanking. Blanking lasts 48 clocks after reset, after any
+deskew write and after the lane is enabled, because the queues then hold words
+from another alignment.
+
+Top
+---
+
+The combiner takes the lanes' results for clock ``C`` in one cycle. Among the
+lanes with a violation it picks the smallest time ``256*C + x``, the lowest lane
+on a tie. When ``CONTROL[0]`` is set, ``trig_o`` is high for one clock,
+``22 + L`` clocks after the cycle in which the word of time ``C`` was presented,
+with ``trig_time_o = 256*C + x``.
+
+With ``CONTROL[1]`` set, each lane's record enters its staging buffer. A round
+robin over the four lanes and the top's own records (blanking and status) moves
+one record a clock into an eight-entry link buffer. The link sends one record a
+clock while it holds a credit.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clocks
+   * - Pin registers and transport to the lanes
+     - 2
+   * - Lane input to the matcher time ``M = T - 11``: input register, deskew
+       shift, edge finder, interpolator, record and queue write (9 or 10
+       clocks, the rest is margin)
+     - 11
+   * - Queue read and read-data register
+     - 3
+   * - Matcher, including data after the hold window, and lane output register
+     - 3
+   * - Transport to the combiner, combiner, trigger register
+     - 3
+   * - Wait before the read for the largest lateness
+     - ``L``
+
+The trigger leaves 22 clocks after its strobe word at zero deskew.
+
+Reset
+-----
+
+``rst_n`` is asserted and released through ``trig_reset_sync``, two flops with
+no reset of their own, so every register clears just after a clock edge and no
+record at the link is torn. ``rst_n`` must be low for at least three rising
+edges of ``clk``. ``test_mode`` bypasses the synchronizer. The SRAMs are not
+cleared. Blanking covers their old contents. The link stays down for at least
+8 clocks after reset, longer than any credit in flight.
+
+Credit link
+-----------
+
+The round trip is counted from a record leaving to its credit being usable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Clocks
+   * - ``rec_valid_o`` register to the controller's input register
+     - 1
+   * - Controller frees a slot and registers the credit
+     - 1 at least
+   * - ``rec_credit_i`` input register
+     - 1
+   * - Counter update to the next send
+     - 1
+   * - Our output register
+     - 1
+   * - Round trip
+     - 5 plus the controller's drain time
+
+At one record a clock the controller needs at least one slot for each clock of
+the round trip. It must have at least 8 slots and at most 64. The link is lossy
+by design: the matchers never stall, and a full staging buffer drops whole
+records and counts them.
+
+Clocks and test
+---------------
+
+There is one clock domain. Scan is full scan, with scan flops inserted by the
+flow and chains stitched by location, four in each lane and four in the top.
+``scan_en`` selects shift. Clock gates are the wrapped ``sg13g2_slgcp_1``, with
+its scan enable on ``scan_en``. They gate the matcher and queue logic of a
+disabled lane, the register file, and the link's buffers.
