@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed twice by readers who had only the requirements and the
+plan, and who worked concrete cases through it. This table keeps each fault
+they could show, the fix that the specification now carries, and the bench run
+or flow run that covers it. Bench runs are named by their ``+test`` argument.
+The status column says whether that run has passed on the current RTL; the
+runs table in ``runs/`` and the README give the latest results.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - DDR2-400 read lines switch over 0.8 ns, so one boundary touches three
+       samples and three boundaries give nine change events against six slots.
+       The overflow flag fires on a compliant bus.
+     - serious
+     - The data record holds change masks per sample, which make the check
+       exact, plus the start word and four named events. More changes only
+       leave the line list incomplete.
+     - ``windows``: full read and write spread with no violation, a glitch
+       in a window, a clock with more than four changes
+   * - R2
+     - A write strobe at its 35% minimum high time puts four crossings in one
+       clock, and three engines keep three.
+     - serious
+     - The fourth crossing is carried to the next clock with its own time. A
+       carry that can't be taken marks the clock unresolved.
+     - ``strobe``: phase sweep at 35/65 duty, a glitch forcing unresolved
+   * - R3
+     - LPDDR at tCCD of one CK has two READ commands in one clock, and the
+       descriptor record held one.
+     - blocking
+     - Two 16-bit descriptors per clock record. A third is dropped and
+       counted.
+     - ``lpddr``: BL2 reads on every CK edge, mixed reads and writes, three
+       commands in one clock
+   * - R4
+     - A matcher that waits for the later stream reports lanes at different
+       latencies, and a backlog after a deskew change never drains.
+     - serious
+     - Dense time-indexed queues read at one common matcher time. The trigger
+       leaves at 22 + ``L`` clocks. A deskew write blanks the lanes.
+     - ``deskew``: -100 ns and +100 ns on different streams, a change in
+       mid-traffic; ``workload`` latency figure
+   * - R5
+     - No reset value of the credit counter works after a reset of this block
+       alone.
+     - serious
+     - The counter restarts at zero with the link down, and the controller
+       credits its free slots after ``rec_link_o`` rises.
+     - ``link``: reset with the controller full and stalled, credits in
+       flight, conservation asserted every cycle
+   * - R6
+     - Asynchronous reset assertion can tear a record at the controller.
+     - serious
+     - Reset is asserted and released through the synchronizer.
+     - ``reset``: reset at several phases of a record transfer; four-state
+       reset simulation (not yet run)
+   * - R7
+     - No partition signal can cross an SRAM vertically.
+     - serious
+     - Each macro faces one logic band, and nets between bands use side
+       channels sized from the crossing count.
+     - Lane placement and congestion map (floorplan description)
+   * - R8
+     - Seamless bursts have no preamble between them.
+     - minor
+     - A preamble qualifies a train, and the matcher splits the train among
+       descriptors by time.
+     - ``strobe``: seamless reads, seamless writes, read then write
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A reset of the controller alone can double the credit count or hang
+       the link, because no pin tells this block of it.
+     - serious
+     - ``rec_ready_i`` is low through the controller's reset for at least 8
+       clocks. The link goes down, the counter clears, and the controller
+       credits its free slots after ``rec_link_o`` rises again.
+     - ``link``: controller reset alone
+   * - S2
+     - Violations can outrun the link, and no loss behaviour was defined.
+     - serious
+     - The link is lossy. A full staging buffer drops whole records per lane
+       until a loss record with the count and the first lost time has been
+       sent.
+     - ``link``: violations in all lanes with a stalled controller
+   * - S3
+     - DM changes during a read raise false violations, because the change
+       mask merged DM with DQ.
+     - serious
+     - Separate DQ and DM masks. DM is ignored in reads.
+     - ``windows``: DM toggling during reads
+   * - S4
+     - The cell-count rule could select two engines, which can't keep up with
+       DDR2-400.
+     - serious
+     - ``ENGINES`` is 3 in the shipped block. The cell figure is reported, not
+       reached by changing the engine count.
+     - synthesis cell counts in ``runs/``
+   * - S5
+     - The credit link had no round trip, minimum buffer or maximum credit
+       count.
+     - serious
+     - The specification counts the round trip term by term. The controller
+       has 8 to 64 slots, and the counter holds 64.
+     - ``link``: full rate with the minimum 8-slot controller
+
+Own findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - After reset or a deskew change the queues hold words of another
+       alignment, which the matcher would read as records.
+     - serious
+     - The lanes blank for 48 clocks, which covers the longest residency.
+     - ``reset``, ``deskew``
+   * - D2
+     - A status request in mid-traffic has no defined boundary, so the
+       counters can't be checked.
+     - minor
+     - The counters include every record up to ``T - 17 - L``.
+     - ``workload``, ``config``
+   * - D3
+     - SRAM read data arrive 5.2 to 5.4 ns after the clock at the slow
+       corner, leaving no room for logic.
+     - serious
+     - Read data go straight into registers. Reads are issued from the
+       registered matcher time.
+     - Lane placement timing
