@@ -27,9 +27,19 @@ FORCE:
 help:
 	@echo "targets: lint cases bench lane-synth lane-place top-synth top-place check-lane check-top early signoff"
 
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  -Ibuild/lint $(LANE_RTL) $(TOP_RTL) scripts/lint_models.v --top-module ephraim_trig
+# Port-only stand-ins for the two kit cells keep the kit's models out of lint
+lint: $(BUILD)/lint/kit_stubs.sv
+	verilator --lint-only -Wall $< $(LANE_RTL) $(TOP_RTL) --top-module ephraim_trig
+
+$(BUILD)/lint/kit_stubs.sv:
+	@mkdir -p $(dir $@)
+	@printf '%s\n' '/* verilator lint_off DECLFILENAME */' '/* verilator lint_off UNUSEDSIGNAL */' \
+	  'module RM_IHPSG13_1P_64x64_c2_bm_bist (input A_CLK, A_MEN, A_WEN, A_REN, input [5:0] A_ADDR,' \
+	  '  input [63:0] A_DIN, input A_DLY, output [63:0] A_DOUT, input [63:0] A_BM, input A_BIST_CLK,' \
+	  '  input A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, input [5:0] A_BIST_ADDR,' \
+	  '  input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM);' '  assign A_DOUT = 64'"'"'d0;' 'endmodule' \
+	  'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);' \
+	  '  assign GCLK = CLK;' 'endmodule' > $@
 
 cases: $(BUILD)/stamps/cases.sha
 $(BUILD)/stamps/cases.sha: tests/generate_cases.py model/ephraim_trig_model.py FORCE

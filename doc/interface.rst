@@ -271,8 +271,9 @@ fixed distance. Both are exact in every cycle outside reset.
      - those of command clocks up to ``C - 1``
    * - blanking
      - ``vio_blank_o`` is high in the 48 cycles after a cycle with
-       ``dsc_blank_i`` high, after the lane enable is set, and in the first
-       48 cycles after reset
+       ``dsc_blank_i`` high, in the 48 cycles after the first cycle in which
+       the lane enable register is set, and in the first 48 cycles after
+       reset
 
 Configuration
 -------------
@@ -440,7 +441,8 @@ Where requests meet
    * - Case
      - Outcome
    * - Write to a register in use
-     - The new value applies within 4 clocks of the packet. Strobe records
+     - The new value reaches the lanes and the top's registers exactly 4
+       clocks after the packet. Strobe records
        from 32 clocks before to 24 clocks after the packet's time may be
        checked with either value.
    * - Deskew write in mid-traffic (any stream)

@@ -133,9 +133,10 @@ Preamble
 
 A train of bursts begins at a rising crossing that follows at least
 ``PREAMBLE`` consecutive samples at or below the low threshold, while no train is
-active. The run of low samples carries across words. A train ends at the fourth
+active. The run of low samples carries across words. A sample between the
+thresholds holds the run, and a low sample after it starts a new run at one. A train ends at the fourth
 consecutive sample strictly between the thresholds, where the strobe is
-tri-stated. Each recorded edge carries a bit that says whether the train is
+tri-stated. The end keeps the run of low samples. Each recorded edge carries a bit that says whether the train is
 active at its sample. The starting edge is in the train. Invalid words change
 nothing. Seamless bursts have no preamble between them and stay in one train,
 which the matcher splits among descriptors by time.
@@ -232,7 +233,10 @@ Each queue is dense and indexed by corrected time. Record ``C`` lies in word
 ``C[6:1]``, the even record in the low half. Each word is written once, when
 its odd record is complete, whether its records are valid or not. A read takes
 one word every second clock and a write one word every second clock. A
-one-word write buffer delays a write by one clock when it meets a read. The
+one-word write buffer delays a write by one clock when it meets a read. In
+steady traffic the buffer is empty again before the next word. Only after a
+deskew change can a new word meet a full buffer, and the new word is then
+written and the buffered one dropped, which the blanking interval covers. The
 strobe queue uses ``u_strobe_ram``, the data queue ``u_data_ram0`` to
 ``u_data_ram2`` (bits 0 to 63, 64 to 127 and 128 to 191 of the 192-bit word), and
 the top's descriptor queue ``u_desc_ram``.

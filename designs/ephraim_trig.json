@@ -1,0 +1,79 @@
+{
+  "top": "ephraim_trig",
+  "files": [
+    "rtl/trig_sram64x64.sv",
+    "rtl/trig_clock_gate.sv",
+    "rtl/lane_interp.sv",
+    "rtl/lane_preamble.sv",
+    "rtl/lane_edge_finder.sv",
+    "rtl/lane_data_encoder.sv",
+    "rtl/lane_queue.sv",
+    "rtl/lane_matcher.sv",
+    "rtl/trig_lane.sv",
+    "rtl/trig_reset_sync.sv",
+    "rtl/trig_fe_rx.sv",
+    "rtl/trig_cfg_parser.sv",
+    "rtl/trig_cmd_decoder.sv",
+    "rtl/trig_desc_queue.sv",
+    "rtl/trig_combiner.sv",
+    "rtl/trig_link_tx.sv",
+    "rtl/ephraim_trig.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.27,
+      "target_ns": 7.27
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "ephraim_trig_tb",
+    "files": [
+      "tb/trig_link_controller.sv",
+      "tb/ephraim_trig_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=windows",
+      "+test=strobe",
+      "+test=lpddr",
+      "+test=deskew",
+      "+test=config",
+      "+test=reset",
+      "+test=link",
+      "+test=loss"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ephraim_trig_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "trig_lane"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ephraim_trig/config.mk",
+    "sdc": [
+      "constraints/ephraim_trig.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_records_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
