@@ -241,6 +241,7 @@ module trig_cfg_parser (
 
   trig_clock_gate u_register_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (top_write),
     .scan_en   (scan_en),
     .gated_clk (register_clk)

@@ -112,6 +112,7 @@ module trig_lane #(
 
   trig_clock_gate u_config_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (cfg_write_i),
     .scan_en   (scan_en),
     .gated_clk (config_clk)
@@ -184,6 +185,7 @@ module trig_lane #(
 
   trig_clock_gate u_lane_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (lane_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
@@ -211,6 +213,7 @@ module trig_lane #(
 
   trig_clock_gate u_read_gate (
     .clk       (lane_clk),
+    .rst_n     (rst_n),
     .enable    (read_data_due),
     .scan_en   (scan_en),
     .gated_clk (read_clk)

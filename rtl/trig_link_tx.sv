@@ -101,6 +101,7 @@ module trig_link_tx (
 
       trig_clock_gate u_slot_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (accept & (write_slot == 2'(slot))),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
@@ -205,6 +206,7 @@ module trig_link_tx (
 
   trig_clock_gate u_status_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (status_accept),
     .scan_en   (scan_en),
     .gated_clk (status_clk)
@@ -264,6 +266,7 @@ module trig_link_tx (
 
     trig_clock_gate u_entry_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (move & (link_write == 3'(entry))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
@@ -331,6 +334,7 @@ module trig_link_tx (
 
   trig_clock_gate u_data_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (send),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
