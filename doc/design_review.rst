@@ -159,3 +159,10 @@ Own findings
      - Read data go straight into registers. Reads are issued from the
        registered matcher time.
      - Lane placement timing
+   * - D4
+     - A write with WL of one CK (LPDDR) can start in its command's own clock,
+       and the matcher used descriptors of earlier clocks only, so those first
+       edges were never checked.
+     - serious
+     - The matcher uses descriptors of command clocks up to the record's own.
+     - ``lpddr``: violations planted on first edges in the command's clock

@@ -268,7 +268,7 @@ fixed distance. Both are exact in every cycle outside reset.
    * - ``vio_`` outputs for strobe record ``C``
      - in the cycle in which ``dsc_time_i`` equals ``C + 6``
    * - descriptors used for strobe record ``C``
-     - those of command clocks up to ``C - 1``
+     - those of command clocks up to ``C``
    * - blanking
      - ``vio_blank_o`` is high in the 48 cycles after a cycle with
        ``dsc_blank_i`` high, in the 48 cycles after the first cycle in which

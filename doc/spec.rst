@@ -246,7 +246,7 @@ Matcher
 
 The matcher runs at the common matcher time and never stalls. For strobe record
 ``C`` it uses the data records ``C - 2`` to ``C + 1`` and the eight most recent
-descriptors of command clocks up to ``C - 1``. All times below are fine units
+descriptors of command clocks up to ``C``. All times below are fine units
 from the start of clock ``C``.
 
 1. Edge ``k`` (``k`` below the recorded count, in-train bit set) lies at

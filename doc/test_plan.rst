@@ -209,9 +209,7 @@ robin order between lanes, which the testbench does not check. A carried
 crossing that meets an invalid word never occurs in the runs, and the documents
 do not say which record takes it.
 
-Two limits of the specification show in the runs without being tested as
-faults. A write with WL of 1 can put its first strobe edges in the clock of its
-own command, and those edges are not checked, because the matcher uses
-descriptors of earlier clocks only. An LPDDR read strobe that trails CK by the
+One limit of the specification shows in the runs without being tested as a
+fault. An LPDDR read strobe that trails CK by the
 2 ns to 6 ns that tDQSCK allows falls outside a descriptor's margin of a quarter
 CK, so the runs keep tDQSCK small.

@@ -710,7 +710,7 @@ def run_epoch(epoch):
             continue
         used = epoch.registers.at(q - 3)
         enable = epoch.registers.at(q - 1)
-        count = bisect.bisect_right(descriptor_clocks, clock - 1)
+        count = bisect.bisect_right(descriptor_clocks, clock)
         recent = descriptors[max(0, count - DESCRIPTOR_LIST):count]
         lane_results = [None] * LANES
         for lane in range(LANES):

@@ -41,7 +41,7 @@ module lane_matcher (
 
   localparam int ENGINES = 3;
   localparam int LIST = 8;
-  localparam int DELAY = 3;
+  localparam int DELAY = 2;
   localparam int RECORDS = 4;
   localparam int EVENTS = 4;
   localparam logic [5:0] BLANK_REMAINING = 6'd47;
@@ -90,9 +90,10 @@ module lane_matcher (
   endfunction
 
   // Descriptor delay
-  // Command clock m arrives when dsc_time is m and joins the list three cycles
+  // Command clock m arrives when dsc_time is m and joins the list two cycles
   // later, so record C, in stage 1 while dsc_time is C + 3, sees exactly the
-  // command clocks up to C - 1.
+  // command clocks up to C. A write with a latency of one CK can start in its
+  // command's own clock.
   descriptor_t incoming_first;
   descriptor_t incoming_second;
   descriptor_t delayed_first [DELAY];
@@ -227,6 +228,8 @@ module lane_matcher (
     logic [15:0] until_time;
 
     assign entry = next_list[n];
+
+    // Cn - (C + 1), zero or negative while the entry counts
     assign distance = entry.clock + ~record_time;
     assign start_time = {entry.start_clock, entry.start_sample, 4'b0000};
     assign from_time = start_time + from_base;
@@ -235,7 +238,7 @@ module lane_matcher (
     assign next_until[n] = clamp(signed'(until_time));
 
     assign stored[n] = {entry.clock, entry.start_clock, entry.start_sample, entry.code, entry.write,
-                        entry.valid & distance[7] & (distance[6:0] != 7'd0)};
+                        entry.valid & ((distance == 8'd0) | (distance[7] & (distance[6:0] != 7'd0)))};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -254,6 +257,7 @@ module lane_matcher (
     end
   end
 
+  // Entry bits that stage 1 needs
   logic [LIST-1:0] list_valid;
   logic [LIST-1:0] list_write;
 

@@ -795,22 +795,29 @@ def lpddr():
     # Reads and writes alternating at tCCD of one CK: the bursts of R(k) and W(k+1) take turns on the bus.
     # Data lines hold still except for planted transitions, which tell the two directions apart.
     k += 12
+    own_clock_edges = 0
     for number in range(40):
         kind = "read" if number % 2 == 0 else "write"
         lane = number % LANES
         per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
         bursts = memory.access(k, kind, 2, per_lane=per_lane)
         edge = bursts[lane].edges[0]
+        # A write with WL of one often starts in its command's own clock, and
+        # its first edge is checked all the same
         command_clock = clock_of(16 * math.ceil(memory.ck[k] / 16))
-        if number % 4 in (0, 1) and clock_of(edge - 44) > command_clock:
+        if number % 4 in (0, 1):
             inside = 50 if kind == "read" else 4
             memory.pulse(lane, 2, edge + inside - 2, 40)
-            run.violation(lane, edge, f"{kind} {number} of the mixed sequence")
+            where = "its command's clock" if clock_of(edge - 44) <= command_clock else "a later clock"
+            run.violation(lane, edge, f"{kind} {number} of the mixed sequence, first edge in {where}")
+            own_clock_edges += where == "its command's clock"
         elif number % 4 in (2, 3) and clock_of(edge - 44) > command_clock:
             outside = 4 if kind == "read" else 50
             memory.pulse(lane, 2, edge + outside, 12)
             run.clean(lane, edge, f"{kind} {number} of the mixed sequence, other direction's window")
         k += 1
+
+    assert own_clock_edges >= 2, own_clock_edges
 
     # Three commands in one clock while CK runs at 96 fine units for eight cycles
     k = memory.edge(quiet)

@@ -1,0 +1,140 @@
+Partition budget
+================
+
+Every port of ``trig_lane`` gets a share of the 7.27 ns cycle, so that the lane
+and the top can be closed apart and then meet in flat timing. Each lane input
+comes from a register of the top that sits in the strip directly above the
+lane, and each lane output goes to such a register. A path across the
+boundary therefore has one clock-to-output delay, one stretch of top wiring and
+one stretch of lane wiring. The budget below says how much of the cycle each
+side may use. It is version 1, written before the first lane run. Version 2
+will follow from flat timing with extracted parasitics across both levels.
+
+All delays count from the mean clock arrival at the lane's registers
+(``at_mean_arrival`` in the constraints), so the top's clock skew against the
+lane belongs to the top's share. The clock uncertainty of 0.22 ns (setup) and
+0.05 ns (hold) and the 5% derates apply on both sides.
+
+Inputs
+------
+
+An input delay is the time that the top may take from its clock edge to the
+lane pin. The lane keeps the rest of the cycle less the uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 12 12 32
+
+   * - Ports
+     - Max (ns)
+     - Min (ns)
+     - Transition (ns)
+     - Lane keeps (ns)
+     - Driven by
+   * - ``smp_*``
+     - 4.00
+     - 0.10
+     - 0.25
+     - 3.05
+     - the top's last transport register of the sample pipeline
+   * - ``dsc_*``
+     - 4.00
+     - 0.10
+     - 0.25
+     - 3.05
+     - the top's descriptor broadcast register
+   * - ``cfg_*``
+     - 4.00
+     - 0.10
+     - 0.25
+     - 3.05
+     - the top's per-lane register write stage
+   * - ``rst_n``
+     - 3.00
+     - 0.10
+     - 0.30
+     - 4.05
+     - the top's reset synchronizer, through its own buffer tree
+   * - ``scan_en``, ``test_mode``
+     - 1.00
+     - 0.10
+     - 0.30
+     - 6.05
+     - the top's test pins
+   * - ``scan_in``
+     - 4.00
+     - 0.10
+     - 0.25
+     - 3.05
+     - the top's scan input pins
+   * - ``clk``
+     - n/a
+     - n/a
+     - 0.20
+     - n/a
+     - a leaf of the top's clock tree
+
+The top needs the larger share for the samples. A scan flop's clock-to-output
+delay at the slow corner is about 0.45 ns with derate, and the last transport
+register may stand up to about 1 mm from the lane pin, which takes about 1.5 ns
+with repeaters on Metal5. That leaves the top more than 1.5 ns for its clock
+skew against the lane. Inside the lane every sample, descriptor and
+configuration input goes straight into a register, so 3.05 ns covers the port
+buffer, up to 700 um of wire to the middle band and the setup time.
+
+The reset is asserted and released by the top's synchronizer on a clock edge,
+so ``rst_n`` is timed like data (recovery and removal). The top spreads it to
+four lanes across a 3.6 mm die, and the lane spreads it again to every
+register, so the cycle is shared more evenly.
+
+``scan_en`` and ``test_mode`` stand still in mode ``func`` and change at the
+tester's pace in mode ``shift`` (40 ns). The flow times them in ``func`` with
+both inputs free, and then the lane's scan enable tree, which reaches every
+register and the clock gates, would set the lane's worst path. A short outside
+delay of 1.00 ns keeps that tree out of the way without an exception.
+
+Outputs
+-------
+
+An output delay is the time that the top needs from the lane pin to its own
+register, setup included. The lane keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 12 12 32
+
+   * - Ports
+     - Max (ns)
+     - Min (ns)
+     - Load (pF)
+     - Lane keeps (ns)
+     - Received by
+   * - ``vio_*``
+     - 3.50
+     - 0.00
+     - 0.020
+     - 3.55
+     - the top's lane output register
+   * - ``scan_out``
+     - 3.50
+     - 0.00
+     - 0.020
+     - 3.55
+     - the top's scan output path
+
+Every ``vio_`` output comes from a register of the matcher in the middle band.
+Its path runs up a side channel to the north edge, about 700 um, which takes
+about 1.2 ns after a clock-to-output delay of 0.45 ns, well inside 3.55 ns. The
+top gets 3.50 ns for up to 1 mm of wire and the setup time of its register. The
+load of 20 fF stands for about 100 um of top wiring and one buffer input.
+
+Hold
+----
+
+The minimum input delay of 0.10 ns says that the top's data change no earlier
+than 0.10 ns after the lane's mean clock edge. A top register on the same
+clock tree has about 0.12 ns of clock-to-output delay at the fast corner, so
+the top meets this where its skew against the lane stays under about 20 ps, and
+adds delay where it does not. The minimum output delay of 0.00 ns asks the lane
+to hold its outputs until its own mean clock edge, which any register meets,
+and leaves the top's receiving register to cover its own hold time.
