@@ -286,6 +286,90 @@ robin over the four lanes and the top's own records (blanking and status) moves
 one record a clock into an eight-entry link buffer. The link sends one record a
 clock while it holds a credit.
 
+Sizes and margins
+-----------------
+
+The main sizes follow from the bus and the deskew range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Item
+     - Size
+     - Derivation
+   * - Strobe record
+     - 32 bits
+     - Three edges of 8 bits, a 2-bit count, and 6 flags. Four engines would
+       need 38 bits, which is why ``ENGINES`` is 2 or 3.
+   * - Data record
+     - 96 bits
+     - Two 16-bit masks, a 9-bit start word, four events of 13 bits and a
+       3-bit count: 16 + 16 + 9 + 52 + 3.
+   * - Queue depth
+     - 128 records
+     - The longest residency is 13 + 14 clocks of deskew plus about 13 of
+       pipeline, 40 in all, so a third of the ring is used.
+   * - Descriptor list in the matcher
+     - 8
+     - At DDR2-400 with CL = 5 a read starts 25 ns, 3.4 clocks, after its
+       command. With a command every 2 CK at BL4, three bursts wait and one
+       runs. LPDDR BL2 with a command on every CK edge needs eight.
+   * - Data history in the matcher
+     - 4 records
+     - Edge times lie in -286 to 240 fine units of their clock and windows
+       reach 127 units either side, so transitions from two clocks before to
+       one clock after are needed.
+   * - Blanking
+     - 48 clocks
+     - It covers the queue residency after a change of alignment (40
+       clocks) and the matcher's pipeline.
+   * - Staging buffer
+     - 4 records a lane
+     - A lane produces at most one record a clock, and the round robin
+       serves each of five sources at least every fifth clock, so four
+       entries ride out the round robin. Longer bursts of violations are
+       lost with a count.
+   * - Credit counter
+     - 7 bits
+     - It holds 64, the largest allowed controller.
+
+Limits of the design
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Limit
+     - Behaviour
+     - How it is reported
+   * - More than ``ENGINES`` crossings in a clock
+     - One is carried to the next clock with its own time.
+     - Nothing, the edge is checked normally
+   * - A carry that can't be taken
+     - Further crossings of the clock are dropped.
+     - Unresolved record, or the unresolved flag in a violation record
+   * - More than four changed samples in a clock
+     - The masks stay exact, and only the first four changes are named.
+     - Lines incomplete in the violation record
+   * - A third READ or WRITE in one clock
+     - Dropped
+     - Count in the top status record
+   * - Deskew or lane enable changed
+     - The lanes blank for 48 clocks.
+     - Blanking record for a deskew write
+   * - Violations faster than the link
+     - Whole records are dropped per lane.
+     - Loss record with count and first lost time
+   * - Bad configuration packet
+     - Ignored
+     - Count in the top status record
+   * - ``ENGINES``
+     - 2 or 3 build. The shipped block has 3, because 2 engines lose an edge
+       in the second clock of an ordinary DDR2-400 burst.
+     - Not applicable
+
 Pipeline and latency
 --------------------
 
