@@ -21,11 +21,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all help lint cases bench signoff FORCE
+.PHONY: all help lint check-cases test signoff FORCE
 FORCE:
 
 help:
-	@echo "targets: lint cases bench lane-synth lane-place top-synth top-place check-lane check-top early signoff"
+	@echo "targets: test lint check-cases lane-synth lane-floorplan lane-place lane-abstract check-lane top-synth top-floorplan top-place check-top"
 
 # Port-only stand-ins for the two kit cells keep the kit's models out of lint
 lint: $(BUILD)/lint/kit_stubs.sv
@@ -41,9 +41,30 @@ $(BUILD)/lint/kit_stubs.sv:
 	  'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);' \
 	  '  assign GCLK = CLK;' 'endmodule' > $@
 
-cases: $(BUILD)/stamps/cases.sha
-$(BUILD)/stamps/cases.sha: tests/generate_cases.py model/ephraim_trig_model.py FORCE
-	$(stamp)
+# The committed cases must equal what the generator and the model make now
+check-cases:
+	rm -rf $(BUILD)/regen
+	mkdir -p $(BUILD)/regen/tests
+	cp -r model $(BUILD)/regen/
+	cp tests/generate_cases.py $(BUILD)/regen/tests/
+	cd $(BUILD)/regen && $(PYTHON) model/ephraim_trig_model.py --selftest
+	cd $(BUILD)/regen && $(PYTHON) tests/generate_cases.py > generate.log
+	diff -rq $(BUILD)/regen/tests/cases tests/cases
+
+SIGNOFF_CORES ?= 8
+
+# The README's test command: what CI runs on every landing
+test: lint check-cases
+	signoff run signoff/ephraim_trig.toml --only lock,design,bench,mutants \
+	  --out $(BUILD)/signoff/ci.ephraim_trig.function -j $(SIGNOFF_CORES)
+	signoff run signoff/trig_lane.toml --only lock,design,bench \
+	  --out $(BUILD)/signoff/ci.trig_lane.function -j $(SIGNOFF_CORES)
+	$(MAKE) lane-place check-lane
+	signoff run signoff/trig_lane.toml --early $(LANE_RESULTS)/3_place.odb \
+	  --out $(BUILD)/signoff/ci.trig_lane.early -j $(SIGNOFF_CORES)
+	$(MAKE) top-synth
+	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/1_synth.v \
+	  --out $(BUILD)/signoff/ci.ephraim_trig.early -j $(SIGNOFF_CORES)
 
 -include flow/trig_lane/flow.mk
 -include flow/ephraim_trig/flow.mk

@@ -17,7 +17,12 @@ module trig_combiner (
   input  logic [3:0][1:0]  vio_checked,
   input  logic [3:0][1:0]  vio_edges,
   input  logic [3:0]       vio_write,
+  // A transition lies half a sample before a sample, at 16*j - 8 fine units,
+  // so the low three offset bits are always zero. The lane ties them, and
+  // they are not taken in here, where they would start untimed paths.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [3:0][9:0]  vio_offset,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [3:0][9:0]  vio_edge,
   input  logic [3:0][8:0]  vio_lines,
   input  logic [3:0]       vio_lines_known,
@@ -63,7 +68,9 @@ module trig_combiner (
       result_checked <= vio_checked;
       result_edges <= vio_edges;
       result_write <= vio_write;
-      result_offset <= vio_offset;
+      for (int lane = 0; lane < 4; lane++) begin
+        result_offset[lane] <= {vio_offset[lane][9:3], 3'b000};
+      end
       result_edge <= vio_edge;
       result_lines <= vio_lines;
       result_lines_known <= vio_lines_known;

@@ -27,3 +27,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Drivers, loads and the budgets of the ports that the specification leaves
+# open: test ports, and every port in mode shift
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

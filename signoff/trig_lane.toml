@@ -21,3 +21,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Partition budget, version 1 (see the partition budget document). The clock
+# comes from a leaf of the top's tree, so its entry stands ahead of the rest.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 1.0]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.1, 3.0]
+
+[[timing.port]]
+name = "smp_*"
+input_ns = [0.1, 4.0]
+
+[[timing.port]]
+name = "dsc_*"
+input_ns = [0.1, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.1, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.1, 4.0]
