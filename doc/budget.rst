@@ -28,59 +28,65 @@ lane pin. The lane keeps the rest of the cycle less the uncertainty.
    * - Ports
      - Max (ns)
      - Min (ns)
-     - Transition (ns)
+     - Driver
      - Lane keeps (ns)
      - Driven by
    * - ``smp_*``
      - 4.00
      - 0.10
-     - 0.25
+     - ``sg13g2_buf_4``
      - 3.05
      - the top's last transport register of the sample pipeline
    * - ``dsc_*``
      - 4.00
      - 0.10
-     - 0.25
+     - ``sg13g2_buf_4``
      - 3.05
      - the top's descriptor broadcast register
    * - ``cfg_*``
      - 4.00
      - 0.10
-     - 0.25
+     - ``sg13g2_buf_4``
      - 3.05
      - the top's per-lane register write stage
    * - ``rst_n``
      - 3.00
      - 0.10
-     - 0.30
+     - ``sg13g2_buf_4``
      - 4.05
      - the top's reset synchronizer, through its own buffer tree
    * - ``scan_en``, ``test_mode``
      - 1.00
      - 0.10
-     - 0.30
+     - ``sg13g2_buf_4``
      - 6.05
      - the top's test pins
    * - ``scan_in``
      - 4.00
      - 0.10
-     - 0.25
+     - ``sg13g2_buf_4``
      - 3.05
      - the top's scan input pins
    * - ``clk``
      - n/a
      - n/a
-     - 0.20
+     - ``sg13g2_buf_8``
      - n/a
      - a leaf of the top's clock tree
+
+The lane's timing views are written without these drivers, since
+``write_timing_model`` would count the clock's driver into every arc of the
+view.
 
 The top needs the larger share for the samples. A scan flop's clock-to-output
 delay at the slow corner is about 0.45 ns with derate, and the last transport
 register may stand up to about 1 mm from the lane pin, which takes about 1.5 ns
 with repeaters on Metal5. That leaves the top more than 1.5 ns for its clock
-skew against the lane. Inside the lane every sample, descriptor and
-configuration input goes straight into a register, so 3.05 ns covers the port
-buffer, up to 700 um of wire to the middle band and the setup time.
+skew against the lane. Inside the lane the sample and configuration inputs go
+straight into a register, so 3.05 ns covers the port buffer, up to 700 um of
+wire to the middle band and the setup time. ``dsc_blank_i`` is the exception:
+it passes about seven gates of the matcher before its register, which the
+first placed lane met only after setup repair.
 
 The reset is asserted and released by the top's synchronizer on a clock edge,
 so ``rst_n`` is timed like data (recovery and removal). The top spreads it to

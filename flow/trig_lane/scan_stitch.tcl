@@ -1,0 +1,8 @@
+# Scan chains stitched by location after global placement
+
+set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing no_mix \
+    -scan_enable_name_pattern scan_en \
+    -scan_in_name_pattern "scan_in\[{}\]" \
+    -scan_out_name_pattern "scan_out\[{}\]"
+report_dft_config
+execute_dft_plan
