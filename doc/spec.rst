@@ -224,7 +224,10 @@ command's clock and limited to 1023.
      - Start, samples from the start of the command's clock
 
 A descriptor record holds the clock's first descriptor in ``[15:0]`` and its
-second in ``[31:16]``. A third is dropped and counted.
+second in ``[31:16]``. Further commands of the clock are dropped, and the
+count of dropped commands in the top status record grows by one for each clock
+that loses any. Up to 550 MT/s at most three CK edges fall in one clock, so that
+is one command.
 
 Queues
 ------

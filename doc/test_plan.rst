@@ -82,10 +82,15 @@ optional too.
 The generator checks each run against the model before it writes it. Every
 planted violation must appear as a required record or trigger in the lane and
 clock where it was planted, with the expected distance to its edge where the
-case is about a window bound. Every required violation and unresolved record
-must belong to a planted case, and each edge that a case declares clean must
-be checked and free of violations. A run whose scenario does not do what it
-claims is not written.
+case is about a window bound. Where a case is about the lines or the
+interpolation, the reported lines and the exact edge time must be the ones the
+case intends. Every required violation and unresolved record must belong to a
+planted case. Each edge that a case declares clean must be checked and free of
+violations, and each edge that a case declares unchecked must lie in a reported
+record with no edge checked. A run whose scenario does not do what it claims is
+not written. Next to an idle word the generator accepts the violations that the
+model finds, since a line that changes during the gap shows as a transition at
+the first sample after it. The testbench checks those records like any other.
 
 Stimulus
 --------
@@ -104,6 +109,12 @@ Unless a run says otherwise the lanes use a high threshold of 176 and a low
 threshold of 80, a preamble of 8 samples, CL 3 and WL 2, a write window of 20
 fine units on each side of the edge, and a read window from 32 to 72 fine units
 after the edge, which matches edge-aligned read data.
+
+Where a case depends on the interpolation, the generator sets the sample at a
+crossing and the one before it directly. It picks pairs whose fraction lies
+exactly on a step (rising) or just below one (falling), so that clearing most
+of their set bits moves the edge by at least one fine unit. Each planted
+violation on such an edge then shows the fraction in its record.
 
 Runs
 ----
@@ -125,54 +136,84 @@ Runs
        run also gives the activity for power.
      - R4 (latency at zero deskew)
    * - ``windows``
-     - 700
-     - Lane 0 has noise-free strobe edges halfway between samples, so its
-       window bounds fall on possible transition times. Transitions exactly on
-       the open bound or outside give no violation, and one sample inside gives
-       one, on the setup and the hold side of reads and writes. Lane 1 moves DM
-       in the middle of read eyes (no violation) and inside a write window
-       (violation). Lane 2 carries reads at the full 0.8 ns line spread and
-       writes at the full 2.1 ns spread without a violation. Its write window,
-       10 fine units before the edge and 6 after, is the 0.45 ns that the
-       spread leaves and holds no sample boundary. Lane 3 has a
-       glitch inside a window with its lines named, and one after more than
-       four changes in its clock, with lines unknown.
+     - 2030
+     - The command probe is one clock late and configured to match, so that
+       the whole run has a lateness of one clock and the queues write in the
+       other phase against their reads than at zero deskew. No command for
+       the first 256 clocks after reset, with a lane CK period of 1023, and
+       write bursts without a command around clock 256, where
+       the reset contents of the descriptor list alias. Their edges must not
+       be checked. Then seamless and then isolated writes and reads with one
+       violation a clock, lanes in turn, at named event 0, 1, 2 or 3 of its
+       data record, with every line, one line or DM alone changing and up to
+       two further changes after it, on an edge with chosen samples. Then
+       four phases in which each lane takes each of four
+       roles. In the first, noise-free edges lie halfway between samples, and
+       transitions exactly on the open bounds or outside give no violation
+       while one sample inside gives one, on the setup and the hold side of
+       reads and writes. In the second, DM moves in the middle of read eyes
+       (no violation) and inside a write window on either side (violation).
+       In the third, reads at the full 0.8 ns line spread and writes at the
+       full 2.1 ns spread give no violation, with a write window of 10 fine
+       units before the edge and 6 after, the 0.45 ns that the spread leaves.
+       In the fourth, a glitch inside a window has its lines named, and one
+       after more than four changes has them unknown. Last, a ringing strobe
+       carries its fourth crossing into the next clock, where a write setup
+       limit of 127 fine units reaches data record ``C - 2``, at each of its
+       named events.
      - R1, DM in reads
    * - ``strobe``
      - 1150
      - A 35/65 write strobe at 400 MT/s swept over the clock phase, so that
        four crossings fall in one clock and the fourth is carried. Violations
        are planted at carried edges, and a status request counts the edges
-       checked. Strobe glitches leave crossings without a slot and give
-       unresolved records. Seamless reads, seamless writes and a read train
-       running into writes, with violations in the later bursts.
+       checked. Strobe glitches to a low and to a high level leave crossings
+       without a slot and give unresolved records in every lane. Seamless
+       reads, seamless writes and a read train running into writes, with
+       violations in the later bursts of every lane. A glitch just after a
+       rising edge, at every sample phase, whose rising crossing has chosen
+       samples and a violation. Preambles two samples shorter and two samples
+       longer than each lane's own ``PREAMBLE`` of 18, 10, 21 or 13 samples,
+       at every sample phase, of which only the longer start a train. Their
+       first rising edge takes one to eight samples, so the armed state must
+       hold over mid-level samples.
      - R2, R8
    * - ``lpddr``
-     - 900
+     - 1010
      - LPDDR-400 BL2 reads on every CK edge, with violations in the second
        command of clocks that hold two. Reads and writes alternating at tCCD
        of one CK, told apart by transitions that only the right direction's
-       window catches. Three commands in one clock while CK runs at 3.4 ns,
-       the third counted in the top status record. A write 258 clocks after
-       the last commands, which catches a matcher that keeps too few bits of a
-       descriptor's clock.
+       window catches. Reads on every CK edge at CL 6, where a burst's own
+       descriptor is the sixth or seventh newest when its edges are checked.
+       Three READs in each of 24 clocks, the third at samples 4 to 15, and
+       later a READ on every CK edge while CK runs at 2.4 ns, three in almost
+       every clock for 116 clocks, so that the two top status records count
+       24 and 136 dropped commands. A write on every lane 258
+       clocks after the last commands, which catches a matcher that keeps too
+       few bits of a descriptor's clock.
      - R3
    * - ``deskew``
-     - 2050
+     - 2550
      - Strobe deskews of +100 ns and -100 ns and data deskews of +100 ns and
        -100 ns on four lanes at once with a command deskew of 45 ns, so the
-       trigger leaves 35 clocks after its strobe word. Deskew writes in
+       trigger leaves 35 clocks after its strobe word. The other four lane
+       streams have small deskews that are not whole clocks. Idle words
+       without a packet, single and in pairs, in mid-traffic with these
+       deskews and later with none. Deskew writes in
        mid-traffic with their blanking records, down to a lateness of 0 and
-       up again to 3.
+       up again to 3. Then the command group alone sets the largest lateness,
+       at the odd values of 3 and 9 clocks.
      - R4
    * - ``config``
-     - 1150
+     - 1630
      - A bad-key packet in the first cycle after ``rst_n`` rises (not taken),
        the first packet in the word of time 0, another bad-key packet, and a
-       status request. In mid-traffic: a read window narrowed on lane 1, a
-       high threshold lowered on lane 2 whose strobe never reached the old
-       one, lane 3 disabled and enabled again, and the trigger and record
-       enables turned off and on.
+       status request. In mid-traffic, each lane's own registers are written.
+       The high thresholds are lowered on strobes that never reached the old
+       ones, the read windows are narrowed, lanes 0 and 2 and then lanes 1
+       and 3 are disabled and enabled again, and the trigger and record
+       enables are turned off and on. Last, a slow bus with CK at 28.4 ns and
+       CL 15, so that reads start 59 clocks after their command.
      - Reset requirements
    * - ``reset``
      - 1450
@@ -197,17 +238,36 @@ Runs
        records are allowed only in this run.
      - Lossy link
    * - total
-     - 12216
-     - 3.9 MB in ``tests/cases``
+     - 14636
+     - 4.8 MB in ``tests/cases``
      -
 
 What is not covered
 -------------------
 
 The runs do not exercise scan, the clock gates' test enable, or the link's round
-robin order between lanes, which the testbench does not check. A carried
-crossing that meets an invalid word never occurs in the runs, and the documents
-do not say which record takes it.
+robin order between lanes, which the testbench does not check. Nor does the
+testbench read ``rec_data_o`` in cycles without ``rec_valid_o``, which the
+interface leaves open. A carried crossing that meets an invalid word never
+occurs in the runs, and the documents do not say which record takes it. A fourth
+READ or WRITE in one clock never occurs either, since it needs CK faster than
+the supported 550 MT/s. The count of dropped commands grows by one for each
+clock that loses any, and no run checks that rule with four commands.
+
+The interpolation cases cannot reach every slot at every sample. With a
+DDR2-400 strobe the third crossing of a clock lies at sample 11 or later, and
+earlier only after a glitch, which the ``strobe`` run places at every phase but
+with a previous sample at or below the low threshold. A lost bit of a sample
+is shown only where the pair's fraction depends on it, which is most but not
+all set bits of each pair.
+
+Five or more crossings in one clock occur only in the strobe glitch cases, at a
+few positions, so the crossing counter is not taken through every split of such
+patterns. The loss counter reaches about a hundred records, and its upper bits
+and its saturation at 65535 would need a stall of over a thousand cycles for
+each bit. A descriptor's clock field serves only to drop entries that are too
+old or ahead of the record, and the second happens only after a backward step of
+the matcher time, inside the blanking that the step brings.
 
 One limit of the specification shows in the runs without being tested as a
 fault. An LPDDR read strobe that trails CK by the

@@ -666,7 +666,7 @@ def stream_records(epoch, last_clock):
         samples = deskew_shift(command_source, clock, registers.command_deskew)
         kept, lost = decoder.word(clock, samples, registers)
         descriptors.extend(kept)
-        dropped.extend([clock] * lost)
+        dropped.extend([clock] * min(lost, 1))
     return strobe, data, descriptors, dropped
 
 

@@ -80,6 +80,7 @@ class Stimulus:
         self.stall = [0] * cycles
         self.controller_reset = [0] * cycles
         self.packets = {}
+        self.idle = set()
         self.delays = {}
         self.random = random.Random(seed)
 
@@ -130,12 +131,18 @@ class Stimulus:
                 ana = [tuple((word >> (8 * j)) & 0xFF for j in range(16))] + [(0,) * 16] * 3
                 cycles.append(self.cycle(n, 0, 1, tuple(ana), (0,) * 48))
                 continue
+            if n in self.idle:
+                cycles.append(self.cycle(n, 0, 0, ((0,) * 16,) * LANES, (0,) * 48))
+                continue
             ana = []
             for lane in range(LANES):
                 start = 256 * n - self.delay(("strobe", lane), n)
                 amplitude = memory.noise_at(lane, start)
                 samples = []
                 for j in range(16):
+                    if start + 16 * j in memory.samples[lane]:
+                        samples.append(memory.samples[lane][start + 16 * j])
+                        continue
                     value = strobe[lane](start + 16 * j)
                     if amplitude:
                         value += noise.randint(-amplitude, amplitude)
@@ -162,6 +169,9 @@ class Burst:
     edges: list
     preamble: float
     postamble: float
+    ramp: float = 16.0
+    high: float = HIGH
+    lead: object = None  # ramp of the first edge when it starts a train
 
 
 class Memory:
@@ -187,6 +197,7 @@ class Memory:
         self.read_skew = [[self.random.uniform(0, 12) for _ in range(9)] for _ in range(LANES)]
         self.write_skew = [[self.random.uniform(-6, 6) for _ in range(9)] for _ in range(LANES)]
         self.phase = [None] * LANES
+        self.samples = [{} for _ in range(LANES)]
 
     # clock and commands
 
@@ -227,13 +238,14 @@ class Memory:
         return bursts
 
     def burst(self, kind, lane, t0, bl, duty=0.5, beats=None, moves=None, pulses=None, dm_toggle=False,
-              spread=None):
+              spread=None, preamble=None, lead=None):
         high = duty * self.period
         edges = []
         for i in range(bl // 2):
             edges.append(t0 + i * self.period)
             edges.append(t0 + i * self.period + high)
-        burst = Burst(kind, lane, edges, self.period, self.period / 2)
+        burst = Burst(kind, lane, edges, preamble or self.period, self.period / 2, self.ramp[lane], self.high[lane],
+                      lead)
         self.bursts[lane].append(burst)
         if beats is None:
             beats = [self.random.getrandbits(8) for _ in range(bl)]
@@ -320,14 +332,16 @@ class Memory:
             start = first.edges[0] - first.preamble
             if tri_until is None or start > tri_until + 64:
                 if tri_until is not None:
-                    changes.append((tri_until, TRI, self.ramp[lane], False))
-                changes.append((start, LOW, self.ramp[lane], False))
+                    changes.append((tri_until, TRI, ramp, False))
+                changes.append((start, LOW, first.ramp, False))
             for burst in train:
                 for i, t in enumerate(burst.edges):
-                    changes.append((t, self.high[lane] if i % 2 == 0 else LOW, self.ramp[lane], False))
+                    ramp = first.lead if burst is first and i == 0 and first.lead else burst.ramp
+                    changes.append((t, burst.high if i % 2 == 0 else LOW, ramp, False))
             tri_until = last.edges[-1] + last.postamble
+            ramp = last.ramp
         if tri_until is not None:
-            changes.append((tri_until, TRI, self.ramp[lane], False))
+            changes.append((tri_until, TRI, ramp, False))
         changes += self.strobe_changes[lane]
         changes.sort(key=lambda c: c[0])
         times = [-1e18]
@@ -408,7 +422,7 @@ class Memory:
 
 @dataclass
 class Expectation:
-    kind: str            # violation, possible, unresolved, clean, busy
+    kind: str            # violation, possible, unresolved, clean, unchecked, busy
     lane: int
     time: float          # bus time of the strobe edge concerned, fine units from cycle 0
     note: str
@@ -416,6 +430,8 @@ class Expectation:
     lines_known: object = None
     carried: bool = False
     last: float = 0.0    # end of a busy range
+    lines: object = None
+    edge: object = None  # exact bus time of the edge as the model interpolates it
 
 
 class Run:
@@ -428,8 +444,9 @@ class Run:
         self.expectations = []
         self.expected = None
 
-    def violation(self, lane, time, note, offset=None, lines_known=None, carried=False):
-        self.expectations.append(Expectation("violation", lane, time, note, offset, lines_known, carried))
+    def violation(self, lane, time, note, offset=None, lines_known=None, carried=False, lines=None, edge=None):
+        self.expectations.append(Expectation("violation", lane, time, note, offset, lines_known, carried,
+                                             lines=lines, edge=edge))
 
     def unresolved(self, lane, time, note):
         self.expectations.append(Expectation("unresolved", lane, time, note))
@@ -442,8 +459,16 @@ class Run:
         """The edge at this time is checked and has no violation."""
         self.expectations.append(Expectation("clean", lane, time, note))
 
+    def unchecked(self, lane, time, note):
+        """The record of this edge's clock is reported with no edge checked."""
+        self.expectations.append(Expectation("unchecked", lane, time, note))
+
     def busy(self, lane, first, last, note):
         """Violations are expected in every record of a range."""
+        self.expectations.append(Expectation("busy", lane, first, note, last=last))
+
+    def allowed(self, lane, first, last, note):
+        """Violations and unresolved records of a range may be reported, as the model finds them."""
         self.expectations.append(Expectation("busy", lane, first, note, last=last))
 
     def build(self):
@@ -481,6 +506,10 @@ class Run:
                     hits = [(n, r) for n, r in hits if r.lines_known == item.lines_known]
                 if item.carried:
                     hits = [(n, r) for n, r in hits if r.edge < 0]
+                if item.lines is not None:
+                    hits = [(n, r) for n, r in hits if r.lines_known and r.lines == item.lines]
+                if item.edge is not None:
+                    hits = [(n, r) for n, r in hits if 256 * n + r.edge == item.edge]
                 hits = [(n, r) for n, r in hits
                         if ("R", item.lane, n) in required_clocks or ("T", None, n) in required_clocks]
                 if not hits:
@@ -493,6 +522,11 @@ class Run:
                 entry = table.get((item.lane, centre))
                 if entry is None or entry[1].checked == 0 or entry[1].violation:
                     problems.append(f"edge of {item.note} not checked cleanly (lane {item.lane}, cycle {centre}): {entry}")
+            elif item.kind == "unchecked":
+                entry = table.get((item.lane, centre))
+                if entry is None or entry[1].checked or entry[1].violation:
+                    problems.append(f"edge of {item.note} checked or not reported "
+                                    f"(lane {item.lane}, cycle {centre}): {entry}")
 
         def explained(kind, lane, cycle):
             for item in self.expectations:
@@ -616,68 +650,358 @@ def workload():
     return run
 
 
+# Strobe edges with crafted samples
+
+# A ramp of 16 fine units passes either threshold this long after its centre
+CROSSING_LAG = 16 * (176 - LOW) / (HIGH - LOW) - 8
+
+
+def interpolation_pairs():
+    """Samples (previous, crossing) of each direction, with a mask of the set bits whose loss changes the fraction."""
+    pairs = {}
+    for rising in (True, False):
+        crossing = range(176, 256) if rising else range(LOW, 81)
+        previous = range(LOW, 176) if rising else range(81, HIGH + 1)
+        table = []
+        for s in crossing:
+            for p in previous:
+                f = model.interpolate(p, s, rising, 176, 80)
+                mask = 0
+                for bit in range(8):
+                    if s >> bit & 1 and model.interpolate(p, s & ~(1 << bit), rising, 176, 80) != f:
+                        mask |= 1 << bit
+                    if p >> bit & 1 and model.interpolate(p & ~(1 << bit), s, rising, 176, 80) != f:
+                        mask |= 1 << (8 + bit)
+                table.append((bin(mask).count("1"), p, s, mask))
+        table.sort(reverse=True)
+        pairs[rising] = table
+    return pairs
+
+
+class Coverage:
+    """Which situations the planted violations of a sweep have shown, to pick the next one."""
+
+    def __init__(self, seed):
+        self.items = set()
+        self.bits = {}
+        self.random = random.Random(seed)
+        self.pairs = interpolation_pairs()
+
+    def pair(self, key, rising, previous_limit=255):
+        """The sample pair that shows the most bit losses not yet shown for this lane, slot and sample."""
+        covered = self.bits.get(key, 0)
+        best, choices = -1, []
+        for count, p, s, mask in self.pairs[rising]:
+            if count < best:
+                break
+            if p > previous_limit:
+                continue
+            gain = bin(mask & ~covered).count("1")
+            if gain > best:
+                best, choices = gain, [(p, s, mask)]
+            elif gain == best and len(choices) < 64:
+                choices.append((p, s, mask))
+        return best, self.random.choice(choices)
+
+    def take_pair(self, key, mask):
+        self.bits[key] = self.bits.get(key, 0) | mask
+
+    def gain(self, items):
+        return len(set(items) - self.items)
+
+
+def invert(word):
+    return ~word & 0x1FF
+
+
+def set_lines(memory, lane, time, word):
+    for line in range(9):
+        bit = (word >> line) & 1
+        if bit != memory.level[lane][line]:
+            memory.events[9 * lane + line].append((time, bit))
+            memory.level[lane][line] = bit
+
+
+def lane_word(memory, lane):
+    return sum(bit << line for line, bit in enumerate(memory.level[lane]))
+
+
+def event_sweep(run, first, last, kind, coverage, spacing=2):
+    """Bursts of one direction on every lane between two cycles, one every spacing CK, with planted
+    violations: in seamless bursts one a clock on the lanes in turn, in isolated bursts one a burst on every
+    lane. The violating transition is a chosen named event of its data record with every line changing,
+    and its edge has crafted samples, so that its fraction changes with most sample bits."""
+    memory = run.memory
+    rng = coverage.random
+    setup, hold = (20, 20) if kind == "write" else (-32, 72)
+    for lane in range(LANES):
+        memory.set_noise(lane, 256 * (first - 8), 0)
+        memory.set_noise(lane, 256 * (last + 8), 2)
+        memory.ramp[lane] = 16.0
+        memory.high[lane] = HIGH
+    k = memory.edge(256 * first)
+    crossings = [[] for _ in range(LANES)]
+    groups = []
+    while memory.ck[k] + (memory.cas + 4) * memory.period < 256 * last:
+        per_lane = {lane: {"beats": hold_data(memory, lane)} for lane in range(LANES)}
+        bursts = memory.access(k, kind, 4, per_lane=per_lane, shift=rng.uniform(-2, 2))
+        for lane, burst in bursts.items():
+            group = [(math.ceil((t + CROSSING_LAG) / 16), index % 2 == 0) for index, t in enumerate(burst.edges)]
+            crossings[lane] += group
+            groups.append((lane, group))
+        k += spacing
+
+    # A ramp value that rounds up to a threshold can move a crossing one sample earlier
+    def safe(lane, sample):
+        x = 16 * sample - 8
+        for m, _ in crossings[lane]:
+            if 16 * m - 31 - setup - 2 < x < 16 * m + hold + 2:
+                return False
+        return True
+
+    def slot_of(lane, m):
+        return sum(1 for n, _ in crossings[lane] if n // 16 == m // 16 and n < m)
+
+    last_event = [0] * LANES
+    planted = [0] * LANES
+    start_clock = min(m for lane in range(LANES) for m, _ in crossings[lane][:1]) // 16 + 2
+    stop_clock = max(m for lane in range(LANES) for m, _ in crossings[lane][-1:]) // 16 - 2
+    if spacing == 2:
+        chances = [(clock % LANES, [(m, rising) for m, rising in crossings[clock % LANES] if m // 16 == clock])
+                   for clock in range(start_clock, stop_clock)]
+    else:
+        chances = groups
+    for lane, own in chances:
+        polarity = 0x1FF if planted[lane] % 2 else 0
+        single = 1 << (planted[lane] % 8)
+        best = None
+        for m, rising in own:
+            key = (lane, slot_of(lane, m), m % 16, rising)
+            gain, (p, s, mask) = coverage.pair(key, rising)
+            f = model.interpolate(p, s, rising, 176, 80)
+            edge = 16 * m - f
+            for sample in range(m - 8, m + 8):
+                if not edge - setup + 2 < 16 * sample - 8 < edge + hold - 2:
+                    continue
+                record = sample // 16
+                position = sample % 16
+                earlier = [n for n in range(16 * record, sample) if n > last_event[lane] and safe(lane, n)]
+                before = [n for n in range(16 * (record - 1), 16 * record) if n > last_event[lane] and safe(lane, n)]
+                after = [n for n in range(sample + 1, 16 * record + 16) if safe(lane, n)]
+                for lines in ((0x1FF, 0x100, single) if kind == "write" else (0x1FF, single)):
+                    for count in range(0, min(3, len(earlier)) + 1):
+                        for previous in (earlier[count - 1:] if count else [None]):
+                            samples = earlier[:count - 1] + [previous] if count else []
+                            if count <= 1 and not before:
+                                continue
+                            for later in range(min(2, len(after)) + 1):
+                                offset = record - m // 16 + 2
+                                if lines == 0x100:
+                                    items = [("dm", lane, position)]
+                                elif lines == single:
+                                    items = [("single", lane, offset, position == 0, count + 1 + later)]
+                                else:
+                                    items = [("event", lane, count, position, polarity),
+                                             ("record", lane, offset, count, polarity),
+                                             ("named", lane, offset, count, count + 1 + later)]
+                                    if count:
+                                        items.append(("event", lane, count - 1, previous % 16, invert(polarity)))
+                                score = coverage.gain(items) * 4 + gain + rng.random()
+                                if best is None or score > best[0]:
+                                    best = (score, key, p, s, mask, m, edge, sample, samples, items, lines,
+                                            before[-1] if count <= 1 else None, after[:later])
+        if best is None:
+            continue
+        _, key, p, s, mask, m, edge, sample, samples, items, lines, start, following = best
+        coverage.take_pair(key, mask)
+        coverage.items |= set(items)
+        memory.samples[lane][16 * (m - 1)] = p
+        memory.samples[lane][16 * m] = s
+
+        # Words: the violating one, the one before it, and any earlier events of the record
+        word = polarity
+        before_word = word ^ lines
+        if start is not None:
+            set_lines(memory, lane, 16 * start - 8, before_word if not samples else word)
+        current = lane_word(memory, lane)
+        for n in samples:
+            value = before_word if n == samples[-1] else rng.randrange(512)
+            if value == current:
+                value ^= 0x0FF
+            set_lines(memory, lane, 16 * n - 8, value)
+            current = value
+        set_lines(memory, lane, 16 * sample - 8, word)
+        for n in following:
+            set_lines(memory, lane, 16 * n - 8, word ^ rng.randrange(1, 512))
+        last_event[lane] = max([sample] + following)
+        planted[lane] += 1
+        expected = lines if kind == "write" else lines & 0xFF
+        run.violation(lane, edge, f"{kind} sweep, event {len(samples)} at sample {sample % 16}", lines=expected,
+                      edge=edge)
+    return clock_of(memory.ck[k]) + 8
+
+
+def unowned_trains(run, clock):
+    """Write bursts with no command on every lane across the clocks clock - 1 to clock + 3."""
+    memory = run.memory
+    for lane in range(LANES):
+        t0 = 256 * (clock - 1) + 40 + memory.strobe_offset[lane]
+        for number in range(2):
+            burst = memory.burst("write", lane, t0 + number * 4 * memory.period, 8)
+            for t in burst.edges:
+                run.unchecked(lane, t, "edge of a burst with no command")
+
+
+def crowded_edge(edges):
+    """An edge of a write burst with two one-sample pulses fitting between windows before it in its clock,
+    and the samples at which those pulses start."""
+    def safe(sample):
+        x = 16 * sample - 8
+        return all(x <= t - 26 or x >= t + 26 for t in edges)
+    best = None
+    for late in edges[1:]:
+        sample = math.ceil((late + 2) / 16)
+        starts = []
+        for n in range(16 * (sample // 16), sample - 1):
+            if safe(n) and safe(n + 1) and (not starts or n > starts[-1] + 1):
+                starts.append(n)
+        if best is None or len(starts) > len(best[1]):
+            best = (late, starts[-2:])
+    assert len(best[1]) == 2, edges
+    return best
+
+
 def windows():
-    run = Run("windows", 700, seed=21)
+    run = Run("windows", 2030, seed=21)
     stimulus, memory = run.stimulus, run.memory
     n0 = stimulus.reset(0, 4)
-    lane_windows = [
-        (lane_address(0, WRITE_WINDOW), window(32, 32)),
-        (lane_address(0, READ_WINDOW), window(-16, 64)),
-        (lane_address(2, WRITE_WINDOW), window(10, 6)),
-        (lane_address(2, READ_WINDOW), window(-40, 72)),
-    ]
-    stimulus.configure(n0, ddr2_setup(code=1, extra=lane_windows))
     memory.run_clock(37.0, 256 * (stimulus.length + 80))
 
-    # Lanes 0 and 2 have clean strobes with a fixed sub-sample phase: lane 0 puts every edge halfway
-    # between samples (fraction 8), lane 2 puts it 2 fine units after a sample (fraction 14).
-    for lane, phase, ramp in ((0, 8, 8.0), (2, 1, 16.0)):
-        memory.set_noise(lane, -1e18, 0)
-        memory.phase[lane] = phase
-        memory.ramp[lane] = ramp
-        memory.read_skew[lane] = [0.0] * 9
-        memory.write_skew[lane] = [0.0] * 9
+    # The command probe is one clock late, so the whole run has a lateness of one clock, which puts the
+    # queues' writes in the other phase against their reads than in the runs without deskew
+    stimulus.set_delay(("command",), 0, 256)
 
+    # No command for 256 clocks after reset: the reset contents of the descriptor list alias to the
+    # clocks around 256, and with a lane CK period of 1023 they would own every edge there
+    stimulus.configure(n0, ddr2_setup(code=1, extra=[(COMMAND_DESKEW, 16), (BROADCAST + LANE_CK_PERIOD, 1023)]))
+    unowned_trains(run, n0 + 256)
+    stimulus.packet(n0 + 304, BROADCAST + LANE_CK_PERIOD, TCK)
+
+    # Named events and crafted edge samples, writes and then reads
+    coverage = Coverage(22)
+    stop = event_sweep(run, n0 + 356, n0 + 596, "write", coverage)
+    stop = event_sweep(run, stop, stop + 120, "write", coverage, spacing=7)
+    stop = event_sweep(run, stop, stop + 160, "read", coverage)
+    stop = event_sweep(run, stop, stop + 80, "read", coverage, spacing=7)
+
+    # Window bounds, DM, line spread and glitches, with the lanes taking the four roles in turn. The
+    # bound lane has noise-free edges halfway between samples (fraction 8), the spread lane 2 fine units
+    # after a sample (fraction 14).
+    role_windows = {0: (window(32, 32), window(-16, 64)), 2: (window(10, 6), window(-40, 72))}
+    random_skews = (memory.read_skew, memory.write_skew)
     bound_cases = [("write", -32, False), ("write", -16, True), ("write", 32, False), ("write", 16, True),
                    ("write", -48, False), ("read", 16, False), ("read", 32, True), ("read", 64, False),
                    ("read", 48, True), ("read", 80, False)]
-    k = memory.edge(256 * (n0 + 64))
-    for number, (kind, distance, violates) in enumerate(bound_cases * 2):
-        per_lane = {0: {"duty": 96 / TCK, "moves": {(2, number % 8): distance + 4}},
-                    2: {"duty": 96 / TCK, "spread": 74.0 if kind == "write" else 28.0}}
-        if kind == "read":
-            per_lane[1] = {"dm_toggle": True}
-        elif number == 3:
-            per_lane[1] = {"moves": {(2, 8): 4}}
-        if kind == "write" and number in (1, 13):
-            per_lane[3] = {"pulses": [(5, 0, 2, 14)]}
-        if kind == "write" and number in (3, 11):
-            per_lane[3] = {"dm_toggle": True}
-        bursts = memory.access(k, kind, 4, per_lane=per_lane)
-        edge = bursts[0].edges[2]
-        side = "setup" if distance < 0 or (kind == "read" and distance < 40) else "hold"
-        note = f"{kind} transition {distance:+d} from the edge ({side} side)"
-        if violates:
-            run.violation(0, edge, note, offset=distance)
-        else:
-            run.clean(0, edge, note)
-        if kind == "read":
-            run.clean(1, bursts[1].edges[2], "DM toggling in a read")
-        elif number == 3:
-            run.violation(1, bursts[1].edges[2], "DM change inside a write window", offset=None)
-        run.clean(2, bursts[2].edges[2], f"{kind} lines at the full spread")
-        if kind == "write" and number in (1, 13):
-            run.violation(3, bursts[3].edges[0], "glitch inside a write window", lines_known=True)
-        if kind == "write" and number in (3, 11):
-            edges = bursts[3].edges
-            late = max(edges[1:], key=lambda t: t % 256)
-            for t in edges:
-                if t < late:
-                    memory.pulse(3, 7, t + 32, 24)
-            memory.pulse(3, 6, late + 2, 14)
-            run.violation(3, late, "glitch after more than four changes", lines_known=False)
-        k += 24
+    packet = stop + 46
+    for phase in range(LANES):
+        lane_of = [(role + phase) % LANES for role in range(LANES)]
+        writes = []
+        for role, lane in enumerate(lane_of):
+            write_window, read_window = role_windows.get(role, (window(20, 20), window(-32, 72)))
+            writes += [(lane_address(lane, WRITE_WINDOW), write_window),
+                       (lane_address(lane, READ_WINDOW), read_window)]
+        stimulus.configure(packet, writes)
+        memory.read_skew = [list(skews) for skews in random_skews[0]]
+        memory.write_skew = [list(skews) for skews in random_skews[1]]
+        for role, lane in enumerate(lane_of):
+            quiet = role in (0, 2)
+            memory.set_noise(lane, 256 * (packet + 20), 0 if quiet else 2)
+            memory.phase[lane] = {0: 8, 2: 1}.get(role)
+            memory.ramp[lane] = 8.0 if role == 0 else 16.0
+            if quiet:
+                memory.read_skew[lane] = [0.0] * 9
+                memory.write_skew[lane] = [0.0] * 9
+
+        bound, dm, spread, glitch = lane_of
+        k = memory.edge(256 * (packet + 52))
+        for number, (kind, distance, violates) in enumerate(bound_cases):
+            line = (number + 3 * phase) % 8
+            per_lane = {bound: {"duty": 96 / TCK, "moves": {(2, line): distance + 4}},
+                        spread: {"duty": 96 / TCK, "spread": 74.0 if kind == "write" else 28.0}}
+            if kind == "read":
+                per_lane[dm] = {"dm_toggle": True}
+            elif number in (1, 3):
+                per_lane[dm] = {"moves": {(2, 8): -6 if number == 1 else 4}}
+            if kind == "write" and number == 1:
+                per_lane[glitch] = {"pulses": [(5, 0, 2, 16)]}
+            if kind == "write" and number == 3:
+                per_lane[glitch] = {"dm_toggle": True}
+            bursts = memory.access(k, kind, 4, per_lane=per_lane)
+            edge = bursts[bound].edges[2]
+            side = "setup" if distance < 0 or (kind == "read" and distance < 40) else "hold"
+            note = f"{kind} transition {distance:+d} from the edge ({side} side)"
+            if violates:
+                run.violation(bound, edge, note, offset=distance)
+            else:
+                run.clean(bound, edge, note)
+            if kind == "read":
+                run.clean(dm, bursts[dm].edges[2], "DM toggling in a read")
+            elif number in (1, 3):
+                run.violation(dm, bursts[dm].edges[2], "DM change inside a write window", lines=0x100)
+            run.clean(spread, bursts[spread].edges[2], f"{kind} lines at the full spread")
+            if kind == "write" and number == 1:
+                run.violation(glitch, bursts[glitch].edges[0], "glitch inside a write window", lines_known=True)
+            if kind == "write" and number == 3:
+                late, starts = crowded_edge(bursts[glitch].edges)
+                for n in starts:
+                    memory.pulse(glitch, 7, 16 * n - 8, 16)
+                memory.pulse(glitch, 6, late + 2, 16)
+                run.violation(glitch, late, "glitch after more than four changes", lines_known=False)
+            k += 16
+        packet = clock_of(memory.ck[k]) + 44
+    memory.read_skew, memory.write_skew = random_skews
+
+    # A ringing strobe with four crossings in the first samples of a clock carries the fourth into the
+    # next record, and a write setup limit of 127 fine units makes that edge's window reach back into
+    # data record C - 2 of the next record
+    stimulus.configure(packet, [(BROADCAST + WRITE_WINDOW, window(127, 20))])
+    stop = oldest_record_cases(run, packet + 52)
+    assert stop < stimulus.length - 40, stop
     return run
+
+
+def oldest_record_cases(run, first):
+    """Per lane, a violation at named event 0 to 3 of the oldest data record a strobe record uses."""
+    memory = run.memory
+    for lane in range(LANES):
+        memory.set_noise(lane, 256 * (first - 8), 0)
+    k = memory.edge(256 * first)
+    for number in range(8):
+        while (memory.first_edge(k, "write", 0, 0) + 40) % 256 >= 64:
+            k += 1
+        ring = clock_of(memory.first_edge(k, "write", 0, 0) + 40)
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        memory.access(k, "write", 2, per_lane=per_lane)
+        count = number % 4
+        word = 0x1FF if number >= 4 else 0
+        for lane in range(LANES):
+            for j in range(12, 16):
+                memory.samples[lane][256 * (ring - 1) + 16 * j] = LOW
+            for j in range(16):
+                memory.samples[lane][256 * ring + 16 * j] = HIGH if j in (0, 2) else LOW
+            earlier = [2 + 2 * n for n in range(count)]
+            if count <= 1:
+                set_lines(memory, lane, 256 * (ring - 2) + 16 * 15 - 8, invert(word) if count == 0 else word)
+            for n, sample in enumerate(earlier):
+                value = invert(word) if n == count - 1 else (0x0AA if n % 2 else 0x155)
+                set_lines(memory, lane, 256 * (ring - 1) + 16 * sample - 8, value)
+            set_lines(memory, lane, 256 * (ring - 1) + 16 * (12 + number % 4) - 8, word)
+            run.violation(lane, 256 * ring + 40, f"event {count} of data record C - 2 at a carried edge",
+                          lines=0x1FF, edge=256 * ring + 40)
+            run.violation(lane, 256 * ring - 8, f"event {count} of data record C - 1", lines=0x1FF,
+                          edge=256 * ring - 8)
+        k += 8
+    return clock_of(memory.ck[k])
 
 
 def carried_edges(run):
@@ -716,16 +1040,17 @@ def strobe():
         memory.access(k, "write", 4, shift=shift, duty=duty)
         k += 11
     carried = carried_edges(run)
-    for index, (lane, edge) in enumerate(carried):
-        if index % 2 == 0:
-            memory.pulse(lane, index % 8, edge + 2, 20)
-            run.violation(lane, edge, "transition at a carried edge", carried=True)
+    for lane in range(LANES):
+        for index, edge in enumerate(edge for number, edge in carried if number == lane):
+            if index % 2 == 0:
+                memory.pulse(lane, (index + lane) % 8, edge + 2, 20)
+                run.violation(lane, edge, "transition at a carried edge", carried=True)
 
-    # Strobe glitches: three crossings and a glitch in one clock leave a crossing with no slot
+    # Strobe glitches: three crossings and a glitch in one clock leave a crossing with no slot. Every
+    # lane has a glitch to a low level and one to a high level.
     k += 6
-    glitches = []
-    for number in range(4):
-        lane = number
+    for number in range(8):
+        lane = number % LANES
         while (memory.first_edge(k, "write", lane, 0) % 256) > 60:
             k += 1
         per_lane = {lane: {"beats": hold_data(memory, lane)}}
@@ -733,48 +1058,128 @@ def strobe():
         edges = bursts[lane].edges
         clocks = [clock_of(t) for t in edges]
         first = next(i for i in range(len(edges) - 2) if clocks[i] == clocks[i + 2])
-        if number % 2 == 0:
+        if (number // LANES + lane) % 2 == 0:
             memory.strobe_glitch(lane, edges[first] + 34, 60, 24)
         else:
             memory.strobe_glitch(lane, edges[first + 1] + 34, 200, 24)
-        glitches.append((lane, edges[first]))
         run.unresolved(lane, edges[first], "strobe glitch")
         k += 12
 
-    # Seamless reads, seamless writes, and a read train that runs into a write
+    # Seamless reads, seamless writes, and a read train that runs into a write, with violations in the
+    # later bursts of every lane
     k += 6
     for kind in ("read", "write"):
+        offset = 50 if kind == "read" else 4
         for number in range(4):
-            per_lane = {}
-            if number:
-                lane = (number + (kind == "write")) % LANES
-                offset = 50 if kind == "read" else 4
-                per_lane[lane] = {"moves": {(number % 4, 3): offset}}
+            beats = {lane: (number + lane) % 4 for lane in range(LANES)}
+            planted = range(LANES) if number else []
+            per_lane = {lane: {"moves": {(beats[lane], (3 + lane) % 8): offset}} for lane in planted}
             bursts = memory.access(k, kind, 4, per_lane=per_lane)
-            if number:
-                run.violation(lane, bursts[lane].edges[number % 4], f"seamless {kind} {number + 1}")
+            for lane in planted:
+                run.violation(lane, bursts[lane].edges[beats[lane]], f"seamless {kind} {number + 1}")
             k += 2
         k += 12
     for number, kind in enumerate(("read", "read", "write", "write")):
-        lane = number
         offset = 50 if kind == "read" else 4
-        bursts = memory.access(k, kind, 4, per_lane={lane: {"moves": {(1, 5): offset}}})
-        run.violation(lane, bursts[lane].edges[1], f"{kind} in a read-to-write train")
+        beats = {lane: 1 + (number + lane) % 3 for lane in range(LANES)}
+        bursts = memory.access(k, kind, 4, per_lane={lane: {"moves": {(beats[lane], (5 + lane) % 8): offset}}
+                                                     for lane in range(LANES)})
+        for lane in range(LANES):
+            run.violation(lane, bursts[lane].edges[beats[lane]], f"{kind} in a read-to-write train")
         k += 2 if number != 1 else 4
+
+    # A glitch just after a rising edge, so that its rising crossing is the second or third of its clock
+    # at every sample, with crafted samples and a transition at it
+    stop = glitch_sweep(run, clock_of(memory.ck[k]) + 12, 24, Coverage(32))
+
+    # Preambles of each lane a little shorter and a little longer than its own PREAMBLE setting
+    stop = preamble_sweep(run, stop + 44, (18, 10, 21, 13), 24)
     stimulus.packet(n0 + 1100, STATUS_REQUEST, 0)
-    assert memory.ck[k] < 256 * (n0 + 1060)
+    assert stop < n0 + 1060, stop
     return run
 
 
+def glitch_sweep(run, first, count, coverage):
+    """Isolated BL2 writes on every lane, each with a glitch to a low level just after its rising edge. The
+    glitch's rising crossing has crafted samples and a transition inside its window. Returns the cycle
+    after the last burst."""
+    memory = run.memory
+    for lane in range(LANES):
+        memory.set_noise(lane, 256 * (first - 8), 0)
+        memory.ramp[lane] = 16.0
+    k = memory.edge(256 * first)
+    for number in range(count):
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        bursts = memory.access(k, "write", 2, per_lane=per_lane)
+        for lane, burst in bursts.items():
+            rise = burst.edges[0]
+            own = [math.ceil((rise + CROSSING_LAG) / 16)]
+            start, width = rise + 20, 36
+            m = math.ceil((start + width - 2 + 4 * (176 - LOW) / (HIGH - LOW)) / 16)
+            own.append(math.ceil((start - 2 + 4 * (HIGH - 80) / (HIGH - LOW)) / 16))
+            slot = sum(1 for n in own if n // 16 == m // 16 and n < m)
+            key = (lane, slot, m % 16, True)
+            _, (p, s, mask) = coverage.pair(key, True, previous_limit=80)
+            coverage.take_pair(key, mask)
+            memory.strobe_glitch(lane, start, p, width)
+            memory.samples[lane][16 * (m - 1)] = p
+            memory.samples[lane][16 * m] = s
+            edge = 16 * m - model.interpolate(p, s, True, 176, 80)
+            sample = math.ceil((edge + 4) / 16)
+            set_lines(memory, lane, 16 * sample - 8, invert(lane_word(memory, lane)))
+            run.violation(lane, edge, f"transition at a glitch crossing, slot {slot} at sample {m % 16}",
+                          lines=0x1FF, edge=edge)
+        k += 7
+    for lane in range(LANES):
+        memory.set_noise(lane, memory.ck[k] + 1024, 2)
+    return clock_of(memory.ck[k]) + 4
+
+
+def preamble_sweep(run, packet, lengths, count):
+    """Per-lane PREAMBLE settings and isolated writes whose preambles are two samples shorter, at every
+    sample phase, and then two samples longer. Only the longer ones start a train and are checked. The
+    first rising edge takes one to eight samples, so the preamble must hold over mid-level samples."""
+    stimulus, memory = run.stimulus, run.memory
+    stimulus.configure(packet, [(lane_address(lane, PREAMBLE), length) for lane, length in enumerate(lengths)])
+    k = memory.edge(256 * (packet + 52))
+    for number in range(count):
+        longer = number >= 16
+        beats = {lane: 1 + (number + lane) % 3 for lane in range(LANES)}
+        lead = 16.0 * (1 + (number + 3) % 8)
+        extra = (lead - 16) * (0.5 - (80 - LOW) / (HIGH - LOW))
+        per_lane = {lane: {"preamble": 16 * (length + (2 if longer else -2)) + 5 + extra, "lead": lead,
+                           "moves": {(beats[lane], (number + lane) % 8): 4}} for lane, length in enumerate(lengths)}
+        bursts = memory.access(k, "write", 4, per_lane=per_lane)
+        for lane in range(LANES):
+            edge = bursts[lane].edges[beats[lane]]
+            if longer:
+                run.violation(lane, edge, f"write after a preamble of {lengths[lane] + 2} samples")
+            else:
+                run.unchecked(lane, edge, f"write after a preamble of {lengths[lane] - 2} samples")
+        k += 7
+    return clock_of(memory.ck[k])
+
+
 def lpddr():
-    run = Run("lpddr", 900, seed=41)
+    run = Run("lpddr", 1010, seed=41)
     stimulus, memory = run.stimulus, run.memory
     memory.cas, memory.write_latency = 3, 1
     n0 = stimulus.reset(0, 4)
     stimulus.configure(n0, ddr2_setup(code=0, cas=3, write=1))
     quiet = 256 * (n0 + 420)
     resume = memory.run_clock(37.0, quiet)
-    resume = memory.run_clock(resume, resume + 8 * 96, 96)
+    # Three CK edges two to four samples apart in every second clock, for three READs with the third at
+    # samples 4 to 15
+    first_three = clock_of(resume) + 2
+    for number in range(24):
+        third = 4 + number % 12
+        step = 2 if third < 8 else 4
+        for sample in (third - 2 * step, third - step, third):
+            memory.ck.append(256 * (first_three + 2 * number) + 16 * sample - 2)
+            memory.ck_half.append(8 * step)
+    resume = memory.run_clock(256 * (first_three + 50), 256 * (first_three + 110))
+    second_fast = resume
+    resume = memory.run_clock(resume, resume + 116 * 256, 86)
     memory.run_clock(resume, 256 * (stimulus.length + 80))
 
     # BL2 reads on every CK edge; some clocks hold two commands
@@ -819,42 +1224,79 @@ def lpddr():
 
     assert own_clock_edges >= 2, own_clock_edges
 
-    # Three commands in one clock while CK runs at 96 fine units for eight cycles
-    k = memory.edge(quiet)
-    while memory.ck[k] % 256 > 48:
+    # CAS latency 6 with a read on every CK edge, so that a burst's own descriptor is the sixth or
+    # seventh newest when its edges are checked
+    change = clock_of(memory.ck[k]) + 48
+    stimulus.packet(change, LATENCY, latency(6, 1))
+    memory.cas = 6
+    k = memory.edge(256 * (change + 52))
+    for number in range(60):
+        per_lane = {}
+        if number % 2:
+            lane = (number // 2) % LANES
+            per_lane[lane] = {"moves": {(1, number % 8): 50}}
+        bursts = memory.access(k, "read", 2, per_lane=per_lane)
+        if per_lane:
+            run.violation(lane, bursts[lane].edges[1], f"read {number} with CL 6, descriptor deep in the list")
         k += 1
-    assert memory.ck[k + 2] - memory.ck[k] == 192
-    for index in range(k, k + 3):
-        memory.command(index, "read")
-    stimulus.packet(n0 + 470, STATUS_REQUEST, 0)
+    memory.cas = 3
+    change = clock_of(memory.ck[k]) + 50
+    stimulus.packet(change, LATENCY, latency(3, 1))
+    assert 256 * (change + 40) < quiet, change
+
+    # Three READs in each of 24 clocks, and later a READ on every CK edge while CK runs at 86 fine
+    # units, which puts three in almost every clock for 116 clocks, so that the top status shows more
+    # than 16 and then more than 128 commands dropped
+    for start, clocks, request in ((256 * first_three - 16, 48, first_three + 76),
+                                   (second_fast, 116, clock_of(second_fast) + 146)):
+        k = memory.edge(start)
+        while memory.ck[k] < start + 256 * clocks - 128:
+            memory.command(k, "read")
+            k += 1
+        stimulus.packet(request, STATUS_REQUEST, 0)
+    k -= 1
 
     # A write 258 clocks after those reads, with no command between: the reads are still among the
     # eight most recent descriptors, and a matcher that keeps only 8 bits of their clock would take
     # them for commands of two clocks before and check the write's edges with the read window
     decode = 16 * math.ceil(memory.ck[k] / 16)
     k = memory.edge(decode + 256 * 258 + 60 - TCK - TCK // 2)
-    bursts = memory.access(k, "write", 2, lanes=[0])
-    memory.pulse(0, 3, bursts[0].edges[0] + 48, 20)
-    run.clean(0, bursts[0].edges[0], "write 258 clocks after the last descriptors")
+    bursts = memory.access(k, "write", 2)
+    for lane in range(LANES):
+        memory.pulse(lane, 3, bursts[lane].edges[0] + 34, 16)
+        run.clean(lane, bursts[lane].edges[0], "write 258 clocks after the last descriptors")
     return run
 
 
 def deskew():
-    run = Run("deskew", 2050, seed=51)
+    run = Run("deskew", 2550, seed=51)
     stimulus, memory = run.stimulus, run.memory
     n0 = stimulus.reset(0, 4)
     memory.run_clock(37.0, 256 * (stimulus.length + 80))
 
-    # Probe delays at the ends of the range on different streams at once, each configured to match
+    # Probe delays at the ends of the range on different streams at once, and small ones that are not
+    # whole clocks on the others, each configured to match
     settings = [(("strobe", 0), lane_address(0, STROBE_DESKEW), 3500, 3500),
                 (("strobe", 1), lane_address(1, STROBE_DESKEW), -3520, -3520),
                 (("data", 2), lane_address(2, DATA_DESKEW), 220, 3520),
                 (("data", 3), lane_address(3, DATA_DESKEW), -220, -3520),
-                (("command",), COMMAND_DESKEW, 100, 1600)]
+                (("command",), COMMAND_DESKEW, 100, 1600),
+                (("strobe", 2), lane_address(2, STROBE_DESKEW), 40, 40),
+                (("strobe", 3), lane_address(3, STROBE_DESKEW), -72, -72),
+                (("data", 0), lane_address(0, DATA_DESKEW), 3, 48),
+                (("data", 1), lane_address(1, DATA_DESKEW), -5, -80)]
     for group, address, value, delay in settings:
         stimulus.set_delay(group, 0, delay)
     stimulus.configure(n0, ddr2_setup(code=1, extra=[(address, value) for _, address, value, _ in settings]))
     ddr2_traffic(run, 256 * (n0 + 70), 256 * (n0 + 720), 4, seed=52, plants=range(10, 200, 20))
+
+    # Idle words without a packet in mid-traffic, single and in pairs, while every stream has a
+    # fractional deskew and later while none has. A line that changes during the gap shows as a
+    # transition at the first sample after it, which can violate.
+    for time in (203, 204, 331, 462, 590, 1300, 1301, 1452):
+        stimulus.idle.add(n0 + time)
+        for lane in range(LANES):
+            run.allowed(lane, 256 * (n0 + time - 18), 256 * (n0 + time + 18), "records next to an idle word")
 
     # Lane 0's strobe probe is corrected to zero delay in mid-traffic
     change = n0 + 760
@@ -876,14 +1318,25 @@ def deskew():
     stimulus.packet(change, COMMAND_DESKEW, -100)
     stimulus.packet(change + 1, lane_address(2, STROBE_DESKEW), 1000)
     ddr2_traffic(run, 256 * (change + 24), 256 * (change + 330), 4, seed=55, plants=range(25, 110, 12))
+
+    # The command group alone sets the largest lateness, at the odd values 3 and 9 clocks
+    for number, samples in enumerate((56, 152)):
+        change = n0 + 2050 + 250 * number
+        stimulus.set_delay(("command",), change, 16 * samples)
+        stimulus.set_delay(("strobe", 2), change, 0)
+        stimulus.packet(change, COMMAND_DESKEW, samples)
+        if number == 0:
+            stimulus.packet(change + 1, lane_address(2, STROBE_DESKEW), 0)
+        ddr2_traffic(run, 256 * (change + 24), 256 * (change + 196), 4, seed=56 + number, plants=range(24, 110, 9))
     return run
 
 
 def config():
-    run = Run("config", 1150, seed=61)
+    run = Run("config", 1630, seed=61)
     stimulus, memory = run.stimulus, run.memory
     n0 = stimulus.reset(0, 4)
-    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    slow = memory.run_clock(37.0, 256 * (n0 + 1330))
+    memory.run_clock(slow, 256 * (stimulus.length + 80), 1000)
 
     # A packet in the first cycle after rst_n rises is not taken (the word of time 0 comes two cycles
     # later); it has a bad key, so the top status shows whether it was counted.
@@ -892,48 +1345,69 @@ def config():
     stimulus.packet(n0 + 30, CONTROL, 0, key=0xA5C3)
     stimulus.packet(n0 + 75, STATUS_REQUEST, 0)
 
-    # Lane 2's strobe reaches only 160, below its high threshold, until the threshold is lowered
-    memory.high[2] = 160
+    # Every lane's strobe reaches only 160, below its high threshold, until the threshold is lowered. Then
+    # every read window is narrowed, and the lanes are disabled and enabled again in two pairs.
+    every = range(LANES)
     changes = {
-        200: [(lane_address(1, READ_WINDOW), window(-60, 72))],
-        330: [(lane_address(2, THRESHOLD), thresholds(150, 80))],
-        460: [(lane_address(3, LANE_CONTROL), 0)],
-        600: [(lane_address(3, LANE_CONTROL), 1)],
-        720: [(CONTROL, 2)],
-        850: [(CONTROL, 1)],
-        980: [(CONTROL, 3)],
+        200: [(lane_address(lane, THRESHOLD), thresholds(150, 80)) for lane in every],
+        420: [(lane_address(lane, READ_WINDOW), window(-60, 72)) for lane in every],
+        550: [(lane_address(lane, LANE_CONTROL), 0) for lane in (0, 2)],
+        650: [(lane_address(lane, LANE_CONTROL), lane in (0, 2)) for lane in every],
+        750: [(lane_address(lane, LANE_CONTROL), 1) for lane in (1, 3)],
+        880: [(CONTROL, 2)],
+        1010: [(CONTROL, 1)],
+        1140: [(CONTROL, 3)],
     }
     for time, writes in changes.items():
         stimulus.configure(n0 + time, writes)
+    disabled = {0: (550, 650), 2: (550, 650), 1: (650, 750), 3: (650, 750)}
 
     def quiet(time):
         now = clock_of(time) - n0
-        return any(change - 48 <= now <= change + 48 for change in changes) or now < 130
+        return any(change - 48 <= now <= change + len(writes) + 48 for change, writes in changes.items()) or now < 130
 
     def plant(count, kind, time):
         lane = count % LANES
         if count % 3 or quiet(time):
             return {}, None
         now = clock_of(time) - n0
-        if lane == 1 and kind == "read":
-            offset = 46
-        else:
-            offset = 6 if kind == "write" else 50
+        offset = 46 if kind == "read" else 6
         beat = 1 + count % 3
 
         def after(bursts):
             edge = bursts[lane].edges[beat]
-            if lane == 1 and kind == "read" and now > 200:
-                run.clean(lane, edge, "read transition before the new setup limit")
-            elif lane == 2 and now < 330:
+            first, last = disabled[lane]
+            if now < 200:
                 pass
-            elif lane == 3 and 460 - 40 <= now <= 600 + 48:
+            elif kind == "read" and now > 420:
+                run.clean(lane, edge, "read transition before the new setup limit")
+            elif first - 40 <= now <= last + 48:
                 pass
             else:
                 run.violation(lane, edge, f"{kind} access {count} in lane {lane}")
         return {lane: {"moves": {(beat, count % 8): offset}}}, after
 
-    ddr2_traffic(run, 256 * (n0 + 100), 256 * (n0 + 1100), 4, seed=62, plants=plant)
+    for lane in every:
+        memory.high[lane] = 160
+    _, quiet_time = ddr2_traffic(run, 256 * (n0 + 100), 256 * (n0 + 196), 4, seed=62, plants=plant)
+    for lane in every:
+        memory.high[lane] = HIGH
+    ddr2_traffic(run, quiet_time + 2 * TCK, 256 * (n0 + 1290), 4, seed=63, plants=plant)
+
+    # A slow bus, CK at 1000 fine units (28.4 ns) with the largest CAS latency of 15 CK, so that a read
+    # burst starts 938 samples (59 clocks) after its command
+    stimulus.configure(n0 + 1335, [(CK_PERIOD, 1000), (BROADCAST + LANE_CK_PERIOD, 1000), (LATENCY, latency(15, 5)),
+                                   (BROADCAST + READ_WINDOW, window(-32, 72))])
+    memory.period, memory.cas = 1000, 15
+    k = memory.edge(256 * (n0 + 1390))
+    for number in range(8):
+        beats = {lane: 1 + (number + lane) % 3 for lane in range(LANES)}
+        bursts = memory.access(k, "read", 4, per_lane={lane: {"moves": {(beats[lane], (number + lane) % 8): 50}}
+                                                       for lane in range(LANES)})
+        for lane in range(LANES):
+            run.violation(lane, bursts[lane].edges[beats[lane]], "read starting 59 clocks after its command")
+        k += 3 + number % 2
+    assert memory.ck[k] + 16 * 1000 < 256 * (stimulus.length - 40)
     return run
 
 
