@@ -273,3 +273,21 @@ One limit of the specification shows in the runs without being tested as a
 fault. An LPDDR read strobe that trails CK by the
 2 ns to 6 ns that tDQSCK allows falls outside a descriptor's margin of a quarter
 CK, so the runs keep tDQSCK small.
+
+Mutants
+-------
+
+signoff's mutants check catches 30 of the 30 mutants it draws over all modules
+and 20 of the 20 in control logic. A second draw (``--seed 2``) caught 27 of 30
+and 17 of 20, and its survivors show what the runs still miss:
+
+- a register without reset whose value shows on ``rec_data_o`` only in cycles
+  without ``rec_valid_o``, which the interface leaves open;
+- the descriptor list's clock field, which matters only after the matcher
+  time steps back, and that is always blanked;
+- a wrongly named event 3 in record ``C - 2``, whose sample 0 no window
+  reaches;
+- bit 10 of the loss counter, which needs a stall of over 1,000 cycles;
+- the crossing counter of the edge finder with five or more crossings in a
+  clock at particular splits;
+- one control mutant in the preamble's low run that was not analysed.
