@@ -83,10 +83,11 @@ delay at the slow corner is about 0.45 ns with derate, and the last transport
 register may stand up to about 1 mm from the lane pin, which takes about 1.5 ns
 with repeaters on Metal5. That leaves the top more than 1.5 ns for its clock
 skew against the lane. Inside the lane the sample and configuration inputs go
-straight into a register, so 3.05 ns covers the port buffer, up to 700 um of
-wire to the middle band and the setup time. ``dsc_blank_i`` is the exception:
-it passes about seven gates of the matcher before its register, which the
-first placed lane met only after setup repair.
+straight into a register, so 3.05 ns covers the port buffer, up to about 1,000
+um of wire to the band that holds the register, and the setup time. In the
+placed lane the configuration inputs keep 0.32 ns of it. ``dsc_blank_i`` is the
+exception: it passes about seven gates of the matcher before its register,
+which the first placed lane met only after setup repair.
 
 The reset is asserted and released by the top's synchronizer on a clock edge,
 so ``rst_n`` is timed like data (recovery and removal). The top spreads it to
@@ -128,11 +129,12 @@ register, setup included. The lane keeps the rest.
      - 3.55
      - the top's scan output path
 
-Every ``vio_`` output comes from a register of the matcher in the middle band.
-Its path runs up a side channel to the north edge, about 700 um, which takes
-about 1.2 ns after a clock-to-output delay of 0.45 ns, well inside 3.55 ns. The
-top gets 3.50 ns for up to 1 mm of wire and the setup time of its register. The
-load of 20 fF stands for about 100 um of top wiring and one buffer input.
+Every ``vio_`` output comes from a register of the matcher in the data band or
+the north band. Its path runs north through open rows to the pins, and in the
+placed lane it arrives 1.85 ns after the clock at the latest, well inside 3.55
+ns. The top gets 3.50 ns for up to 1 mm of wire and the setup time of its
+register. The load of 20 fF stands for about 100 um of top wiring and one
+buffer input.
 
 Hold
 ----

@@ -7,123 +7,168 @@ Partition
 The lane ``trig_lane`` is one hardened block that the top places four times,
 lanes 1 and 3 flipped about the vertical axis. It is 889.92 um wide and
 1409.94 um tall, with all its signal pins on the north edge and its supply
-pins on TopMetal1. Its four SRAMs lie as full-width rows across the lane and
-split it into three logic bands, each faced by the pins of the macros that
-serve it. The floorplan script finds every object by query and derives the
-sizes below from the netlist.
+pins on TopMetal1. One SRAM lies flat along the south edge and the other three
+stand upright on it, so that all three data macros face one logic band and no
+macro stands between two parts of the logic that talk to each other. The
+floorplan script finds every object by query and derives the sizes below from
+the netlist.
 
-Bands and macros
+Macros and bands
 ~~~~~~~~~~~~~~~~
 
-An SRAM has all its signal pins on its south edge in orientation R0, so MX
-turns them north. A macro is 784.48 um wide, so a signal cannot cross its row
-except in the side channels next to it: Metal1 and Metal3 are blocked over it,
-Metal2 has no free column, and the gaps in its Metal4 obstruction hold its
-own supply pins.
+An SRAM has all its signal pins on one long edge, the south edge in
+orientation R0. MX turns them north, R90 east and R270 west. The global router
+gives a macro no capacity on any layer, Metal5 included, so every macro is a
+wall that a net has to go round. The detailed router follows its guides.
 
-.. list-table::
+.. list-table:: Macros, west to east
    :header-rows: 1
-   :widths: 18 12 18 52
+   :widths: 18 10 24 14 34
 
-   * - Row, south to north
-     - Height (um)
-     - Macro or band
-     - Content
-   * - South slot
-     - 75.60
-     - ``u_data_ram2``, MX
-     - pins face the south band
-   * - South band
-     - 37.80
-     - logic
-     - port registers of ``u_data_ram2`` and its tie cells
-   * - Middle slot
-     - 75.60
-     - ``u_data_ram1``, MX
-     - pins face the middle band
-   * - Middle band
-     - 423.36
-     - logic
-     - matcher, data queue
-   * - Pair slot
-     - 147.42
-     - ``u_data_ram0``, R0, below ``u_strobe_ram``, MX
-     - back to back, pins face the middle and the north band
+   * - Macro
+     - Orientation
+     - Place (um)
+     - Pins face
+     - Logic it serves
+   * - ``u_data_ram0``
+     - MX
+     - x 52.72 to 837.20, y 7.46 to 71.82
+     - north
+     - data band, from below
+   * - ``u_strobe_ram``
+     - R270
+     - x 126.48 to 190.84, y 100.20 to 884.68
+     - west
+     - strobe band
+   * - ``u_data_ram1``
+     - R90
+     - x 194.88 to 259.24, y 100.20 to 884.68
+     - east
+     - data band
+   * - ``u_data_ram2``
+     - R270
+     - x 808.32 to 872.68, y 100.20 to 884.68
+     - west
+     - data band
+
+.. list-table:: Logic bands
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Band
+     - Extent (um)
+     - Content, as the placer left it
+   * - Strobe band
+     - x 0 to 118.80, y 98.28 to 888.30
+     - strobe queue, part of the edge finder
+   * - Data band
+     - x 266.92 to 800.64, y 79.38 to 888.30
+     - data queue, two thirds of the matcher, lane registers of the record
+       select
+   * - Channel
+     - full width, y 79.38 to 98.28
+     - nets of the flat macro's pins that lie under the columns
    * - North band
-     - 642.60
-     - logic
-     - input and lane registers, edge finder, interpolators, preamble, data
-       encoder, strobe queue, pins
+     - full width, y 888.30 to 1406.16
+     - input and lane registers, edge finder, data encoder, a third of the
+       matcher, pins
 
-The strobe queue has an address of its own, taken from ``dsc_time_i``, and is
-fed by the edge finder, so the strobe macro faces the north band. The data
-queue drives one address and one write word into all three data macros and
-hands the matcher a 192-bit read word, so it sits in the middle band with the
-matcher, faced by two of its macros. The third data macro faces the south band.
-Its read data arrive 5.3 ns after the clock at the slow corner and go straight
-into registers at its pins, which is what the south band is for.
+The data queue drives one address and one write word into all three data
+macros and hands the matcher a 192-bit read word. With the three data macros
+round one band, none of these nets meets a macro on its way. The strobe queue
+has its own address and is fed by the edge finder in the north band, so the
+strobe macro faces a band of its own at the lane's west edge, under the sample
+pins. That band is open to the north, and its nets run straight up beside the
+columns. The flat macro's data pins spread over its whole length, so about a
+quarter of them lie under the strobe band and the columns. The five rows of
+the channel carry them to the data band.
 
-We first let ``u_data_ram0`` face the north band with the strobe macro below it.
-That put the data queue's write word, read word and address across the stacked
-macros as well, and the placer split the matcher and the edge finder across the
-row. The pair row then had 383 crossing nets, against 296 with the order above.
+Every read data bit arrives 5.3 ns after the clock at the slow corner and goes
+straight into a register at the macro's pins, which the placer puts in the
+band that the pins face.
 
-The band heights follow the cell area of the modules in each band, after scan
-replacement: 267,827 um2 north and 176,011 um2 middle. The south band takes ten
-rows, more than twice the area of its port registers.
+How the arrangement was chosen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first lanes had all four SRAMs as rows across the full width, in three
+slots that split the logic into north, middle and south bands. Every net
+between two bands had to pass a side channel of 52.72 um next to the macros.
+The placer's wirelength ignores the detour through a channel, so it split the
+matcher, the data encoder and the edge finder across the rows, and 296 nets
+crossed the pair of macros. The global router took most of them straight over
+a macro, where the detailed router cannot follow. Wider channels would have
+cost lane width that the top does not have.
+
+Turned upright, a macro blocks nothing north of its end, and logic can flow
+past it. Four columns with a pair in the middle still split the data path in
+two, since one band could face only two macros. The column next to the pair
+then saw about 235 nets cross, and a port band between the pair and the east
+column left 150 nets of overflow on the pair. The arrangement above needs no
+net to cross a macro. The nets that join the strobe band and the north band
+go round the north end of the columns, and the global router finds that way
+because it is straight.
+
+.. list-table:: Arrangements after placement, global route with no capacity over macros
+   :header-rows: 1
+   :widths: 40 20 14 14 12
+
+   * - Arrangement
+     - Nets with pins on both sides of a macro
+     - Overflow
+     - Over macros
+     - Setup WNS (ns)
+   * - Three rows, ``u_data_ram0`` facing north
+     - 383 and 182
+     - 8,060
+     - n/a
+     - -0.921
+   * - Three rows, ``u_strobe_ram`` facing north
+     - 296 and 154
+     - 3,556
+     - 3,273
+     - +0.015
+   * - Four columns, pair in the middle
+     - 235 and 131
+     - 704
+     - 587
+     - +0.015
+   * - Four columns, pair next to a port band
+     - 177 and 151
+     - 150
+     - 150
+     - 0.000
+   * - One flat macro, three columns
+     - 0 across, 140 and 120 round the column ends
+     - 0
+     - 0
+     - +0.025
+
+Global placement of upright macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global placer turns a macro's pin offsets about the centre of the unturned
+master and adds them to the corner of the turned outline. For an SRAM in R90 or
+R270 it therefore sees every pin 360 um east and 360 um south of its place,
+and the first column lane had its tie cells and port registers there. While
+global placement runs, each signal pin of an upright macro hands its net to a
+fixed inverter on the pin, and the macro takes the net back afterwards. The
+stand-ins never reach the database of a later step.
 
 Keep-outs
 ~~~~~~~~~
 
-Each macro sits in a slot of whole rows across the full width of the lane. A
-slot has no rows, so no cell, rail or rail via lands in it, and a hard
-placement blockage marks it. The slot leaves 7.56 um (two rows) between the pin
-edge and the first row of the band, for the escape of about 340 pins on Metal2. On
-the back side the rounding to whole rows leaves 3.68 um, and the two macros of
-the pair stand 3.58 um apart.
-
-Side channels
-~~~~~~~~~~~~~
-
-Every net with pins on both sides of a macro row runs in the side channels, on
-Metal2 and Metal4, which run north to south with a pitch of 0.48 um. We size
-the channels so that the crossing nets use at most 70% of those tracks, which
-leaves the rest for the nets that enter the channels from the bands and for
-the router's detours. Two layers at 70% carry 2.92 nets per um of channel.
-
-.. list-table:: Nets crossing each macro row, placed lane
-   :header-rows: 1
-
-   * - Macro row
-     - Crossing nets
-     - Channel width needed (um)
-   * - Pair slot, ``u_data_ram0`` and ``u_strobe_ram``
-     - 296
-     - 101.5
-   * - Middle slot, ``u_data_ram1``
-     - 154
-     - 52.8
-   * - South slot, ``u_data_ram2``
-     - 0
-     - 0
-
-The pair row sets the width. The architecture estimated about 250 nets and a
-lane near 880 um. The placed lane has 296, so the two channels are 52.72 um
-each, 109 tracks per layer and 305 nets at 70%, and the lane is 889.92 um wide.
-The crossing count comes from the placed netlist, and the check of the placed
-lane holds it to the channel capacity.
-
-The placer does not cut the lane at the module boundaries that the bands
-suggest. Of the 296 nets, 248 run inside the matcher (92), the data encoder
-(85) and the edge finder (71), which it splits across the row where fewer wires
-cross than at the 96-bit data record or the 64-bit strobe word. Its wirelength
-ignores the detour through a channel, so a split of this kind costs more wire
-than the placement shows.
+The flat macro sits in a slot of whole rows across the full width, with
+7.56 um between its pin edge and the first row of the channel. Each column has
+a hard placement blockage over itself, 7.68 um on its pin side for the escape
+of its pins, and 1.92 um on its back. The strobe macro and ``u_data_ram1``
+stand back to back 4.04 um apart. The 17 um east of ``u_data_ram2`` would
+carry no supply strap, so its keep-out reaches the lane's edge. Rows are cut
+round every keep-out, so that no cell, rail or rail via lands in one.
 
 Outline
 ~~~~~~~
 
-The width is the macro width plus the two channels, rounded up to a multiple of
+The width of 889.92 um stays as the top's floorplan has it, a multiple of
 0.96 um. The height follows from a starting utilization of 52% (cells after
 scan replacement without the ABC buffers, and macros, over the core). The core
 stands one row and one site inside the die, so that no rail reaches the lane's
@@ -136,10 +181,9 @@ Pins
 All 401 signal pins lie on the north edge, west to east in data-flow order:
 ``smp_strobe_i``, ``smp_data_i``, ``smp_valid_i`` and ``smp_time_i`` above the
 edge finder and encoder, then ``dsc_``, ``cfg_``, ``vio_``, ``scan_en``,
-``test_mode``, ``scan_in``, ``scan_out``, ``clk`` and ``rst_n`` at the east end,
-next to the east channel that leads to the matcher. Bits follow in ascending
-order. Pins stand 1.92 um apart and alternate between Metal4 and Metal2, with
-9.6 um between groups, from 19.2 um to 835.2 um.
+``test_mode``, ``scan_in``, ``scan_out``, ``clk`` and ``rst_n`` at the east end.
+Bits follow in ascending order. Pins stand 1.92 um apart and alternate between
+Metal4 and Metal2, with 9.6 um between groups, from 19.2 um to 835.2 um.
 
 Every pin lies on a multiple of 0.96 um from the lane's west edge, and the
 width is a multiple of 0.96 um too. A copy flipped about the vertical axis at a
@@ -152,13 +196,21 @@ Power grid
 ~~~~~~~~~~
 
 Metal1 rails (0.44 um) follow the rows. TopMetal1 straps of 2.2 um run north to
-south every 75.6 um for each supply, VDD and VSS 7.2 um apart, and carry the
+south every 37.8 um for each supply, VDD and VSS 7.2 um apart, and carry the
 lane's supply pins, which the top joins from TopMetal2. The rails reach
-TopMetal1 through stacked vias. Over each SRAM, Metal5 straps of 2.0 um every
-12 um for each supply cross the macro's Metal4 pins (``VDD!``, ``VDDARRAY!``,
-``VSS!``), which run north to south, ``VDD!`` at one end of the macro and
-``VDDARRAY!`` at the other, and join TopMetal1 where they cross it. Outside the
-SRAMs Metal5 is left to signals.
+TopMetal1 through stacked vias.
+
+The SRAM supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are strips on Metal4
+across the macro's short side, ``VDD!`` over one part of it and ``VDDARRAY!``
+over the other. On the flat macro they run north to south, so Metal5 straps of
+2.0 um every 12 um for each supply cross them and join TopMetal1 where they
+cross it. On an upright macro they run east to west under the TopMetal1 straps,
+which reach them through stacked vias. The straps stand at half the pitch of
+the first lanes so that a VDD strap crosses each part of every column. The
+macro step places each column where that holds, which widened the strobe band
+from 90 um to 118.8 um, and the check of the placed lane confirms a via on every
+supply pin of every macro. Outside the flat macro, Metal5 carries only
+signals.
 
 Scan
 ~~~~
@@ -171,3 +223,226 @@ synchronizer, so no chain can end on one.
 
 Top
 ---
+
+The top ``ephraim_trig`` is 3640.32 um wide and 1820.16 um tall, twice as wide
+as tall. Its width is four lanes, three channels of 20.16 um and an edge of
+10.08 um on each side, rounded up to a multiple of 0.96 um. The flow reads the
+lane's width from its LEF, so a new lane outline moves the whole floorplan. The
+core lies one edge inside the die, and its rows start at 11.34 um, the first
+whole row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Place
+   * - Lane row, ``u_lane0`` to ``u_lane3`` from west to east
+     - y from 11.34 to 1421.28 um, channels of 20.16 um between lanes
+   * - Strip with the top's logic
+     - y from 1421.28 to 1806.84 um, 385.56 um tall
+   * - ``u_desc_ram``, MX
+     - x from 2825.28 to 3609.76 um, y from 1591.38 to 1655.74 um
+   * - Signal pins
+     - north edge, Metal4
+
+Lanes
+~~~~~
+
+The four lanes stand in a row along the south edge of the core, lane 0 at the
+west. Lanes 1 and 3 are flipped about the vertical axis (MY). The floorplan
+script finds the lanes by their master, takes each number from the instance
+name and stops unless it finds four. The channels get no rows, because rows
+narrower than 40 um are dropped, so no cell lands in them. Each carries a pair
+of supply straps and nothing else. Rows keep 10.08 um from the side of a lane
+and 11.34 um from its pin edge, which leaves room for the escape of its 401
+pins.
+
+Strip
+~~~~~
+
+The strip above the lanes holds all of the top's logic. Pin registers sit
+under their pins, each lane's transport registers above that lane's pins, and
+the command decoder, descriptor queue, combiner and link at the east end, next
+to the command channels and the outputs. The placer finds these places from
+the pins and the lanes, without regions or fences. The cells fill 39% of the
+strip's rows, since the height of the strip follows from the lanes and the 2:1
+outline rather than from the top's own area.
+
+The descriptor SRAM lies at the east end of the strip, 20.16 um from the
+core's east edge and 151.2 um below its north edge. Mirrored about the
+horizontal axis, its pins face north to the command decoder and the
+descriptor queue between the macro and the pins. It stands over lane 3, whose
+pins are therefore under it. Lane 3's inputs reach them round the west end of
+the macro and through the 170 um band below it. All of the top's remaining
+congestion lies at the macro, over it and in that band. With the macro 30 um
+closer to the pins, the overflow over it grew fivefold (run record
+``top_sram_band``).
+
+Pins
+~~~~
+
+All 1,427 signal pins lie on the north edge, on Metal4, 0.2 um by 1.0 um, on
+the 0.48 um track grid. The pin script places them in runs from west to east,
+in the front end's order, with bits ascending in each run. A lane's data run is
+centred over that lane's ``smp_data_i`` pins wherever the runs on either side
+leave room.
+
+.. list-table:: Pin runs, placed top
+   :header-rows: 1
+   :widths: 48 12 40
+
+   * - Ports
+     - Pitch (um)
+     - x (um)
+   * - ``fe_valid_i``, ``fe_cfg_i``
+     - 1.92
+     - 20.16 to 22.08
+   * - ``fe_ana_i``, analog channels 0 to 3
+     - 0.96
+     - 26.88 to 517.44
+   * - ``fe_dig_i`` channels 0 to 8, lane 0
+     - 1.92
+     - 522.24 to 796.80
+   * - ``scan_in`` and ``scan_out`` 0 to 3 and 16
+     - 1.92
+     - 801.60 to 818.88
+   * - ``fe_dig_i`` channels 9 to 17, lane 1
+     - 1.92
+     - 1270.56 to 1545.12
+   * - ``scan_in`` and ``scan_out`` 4 to 7 and 17
+     - 1.92
+     - 1549.92 to 1567.20
+   * - ``rst_n``, ``scan_en``, ``clk``, ``test_mode``
+     - 3.84
+     - 1814.40 to 1825.92
+   * - ``fe_dig_i`` channels 18 to 26, lane 2
+     - 1.92
+     - 2095.20 to 2369.76
+   * - ``scan_in`` and ``scan_out`` 8 to 11 and 18
+     - 1.92
+     - 2374.56 to 2391.84
+   * - ``fe_dig_i`` channels 27 to 35, lane 3
+     - 1.92
+     - 3029.76 to 3304.32
+   * - ``scan_in`` and ``scan_out`` 12 to 15 and 19
+     - 1.92
+     - 3309.12 to 3326.40
+   * - ``fe_dig_i`` channels 36 to 47, command group
+     - 0.96
+     - 3331.20 to 3514.56
+   * - ``trig_o``, ``trig_time_o``, ``rec_valid_o``, ``rec_data_o``,
+       ``rec_link_o``
+     - 0.96
+     - 3519.36 to 3613.44
+   * - ``rec_credit_i``, ``rec_ready_i``
+     - 1.92
+     - 3618.24 to 3620.16
+
+The data runs of lanes 1 and 2 lie exactly over their data pins. The 512
+analog pins fill the west end up to 517 um, so lane 0's run starts 247 um east
+of its data pins. At the east end the command group, the outputs and the link
+inputs need 293 pins, so lane 3's run is pulled 61 um west of its pins. In a
+flipped lane the data pins run from east to west, against the front end's
+order, so only a run as a whole lies over its pins.
+
+``fe_valid_i`` and ``fe_cfg_i`` enter at the west end, next to analog channel
+0, which carries the configuration packets. The clock, the reset and the test
+controls reach every register and enter at the middle of the die. Each lane's
+scan pins follow its data run, together with the top chain that runs through
+the strip above that lane. The link's inputs follow the outputs.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 42
+
+   * - Layer
+     - Width (um)
+     - Pitch per supply (um)
+     - Place
+   * - Metal1
+     - 0.44
+     - one row
+     - rails on the strip's rows
+   * - TopMetal1
+     - 2.2
+     - 75.6
+     - straps across the strip, stopped at the lanes
+   * - TopMetal1
+     - 2.2, a pair 4.0 apart
+     - one pair a channel
+     - the full height of the three channels
+   * - TopMetal2
+     - 5.0
+     - 75.6
+     - across the whole die, the supply pins
+   * - Metal5
+     - 2.0
+     - 8.0
+     - over the SRAM, across its Metal4 pins
+
+The rails reach TopMetal1 through stacked vias, and TopMetal1 reaches TopMetal2
+where the two cross. Over a lane the top's TopMetal2 straps cross the lane's
+TopMetal1 supply pins and join them with vias, which is all that the lanes'
+macro grid adds. The strip's TopMetal1 straps stop at the lanes, whose own
+pins fill that layer there. Without the pairs in the channels the strip and
+the lanes would be two separate networks that meet only in the package (run
+record ``top_supply_islands``). TopMetal2 carries the supplies and nothing
+else. Over the SRAM, Metal5 straps join its ``VDD!``, ``VDDARRAY!`` and
+``VSS!`` pins to the strip's TopMetal1 straps above the macro.
+
+Scan
+~~~~
+
+Every flop of the top is replaced by its scan twin after the floorplan, with
+its shift enable on ``scan_en``. The two flops of the reset synchronizer stay
+as they are: ``test_mode`` bypasses them, so a chain through them would test
+nothing, and no chain can end on the synchronizer's first stage. After global
+placement the flow stitches chains 16 to 19 by location, each through a
+quarter of the top's flops from west to east, in stripes of 60 um that it runs
+down and up in turn. A buffer drives each ``scan_out``. Each chain holds 1,486
+flops.
+
+Layers
+~~~~~~
+
+Top signals use Metal2 to TopMetal1. Global routing keeps 65% of Metal2 free
+for the cells' pin access, 50% of Metal3 and 15% of the layers above. Tracks on
+Metal1 to Metal5 follow the 0.48 um site width and the 0.42 um row pitch.
+
+Results after placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures rest on the lane's placed abstract, at the slow corner for setup
+and the fast corner for hold, with scan, the clock gates, 5% derates and the
+clock uncertainty, ideal clocks and parasitics estimated from placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Top's own logic after synthesis, without buffers and ties
+     - 15,324 cells
+   * - All cells after synthesis, with 1,013 buffers, 2 ties and 5 macros
+     - 16,344 cells
+   * - Placed standard cells
+     - 20,237, 502,759 um2
+   * - Setup WNS after global placement
+     - +0.464 ns
+   * - Setup WNS and TNS after placement
+     - +0.417 ns, 0.000 ns
+   * - Hold, ideal clocks
+     - -0.631 ns, at the SRAM's data inputs at the slow corner
+   * - Global route overflow, ten iterations
+     - 141
+
+``make check-top`` holds the placed top to this floorplan with
+``scripts/check_floorplan_top.tcl``: the outline, the lanes' row, order,
+channels and orientation, the strip, the SRAM, the side and order of every
+pin, each lane's data run over that lane, the layers and the top's four
+chains.

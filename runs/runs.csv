@@ -6,3 +6,13 @@ lane_band_return,trig_lane,detailed_place,-23.107,-6242.413,-0.504,297743,n/a,68
 lane_wide_channels,trig_lane,detailed_place,-0.671,-1.413,-0.486,3599,n/a,682665,lane RTL of a778e23
 lane_setup_repair,trig_lane,global_place,-0.290,-1.000,n/a,n/a,n/a,n/a,lane RTL of a778e23
 lane_setup_repair,trig_lane,detailed_place,0.015,0.000,-0.488,3556,n/a,682382,lane RTL of a778e23
+top_sram_views,ephraim_trig,global_place,n/a,n/a,n/a,n/a,n/a,n/a,top RTL before ddef608 (working tree) and an early lane abstract
+top_scan_enable,ephraim_trig,detailed_place,-1.631,-510.166,-0.612,90,n/a,n/a,top RTL before ddef608 (working tree) and an early lane abstract
+top_sram_band,ephraim_trig,detailed_place,-0.244,-7.982,-0.640,482,n/a,n/a,top RTL between ddef608 and a778e23 (working tree) and an early lane abstract
+top_supply_islands,ephraim_trig,detailed_place,-0.040,-0.314,-0.626,50,n/a,n/a,top RTL and lane abstract of a778e23
+top_place,ephraim_trig,global_place,0.464,0.000,n/a,n/a,n/a,n/a,top RTL and lane abstract of 6dd3f7b
+top_place,ephraim_trig,detailed_place,0.417,0.000,-0.631,141,n/a,553248,top RTL and lane abstract of 6dd3f7b
+lane_upright_columns,trig_lane,detailed_place,-0.017,-0.038,-0.427,3580,n/a,n/a,lane RTL of a778e23
+lane_upright_columns,trig_lane,detailed_place,0.015,0.000,-0.458,704,n/a,693064,lane RTL of a778e23 (stand-in pins)
+lane_port_band,trig_lane,detailed_place,0.000,0.000,-0.455,150,n/a,685289,lane RTL of a778e23
+lane_flat_data_ram0,trig_lane,detailed_place,0.025,0.000,-0.456,0,n/a,683313,lane RTL of a778e23

@@ -1,6 +1,6 @@
 # CI check of the placed lane against the floorplan and scan targets
 
-foreach name {LANE_ODB LANE_CONFIG} {
+foreach name {LANE_ODB LANE_CONFIG LANE_REPORT} {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         puts "check_floorplan_lane: FAIL, $name is not set or not readable"
         exit 1
@@ -20,6 +20,7 @@ set utilization_tolerance 1.0
 set utilization_ceiling 62.0
 set pin_keepout 7.56
 set channel_track_share 0.70
+set overflow_limit 50
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set pin_layers {Metal2 Metal4}
 set supply_pin_layer TopMetal1
@@ -103,51 +104,75 @@ foreach macro $macros {
 
     # The edge that holds the signal pins faces a band of cell rows, not the
     # die's edge or another macro
-    set pin_y 0.0
+    set sum_x 0.0
+    set sum_y 0.0
     set pin_count 0
     foreach iterm [$macro getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach shape [$mpin getGeometry] {
-                set pin_y [expr {$pin_y + ([$shape yMin] + [$shape yMax]) / 2.0}]
-                incr pin_count
-            }
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr pin_count
         }
     }
     if {$pin_count == 0} {
         fail "macro $name has no signal pins"
         continue
     }
-    set master_middle [expr {[[$macro getMaster] getHeight] / 2.0}]
-    set pins_north [expr {($pin_y / $pin_count > $master_middle) != ([$macro getOrient] in {MX R180})}]
+    set dx [expr {$sum_x / $pin_count - ([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {$sum_y / $pin_count - ([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($dx) / [$box getDX] > abs($dy) / [$box getDY]} {
+        set side [expr {$dx > 0 ? "east" : "west"}]
+    } else {
+        set side [expr {$dy > 0 ? "north" : "south"}]
+    }
     set reach [expr {round(($pin_keepout + 2 * 3.78) * $dbu)}]
     set facing 0
     foreach row [$block getRows] {
         set row_box [$row getBBox]
-        if {[$row_box xMin] >= [$box xMax] || [$row_box xMax] <= [$box xMin]} continue
-        if {$pins_north && [$row_box yMin] >= [$box yMax] && [$row_box yMin] <= [$box yMax] + $reach} {
-            set facing 1
+        switch $side {
+            north {
+                set near [expr {[$row_box yMin] >= [$box yMax] && [$row_box yMin] <= [$box yMax] + $reach}]
+                set beside [expr {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]}]
+            }
+            south {
+                set near [expr {[$row_box yMax] <= [$box yMin] && [$row_box yMax] >= [$box yMin] - $reach}]
+                set beside [expr {[$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]}]
+            }
+            east {
+                set near [expr {[$row_box xMin] >= [$box xMax] && [$row_box xMin] <= [$box xMax] + $reach}]
+                set beside [expr {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]}]
+            }
+            west {
+                set near [expr {[$row_box xMax] <= [$box xMin] && [$row_box xMax] >= [$box xMin] - $reach}]
+                set beside [expr {[$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]}]
+            }
         }
-        if {!$pins_north && [$row_box yMax] <= [$box yMin] && [$row_box yMax] >= [$box yMin] - $reach} {
+        if {$near && $beside} {
             set facing 1
         }
     }
-    puts "macro $name [$macro getOrient], pins face [expr {$pins_north ? "north" : "south"}]"
+    puts "macro $name [$macro getOrient], pins face $side"
     if {!$facing} {
         fail "macro $name in [$macro getOrient] faces no band of cell rows with its pins"
     }
 
-    # A keep-out covers the macro, the pin side's escape and both side channels
+    # A keep-out covers the macro and the escape on its pin side
+    set reach [expr {round($pin_keepout * $dbu)}]
+    set need [list [expr {[$box xMin] - ($side eq "west" ? $reach : 0)}] \
+        [expr {[$box yMin] - ($side eq "south" ? $reach : 0)}] \
+        [expr {[$box xMax] + ($side eq "east" ? $reach : 0)}] \
+        [expr {[$box yMax] + ($side eq "north" ? $reach : 0)}]]
     set covered 0
     foreach keepout $keepouts {
-        if {[$keepout xMin] <= [$die xMin] && [$keepout xMax] >= [$die xMax] &&
-            [$keepout yMin] <= [$box yMin] - ($pins_north ? 0 : $pin_keepout * $dbu) &&
-            [$keepout yMax] >= [$box yMax] + ($pins_north ? $pin_keepout * $dbu : 0)} {
+        lassign $need x0 y0 x1 y1
+        if {[$keepout xMin] <= $x0 && [$keepout yMin] <= $y0 && [$keepout xMax] >= $x1 && [$keepout yMax] >= $y1} {
             set covered 1
         }
     }
     if {!$covered} {
-        fail "macro $name lacks a full-width keep-out with $pin_keepout um on its pin side"
+        fail "macro $name lacks a keep-out with $pin_keepout um on its pin side"
     }
 }
 
@@ -168,14 +193,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Side channels: Metal2 and Metal4 at the share of their tracks that the
-# floorplan sized them for
-if {[llength $macros]} {
+# A keep-out across the whole width is a macro row: every net with pins on
+# both sides of it must pass its side channels, on Metal2 and Metal4 at the
+# share of their tracks that the channels are sized for. Upright macros leave
+# the north-to-south tracks beside them free and need no such count.
+foreach keepout $keepouts {
+    if {[$keepout xMin] > [$die xMin] || [$keepout xMax] < [$die xMax]} continue
     set left [$die xMax]
     set right [$die xMin]
     foreach macro $macros {
-        set left [expr {min($left, [[$macro getBBox] xMin])}]
-        set right [expr {max($right, [[$macro getBBox] xMax])}]
+        if {[overlaps [$macro getBBox] $keepout]} {
+            set left [expr {min($left, [[$macro getBBox] xMin])}]
+            set right [expr {max($right, [[$macro getBBox] xMax])}]
+        }
     }
     set channels [list [um [expr {$left - [$die xMin]}]] [um [expr {[$die xMax] - $right}]]]
     set tracks 0
@@ -186,34 +216,53 @@ if {[llength $macros]} {
         }
     }
     set capacity [expr {int($channel_track_share * $tracks)}]
-    puts [format "side channels %.2f and %.2f um, %d nets at %.0f%% of their tracks" \
-        {*}$channels $capacity [expr {100 * $channel_track_share}]]
-
-    # Nets with pins on both sides of a macro row must pass its side channels
-    foreach keepout $keepouts {
-        set crossing 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} continue
-            set low ""
-            set high ""
-            foreach iterm [$net getITerms] {
-                lassign [$iterm getAvgXY] found x y
-                if {!$found} continue
-                if {$low eq "" || $y < $low} { set low $y }
-                if {$high eq "" || $y > $high} { set high $y }
-            }
-            foreach bterm [$net getBTerms] {
-                set y [[$bterm getBBox] yMax]
-                if {$low eq "" || $y < $low} { set low $y }
-                if {$high eq "" || $y > $high} { set high $y }
-            }
-            if {$low ne "" && $low < [$keepout yMin] && $high > [$keepout yMax]} {
-                incr crossing
-            }
+    set crossing 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set low ""
+        set high ""
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            if {$low eq "" || $y < $low} { set low $y }
+            if {$high eq "" || $y > $high} { set high $y }
         }
-        puts [format "macro row %.2f to %.2f um: %d nets cross" [um [$keepout yMin]] [um [$keepout yMax]] $crossing]
-        if {$crossing > $capacity} {
-            fail "$crossing nets cross the macro row at [um [$keepout yMin]] um, the side channels take $capacity"
+        foreach bterm [$net getBTerms] {
+            set y [[$bterm getBBox] yMax]
+            if {$low eq "" || $y < $low} { set low $y }
+            if {$high eq "" || $y > $high} { set high $y }
+        }
+        if {$low ne "" && $low < [$keepout yMin] && $high > [$keepout yMax]} {
+            incr crossing
+        }
+    }
+    puts [format "macro row %.2f to %.2f um: %d nets cross, side channels %.2f and %.2f um take %d" \
+        [um [$keepout yMin]] [um [$keepout yMax]] $crossing {*}$channels $capacity]
+    if {$crossing > $capacity} {
+        fail "$crossing nets cross the macro row at [um [$keepout yMin]] um, the side channels take $capacity"
+    }
+}
+
+# Global route of the placed lane: overflow in total and over the macros,
+# where the detailed router cannot follow
+if {![info exists ::env(LANE_REPORT)] || ![file readable $::env(LANE_REPORT)]} {
+    fail "no placement report with the global route (LANE_REPORT)"
+} else {
+    set figures {}
+    set channel [open $::env(LANE_REPORT)]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(global_route_\w+) (\d+)$} $line -> key value]} {
+            dict set figures $key $value
+        }
+    }
+    close $channel
+    foreach {key limit} [list global_route_overflow $overflow_limit global_route_overflow_over_macros 0] {
+        if {![dict exists $figures $key]} {
+            fail "the placement report has no $key"
+        } elseif {[dict get $figures $key] > $limit} {
+            fail "$key [dict get $figures $key], the limit is $limit"
+        } else {
+            puts "$key [dict get $figures $key]"
         }
     }
 }

@@ -97,6 +97,9 @@ foreach first $macros {
     }
 }
 foreach inst [$block getInsts] {
+    if {[string match lane_standin_* [$inst getName]]} {
+        fail "stand-in cell [$inst getName] of global placement is left"
+    }
     if {[[$inst getMaster] isBlock]} continue
     if {![$inst isPlaced]} {
         fail "cell [$inst getName] is not placed"
@@ -127,6 +130,58 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Every supply pin of a macro takes at least one via of the grid on its own
+# layer, whichever way the macro is turned
+proc via_bottom {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    if {$via eq "NULL"} {
+        return ""
+    }
+    return [[$via getBottomLayer] getName]
+}
+set supply_vias {}
+foreach net {VDD VSS} {
+    set supply [$block findNet $net]
+    if {$supply eq "NULL"} continue
+    foreach swire [$supply getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                dict lappend supply_vias $net [list [via_bottom $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        set pin "[$macro getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $supply_vias [$net getName]]} {
+            fail "$pin has no grid"
+            continue
+        }
+        set joined 0
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            set layer [$layer getName]
+            foreach via [dict get $supply_vias [$net getName]] {
+                lassign $via bottom x0 y0 x1 y1
+                if {$bottom eq $layer && $x0 < [$rect xMax] && [$rect xMin] < $x1 &&
+                    $y0 < [$rect yMax] && [$rect yMin] < $y1} {
+                    incr joined
+                }
+            }
+        }
+        if {$joined == 0} {
+            fail "$pin takes no via from the grid"
+        }
+    }
+}
+
 foreach net {VDD VSS} {
     if {[$block findNet $net] eq "NULL"} {
         fail "no supply net $net"

@@ -32,6 +32,12 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 export LANE_WIDTH = 889.92
 export LANE_UTILIZATION = 52
+export LANE_STROBE_BAND = 90
+
+# TopMetal1 straps, which the upright SRAMs are placed to meet
+export LANE_STRAP_PITCH = 37.80
+export LANE_STRAP_OFFSET = 13.60
+
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
 
 # The pins go in through FOOTPRINT_TCL, which makes ORFS skip its own pin
@@ -50,6 +56,10 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/standin_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
+# The optimizer after legalization breaks the site alignment of cells next
+# to the cut rows, so legalization alone places the cells.
+export ENABLE_DPO = 0
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/repair_place.tcl
 export SCAN_CHAINS = 4

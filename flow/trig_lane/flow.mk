@@ -13,11 +13,11 @@ LANE_LOGS := $(LANE_WORK)/logs/ihp-sg13g2/trig_lane/$(LANE_VARIANT)
 LANE_STAMPS := $(LANE_WORK)/stamps/$(LANE_VARIANT)
 LANE_VIEWS := $(BUILD)/views
 
-LANE_FLOORPLAN_TCL := flow/trig_lane/floorplan.tcl flow/trig_lane/pins.tcl flow/trig_lane/bands.tcl \
+LANE_FLOORPLAN_TCL := flow/trig_lane/floorplan.tcl flow/trig_lane/pins.tcl \
                       flow/trig_lane/macros.tcl flow/trig_lane/tracks.tcl \
                       flow/trig_lane/routing_layers.tcl flow/trig_lane/pdn.tcl \
                       flow/trig_lane/scan_replace.tcl
-LANE_PLACE_TCL := flow/trig_lane/scan_stitch.tcl flow/trig_lane/repair_place.tcl \
+LANE_PLACE_TCL := flow/trig_lane/standin_pins.tcl flow/trig_lane/scan_stitch.tcl flow/trig_lane/repair_place.tcl \
                   flow/trig_lane/report_place.tcl
 
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -72,7 +72,7 @@ $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.sha $(LANE_STAMPS)/floorplan.don
 check-lane: $(LANE_STAMPS)/place.done
 	LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_SDC=$(LANE_SDC) LANE_LIBS="$(LANE_SLOW_LIBS)" \
 	  $(LANE_OPENROAD) scripts/check_place.tcl
-	LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_CONFIG=$(LANE_CONFIG) \
+	LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_CONFIG=$(LANE_CONFIG) LANE_REPORT=$(LANE_REPORTS)/lane_place.rpt \
 	  $(LANE_OPENROAD) scripts/check_floorplan_lane.tcl
 
 # Abstract views of the placed lane for the top, one corner a session, from

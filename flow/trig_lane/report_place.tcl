@@ -1,4 +1,4 @@
-# Placed lane: slow-corner timing, crossings per macro row, global route and picture
+# Placed lane: slow-corner timing, nets across the macros, global route and picture
 
 foreach lib $::env(LANE_LIBS) {
     read_liberty $lib
@@ -31,124 +31,129 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -form
     > setup_endpoints.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 > worst_hold_paths.rpt
 
-# Macro rows are the hard blockages that the floorplan laid over each slot
-set slots {}
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend slots [list [$box yMin] [$box yMax]]
+# Nets that a macro stands across: pins on both sides of it along its long
+# axis, within its extent along the short one. A macro row is crossed north to
+# south, a column east to west.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
 }
-set slots [lsort -index 0 -integer $slots]
 
-proc pin_heights {net} {
-    set heights {}
+proc pin_points {net} {
+    set points {}
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
         if {$found} {
-            lappend heights $y
+            lappend points [list $x $y]
         }
     }
     foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
-        lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    return $heights
+    return $points
 }
 
-set crossing [lrepeat [llength $slots] 0]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set heights [pin_heights $net]
-    if {[llength $heights] < 2} continue
-    set low [tcl::mathfunc::min {*}$heights]
-    set high [tcl::mathfunc::max {*}$heights]
-    set index 0
-    foreach slot $slots {
-        lassign $slot bottom top
-        if {$low < $bottom && $high > $top} {
-            lset crossing $index [expr {[lindex $crossing $index] + 1}]
+foreach macro $macros {
+    set box [$macro getBBox]
+    set upright [expr {[$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]}]
+    set crossing 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set points [pin_points $net]
+        if {[llength $points] < 2} continue
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        if {$upright} {
+            set across [expr {[tcl::mathfunc::min {*}$xs] < [$box xMin] && [tcl::mathfunc::max {*}$xs] > [$box xMax]}]
+            set within [expr {[tcl::mathfunc::min {*}$ys] < [$box yMax]}]
+        } else {
+            set across [expr {[tcl::mathfunc::min {*}$ys] < [$box yMin] && [tcl::mathfunc::max {*}$ys] > [$box yMax]}]
+            set within 1
         }
-        incr index
-    }
-}
-set index 0
-foreach slot $slots {
-    lassign $slot bottom top
-    say $report [format "crossing_nets %.2f-%.2f %d" [expr {$bottom / double($dbu)}] \
-        [expr {$top / double($dbu)}] [lindex $crossing $index]]
-    incr index
-}
-
-# Cell area between macro rows
-set edges [list 0]
-foreach slot $slots {
-    lappend edges {*}$slot
-}
-lappend edges [[$block getDieArea] yMax]
-set die_width [[$block getDieArea] dx]
-foreach {bottom top} $edges {
-    set area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        lassign [$inst getLocation] x y
-        if {$y >= $bottom && $y < $top} {
-            set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+        if {$across && $within} {
+            incr crossing
         }
     }
-    if {$top > $bottom} {
-        say $report [format "band %.2f-%.2f cell_area_um2 %.0f density %.2f" \
-            [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}] \
-            [expr {$area / ($dbu * $dbu)}] [expr {$area / (double($die_width) * ($top - $bottom))}]]
-    }
+    say $report [format "crossing_nets %s %s %d" [$macro getName] \
+        [expr {$upright ? "east_west" : "north_south"}] $crossing]
 }
 
-# Global route with the side channels held to 70% of their Metal2 and Metal4
-# tracks, the share the channel width was sized for. The global router finds
-# a few free columns over an SRAM, which the supply pins take in fact, so the
-# macros get no vertical capacity at all.
+# Cell area and density in the bands beside and above the macros
+set die [$block getDieArea]
+set macro_top 0
+foreach macro $macros {
+    set macro_top [expr {max($macro_top, [[$macro getBBox] yMax])}]
+}
+set free_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $macro_top} {
+        set free_area [expr {$free_area + [$box dx] * double([$box dy])}]
+    }
+}
+set low_area 0.0
+set high_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * double([$master getHeight])}]
+    lassign [$inst getLocation] x y
+    if {$y < $macro_top} {
+        set low_area [expr {$low_area + $area}]
+    } else {
+        set high_area [expr {$high_area + $area}]
+    }
+}
+set high_rows [expr {[$die dx] * double([$die yMax] - $macro_top)}]
+say $report [format "beside_macros cell_area_um2 %.0f density %.2f" [expr {$low_area / ($dbu * $dbu)}] \
+    [expr {$free_area > 0 ? $low_area / $free_area : 0}]]
+say $report [format "above_macros cell_area_um2 %.0f density %.2f" [expr {$high_area / ($dbu * $dbu)}] \
+    [expr {$high_area / $high_rows}]]
+
+# Global route. The detailed router cannot take a net north to south over an
+# SRAM, where its Metal4 supply pins and obstructions fill the track gaps
+# that the global router would find, so the macros get no Metal2 or Metal4
+# capacity. Metal5 over them stays as the supply vias leave it.
 source $::env(LANE_FLOW)/routing_layers.tcl
-set macro_left [[$block getDieArea] xMax]
-set macro_right 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set macro_left [expr {min($macro_left, [[$inst getBBox] xMin])}]
-        set macro_right [expr {max($macro_right, [[$inst getBBox] xMax])}]
-    }
-}
-foreach slot $slots {
-    lassign $slot bottom top
-    foreach span [list [list 0 $macro_left] [list $macro_right [[$block getDieArea] xMax]]] {
-        lassign $span left right
-        set region [list [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
-            [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
-        foreach layer {Metal2 Metal4} {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.30
-        }
-    }
-}
-file delete -force congestion.rpt
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
+foreach macro $macros {
+    set box [$macro getBBox]
     set region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     foreach layer {Metal2 Metal4} {
         set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
     }
 }
-global_route -congestion_report_file congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
+file delete -force congestion.rpt
+global_route -congestion_report_file congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+
+# Overflow from the router's report, in total and over the macros
 set overflow 0
 set congested 0
+set over_macros 0
 if {[file exists congestion.rpt]} {
     set congestion [open congestion.rpt]
-    foreach {match count} [regexp -all -inline {overflow:(\d+)} [read $congestion]] {
+    set text [read $congestion]
+    close $congestion
+    foreach {match count x0 y0 x1 y1} [regexp -all -inline \
+        {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
         incr overflow $count
         incr congested
+        set cx [expr {($x0 + $x1) / 2.0 * $dbu}]
+        set cy [expr {($y0 + $y1) / 2.0 * $dbu}]
+        foreach macro $macros {
+            set box [$macro getBBox]
+            if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+                incr over_macros $count
+                break
+            }
+        }
     }
-    close $congestion
 }
 say $report "global_route_overflow $overflow"
+say $report "global_route_overflow_over_macros $over_macros"
 say $report "congested_gcells $congested"
 
 # Picture

@@ -1,4 +1,6 @@
-# Scan chains stitched by location after global placement
+# Macro pins back from their stand-ins, then scan chains stitched by location
+
+lane_standins_out
 
 set_dft_config -max_chains $::env(SCAN_CHAINS) -clock_mixing no_mix \
     -scan_enable_name_pattern scan_en \

@@ -1,10 +1,10 @@
-lane_setup_repair: placed lane of record
-=========================================
+lane_setup_repair: macro rows with setup repair
+===============================================
 
 Inputs: the lane RTL of commit ``a778e23``, the lane flow with a setup repair
-pass after detailed placement, lane 889.92 by 1409.94 um. This is the
-database that ``make lane-place`` builds, that ``make check-lane`` passes and
-that ``make lane-abstract`` turns into the LEF and the three Liberty views.
+pass after detailed placement, lane 889.92 by 1409.94 um. This was the
+database of record, and the source of the first views, until
+lane_flat_data_ram0 replaced the macro rows.
 
 After global placement, with the scan flops, all three clock gates, 5% derates
 and the clock uncertainty in and parasitics estimated from placement, the worst
