@@ -21,11 +21,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all help lint check-cases test signoff FORCE
+.PHONY: all help lint check-cases test signoff views FORCE
 FORCE:
 
 help:
-	@echo "targets: test lint check-cases lane-synth lane-floorplan lane-place lane-abstract check-lane top-synth top-floorplan top-place check-top"
+	@echo "targets: test lint check-cases lane-synth lane-floorplan lane-place lane-abstract check-lane top-synth top-floorplan top-place check-top signoff views"
 
 # Port-only stand-ins for the two kit cells keep the kit's models out of lint
 lint: $(BUILD)/lint/kit_stubs.sv
@@ -62,9 +62,30 @@ test: lint check-cases
 	$(MAKE) lane-place check-lane
 	signoff run signoff/trig_lane.toml --early $(LANE_RESULTS)/3_place.odb \
 	  --out $(BUILD)/signoff/ci.trig_lane.early -j $(SIGNOFF_CORES)
-	$(MAKE) top-synth
-	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/1_synth.v \
+	$(MAKE) lane-abstract top-synth
+	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/1_2_yosys.v \
 	  --out $(BUILD)/signoff/ci.ephraim_trig.early -j $(SIGNOFF_CORES)
+
+# Every level as far as the flow goes today, then each sign-off group that
+# can judge it. It grows into the full rebuild as stages are added.
+signoff: lint check-cases
+	$(MAKE) lane-place check-lane lane-abstract top-place check-top
+	signoff run signoff/ephraim_trig.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/ephraim_trig.function -j $(SIGNOFF_CORES)
+	signoff run signoff/trig_lane.toml --early $(LANE_RESULTS)/3_place.odb \
+	  --out $(BUILD)/signoff/trig_lane.early -j $(SIGNOFF_CORES)
+	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/3_place.odb \
+	  --out $(BUILD)/signoff/ephraim_trig.early -j $(SIGNOFF_CORES)
+
+# Hand-off views that exist before routing: the lane's LEF and Liberty, the
+# synthesized netlists and the constraints
+HANDOFF := $(BUILD)/handoff
+views: lane-abstract top-synth
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/views/trig_lane.lef $(BUILD)/views/trig_lane_*.lib $(HANDOFF)/
+	cp $(LANE_RESULTS)/1_2_yosys.v $(HANDOFF)/trig_lane.synth.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $(HANDOFF)/ephraim_trig.synth.v
+	cp constraints/trig_lane.sdc constraints/ephraim_trig.sdc $(HANDOFF)/
 
 -include flow/trig_lane/flow.mk
 -include flow/ephraim_trig/flow.mk

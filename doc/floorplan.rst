@@ -241,8 +241,8 @@ whole row.
      - y from 11.34 to 1421.28 um, channels of 20.16 um between lanes
    * - Strip with the top's logic
      - y from 1421.28 to 1806.84 um, 385.56 um tall
-   * - ``u_desc_ram``, MX
-     - x from 2825.28 to 3609.76 um, y from 1591.38 to 1655.74 um
+   * - ``u_desc_ram``, R0
+     - x from 2338.08 to 3122.56 um, y from 1693.44 to 1757.80 um
    * - Signal pins
      - north edge, Metal4
 
@@ -261,23 +261,30 @@ pins.
 Strip
 ~~~~~
 
-The strip above the lanes holds all of the top's logic. Pin registers sit
-under their pins, each lane's transport registers above that lane's pins, and
-the command decoder, descriptor queue, combiner and link at the east end, next
-to the command channels and the outputs. The placer finds these places from
-the pins and the lanes, without regions or fences. The cells fill 39% of the
-strip's rows, since the height of the strip follows from the lanes and the 2:1
-outline rather than from the top's own area.
+The strip above the lanes holds all of the top's logic. A script places every
+pin register, the register on each front-end input and on each output, in the
+top rows of the strip under its pin, and fixes it there. A register takes the
+nearest free place, where one row lower counts like one micrometre to the side.
+The pin registers of a channel lie a median of 8 to 25 um to the side of their
+pins and 32 to 47 um below the edge. The placer finds the rest: each lane's
+transport registers between its pin registers and that lane's pins, the
+command decoder under the command group at the east end, and the descriptor
+queue at the SRAM. The cells fill 40% of the strip's rows, since the height of
+the strip follows from the lanes and the 2:1 outline rather than from the top's
+own area. Left to the placer, the pin registers drifted toward their loads, up
+to 308 um below the edge, and the strobe registers of lanes 1 to 3 moved 330 to
+470 um east toward their lanes (run record ``top_pin_registers``).
 
-The descriptor SRAM lies at the east end of the strip, 20.16 um from the
-core's east edge and 151.2 um below its north edge. Mirrored about the
-horizontal axis, its pins face north to the command decoder and the
-descriptor queue between the macro and the pins. It stands over lane 3, whose
-pins are therefore under it. Lane 3's inputs reach them round the west end of
-the macro and through the 170 um band below it. All of the top's remaining
-congestion lies at the macro, over it and in that band. With the macro 30 um
-closer to the pins, the overflow over it grew fivefold (run record
-``top_sram_band``).
+The descriptor SRAM stands over the channel between lanes 2 and 3, centred on
+it, 49.14 um below the core's north edge, with its pins facing south. There the
+two lanes' control pins (``dsc_``, ``cfg_`` and ``vio_``) face each other, and
+only the last 32 um of lane 2's data pins and the first 32 um of lane 3's lie
+under the macro. The descriptor queue sits between its pins and those control
+pins, and the command decoder stays at the east end under the command group,
+200 um east of the macro. At the east end of the strip the macro stood over
+all of lane 3's pins. Their inputs had to run round it or over it, and once the
+pin registers were fixed under their pins the global route overflowed over the
+macro (run records ``top_sram_band`` and ``top_pin_registers``).
 
 Pins
 ~~~~
@@ -431,15 +438,17 @@ clock uncertainty, ideal clocks and parasitics estimated from placement.
    * - All cells after synthesis, with 1,013 buffers, 2 ties and 5 macros
      - 16,344 cells
    * - Placed standard cells
-     - 20,237, 502,759 um2
+     - 20,582, 506,909 um2
    * - Setup WNS after global placement
-     - +0.464 ns
+     - +0.304 ns
    * - Setup WNS and TNS after placement
-     - +0.417 ns, 0.000 ns
+     - +0.242 ns, 0.000 ns
+   * - Worst path between registers after placement
+     - +0.714 ns
    * - Hold, ideal clocks
-     - -0.631 ns, at the SRAM's data inputs at the slow corner
+     - -0.629 ns, at the SRAM's data inputs at the slow corner
    * - Global route overflow, ten iterations
-     - 141
+     - 26
 
 ``make check-top`` holds the placed top to this floorplan with
 ``scripts/check_floorplan_top.tcl``: the outline, the lanes' row, order,

@@ -16,3 +16,7 @@ lane_upright_columns,trig_lane,detailed_place,-0.017,-0.038,-0.427,3580,n/a,n/a,
 lane_upright_columns,trig_lane,detailed_place,0.015,0.000,-0.458,704,n/a,693064,lane RTL of a778e23 (stand-in pins)
 lane_port_band,trig_lane,detailed_place,0.000,0.000,-0.455,150,n/a,685289,lane RTL of a778e23
 lane_flat_data_ram0,trig_lane,detailed_place,0.025,0.000,-0.456,0,n/a,683313,lane RTL of a778e23
+top_pin_registers,ephraim_trig,detailed_place,0.228,0.000,-0.619,304,n/a,556522,top RTL and lane abstract of 6dd3f7b with the pin registers fixed
+top_place,ephraim_trig,global_place,0.304,0.000,n/a,n/a,n/a,n/a,top RTL and lane abstract of 6dd3f7b with the pin registers fixed and the SRAM over lanes 2 and 3
+top_place,ephraim_trig,detailed_place,0.242,0.000,-0.629,26,n/a,557398,top RTL and lane abstract of 6dd3f7b with the pin registers fixed and the SRAM over lanes 2 and 3
+top_place_columns,ephraim_trig,detailed_place,0.242,0.000,-0.629,26,n/a,506909,top RTL of fb958b7 and the lane abstract of 46f70fb

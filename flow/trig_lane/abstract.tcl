@@ -11,5 +11,18 @@ estimate_parasitics -placement
 write_timing_model -library_name trig_lane_$::env(LANE_CORNER) \
     $::env(LANE_VIEWS_DIR)/trig_lane_$::env(LANE_CORNER).lib
 if {$::env(LANE_CORNER) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS_DIR)/trig_lane.lef
+    set lef_path $::env(LANE_VIEWS_DIR)/trig_lane.lef
+    write_abstract_lef -bloat_occupied_layers $lef_path
+
+    # The top flips lanes 1 and 3 about the vertical axis, which the abstract
+    # must allow, and write_abstract_lef writes no symmetry.
+    set lef_file [open $lef_path]
+    set lef_text [read $lef_file]
+    close $lef_file
+    if {![regsub {(\n\s*SIZE [^\n]*\n)} $lef_text "\\1  SYMMETRY X Y ;\n" lef_text]} {
+        error "abstract.tcl: no SIZE statement in $lef_path"
+    }
+    set lef_file [open $lef_path w]
+    puts -nonewline $lef_file $lef_text
+    close $lef_file
 }

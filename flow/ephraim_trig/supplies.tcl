@@ -1,0 +1,2 @@
+# Supply pins of the cells that scan, repair and placement added
+global_connect
