@@ -4,9 +4,9 @@ Design review
 The plan was reviewed twice by readers who had only the requirements and the
 plan, and who worked concrete cases through it. This table keeps each fault
 they could show, the fix that the specification now carries, and the bench run
-or flow run that covers it. Bench runs are named by their ``+test`` argument.
-The status column says whether that run has passed on the current RTL; the
-runs table in ``runs/`` and the README give the latest results.
+or flow run that covers it. Bench runs are named by their ``+test`` argument,
+and all of them pass on the current RTL. Items marked "not yet run" wait for a
+routed design.
 
 First review
 ------------
@@ -72,7 +72,9 @@ First review
      - serious
      - Each macro faces one logic band, and nets between bands use side
        channels sized from the crossing count.
-     - Lane placement and congestion map (floorplan description)
+     - Lane placement and global route: no overflow and no route over a macro
+       (run ``lane_flat_data_ram0``), after full-width macro rows had
+       overflowed by 3,556
    * - R8
      - Seamless bursts have no preamble between them.
      - minor
@@ -158,7 +160,8 @@ Own findings
      - serious
      - Read data go straight into registers. Reads are issued from the
        registered matcher time.
-     - Lane placement timing
+     - Lane placement timing (run ``lane_flat_data_ram0``); sign-off timing
+       not yet run
    * - D4
      - A write with WL of one CK (LPDDR) can start in its command's own clock,
        and the matcher used descriptors of earlier clocks only, so those first
