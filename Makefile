@@ -62,8 +62,8 @@ test: lint check-cases
 	$(MAKE) lane-place check-lane
 	signoff run signoff/trig_lane.toml --early $(LANE_RESULTS)/3_place.odb \
 	  --out $(BUILD)/signoff/ci.trig_lane.early -j $(SIGNOFF_CORES)
-	$(MAKE) lane-abstract top-synth
-	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	$(MAKE) lane-abstract top-place check-top TOP_THREADS=$(SIGNOFF_CORES)
+	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/3_place.odb \
 	  --out $(BUILD)/signoff/ci.ephraim_trig.early -j $(SIGNOFF_CORES)
 
 # Every level as far as the flow goes today, then each sign-off group that

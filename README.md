@@ -67,7 +67,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | What CI runs: lint, the committed bench cases against their generator, `signoff run --only lock,design,bench,mutants` at the top and `lock,design,bench` at the lane, the lane through placement with its checks, `signoff run --early` on the placed lane and on the synthesized top |
+| `make test` | What CI runs: lint, the committed bench cases against their generator, `signoff run --only lock,design,bench,mutants` at the top and `lock,design,bench` at the lane, both levels through placement with their floorplan and constraint checks, and `signoff run --early` on both placed databases |
 | `make lint` | Verilator lint of all RTL |
 | `make check-cases` | Regenerates the bench cases from `tests/generate_cases.py` and the model, and compares them with the committed ones |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `check-lane` | Lane flow stages and the lane's floorplan and constraint checks |
