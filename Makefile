@@ -25,7 +25,7 @@ endef
 FORCE:
 
 help:
-	@echo "targets: test lint check-cases lane-synth lane-floorplan lane-place lane-abstract check-lane top-synth top-floorplan top-place check-top signoff views"
+	@echo "targets: test lint check-cases lane-synth lane-floorplan lane-place lane-abstract check-lane top-synth top-floorplan top-place check-top check-scan check-reset signoff views"
 
 # Port-only stand-ins for the two kit cells keep the kit's models out of lint
 lint: $(BUILD)/lint/kit_stubs.sv
@@ -69,7 +69,7 @@ test: lint check-cases
 # Every level as far as the flow goes today, then each sign-off group that
 # can judge it. It grows into the full rebuild as stages are added.
 signoff: lint check-cases
-	$(MAKE) lane-place check-lane lane-abstract top-place check-top
+	$(MAKE) lane-place check-lane lane-abstract top-place check-top check-scan check-reset
 	signoff run signoff/ephraim_trig.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ephraim_trig.function -j $(SIGNOFF_CORES)
 	signoff run signoff/trig_lane.toml --early $(LANE_RESULTS)/3_place.odb \
@@ -89,3 +89,4 @@ views: lane-abstract top-synth
 
 -include flow/trig_lane/flow.mk
 -include flow/ephraim_trig/flow.mk
+-include flow/checks.mk

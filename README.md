@@ -46,6 +46,8 @@ Figures below come from commit `97861e0` and the runs named beside them
 | Lane outline | 52% starting utilization | 889.92 by 1409.94 um, 52.3% | lane_flat_data_ram0 |
 | Top outline | twice as wide as tall | 3640.32 by 1820.16 um | top_place_columns |
 | Lane global-route overflow | 0 | 0 (top: 26) | lane_flat_data_ram0, top_place_columns |
+| Scan shift through every chain (own check) | all bits arrive | 24 chains pass, placed netlists | `make check-scan` |
+| No control output unknown after a 3-clock reset (own check) | none unknown | none of 19 unknown, placed netlists | `make check-reset` |
 | Clock insertion delay, skew, IR drop, DRC, LVS | spec | not run | none |
 
 `ENGINES` is 3, the value the specification fixes for DDR2-400, since two
@@ -73,7 +75,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `check-lane` | Lane flow stages and the lane's floorplan and constraint checks |
 | `make lane-abstract` | The lane's LEF and Liberty views (slow, fast, typical) for the top |
 | `make top-synth`, `top-floorplan`, `top-place`, `check-top` | Top flow stages and checks |
-| `make signoff` | Every level as far as the flow goes today, then `signoff run` on what exists |
+| `make check-scan`, `check-reset` | Own checks: a shift through every scan chain of both placed levels, and a four-state simulation in which no control output is unknown after a reset of minimum length |
+| `make signoff` | Every level as far as the flow goes today, the own checks, then `signoff run` on what exists |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a
 link to a cache folder.
