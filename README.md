@@ -28,7 +28,7 @@ need a routed design are open, each listed in
 views and on parasitics estimated from placement, with ideal clocks, so they
 are estimates.
 
-Figures below come from commit `97861e0` and the runs named beside them
+Figures below come from commit `ae6c12e` and the runs named beside them
 (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
