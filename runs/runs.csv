@@ -20,3 +20,6 @@ top_pin_registers,ephraim_trig,detailed_place,0.228,0.000,-0.619,304,n/a,556522,
 top_place,ephraim_trig,global_place,0.304,0.000,n/a,n/a,n/a,n/a,top RTL and lane abstract of 6dd3f7b with the pin registers fixed and the SRAM over lanes 2 and 3
 top_place,ephraim_trig,detailed_place,0.242,0.000,-0.629,26,n/a,557398,top RTL and lane abstract of 6dd3f7b with the pin registers fixed and the SRAM over lanes 2 and 3
 top_place_columns,ephraim_trig,detailed_place,0.242,0.000,-0.629,26,n/a,506909,top RTL of fb958b7 and the lane abstract of 46f70fb
+lane_cts_route,trig_lane,cts,-0.148,-0.148,0.099,n/a,n/a,733727,lane RTL of a778e23 and the placed lane of lane_flat_data_ram0
+lane_cts_route,trig_lane,global_route,-0.119,-0.119,0.099,0,n/a,736891,lane RTL of a778e23 and the placed lane of lane_flat_data_ram0
+lane_cts_route,trig_lane,final,0.054,0.000,-0.001,0,0,736984,lane RTL of a778e23 and the placed lane of lane_flat_data_ram0

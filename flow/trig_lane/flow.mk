@@ -85,3 +85,68 @@ $(LANE_VIEWS)/trig_lane.lef: $(LANE_STAMPS)/place.done flow/trig_lane/abstract.t
 
 LANE_VIEW_SESSION = LANE_VIEWS=1 LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_SDC=$(LANE_SDC) \
   LANE_VIEWS_DIR=$(LANE_VIEWS) $(LANE_OPENROAD) flow/trig_lane/abstract.tcl
+
+# Clock tree, routing and the final database. These stages read their own
+# configurations, which add to the placed lane's, so the placed database
+# stays as the stages above build it.
+LANE_CTS_CONFIG := flow/trig_lane/config_cts.mk
+LANE_ROUTE_CONFIG := flow/trig_lane/config_route.mk
+LANE_CTS_TCL := flow/trig_lane/post_cts.tcl
+LANE_ROUTE_TCL := flow/trig_lane/global_route.tcl
+
+LANE_ORFS_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  WORK_HOME=$(ROOT)/$(LANE_WORK) FLOW_VARIANT=$(LANE_VARIANT) NUM_CORES=$(LANE_CORES) \
+  LANE_VERILOG="$(addprefix $(ROOT)/,$(LANE_VERILOG))"
+
+.PHONY: lane-cts lane-grt lane-route lane-final
+
+lane-cts: $(LANE_REPORTS)/clock_slow.rpt $(LANE_REPORTS)/clock_fast.rpt
+lane-grt: $(LANE_STAMPS)/grt.done
+lane-route: $(LANE_STAMPS)/route.done
+lane-final: $(LANE_STAMPS)/final.done
+
+# Clock tree, then setup and hold repair against the tree
+$(LANE_STAMPS)/cts.sha: $(LANE_STAMPS)/place.sha $(LANE_CTS_CONFIG) $(LANE_CTS_TCL) FORCE
+	$(stamp)
+
+$(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.sha $(LANE_STAMPS)/place.done
+	$(LANE_ORFS_LAYOUT) DESIGN_CONFIG=$(ROOT)/$(LANE_CTS_CONFIG) do-cts
+	touch $@
+
+# Insertion delay and skew of the tree at each corner, one corner a session
+$(LANE_REPORTS)/clock_%.rpt: $(LANE_STAMPS)/cts.done scripts/clock_report.tcl
+	LANE_ODB=$(LANE_RESULTS)/4_cts.odb LANE_SDC=$(LANE_SDC) LANE_CORNER=$* \
+	  LANE_LIBS="$(LANE_$(call uppercase,$*)_LIBS)" LANE_REPORT=$@.new \
+	  $(LANE_OPENROAD) scripts/clock_report.tcl
+	mv $@.new $@
+
+uppercase = $(subst fast,FAST,$(subst slow,SLOW,$(subst typ,TYP,$1)))
+
+# Global route with repair and antenna diodes. ORFS stops on any overflow.
+$(LANE_STAMPS)/grt.sha: $(LANE_STAMPS)/cts.sha $(LANE_ROUTE_CONFIG) $(LANE_ROUTE_TCL) FORCE
+	$(stamp)
+
+# The clock reports only have to pass, so their dates rerun nothing.
+$(LANE_STAMPS)/grt.done: $(LANE_STAMPS)/grt.sha $(LANE_STAMPS)/cts.done \
+                         | $(LANE_REPORTS)/clock_slow.rpt $(LANE_REPORTS)/clock_fast.rpt
+	$(LANE_ORFS_LAYOUT) DESIGN_CONFIG=$(ROOT)/$(LANE_ROUTE_CONFIG) do-5_1_grt
+	touch $@
+
+# Detailed route, antenna repair and fill
+$(LANE_STAMPS)/route.done: $(LANE_STAMPS)/grt.done
+	$(LANE_ORFS_LAYOUT) DESIGN_CONFIG=$(ROOT)/$(LANE_ROUTE_CONFIG) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final database, reports and GDS, then the tree again on extracted wires
+$(LANE_STAMPS)/final.done: $(LANE_STAMPS)/route.done
+	$(LANE_ORFS_LAYOUT) DESIGN_CONFIG=$(ROOT)/$(LANE_ROUTE_CONFIG) do-finish do-gds
+	touch $@
+
+lane-final: $(LANE_REPORTS)/final_clock_slow.rpt $(LANE_REPORTS)/final_clock_fast.rpt
+
+$(LANE_REPORTS)/final_clock_%.rpt: $(LANE_STAMPS)/final.done scripts/clock_report.tcl
+	LANE_ODB=$(LANE_RESULTS)/6_final.odb LANE_SDC=$(LANE_SDC) LANE_CORNER=$* \
+	  LANE_LIBS="$(LANE_$(call uppercase,$*)_LIBS)" LANE_REPORT=$@.new \
+	  $(LANE_OPENROAD) scripts/clock_report.tcl
+	mv $@.new $@
