@@ -25,7 +25,7 @@ endef
 FORCE:
 
 help:
-	@echo "targets: test lint check-cases lane-synth lane-floorplan lane-place lane-abstract check-lane top-synth top-floorplan top-place check-top check-scan check-reset signoff views"
+	@echo "targets: test lint check-cases lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset signoff views"
 
 # Port-only stand-ins for the two kit cells keep the kit's models out of lint
 lint: $(BUILD)/lint/kit_stubs.sv

@@ -20,15 +20,20 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 The RTL of both levels, the reference model and the self-checking bench are
 complete. Both levels are placed at 137.5 MHz with timing met at the slow
-corner, and the lane's global route has no overflow. Nothing is routed yet, so
-the design is not signed off: clock trees, routing, GDS, the full `signoff run`,
-flat timing, the second partition budget and the project's own checks that
-need a routed design are open, each listed in
-[signoff/pending](signoff/pending). Slack figures rest on the lane's abstract
-views and on parasitics estimated from placement, with ideal clocks, so they
-are estimates.
+corner, and the lane's global route has no overflow. The lane also has a clock
+tree, a detailed route with no violation and a GDS that passes the kit's DRC
+deck and LVS in its first whole sign-off run (run `lane_signoff_first`).
 
-Figures below come from commit `ae6c12e` and the runs named beside them
+The design is not signed off. That run found the lane's placed and routed
+netlist to differ from synthesis in 58 registers: a fault that enters in global
+placement or scan stitching, so the gate-level runs, power and IR drop fail
+with it. The placed figures below rest on that netlist. The top has no clock
+tree or route yet, and flat timing and the second partition budget are not
+written. Each open item is in [signoff/pending](signoff/pending). Slack figures
+of placed designs rest on the lane's abstract views and on parasitics estimated
+from placement, with ideal clocks, so they are estimates.
+
+Figures below come from commit `376058a` and the runs named beside them
 (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
@@ -48,7 +53,11 @@ Figures below come from commit `ae6c12e` and the runs named beside them
 | Lane global-route overflow | 0 | 0 (top: 26) | lane_flat_data_ram0, top_place_columns |
 | Scan shift through every chain (own check) | all bits arrive | 24 chains pass, placed netlists | `make check-scan` |
 | No control output unknown after a 3-clock reset (own check) | none unknown | none of 19 unknown, placed netlists | `make check-reset` |
-| Clock insertion delay, skew, IR drop, DRC, LVS | spec | not run | none |
+| Lane clock insertion and skew, slow corner (own script) | 5.1 ns and 0.6 ns at most | 2.58 ns and 0.42 ns | lane_cts_route |
+| Lane after routing: DRC, LVS, router violations | none | 0, pass, 0 | lane_signoff_first |
+| Lane after routing: setup and hold slack, sign-off | not negative | -0.007 ns slow, -0.039 ns fast hold | lane_signoff_first |
+| Lane final netlist equal to synthesis | equal | 58 of 4,090 registers differ | lane_signoff_first |
+| Top clock tree, routing, IR drop, DRC, LVS | spec | not run | none |
 
 `ENGINES` is 3, the value the specification fixes for DDR2-400, since two
 engines lose an edge in an ordinary DDR2-400 burst. The cell count is about
@@ -74,6 +83,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-cases` | Regenerates the bench cases from `tests/generate_cases.py` and the model, and compares them with the committed ones |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `check-lane` | Lane flow stages and the lane's floorplan and constraint checks |
 | `make lane-abstract` | The lane's LEF and Liberty views (slow, fast, typical) for the top |
+| `make lane-cts`, `lane-grt`, `lane-route`, `lane-final` | The lane's clock tree, global and detailed routing, and final database and GDS |
 | `make top-synth`, `top-floorplan`, `top-place`, `check-top` | Top flow stages and checks |
 | `make check-scan`, `check-reset` | Own checks: a shift through every scan chain of both placed levels, and a four-state simulation in which no control output is unknown after a reset of minimum length |
 | `make signoff` | Every level as far as the flow goes today, the own checks, then `signoff run` on what exists |
