@@ -31,10 +31,21 @@ it enters. The floorplan with scan flops (their scan enables tied for the
 comparison) is equivalent, and so is the placed-IO database after the
 stand-in cells for the upright SRAMs' pins are put in and taken out again with
 no placement between. After global placement with scan stitching
-(``3_3_place_gp``) 67 registers differ, and 58 after repair. So the fault
-enters in timing-driven global placement with the stand-in cells in place, or
-in the stitching that follows it. That is where the next run must look; the
-placed figures of ``lane_flat_data_ram0`` rest on this netlist.
+(``3_3_place_gp``) 67 registers differ, and 58 after repair. Global
+placement alone, timing-driven or not, with the stand-in cells in and out and
+the scan enables tied, stays equivalent, which left the scan stitching.
+
+The cause is a name. The RTL ties ``scan_out`` low, and ``execute_dft_plan``
+moves each ``scan_out`` port onto the net of its chain's last flop but leaves
+the tie cell on the old net, which keeps the name ``scan_out[k]``. The database
+is right, which is why LVS passes, but in a written netlist that net and the
+port become one wire, so the tie cell fights the last flop of each chain:
+``data_word_middle[167]``, ``u_edge_finder/record_time[5]``,
+``u_data_encoder/previous_valid`` and a matcher net. The 58 registers are
+their loads. The stitch step now removes tie cells left with no load, and
+``equiv`` on the rebuilt placed lane passes (placement figures unchanged:
++0.025 ns, overflow 0). The routed lane of this record predates the fix and
+has to be built again.
 
 .. list-table::
    :header-rows: 1
