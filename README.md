@@ -35,7 +35,7 @@ written. Each open item is in [signoff/pending](signoff/pending). Slack figures
 of placed designs rest on the lane's abstract views and on parasitics estimated
 from placement, with ideal clocks, so they are estimates.
 
-Figures below come from the commit that adds this line and the runs named beside them
+Figures below come from commit `ffffa4f` and the runs named beside them
 (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
