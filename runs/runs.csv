@@ -23,3 +23,4 @@ top_place_columns,ephraim_trig,detailed_place,0.242,0.000,-0.629,26,n/a,506909,t
 lane_cts_route,trig_lane,cts,-0.148,-0.148,0.099,n/a,n/a,733727,lane RTL of a778e23 and the placed lane of lane_flat_data_ram0
 lane_cts_route,trig_lane,global_route,-0.119,-0.119,0.099,0,n/a,736891,lane RTL of a778e23 and the placed lane of lane_flat_data_ram0
 lane_cts_route,trig_lane,final,0.054,0.000,-0.001,0,0,736984,lane RTL of a778e23 and the placed lane of lane_flat_data_ram0
+lane_stitch_ties,trig_lane,detailed_place,0.025,0.000,-0.456,0,n/a,683313,lane RTL of a778e23 with the stitch step of ffffa4f
