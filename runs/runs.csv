@@ -24,3 +24,4 @@ lane_cts_route,trig_lane,cts,-0.148,-0.148,0.099,n/a,n/a,733727,lane RTL of a778
 lane_cts_route,trig_lane,global_route,-0.119,-0.119,0.099,0,n/a,736891,lane RTL of a778e23 and the placed lane of lane_flat_data_ram0
 lane_cts_route,trig_lane,final,0.054,0.000,-0.001,0,0,736984,lane RTL of a778e23 and the placed lane of lane_flat_data_ram0
 lane_stitch_ties,trig_lane,detailed_place,0.025,0.000,-0.456,0,n/a,683313,lane RTL of a778e23 with the stitch step of ffffa4f
+lane_signoff_first,trig_lane,signoff,-0.007,-0.007,-0.039,0,0,736984,routed lane of lane_cts_route (stitch before ffffa4f); equiv failed on the scan_out tie cells
