@@ -84,7 +84,8 @@ planted violation must appear as a required record or trigger in the lane and
 clock where it was planted, with the expected distance to its edge where the
 case is about a window bound. Where a case is about the lines or the
 interpolation, the reported lines and the exact edge time must be the ones the
-case intends. Every required violation and unresolved record must belong to a
+case intends, and where it is about the windows of several edges, the count of
+edges that violate. Every required violation and unresolved record must belong to a
 planted case. Each edge that a case declares clean must be checked and free of
 violations, and each edge that a case declares unchecked must lie in a reported
 record with no edge checked. A run whose scenario does not do what it claims is
@@ -114,7 +115,10 @@ Where a case depends on the interpolation, the generator sets the sample at a
 crossing and the one before it directly. It picks pairs whose fraction lies
 exactly on a step (rising) or just below one (falling), so that clearing most
 of their set bits moves the edge by at least one fine unit. Each planted
-violation on such an edge then shows the fraction in its record.
+violation on such an edge then shows the fraction in its record. Where a case
+depends on the shape of the strobe within one clock, such as ringing, a glitch,
+a slow ramp or the exact length of a preamble, the generator sets every sample
+of that clock.
 
 Runs
 ----
@@ -136,7 +140,7 @@ Runs
        run also gives the activity for power.
      - R4 (latency at zero deskew)
    * - ``windows``
-     - 2030
+     - 2260
      - The command probe is one clock late and configured to match, so that
        the whole run has a lateness of one clock and the queues write in the
        other phase against their reads than at zero deskew. No command for
@@ -160,7 +164,13 @@ Runs
        after more than four changes has them unknown. Last, a ringing strobe
        carries its fourth crossing into the next clock, where a write setup
        limit of 127 fine units reaches data record ``C - 2``, at each of its
-       named events.
+       named events. The same ringing with a single data change shows that
+       lines which stay high are not reported. Then write windows that lie
+       wholly after the edge hold a violation at each named event of data
+       record ``C + 1``, and a read window that ends before the edge, on a
+       strobe that rings in the first samples of its clock, puts the edge of
+       the third slot at 21 fine units with a window reaching data record
+       ``C - 1``.
      - R1, DM in reads
    * - ``strobe``
      - 1150
@@ -172,11 +182,15 @@ Runs
        reads, seamless writes and a read train running into writes, with
        violations in the later bursts of every lane. A glitch just after a
        rising edge, at every sample phase, whose rising crossing has chosen
-       samples and a violation. Preambles two samples shorter and two samples
-       longer than each lane's own ``PREAMBLE`` of 18, 10, 21 or 13 samples,
-       at every sample phase, of which only the longer start a train. Their
-       first rising edge takes one to eight samples, so the armed state must
-       hold over mid-level samples.
+       samples and a violation. A glitch before a falling edge that puts one
+       crossing in samples 8 to 11 and three in samples 12 to 15, with a
+       violation at the carried fourth. Falling edges over one or two
+       mid-level samples, and trains that start after three mid-level samples
+       or after a preamble of exactly ``PREAMBLE`` samples. Preambles two
+       samples shorter and two samples longer than each lane's own
+       ``PREAMBLE`` of 18, 10, 21 or 13 samples, at every sample phase, of
+       which only the longer start a train. Their first rising edge takes one
+       to eight samples, so the armed state must hold over mid-level samples.
      - R2, R8
    * - ``lpddr``
      - 1010
@@ -238,8 +252,8 @@ Runs
        records are allowed only in this run.
      - Lossy link
    * - total
-     - 14636
-     - 4.8 MB in ``tests/cases``
+     - 14866
+     - 4.9 MB in ``tests/cases``
      -
 
 What is not covered
@@ -261,13 +275,27 @@ with a previous sample at or below the low threshold. A lost bit of a sample
 is shown only where the pair's fraction depends on it, which is most but not
 all set bits of each pair.
 
-Five or more crossings in one clock occur only in the strobe glitch cases, at a
+Five or more crossings in one clock occur only in the strobe glitch cases, and
+four only in the phase sweep, the ringing strobes and the split cases, each at a
 few positions, so the crossing counter is not taken through every split of such
 patterns. The loss counter reaches about a hundred records, and its upper bits
 and its saturation at 65535 would need a stall of over a thousand cycles for
 each bit. A descriptor's clock field serves only to drop entries that are too
 old or ahead of the record, and the second happens only after a backward step of
 the matcher time, inside the blanking that the step brings.
+
+The enable of the data queue's SRAM matters only for what a write cycle
+without a word does. Forced on, it writes the write buffer's old word once more
+to that word's address. Since words arrive every second cycle, every write cycle
+holds either a new word or a buffered one, except where the phase between the
+record time and the matcher time changes. That happens only in the first cycles
+after reset, after a deskew write and when a lane's clock starts again, and
+each of these starts the 48-cycle blanking. A word waits in the queue for at
+most about 30 cycles, after which the stream writes its address afresh, so no
+input sequence can show the extra write outside a blanked interval. In the same
+way, the matcher's first-stage valid bit is low only in the first cycles after
+reset, and the queue's even-record register sees an odd record before an even
+one only after a jump of the record time, both inside the blanking.
 
 One limit of the specification shows in the runs without being tested as a
 fault. An LPDDR read strobe that trails CK by the
@@ -277,9 +305,9 @@ CK, so the runs keep tDQSCK small.
 Mutants
 -------
 
-signoff's mutants check catches 30 of the 30 mutants it draws over all modules
-and 20 of the 20 in control logic. A second draw (``--seed 2``) caught 27 of 30
-and 17 of 20, and its survivors show what the runs still miss:
+signoff's mutants check of the top catches 30 of the 30 mutants it draws over
+all modules and 20 of the 20 in control logic. A second draw (``--seed 2``)
+caught 27 of 30 and 17 of 20, and its survivors show what the runs still miss:
 
 - a register without reset whose value shows on ``rec_data_o`` only in cycles
   without ``rec_valid_o``, which the interface leaves open;
@@ -291,3 +319,36 @@ and 17 of 20, and its survivors show what the runs still miss:
 - the crossing counter of the edge finder with five or more crossings in a
   clock at particular splits;
 - one control mutant in the preamble's low run that was not analysed.
+
+The check of the lane draws its mutants in the lane's own modules. It catches
+29 of 30 and 18 of 20 in control logic, against 25 of 30 and 15 of 20 before
+the cases of named events in data record ``C + 1``, the third slot early in its
+clock, the split crossings, the falling edges over mid-level samples, the
+train starts and the single data change were added. Its survivors are the
+SRAM enable, the first-stage valid bit and the even-record register that the
+previous section describes. A second draw of the lane (``--seed 2``) catches
+22 of 30. Most of its survivors lie in the preamble tracker, in the position of
+the last sample that is not low, in low runs of 32 samples or more and in the
+mid-level history across a clock boundary. The others lie in the descriptor
+extents that the lane's CK period sets and in two bits of the matcher's line
+and hit selection. The runs do not yet take these to their limits.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - Top
+     - 30 of 30
+     - 20 of 20
+   * - Lane, before the added cases
+     - 25 of 30
+     - 15 of 20
+   * - Lane
+     - 29 of 30
+     - 18 of 20
+   * - Lane, ``--seed 2``
+     - 22 of 30
+     - 16 of 20

@@ -432,6 +432,7 @@ class Expectation:
     last: float = 0.0    # end of a busy range
     lines: object = None
     edge: object = None  # exact bus time of the edge as the model interpolates it
+    edges: object = None  # count of violating edges in the record
 
 
 class Run:
@@ -444,9 +445,10 @@ class Run:
         self.expectations = []
         self.expected = None
 
-    def violation(self, lane, time, note, offset=None, lines_known=None, carried=False, lines=None, edge=None):
+    def violation(self, lane, time, note, offset=None, lines_known=None, carried=False, lines=None, edge=None,
+                  edges=None):
         self.expectations.append(Expectation("violation", lane, time, note, offset, lines_known, carried,
-                                             lines=lines, edge=edge))
+                                             lines=lines, edge=edge, edges=edges))
 
     def unresolved(self, lane, time, note):
         self.expectations.append(Expectation("unresolved", lane, time, note))
@@ -510,6 +512,8 @@ class Run:
                     hits = [(n, r) for n, r in hits if r.lines_known and r.lines == item.lines]
                 if item.edge is not None:
                     hits = [(n, r) for n, r in hits if 256 * n + r.edge == item.edge]
+                if item.edges is not None:
+                    hits = [(n, r) for n, r in hits if r.edges == item.edges]
                 hits = [(n, r) for n, r in hits
                         if ("R", item.lane, n) in required_clocks or ("T", None, n) in required_clocks]
                 if not hits:
@@ -872,7 +876,7 @@ def crowded_edge(edges):
 
 
 def windows():
-    run = Run("windows", 2030, seed=21)
+    run = Run("windows", 2260, seed=21)
     stimulus, memory = run.stimulus, run.memory
     n0 = stimulus.reset(0, 4)
     memory.run_clock(37.0, 256 * (stimulus.length + 80))
@@ -966,6 +970,15 @@ def windows():
     # data record C - 2 of the next record
     stimulus.configure(packet, [(BROADCAST + WRITE_WINDOW, window(127, 20))])
     stop = oldest_record_cases(run, packet + 52)
+    stop = single_change_cases(run, stop)
+
+    # Windows wholly after a write edge and wholly before a read edge reach the far ends of the data
+    # records: named events of record C + 1, and record C - 1 from an edge early in its clock
+    packet = stop + 44
+    stimulus.configure(packet, [(BROADCAST + WRITE_WINDOW, window(-100, 127)),
+                                (BROADCAST + READ_WINDOW, window(127, -60))])
+    stop = newest_record_cases(run, packet + 52)
+    stop = early_slot_cases(run, stop + 4)
     assert stop < stimulus.length - 40, stop
     return run
 
@@ -1001,6 +1014,166 @@ def oldest_record_cases(run, first):
             run.violation(lane, 256 * ring - 8, f"event {count} of data record C - 1", lines=0x1FF,
                           edge=256 * ring - 8)
         k += 8
+    return clock_of(memory.ck[k])
+
+
+def crafted_clock(memory, lane, clock, levels, preamble=8):
+    """Sets every sample of a clock from a table by sample, low elsewhere, after a run of low samples."""
+    for j in range(16 - preamble, 16):
+        memory.samples[lane][256 * (clock - 1) + 16 * j] = LOW
+    for j in range(16):
+        memory.samples[lane][256 * clock + 16 * j] = levels.get(j, LOW)
+
+
+def single_change_cases(run, first):
+    """Per lane, the ringing strobe of the oldest record cases with one data change alone, at sample 0 of the
+    ringing clock. The carried edge of the next record sees it as the only event of data record C - 1, and
+    lines that stayed high must not show in its record."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    for number in range(2):
+        while (memory.first_edge(k, "write", 0, 0) + 40) % 256 >= 64:
+            k += 1
+        ring = clock_of(memory.first_edge(k, "write", 0, 0) + 40)
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        memory.access(k, "write", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            crafted_clock(memory, lane, ring, {0: HIGH, 2: HIGH}, preamble=4)
+            start = 0x0F0 | 1 << (number + lane) % 4
+            lines = 0x10F if number else 0x00F
+            set_lines(memory, lane, 256 * (ring - 1) + 16 * 2 - 8, start)
+            set_lines(memory, lane, 256 * ring - 8, start ^ lines)
+            run.violation(lane, 256 * ring - 8, "single change in data record C", lines=lines, edge=256 * ring - 8)
+            run.violation(lane, 256 * ring + 40, "single change in data record C - 1 at a carried edge",
+                          lines=lines, edge=256 * ring + 40)
+        k += 8
+    return clock_of(memory.ck[k])
+
+
+def newest_record_cases(run, first):
+    """Per lane, a violation at named event 0 to 3 of data record C + 1, the newest that a strobe record
+    uses. The write window runs from 100 to 127 fine units after the falling edge at 200, so only sample 4
+    of record C + 1 lies inside it, and the earlier events of that record lie before it."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    for number in range(8):
+        while not 104 <= memory.first_edge(k, "write", 0, 0) % 256 < 136:
+            k += 1
+        clock = clock_of(memory.first_edge(k, "write", 0, 0))
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        memory.access(k, "write", 2, per_lane=per_lane)
+        word = 0x1FF if number >= 4 else 0
+        for lane in range(LANES):
+            count = (number + lane) % 4
+            crafted_clock(memory, lane, clock, {j: HIGH for j in range(8, 13)})
+            values = [0x155, 0x0AA][:count - 1] + [invert(word)] if count else []
+            start = {0: invert(word), 1: word}.get(count, 0x0F0)
+            set_lines(memory, lane, 256 * clock + 16 * 13 - 8, start)
+            for value, sample in zip(values, range(4 - count, 4)):
+                set_lines(memory, lane, 256 * (clock + 1) + 16 * sample - 8, value)
+            set_lines(memory, lane, 256 * (clock + 1) + 16 * 4 - 8, word)
+            run.violation(lane, 256 * clock + 200, f"event {count} of data record C + 1", lines=0x1FF,
+                          edge=256 * clock + 200)
+        k += 8
+    return clock_of(memory.ck[k])
+
+
+def early_slot_cases(run, first):
+    """Per lane, a read strobe that rings in the first samples of its clock, so that the third slot holds an
+    edge at 21 fine units. With a read window from 127 to 60 fine units before the edge, a transition in
+    data record C - 1 lies in the windows of all three slots."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    for number in range(4):
+        while not 4 <= memory.first_edge(k, "read", 0, 0) % 256 < 24:
+            k += 1
+        clock = clock_of(memory.first_edge(k, "read", 0, 0))
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        memory.access(k, "read", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            crafted_clock(memory, lane, clock, {0: HIGH, 1: 80, 2: 255}, preamble=12)
+            sample = 10 + number % 2 * 2
+            lines = 0x0FF if number < 2 else 1 << (number + lane) % 8
+            set_lines(memory, lane, 256 * (clock - 1) + 16 * sample - 8, lane_word(memory, lane) ^ lines)
+            run.violation(lane, 256 * clock, f"read transition at sample {sample} of record C - 1", edges=3)
+        k += 8
+    return clock_of(memory.ck[k])
+
+
+def split_crossing_cases(run, first):
+    """Per lane, a write strobe with a glitch low just before its falling edge, so that its clock holds one
+    crossing in samples 8 to 11 and three in samples 12 to 15, the last of them carried. A transition in
+    the window of the carried edge alone shows that the fourth crossing was counted."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    for number in range(4):
+        rise = 8 + number
+        while not 16 * rise - 16 <= memory.first_edge(k, "write", 0, 0) % 256 < 16 * rise:
+            k += 1
+        clock = clock_of(memory.first_edge(k, "write", 0, 0))
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        memory.access(k, "write", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            levels = {j: HIGH for j in range(rise, 12)}
+            levels[13] = HIGH
+            crafted_clock(memory, lane, clock, levels)
+            lines = 0x1FF if number % 2 else 1 << (number + lane) % 9
+            set_lines(memory, lane, 256 * clock + 16 * 14 - 8, lane_word(memory, lane) ^ lines)
+            run.violation(lane, 256 * clock + 216, "transition at the carried edge of a split clock",
+                          carried=True, edge=256 * clock + 216)
+        k += 8
+    return clock_of(memory.ck[k])
+
+
+def train_start_cases(run, first):
+    """Per lane, write trains that start at the edge of what the preamble tracker accepts, with a violation
+    later in the burst: a first rising crossing at sample 15 after three samples between the thresholds,
+    and a preamble of exactly PREAMBLE low samples that ends at sample 13."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    for number in range(6):
+        slow = number < 4
+        low, high = (228, 244) if slow else (200, 224)
+        while not low <= memory.first_edge(k, "write", 0, 0) % 256 < high:
+            k += 1
+        clock = clock_of(memory.first_edge(k, "write", 0, 0))
+        beats = {lane: 1 + (number + lane) % 3 for lane in range(LANES)}
+        per_lane = {lane: {"moves": {(beats[lane], (number + lane) % 8): 4}} for lane in range(LANES)}
+        bursts = memory.access(k, "write", 4, per_lane=per_lane)
+        for lane in range(LANES):
+            if slow:
+                crafted_clock(memory, lane, clock, {12: 100, 13: 128, 14: 160, 15: HIGH})
+                note = "write train started after a slow rise"
+            else:
+                levels = {j: TRI for j in range(6)}
+                levels.update({14: HIGH, 15: HIGH})
+                crafted_clock(memory, lane, clock, levels, preamble=0)
+                note = "write train after a preamble of exactly PREAMBLE samples"
+            run.violation(lane, bursts[lane].edges[beats[lane]], note)
+        k += 8
+    return clock_of(memory.ck[k])
+
+
+def falling_mid_cases(run, first):
+    """Per lane, write bursts whose falling edge has one or two samples between the thresholds just before
+    its crossing, at several sample phases, with a transition inside that edge's window. The level must
+    hold over the middle samples and fall at the first low one."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    for target, middle in ((14, 2), (13, 1), (6, 2), (9, 1)):
+        while round((memory.first_edge(k, "write", 0, 0) + TCK / 2) / 16) % 16 != target:
+            k += 1
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        bursts = memory.access(k, "write", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            m = round(bursts[lane].edges[1] / 16)
+            levels = (HIGH, 150, 100, LOW) if middle == 2 else (HIGH, 100, LOW, LOW)
+            for j, level in zip(range(m - 1 - middle, m + 3 - middle), levels):
+                memory.samples[lane][16 * j] = level
+            set_lines(memory, lane, 16 * m - 8, lane_word(memory, lane) ^ (1 << (target + lane) % 9))
+            run.violation(lane, 16 * m - 15, f"falling edge after {middle} middle samples at sample {m % 16}",
+                          edge=16 * m - 15)
+        k += 6
     return clock_of(memory.ck[k])
 
 
@@ -1091,6 +1264,12 @@ def strobe():
     # A glitch just after a rising edge, so that its rising crossing is the second or third of its clock
     # at every sample, with crafted samples and a transition at it
     stop = glitch_sweep(run, clock_of(memory.ck[k]) + 12, 24, Coverage(32))
+
+    # A clock whose crossings split one to three across its halves, falling edges over middle samples,
+    # and trains that start at the limits of the preamble tracker
+    stop = split_crossing_cases(run, stop + 4)
+    stop = falling_mid_cases(run, stop + 4)
+    stop = train_start_cases(run, stop + 4)
 
     # Preambles of each lane a little shorter and a little longer than its own PREAMBLE setting
     stop = preamble_sweep(run, stop + 44, (18, 10, 21, 13), 24)
