@@ -5,8 +5,11 @@ ifndef TOP_RESULTS
   $(error flow/checks.mk needs LANE_RESULTS and TOP_RESULTS: include it after the flows)
 endif
 
-CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= 3_place
+CHECKS := $(BUILD)/checks/$(CHECK_STAGE)
+
+# The routed lane's final database is the post-route ECO's
+CHECK_LANE_RESULTS := $(if $(filter 6_final,$(CHECK_STAGE)),$(LANE_ECO_RESULTS),$(LANE_RESULTS))
 CHECK_THREADS := 4
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -19,7 +22,7 @@ WRITE_NETLIST = rm -f $@; CHECK_ODB=$< CHECK_NETLIST=$@ \
   openroad -no_init -no_splash -exit -threads 1 scripts/scan_shift/write_netlist.tcl > $(@:.v=.log) 2>&1 \
   && test -s $@ || { cat $(@:.v=.log); exit 1; }
 
-$(CHECKS)/netlist/trig_lane.v: $(LANE_RESULTS)/$(CHECK_STAGE).odb scripts/scan_shift/write_netlist.tcl
+$(CHECKS)/netlist/trig_lane.v: $(CHECK_LANE_RESULTS)/$(CHECK_STAGE).odb scripts/scan_shift/write_netlist.tcl
 	@mkdir -p $(dir $@)
 	$(WRITE_NETLIST)
 

@@ -3,10 +3,15 @@ include = "signoff/trig_lane.limits.toml"
 design = "designs/trig_lane.json"
 patience = 4
 
+# The layout is the post-route ECO's (variant eco). The ECO reads the
+# parasitics of a run with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/1_2_yosys.v"
-odb = "build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/6_final.odb"
-gds = "build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/6_final.gds"
+odb = "build/flow/trig_lane/results/ihp-sg13g2/trig_lane/$variant/6_final.odb"
+gds = "build/flow/trig_lane/results/ihp-sg13g2/trig_lane/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -54,3 +59,29 @@ input_ns = [0.1, 4.0]
 [[timing.port]]
 name = "scan_in*"
 input_ns = [0.1, 4.0]
+
+# Ports that the design leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["vio_offset_o[0]", "vio_offset_o[1]", "vio_offset_o[2]"]
+reason = "a transition lies half a sample before a sample, at 16 * j - 8 fine units, so the three low offset bits are always zero; the top drops them"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_data_i[16]", "cfg_data_i[17]", "cfg_data_i[18]", "cfg_data_i[19]", "cfg_data_i[20]", "cfg_data_i[21]", "cfg_data_i[22]", "cfg_data_i[23]"]
+reason = "the register bus is 24 bits wide and no lane register is wider than 16"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no synchronizer or reset bypass, so scan needs only scan_en; the port keeps the lane's test interface the same as the top's"
+
+[[allow]]
+what = "unread_input"
+names = ["dsc_desc_i[2]", "dsc_desc_i[18]", "dsc_desc_i[15]", "dsc_desc_i[31]"]
+reason = "each 16-bit descriptor's chip select (bits 2 and 18) does not change the lane's windows, and the command decoder clamps the 11-bit start to 1023, so its top bit (15 and 31) is always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["smp_time_i[7]"]
+reason = "the queues hold 128 clock records and are indexed by the low seven bits of the time"

@@ -1,12 +1,22 @@
-# Views of the placed lane for the top: timing at one corner, and the LEF
+# Views of the lane for the top: timing at one corner, and the LEF
 
 foreach lib $::env(LANE_LIBS) {
     read_liberty $lib
 }
 read_db $::env(LANE_ODB)
-read_sdc $::env(LANE_SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# A routed lane is timed on its extracted wires and built tree, a placed one
+# on estimates with ideal clocks.
+if {[info exists ::env(LANE_SPEF)]} {
+    read_spef $::env(LANE_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(LANE_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $::env(LANE_SDC)
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name trig_lane_$::env(LANE_CORNER) \
     $::env(LANE_VIEWS_DIR)/trig_lane_$::env(LANE_CORNER).lib

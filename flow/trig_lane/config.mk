@@ -54,6 +54,12 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Repair keeps a quarter of each slew and capacitance limit in hand. The
+# estimates fell short of extraction by up to 20% on the SRAMs' long data
+# nets (lane_signoff_first: A_DOUT 76.7 fF of 64, A_DIN slew 0.607 ns).
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 25
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/standin_pins.tcl

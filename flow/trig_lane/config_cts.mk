@@ -15,8 +15,12 @@ export CTS_BUF_DISTANCE = 300
 # constraints read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
-export SETUP_SLACK_MARGIN = 0.05
+
+# Routing took 0.057 ns from the worst setup path (lane_signoff_first)
+export SETUP_SLACK_MARGIN = 0.10
 
 # Hold is repaired on estimated wires, and the SRAM data inputs need about
-# 0.9 ns of it at the slow corner. Routing and extraction used up the margin.
+# 0.9 ns of it at the slow corner. A margin of 0.20 ns here took 1,723 hold
+# buffers for 3,392 endpoints and overflowed global routing; the global
+# route stage repairs with a wider one.
 export HOLD_SLACK_MARGIN = 0.10

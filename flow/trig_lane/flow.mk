@@ -75,15 +75,16 @@ check-lane: $(LANE_STAMPS)/place.done
 	LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_CONFIG=$(LANE_CONFIG) LANE_REPORT=$(LANE_REPORTS)/lane_place.rpt \
 	  $(LANE_OPENROAD) scripts/check_floorplan_lane.tcl
 
-# Abstract views of the placed lane for the top, one corner a session, from
-# the constraints without drivers
-$(LANE_VIEWS)/trig_lane.lef: $(LANE_STAMPS)/place.done flow/trig_lane/abstract.tcl
+# Abstract views of the routed lane for the top, one corner a session, from
+# the constraints without drivers, timed on the flow's extracted wires
+$(LANE_VIEWS)/trig_lane.lef: $(LANE_STAMPS)/eco.done flow/trig_lane/abstract.tcl
 	@mkdir -p $(LANE_VIEWS)
 	LANE_CORNER=fast LANE_LIBS="$(LANE_FAST_LIBS)" $(LANE_VIEW_SESSION)
 	LANE_CORNER=typ LANE_LIBS="$(LANE_TYP_LIBS)" $(LANE_VIEW_SESSION)
 	LANE_CORNER=slow LANE_LIBS="$(LANE_SLOW_LIBS)" $(LANE_VIEW_SESSION)
 
-LANE_VIEW_SESSION = LANE_VIEWS=1 LANE_ODB=$(LANE_RESULTS)/3_place.odb LANE_SDC=$(LANE_SDC) \
+LANE_VIEW_SESSION = LANE_VIEWS=1 LANE_ODB=$(LANE_ECO_RESULTS)/6_final.odb \
+  LANE_SPEF=$(LANE_ECO_RESULTS)/6_final.spef LANE_SDC=$(LANE_SDC) \
   LANE_VIEWS_DIR=$(LANE_VIEWS) $(LANE_OPENROAD) flow/trig_lane/abstract.tcl
 
 # Clock tree, routing and the final database. These stages read their own
@@ -143,10 +144,45 @@ $(LANE_STAMPS)/final.done: $(LANE_STAMPS)/route.done
 	$(LANE_ORFS_LAYOUT) DESIGN_CONFIG=$(ROOT)/$(LANE_ROUTE_CONFIG) do-finish do-gds
 	touch $@
 
+# Post-route ECO (variant eco) on sign-off's extracted wires of the routed
+# lane. Sign-off's verdict on the base variant belongs to no record; the ECO
+# needs only its parasitics, which are tested for.
+LANE_ECO_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/trig_lane/eco
+LANE_ECO_REPORTS := $(LANE_WORK)/reports/ihp-sg13g2/trig_lane/eco
+LANE_ECO_PARASITICS := $(BUILD)/signoff/trig_lane.routed
+LANE_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+  ECO_SRAM_REACH=150
+
+$(LANE_STAMPS)/parasitics.done: $(LANE_STAMPS)/final.done
+	-signoff run signoff/trig_lane.toml -D variant=base --only parasitics \
+	  --out $(LANE_ECO_PARASITICS) -j $(LANE_CORES)
+	test -s $(LANE_ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	test -s $(LANE_ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	touch $@
+
+$(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/parasitics.done flow/eco.tcl
+	rm -rf $(LANE_ECO_RESULTS)
+	mkdir -p $(LANE_ECO_RESULTS)
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/5_route.sdc
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/6_1_fill.sdc
+	ECO_SOURCE_ODB=$(ROOT)/$(LANE_RESULTS)/6_final.odb ECO_SDC=$(ROOT)/$(LANE_SDC) \
+	  ECO_PARASITICS=$(ROOT)/$(LANE_ECO_PARASITICS)/parasitics $(LANE_ECO_MARGINS) \
+	  $(LANE_ORFS_ECO) DESIGN_CONFIG=$(ROOT)/$(LANE_ROUTE_CONFIG) run \
+	  RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(LANE_ECO_RESULTS)/6_1_fill.odb
+	$(LANE_ORFS_ECO) DESIGN_CONFIG=$(ROOT)/$(LANE_ROUTE_CONFIG) do-6_final.sdc do-6_report do-gds
+	test -s $(LANE_ECO_RESULTS)/6_final.gds
+	touch $@
+
+LANE_ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  WORK_HOME=$(ROOT)/$(LANE_WORK) FLOW_VARIANT=eco NUM_CORES=$(LANE_CORES) \
+  LANE_VERILOG="$(addprefix $(ROOT)/,$(LANE_VERILOG))"
+
 lane-final: $(LANE_REPORTS)/final_clock_slow.rpt $(LANE_REPORTS)/final_clock_fast.rpt
 
-$(LANE_REPORTS)/final_clock_%.rpt: $(LANE_STAMPS)/final.done scripts/clock_report.tcl
-	LANE_ODB=$(LANE_RESULTS)/6_final.odb LANE_SDC=$(LANE_SDC) LANE_CORNER=$* \
+$(LANE_REPORTS)/final_clock_%.rpt: $(LANE_STAMPS)/eco.done scripts/clock_report.tcl
+	LANE_ODB=$(LANE_ECO_RESULTS)/6_final.odb LANE_SDC=$(LANE_SDC) LANE_CORNER=$* \
 	  LANE_LIBS="$(LANE_$(call uppercase,$*)_LIBS)" LANE_REPORT=$@.new \
 	  $(LANE_OPENROAD) scripts/clock_report.tcl
 	mv $@.new $@
+

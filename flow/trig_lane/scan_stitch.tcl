@@ -34,3 +34,46 @@ foreach {inst net} $dangling {
     odb::dbNet_destroy $net
 }
 puts "dangling tie cells removed: [expr {[llength $dangling] / 2}]"
+
+# Buffers at the scan ports
+# buffer_ports ran before the chains existed, so each scan port gets its own
+# buffer here, placed on the flop that it meets.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set outer [$scan_in getNet]
+    set loads [$outer getITerms]
+    if {[llength $loads] == 0} {
+        utl::error FLW 511 "scan_in\[$chain\] reaches no flop"
+    }
+    set inner [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    set cell [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    [$cell findITerm A] connect $outer
+    [$cell findITerm X] connect $inner
+    $cell setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $cell setPlacementStatus PLACED
+
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set inner [$scan_out getNet]
+    set drivers {}
+    foreach iterm [$inner getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        }
+    }
+    if {[llength $drivers] != 1} {
+        utl::error FLW 512 "scan_out\[$chain\] has [llength $drivers] drivers"
+    }
+    $scan_out disconnect
+    set outer [odb::dbNet_create $block "scan_out_buffered_$chain"]
+    $scan_out connect $outer
+    set cell [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    [$cell findITerm A] connect $inner
+    [$cell findITerm X] connect $outer
+    $cell setLocation {*}[[[lindex $drivers 0] getInst] getLocation]
+    $cell setPlacementStatus PLACED
+}

@@ -1,0 +1,175 @@
+# Post-route repair of a routed database on sign-off's extracted wires
+
+# Run through ORFS's run target of an ECO variant, so that the platform's
+# corners and libraries load as in every other stage. The routed database,
+# the constraints and the parasitics of the base variant come in by name.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(ECO_SOURCE_ODB)
+set block [ord::get_db_block]
+
+foreach corner [sta::get_scenes] {
+  set spef $::env(ECO_PARASITICS)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+  if {![file exists $spef]} {
+    utl::error FLW 701 "no parasitics for corner $corner: $spef"
+  }
+  read_spef -corner $corner $spef
+}
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+proc report_state {title} {
+  puts "$title"
+  foreach scene [sta::get_scenes] {
+    puts "Corner $scene"
+    report_checks -path_delay max -scenes $scene -format end -group_path_count 5
+    report_checks -path_delay min -scenes $scene -format end -group_path_count 5
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+report_state "Before the ECO"
+
+# Every signal net's pins and their places, to find the nets that the
+# repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# SRAM pins far from their logic
+# An SRAM drives at most 64 fF and wants 0.6 ns of slew at its inputs. An
+# upright macro's read data go round its end to the logic, and repair put the
+# buffer at the far end (lane_eco: A_DOUT 78 fF). A buffer on the pin's own
+# side takes the wire, and a weak driver far from an input is sized up.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(ECO_SRAM_REACH) * $dbu}]
+set db [ord::get_db]
+set buffer_master [$db findMaster sg13g2_buf_4]
+set buffered 0
+set resized 0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set far 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      lassign [[$other getInst] getLocation] other_x other_y
+      if {abs($other_x - $x) + abs($other_y - $y) > $reach} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    if {[$iterm isOutputSignal]} {
+      set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+      set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+      set step [expr {4 * $dbu}]
+      switch $side {
+        west  { set x [expr {[$box xMin] - $step}] }
+        east  { set x [expr {[$box xMax] + $step}] }
+        south { set y [expr {[$box yMin] - $step}] }
+        north { set y [expr {[$box yMax] + $step}] }
+      }
+      # insert_buffer crashes on this hierarchical database, so the buffer
+      # goes in by hand
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend loads $other
+        }
+      }
+      set buffer [odb::dbInst_create $block $buffer_master "sram_pin_buffer_$buffered"]
+      set far_net [odb::dbNet_create $block "sram_pin_net_$buffered"]
+      foreach other $loads {
+        $other disconnect
+        $other connect $far_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $far_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr buffered
+    } else {
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set driver [$other getInst]
+        set name [[$driver getMaster] getName]
+        if {![regexp {^(sg13g2_[a-z0-9]+)_1$} $name -> family]} continue
+        set stronger [$db findMaster ${family}_4]
+        if {$stronger eq "NULL"} {
+          set stronger [$db findMaster ${family}_2]
+        }
+        if {$stronger ne "NULL"} {
+          $driver swapMaster $stronger
+          incr resized
+        }
+      }
+    }
+  }
+}
+utl::info FLW 703 "SRAM pins: $buffered outputs buffered at the pin, $resized input drivers sized up"
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Wires of touched nets go, so that the detailed router builds them anew
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 702 "$touched nets changed by the ECO"
+
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Figures after the ECO come from the next sign-off run. Estimates here
+# would mix estimated and extracted wires.
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
