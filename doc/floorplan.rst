@@ -455,3 +455,31 @@ clock uncertainty, ideal clocks and parasitics estimated from placement.
 channels and orientation, the strip, the SRAM, the side and order of every
 pin, each lane's data run over that lane, the layers and the top's four
 chains.
+
+Die outline
+~~~~~~~~~~~
+
+The die follows from the lane and two rules, so it can be stated before the
+top is routed. The lane is 889.92 um wide by choice and 1409.94 um tall at
+52% starting utilization. Four lanes, three channels of 20.16 um and an edge
+of 10.08 um on each side give a width of 3640.32 um, already a multiple of
+0.96 um. Twice as wide as tall, the die is 1820.16 um high, which leaves
+390.06 um above the lanes inside the edges for the strip.
+
+.. list-table:: Die outline (``make die-outline``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Die width
+     - 3640.32 um
+   * - Die height
+     - 1820.16 um
+   * - Die area
+     - 6,625,965 um2 (6.626 mm2)
+
+``scripts/die_outline/die_outline.py`` computes these from the lane's LEF,
+the lane's floorplan log and the top's configuration, and ``make
+die-outline`` compares them with the die of the top's floorplan database. The
+area is the figure for a goal on ``die_area_um2`` in the limits.
