@@ -25,3 +25,7 @@ lane_cts_route,trig_lane,global_route,-0.119,-0.119,0.099,0,n/a,736891,lane RTL 
 lane_cts_route,trig_lane,final,0.054,0.000,-0.001,0,0,736984,lane RTL of a778e23 and the placed lane of lane_flat_data_ram0
 lane_stitch_ties,trig_lane,detailed_place,0.025,0.000,-0.456,0,n/a,683313,lane RTL of a778e23 with the stitch step of ffffa4f
 lane_signoff_first,trig_lane,signoff,-0.007,-0.007,-0.039,0,0,736984,routed lane of lane_cts_route (stitch before ffffa4f); equiv failed on the scan_out tie cells
+lane_eco,trig_lane,cts,-0.140,-0.140,0.200,n/a,n/a,n/a,lane RTL of fb958b7 and the lane flow of 344e9ac
+lane_eco,trig_lane,global_route,-0.110,-0.536,0.091,0,n/a,n/a,lane RTL of fb958b7 and the lane flow of 344e9ac
+lane_eco,trig_lane,final,0.070,0.000,0.091,0,0,739843,lane RTL of fb958b7 and the lane flow of 344e9ac; own clock script on extracted wires
+lane_eco,trig_lane,signoff,0.007,0.000,0.042,0,0,741681,post-route ECO of the routed lane above; SIGNOFF PASS

@@ -1,0 +1,16 @@
+name,figure,value
+trig_lane,bench_cycles,2930
+trig_lane,bench_latency_cycles,22
+trig_lane,bench_records_per_clock,1
+trig_lane,cell_area_um2,539724
+trig_lane,core_area_um2,1.24666e+06
+trig_lane,die_area_um2,1.25473e+06
+trig_lane,excepted_endpoints,0
+trig_lane,exceptions,1
+trig_lane,hold_slack_ns,0.042328
+trig_lane,period_ns,7.27
+trig_lane,power_mw,84.8274
+trig_lane,setup_slack_ns,0.007305
+trig_lane,synth_cells,27752
+trig_lane,timed_endpoints,25202
+trig_lane,wire_length_um,1.78242e+06
