@@ -3,15 +3,20 @@ include = "signoff/ephraim_trig.limits.toml"
 design = "designs/ephraim_trig.json"
 patience = 8
 
+# The layout is the post-route ECO's (variant eco). The ECO reads the
+# parasitics of a run with -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/ephraim_trig/results/ihp-sg13g2/ephraim_trig/base/1_2_yosys.v"
-odb = "build/flow/ephraim_trig/results/ihp-sg13g2/ephraim_trig/base/6_final.odb"
-gds = "build/flow/ephraim_trig/results/ihp-sg13g2/ephraim_trig/base/6_final.gds"
+odb = "build/flow/ephraim_trig/results/ihp-sg13g2/ephraim_trig/$variant/6_final.odb"
+gds = "build/flow/ephraim_trig/results/ihp-sg13g2/ephraim_trig/$variant/6_final.gds"
 
 [[macro]]
 name = "trig_lane"
 lef = "build/views/trig_lane.lef"
-gds = "build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/6_final.gds"
+gds = "build/flow/trig_lane/results/ihp-sg13g2/trig_lane/eco/6_final.gds"
 lib = { slow = "build/views/trig_lane_slow.lib", typical = "build/views/trig_lane_typ.lib", fast = "build/views/trig_lane_fast.lib" }
 
 [[mode]]

@@ -83,3 +83,91 @@ check-top: $(TOP_STAMPS)/place.done
 	  $(TOP_OPENROAD) scripts/check_floorplan_top.tcl
 	LANE_ODB=$(TOP_RESULTS)/3_place.odb LANE_SDC=constraints/ephraim_trig.sdc \
 	  LANE_LIBS="$(TOP_CHECK_LIBS)" $(TOP_OPENROAD) scripts/check_place.tcl
+
+
+# Clock tree, routing and the final database
+TOP_ORFS_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  WORK_HOME=$(ROOT)/$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+  TOP_VERILOG="$(abspath $(TOP_VERILOG))" TOP_LANE_RTL="$(abspath $(TOP_LANE_RTL))" \
+  TOP_LANE_VIEWS=$(abspath $(TOP_VIEWS)) \
+  TOP_LANE_GDS=$(ROOT)/$(LANE_ECO_RESULTS)/6_final.gds
+
+.PHONY: top-cts top-grt top-route top-final
+
+# Clock tree, then setup and hold repair against it
+$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha $(addprefix flow/ephraim_trig/,config_cts.mk post_cts.tcl) FORCE
+	$(stamp)
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.done
+	$(TOP_ORFS_LAYOUT) DESIGN_CONFIG=$(ROOT)/flow/ephraim_trig/config_cts.mk do-cts
+	touch $@
+
+top-cts: $(TOP_STAMPS)/cts.done
+
+# Global route with antenna diodes at the lanes' pins, repair and antenna
+# repair
+$(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.sha $(addprefix flow/ephraim_trig/,config_route.mk global_route.tcl lane_diodes.tcl) FORCE
+	$(stamp)
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha $(TOP_STAMPS)/cts.done
+	$(TOP_ORFS_LAYOUT) DESIGN_CONFIG=$(ROOT)/flow/ephraim_trig/config_route.mk do-5_1_grt
+	touch $@
+
+top-grt: $(TOP_STAMPS)/grt.done
+
+# Detailed route, antenna repair and fill
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
+	$(TOP_ORFS_LAYOUT) DESIGN_CONFIG=$(ROOT)/flow/ephraim_trig/config_route.mk \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+top-route: $(TOP_STAMPS)/route.done
+
+# Final database, reports and GDS with the routed lane's GDS
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(LANE_STAMPS)/eco.done
+	$(TOP_ORFS_LAYOUT) DESIGN_CONFIG=$(ROOT)/flow/ephraim_trig/config_route.mk do-finish do-gds
+	touch $@
+
+# Post-route ECO (variant eco) on sign-off's extracted wires of the routed
+# top, as for the lane
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/ephraim_trig/eco
+TOP_ECO_PARASITICS := $(BUILD)/signoff/ephraim_trig.routed
+TOP_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+  ECO_SRAM_REACH=150
+
+$(TOP_STAMPS)/parasitics.done: $(TOP_STAMPS)/final.done
+	-signoff run signoff/ephraim_trig.toml -D variant=base --only parasitics \
+	  --out $(TOP_ECO_PARASITICS) -j $(TOP_THREADS)
+	test -s $(TOP_ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	test -s $(TOP_ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	touch $@
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/parasitics.done flow/eco.tcl
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	ECO_SOURCE_ODB=$(ROOT)/$(TOP_RESULTS)/6_final.odb ECO_SDC=$(ROOT)/constraints/ephraim_trig.sdc \
+	  ECO_PARASITICS=$(ROOT)/$(TOP_ECO_PARASITICS)/parasitics $(TOP_ECO_MARGINS) \
+	  $(TOP_ORFS_LAYOUT) FLOW_VARIANT=eco DESIGN_CONFIG=$(ROOT)/flow/ephraim_trig/config_route.mk run \
+	  RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS_LAYOUT) FLOW_VARIANT=eco DESIGN_CONFIG=$(ROOT)/flow/ephraim_trig/config_route.mk \
+	  do-6_final.sdc do-6_report do-gds
+	test -s $(TOP_ECO_RESULTS)/6_final.gds
+	touch $@
+
+top-final: $(TOP_STAMPS)/eco.done
+
+# Die outline from the lane's outline, the channels and the 2:1 rule,
+# compared with the top's floorplan
+.PHONY: die-outline
+die-outline: $(TOP_STAMPS)/floorplan.done
+	@mkdir -p $(BUILD)/outline
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb $(TOP_OPENROAD) scripts/die_outline/die_area.tcl \
+	  > $(BUILD)/outline/die_area.log 2>&1 || { cat $(BUILD)/outline/die_area.log; exit 1; }
+	$(PYTHON) scripts/die_outline/die_outline.py --lef $(TOP_VIEWS)/trig_lane.lef \
+	  --lane-log $(LANE_LOGS)/2_1_floorplan.log --top-config flow/ephraim_trig/config.mk \
+	  --die "$$(sed -n 's/^DIE //p' $(BUILD)/outline/die_area.log)" > $(BUILD)/outline/die_outline.txt \
+	  || { cat $(BUILD)/outline/die_outline.txt; exit 1; }
+	cat $(BUILD)/outline/die_outline.txt

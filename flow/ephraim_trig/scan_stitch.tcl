@@ -60,6 +60,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $scan_in connect $net
   }
 
+  # A buffer takes scan_in too, placed on the chain's first flop
+  set input_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$port"]
+  [$input_buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_in_buffered_$port"]
+  [$input_buffer findITerm X] connect $net
+  $input_buffer setLocation {*}[[lindex $ordered 0 2] getLocation]
+  $input_buffer setPlacementStatus PLACED
+
   foreach entry $ordered {
     set inst [lindex $entry 2]
     [$inst findITerm SCD] connect $net
