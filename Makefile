@@ -55,9 +55,9 @@ SIGNOFF_CORES ?= 8
 
 # The README's test command: what CI runs on every landing
 test: lint check-cases
-	signoff run signoff/ephraim_trig.toml --only lock,design,bench,mutants \
+	signoff run signoff/ephraim_trig.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci.ephraim_trig.function -j $(SIGNOFF_CORES)
-	signoff run signoff/trig_lane.toml --only lock,design,bench \
+	signoff run signoff/trig_lane.toml --only lock,design,bench,coverage \
 	  --out $(BUILD)/signoff/ci.trig_lane.function -j $(SIGNOFF_CORES)
 	$(MAKE) lane-place check-lane
 	signoff run signoff/trig_lane.toml --early $(LANE_RESULTS)/3_place.odb \
@@ -66,16 +66,19 @@ test: lint check-cases
 	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/3_place.odb \
 	  --out $(BUILD)/signoff/ci.ephraim_trig.early -j $(SIGNOFF_CORES)
 
-# Every level as far as the flow goes today, then each sign-off group that
-# can judge it. It grows into the full rebuild as stages are added.
+# Every result from committed files: both levels to GDS, the own checks on
+# the final netlists, the whole sign-off run of each level, then flat timing
+# and the die outline. The lane's run comes first, since the top's check
+# levels reads it, and every run is made whatever the verdict before it.
 signoff: lint check-cases
-	$(MAKE) lane-place check-lane lane-abstract top-place check-top check-scan check-reset
-	signoff run signoff/ephraim_trig.toml --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff/ephraim_trig.function -j $(SIGNOFF_CORES)
-	signoff run signoff/trig_lane.toml --early $(LANE_RESULTS)/3_place.odb \
-	  --out $(BUILD)/signoff/trig_lane.early -j $(SIGNOFF_CORES)
-	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/3_place.odb \
-	  --out $(BUILD)/signoff/ephraim_trig.early -j $(SIGNOFF_CORES)
+	$(MAKE) lane-place check-lane lane-final lane-abstract
+	$(MAKE) top-place check-top top-final die-outline TOP_THREADS=$(SIGNOFF_CORES)
+	$(MAKE) check-scan check-reset CHECK_STAGE=6_final
+	status=0; \
+	signoff run signoff/trig_lane.toml --out $(BUILD)/signoff/trig_lane.full -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/ephraim_trig.toml --out $(BUILD)/signoff/ephraim_trig.full -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	exit $$status
 
 # Hand-off views that exist before routing: the lane's LEF and Liberty, the
 # synthesized netlists and the constraints
@@ -90,3 +93,4 @@ views: lane-abstract top-synth
 -include flow/trig_lane/flow.mk
 -include flow/ephraim_trig/flow.mk
 -include flow/checks.mk
+-include flow/flat.mk

@@ -157,3 +157,331 @@ a lockup latch, is left to the shift mode of the timing sign-off. At
 ``3_place`` there is no clock tree yet. In Icarus the delay on ``Q`` covers
 its buffers once it is built. The scan bench does not judge the SRAMs, which
 are not on any chain.
+
+Flat timing across the hierarchy
+--------------------------------
+
+Sign-off times each level alone, and at the top it sees each lane only
+through the lane's Liberty view. We also time ``ephraim_trig`` flat, with
+every lane instance timed from its own cells and parasitics, and read the
+partition budget against the arrivals found there.
+``scripts/flat_timing/flat_timing.tcl`` runs in OpenSTA (``sta``), one
+session for each mode and corner: ``func`` and ``shift`` at
+``slow_1p08V_125C`` and ``fast_1p32V_m40C``. A session reads the cell and SRAM
+Liberty of its corner and both netlists, and links ``ephraim_trig``. No view
+of ``trig_lane`` is read. The top's SPEF is read first, and then the lane's
+SPEF once for each instance with ``read_spef -path u_laneN``, which adds the
+lane's side of each port net to the network that the top's SPEF began at the
+lane pin. The constraints are the top's SDC, read as sign-off reads it, with
+``::SIGNOFF_MODE`` set and ``::clock_tree_built`` at 1, and the session times
+on-chip variation with recovery, removal and clock-gating checks.
+
+.. code-block:: sh
+
+   make flat-timing           # four sessions and the report, on the final results
+   make flat-timing-dev       # the same on the placed top, with estimated parasitics
+   make flat-timing-broken    # passes only if a lane SPEF that annotates nothing is refused
+
+The targets are in ``flow/flat.mk``. The sessions run one after another with
+four threads each. Everything lands under ``build/flat``: one folder for each
+mode and corner with the timer's log, the endpoints, the lane pins, the paths
+across the lanes' edges and the budget as read, and for the whole run
+``report.txt``, ``summary.json`` and ``ports.tsv``. The last holds every bit of
+every lane instance in both modes.
+
+.. list-table:: Inputs of ``make flat-timing``
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``FLAT_LANE_NETLIST``
+     - ``build/signoff/trig_lane.full/layout/final.v``
+   * - ``FLAT_TOP_NETLIST``
+     - ``build/signoff/ephraim_trig.full/layout/final.v``
+   * - ``FLAT_LANE_PARASITICS``
+     - ``build/signoff/trig_lane.full/parasitics``, one SPEF for each corner
+   * - ``FLAT_TOP_PARASITICS``
+     - ``build/signoff/ephraim_trig.full/parasitics``
+   * - ``FLAT_LANE_TIMING``
+     - ``build/signoff/trig_lane.full/timing``, the lane's own endpoint slacks
+
+Each netlist comes from the same sign-off run as its SPEF. The flow's
+``6_final.v`` leaves out the antenna diodes, while the extracted SPEF names
+them as nodes. Where the wire runs through a diode pin, its RC tree then falls
+apart. In a first trial with ``6_final.v``, six nets inside each lane (one
+of them an SRAM address) and the port nets ``cfg_address_i[0]`` and
+``cfg_address_i[1]`` were left partly unannotated.
+
+What stops the check
+~~~~~~~~~~~~~~~~~~~~
+
+Any of the following ends the target with a non-zero status. The timer's
+errors stop its session, and the report refuses any warning or error in a
+session log and any line of the session files that it does not know.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Found by
+   * - a missing netlist, SPEF or Liberty file
+     - the make recipe, before the session
+   * - a cell without a model, a lane instance that is not a linked ``trig_lane``, or a Liberty view of ``trig_lane``
+     - the session, after linking
+   * - a driver with loads but no parasitics, or a net only partly annotated, in the top or in any lane
+     - the session, from ``report_parasitic_annotation``
+   * - a net with more drivers than the layout has
+     - the same
+   * - a clock that is not propagated after the SDC
+     - the session
+   * - a command of the lane's SDC that the budget reader does not know
+     - the session
+   * - negative setup slack at the slow corner, negative hold slack at either corner, or a lane pin over its budget
+     - the report, after writing its files
+
+The top's SDC does not call ``set_propagated_clock`` itself. Its call of
+``at_mean_arrival`` does, once ``::clock_tree_built`` is set, and the session
+checks the result.
+
+Budget against flat arrivals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is read from the lane's SDC in each mode. The SDC runs in a Tcl
+interpreter of its own, in which each SDC command records its arguments, so
+the figures are never typed twice. For ``func`` this gives the period of
+7.27 ns, the uncertainties of 0.22 and 0.05 ns and the delays of the partition
+budget.
+
+A lane pin has no timing node of its own, so each port is read at its
+lane-side cell pins: the loads of an input and the driver of an output. The
+short wire from the lane's edge to that pin is counted to the top. An output's
+required time is its arrival plus the worst slack at the top's loads of that
+port, so that lane cells on the same net do not count. Every time is taken
+from the mean clock arrival at that instance's own registers at the same
+corner, midway between early and late as in ``at_mean_arrival``. The maximum
+comes from the slow corner and the minimum from the fast one. With D for the
+port's delay in the lane's SDC, P for the period and U for the uncertainty,
+each pin gets four margins, positive where the budget is met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Input
+     - Output
+   * - top setup
+     - D max - arrival max
+     - required max - (P - U setup - D max)
+   * - lane setup
+     - required max - D max
+     - (P - U setup - D max) - arrival max
+   * - top hold
+     - arrival min - D min
+     - (U hold - D min) - required min
+   * - lane hold
+     - D min - required min
+     - arrival min - (U hold - D min)
+
+The two setup margins of a pin add up to its flat setup slack, and the two
+hold margins to its hold slack, so the budget only says which side takes the
+miss. For a ``vio_`` output in ``func``, the lane keeps 7.27 - 0.22 - 3.50 =
+3.55 ns. A pin whose margins cannot be computed is listed as untimed with its
+reason: a constant, no cell of the lane on the pin, or no constrained path.
+``clk`` is listed as the clock.
+
+Trial on the placed top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is not routed yet, so the check was run with ``make
+flat-timing-dev``. It writes the placed top's netlist and parasitics
+estimated from its placement (one set for both corners), and takes the lane's
+netlist, SPEFs and slacks from the lane's sign-off run. The lane's netlist
+still had the four tie cells on ``scan_out[0]`` to ``scan_out[3]`` that the
+stitching step now removes, which the check refused as nets with two drivers.
+The trial ran on a copy without them (``FLAT_DEV_LANE_NETLIST``). The placed
+top has no clock tree, so its clock net drives every register of the top and
+the four lane clock pins straight from the port, and all figures below are far
+from what the routed top will give. They show that the check runs.
+
+.. list-table:: Placed top, estimated top parasitics, four threads
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Failing
+     - Hold WNS (ns)
+     - Failing
+     - Time (s)
+   * - ``func``
+     - slow
+     - -22.607
+     - 6885
+     - -65.462
+     - 36351
+     - 55
+   * - ``func``
+     - fast
+     - -14.037
+     - 1932
+     - -48.421
+     - 37000
+     - 56
+   * - ``shift``
+     - slow
+     - 2.641
+     - 0
+     - -65.462
+     - 14890
+     - 56
+   * - ``shift``
+     - fast
+     - 18.680
+     - 0
+     - -48.419
+     - 14993
+     - 54
+
+Every lane net and every top net with a load was annotated: 32,615 nets in
+each lane and 22,071 in the top, with only the 126 unloaded outputs of each
+lane (clock-tree dummy loads and unread SRAM data bits) and 80 unread top
+inputs left out. Of the 1,604 lane pins in ``func``, 1,528 missed their
+budget, 72 were untimed and 4 were the clock. The untimed pins of each lane
+are ``scan_en`` (held by case analysis), the constant ``vio_offset_o[0]`` to
+``vio_offset_o[2]``, and 14 inputs that reach no cell: ``test_mode``,
+``cfg_data_i[16]`` to ``cfg_data_i[23]``, ``dsc_desc_i[2]``, ``[15]``,
+``[18]`` and ``[31]``, and ``smp_time_i[7]``.
+
+Shown to fail
+~~~~~~~~~~~~~
+
+``make flat-timing-broken`` copies the lane's slow SPEF with every name of its
+name map prefixed, as a SPEF of another lane build would read, and runs the
+first session on it. The session stopped after 20 s with 32,208 unannotated
+drivers in each lane, and the target passed. ``make flat-timing`` itself
+stopped at the missing ``build/signoff/ephraim_trig.full/layout/final.v``, and
+a session on the lane's netlist with its tie cells stopped with "16 nets have
+more drivers than the layout".
+
+Limits
+~~~~~~
+
+Reading each port at a cell pin moves the lane's stretch of wire from the
+edge to its port buffer into the top's share. A pin's required time is that of
+its worst-slack path, and its arrival that of its latest path, which differ
+only where two clocks or exceptions meet at one pin. The top's SDC takes its
+port delays from the register nearest the mean over every register of the
+flat design, about three quarters of them in the lanes, while the top's own
+sign-off run sees only the top's registers. Flat results therefore count the
+top's ports from a different reference than sign-off does.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification limits the clock insertion delay to 5.1 ns and the skew
+within a partition to 0.6 ns. Each level's own clock report sees only its own
+tree, so every flat session also measures the clock from the ``clk`` port
+through the top's tree and each lane's tree. The sinks are the register clock
+pins that ``all_registers`` lists, which include the ``A_CLK`` pin of every
+SRAM. Clock gates pass the clock on and are no sinks.
+
+At each sink we read the propagated arrival of the rising edge of ``clk``,
+early and late. The largest insertion delay is the latest late arrival, which
+carries the 5% late derate of the SDC, and the earliest sink is the smallest
+early arrival. For skew, a sink's latency is the midpoint of its early and
+late arrival, as in the lane's own clock report and in ``at_mean_arrival``,
+so that the derate is not counted as skew. The skew of an instance is its
+largest latency less its smallest. It is judged for ``u_lane0`` to
+``u_lane3`` and reported for the top's own registers, which form no
+partition. Insertion is judged over every sink of the chip.
+
+Each session writes ``clock_sinks.tsv`` with the early, late and midpoint
+arrival of every sink, and one ``clock`` line for each instance in its facts.
+The report prints both tables, with the sink counts and the pins at either end
+of each skew, and ``summary.json`` carries them under ``clock``.
+
+.. list-table:: Clock settings of ``flow/flat.mk``
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``FLAT_INSERTION_LIMIT``
+     - 5.1
+     - largest insertion delay (ns)
+   * - ``FLAT_SKEW_LIMIT``
+     - 0.6
+     - largest skew within a lane instance (ns)
+   * - ``FLAT_MIN_SINKS``
+     - 1000
+     - fewest sinks of an instance, about a quarter of a lane's
+
+A miss of a clock limit ends the report with status 3. The report ends with
+status 2, after writing its files, when it cannot trust the count of sinks:
+a register or SRAM clock pin without a rising edge of ``clk``, an instance
+with fewer sinks than ``FLAT_MIN_SINKS``, an SRAM whose clock pin is not a
+clocked sink, or lane instances with different counts. A timing miss alone
+gives status 1. ``make flat-timing`` fails on each of them.
+``make flat-timing-dev`` accepts status 1, and status 3 only on the placed
+top, which has no clock tree and gives insertion delays of 27 to 38 ns.
+
+To see realistic figures before the top is routed, the dev target can read
+the top's clock-tree database. Its netlist and parasitics are written as for
+the placed top, with parasitics estimated from the placement, and everything
+lands in ``build/flat/dev/4_cts``. The top's flow rewrites its results, so we
+point the target at a copy.
+
+.. code-block:: sh
+
+   make flat-timing-dev FLAT_DEV_STAGE=4_cts FLAT_DEV_TOP_ODB=build/flat/cts/ephraim_trig.4_cts.odb \
+     FLAT_DEV_LANE_NETLIST=build/flat/lane/trig_lane.v FLAT_LANE_PARASITICS=build/flat/lane \
+     FLAT_LANE_TIMING=build/flat/lane/timing
+
+The lane's netlist, SPEFs and slacks were copied from its whole sign-off run
+(``SIGNOFF PASS``). Every instance had all its sinks clocked: 4,089 registers
+and 4 SRAMs in each lane, and 5,946 registers and 1 SRAM in the top. The
+figures in ``shift`` equal those in ``func`` to the picosecond, since both
+modes use the same tree.
+
+.. list-table:: Top at ``4_cts`` with estimated parasitics, lanes from sign-off, both modes (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion max
+     - Earliest sink
+     - Skew ``u_lane0`` to ``u_lane3``
+     - Skew of the top
+   * - slow
+     - 4.355
+     - 3.199
+     - 0.471, 0.471, 0.458, 0.463
+     - 0.589
+   * - fast
+     - 2.367
+     - 1.552
+     - 0.309, 0.309, 0.304, 0.305
+     - 0.366
+
+At the slow corner the latest sink is ``u_fe_rx.digital_samples[436]`` in the
+top, and the latest lane sink is ``u_edge_finder/record[29]`` of ``u_lane0``
+at 4.344 ns. In every lane the skew runs from ``data_word_middle[44]`` to
+``u_edge_finder/record[29]``, the same pins as in the lane's own report, which
+reads 0.480 ns at slow and 0.285 ns at fast on its final database. The top's
+tree adds 1.4 ns (``u_lane3``) to 1.7 ns (``u_lane0``) ahead of the lane's
+clock pin. The clock part of a session takes about 5 s of its 55 s.
+
+To show that the check fails, the same command was run with
+``FLAT_SKEW_LIMIT=0.45``, below every lane's skew at slow. The report named
+the slow skew of all four lanes in both modes and ended with status 3, which
+stopped the target. A copy of the top's SDC that holds ``A_CLK`` of
+``u_lane2/u_strobe_ram/u_macro`` at 0 by case analysis, given as
+``FLAT_TOP_SDC``, stands in for a tied SRAM clock pin. The report then found
+one unclocked pin and 3 of 4 SRAMs clocked in ``u_lane2`` and ended with
+status 2. A top netlist that ties the ``clk`` pin of ``u_lane2`` does not get
+that far, since the session stops with "no register clock pin in u_lane2".
+
+The top's figures rest on parasitics estimated from placement, one set for
+both corners. The top's own skew of 0.589 ns is not judged, but it would
+leave only 11 ps under the partition's limit. Only the rising edge is read, which suits a design whose
+every flop and SRAM takes the rising edge. A sink clocked on the falling edge
+would count as unclocked and stop the check.
