@@ -62,7 +62,7 @@ test: lint check-cases
 	$(MAKE) lane-place check-lane
 	signoff run signoff/trig_lane.toml --early $(LANE_RESULTS)/3_place.odb \
 	  --out $(BUILD)/signoff/ci.trig_lane.early -j $(SIGNOFF_CORES)
-	$(MAKE) lane-abstract top-place check-top TOP_THREADS=$(SIGNOFF_CORES)
+	$(MAKE) lane-abstract top-place check-top
 	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/3_place.odb \
 	  --out $(BUILD)/signoff/ci.ephraim_trig.early -j $(SIGNOFF_CORES)
 
@@ -72,7 +72,7 @@ test: lint check-cases
 # levels reads it, and every run is made whatever the verdict before it.
 signoff: lint check-cases
 	$(MAKE) lane-place check-lane lane-final lane-abstract
-	$(MAKE) top-place check-top top-final die-outline TOP_THREADS=$(SIGNOFF_CORES)
+	$(MAKE) top-place check-top top-final die-outline
 	$(MAKE) check-scan check-reset CHECK_STAGE=6_final
 	status=0; \
 	signoff run signoff/trig_lane.toml --out $(BUILD)/signoff/trig_lane.full -j $(SIGNOFF_CORES) || status=1; \

@@ -146,3 +146,156 @@ the top meets this where its skew against the lane stays under about 20 ps, and
 adds delay where it does not. The minimum output delay of 0.00 ns asks the lane
 to hold its outputs until its own mean clock edge, which any register meets,
 and leaves the top's receiving register to cover its own hold time.
+
+Version 2
+---------
+
+Version 2 follows from the first flat timing of the routed chip (run record
+``flat_timing_first``), which times every lane port in the whole design and
+splits each path's slack at the lane pin into the top's side and the lane's
+side. The table gives, for each port group in mode ``func``, the worst margin
+of each side over all four lanes, and the budget that leaves both sides a
+margin where the path allows it. A negative margin means that side took more
+than version 1 gave it.
+
+.. list-table:: Inputs, margins in ns against version 1, budget in ns
+   :header-rows: 1
+   :widths: 18 12 12 12 12 14 20
+
+   * - Ports
+     - Top setup
+     - Lane setup
+     - Top hold
+     - Lane hold
+     - Version 1 max / min
+     - Version 2 max / min
+   * - ``smp_data_i``
+     - +1.56
+     - +1.65
+     - +0.14
+     - +0.08
+     - 4.00 / 0.10
+     - 4.00 / 0.10
+   * - ``smp_strobe_i``
+     - -0.77
+     - +1.21
+     - +0.15
+     - +0.07
+     - 4.00 / 0.10
+     - 4.80 / 0.10
+   * - ``smp_time_i``
+     - +0.30
+     - +1.81
+     - +0.29
+     - +0.12
+     - 4.00 / 0.10
+     - 4.00 / 0.10
+   * - ``smp_valid_i``
+     - -0.11
+     - +2.17
+     - +0.33
+     - +0.13
+     - 4.00 / 0.10
+     - 4.15 / 0.10
+   * - ``dsc_desc_i``
+     - -0.19
+     - +1.15
+     - +0.23
+     - +0.45
+     - 4.00 / 0.10
+     - 4.35 / 0.10
+   * - ``dsc_time_i``
+     - -0.48
+     - -0.25
+     - +0.29
+     - +0.33
+     - 4.00 / 0.10
+     - 4.40 / 0.10, lane to find 0.25
+   * - ``dsc_blank_i``
+     - +1.55
+     - -0.03
+     - +0.42
+     - +0.52
+     - 4.00 / 0.10
+     - 3.50 / 0.10
+   * - ``cfg_address_i``
+     - +0.48
+     - -0.05
+     - +0.46
+     - +0.41
+     - 4.00 / 0.10
+     - 3.75 / 0.10
+   * - ``cfg_data_i``
+     - +0.10
+     - -0.04
+     - +0.17
+     - +0.35
+     - 4.00 / 0.10
+     - 3.95 / 0.10
+   * - ``cfg_write_i``
+     - +1.95
+     - -0.08
+     - +0.18
+     - +0.49
+     - 4.00 / 0.10
+     - 3.75 / 0.10
+   * - ``rst_n``
+     - +1.04
+     - +0.17
+     - +0.37
+     - +0.28
+     - 3.00 / 0.10
+     - 3.00 / 0.10
+   * - ``scan_in``
+     - -1.06
+     - +2.08
+     - +0.10
+     - -0.03
+     - 4.00 / 0.10
+     - 5.10 / 0.05
+
+.. list-table:: Outputs, margins in ns against version 1, budget in ns
+   :header-rows: 1
+   :widths: 18 12 12 12 12 14 20
+
+   * - Ports
+     - Top setup
+     - Lane setup
+     - Top hold
+     - Lane hold
+     - Version 1 max / min
+     - Version 2 max / min
+   * - ``vio_*``
+     - +2.00
+     - +0.98
+     - -0.21
+     - +0.02
+     - 3.50 / 0.00
+     - 3.50 / -0.25
+   * - ``scan_out``
+     - -0.77
+     - +2.06
+     - +0.18
+     - +0.12
+     - 3.50 / 0.00
+     - 4.30 / 0.00
+
+The changes have three causes. The analog strobe samples of a lane arrive at
+the west end of the die with the analog pins, so lane 3's strobe nets cross
+about 2.5 mm of the strip, and the descriptor broadcast and its time reach
+four lanes from one register near the SRAM. These inputs get more of the
+cycle, which the lane has to spare except for ``dsc_time_i``. There both
+sides took more than version 1 gave them, so version 2 alone does not close
+it: the top needs a copy of the descriptor time register nearer each lane
+pair, or the lane 0.25 ns more in its read address path. The configuration
+and blanking inputs give the lane back the few tens of picoseconds that its
+paths into the lane clock gate and the register file took. The top's
+registers behind the lanes' outputs are clocked up to 0.21 ns after the
+lanes' mean register clock, so the lane must hold its ``vio_`` outputs 0.25 ns
+past its own edge, which version 2 asks as a negative minimum output delay.
+The scan ports are timed in mode ``func`` only because the flow leaves
+``scan_en`` free. Their budget follows the top's long routes to the scan pins.
+
+The constraints and the sign-off configuration of the lane still hold
+version 1. Version 2 takes effect in both with the next run of the lane, and
+the top's constraints are not changed by it.

@@ -16,8 +16,12 @@ or model, a netlist that does not parse, or a bench that does not finish.
 
 The targets are in ``flow/checks.mk``, which the Makefile includes after the
 flows. They read ``3_place.odb`` of each level. ``CHECK_STAGE`` names a later
-stage once it exists, for example ``make check-scan CHECK_STAGE=6_final``.
-Everything they write lies under ``build/checks``. They use four threads.
+stage once it exists, for example ``make check-scan CHECK_STAGE=6_final``,
+which takes the final databases of the post-route ECO of both levels.
+Everything they write lies under ``build/checks/STAGE``. They use four
+threads. On the final netlists of ``lane_eco`` and ``top_signoff_first`` both
+pass: the lane's 4 chains shift in 1,535 cycles and the top's 20 in 1,998,
+and none of the 19 control outputs is unknown after a reset of three clocks.
 
 Netlists
 --------

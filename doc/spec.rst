@@ -444,3 +444,15 @@ flow and chains stitched by location, four in each lane and four in the top.
 ``scan_en`` selects shift. Clock gates are the wrapped ``sg13g2_slgcp_1``, with
 its scan enable on ``scan_en``. They gate the matcher and queue logic of a
 disabled lane, the register file, and the link's buffers.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fb958b7``, the last commit that changed a file
+in ``rtl/``. The whole sign-off run of the lane passes on it (run record
+``lane_eco``). The open items of the top's first whole run and of flat timing
+(run records ``top_signoff_first`` and ``flat_timing_first``) lie in timing
+repair, buffering, the clock tree and the sign-off configuration, and none of
+them calls for a change of the RTL. From here on an RTL change needs a reason
+from a sign-off report, a review finding or a failing test, named in its
+commit, and starts both levels again from synthesis.

@@ -29,3 +29,7 @@ lane_eco,trig_lane,cts,-0.140,-0.140,0.200,n/a,n/a,n/a,lane RTL of fb958b7 and t
 lane_eco,trig_lane,global_route,-0.110,-0.536,0.091,0,n/a,n/a,lane RTL of fb958b7 and the lane flow of 344e9ac
 lane_eco,trig_lane,final,0.070,0.000,0.091,0,0,739843,lane RTL of fb958b7 and the lane flow of 344e9ac; own clock script on extracted wires
 lane_eco,trig_lane,signoff,0.007,0.000,0.042,0,0,741681,post-route ECO of the routed lane above; SIGNOFF PASS
+top_clock_gates,ephraim_trig,cts,0.040,-3.260,0.190,n/a,n/a,n/a,top RTL of fb958b7 and the lane views of lane_eco; tree stage after the clock gates moved
+top_clock_gates,ephraim_trig,global_route,0.059,0.000,0.007,0,n/a,5768092,top RTL of fb958b7 and the lane views of lane_eco; ORFS metrics
+top_signoff_first,ephraim_trig,signoff,-0.061,-0.061,-0.021,0,0,610464,routed top after the post-route ECO; cell area without the lanes and SRAM
+flat_timing_first,ephraim_trig,flat,-0.061,-0.100,-0.038,n/a,n/a,n/a,lane of lane_eco and top of top_signoff_first in sta

@@ -41,3 +41,23 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The reset enters through the two-stage synchronizer. In test mode the
+# bypass takes rst_n straight to every reset pin, which the shift mode holds.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through u_reset_sync, two flops on clk"
+
+# Ports that the design leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["trig_time_o[0]", "trig_time_o[1]", "trig_time_o[2]"]
+reason = "the trigger time is a transition's offset, 16 * j - 8 fine units from a clock, so its three low bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["fe_dig_i[688]", "fe_dig_i[689]", "fe_dig_i[690]", "fe_dig_i[691]", "fe_dig_i[692]", "fe_dig_i[693]", "fe_dig_i[694]", "fe_dig_i[695]", "fe_dig_i[696]", "fe_dig_i[697]", "fe_dig_i[698]", "fe_dig_i[699]", "fe_dig_i[700]", "fe_dig_i[701]", "fe_dig_i[702]", "fe_dig_i[703]", "fe_dig_i[704]", "fe_dig_i[705]", "fe_dig_i[706]", "fe_dig_i[707]", "fe_dig_i[708]", "fe_dig_i[709]", "fe_dig_i[710]", "fe_dig_i[711]", "fe_dig_i[712]", "fe_dig_i[713]", "fe_dig_i[714]", "fe_dig_i[715]", "fe_dig_i[716]", "fe_dig_i[717]", "fe_dig_i[718]", "fe_dig_i[719]", "fe_dig_i[720]", "fe_dig_i[721]", "fe_dig_i[722]", "fe_dig_i[723]", "fe_dig_i[724]", "fe_dig_i[725]", "fe_dig_i[726]", "fe_dig_i[727]", "fe_dig_i[728]", "fe_dig_i[729]", "fe_dig_i[730]", "fe_dig_i[731]", "fe_dig_i[732]", "fe_dig_i[733]", "fe_dig_i[734]", "fe_dig_i[735]", "fe_dig_i[736]", "fe_dig_i[737]", "fe_dig_i[738]", "fe_dig_i[739]", "fe_dig_i[740]", "fe_dig_i[741]", "fe_dig_i[742]", "fe_dig_i[743]", "fe_dig_i[744]", "fe_dig_i[745]", "fe_dig_i[746]", "fe_dig_i[747]", "fe_dig_i[748]", "fe_dig_i[749]", "fe_dig_i[750]", "fe_dig_i[751]", "fe_dig_i[752]", "fe_dig_i[753]", "fe_dig_i[754]", "fe_dig_i[755]", "fe_dig_i[756]", "fe_dig_i[757]", "fe_dig_i[758]", "fe_dig_i[759]", "fe_dig_i[760]", "fe_dig_i[761]", "fe_dig_i[762]", "fe_dig_i[763]", "fe_dig_i[764]", "fe_dig_i[765]", "fe_dig_i[766]", "fe_dig_i[767]"]
+reason = "channels 43 to 47 (BA0 to BA2, A10, ODT) are probed but do not change a command's windows; the decoder reads CK, CKE, CS0_n, CS1_n, RAS_n, CAS_n and WE_n"

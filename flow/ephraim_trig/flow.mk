@@ -4,7 +4,9 @@ TOP_WORK := $(BUILD)/flow/ephraim_trig
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/ephraim_trig/base
 TOP_REPORTS := $(TOP_WORK)/reports/ihp-sg13g2/ephraim_trig/base
 TOP_STAMPS := $(TOP_WORK)/stamps
-TOP_THREADS := 4
+# Thread counts are pinned, since a stage repeats exactly only on the same count
+TOP_THREADS := 8
+TOP_ROUTE_THREADS := 10
 
 TOP_VERILOG ?= $(TOP_RTL) rtl/trig_sram64x64.sv rtl/trig_clock_gate.sv
 TOP_LANE_RTL ?= $(filter-out $(TOP_VERILOG),$(LANE_RTL))
@@ -87,12 +89,17 @@ check-top: $(TOP_STAMPS)/place.done
 
 # Clock tree, routing and the final database
 TOP_ORFS_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  WORK_HOME=$(ROOT)/$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+  WORK_HOME=$(ROOT)/$(TOP_WORK) NUM_CORES=$(TOP_LAYOUT_THREADS) \
   TOP_VERILOG="$(abspath $(TOP_VERILOG))" TOP_LANE_RTL="$(abspath $(TOP_LANE_RTL))" \
   TOP_LANE_VIEWS=$(abspath $(TOP_VIEWS)) \
   TOP_LANE_GDS=$(ROOT)/$(LANE_ECO_RESULTS)/6_final.gds
 
 .PHONY: top-cts top-grt top-route top-final
+
+# Detailed routing and the stages after it run on more threads
+$(TOP_STAMPS)/cts.done $(TOP_STAMPS)/grt.done: TOP_LAYOUT_THREADS = $(TOP_THREADS)
+$(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.done $(TOP_STAMPS)/parasitics.done \
+  $(TOP_STAMPS)/eco.done: TOP_LAYOUT_THREADS = $(TOP_ROUTE_THREADS)
 
 # Clock tree, then setup and hold repair against it
 $(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha $(addprefix flow/ephraim_trig/,config_cts.mk post_cts.tcl) FORCE
@@ -137,7 +144,7 @@ TOP_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=10
 
 $(TOP_STAMPS)/parasitics.done: $(TOP_STAMPS)/final.done
 	-signoff run signoff/ephraim_trig.toml -D variant=base --only parasitics \
-	  --out $(TOP_ECO_PARASITICS) -j $(TOP_THREADS)
+	  --out $(TOP_ECO_PARASITICS) -j $(TOP_LAYOUT_THREADS)
 	test -s $(TOP_ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	test -s $(TOP_ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	touch $@

@@ -174,8 +174,11 @@ $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/parasitics.done flow/eco.tcl
 	test -s $(LANE_ECO_RESULTS)/6_final.gds
 	touch $@
 
+# The ECO's thread count is pinned, since its routing repeats exactly only on
+# the same count
+LANE_ECO_CORES := 6
 LANE_ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  WORK_HOME=$(ROOT)/$(LANE_WORK) FLOW_VARIANT=eco NUM_CORES=$(LANE_CORES) \
+  WORK_HOME=$(ROOT)/$(LANE_WORK) FLOW_VARIANT=eco NUM_CORES=$(LANE_ECO_CORES) \
   LANE_VERILOG="$(addprefix $(ROOT)/,$(LANE_VERILOG))"
 
 lane-final: $(LANE_REPORTS)/final_clock_slow.rpt $(LANE_REPORTS)/final_clock_fast.rpt

@@ -14,52 +14,61 @@ each) and a top (`ephraim_trig`, one SRAM) in IHP SG13G2, built with
 OpenROAD-flow-scripts. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![ephraim_trig placed, lanes as abstracts](runs/ephraim_trig/top_place.png)
+![ephraim_trig routed](runs/ephraim_trig/top_final.png)
 
 ## Status
 
-The RTL of both levels, the reference model and the self-checking bench are
-complete. Both levels are placed at 137.5 MHz with timing met at the slow
-corner, and the lane's global route has no overflow. The lane also has a clock
-tree, a detailed route with no violation and a GDS that passes the kit's DRC
-deck and LVS in its first whole sign-off run (run `lane_signoff_first`).
+The RTL is frozen at commit `fb958b7` (the specification's RTL freeze
+section). Both levels are routed to GDS with scan, clock trees built by the
+flow and the project's own hooks, and a scripted post-route ECO on
+sign-off's extracted wires.
 
-The design is not signed off. That run found the lane's routed netlist to
-differ from synthesis in 58 registers, so the gate-level runs, power and IR
-drop failed with it. The cause was a dead tie cell on each scan output net,
-left by scan stitching, whose name clashes with the port in a written netlist.
-The stitch step now removes them and the placed lane is equivalent to its
-synthesis, but the routed lane has not been rebuilt since. The top has no clock
-tree or route yet, and flat timing and the second partition budget are not
-written. Each open item is in [signoff/pending](signoff/pending). Slack figures
-of placed designs rest on the lane's abstract views and on parasitics estimated
-from placement, with ideal clocks, so they are estimates.
+The lane `trig_lane` is signed off: `SIGNOFF PASS trig_lane` with all 28
+checks (run `lane_eco`, figures in [runs/signoff.csv](runs/signoff.csv)).
+The top `ephraim_trig` had its first whole sign-off run (`top_signoff_first`):
+DRC, LVS, routing, equivalence, gate-level runs, power and IR drop pass, and
+it is not signed off. Setup misses by 0.061 ns on one path into a clock gate
+of the link, hold by 0.021 ns on one path from a lane output into the
+combiner, 80 repair buffers on the long transport nets to the far lanes drive
+more than 300 fF, 11 clock buffers exceed the fanout of 8, and 4 clock pins
+see 155 ps of slew at typical against 150. Entries for the reset crossing and
+for the top's constant and unread ports were missing and have been added with
+reasons since that run. Flat timing of the whole chip finds the same setup
+miss and a hold miss of 0.038 ns from the lanes' outputs, with the clock
+within its limits. Each open item is in [signoff/pending](signoff/pending).
 
-Figures below come from commit `ffffa4f` and the runs named beside them
-(records in [runs/](runs/)).
+Figures below come from the runs named beside them (records in
+[runs/](runs/)), made from commit `827277c` and the lane of `344e9ac`.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | signoff bench, run `test=workload` |
-| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | signoff bench, run `test=workload` |
-| Bench runs | all pass | 9 of 9 | signoff bench |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 20 of 20 | signoff mutants |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | signoff coverage |
-| Lane setup slack after placement, slow corner | at least -0.36 ns (5%) | +0.025 ns | lane_flat_data_ram0 |
-| Top setup slack after placement, slow corner | at least -0.36 ns (5%) | +0.242 ns | top_place_columns |
-| Lane cells, synthesized (logic / all) | 32,000 planned | 25,464 / 27,756 | lane synthesis |
-| Top's own cells, synthesized (logic / all) | 26,000 planned | 15,324 / 16,344 | top synthesis |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | top_signoff_first |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | top_signoff_first |
+| Bench runs | all pass | 12 of 12 | top_signoff_first |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | top_signoff_first |
+| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | lane_eco |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | top_signoff_first |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | lane_eco |
+| Lane setup and hold slack, sign-off | not negative | +0.007 ns slow, +0.042 ns fast | lane_eco |
+| Top setup and hold slack, sign-off | not negative | -0.061 ns slow, -0.021 ns fast | top_signoff_first |
+| Flat setup and hold slack, own check | not negative | -0.061 ns slow, -0.038 ns fast | flat_timing_first |
+| Flat clock insertion, own check | 5.1 ns at most | 4.413 ns slow | flat_timing_first |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.462 ns slow | flat_timing_first |
+| Lane ports within budget version 1, mode func | all | 1,407 of 1,528 timed bits | flat_timing_first |
+| DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_eco, top_signoff_first |
+| Static IR drop | 1.5% at most | lane 0.090%, top 0.389% | lane_eco, top_signoff_first |
+| Power on the workload, typical | n/a | lane 84.8 mW, top with lanes 425.3 mW | lane_eco, top_signoff_first |
+| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make die-outline` |
+| Lane outline | 52% starting utilization | 889.92 by 1409.94 um, 52.0% | lane_eco |
 | Cells in all, four lanes and the top | about 77,000 | 117,180 / 127,368 | both syntheses |
-| Lane outline | 52% starting utilization | 889.92 by 1409.94 um, 52.3% | lane_flat_data_ram0 |
-| Top outline | twice as wide as tall | 3640.32 by 1820.16 um | top_place_columns |
-| Lane global-route overflow | 0 | 0 (top: 26) | lane_flat_data_ram0, top_place_columns |
-| Scan shift through every chain (own check) | all bits arrive | 24 chains pass, placed netlists | `make check-scan` |
-| No control output unknown after a 3-clock reset (own check) | none unknown | none of 19 unknown, placed netlists | `make check-reset` |
-| Lane clock insertion and skew, slow corner (own script) | 5.1 ns and 0.6 ns at most | 2.58 ns and 0.42 ns | lane_cts_route |
-| Lane after routing: DRC, LVS, router violations | none | 0, pass, 0 | lane_signoff_first |
-| Lane after routing: setup and hold slack, sign-off | not negative | -0.007 ns slow, -0.039 ns fast hold | lane_signoff_first |
-| Lane netlist equal to synthesis | equal | routed: 58 of 4,090 registers differ; placed after the fix: equal | lane_signoff_first |
-| Top clock tree, routing, IR drop, DRC, LVS | spec | not run | none |
+| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | `make check-scan CHECK_STAGE=6_final` |
+| No control output unknown after a 3-clock reset (own check) | none unknown | none of 19 unknown, final netlists | `make check-reset CHECK_STAGE=6_final` |
+
+`signoff` is the project's sign-off and is needed to build and check the
+design. The project's own scripts cover only what it does not measure: flat
+timing across the hierarchy with the budget against the flat arrivals and the
+clock insertion and skew, scan shift, the four-state reset check, the
+floorplan and pin order, and the die outline.
 
 `ENGINES` is 3, the value the specification fixes for DDR2-400, since two
 engines lose an edge in an ordinary DDR2-400 burst. The cell count is about
@@ -80,15 +89,19 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | What CI runs: lint, the committed bench cases against their generator, `signoff run --only lock,design,bench,mutants` at the top and `lock,design,bench` at the lane, both levels through placement with their floorplan and constraint checks, and `signoff run --early` on both placed databases |
+| `make test` | What CI runs: lint, the committed bench cases against their generator, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench,coverage` at the lane, the lane through placement with its checks, to GDS, through its post-route ECO and to its views, the top through placement with its checks, and `signoff run --early` on both placed databases |
 | `make lint` | Verilator lint of all RTL |
 | `make check-cases` | Regenerates the bench cases from `tests/generate_cases.py` and the model, and compares them with the committed ones |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `check-lane` | Lane flow stages and the lane's floorplan and constraint checks |
-| `make lane-abstract` | The lane's LEF and Liberty views (slow, fast, typical) for the top |
-| `make lane-cts`, `lane-grt`, `lane-route`, `lane-final` | The lane's clock tree, global and detailed routing, and final database and GDS |
+| `make lane-cts`, `lane-grt`, `lane-route` | The lane's clock tree, global route and detailed route |
+| `make lane-final` | The lane's final database and GDS, then the post-route ECO on sign-off's parasitics (variant `eco`) and its clock reports |
+| `make lane-abstract` | The routed lane's LEF and Liberty views (slow, fast, typical), one corner a session |
 | `make top-synth`, `top-floorplan`, `top-place`, `check-top` | Top flow stages and checks |
-| `make check-scan`, `check-reset` | Own checks: a shift through every scan chain of both placed levels, and a four-state simulation in which no control output is unknown after a reset of minimum length |
-| `make signoff` | Every level as far as the flow goes today, the own checks, then `signoff run` on what exists |
+| `make top-cts`, `top-grt`, `top-route`, `top-final` | The top's clock tree, global route with diodes at the lanes' pins, detailed route, final database and GDS |
+| `make check-scan`, `check-reset` | Own checks: a shift through every scan chain of both levels, and a four-state simulation in which no control output is unknown after a reset of minimum length; `CHECK_STAGE=6_final` takes the final netlists |
+| `make flat-timing` | Own check: flat timing of the whole chip in `sta` with both levels' final netlists and parasitics, and the partition budget against the flat arrival at every lane port |
+| `make die-outline` | The die outline that the lane, the channels and the 2:1 rule give, compared with the top's floorplan |
+| `make signoff` | Every result from committed files: both levels to GDS, the own checks on the final netlists, `signoff run` in full on each level, flat timing |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a
 link to a cache folder.
