@@ -33,3 +33,11 @@ top_clock_gates,ephraim_trig,cts,0.040,-3.260,0.190,n/a,n/a,n/a,top RTL of fb958
 top_clock_gates,ephraim_trig,global_route,0.059,0.000,0.007,0,n/a,5768092,top RTL of fb958b7 and the lane views of lane_eco; ORFS metrics
 top_signoff_first,ephraim_trig,signoff,-0.061,-0.061,-0.021,0,0,610464,routed top after the post-route ECO; cell area without the lanes and SRAM
 flat_timing_first,ephraim_trig,flat,-0.061,-0.100,-0.038,n/a,n/a,n/a,lane of lane_eco and top of top_signoff_first in sta
+lane_eco_hold_margin,trig_lane,global_route,n/a,n/a,n/a,8,n/a,n/a,lane flow of 344e9ac with a hold margin of 0.20 ns at the tree stage (1723 hold buffers); stopped at GRT-0116
+lane_eco_first,trig_lane,signoff,n/a,n/a,n/a,0,0,n/a,first post-route ECO without the SRAM pin buffers; electrical failed (u_strobe_ram A_DOUT[1] 78.0 fF of 64)
+top_cts_first,ephraim_trig,cts,0.040,-9.270,0.190,n/a,n/a,n/a,top RTL of fb958b7 and the lane views of lane_eco; clock gates on the macro tree
+top_cts_first,ephraim_trig,global_route,n/a,n/a,n/a,1150,n/a,n/a,top RTL of fb958b7; stopped at GRT-0116 under the analog pin registers
+top_pins_144,ephraim_trig,detailed_place,n/a,n/a,n/a,n/a,n/a,n/a,analog pins at 1.44 um; check-top failed (fe_dig_i[70] of lane 0 not over u_lane0); reverted
+top_cts_second,ephraim_trig,detailed_place,0.138,0.000,-0.711,24,n/a,504886,lower global-route reserves (0.50 0.40 0.10)
+top_cts_second,ephraim_trig,global_route,-0.938,-0.974,0.132,0,n/a,5768092,overflow 17 before the global-route stage's extra capacity; 7301 hold buffers
+top_eco_wires,ephraim_trig,eco,n/a,n/a,n/a,n/a,n/a,n/a,ECO splitting wires over 500 um and clock nets over fanout 8 (2304 buffers, 7931 nets); stopped unfinished, not committed

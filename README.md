@@ -37,6 +37,14 @@ reasons since that run. Flat timing of the whole chip finds the same setup
 miss and a hold miss of 0.038 ns from the lanes' outputs, with the clock
 within its limits. Each open item is in [signoff/pending](signoff/pending).
 
+Closed: the lane's sign-off, the top's layout checks (DRC, LVS, routing,
+antenna), its function, power and IR drop, the top's structure and reset
+crossing (checked with `--only structure,crossings` after their entries were
+added), flat clock insertion and skew, scan shift, the reset check, the die
+outline and the RTL freeze. Open: the top's slack, electrical, clock slew and
+record items, flat timing's misses and the ports over budget version 1
+(version 2 is written, not yet applied to the lane).
+
 Figures below come from the runs named beside them (records in
 [runs/](runs/)), made from commit `827277c` and the lane of `344e9ac`.
 
