@@ -53,3 +53,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# Outline: four lanes in a row, channels of at most 30 um, twice as wide as tall (3640.32 x 1820.16 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6626000

@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at the 52% starting utilization: 889.92 x 1409.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 1254800
