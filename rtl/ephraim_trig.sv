@@ -109,8 +109,9 @@ module ephraim_trig (
   logic [31:0] command_record;
   logic [6:0]  command_clock;
   logic [7:0]  commands_dropped;
-  logic [23:0] matcher_time;
-  logic [31:0] dsc_desc;
+  logic [23:0]      matcher_time;
+  logic [3:0][7:0]  dsc_time;
+  logic [3:0][31:0] dsc_desc;
 
   trig_cmd_decoder u_cmd_decoder (
     .clk              (clk),
@@ -135,7 +136,8 @@ module ephraim_trig (
     .pin_time     (pin_time),
     .lateness     (lateness),
     .matcher_time (matcher_time),
-    .dsc_desc     (dsc_desc)
+    .lane_time    (dsc_time),
+    .lane_desc    (dsc_desc)
   );
 
   // Lanes
@@ -161,8 +163,8 @@ module ephraim_trig (
     .smp_data_i        (lane_data[0]),
     .smp_valid_i       (lane_valid[0]),
     .smp_time_i        (lane_time[0]),
-    .dsc_time_i        (matcher_time[7:0]),
-    .dsc_desc_i        (dsc_desc),
+    .dsc_time_i        (dsc_time[0]),
+    .dsc_desc_i        (dsc_desc[0]),
     .dsc_blank_i       (deskew_blank),
     .cfg_write_i       (cfg_write[0]),
     .cfg_address_i     (cfg_address),
@@ -191,8 +193,8 @@ module ephraim_trig (
     .smp_data_i        (lane_data[1]),
     .smp_valid_i       (lane_valid[1]),
     .smp_time_i        (lane_time[1]),
-    .dsc_time_i        (matcher_time[7:0]),
-    .dsc_desc_i        (dsc_desc),
+    .dsc_time_i        (dsc_time[1]),
+    .dsc_desc_i        (dsc_desc[1]),
     .dsc_blank_i       (deskew_blank),
     .cfg_write_i       (cfg_write[1]),
     .cfg_address_i     (cfg_address),
@@ -221,8 +223,8 @@ module ephraim_trig (
     .smp_data_i        (lane_data[2]),
     .smp_valid_i       (lane_valid[2]),
     .smp_time_i        (lane_time[2]),
-    .dsc_time_i        (matcher_time[7:0]),
-    .dsc_desc_i        (dsc_desc),
+    .dsc_time_i        (dsc_time[2]),
+    .dsc_desc_i        (dsc_desc[2]),
     .dsc_blank_i       (deskew_blank),
     .cfg_write_i       (cfg_write[2]),
     .cfg_address_i     (cfg_address),
@@ -251,8 +253,8 @@ module ephraim_trig (
     .smp_data_i        (lane_data[3]),
     .smp_valid_i       (lane_valid[3]),
     .smp_time_i        (lane_time[3]),
-    .dsc_time_i        (matcher_time[7:0]),
-    .dsc_desc_i        (dsc_desc),
+    .dsc_time_i        (dsc_time[3]),
+    .dsc_desc_i        (dsc_desc[3]),
     .dsc_blank_i       (deskew_blank),
     .cfg_write_i       (cfg_write[3]),
     .cfg_address_i     (cfg_address),

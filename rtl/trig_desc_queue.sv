@@ -14,8 +14,9 @@ module trig_desc_queue (
   input  logic [23:0] pin_time,
   input  logic [3:0]  lateness,
 
-  output logic [23:0] matcher_time,
-  output logic [31:0] dsc_desc
+  output logic [23:0]      matcher_time,
+  output logic [3:0][7:0]  lane_time,
+  output logic [3:0][31:0] lane_desc
 );
 
   // Matcher time
@@ -145,14 +146,23 @@ module trig_desc_queue (
     end
   end
 
-  // Broadcast
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dsc_desc <= '0;
-    end else if (read_written & (read_tag == matcher_next[6:1])) begin
-      dsc_desc <= matcher_next[0] ? read_word[63:32] : read_word[31:0];
-    end else begin
-      dsc_desc <= '0;
+  // Broadcast, one copy for each lane
+  // The copies are equal, and keep stops synthesis from merging them, so that
+  // each can stand over its own lane at the end of the long transport wire.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_time[lane] <= 8'hf3;
+        lane_desc[lane] <= '0;
+      end else begin
+        lane_time[lane] <= matcher_next[7:0];
+        if (read_written & (read_tag == matcher_next[6:1])) begin
+          lane_desc[lane] <= matcher_next[0] ? read_word[63:32] : read_word[31:0];
+        end else begin
+          lane_desc[lane] <= '0;
+        end
+      end
     end
   end
 

@@ -48,6 +48,8 @@ module trig_fe_rx (
   assign command_word = digital_samples[767:576];
 
   // Transport registers, one set per lane
+  // keep stops synthesis from merging the lanes' equal valid and time copies.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_strobe <= '0;
