@@ -1,4 +1,4 @@
-# trig_lane constraints for modes func and shift, partition budget v1
+# trig_lane constraints for modes func and shift, partition budget version 2
 
 source /opt/signoff/sdc.tcl
 
@@ -33,9 +33,15 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # Port groups
-set sample_inputs [get_ports {smp_*}]
-set descriptor_inputs [get_ports {dsc_*}]
-set config_inputs [get_ports {cfg_*}]
+set sample_data_inputs [get_ports {smp_data_i[*] smp_time_i[*]}]
+set sample_strobe_inputs [get_ports {smp_strobe_i[*]}]
+set sample_valid_input [get_ports smp_valid_i]
+set descriptor_inputs [get_ports {dsc_desc_i[*]}]
+set descriptor_time_inputs [get_ports {dsc_time_i[*]}]
+set blank_input [get_ports dsc_blank_i]
+set config_address_inputs [get_ports {cfg_address_i[*]}]
+set config_data_inputs [get_ports {cfg_data_i[*]}]
+set config_write_input [get_ports cfg_write_i]
 set violation_outputs [get_ports {vio_*}]
 set reset_input [get_ports rst_n]
 set test_inputs [get_ports {scan_en test_mode}]
@@ -54,13 +60,29 @@ if {![info exists ::env(LANE_VIEWS)]} {
 
 set outside [at_mean_arrival clk]
 
-# Inputs from the top's transport registers above the lane
-set_input_delay {*}$outside -max 4.00 $sample_inputs
-set_input_delay {*}$outside -min 0.10 $sample_inputs
-set_input_delay {*}$outside -max 4.00 $descriptor_inputs
+# Inputs from the top's transport registers above the lane. The analog
+# strobes of the far lanes cross most of the top's strip, and the descriptors
+# come from one broadcast register for all four lanes.
+set_input_delay {*}$outside -max 4.00 $sample_data_inputs
+set_input_delay {*}$outside -min 0.10 $sample_data_inputs
+set_input_delay {*}$outside -max 4.80 $sample_strobe_inputs
+set_input_delay {*}$outside -min 0.10 $sample_strobe_inputs
+set_input_delay {*}$outside -max 4.15 $sample_valid_input
+set_input_delay {*}$outside -min 0.10 $sample_valid_input
+set_input_delay {*}$outside -max 4.35 $descriptor_inputs
 set_input_delay {*}$outside -min 0.10 $descriptor_inputs
-set_input_delay {*}$outside -max 4.00 $config_inputs
-set_input_delay {*}$outside -min 0.10 $config_inputs
+set_input_delay {*}$outside -max 4.00 $descriptor_time_inputs
+set_input_delay {*}$outside -min 0.10 $descriptor_time_inputs
+set_input_delay {*}$outside -max 3.50 $blank_input
+set_input_delay {*}$outside -min 0.10 $blank_input
+
+# Configuration from the top's register write stage
+set_input_delay {*}$outside -max 3.75 $config_address_inputs
+set_input_delay {*}$outside -min 0.10 $config_address_inputs
+set_input_delay {*}$outside -max 3.95 $config_data_inputs
+set_input_delay {*}$outside -min 0.10 $config_data_inputs
+set_input_delay {*}$outside -max 3.75 $config_write_input
+set_input_delay {*}$outside -min 0.10 $config_write_input
 
 # Reset from the top's synchronizer
 set_input_delay {*}$outside -max 3.00 $reset_input
@@ -73,11 +95,13 @@ set_input_delay {*}$outside -max 1.00 $test_inputs
 set_input_delay {*}$outside -min 0.10 $test_inputs
 
 # Scan chains
-set_input_delay {*}$outside -max 4.00 $scan_inputs
-set_input_delay {*}$outside -min 0.10 $scan_inputs
-set_output_delay {*}$outside -max 3.50 $scan_outputs
+set_input_delay {*}$outside -max 5.10 $scan_inputs
+set_input_delay {*}$outside -min 0.05 $scan_inputs
+set_output_delay {*}$outside -max 4.30 $scan_outputs
 set_output_delay {*}$outside -min 0.00 $scan_outputs
 
-# Outputs to the top's lane output registers
+# Outputs to the top's lane output registers. The top clocks those registers
+# up to about 0.2 ns after the lane's mean register clock, so the lane holds
+# its outputs 0.25 ns past its own edge.
 set_output_delay {*}$outside -max 3.50 $violation_outputs
-set_output_delay {*}$outside -min 0.00 $violation_outputs
+set_output_delay {*}$outside -min -0.25 $violation_outputs

@@ -210,7 +210,7 @@ than version 1 gave it.
      - +0.29
      - +0.33
      - 4.00 / 0.10
-     - 4.40 / 0.10, lane to find 0.25
+     - 4.00 / 0.10
    * - ``dsc_blank_i``
      - +1.55
      - -0.03
@@ -285,9 +285,10 @@ the west end of the die with the analog pins, so lane 3's strobe nets cross
 about 2.5 mm of the strip, and the descriptor broadcast and its time reach
 four lanes from one register near the SRAM. These inputs get more of the
 cycle, which the lane has to spare except for ``dsc_time_i``. There both
-sides took more than version 1 gave them, so version 2 alone does not close
-it: the top needs a copy of the descriptor time register nearer each lane
-pair, or the lane 0.25 ns more in its read address path. The configuration
+sides took more than version 1 gave them, so a budget alone could not close
+it. The top now keeps a copy of the descriptor time and descriptor registers
+for each lane, placed over that lane, and ``dsc_time_i`` keeps the 4.00 ns of
+version 1. The configuration
 and blanking inputs give the lane back the few tens of picoseconds that its
 paths into the lane clock gate and the register file took. The top's
 registers behind the lanes' outputs are clocked up to 0.21 ns after the
@@ -296,6 +297,6 @@ past its own edge, which version 2 asks as a negative minimum output delay.
 The scan ports are timed in mode ``func`` only because the flow leaves
 ``scan_en`` free. Their budget follows the top's long routes to the scan pins.
 
-The constraints and the sign-off configuration of the lane still hold
-version 1. Version 2 takes effect in both with the next run of the lane, and
-the top's constraints are not changed by it.
+Version 2 is in the lane's constraints and in the port entries of its
+sign-off configuration. The top's constraints are not changed by it, since
+the top's side of each lane port is judged only in flat timing.

@@ -27,7 +27,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
-# Partition budget, version 1 (see the partition budget document). The clock
+# Partition budget, version 2 (see the partition budget document). The clock
 # comes from a leaf of the top's tree, so its entry stands ahead of the rest.
 [[timing.port]]
 name = "clk"
@@ -45,20 +45,56 @@ name = "rst_n"
 input_ns = [0.1, 3.0]
 
 [[timing.port]]
-name = "smp_*"
+name = "smp_data_i*"
 input_ns = [0.1, 4.0]
 
 [[timing.port]]
-name = "dsc_*"
+name = "smp_time_i*"
 input_ns = [0.1, 4.0]
 
 [[timing.port]]
-name = "cfg_*"
+name = "smp_strobe_i*"
+input_ns = [0.1, 4.8]
+
+[[timing.port]]
+name = "smp_valid_i"
+input_ns = [0.1, 4.15]
+
+[[timing.port]]
+name = "dsc_desc_i*"
+input_ns = [0.1, 4.35]
+
+[[timing.port]]
+name = "dsc_time_i*"
 input_ns = [0.1, 4.0]
+
+[[timing.port]]
+name = "dsc_blank_i"
+input_ns = [0.1, 3.5]
+
+[[timing.port]]
+name = "cfg_address_i*"
+input_ns = [0.1, 3.75]
+
+[[timing.port]]
+name = "cfg_data_i*"
+input_ns = [0.1, 3.95]
+
+[[timing.port]]
+name = "cfg_write_i"
+input_ns = [0.1, 3.75]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.1, 4.0]
+input_ns = [0.05, 5.1]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "vio_*"
+output_ns = [-0.25, 3.5]
 
 # Ports that the design leaves constant or unread
 [[allow]]
