@@ -250,11 +250,14 @@ checks the result.
 Budget against flat arrivals
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The budget is read from the lane's SDC in each mode. The SDC runs in a Tcl
-interpreter of its own, in which each SDC command records its arguments, so
-the figures are never typed twice. For ``func`` this gives the period of
-7.27 ns, the uncertainties of 0.22 and 0.05 ns and the delays of the partition
-budget.
+Both versions of the budget are in ``scripts/flat_timing/budget.tsv``, and
+each pin is judged against version 2 with version 1 beside it. The lane's SDC
+runs in each mode in a Tcl interpreter of its own, in which each SDC command
+records its arguments. This gives the period of 7.27 ns and the
+uncertainties of 0.22 and 0.05 ns, and the check fails where the SDC's port
+delays differ from version 2 in the table. The report writes one row for each
+bit, mode and instance to ``ports.tsv`` and a summary by port group to
+``ports_summary.txt``.
 
 A lane pin has no timing node of its own, so each port is read at its
 lane-side cell pins: the loads of an input and the driver of an output. The
@@ -373,11 +376,14 @@ Limits
 Reading each port at a cell pin moves the lane's stretch of wire from the
 edge to its port buffer into the top's share. A pin's required time is that of
 its worst-slack path, and its arrival that of its latest path, which differ
-only where two clocks or exceptions meet at one pin. The top's SDC takes its
-port delays from the register nearest the mean over every register of the
-flat design, about three quarters of them in the lanes, while the top's own
-sign-off run sees only the top's registers. Flat results therefore count the
-top's ports from a different reference than sign-off does.
+only where two clocks or exceptions meet at one pin. In the flat session
+``at_mean_arrival`` of the top's SDC answers with the register nearest the
+mean over the top's own registers, as in the top's own run, and the session
+compares the top's port paths with that run (run record
+``flat_timing_reference``). The lane's margins count from the mean of each
+instance, as the budget does, while the lane's own run counts from its
+reference register's late and early arrival, which is stricter on the lane by
+about 0.11 ns in setup and 0.05 ns in hold.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,8 @@ FLAT_THREADS := 4
 FLAT_MODES := func shift
 FLAT_SLOW := slow_1p08V_125C
 FLAT_FAST := fast_1p32V_m40C
-FLAT_SCRIPTS := scripts/flat_timing/flat_timing.tcl scripts/flat_timing/flat_report.py
+FLAT_BUDGET := scripts/flat_timing/budget.tsv
+FLAT_SCRIPTS := scripts/flat_timing/flat_timing.tcl scripts/flat_timing/flat_report.py $(FLAT_BUDGET)
 
 # Liberty of each corner. The SRAM's fast view is characterized at -55 C.
 FLAT_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -33,6 +34,7 @@ FLAT_TOP_PARASITICS ?= $(FLAT_TOP_SIGNOFF)/parasitics
 FLAT_LANE_SPEF ?= $(FLAT_LANE_PARASITICS)/$(1).spef
 FLAT_TOP_SPEF ?= $(FLAT_TOP_PARASITICS)/$(1).spef
 FLAT_LANE_TIMING ?= $(FLAT_LANE_SIGNOFF)/timing
+FLAT_TOP_TIMING ?= $(FLAT_TOP_SIGNOFF)/timing
 FLAT_LANE_SDC ?= constraints/trig_lane.sdc
 FLAT_TOP_SDC ?= constraints/ephraim_trig.sdc
 FLAT_RUN = $(FLAT)
@@ -73,13 +75,15 @@ FLAT_SKEW_LIMIT ?= 0.6
 FLAT_MIN_SINKS ?= 1000
 
 FLAT_REPORT = $(PYTHON) scripts/flat_timing/flat_report.py --run $(FLAT_RUN) --lane-alone $(FLAT_LANE_TIMING) \
-  --modes $(FLAT_MODES) --slow $(FLAT_SLOW) --fast $(FLAT_FAST) \
+  --budget $(FLAT_BUDGET) --lane-sdc $(FLAT_LANE_SDC) --modes $(FLAT_MODES) --slow $(FLAT_SLOW) --fast $(FLAT_FAST) \
   --insertion-limit $(FLAT_INSERTION_LIMIT) --skew-limit $(FLAT_SKEW_LIMIT) --min-sinks $(FLAT_MIN_SINKS) \
   --inputs "Lane $(FLAT_LANE_NETLIST) with $(call FLAT_LANE_SPEF,CORNER), top $(FLAT_TOP_NETLIST) with $(call FLAT_TOP_SPEF,CORNER)."
 
+# The report also compares the top's paths with the top's own sign-off run,
+# and writes ports.tsv and ports_summary.txt beside report.txt
 flat-timing: $(FLAT_SCRIPTS)
 	$(flat_sessions)
-	$(FLAT_REPORT)
+	$(FLAT_REPORT) --top-alone $(FLAT_TOP_TIMING)
 
 # The top before it is routed, from its placed database or, with
 # FLAT_DEV_STAGE=4_cts, from its clock tree. Its parasitics are estimated

@@ -2,6 +2,7 @@
 """Flat timing summary, clock insertion and skew, and the lane budget against flat arrivals."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -9,6 +10,9 @@ from pathlib import Path
 
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 GROUPS = ["top"] + LANES
+VERSIONS = ["v2", "v1"]
+JUDGED = "v2"
+MARGINS = ["top_setup", "lane_setup", "top_hold", "lane_hold"]
 
 
 class InputError(Exception):
@@ -73,13 +77,15 @@ def read_facts(path):
                                               "partial": partial, "unloaded_drivers": unloaded}
         elif key == "propagated" and len(fields) == 2:
             facts["propagated"] = fields[1].split()
-        elif key == "reference" and len(fields) == 3:
-            facts["reference"] = fields[2]
+        elif key == "reference" and len(fields) == 7 and fields[1] == "top":
+            facts["reference"] = {"clock": fields[2], "pin": fields[3], "pin_ns": number(fields[4], where),
+                                  "mean_ns": number(fields[5], where), "registers": int(fields[6])}
         elif key == "worst" and len(fields) == 5 and fields[1] in ("max", "min"):
             facts["worst"][fields[1]] = {"wns": number(fields[2], where), "tns": number(fields[3], where),
                                          "failing": int(fields[4])}
-        elif key == "mean" and len(fields) == 4 and fields[1] in ["all"] + GROUPS:
-            facts["mean"][fields[1]] = {"ns": number(fields[2], where), "registers": int(fields[3])}
+        elif key == "mean" and len(fields) == 6 and fields[1] in GROUPS:
+            facts["mean"][fields[1]] = {"ns": number(fields[2], where), "registers": int(fields[3]),
+                                        "nearest": fields[4], "nearest_ns": number(fields[5], where)}
         elif key == "clock" and len(fields) == 14 and fields[1] in GROUPS:
             registers, srams, sram_instances, unclocked = (int(value) for value in fields[2:6])
             extremes = {}
@@ -99,9 +105,11 @@ def read_facts(path):
             raise InputError(f"{path}: no {part} lines")
     if "clk" not in facts.get("propagated", []):
         raise InputError(f"{path}: clk is not propagated")
-    missing = [group for group in LANES if group not in facts["mean"]]
+    missing = [group for group in GROUPS if group not in facts["mean"] or facts["mean"][group]["ns"] is None]
     if missing:
         raise InputError(f"{path}: no mean clock arrival for {', '.join(missing)}")
+    if facts["reference"] is None or facts["reference"]["mean_ns"] is None:
+        raise InputError(f"{path}: no reference of the top's port delays")
     missing = [group for group in GROUPS if group not in facts["clock"]]
     if missing:
         raise InputError(f"{path}: no clock sinks counted for {', '.join(missing)}")
@@ -131,6 +139,49 @@ def read_budget(path):
     if budget.get("period") is None or set(budget["uncertainty"]) != {"setup", "hold"}:
         raise InputError(f"{path}: no period or uncertainty")
     return budget
+
+
+def read_versions(path):
+    """Both versions of the partition budget, one row for each group of ports."""
+    if not path.is_file():
+        raise InputError(f"missing {path}")
+    lines = path.read_text().splitlines()
+    header = ["ports", "direction", "v1_max", "v1_min", "v2_max", "v2_min"]
+    if len(lines) < 3 or not lines[0].startswith("# ") or lines[1].split("\t") != header:
+        raise InputError(f"{path}: expected a comment line, the header {' '.join(header)} and rows")
+    rows = []
+    for line_number, line in enumerate(lines[2:], 3):
+        where = f"{path}:{line_number}"
+        fields = line.split("\t")
+        if len(fields) != len(header) or fields[1] not in ("input", "output") or not fields[0]:
+            raise InputError(f"{where}: unknown row '{line}'")
+        values = [number(value, where) for value in fields[2:]]
+        if None in values:
+            raise InputError(f"{where}: a delay is missing")
+        rows.append({"ports": fields[0], "direction": fields[1],
+                     "v1": {"max": values[0], "min": values[1]}, "v2": {"max": values[2], "min": values[3]}})
+    return rows
+
+
+def budget_row(rows, port, direction):
+    matched = [row for row in rows if fnmatch.fnmatchcase(bus(port), row["ports"])]
+    if len(matched) != 1:
+        raise InputError(f"lane port {port} matches {len(matched)} rows of the budget, expected one")
+    if matched[0]["direction"] != direction:
+        raise InputError(f"lane port {port} is an {direction}, the budget has it as an {matched[0]['direction']}")
+    return matched[0]
+
+
+def holds(found, delay, direction):
+    """Whether delays read from an SDC are those of one budget row."""
+    return found.get("kind") == direction and all(
+        found.get(side) is not None and abs(found[side] - delay[side]) < 1e-6 for side in ("max", "min"))
+
+
+def delays_text(found, direction):
+    if found.get("kind") != direction or found.get("max") is None or found.get("min") is None:
+        return "no complete delay"
+    return f"{found['max']:.2f} / {found['min']:.2f}"
 
 
 def read_ports(path):
@@ -171,24 +222,38 @@ def read_crossing(path):
     return paths
 
 
-def read_lane_alone(path):
-    """Worst slack of each endpoint in the lane's own sign-off run."""
+def read_alone(path):
+    """Worst slack of each endpoint, the port delays and the reference pin of a level's own sign-off run."""
     if not path.is_file():
         raise InputError(f"missing {path}")
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise InputError(f"{path}: no end mark")
     slacks = {}
+    delays = {}
+    reference = None
     for line_number, line in enumerate(lines, 1):
         fields = line.split("\t")
-        if fields[0] != "slack":
-            continue
-        if len(fields) != 7 or fields[1] not in ("max", "min"):
-            raise InputError(f"{path}:{line_number}: unknown slack line '{line}'")
-        slacks[(fields[1], fields[2], fields[5])] = (number(fields[4], f"{path}:{line_number}"), fields[6])
+        where = f"{path}:{line_number}"
+        if fields[0] == "slack":
+            if len(fields) != 7 or fields[1] not in ("max", "min"):
+                raise InputError(f"{where}: unknown slack line '{line}'")
+            slacks[(fields[1], fields[2], fields[5])] = (number(fields[4], where), fields[6])
+        elif fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay"):
+            sides = [side for side in ("max", "min") if f"-{side}" in fields] or ["max", "min"]
+            ports = [field[len("ports:"):] for field in fields if field.startswith("ports:")]
+            if len(ports) != 1:
+                raise InputError(f"{where}: expected one port in '{line}'")
+            kind = "input" if fields[1] == "set_input_delay" else "output"
+            for side in sides:
+                delays.setdefault(ports[0], {"kind": kind})[side] = number(fields[2], where)
+        elif fields[0] == "reference":
+            if len(fields) != 4:
+                raise InputError(f"{where}: unknown reference line '{line}'")
+            reference = {"clock": fields[1], "pin": fields[2], "mean_ns": number(fields[3], where)}
     if not slacks:
         raise InputError(f"{path}: no slack lines")
-    return slacks
+    return {"slacks": slacks, "delays": delays, "reference": reference}
 
 
 def category(endpoint):
@@ -203,83 +268,79 @@ def category(endpoint):
     return f"{start} to {end}"
 
 
-def port_margins(mode, lane, port, slow, fast, budget, means):
-    """Margins of one lane pin against the budget, positive where met.
+def port_row(mode, lane, port, slow, fast, versions, session_budget, means):
+    """One lane pin against both versions of the budget, margins positive where met.
 
-    Every time counts from the mean clock arrival at that lane's registers.
+    Every time counts from the mean clock arrival at that lane instance's
+    registers, the maximum at the slow corner and the minimum at the fast one.
     An input's arrival is the top's share and its required time the lane's.
     An output's arrival is the lane's share and its required time the top's.
     """
     timing = slow[(lane, port)]
     early = fast[(lane, port)]
     direction = timing["direction"]
-    row = {"mode": mode, "instance": lane, "port": port, "direction": direction,
-           "budget_max": None, "budget_min": None, "margins": {}, "note": ""}
+    row = {"mode": mode, "instance": lane, "port": port, "direction": direction, "group": "-",
+           "lane_mean_slow": means["slow"][lane], "lane_mean_fast": means["fast"][lane],
+           "budget": {}, "margins": {}, "status": {}, "note": ""}
     if port == "clk":
-        row["status"] = "clock"
+        row["status"] = {version: "clock" for version in VERSIONS}
         row["note"] = "clock pin, no budget"
         return row
-    delay = budget["delay"].get(port)
-    if delay is None or delay["kind"] != direction or "max" not in delay or "min" not in delay:
-        row["status"] = "no budget"
-        row["note"] = "the lane's SDC gives this pin no complete delay"
-        return row
-    row["budget_max"] = delay["max"]
-    row["budget_min"] = delay["min"]
-    slow_mean = means["slow"][lane]
-    fast_mean = means["fast"][lane]
+    budget = budget_row(versions, port, direction)
+    row["group"] = budget["ports"]
 
     def relative(value, mean):
         return None if value is None else value - mean
 
-    arrival_max = relative(timing["arrival_max"], slow_mean)
-    required_max = relative(timing["required_max"], slow_mean)
-    arrival_min = relative(early["arrival_min"], fast_mean)
-    required_min = relative(early["required_min"], fast_mean)
+    arrival_max = relative(timing["arrival_max"], means["slow"][lane])
+    required_max = relative(timing["required_max"], means["slow"][lane])
+    arrival_min = relative(early["arrival_min"], means["fast"][lane])
+    required_min = relative(early["required_min"], means["fast"][lane])
     row.update(arrival_max=arrival_max, required_max=required_max, arrival_min=arrival_min,
                required_min=required_min)
-    if direction == "input":
-        margins = {
-            "top_setup": None if arrival_max is None else delay["max"] - arrival_max,
-            "lane_setup": None if required_max is None else required_max - delay["max"],
-            "top_hold": None if arrival_min is None else arrival_min - delay["min"],
-            "lane_hold": None if required_min is None else delay["min"] - required_min}
-    else:
-        lane_share = budget["period"] - budget["uncertainty"]["setup"] - delay["max"]
-        lane_hold = budget["uncertainty"]["hold"] - delay["min"]
-        margins = {
-            "lane_setup": None if arrival_max is None else lane_share - arrival_max,
-            "top_setup": None if required_max is None else required_max - lane_share,
-            "lane_hold": None if arrival_min is None else arrival_min - lane_hold,
-            "top_hold": None if required_min is None else lane_hold - required_min}
-    row["margins"] = margins
+    period = session_budget["period"]
+    uncertainty = session_budget["uncertainty"]
+    for version in VERSIONS:
+        delay = budget[version]
+        if direction == "input":
+            margins = {
+                "top_setup": None if arrival_max is None else delay["max"] - arrival_max,
+                "lane_setup": None if required_max is None else required_max - delay["max"],
+                "top_hold": None if arrival_min is None else arrival_min - delay["min"],
+                "lane_hold": None if required_min is None else delay["min"] - required_min}
+        else:
+            lane_share = period - uncertainty["setup"] - delay["max"]
+            lane_hold = uncertainty["hold"] - delay["min"]
+            margins = {
+                "lane_setup": None if arrival_max is None else lane_share - arrival_max,
+                "top_setup": None if required_max is None else required_max - lane_share,
+                "lane_hold": None if arrival_min is None else arrival_min - lane_hold,
+                "top_hold": None if required_min is None else lane_hold - required_min}
+        known = [value for value in margins.values() if value is not None]
+        row["budget"][version] = delay
+        row["margins"][version] = margins
+        row["status"][version] = "untimed" if not known else "over budget" if min(known) < 0 else "met"
     notes = []
     if timing["constant"] is not None:
         notes.append(f"constant {timing['constant']}")
-    if port in budget["case"]:
-        notes.append(f"case analysis {budget['case'][port]} in the lane's SDC")
+    if port in session_budget["case"]:
+        notes.append(f"case analysis {session_budget['case'][port]} in the lane's SDC")
     if timing["cells"] == 0:
         notes.append("no cell of the lane on this pin")
     if timing["drivers"] > 1:
         notes.append(f"{timing['drivers']} drivers inside the lane")
-    known = {name: value for name, value in margins.items() if value is not None}
-    if not known:
-        row["status"] = "untimed"
+    missing = [name for name in MARGINS if row["margins"][JUDGED][name] is None]
+    if row["status"][JUDGED] == "untimed":
         if not notes:
             notes.append("no constrained path through this pin")
-    elif min(known.values()) < 0:
-        row["status"] = "over budget"
-    else:
-        row["status"] = "met"
-    missing = [name for name in margins if margins[name] is None]
-    if known and missing:
+    elif missing:
         notes.append("unconstrained: " + ", ".join(missing))
     row["note"] = "; ".join(notes)
     return row
 
 
-def worst_margin(row):
-    known = {name: value for name, value in row["margins"].items() if value is not None}
+def worst_margin(row, version):
+    known = {name: value for name, value in row["margins"].get(version, {}).items() if value is not None}
     if not known:
         return None, None
     side = min(known, key=known.get)
@@ -307,6 +368,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, type=Path, help="folder of the sessions, MODE/CORNER")
     parser.add_argument("--lane-alone", required=True, type=Path, help="the lane's sign-off timing folder")
+    parser.add_argument("--top-alone", type=Path, help="the top's sign-off timing folder, to compare its port paths")
+    parser.add_argument("--budget", required=True, type=Path, help="both versions of the partition budget")
+    parser.add_argument("--lane-sdc", default="the lane's SDC", help="name of the lane's SDC, for the report")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--slow", required=True, help="corner of setup and of the budget's maximum")
     parser.add_argument("--fast", required=True, help="corner of the budget's minimum")
@@ -328,11 +392,23 @@ def main():
                     "ports": read_ports(folder / "ports.tsv"),
                     "endpoints": read_endpoints(folder / "endpoints.tsv"),
                     "crossing": read_crossing(folder / "crossing.tsv"),
-                    "lane_alone": read_lane_alone(arguments.lane_alone / mode / corner / "sta.tsv")}
+                    "lane_alone": read_alone(arguments.lane_alone / mode / corner / "sta.tsv")}
+                if arguments.top_alone:
+                    sessions[(mode, corner)]["top_alone"] = read_alone(arguments.top_alone / mode / corner / "sta.tsv")
                 if sessions[(mode, corner)]["facts"]["session"] != [mode, corner]:
                     raise InputError(f"{folder}: the facts name another session")
             if sessions[(mode, arguments.slow)]["budget"] != sessions[(mode, arguments.fast)]["budget"]:
                 raise InputError(f"mode {mode}: the lane's SDC gives different budgets at the two corners")
+            if set(sessions[(mode, arguments.slow)]["ports"]) != set(sessions[(mode, arguments.fast)]["ports"]):
+                raise InputError(f"mode {mode}: the corners list different lane pins")
+        versions = read_versions(arguments.budget)
+        lane_ports = {}
+        for (lane, port), timing in next(iter(sessions.values()))["ports"].items():
+            lane_ports.setdefault(lane, set()).add(port)
+            if port != "clk":
+                budget_row(versions, port, timing["direction"])
+        if sorted(lane_ports) != LANES or len({frozenset(ports) for ports in lane_ports.values()}) != 1:
+            raise InputError("the lane instances list different pins")
     except InputError as error:
         print(f"flat_report: FAIL, {error}")
         return 2
@@ -342,6 +418,7 @@ def main():
     if arguments.inputs:
         text += [arguments.inputs, ""]
     misses = []
+    faults = []
 
     # Setup and hold of every session
     body = []
@@ -364,8 +441,8 @@ def main():
         summary["sessions"].append({
             "mode": mode, "corner": corner, "setup": setup, "hold": hold,
             "by_path_kind": categories, "annotation": facts["annotation"],
-            "mean_clock_arrival_ns": {group: value["ns"] for group, value in facts["mean"].items()},
-            "reference_pin": facts["reference"], "seconds": facts["time"].get("end")})
+            "mean_clock_arrival": facts["mean"], "top_reference": facts["reference"],
+            "seconds": facts["time"].get("end")})
         body.append([mode, corner, cell(setup["wns"]), cell(setup["tns"], 1), setup["failing"],
                      cell(hold["wns"]), cell(hold["tns"], 1), hold["failing"], facts["time"].get("end", "-")])
         if corner == arguments.slow and setup["wns"] is not None and setup["wns"] < 0:
@@ -390,20 +467,33 @@ def main():
     text.append("")
 
     # Clock arrival
-    text.append("Mean clock arrival at the registers (ns)")
+    text.append("Mean clock arrival at the registers of each instance, SRAMs left out (ns)")
     body = []
     for entry in summary["sessions"]:
-        means = entry["mean_clock_arrival_ns"]
-        body.append([entry["mode"], entry["corner"]] + [cell(means[group]) for group in ["all"] + GROUPS])
-    text += table(["mode", "corner", "all", "top"] + LANES, body)
-    references = sorted({entry["reference_pin"] for entry in summary["sessions"] if entry["reference_pin"]})
-    text.append("The top's port delays count from " + (", ".join(references) if references else "no pin") +
-                ", the register nearest the mean over every register of the flat design.")
+        means = entry["mean_clock_arrival"]
+        body.append([entry["mode"], entry["corner"]] +
+                    [f"{cell(means[group]['ns'])} ({means[group]['registers']})" for group in GROUPS])
+    text += table(["mode", "corner"] + GROUPS, body)
+    text.append("")
+    text.append("The top's chip-port delays count from the register nearest the mean over the top's own")
+    text.append("registers, as in the top's own run. Each lane pin's budget counts from its instance's mean.")
+    body = []
+    for (mode, corner), session in sessions.items():
+        reference = session["facts"]["reference"]
+        alone = session.get("top_alone", {}).get("reference")
+        body.append([mode, corner, reference["pin"], cell(reference["pin_ns"]), cell(reference["mean_ns"]),
+                     reference["registers"], alone["pin"] if alone else "-",
+                     cell(alone["mean_ns"]) if alone else "-",
+                     cell(reference["mean_ns"] - alone["mean_ns"], 4) if alone else "-"])
+        if abs(reference["mean_ns"] - session["facts"]["mean"]["top"]["ns"]) > 0.0005:
+            faults.append(f"{mode} {corner}: the top's reference was chosen on a mean of {reference['mean_ns']:.4f} ns, "
+                          f"the timed session gives {session['facts']['mean']['top']['ns']:.4f} ns")
+    text += table(["mode", "corner", "top's reference pin", "latency", "top mean", "registers",
+                   "top's own run: reference", "mean", "difference"], body)
     text.append("")
 
     # Clock insertion and skew
     clock_misses = []
-    faults = []
     clock_summary = []
     insertion_body = []
     skew_body = []
@@ -487,7 +577,7 @@ def main():
     body = []
     inside = {}
     for (mode, corner), session in sessions.items():
-        alone = session["lane_alone"]
+        alone = session["lane_alone"]["slacks"]
         for side in ("max", "min"):
             alone_internal = {key: value for key, value in alone.items() if key[0] == side and "/" in value[1]}
             alone_worst = min(alone_internal.items(), key=lambda item: item[1][0], default=None)
@@ -524,6 +614,42 @@ def main():
                    "worse >5ps", "largest loss"], body)
     text.append("")
 
+    # Paths of the top against the top alone
+    if arguments.top_alone:
+        text.append("Paths of the top against the top's own sign-off run (same endpoint and startpoint)")
+        body = []
+        compared_summary = {}
+        for (mode, corner), session in sessions.items():
+            alone = session["top_alone"]["slacks"]
+            for side in ("max", "min"):
+                kinds = {"chip ports": [], "top registers": []}
+                for endpoint in session["endpoints"]:
+                    if endpoint["side"] != side or category(endpoint) != "top" or endpoint["slack"] is None:
+                        continue
+                    found = alone.get((side, endpoint["role"], endpoint["end"]))
+                    if found is None or found[0] is None or found[1] != endpoint["start"]:
+                        continue
+                    kind = "top registers" if "/" in endpoint["start"] and "/" in endpoint["end"] else "chip ports"
+                    kinds[kind].append((endpoint["slack"] - found[0], endpoint["slack"], found[0], endpoint["end"]))
+                for kind, pairs in kinds.items():
+                    if not pairs:
+                        body.append([mode, corner, "setup" if side == "max" else "hold", kind, 0, "-", "-", "-", "-", "-"])
+                        continue
+                    largest = max(pairs, key=lambda pair: abs(pair[0]))
+                    result = {"compared": len(pairs), "flat_worst": min(pair[1] for pair in pairs),
+                              "alone_worst": min(pair[2] for pair in pairs),
+                              "mean_difference": sum(pair[0] for pair in pairs) / len(pairs),
+                              "largest_difference": largest[0], "largest_at": largest[3]}
+                    compared_summary.setdefault(f"{mode}/{corner}", {}).setdefault(side, {})[kind] = result
+                    body.append([mode, corner, "setup" if side == "max" else "hold", kind, result["compared"],
+                                 cell(result["flat_worst"]), cell(result["alone_worst"]),
+                                 cell(result["mean_difference"], 4), cell(result["largest_difference"], 4),
+                                 result["largest_at"]])
+        summary["top_alone"] = compared_summary
+        text += table(["mode", "corner", "check", "paths", "compared", "flat worst", "alone worst",
+                       "mean flat-alone", "largest", "at"], body)
+        text.append("")
+
     # Port budget
     port_rows = []
     for mode in arguments.modes:
@@ -531,79 +657,138 @@ def main():
         fast = sessions[(mode, arguments.fast)]
         means = {"slow": {lane: slow["facts"]["mean"][lane]["ns"] for lane in LANES},
                  "fast": {lane: fast["facts"]["mean"][lane]["ns"] for lane in LANES}}
-        if set(slow["ports"]) != set(fast["ports"]):
-            print(f"flat_report: FAIL, mode {mode}: the corners list different lane pins")
-            return 2
-        for lane, port in slow["ports"]:
-            port_rows.append(port_margins(mode, lane, port, slow["ports"], fast["ports"], slow["budget"], means))
-            port_rows[-1]["lane_mean_slow"] = means["slow"][lane]
-            port_rows[-1]["lane_mean_fast"] = means["fast"][lane]
+        for lane, port in sorted(slow["ports"]):
+            port_rows.append(port_row(mode, lane, port, slow["ports"], fast["ports"], versions, slow["budget"], means))
 
-    names = ["top_setup", "lane_setup", "top_hold", "lane_hold"]
     with open(arguments.run / "ports.tsv", "w") as handle:
-        handle.write("\t".join(["mode", "instance", "port", "direction", "status", "budget_max", "budget_min",
-                                "lane_mean_slow", "lane_mean_fast", "arrival_max", "required_max",
-                                "arrival_min", "required_min"] + names + ["worst", "worst_side", "note"]) + "\n")
+        header = ["mode", "instance", "port", "direction", "budget_ports", "lane_mean_slow", "lane_mean_fast",
+                  "arrival_max", "required_max", "arrival_min", "required_min"]
+        for version in VERSIONS:
+            header += [f"{version}_max", f"{version}_min"] + [f"{version}_{name}" for name in MARGINS] + \
+                      [f"{version}_worst", f"{version}_worst_side", f"{version}_status"]
+        handle.write("\t".join(header + ["note"]) + "\n")
         for row in port_rows:
-            margin, side = worst_margin(row)
-            handle.write("\t".join([row["mode"], row["instance"], row["port"], row["direction"], row["status"]] +
-                                   [cell(row.get(key)) for key in ("budget_max", "budget_min", "lane_mean_slow",
-                                                                   "lane_mean_fast", "arrival_max", "required_max",
-                                                                   "arrival_min", "required_min")] +
-                                   [cell(row["margins"].get(name)) for name in names] +
-                                   [cell(margin), side or "-", row["note"] or "-"]) + "\n")
+            fields = [row["mode"], row["instance"], row["port"], row["direction"], row["group"]]
+            fields += [cell(row.get(key)) for key in ("lane_mean_slow", "lane_mean_fast", "arrival_max",
+                                                       "required_max", "arrival_min", "required_min")]
+            for version in VERSIONS:
+                delay = row["budget"].get(version, {})
+                margin, side = worst_margin(row, version)
+                fields += [cell(delay.get("max"), 2), cell(delay.get("min"), 2)]
+                fields += [cell(row["margins"].get(version, {}).get(name)) for name in MARGINS]
+                fields += [cell(margin), side or "-", row["status"][version]]
+            handle.write("\t".join(fields + [row["note"] or "-"]) + "\n")
 
+    # Groups of ports over the four instances
+    ports_text = ["Lane pins against the partition budget, version 2 judged and version 1 beside it",
+                  "Margins in ns, positive where met, from the mean clock arrival at each instance's registers,",
+                  f"the maximum at {arguments.slow} and the minimum at {arguments.fast}. The worst of the four",
+                  "instances is given for each side. Every bit is in ports.tsv."]
+    budget_misses = []
     counts = {}
-    for row in port_rows:
-        counts.setdefault(row["mode"], {}).setdefault(row["status"], 0)
-        counts[row["mode"]][row["status"]] += 1
-    summary["ports"]["counts"] = counts
-    ranked = sorted((row for row in port_rows if worst_margin(row)[0] is not None), key=lambda row: worst_margin(row)[0])
-    summary["ports"]["worst"] = [{"mode": row["mode"], "instance": row["instance"], "port": row["port"],
-                                  "margin": worst_margin(row)[0], "side": worst_margin(row)[1]}
-                                 for row in ranked[:10]]
-
-    text.append("Lane budget against flat arrivals (ns from the lane's mean register clock; positive margin = met)")
-    text.append(f"Maximum from {arguments.slow}, minimum from {arguments.fast}. Every bit is in ports.tsv.")
+    groups_summary = {}
     for mode in arguments.modes:
+        rows_of_mode = [row for row in port_rows if row["mode"] == mode]
+        for version in VERSIONS:
+            for row in rows_of_mode:
+                counts.setdefault(mode, {}).setdefault(version, {}).setdefault(row["status"][version], 0)
+                counts[mode][version][row["status"][version]] += 1
         groups = {}
-        for row in port_rows:
-            if row["mode"] != mode:
+        for row in rows_of_mode:
+            if row["port"] == "clk":
                 continue
-            key = (row["instance"], bus(row["port"]))
-            group = groups.setdefault(key, {"bits": 0, "over": 0, "untimed": 0, "worst": None,
-                                            "bit": "", "side": "", "status": set()})
+            group = groups.setdefault(bus(row["port"]), {"bits": 0, "timed": 0, "budget": row["budget"],
+                                                         "over": {version: 0 for version in VERSIONS},
+                                                         "worst": {version: {} for version in VERSIONS}})
             group["bits"] += 1
-            group["status"].add(row["status"])
-            if row["status"] == "over budget":
-                group["over"] += 1
-            if row["status"] in ("untimed", "no budget"):
-                group["untimed"] += 1
-            margin, side = worst_margin(row)
-            if margin is not None and (group["worst"] is None or margin < group["worst"]):
-                group["worst"], group["bit"], group["side"] = margin, row["port"], side
-        body = [[lane, name, group["bits"], group["over"], group["untimed"], cell(group["worst"]),
-                 group["side"] or "-", group["bit"] or "-"]
-                for (lane, name), group in sorted(groups.items())]
-        text.append("")
-        text.append(f"Mode {mode}: " + ", ".join(f"{count} {status}" for status, count in sorted(counts[mode].items())))
-        text += table(["instance", "port", "bits", "over", "untimed", "worst", "side", "worst bit"], body)
-        over = [row for row in port_rows if row["mode"] == mode and row["status"] == "over budget"]
+            if row["status"][JUDGED] != "untimed":
+                group["timed"] += 1
+            for version in VERSIONS:
+                if row["status"][version] == "over budget":
+                    group["over"][version] += 1
+                for name in MARGINS:
+                    value = row["margins"][version][name]
+                    kept = group["worst"][version].get(name)
+                    if value is not None and (kept is None or value < kept["ns"]):
+                        group["worst"][version][name] = {"ns": value, "instance": row["instance"], "bit": row["port"]}
+        groups_summary[mode] = groups
+        ports_text.append("")
+        ports_text.append(f"Mode {mode}, pins by status: " + "; ".join(
+            f"version {version[1]}, " + ", ".join(f"{counts[mode][version].get(status, 0)} {status}"
+                                                  for status in ("met", "over budget", "untimed", "clock"))
+            for version in VERSIONS))
+        body = []
+        for name, group in sorted(groups.items()):
+            line = [name, group["bits"], group["timed"]]
+            for version in VERSIONS:
+                delay = group["budget"][version]
+                line += [f"{delay['max']:.2f} / {delay['min']:.2f}", group["over"][version]]
+                line += [cell(group["worst"][version].get(side, {}).get("ns")) for side in MARGINS]
+            body.append(line)
+        ports_text += table(["port", "bits", "timed", "v2 max / min", "over", "top setup", "lane setup", "top hold",
+                             "lane hold", "v1 max / min", "over", "top setup", "lane setup", "top hold", "lane hold"],
+                            body)
+        over = [row for row in rows_of_mode if row["status"][JUDGED] == "over budget"]
         if over:
-            misses.append(f"{len(over)} lane pins over budget in mode {mode}")
-        untimed = [row for row in port_rows if row["mode"] == mode and row["status"] in ("untimed", "no budget")]
+            budget_misses.append(f"{len(over)} lane pins over budget version 2 in mode {mode}")
+        untimed = [row for row in rows_of_mode if row["status"][JUDGED] == "untimed"]
         if untimed:
-            text.append("Untimed pins:")
+            ports_text.append("Untimed pins:")
             notes = {}
             for row in untimed:
                 notes.setdefault(row["note"], []).append(f"{row['instance']}/{row['port']}")
             for note, pins in sorted(notes.items()):
-                text.append(f"  {note}: {len(pins)} pins, " + " ".join(pins[:8]) + (" ..." if len(pins) > 8 else ""))
-    text.append("")
-    text.append("Worst budget margins")
-    text += table(["mode", "instance", "port", "margin", "side"],
-                  [[entry["mode"], entry["instance"], entry["port"], cell(entry["margin"]), entry["side"]]
-                   for entry in summary["ports"]["worst"][:5]])
+                ports_text.append(f"  {note}: {len(pins)} pins, " + " ".join(pins[:6]) + (" ..." if len(pins) > 6 else ""))
+    summary["ports"]["counts"] = counts
+    summary["ports"]["groups"] = groups_summary
+    ranked = sorted((row for row in port_rows if worst_margin(row, JUDGED)[0] is not None),
+                    key=lambda row: worst_margin(row, JUDGED)[0])
+    summary["ports"]["worst"] = [{"mode": row["mode"], "instance": row["instance"], "port": row["port"],
+                                  "margin": worst_margin(row, JUDGED)[0], "side": worst_margin(row, JUDGED)[1]}
+                                 for row in ranked[:10]]
+    ports_text.append("")
+    ports_text.append("Worst margins against version 2")
+    ports_text += table(["mode", "instance", "port", "margin", "side"],
+                        [[entry["mode"], entry["instance"], entry["port"], cell(entry["margin"]), entry["side"]]
+                         for entry in summary["ports"]["worst"][:5]])
+
+    # The lane's constraints against version 2
+    ports_text.append("")
+    ports_text.append(f"Port delays of the lane's SDC ({arguments.lane_sdc}) against version 2")
+    consistency = {}
+    for mode in arguments.modes:
+        session = sessions[(mode, arguments.slow)]
+        differing = {}
+        lane_run = {version: 0 for version in VERSIONS}
+        for port in sorted(lane_ports["u_lane0"] - {"clk"}):
+            direction = session["ports"][("u_lane0", port)]["direction"]
+            row = budget_row(versions, port, direction)
+            stated = session["budget"]["delay"].get(port, {})
+            if not holds(stated, row["v2"], direction):
+                differing.setdefault(row["ports"], set()).add(delays_text(stated, direction))
+            for version in VERSIONS:
+                if holds(session["lane_alone"]["delays"].get(port, {}), row[version], direction):
+                    lane_run[version] += 1
+        ports = len(lane_ports["u_lane0"]) - 1
+        read = next((version for version in VERSIONS if lane_run[version] == ports), None)
+        consistency[mode] = {"ports": ports, "groups_differing": sorted(differing), "lane_run_version": read}
+        if differing:
+            budget_misses.append(f"the lane's SDC is not at budget version 2 in mode {mode}, "
+                                 f"{len(differing)} groups differ ({', '.join(sorted(differing))})")
+            for name, found in sorted(differing.items()):
+                delay = next(row["v2"] for row in versions if row["ports"] == name)
+                ports_text.append(f"  {mode} {name}: version 2 {delay['max']:.2f} / {delay['min']:.2f}, "
+                                  f"the SDC {', '.join(sorted(found))}")
+        else:
+            ports_text.append(f"  {mode}: all {ports} ports but clk carry the delays of version 2")
+        ports_text.append(f"  {mode}: the lane's own sign-off run read " +
+                          (f"version {read[1]}" if read else "neither version"))
+    summary["ports"]["lane_sdc"] = consistency
+    misses += budget_misses
+    ports_text.append("")
+    ports_text.append("Lane budget: " + ("PASS" if not budget_misses else "FAIL, " + "; ".join(budget_misses)))
+    (arguments.run / "ports_summary.txt").write_text("\n".join(ports_text) + "\n")
+    text += ports_text
     text.append("")
 
     summary["verdict"] = {"pass": not misses, "misses": misses}

@@ -116,7 +116,7 @@ proc lane_budget {sdc mode ports} {
                     -min { set sides min }
                     -add_delay {}
                     default {
-                        if {[string match -* $word]} {
+                        if {[string match -* $word] && ![string is double -strict $word]} {
                             error "$kind $word is not read by the budget"
                         }
                         lappend words $word
@@ -299,15 +299,92 @@ if {[llength $unannotated_lanes]} {
 }
 elapsed annotation
 
+# Clock arrival at the registers
+# The sign-off helper measures the latency of every register's active edge,
+# midway between early and late. Each group keeps its own registers, and the
+# SRAMs stay out as they do where the helper sees them as macros.
+set sram_cells RM_IHPSG13_*
+
+proc sram_pin {pin} {
+    string match $::sram_cells [[[$pin instance] liberty_cell] name]
+}
+
+proc group_latencies {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] != 1} {
+        fail "clock $clock gives [dict size $means] corners of latency, expected one"
+    }
+    set groups {}
+    dict for {pin corners} $pins {
+        if {![sram_pin $pin]} {
+            dict set groups [owner [name $pin]] $pin [lindex [dict values $corners] 0]
+        }
+    }
+    return [list $name $groups]
+}
+
+# The mean of one group and the register nearest it, by the rule of
+# at_mean_arrival: the rising latency of a register whose clock is not
+# inverted, ties going to the first name
+proc nearest_mean {clock latencies} {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set ranked {}
+    dict for {pin seconds} $latencies {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $clock]} {
+            continue
+        }
+        set time [lindex [dict values [dict get $rising $clock]] 0]
+        lappend ranked [list [expr {abs($time - $mean)}] [sta::get_full_name $pin] $pin $time]
+    }
+    if {![llength $ranked]} {
+        fail "$clock reaches every register of a group inverted"
+    }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off full pin time
+    dict create mean $mean registers [dict size $latencies] pin $pin label [name $pin] time $time
+}
+
+# The top's reference
+# The top's SDC asks at_mean_arrival for the register its port delays count
+# from. Over the flat design the helper would take the mean over the lanes'
+# registers as well, while the top's own run sees the lanes as macros and
+# takes the mean over the top's registers. Once the SDC has sourced the
+# helper, at_mean_arrival answers from the top's registers alone.
+proc top_mean_arrival {clock} {
+    lassign [group_latencies $clock] name groups
+    if {![dict exists $groups top]} {
+        fail "$name reaches no register of the top"
+    }
+    set ::top_reference [nearest_mean $name [dict get $groups top]]
+    list -clock $name -reference_pin [dict get $::top_reference pin]
+}
+
+rename ::source ::flat_source
+proc ::source {args} {
+    set code [catch {uplevel 1 [list ::flat_source {*}$args]} result options]
+    if {[info procs ::at_mean_arrival] ne ""} {
+        rename ::at_mean_arrival {}
+        interp alias {} ::at_mean_arrival {} top_mean_arrival
+    }
+    return -options $options $result
+}
+
 # Constraints
-# The top's SDC takes its port delays from the register nearest the mean
-# clock arrival, which in a flat design is the mean over the lanes' registers
-# too. It makes the clock propagated once the tree is built.
+# The top's SDC makes the clock propagated, through at_mean_arrival, once the
+# tree is built.
 set ::SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 cd $root
-read_sdc $::env(FLAT_TOP_SDC)
+set code [catch {read_sdc $::env(FLAT_TOP_SDC)} message]
+rename ::source {}
+rename ::flat_source ::source
+if {$code} {
+    fail "the top's SDC: [lindex [split $message \n] 0]"
+}
+if {![info exists ::top_reference]} {
+    fail "the top's SDC takes no reference from at_mean_arrival"
+}
 foreach clock [all_clocks] {
     if {![$clock is_virtual] && ![$clock is_propagated]} {
         fail "clock [get_name $clock] is not propagated after the top's SDC"
@@ -317,10 +394,8 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 fact propagated [lmap clock [all_clocks] { get_name $clock }]
-foreach chosen [array names ::clock_arrival::chosen] {
-    lassign [split $chosen ,] clock label
-    fact reference $clock [string map {\\ {}} $label]
-}
+fact reference top clk [dict get $::top_reference label] [ns [dict get $::top_reference time]] \
+    [ns [dict get $::top_reference mean]] [dict get $::top_reference registers]
 elapsed constraints
 
 # Timing
@@ -333,28 +408,15 @@ foreach side {max min} {
 }
 elapsed timing
 
-# Mean clock arrival at the registers of each lane and of the top
-set latencies [::clock_arrival::latencies]
-if {![dict exists $latencies clk]} {
-    fail "clk reaches no register"
-}
-foreach group [concat all top $lanes] {
-    set latency_sum($group) 0.0
-    set latency_count($group) 0
-}
-dict for {pin corners} [dict get $latencies clk] {
-    set seconds [lindex [dict values $corners] 0]
-    set group [owner [name $pin]]
-    foreach key [list all $group] {
-        set latency_sum($key) [expr {$latency_sum($key) + $seconds}]
-        incr latency_count($key)
-    }
-}
-foreach group [concat all top $lanes] {
-    if {$latency_count($group) == 0} {
+# Mean clock arrival at the registers of each lane and of the top, after timing
+lassign [group_latencies clk] name groups
+foreach group [concat top $lanes] {
+    if {![dict exists $groups $group]} {
         fail "no register clock pin in $group"
     }
-    fact mean $group [ns [expr {$latency_sum($group) / $latency_count($group)}]] $latency_count($group)
+    set nearest [nearest_mean $name [dict get $groups $group]]
+    fact mean $group [ns [dict get $nearest mean]] [dict get $nearest registers] \
+        [dict get $nearest label] [ns [dict get $nearest time]]
 }
 
 # Clock insertion and skew
@@ -390,7 +452,6 @@ proc extreme {group key value pin pick} {
     }
 }
 
-set sram_cells RM_IHPSG13_*
 foreach group [concat top $lanes] {
     foreach kind {register sram sram_instance unclocked} {
         set sink_count($group,$kind) 0
