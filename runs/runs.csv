@@ -40,4 +40,8 @@ top_cts_first,ephraim_trig,global_route,n/a,n/a,n/a,1150,n/a,n/a,top RTL of fb95
 top_pins_144,ephraim_trig,detailed_place,n/a,n/a,n/a,n/a,n/a,n/a,analog pins at 1.44 um; check-top failed (fe_dig_i[70] of lane 0 not over u_lane0); reverted
 top_cts_second,ephraim_trig,detailed_place,0.138,0.000,-0.711,24,n/a,504886,lower global-route reserves (0.50 0.40 0.10)
 top_cts_second,ephraim_trig,global_route,-0.938,-0.974,0.132,0,n/a,5768092,overflow 17 before the global-route stage's extra capacity; 7301 hold buffers
-top_eco_wires,ephraim_trig,eco,n/a,n/a,n/a,n/a,n/a,n/a,ECO splitting wires over 500 um and clock nets over fanout 8 (2304 buffers, 7931 nets); stopped unfinished, not committed
+top_eco_wires,ephraim_trig,eco,n/a,n/a,n/a,n/a,n/a,n/a,"ECO splitting wires over 500 um and clock nets over fanout 8 (2304 buffers, 7931 nets); stopped unfinished, not committed"
+flat_timing_reference,ephraim_trig,flat,-0.061,-0.061,-0.038,n/a,n/a,n/a,lane of lane_eco and top of top_signoff_first in sta; the top's port delays from the top's own registers
+lane_report_gap,trig_lane,final,-0.155,-0.664,-0.008,n/a,n/a,n/a,ORFS final report of the base variant of lane_eco repeated in openroad (written SDC; one SPEF for both corners)
+lane_report_gap,trig_lane,eco,-0.188,-0.514,-0.012,n/a,n/a,n/a,ORFS final report of the eco variant of lane_eco repeated in openroad; worst path scan_en to the lane clock gate
+lane_report_gap,trig_lane,eco,0.007,0.000,0.042,n/a,n/a,n/a,eco variant of lane_eco timed in openroad as sign-off times it (SDC sourced on sign-off's SPEF; one corner a session); equals sign-off
