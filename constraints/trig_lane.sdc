@@ -95,8 +95,8 @@ set_input_delay {*}$outside -max 1.00 $test_inputs
 set_input_delay {*}$outside -min 0.10 $test_inputs
 
 # Scan chains
-set_input_delay {*}$outside -max 5.10 $scan_inputs
-set_input_delay {*}$outside -min 0.05 $scan_inputs
+set_input_delay {*}$outside -max 5.60 $scan_inputs
+set_input_delay {*}$outside -min 0.15 $scan_inputs
 set_output_delay {*}$outside -max 4.30 $scan_outputs
 set_output_delay {*}$outside -min 0.00 $scan_outputs
 

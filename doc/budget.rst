@@ -252,7 +252,7 @@ than version 1 gave it.
      - +0.10
      - -0.03
      - 4.00 / 0.10
-     - 5.10 / 0.05
+     - 5.60 / 0.15
 
 .. list-table:: Outputs, margins in ns against version 1, budget in ns
    :header-rows: 1
@@ -296,6 +296,10 @@ lanes' mean register clock, so the lane must hold its ``vio_`` outputs 0.25 ns
 past its own edge, which version 2 asks as a negative minimum output delay.
 The scan ports are timed in mode ``func`` only because the flow leaves
 ``scan_en`` free. Their budget follows the top's long routes to the scan pins.
+The first draft of version 2 gave ``scan_in`` 5.10 / 0.05 ns. With the flat
+reference fixed (run record ``flat_timing_reference``) the top's side of
+``scan_in`` read 0.434 ns longer, and the lane's hold side had no room for a
+lower minimum, so version 2 gives it 5.60 / 0.15 ns.
 
 Version 2 is in the lane's constraints and in the port entries of its
 sign-off configuration. The top's constraints are not changed by it, since

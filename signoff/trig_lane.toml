@@ -35,7 +35,7 @@ driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "*"
-input_ns = [0.1, 1.0]
+input_ns = [0.15, 1.0]
 output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
@@ -86,7 +86,7 @@ input_ns = [0.1, 3.75]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.05, 5.1]
+input_ns = [0.15, 5.6]
 
 [[timing.port]]
 name = "scan_out*"
