@@ -88,10 +88,12 @@ case intends, and where it is about the windows of several edges, the count of
 edges that violate. Every required violation and unresolved record must belong to a
 planted case. Each edge that a case declares clean must be checked and free of
 violations, and each edge that a case declares unchecked must lie in a reported
-record with no edge checked. A run whose scenario does not do what it claims is
-not written. Next to an idle word the generator accepts the violations that the
-model finds, since a line that changes during the gap shows as a transition at
-the first sample after it. The testbench checks those records like any other.
+record with no edge checked. An edge that a case declares quiet must lie in a
+reported record without a violation, whatever else that record checks. A run
+whose scenario does not do what it claims is not written. Next to an idle word
+the generator accepts the violations that the model finds, since a line that
+changes during the gap shows as a transition at the first sample after it. The
+testbench checks those records like any other.
 
 Stimulus
 --------
@@ -140,7 +142,7 @@ Runs
        run also gives the activity for power.
      - R4 (latency at zero deskew)
    * - ``windows``
-     - 2260
+     - 2660
      - The command probe is one clock late and configured to match, so that
        the whole run has a lateness of one clock and the queues write in the
        other phase against their reads than at zero deskew. No command for
@@ -150,7 +152,10 @@ Runs
        be checked. Then seamless and then isolated writes and reads with one
        violation a clock, lanes in turn, at named event 0, 1, 2 or 3 of its
        data record, with every line, one line or DM alone changing and up to
-       two further changes after it, on an edge with chosen samples. Then
+       two further changes after it, on an edge with chosen samples. A last
+       sweep changes alternate lines (``0x155`` and ``0x0AA``) at each named
+       event of data records ``C - 1`` to ``C + 1``, so that every bit of the
+       reported lines is seen set and clear. Then
        four phases in which each lane takes each of four
        roles. In the first, noise-free edges lie halfway between samples, and
        transitions exactly on the open bounds or outside give no violation
@@ -165,15 +170,19 @@ Runs
        carries its fourth crossing into the next clock, where a write setup
        limit of 127 fine units reaches data record ``C - 2``, at each of its
        named events. The same ringing with a single data change shows that
-       lines which stay high are not reported. Then write windows that lie
-       wholly after the edge hold a violation at each named event of data
-       record ``C + 1``, and a read window that ends before the edge, on a
-       strobe that rings in the first samples of its clock, puts the edge of
-       the third slot at 21 fine units with a window reaching data record
-       ``C - 1``.
+       lines which stay high are not reported, and with alternate lines
+       changing it repeats the named events of ``C - 2``. Ringing that carries
+       its fourth crossing from sample 6, 7 or 8 reaches samples 6 to 8 of
+       ``C - 1`` and no earlier. Then write windows that lie wholly after the
+       edge hold a violation at each named event of data record ``C + 1``,
+       also with alternate lines, from a falling edge that is the first or
+       the second of its clock and opens the window at sample 4, 5, 6 or 7.
+       A read window that ends before the edge, on a strobe that rings in the
+       first samples of its clock, puts the edge of the third slot at 21 fine
+       units with a window reaching data record ``C - 1``.
      - R1, DM in reads
    * - ``strobe``
-     - 1150
+     - 2370
      - A 35/65 write strobe at 400 MT/s swept over the clock phase, so that
        four crossings fall in one clock and the fourth is carried. Violations
        are planted at carried edges, and a status request counts the edges
@@ -186,14 +195,27 @@ Runs
        crossing in samples 8 to 11 and three in samples 12 to 15, with a
        violation at the carried fourth. Falling edges over one or two
        mid-level samples, and trains that start after three mid-level samples
-       or after a preamble of exactly ``PREAMBLE`` samples. Preambles two
+       or after a preamble of exactly ``PREAMBLE`` samples. Postambles whose
+       fourth mid-level sample falls on each sample of a clock, followed by a
+       short pulse that must not be checked, and three mid-level samples
+       across a clock boundary, after which the pulse is checked. A preamble
+       with an idle word in it, which counts only its valid samples. A
+       preamble that ends with its clock and mid-level samples up to a
+       rising crossing at every sample of the next clock, or a whole clock of
+       them. Crossing samples exactly on the high and on the low threshold at
+       every sample phase, with a violation at that edge. Preambles two
        samples shorter and two samples longer than each lane's own
        ``PREAMBLE`` of 18, 10, 21 or 13 samples, at every sample phase, of
        which only the longer start a train. Their first rising edge takes one
        to eight samples, so the armed state must hold over mid-level samples.
+       Then runs of exactly ``PREAMBLE`` and of ``PREAMBLE - 1`` low samples
+       for settings of 8 to 11, with the sample before the run at every
+       position of its clock or the clock before, and for settings of 48 to
+       63, where the run spans four clocks or more, together with runs of
+       over 64 samples. The status request comes after all of these.
      - R2, R8
    * - ``lpddr``
-     - 1010
+     - 1690
      - LPDDR-400 BL2 reads on every CK edge, with violations in the second
        command of clocks that hold two. Reads and writes alternating at tCCD
        of one CK, told apart by transitions that only the right direction's
@@ -204,7 +226,12 @@ Runs
        every clock for 116 clocks, so that the two top status records count
        24 and 136 dropped commands. A write on every lane 258
        clocks after the last commands, which catches a matcher that keeps too
-       few bits of a descriptor's clock.
+       few bits of a descriptor's clock. Last, with CL and WL of 9 and the
+       lane ``CK_PERIOD`` written again, BL2 writes whose first edge lies on
+       ``S - Q`` or one fine unit before it, or whose last edge lies one fine
+       unit before ``S + D - Q`` or on it, with 0 to 7 newer descriptors in
+       the list, and BL8 and BL16 writes after ``BURST`` writes whose last
+       edge lies at the end of the extent. Only the edges inside it violate.
      - R3
    * - ``deskew``
      - 2550
@@ -252,8 +279,8 @@ Runs
        records are allowed only in this run.
      - Lossy link
    * - total
-     - 14866
-     - 4.9 MB in ``tests/cases``
+     - 17166
+     - 5.6 MB in ``tests/cases``
      -
 
 What is not covered
@@ -286,16 +313,31 @@ the matcher time, inside the blanking that the step brings.
 
 The enable of the data queue's SRAM matters only for what a write cycle
 without a word does. Forced on, it writes the write buffer's old word once more
-to that word's address. Since words arrive every second cycle, every write cycle
-holds either a new word or a buffered one, except where the phase between the
-record time and the matcher time changes. That happens only in the first cycles
-after reset, after a deskew write and when a lane's clock starts again, and
-each of these starts the 48-cycle blanking. A word waits in the queue for at
-most about 30 cycles, after which the stream writes its address afresh, so no
-input sequence can show the extra write outside a blanked interval. In the same
-way, the matcher's first-stage valid bit is low only in the first cycles after
-reset, and the queue's even-record register sees an odd record before an even
-one only after a jump of the record time, both inside the blanking.
+to that word's address. The strobe queue's write-buffer valid bit, stuck high
+or inverted while a word arrives, does the same to the strobe SRAM. Since words
+arrive every second cycle, every write cycle holds either a new word or a
+buffered one, except where the phase between the record time and the matcher
+time changes. That happens only in the first cycles after reset, after a deskew
+write and when a lane's clock starts again, and each of these starts the
+48-cycle blanking. The extra write goes to the word of a record that the
+matcher reads within the queue residency of 40 clocks at most, so inside the
+blanking, and the stream writes that word afresh before it is read again. No
+input sequence can therefore show it. In the same way, the matcher's
+first-stage valid bit and the lane's presented-record valid bit are low only in
+the first cycles after reset, and the queue's even-record register sees an odd
+record before an even one only after a jump of the record time, all inside the
+blanking. Each of these mutants passes all nine runs in the lane's mutants
+checks below.
+
+A lane's clock is gated while the lane is disabled, so a disabled lane takes
+in no descriptors. A burst whose command comes while its lane is disabled, and
+whose edges come after the lane's blanking once it is enabled again, therefore
+goes unchecked, although the interface description counts every command clock
+up to ``C``. This needs a burst more than about 48 clocks after its command
+(CL times ``CK_PERIOD`` above about 12,300 fine units), far beyond DDR2 and
+LPDDR at 400 MT/s, and no run covers it. For the same reason a flush count of
+9 instead of 8 after the enable clears, which only lets the lane take in
+descriptors for one more cycle, cannot show in the runs.
 
 One limit of the specification shows in the runs without being tested as a
 fault. An LPDDR read strobe that trails CK by the
@@ -320,35 +362,61 @@ caught 27 of 30 and 17 of 20, and its survivors show what the runs still miss:
   clock at particular splits;
 - one control mutant in the preamble's low run that was not analysed.
 
-The check of the lane draws its mutants in the lane's own modules. It catches
-29 of 30 and 18 of 20 in control logic, against 25 of 30 and 15 of 20 before
-the cases of named events in data record ``C + 1``, the third slot early in its
-clock, the split crossings, the falling edges over mid-level samples, the
-train starts and the single data change were added. Its survivors are the
-SRAM enable, the first-stage valid bit and the even-record register that the
-previous section describes. A second draw of the lane (``--seed 2``) catches
-22 of 30. Most of its survivors lie in the preamble tracker, in the position of
-the last sample that is not low, in low runs of 32 samples or more and in the
-mid-level history across a clock boundary. The others lie in the descriptor
-extents that the lane's CK period sets and in two bits of the matcher's line
-and hit selection. The runs do not yet take these to their limits.
+The check of the lane draws its mutants in the lane's own modules. Three draws
+were run on the runs before and after the cases for the lane's survivors were
+added: the exact and the long preambles, the armed start over mid-level
+samples, the idle word in a preamble, the train ends at every sample, the
+crossing samples on the thresholds, the extent bounds and the alternate lines.
+Each figure below comes from ``signoff run signoff/trig_lane.toml --only
+bench,mutants`` with the draw shown, except the default draw before the
+cases, which is from run ``lane_eco``. The top's check still catches 30 of 30
+and 20 of 20 with the added cases.
 
-.. list-table:: Mutants caught
+.. list-table:: Mutants caught in the lane's own modules
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 20 20 20 20 20
 
    * - Draw
-     - All modules
-     - Control logic
-   * - Top
-     - 30 of 30
-     - 20 of 20
-   * - Lane, before the added cases
-     - 25 of 30
-     - 15 of 20
-   * - Lane
+     - Before, all modules
+     - Before, control logic
+     - After, all modules
+     - After, control logic
+   * - Default
      - 29 of 30
      - 18 of 20
-   * - Lane, ``--seed 2``
+     - 29 of 30
+     - 18 of 20
+   * - ``--seed 2``
      - 22 of 30
      - 16 of 20
+     - 30 of 30
+     - 18 of 20
+   * - ``--seed 3``
+     - 24 of 30
+     - 19 of 20
+     - 28 of 30
+     - 19 of 20
+
+The default draw's survivors are the data SRAM's enable, the first-stage valid
+bit and the even-record register that the previous section describes. The
+added cases catch all eight survivors of the second draw in all modules: two
+positions of the last sample that is not low before a run, the run count at 32
+and more, the mid-level history across a clock boundary, bit 3 of the lane's
+``CK_PERIOD``, the end of the fourth newest descriptor's extent, bit 0 of the
+lines of a named event, and sample 6 of data record ``C + 1`` as the earliest
+transition. They also catch two of its four survivors in control logic, the
+run count's saturation at 63 and an idle word counted into a preamble. An
+inverted output of the ``CK_PERIOD`` register also inverts its stored bit at
+every later write to the lane's registers, so that mutant shows only while
+``CK_PERIOD`` is the last one written, as it is for the extent cases. The two
+control survivors that remain are the presented-record valid bit and the flush
+count, which the previous section describes.
+
+In the third draw the added cases catch the BL16 extent, a crossing sample on
+the low threshold, the train end at sample 12 and a descriptor field of the
+list. Its survivors are the strobe queue's write-buffer valid bit, described
+above, and the hold bound of slot 0's write window at position 9 (sample 9 of
+data record ``C - 2``). That bound lies so early only with a hold limit of -122
+fine units or less, a strobe deskew fraction of 9 or more and a crossing
+carried from sample 2 of a clock that itself began with a carried crossing, and
+no run has such a window.

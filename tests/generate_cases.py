@@ -422,7 +422,7 @@ class Memory:
 
 @dataclass
 class Expectation:
-    kind: str            # violation, possible, unresolved, clean, unchecked, busy
+    kind: str            # violation, possible, unresolved, clean, unchecked, quiet, busy
     lane: int
     time: float          # bus time of the strobe edge concerned, fine units from cycle 0
     note: str
@@ -464,6 +464,10 @@ class Run:
     def unchecked(self, lane, time, note):
         """The record of this edge's clock is reported with no edge checked."""
         self.expectations.append(Expectation("unchecked", lane, time, note))
+
+    def quiet(self, lane, time, note):
+        """The record of this edge's clock is reported without a violation, whatever else it checks."""
+        self.expectations.append(Expectation("quiet", lane, time, note))
 
     def busy(self, lane, first, last, note):
         """Violations are expected in every record of a range."""
@@ -530,6 +534,11 @@ class Run:
                 entry = table.get((item.lane, centre))
                 if entry is None or entry[1].checked or entry[1].violation:
                     problems.append(f"edge of {item.note} checked or not reported "
+                                    f"(lane {item.lane}, cycle {centre}): {entry}")
+            elif item.kind == "quiet":
+                entry = table.get((item.lane, centre))
+                if entry is None or entry[1].violation:
+                    problems.append(f"edge of {item.note} has a violation or is not reported "
                                     f"(lane {item.lane}, cycle {centre}): {entry}")
 
         def explained(kind, lane, cycle):
@@ -730,11 +739,12 @@ def lane_word(memory, lane):
     return sum(bit << line for line, bit in enumerate(memory.level[lane]))
 
 
-def event_sweep(run, first, last, kind, coverage, spacing=2):
+def event_sweep(run, first, last, kind, coverage, spacing=2, patterns=False):
     """Bursts of one direction on every lane between two cycles, one every spacing CK, with planted
     violations: in seamless bursts one a clock on the lanes in turn, in isolated bursts one a burst on every
     lane. The violating transition is a chosen named event of its data record with every line changing,
-    and its edge has crafted samples, so that its fraction changes with most sample bits."""
+    and its edge has crafted samples, so that its fraction changes with most sample bits. With patterns,
+    the transition changes alternate lines instead, both ways round, at each named event of each record."""
     memory = run.memory
     rng = coverage.random
     setup, hold = (20, 20) if kind == "write" else (-32, 72)
@@ -792,7 +802,11 @@ def event_sweep(run, first, last, kind, coverage, spacing=2):
                 earlier = [n for n in range(16 * record, sample) if n > last_event[lane] and safe(lane, n)]
                 before = [n for n in range(16 * (record - 1), 16 * record) if n > last_event[lane] and safe(lane, n)]
                 after = [n for n in range(sample + 1, 16 * record + 16) if safe(lane, n)]
-                for lines in ((0x1FF, 0x100, single) if kind == "write" else (0x1FF, single)):
+                if patterns:
+                    options = (0x155, 0x0AA)
+                else:
+                    options = (0x1FF, 0x100, single) if kind == "write" else (0x1FF, single)
+                for lines in options:
                     for count in range(0, min(3, len(earlier)) + 1):
                         for previous in (earlier[count - 1:] if count else [None]):
                             samples = earlier[:count - 1] + [previous] if count else []
@@ -800,7 +814,9 @@ def event_sweep(run, first, last, kind, coverage, spacing=2):
                                 continue
                             for later in range(min(2, len(after)) + 1):
                                 offset = record - m // 16 + 2
-                                if lines == 0x100:
+                                if patterns:
+                                    items = [("pattern", lane, offset, count, lines)]
+                                elif lines == 0x100:
                                     items = [("dm", lane, position)]
                                 elif lines == single:
                                     items = [("single", lane, offset, position == 0, count + 1 + later)]
@@ -876,7 +892,7 @@ def crowded_edge(edges):
 
 
 def windows():
-    run = Run("windows", 2260, seed=21)
+    run = Run("windows", 2660, seed=21)
     stimulus, memory = run.stimulus, run.memory
     n0 = stimulus.reset(0, 4)
     memory.run_clock(37.0, 256 * (stimulus.length + 80))
@@ -897,6 +913,7 @@ def windows():
     stop = event_sweep(run, stop, stop + 120, "write", coverage, spacing=7)
     stop = event_sweep(run, stop, stop + 160, "read", coverage)
     stop = event_sweep(run, stop, stop + 80, "read", coverage, spacing=7)
+    stop = event_sweep(run, stop, stop + 100, "write", coverage, patterns=True)
 
     # Window bounds, DM, line spread and glitches, with the lanes taking the four roles in turn. The
     # bound lane has noise-free edges halfway between samples (fraction 8), the spread lane 2 fine units
@@ -971,6 +988,7 @@ def windows():
     stimulus.configure(packet, [(BROADCAST + WRITE_WINDOW, window(127, 20))])
     stop = oldest_record_cases(run, packet + 52)
     stop = single_change_cases(run, stop)
+    stop = oldest_pattern_cases(run, stop + 24)
 
     # Windows wholly after a write edge and wholly before a read edge reach the far ends of the data
     # records: named events of record C + 1, and record C - 1 from an edge early in its clock
@@ -978,6 +996,7 @@ def windows():
     stimulus.configure(packet, [(BROADCAST + WRITE_WINDOW, window(-100, 127)),
                                 (BROADCAST + READ_WINDOW, window(127, -60))])
     stop = newest_record_cases(run, packet + 52)
+    stop = newest_pattern_cases(run, stop)
     stop = early_slot_cases(run, stop + 4)
     assert stop < stimulus.length - 40, stop
     return run
@@ -1074,6 +1093,104 @@ def newest_record_cases(run, first):
             set_lines(memory, lane, 256 * (clock + 1) + 16 * 4 - 8, word)
             run.violation(lane, 256 * clock + 200, f"event {count} of data record C + 1", lines=0x1FF,
                           edge=256 * clock + 200)
+        k += 8
+    return clock_of(memory.ck[k])
+
+
+def distinct_values(count, avoid):
+    """Words for earlier events, each different from its neighbours and from the words to avoid."""
+    values = []
+    for value in (0x155, 0x0AA, 0x1F0, 0x00F, 0x133, 0x0CC):
+        if len(values) == count:
+            break
+        if value not in avoid and (not values or value != values[-1]):
+            values.append(value)
+    return values
+
+
+def oldest_pattern_cases(run, first):
+    """Per lane, the ringing strobe of the oldest record cases with alternate lines changing at named event
+    0 to 3 of data record C - 2. Then ringing that carries its fourth crossing from sample 6, 7 or 8, whose
+    window reaches back to samples 6 to 8 of data record C - 1 and no earlier. The cases are spaced so that
+    their eight records a case do not outrun the link."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    late = [(6, 6), (7, 6), (7, 7), (8, 6), (8, 7), (8, 8)]
+    for number in range(4 + len(late)):
+        while (memory.first_edge(k, "write", 0, 0) + 40) % 256 >= 64:
+            k += 1
+        ring = clock_of(memory.first_edge(k, "write", 0, 0) + 40)
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        memory.access(k, "write", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            lines = (0x155, 0x0AA)[(number + lane) % 2]
+            word = 0x1FF if number % 4 >= 2 else 0
+            if number < 4:
+                count = (number + lane) % 4
+                crafted_clock(memory, lane, ring, {0: HIGH, 2: HIGH}, preamble=4)
+                values = distinct_values(count - 1, (word, word ^ lines)) + [word ^ lines] if count else []
+                if count <= 1:
+                    set_lines(memory, lane, 256 * (ring - 2) + 16 * 15 - 8, word ^ lines if count == 0 else word)
+                for value, sample in zip(values, range(2, 8, 2)):
+                    set_lines(memory, lane, 256 * (ring - 1) + 16 * sample - 8, value)
+                sample = 12 + (number + lane) % 4
+                set_lines(memory, lane, 256 * (ring - 1) + 16 * sample - 8, word)
+                carried = 256 * ring + 40
+                run.violation(lane, carried, f"alternate lines at event {count} of data record C - 2",
+                              lines=lines, edge=carried)
+                run.violation(lane, 256 * ring - 8, f"alternate lines at event {count} of data record C - 1",
+                              lines=lines, edge=256 * ring - 8)
+            else:
+                fourth, sample = late[number - 4]
+                crafted_clock(memory, lane, ring, {j: HIGH for j in [0, 1] + list(range(4, fourth))}, preamble=4)
+                set_lines(memory, lane, 256 * ring + 16 * sample - 8, lane_word(memory, lane) ^ lines)
+                carried = 256 * ring + 16 * fourth - 8
+                run.violation(lane, carried, f"sample {sample} of data record C - 1 at a carried edge from "
+                              f"sample {fourth}", lines=lines, edge=carried)
+        k += 12
+    return clock_of(memory.ck[k])
+
+
+def newest_pattern_cases(run, first):
+    """Per lane, the cases of data record C + 1 with alternate lines changing at named event 0 to 3, and a
+    falling edge at 200, 216, 232 or 234 fine units, so that the window after it starts at sample 4, 5, 6
+    or 7 of that record. The falling edge is the second edge of its clock, and in the last eight cases the
+    first, with its rising edge at sample 14 of the clock before."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    falls = [(13, HIGH, 4), (14, HIGH, 5), (15, HIGH, 6), (15, 255, 7)]
+    for number in range(16):
+        fall, before, sample = falls[number % 4]
+        long = number >= 8
+        if long:
+            while not 16 * 13 <= memory.first_edge(k, "write", 0, 0) % 256 < 16 * 15:
+                k += 1
+            clock = clock_of(memory.first_edge(k, "write", 0, 0)) + 1
+        else:
+            while not 16 * (fall - 5) <= memory.first_edge(k, "write", 0, 0) % 256 < 16 * (fall - 3):
+                k += 1
+            clock = clock_of(memory.first_edge(k, "write", 0, 0))
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        memory.access(k, "write", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            count = (number + lane) % 4
+            lines = (0x155, 0x0AA)[number // 4 % 2]
+            word = 0x1FF if lane % 2 else 0
+            levels = {j: HIGH for j in range(0 if long else fall - 5, fall)}
+            levels[fall - 1] = before
+            crafted_clock(memory, lane, clock, levels, preamble=2 if long else 8)
+            if long:
+                crafted_clock(memory, lane, clock - 1, {14: HIGH, 15: HIGH})
+            edge = 256 * clock + 16 * fall - model.interpolate(before, LOW, False, 176, 80)
+            values = distinct_values(count - 1, (word, word ^ lines)) + [word ^ lines] if count else []
+            start = {0: word ^ lines, 1: word}.get(count, 0x0F0)
+            set_lines(memory, lane, 256 * clock + 16 * (fall - 3) - 8, start)
+            gap = 1 if sample == 7 else 0
+            for value, position in zip(values, range(sample - gap - count, sample - gap)):
+                set_lines(memory, lane, 256 * (clock + 1) + 16 * position - 8, value)
+            set_lines(memory, lane, 256 * (clock + 1) + 16 * sample - 8, word)
+            run.violation(lane, edge, f"alternate lines at event {count}, sample {sample} of data record C + 1",
+                          lines=lines, edge=edge)
         k += 8
     return clock_of(memory.ck[k])
 
@@ -1178,8 +1295,11 @@ def falling_mid_cases(run, first):
 
 
 def carried_edges(run):
-    """Bus times of the strobe edges that the model carries into the next clock."""
+    """Bus times of the strobe edges that the model carries into the next clock. The noise generator is
+    put back afterwards, so that the final rendering draws the same noise up to the first later change."""
+    state = run.stimulus.random.getstate()
     cycles = run.stimulus.render(run.memory)
+    run.stimulus.random.setstate(state)
     edges = []
     for epoch in model.fe_rx(cycles + [cycles[-1]] * model.HOLD_CYCLES):
         model.cfg_parser(epoch)
@@ -1197,7 +1317,7 @@ def hold_data(memory, lane):
 
 
 def strobe():
-    run = Run("strobe", 1150, seed=31)
+    run = Run("strobe", 2370, seed=31)
     stimulus, memory = run.stimulus, run.memory
     n0 = stimulus.reset(0, 4)
     stimulus.configure(n0, ddr2_setup(code=1, extra=[(BROADCAST + WRITE_WINDOW, window(12, 12))]))
@@ -1271,10 +1391,20 @@ def strobe():
     stop = falling_mid_cases(run, stop + 4)
     stop = train_start_cases(run, stop + 4)
 
-    # Preambles of each lane a little shorter and a little longer than its own PREAMBLE setting
+    # Train ends at every sample, a preamble with an idle word in it, an armed start held over mid-level
+    # samples, and crossing samples on the thresholds
+    stop = tristate_split_cases(run, stop + 4)
+    stop = idle_preamble_cases(run, stop + 4)
+    stop = armed_gap_cases(run, stop + 4)
+    stop = threshold_cases(run, stop + 4)
+
+    # Preambles of each lane a little shorter and a little longer than its own PREAMBLE setting, then
+    # exactly as long and one sample short, and long settings with runs over several clocks
     stop = preamble_sweep(run, stop + 44, (18, 10, 21, 13), 24)
-    stimulus.packet(n0 + 1100, STATUS_REQUEST, 0)
-    assert stop < n0 + 1060, stop
+    stop = preamble_bound_cases(run, stop + 44, (8, 11, 9, 10))
+    stop = preamble_bound_cases(run, stop + 44, (63, 60, 52, 48), long=True)
+    stimulus.packet(stop + 40, STATUS_REQUEST, 0)
+    assert stop < stimulus.length - 90, stop
     return run
 
 
@@ -1339,8 +1469,173 @@ def preamble_sweep(run, packet, lengths, count):
     return clock_of(memory.ck[k])
 
 
+def crossing_sample(time):
+    """First sample past the far threshold on a ramp of either direction centred at a time."""
+    return math.ceil((time + CROSSING_LAG) / 16)
+
+
+def crossing_samples(burst):
+    """Bus time of the sample at which each edge of a burst crosses, which places it in its clock."""
+    return [16 * crossing_sample(t) for t in burst.edges]
+
+
+def tristate_split_cases(run, first):
+    """Per lane, write bursts whose postamble turns to mid level for three or four samples and then rises
+    again for a short pulse with transitions at both of its edges. Four mid samples end the train at
+    whichever sample the fourth falls, and wherever the clock boundary splits them, so the pulse is not
+    checked. After three the train goes on, and the pulse's rising edge lies in its burst's extent and is
+    checked."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    cases = [(4, last) for last in range(16)] + [(3, 0), (3, 1), (3, 2), (3, 9)]
+    for number, (middle, last) in enumerate(cases):
+        while (last - middle + 1 - crossing_sample(memory.first_edge(k, "write", 0, 0) + TCK / 2)) % 16 not in (1, 2):
+            k += 1
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        bursts = memory.access(k, "write", 2, per_lane=per_lane)
+        fall = crossing_sample(bursts[0].edges[1])
+        stop = fall + (last - middle + 1 - fall) % 16 + middle - 1
+        levels = [HIGH] * 3 + [LOW] * (stop - middle + 1 - fall) + [TRI] * middle + [HIGH] * 4 + [LOW] * 2
+        rise, drop = 16 * (stop + 1) - 15, 16 * (stop + 5) - 8
+        for lane in range(LANES):
+            for j, level in enumerate(levels + [TRI] * 6):
+                memory.samples[lane][16 * (fall - 3 + j)] = level
+            set_lines(memory, lane, rise + 7, lane_word(memory, lane) ^ (1 << (number + lane) % 8))
+            set_lines(memory, lane, drop, lane_word(memory, lane) ^ 0x1FF)
+            if middle == 4:
+                run.quiet(lane, 16 * (stop + 1), f"pulse after four mid samples ending at sample {last}")
+                run.quiet(lane, 16 * (stop + 5), f"pulse after four mid samples ending at sample {last}")
+            else:
+                run.violation(lane, rise, f"pulse after three mid samples ending at sample {last}", edge=rise)
+        k += 8
+    return clock_of(memory.ck[k])
+
+def threshold_cases(run, first):
+    """Per lane, isolated writes whose rising crossing sample equals the high threshold and whose falling
+    crossing sample equals the low threshold, at every sample phase, each with a transition at one of the
+    two edges. A sample on a threshold is past it, so each edge lies at its own sample."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    for number in range(32):
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2]} for lane in range(LANES)}
+        bursts = memory.access(k, "write", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            rise, fall = (crossing_sample(t) for t in bursts[lane].edges)
+            for j in range(rise - 3, fall + 3):
+                memory.samples[lane][16 * j] = HIGH if rise < j < fall else LOW
+            memory.samples[lane][16 * rise] = 176
+            memory.samples[lane][16 * fall] = 80
+            m = rise if number < 16 else fall
+            edge = 16 * m - model.interpolate(LOW if m == rise else HIGH, 176 if m == rise else 80, m == rise, 176, 80)
+            set_lines(memory, lane, 16 * m - 8, lane_word(memory, lane) ^ (1 << (number + lane) % 9))
+            run.violation(lane, edge, f"{'rising' if m == rise else 'falling'} crossing on the threshold at "
+                          f"sample {m % 16}", edge=edge)
+        k += 7
+    return clock_of(memory.ck[k])
+
+
+def idle_preamble_cases(run, first):
+    """Per lane, a run of low samples interrupted by an idle word, followed by a write. The idle word adds
+    nothing to the run, so a run of PREAMBLE - 1 valid samples starts no train and one of PREAMBLE does."""
+    stimulus, memory = run.stimulus, run.memory
+    k = memory.edge(256 * first)
+    for number in range(8):
+        target = 1 + number // 2
+        exact = number % 2 == 1
+        while crossing_sample(memory.first_edge(k, "write", 0, 0)) % 16 != target:
+            k += 1
+        beats = {lane: (number + lane) % 8 for lane in range(LANES)}
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2], "moves": {(1, beats[lane]): 4}}
+                    for lane in range(LANES)}
+        bursts = memory.access(k, "write", 2, per_lane=per_lane)
+        idle = clock_of(16 * crossing_sample(bursts[0].edges[0])) - 1
+        stimulus.idle.add(idle)
+        for lane in range(LANES):
+            m = crossing_sample(bursts[lane].edges[0])
+            assert clock_of(16 * m) == idle + 1, (lane, m, idle)
+            before = 8 - (0 if exact else 1) - m % 16
+            for j in range(16 * (idle - 1) - 12, 16 * (idle + 1) + m % 16):
+                if j >= 16 * idle:
+                    level = LOW
+                else:
+                    level = LOW if j >= 16 * idle - before else TRI
+                memory.samples[lane][16 * j] = level
+            memory.samples[lane][16 * m] = HIGH
+            if exact:
+                run.violation(lane, bursts[lane].edges[1], "write after a preamble that spans an idle word")
+            else:
+                for time in crossing_samples(bursts[lane]):
+                    run.unchecked(lane, time, "write after a preamble one sample short with an idle word in it")
+        k += 8
+    return clock_of(memory.ck[k])
+
+
+def preamble_bound_cases(run, packet, lengths, long=False):
+    """Per-lane PREAMBLE settings and isolated writes after a run of exactly PREAMBLE low samples, which
+    starts a train, or PREAMBLE - 1, which does not. The run ends at every sample phase, right before the
+    rising crossing or one mid-level sample before it, so that the sample before the run falls in every
+    position of its clock or of the clock before. Steps of 7 CK move the rising crossing through all 16
+    sample phases. With long settings the run spans four clocks or more, so that the run counter holds 32
+    or more when the crossing's clock starts, and steps of 13 CK move the crossing back by one sample a
+    case. The last cases have runs of over 64 samples, which fill the run counter."""
+    stimulus, memory = run.stimulus, run.memory
+    stimulus.configure(packet, [(lane_address(lane, PREAMBLE), length) for lane, length in enumerate(lengths)])
+    k = memory.edge(256 * (packet + 52))
+    for number in range(24 if long else 48):
+        if long:
+            kind = 1 if number < 16 else (0, 2)[number % 2]
+            ramp = number in (19, 20)
+        else:
+            kind = 1 - number // 16 if number < 32 else number % 2
+            ramp = number >= 32
+        beats = {lane: (number + lane) % 8 for lane in range(LANES)}
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2], "moves": {(1, beats[lane]): 4}}
+                    for lane in range(LANES)}
+        bursts = memory.access(k, "write", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            m = crossing_sample(bursts[lane].edges[0])
+            length = {0: lengths[lane] - 1, 1: lengths[lane], 2: 70 + number}[kind]
+            last = m - 1 - ramp
+            for j in range(last - length - 12, m):
+                memory.samples[lane][16 * j] = LOW if j > last - length else TRI
+            if ramp:
+                memory.samples[lane][16 * (m - 1)] = 150
+            memory.samples[lane][16 * m] = HIGH
+            note = f"write after {length} low samples against a PREAMBLE of {lengths[lane]}"
+            if kind:
+                run.violation(lane, bursts[lane].edges[1], note)
+            else:
+                for time in crossing_samples(bursts[lane]):
+                    run.unchecked(lane, time, note)
+        k += 13 if long else 7
+    return clock_of(memory.ck[k])
+
+
+def armed_gap_cases(run, first):
+    """Per lane, a run of PREAMBLE low samples that ends with its clock, then mid-level samples up to a
+    rising crossing at every sample of the next clock, or a whole clock of them and a crossing at sample 0
+    of the clock after. The run keeps the start armed over the mid-level samples, however many, and the
+    write is checked."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    for number in range(16):
+        beats = {lane: (number + lane) % 8 for lane in range(LANES)}
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2], "moves": {(1, beats[lane]): 4}}
+                    for lane in range(LANES)}
+        bursts = memory.access(k, "write", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            m = crossing_sample(bursts[lane].edges[0])
+            middle = m % 16 or 16
+            for j in range(m - middle - 20, m):
+                memory.samples[lane][16 * j] = TRI if j >= m - middle or j < m - middle - 8 else LOW
+            memory.samples[lane][16 * m] = HIGH
+            run.violation(lane, bursts[lane].edges[1], f"write after {middle} mid samples from an armed start")
+        k += 7
+    return clock_of(memory.ck[k])
+
+
 def lpddr():
-    run = Run("lpddr", 1010, seed=41)
+    run = Run("lpddr", 1690, seed=41)
     stimulus, memory = run.stimulus, run.memory
     memory.cas, memory.write_latency = 3, 1
     n0 = stimulus.reset(0, 4)
@@ -1444,7 +1739,95 @@ def lpddr():
     for lane in range(LANES):
         memory.pulse(lane, 3, bursts[lane].edges[0] + 34, 16)
         run.clean(lane, bursts[lane].edges[0], "write 258 clocks after the last descriptors")
+
+    # Edges on the bounds of a burst's extent, with up to seven newer descriptors in the list
+    change = clock_of(bursts[0].edges[-1]) + 50
+    stimulus.configure(change, [(LATENCY, latency(9, 9)), (BROADCAST + LANE_CK_PERIOD, TCK)])
+    memory.cas, memory.write_latency = 9, 9
+    stop = extent_bound_cases(run, change + 52)
+    for code in (2, 3):
+        stimulus.packet(stop + 44, BURST, burst_register(code))
+        stop = long_extent_cases(run, stop + 96, code)
+    assert stop < stimulus.length - 60, stop
     return run
+
+
+def long_extent_cases(run, first, code):
+    """Per lane, writes of the burst length that BURST sets, BL8 or BL16, whose last edge lies one fine unit
+    before the end of their descriptor's extent or on it, with a transition at that edge, and one whose
+    last edge is a sample earlier."""
+    memory = run.memory
+    quarter = TCK >> 2
+    k = memory.edge(256 * first)
+    for number in range(3):
+        start = 16 * (math.ceil(memory.ck[k] / 16) + ((memory.write_latency * TCK + 8) >> 4))
+        memory.command(k, "write")
+        target = start + (TCK << code) - quarter - (1, 0, 16)[number]
+        m = math.ceil(target / 16)
+        previous, level = crossing_pair(False, 16 * m - target)
+        for lane in range(LANES):
+            memory.burst("write", lane, target - (TCK << code) + TCK // 2, 2 << code,
+                         beats=[lane_word(memory, lane)] * (2 << code))
+            memory.samples[lane][16 * (m - 1)] = previous
+            memory.samples[lane][16 * m] = level
+            set_lines(memory, lane, 16 * m - 8, lane_word(memory, lane) ^ (1 << (number + lane) % 9))
+            note = f"last edge of a BL{2 << code} write {start + (TCK << code) - quarter - target} fine units " \
+                   f"before the end of its extent"
+            if number == 1:
+                run.quiet(lane, 16 * m, note)
+            else:
+                run.violation(lane, target, note, edge=target)
+        k += (1 << code) + 12
+    return clock_of(memory.ck[k])
+
+
+def crossing_pair(rising, fraction):
+    """Sample before a crossing to a full high or low level that interpolates to a fraction."""
+    level = HIGH if rising else LOW
+    for previous in range(81, 176):
+        if model.interpolate(previous, level, rising, 176, 80) == fraction:
+            return previous, level
+    raise ValueError(fraction)
+
+
+def extent_bound_cases(run, first):
+    """Per lane, BL2 writes whose first edge lies exactly on the start of their descriptor's extent, S - Q,
+    or one fine unit before it, or whose last edge lies one fine unit before its end, S + D - Q, or on it.
+    A transition at the edge violates only where the edge is owned. Between 0 and 7 READ commands without
+    bursts follow each write, so its descriptor sits at every depth of the list when the edge is checked.
+    Their extents start after the write's edges."""
+    memory = run.memory
+    quarter = TCK >> 2
+    k = memory.edge(256 * first)
+    for number in range(32):
+        newer = number % 8
+        lower = number // 8 % 2 == 0
+        inside = number < 16
+        start = 16 * (math.ceil(memory.ck[k] / 16) + ((memory.write_latency * TCK + 8) >> 4))
+        memory.command(k, "write")
+        for i in range(newer):
+            memory.command(k + i + (1 if lower else 2), "read")
+        if lower:
+            target = start - quarter - (0 if inside else 1)
+            first_edge = target
+        else:
+            target = start + TCK - quarter - (1 if inside else 0)
+            first_edge = target - TCK // 2
+        m = math.ceil(target / 16)
+        previous, level = crossing_pair(lower, 16 * m - target)
+        for lane in range(LANES):
+            memory.burst("write", lane, first_edge, 2, beats=hold_data(memory, lane)[:2])
+            memory.samples[lane][16 * (m - 1)] = previous
+            memory.samples[lane][16 * m] = level
+            set_lines(memory, lane, 16 * m - 8, lane_word(memory, lane) ^ (1 << (number + lane) % 9))
+            bound = "start" if lower else "end"
+            note = f"write {'inside' if inside else 'outside'} the {bound} of its extent, {newer} newer descriptors"
+            if inside:
+                run.violation(lane, target, note, edge=target)
+            else:
+                run.quiet(lane, 16 * m, note)
+        k += 12 + newer
+    return clock_of(memory.ck[k])
 
 
 def deskew():
