@@ -369,7 +369,12 @@ four lanes at once.
    * - 6
      - ``LANE_CONTROL``
      - ``[0]``
-     - Lane enable
+     - Lane enable. Outside blanking, the RTL stops the lane's clock from 8
+       cycles after the enable clears until it is set again, so the lane
+       stores no descriptor that reaches it in that time. A burst of such a
+       command that comes after the blanking of the enable is left unchecked,
+       against the lane timing contract. This is a known miss (test plan,
+       Known misses).
    * - 7
      - ``CK_PERIOD``
      - ``[9:0]``

@@ -329,20 +329,51 @@ record before an even one only after a jump of the record time, all inside the
 blanking. Each of these mutants passes all nine runs in the lane's mutants
 checks below.
 
-A lane's clock is gated while the lane is disabled, so a disabled lane takes
-in no descriptors. A burst whose command comes while its lane is disabled, and
-whose edges come after the lane's blanking once it is enabled again, therefore
-goes unchecked, although the interface description counts every command clock
-up to ``C``. This needs a burst more than about 48 clocks after its command
-(CL times ``CK_PERIOD`` above about 12,300 fine units), far beyond DDR2 and
-LPDDR at 400 MT/s, and no run covers it. For the same reason a flush count of
-9 instead of 8 after the enable clears, which only lets the lane take in
-descriptors for one more cycle, cannot show in the runs.
+A disabled lane takes in no descriptors, which shows only with a burst more than
+about 48 clocks after its command (CL times ``CK_PERIOD`` above about 12,300
+fine units), far beyond DDR2 and LPDDR at 400 MT/s. No bench run has such a
+burst around a lane enable, and the known miss below is the case that fails.
+Since no run has a command in the cycles just after a disable either, a flush
+count of 9 instead of 8 after the enable clears, which only lets the lane take
+in descriptors for one more cycle, cannot show in the runs.
 
 One limit of the specification shows in the runs without being tested as a
 fault. An LPDDR read strobe that trails CK by the
 2 ns to 6 ns that tDQSCK allows falls outside a descriptor's margin of a quarter
 CK, so the runs keep tDQSCK small.
+
+Known misses
+------------
+
+A known miss is a run that the RTL fails today. It is generated with the other
+runs into ``tests/cases/misses/`` and kept out of the bench's run list, so that
+the bench checks of both levels judge only what the design meets.
+``make bench-misses`` builds the same testbench with Verilator, runs each known
+miss, prints its mismatches and fails while any of them fails. A miss stays
+until the design meets it, and then it joins the bench's runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 46 30
+
+   * - Run
+     - Cycles
+     - What it covers
+     - Result of ``make bench-misses``
+   * - ``misses/lane_enable``
+     - 460
+     - Three READs on a slow bus with CK at 28.4 ns and CL 15, so that each
+       burst starts 59 clocks after its command, with a planted violation in
+       every lane. Lane 0 is disabled 21 clocks before the second READ and
+       enabled again 9 clocks after its command.
+     - Fails. Lane 0 reports the first and third violations and not the
+       second (expected at time ``000105e8``). Lanes 1 to 3 report all three.
+
+The lane's clock stops 8 cycles after its enable clears and starts again with
+the enable, so the matcher stores no descriptor for the second READ. Its burst
+lies past the blanking of the enable, and the interface's lane timing contract
+and the model check it against the descriptor of that command. The RTL has no
+descriptor for it and leaves its edges unchecked.
 
 Mutants
 -------

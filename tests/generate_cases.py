@@ -2113,6 +2113,39 @@ def loss():
     return run
 
 
+# Known misses
+# The RTL fails these runs today. They stay out of the bench's run list, and make bench-misses runs them.
+
+def lane_enable():
+    run = Run("misses/lane_enable", 460, seed=101)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.period, memory.cas, memory.write_latency = 1000, 15, 5
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    stimulus.configure(n0, ddr2_setup(code=1, cas=15, write=5,
+                                      extra=[(CK_PERIOD, 1000), (BROADCAST + LANE_CK_PERIOD, 1000)]))
+
+    def read(clock, note):
+        k = memory.edge(256 * (n0 + clock))
+        beats = {lane: 1 + lane % 3 for lane in range(LANES)}
+        bursts = memory.access(k, "read", 4, per_lane={lane: {"moves": {(beats[lane], lane): 50}}
+                                                       for lane in range(LANES)})
+        for lane in range(LANES):
+            run.violation(lane, bursts[lane].edges[beats[lane]], f"{note}, lane {lane}")
+        return k
+
+    # Lane 0 is disabled before the second READ and enabled again 9 clocks after its command. Its burst
+    # starts 59 clocks after the command, past the blanking of the enable, so the interface has it
+    # checked against the descriptor of that command.
+    read(60, "read before the disable")
+    stimulus.packet(n0 + 180, lane_address(0, LANE_CONTROL), 0)
+    k = read(200, "read whose command comes while lane 0 is disabled")
+    stimulus.packet(clock_of(memory.ck[k]) + 9, lane_address(0, LANE_CONTROL), 1)
+    k = read(300, "read after the enable")
+    assert memory.ck[k] + 16 * 1000 < 256 * (stimulus.length - 40)
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "windows": windows,
@@ -2125,14 +2158,19 @@ SCENARIOS = {
     "loss": loss,
 }
 
+MISSES = {
+    "misses/lane_enable": lane_enable,
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to build (default: all)")
     arguments = parser.parse_args()
-    names = arguments.runs or list(SCENARIOS)
+    runs = {**SCENARIOS, **MISSES}
+    names = arguments.runs or list(runs)
     for name in names:
-        run = SCENARIOS[name]()
+        run = runs[name]()
         cycles = run.build()
         shutil.rmtree(CASES / name, ignore_errors=True)
         run.write(cycles)
