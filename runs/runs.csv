@@ -45,3 +45,4 @@ flat_timing_reference,ephraim_trig,flat,-0.061,-0.061,-0.038,n/a,n/a,n/a,lane of
 lane_report_gap,trig_lane,final,-0.155,-0.664,-0.008,n/a,n/a,n/a,ORFS final report of the base variant of lane_eco repeated in openroad (written SDC; one SPEF for both corners)
 lane_report_gap,trig_lane,eco,-0.188,-0.514,-0.012,n/a,n/a,n/a,ORFS final report of the eco variant of lane_eco repeated in openroad; worst path scan_en to the lane clock gate
 lane_report_gap,trig_lane,eco,0.007,0.000,0.042,n/a,n/a,n/a,eco variant of lane_eco timed in openroad as sign-off times it (SDC sourced on sign-off's SPEF; one corner a session); equals sign-off
+top_antenna_strict,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,GDS of top_signoff_first (eco variant); strict antenna deck 14 nets at 200 or more and worst 255.2 on the lane net to u_strobe_ram A_ADDR[4]; 1 over 220; kit deck 9 nets and worst 204.5
