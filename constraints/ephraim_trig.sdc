@@ -36,6 +36,16 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -hold 4 -from $test_control
 }
 
+# Clock gate enables
+# Each gate hangs on the register tree earlier than its registers by its
+# gated branch, about 1 ns at the link's slot gates, and their enables come
+# through the round robin. The post-route ECO's new wires took 0.1 ns of such a
+# path (top_signoff_first). The flow holds the 27 gates' enables to 0.15 ns
+# more than sign-off does.
+if {!([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
+  set_clock_uncertainty -setup 0.37 [get_pins *u_cell/CLK]
+}
+
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -198,6 +198,40 @@ dict for {number inst} $found {
     }
 }
 
+# Lane input registers, once placed: a register that drives the pins of one
+# lane alone, and perhaps the next scan flop of its chain, stands over that
+# lane, in the rows just above it
+set register_reach 60.0
+set over_lane 0
+dict for {number inst} $found {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver ""
+        set shared 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            } elseif {[$other getInst] ne $inst && [[$other getMTerm] getName] ne "SCD"} {
+                set shared 1
+            }
+        }
+        if {$driver eq "" || $shared || [$driver findITerm SCD] eq "NULL"} continue
+        if {[$driver getPlacementStatus] ni {PLACED FIRM LOCKED}} continue
+        lassign [$driver getLocation] x y
+        if {$x < [$box xMin] || $x > [$box xMax]
+            || $y < [$box yMax] || $y > [$box yMax] + $register_reach * $dbu} {
+            fail "[$driver getName] drives u_lane$number alone but stands at [expr {$x / $dbu}] [expr {$y / $dbu}], not over the lane"
+        }
+        incr over_lane
+    }
+}
+puts "lane input registers over their lanes: $over_lane"
+if {$placed && $over_lane < 1000} {
+    fail "only $over_lane lane input registers found"
+}
+
 # Supplies: TopMetal2 carries the grid and no signal
 foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]

@@ -19,8 +19,11 @@ SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_LANE_VIEWS ?= $(PROJECT_DIR)/build/views
 TOP_LANE_LEF ?= $(TOP_LANE_VIEWS)/trig_lane.lef
+# Synthesis alone may run before the lane is routed (TOP_SYNTH_ONLY = 1)
 ifeq ($(wildcard $(TOP_LANE_LEF)),)
-  $(error lane abstract $(TOP_LANE_LEF) is missing: run make lane-abstract)
+  ifneq ($(TOP_SYNTH_ONLY),1)
+    $(error lane abstract $(TOP_LANE_LEF) is missing: run make lane-abstract)
+  endif
 endif
 LANE_LIBS = $(wildcard $(TOP_LANE_VIEWS)/trig_lane_slow.lib)
 ifeq ($(LANE_LIBS),)
@@ -71,6 +74,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # place
 export PLACE_DENSITY = 0.60
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pin_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/repair_wires.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/supplies.tcl

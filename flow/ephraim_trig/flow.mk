@@ -26,7 +26,7 @@ TOP_CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(TOP_VIEWS)/trig_lane_slow.lib
 
-.PHONY: top-synth top-floorplan top-place check-top
+.PHONY: top-synth top-synth-early top-floorplan top-place check-top
 
 # The lane's views come with its abstract. Each run takes a copy, so that a
 # new abstract written during the run can't mix with the old one.
@@ -54,6 +54,36 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha $(TOP_STAMPS)/views.done
 
 top-synth: $(TOP_STAMPS)/synth.done
 
+# Synthesis for CI's early run, before the lane has views. A stub with the
+# ports of the lane's synthesized netlist stands for the lane, since the
+# lane's RTL would leave its parameters on each instance, which sta can't read.
+TOP_EARLY_WORK := $(BUILD)/flow/ephraim_trig.early
+TOP_EARLY_NETLIST := $(TOP_EARLY_WORK)/results/ihp-sg13g2/ephraim_trig/base/1_2_yosys.v
+TOP_EARLY_STUB := $(TOP_EARLY_WORK)/trig_lane_stub.v
+
+$(TOP_EARLY_STUB): $(LANE_STAMPS)/synth.done
+	@mkdir -p $(dir $@)
+	awk '/^module trig_lane\(/ { head = 1 } \
+	     head { print; if (/\);[ \t]*$$/) { head = 0; ports = 1 }; next } \
+	     ports && /^ *(input|output|inout) / { print } \
+	     ports && /^endmodule/ { print; exit }' $(LANE_RESULTS)/1_2_yosys.v > $@.new
+	grep -q '^endmodule' $@.new && grep -q 'input clk;' $@.new
+	mv $@.new $@
+
+$(TOP_EARLY_WORK)/synth.sha: $(TOP_VERILOG) $(TOP_EARLY_STUB) constraints/ephraim_trig.sdc \
+    flow/ephraim_trig/config.mk FORCE
+	$(stamp)
+
+$(TOP_EARLY_WORK)/synth.done: $(TOP_EARLY_WORK)/synth.sha
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/ephraim_trig/config.mk \
+	  WORK_HOME=$(ROOT)/$(TOP_EARLY_WORK) NUM_CORES=$(TOP_THREADS) TOP_SYNTH_ONLY=1 \
+	  TOP_VERILOG="$(abspath $(TOP_VERILOG))" TOP_LANE_RTL=$(abspath $(TOP_EARLY_STUB)) \
+	  TOP_LANE_VIEWS=$(ROOT)/$(TOP_EARLY_WORK)/no_views \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+top-synth-early: $(TOP_EARLY_WORK)/synth.done
+
 # floorplan, lanes, SRAM, pins, scan flops, rows and power grid
 $(TOP_STAMPS)/floorplan.sha: $(TOP_STAMPS)/synth.sha \
     $(addprefix flow/ephraim_trig/,floorplan.tcl pins.tcl rows.tcl pdn.tcl tracks.tcl \
@@ -69,7 +99,8 @@ top-floorplan: $(TOP_STAMPS)/floorplan.done
 # pin registers, global placement, scan stitching, repair and legalization,
 # with the lane's placed views at the slow and fast corners
 $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/floorplan.sha \
-    $(addprefix flow/ephraim_trig/,pin_registers.tcl scan_stitch.tcl supplies.tcl report_place.tcl) FORCE
+    $(addprefix flow/ephraim_trig/,pre_place.tcl pin_registers.tcl lane_registers.tcl scan_stitch.tcl \
+      repair_wires.tcl supplies.tcl report_place.tcl) FORCE
 	$(stamp)
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/floorplan.done

@@ -38,7 +38,7 @@ set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set placed 0
 foreach entry [lsort -integer -index 0 $registers] {
   lassign $entry pin_x inst
-  set width [[$inst getMaster] getWidth]
+  set width [widest_variant [$inst getMaster]]
   set wanted [expr {$pin_x - $width / 2}]
   set best ""
   set index 0

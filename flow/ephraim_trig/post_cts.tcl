@@ -103,6 +103,18 @@ foreach net [$block getNets] {
   lappend taps [list $net [latency $pin] $x $y]
 }
 
+# Loads on each register tree net, so that no net takes more than Liberty's
+# fanout limit of 8
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 set reach [expr {300 * $dbu}]
 set moved 0
 foreach inst [$block getInsts] {
@@ -128,7 +140,7 @@ foreach inst [$block getInsts] {
   set best_cost 1e9
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
-    if {$arrival eq ""} continue
+    if {$arrival eq "" || [load_count $net] >= 8} continue
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     set cost [expr {abs($arrival - $target) + ($distance > $reach ? 10.0 : 0.0) + $distance / double($dbu) * 0.0002}]
     if {$cost < $best_cost} {
@@ -165,6 +177,113 @@ while {$removed} {
     }
   }
 }
+# Clock nets over the fanout limit or spread too wide get one more level.
+# The tree builder gave the link's gated roots 16 leaf buffers each and let
+# one leaf of the configuration parser's branch span 811 um, whose clock pins
+# then missed the slew limit at typical (top_signoff_first). Loads are split
+# in halves across the longer side until each group has at most 8 loads
+# and, on a leaf net, lies within a box of 400 um. Each group gets a buffer at
+# its centre.
+set clock_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+
+proc load_box {loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+
+proc split_loads {loads limit} {
+  lassign [load_box $loads] x0 y0 x1 y1
+  if {[llength $loads] <= 8 && ($x1 - $x0) + ($y1 - $y0) <= $limit} {
+    return [list $loads]
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set keyed [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]
+  set keyed [lsort -integer -index 1 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
+  concat [split_loads $first $limit] [split_loads $second $limit]
+}
+
+# The macro tree to the lanes and the SRAM is balanced by the tree builder
+# against the lanes' own insertion delay and stays as it is. Only leaf nets
+# are split for their spread, since the trunk's nets are long by design, and
+# a net that has been split once is split again only for its fanout.
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+set work [lmap net $clock_nets {list $net [expr {400 * $dbu}]}]
+while {[llength $work]} {
+  lassign [lindex $work 0] net limit
+  set work [lrange $work 1 end]
+  set loads {}
+  set blocks 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      incr blocks
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      incr buffers
+    }
+  }
+  if {[llength $loads] < 2 || $blocks} continue
+  if {$buffers} {
+    set limit 1e12
+  }
+  set groups [split_loads $loads $limit]
+  if {[llength $groups] < 2} continue
+  set added 0
+  foreach group $groups {
+    if {[llength $group] < 2 && [llength $groups] <= 8} continue
+    lassign [load_box $group] x0 y0 x1 y1
+    set buffer [odb::dbInst_create $block $split_master clkbuf_split_$split_count]
+    set branch [odb::dbNet_create $block clknet_split_$split_count]
+    $branch setSigType CLOCK
+    $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr split_count
+    incr added
+  }
+  if {$added} {
+    utl::info FLW 408 "[$net getName]: [llength $loads] loads in [llength $groups] groups"
+    lappend work [list $net 1e12]
+  }
+}
+utl::info FLW 409 "$split_count clock buffers added for fanout and spread"
+global_connect
+
 detailed_placement
 estimate_parasitics -placement
 
