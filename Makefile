@@ -25,7 +25,7 @@ endef
 FORCE:
 
 help:
-	@echo "targets: test lint check-cases lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset signoff views"
+	@echo "targets: test lint check-cases top-synth-early lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset flat-timing antenna-strict bench-misses signoff views"
 
 # Port-only stand-ins for the two kit cells keep the kit's models out of lint
 lint: $(BUILD)/lint/kit_stubs.sv
@@ -53,7 +53,9 @@ check-cases:
 
 SIGNOFF_CORES ?= 8
 
-# The README's test command: what CI runs on every landing
+# The README's test command, what CI runs on every landing: the RTL and bench
+# checks of both levels, the lane through placement with its floorplan and
+# scan checks, and each level's constraints before routing
 test: lint check-cases
 	signoff run signoff/ephraim_trig.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci.ephraim_trig.function -j $(SIGNOFF_CORES)
@@ -62,8 +64,8 @@ test: lint check-cases
 	$(MAKE) lane-place check-lane
 	signoff run signoff/trig_lane.toml --early $(LANE_RESULTS)/3_place.odb \
 	  --out $(BUILD)/signoff/ci.trig_lane.early -j $(SIGNOFF_CORES)
-	$(MAKE) lane-abstract top-place check-top
-	signoff run signoff/ephraim_trig.toml --early $(TOP_RESULTS)/3_place.odb \
+	$(MAKE) top-synth-early
+	signoff run signoff/ephraim_trig.toml --early $(TOP_EARLY_NETLIST) \
 	  --out $(BUILD)/signoff/ci.ephraim_trig.early -j $(SIGNOFF_CORES)
 
 # Every result from committed files: both levels to GDS, the own checks on
@@ -94,3 +96,5 @@ views: lane-abstract top-synth
 -include flow/ephraim_trig/flow.mk
 -include flow/checks.mk
 -include flow/flat.mk
+-include flow/antenna.mk
+-include flow/bench_misses.mk

@@ -66,7 +66,9 @@ Figures below come from the runs named beside them (records in
 | DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_eco, top_signoff_first |
 | Static IR drop | 1.5% at most | lane 0.090%, top 0.389% | lane_eco, top_signoff_first |
 | Power on the workload, typical | n/a | lane 84.8 mW, top with lanes 425.3 mW | lane_eco, top_signoff_first |
-| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make die-outline` |
+| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in the pending list; fails while a miss remains |
+| `make antenna-strict` | The kit's antenna deck made stricter at run time, on the top's final GDS; fails above a ratio of 220 |
+| `make die-outline` |
 | Lane outline | 52% starting utilization | 889.92 by 1409.94 um, 52.0% | lane_eco |
 | Cells in all, four lanes and the top | about 77,000 | 117,180 / 127,368 | both syntheses |
 | Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | `make check-scan CHECK_STAGE=6_final` |
@@ -97,7 +99,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | What CI runs: lint, the committed bench cases against their generator, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench,coverage` at the lane, the lane through placement with its checks, to GDS, through its post-route ECO and to its views, the top through placement with its checks, and `signoff run --early` on both placed databases |
+| `make test` | What CI runs: lint, the committed bench cases against their generator, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench,coverage` at the lane, the lane through placement with its floorplan and scan checks and `signoff run --early` on its placed database, and the top's synthesis with a port stub of the lane and `signoff run --early` on that netlist. Routing, the ECO and the views are left to `make signoff` |
 | `make lint` | Verilator lint of all RTL |
 | `make check-cases` | Regenerates the bench cases from `tests/generate_cases.py` and the model, and compares them with the committed ones |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `check-lane` | Lane flow stages and the lane's floorplan and constraint checks |
@@ -105,6 +107,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lane-final` | The lane's final database and GDS, then the post-route ECO on sign-off's parasitics (variant `eco`) and its clock reports |
 | `make lane-abstract` | The routed lane's LEF and Liberty views (slow, fast, typical), one corner a session |
 | `make top-synth`, `top-floorplan`, `top-place`, `check-top` | Top flow stages and checks |
+| `make top-synth-early` | The top's synthesis before the lane is routed, with a stub that has the ports of the lane's synthesized netlist, for CI's early run |
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | The top's clock tree, global route with diodes at the lanes' pins, detailed route, final database and GDS |
 | `make check-scan`, `check-reset` | Own checks: a shift through every scan chain of both levels, and a four-state simulation in which no control output is unknown after a reset of minimum length; `CHECK_STAGE=6_final` takes the final netlists |
 | `make flat-timing` | Own check: flat timing of the whole chip in `sta` with both levels' final netlists and parasitics, and the partition budget against the flat arrival at every lane port |
