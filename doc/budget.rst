@@ -7,8 +7,9 @@ comes from a register of the top that sits in the strip directly above the
 lane, and each lane output goes to such a register. A path across the
 boundary therefore has one clock-to-output delay, one stretch of top wiring and
 one stretch of lane wiring. The budget below says how much of the cycle each
-side may use. It is version 1, written before the first lane run. Version 2
-will follow from flat timing with extracted parasitics across both levels.
+side may use. Version 1 was written before the first lane run. Version 2
+follows from flat timing with extracted parasitics across both levels, and the
+lane is built to it.
 
 All delays count from the mean clock arrival at the lane's registers
 (``at_mean_arrival`` in the constraints), so the top's clock skew against the

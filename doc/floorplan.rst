@@ -83,9 +83,11 @@ columns. The flat macro's data pins spread over its whole length, so about a
 quarter of them lie under the strobe band and the columns. The five rows of
 the channel carry them to the data band.
 
-Every read data bit arrives 5.3 ns after the clock at the slow corner and goes
-straight into a register at the macro's pins, which the placer puts in the
-band that the pins face.
+Every read data bit arrives 5.3 ns after the clock at the slow corner. The
+strobe macro's read data are used in the data band east of it, not in the band
+its pins face, and where the loads of an SRAM output lie more than 150 um from
+its pin, the post-route ECO buffers it at the pin (45 outputs in run record
+``lane_budget_v2``).
 
 How the arrangement was chosen
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,10 +268,16 @@ pin register, the register on each front-end input and on each output, in the
 top rows of the strip under its pin, and fixes it there. A register takes the
 nearest free place, where one row lower counts like one micrometre to the side.
 The pin registers of a channel lie a median of 8 to 25 um to the side of their
-pins and 32 to 47 um below the edge. The placer finds the rest: each lane's
-transport registers between its pin registers and that lane's pins, the
-command decoder under the command group at the east end, and the descriptor
-queue at the SRAM. The cells fill 40% of the strip's rows, since the height of
+pins and 32 to 47 um below the edge. A second script fixes every scan
+register whose output reaches the pins of one lane and nothing else in the
+strip's bottom rows over that lane's pin. These are the last transport register
+of each sample bit and each lane's copies of the descriptor and descriptor time
+registers. ``make check-top`` fails one that stands elsewhere. Registers that
+feed all four lanes, such as the configuration address and data, the blanking
+strobe and the reset, are left to the placer. Both scripts reserve for each
+register the width of the widest cell of its family, since repair may size it
+up in place. The placer finds the rest: the command decoder under the command
+group at the east end and the descriptor queue at the SRAM. The cells fill 40% of the strip's rows, since the height of
 the strip follows from the lanes and the 2:1 outline rather than from the top's
 own area. Left to the placer, the pin registers drifted toward their loads, up
 to 308 um below the edge, and the strobe registers of lanes 1 to 3 moved 330 to
@@ -279,8 +287,8 @@ The descriptor SRAM stands over the channel between lanes 2 and 3, centred on
 it, 49.14 um below the core's north edge, with its pins facing south. There the
 two lanes' control pins (``dsc_``, ``cfg_`` and ``vio_``) face each other, and
 only the last 32 um of lane 2's data pins and the first 32 um of lane 3's lie
-under the macro. The descriptor queue sits between its pins and those control
-pins, and the command decoder stays at the east end under the command group,
+under the macro. The descriptor queue sits between the macro's pins and those
+control pins, its output copies standing over their own lanes, and the command decoder stays at the east end under the command group,
 200 um east of the macro. At the east end of the strip the macro stood over
 all of lane 3's pins. Their inputs had to run round it or over it, and once the
 pin registers were fixed under their pins the global route overflowed over the
@@ -410,20 +418,42 @@ as they are: ``test_mode`` bypasses them, so a chain through them would test
 nothing, and no chain can end on the synchronizer's first stage. After global
 placement the flow stitches chains 16 to 19 by location, each through a
 quarter of the top's flops from west to east, in stripes of 60 um that it runs
-down and up in turn. A buffer drives each ``scan_out``. Each chain holds 1,486
-flops.
+down and up in turn. A buffer drives each ``scan_out``. Each chain holds a
+quarter of the top's scan flops, 1,486 in run record ``top_signoff_first``.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder puts the lanes' clock pins, the SRAM and the 27 clock gates on
+one macro tree, and balances the register tree against the lanes' insertion
+delay of about 2.4 ns, which clocked gated registers and the SRAM about 2.5 ns
+early (run record ``top_clock_gates``). The tree stage's hook moves each gate
+and the SRAM onto the register tree net, within 300 um, whose arrival best
+matches the register tree's mean less the gate's own branch, and skips nets
+that already have 8 loads. It then splits every clock net that feeds no lane or
+SRAM and has more than 8 loads, and every leaf net whose loads spread over
+400 um, into halves across the longer side, with an ``sg13g2_buf_8`` at the
+centre of each group. The macro tree stays as built. The flow gives the 27
+gates' enables 0.15 ns more setup uncertainty than sign-off, since each gate's
+clock comes a gated branch early.
 
 Layers
 ~~~~~~
 
-Top signals use Metal2 to TopMetal1. Global routing keeps 65% of Metal2 free
-for the cells' pin access, 50% of Metal3 and 15% of the layers above. Tracks on
+Top signals use Metal2 to TopMetal1. Global routing keeps 50% of Metal2 free
+for the cells' pin access, 40% of Metal3, 10% of Metal4 and 15% of Metal5 and
+TopMetal1 (run record ``top_cts_first``). The global route stage itself takes
+45% on Metal2 and 5% on Metal4, which cleared the last overflow of 17 under the
+analog pins (run record ``top_clock_gates``). Tracks on
 Metal1 to Metal5 follow the 0.48 um site width and the 0.42 um row pitch.
 
 Results after placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures rest on the lane's placed abstract, at the slow corner for setup
+These figures are those of run records ``top_place`` and
+``top_place_columns``, before the per-lane registers of commit ``a67f378`` and
+the lane registers and wire repair of commit ``63da67f``. They rest on the
+lane's placed abstract, at the slow corner for setup
 and the fast corner for hold, with scan, the clock gates, 5% derates and the
 clock uncertainty, ideal clocks and parasitics estimated from placement.
 
@@ -453,8 +483,8 @@ clock uncertainty, ideal clocks and parasitics estimated from placement.
 ``make check-top`` holds the placed top to this floorplan with
 ``scripts/check_floorplan_top.tcl``: the outline, the lanes' row, order,
 channels and orientation, the strip, the SRAM, the side and order of every
-pin, each lane's data run over that lane, the layers and the top's four
-chains.
+pin, each lane's data run over that lane, the lane input registers over their
+lanes, the layers and the top's four chains.
 
 Die outline
 ~~~~~~~~~~~

@@ -9,7 +9,9 @@ channel, finds the strobe edges to 1/16 sample, lines the strobe up with the
 data across the probe deskew, and checks every data transition against a
 window about each strobe edge. The ports and registers are given in the
 interface description. This page gives the algorithms, the formats inside the
-block, the pipeline, and the floorplan and clocking.
+block, the pipeline, the reset, the credit link, and the clocks and test. The
+floorplan, the power grid and the top's clock tree are in the floorplan
+document.
 
 Numbers that set the design
 ---------------------------
@@ -448,11 +450,16 @@ disabled lane, the register file, and the link's buffers.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fb958b7``, the last commit that changed a file
-in ``rtl/``. The whole sign-off run of the lane passes on it (run record
-``lane_eco``). The open items of the top's first whole run and of flat timing
-(run records ``top_signoff_first`` and ``flat_timing_first``) lie in timing
-repair, buffering, the clock tree and the sign-off configuration, and none of
-them calls for a change of the RTL. From here on an RTL change needs a reason
-from a sign-off report, a review finding or a failing test, named in its
-commit, and starts both levels again from synthesis.
+The lane's RTL is frozen at commit ``fb958b7`` and the top's at commit
+``a67f378``, the last commit that changed a file in ``rtl/``. That commit
+gives each lane its own copy of the descriptor and descriptor time registers,
+and keeps the four lanes' sample valid and sample time registers apart, so
+that each copy can stand over its lane. Its reasons are the 80 transport nets
+over 300 fF from the single descriptor register in run record
+``top_signoff_first``, and ``dsc_time_i``, which took more than its budget on
+both sides in ``flat_timing_first``. The latency stays 22 clocks. The lane
+passes its whole sign-off run on its RTL with budget version 2 (run record
+``lane_budget_v2``), and the top is built again from synthesis. From here on
+an RTL change needs a reason from a sign-off report, a review finding or a
+failing test, named in its commit, and starts every level whose files it
+changes again from synthesis.

@@ -79,7 +79,7 @@ $(TOP_EARLY_WORK)/synth.done: $(TOP_EARLY_WORK)/synth.sha
 	  WORK_HOME=$(ROOT)/$(TOP_EARLY_WORK) NUM_CORES=$(TOP_THREADS) TOP_SYNTH_ONLY=1 \
 	  TOP_VERILOG="$(abspath $(TOP_VERILOG))" TOP_LANE_RTL=$(abspath $(TOP_EARLY_STUB)) \
 	  TOP_LANE_VIEWS=$(ROOT)/$(TOP_EARLY_WORK)/no_views \
-	  do-yosys-canonicalize do-yosys do-1_synth
+	  do-yosys-canonicalize do-yosys
 	touch $@
 
 top-synth-early: $(TOP_EARLY_WORK)/synth.done

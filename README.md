@@ -66,9 +66,7 @@ Figures below come from the runs named beside them (records in
 | DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_eco, top_signoff_first |
 | Static IR drop | 1.5% at most | lane 0.090%, top 0.389% | lane_eco, top_signoff_first |
 | Power on the workload, typical | n/a | lane 84.8 mW, top with lanes 425.3 mW | lane_eco, top_signoff_first |
-| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in the pending list; fails while a miss remains |
-| `make antenna-strict` | The kit's antenna deck made stricter at run time, on the top's final GDS; fails above a ratio of 220 |
-| `make die-outline` |
+| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make die-outline` |
 | Lane outline | 52% starting utilization | 889.92 by 1409.94 um, 52.0% | lane_eco |
 | Cells in all, four lanes and the top | about 77,000 | 117,180 / 127,368 | both syntheses |
 | Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | `make check-scan CHECK_STAGE=6_final` |
@@ -111,6 +109,8 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | The top's clock tree, global route with diodes at the lanes' pins, detailed route, final database and GDS |
 | `make check-scan`, `check-reset` | Own checks: a shift through every scan chain of both levels, and a four-state simulation in which no control output is unknown after a reset of minimum length; `CHECK_STAGE=6_final` takes the final netlists |
 | `make flat-timing` | Own check: flat timing of the whole chip in `sta` with both levels' final netlists and parasitics, and the partition budget against the flat arrival at every lane port |
+| `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in the pending list; fails while a miss remains |
+| `make antenna-strict` | The kit's antenna deck made stricter at run time, on the top's final GDS; fails above a ratio of 220 |
 | `make die-outline` | The die outline that the lane, the channels and the 2:1 rule give, compared with the top's floorplan |
 | `make signoff` | Every result from committed files: both levels to GDS, the own checks on the final netlists, `signoff run` in full on each level, flat timing |
 
