@@ -1,12 +1,12 @@
 # Antenna check of the top's GDS with a stricter copy of the kit's deck
 
-ifndef TOP_ECO_RESULTS
-  $(error flow/antenna.mk needs TOP_ECO_RESULTS and LANE_ECO_RESULTS: include it after the flows)
+ifndef TOP_ECO2_RESULTS
+  $(error flow/antenna.mk needs TOP_ECO2_RESULTS and LANE_ECO_RESULTS: include it after the flows)
 endif
 
 ANTENNA := $(BUILD)/antenna
 ANTENNA_RUN ?= $(ANTENNA)/strict
-ANTENNA_GDS ?= $(TOP_ECO_RESULTS)/6_final.gds
+ANTENNA_GDS ?= $(TOP_ECO2_RESULTS)/6_final.gds
 ANTENNA_TOPCELL ?= ephraim_trig
 ANTENNA_KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
@@ -46,7 +46,7 @@ ANTENNA_VIA_LIMIT ?= 20
 ANTENNA_WORST ?= 10
 
 # The databases that made the GDS, for the cells and nets at the reported gates
-ANTENNA_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
+ANTENNA_TOP_ODB ?= $(TOP_ECO2_RESULTS)/6_final.odb
 ANTENNA_LANE_ODB ?= $(LANE_ECO_RESULTS)/6_final.odb
 
 $(ANTENNA):

@@ -3,10 +3,11 @@ include = "signoff/ephraim_trig.limits.toml"
 design = "designs/ephraim_trig.json"
 patience = 8
 
-# The layout is the post-route ECO's (variant eco). The ECO reads the
-# parasitics of a run with -D variant=base.
+# The layout is the second post-route ECO round's (variant eco2). The first
+# round reads the parasitics of a run with -D variant=base, the second those
+# of a run with -D variant=eco.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/ephraim_trig/results/ihp-sg13g2/ephraim_trig/base/1_2_yosys.v"

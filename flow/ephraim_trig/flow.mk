@@ -130,7 +130,8 @@ TOP_ORFS_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Detailed routing and the stages after it run on more threads
 $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/grt.done: TOP_LAYOUT_THREADS = $(TOP_THREADS)
 $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.done $(TOP_STAMPS)/parasitics.done \
-  $(TOP_STAMPS)/eco.done: TOP_LAYOUT_THREADS = $(TOP_ROUTE_THREADS)
+  $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/parasitics2.done $(TOP_STAMPS)/eco2.done: \
+  TOP_LAYOUT_THREADS = $(TOP_ROUTE_THREADS)
 
 # Clock tree, then setup and hold repair against it
 $(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha $(addprefix flow/ephraim_trig/,config_cts.mk post_cts.tcl) FORCE
@@ -195,7 +196,36 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/parasitics.done flow/eco.tcl
 	test -s $(TOP_ECO_RESULTS)/6_final.gds
 	touch $@
 
-top-final: $(TOP_STAMPS)/eco.done
+# Second ECO round (variant eco2) on sign-off's extracted wires of the first
+# round's layout. The first round's new wires took up to 1.4 ns from a few
+# link paths that it had met (top_closure), and a second round on their
+# extracted wires repairs what is left.
+TOP_ECO2_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/ephraim_trig/eco2
+TOP_ECO2_PARASITICS := $(BUILD)/signoff/ephraim_trig.eco_routed
+
+$(TOP_STAMPS)/parasitics2.done: $(TOP_STAMPS)/eco.done
+	-signoff run signoff/ephraim_trig.toml -D variant=eco --only parasitics \
+	  --out $(TOP_ECO2_PARASITICS) -j $(TOP_LAYOUT_THREADS)
+	test -s $(TOP_ECO2_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	test -s $(TOP_ECO2_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	touch $@
+
+$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/parasitics2.done flow/eco.tcl
+	rm -rf $(TOP_ECO2_RESULTS)
+	mkdir -p $(TOP_ECO2_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO2_RESULTS)/5_route.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO2_RESULTS)/6_1_fill.sdc
+	ECO_SOURCE_ODB=$(ROOT)/$(TOP_ECO_RESULTS)/6_final.odb ECO_SDC=$(ROOT)/constraints/ephraim_trig.sdc \
+	  ECO_PARASITICS=$(ROOT)/$(TOP_ECO2_PARASITICS)/parasitics $(TOP_ECO_MARGINS) \
+	  $(TOP_ORFS_LAYOUT) FLOW_VARIANT=eco2 DESIGN_CONFIG=$(ROOT)/flow/ephraim_trig/config_route.mk run \
+	  RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -s $(TOP_ECO2_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS_LAYOUT) FLOW_VARIANT=eco2 DESIGN_CONFIG=$(ROOT)/flow/ephraim_trig/config_route.mk \
+	  do-6_final.sdc do-6_report do-gds
+	test -s $(TOP_ECO2_RESULTS)/6_final.gds
+	touch $@
+
+top-final: $(TOP_STAMPS)/eco2.done
 
 # Die outline from the lane's outline, the channels and the 2:1 rule,
 # compared with the top's floorplan
