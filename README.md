@@ -111,11 +111,34 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make flat-timing` | Own check: flat timing of the whole chip in `sta` with both levels' final netlists and parasitics, and the partition budget against the flat arrival at every lane port |
 | `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in the pending list; fails while a miss remains |
 | `make antenna-strict` | The kit's antenna deck made stricter at run time, on the top's final GDS; fails above a ratio of 220 |
+| `make handoff` | The hand-off views of both levels, from the final databases and sign-off runs (see below) |
 | `make die-outline` | The die outline that the lane, the channels and the 2:1 rule give, compared with the top's floorplan |
 | `make signoff` | Every result from committed files: both levels to GDS, the own checks on the final netlists, `signoff run` in full on each level, flat timing |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a
 link to a cache folder.
+
+## Hand-off views
+
+`make handoff` writes the views for chip integration into `build/handoff/`,
+with a README for the integrator and `MANIFEST.sha256`. It makes nothing
+upstream. It needs both levels' final databases, the lane's views, the whole
+sign-off run of each level in `build/signoff/trig_lane.full` and
+`build/signoff/ephraim_trig.full`, and the port report of `make flat-timing`,
+all of which `make signoff` makes. It fails on a missing input, on a sign-off
+run whose recorded inputs differ from the final database or the lane's views,
+and on a port report older than sign-off's netlists.
+
+| View | In `build/handoff/` | Made from |
+| --- | --- | --- |
+| GDS of the chip | `gds/ephraim_trig.gds` | The top's final GDS (variant `eco2`), into which the flow merged the lane's GDS and the SRAM's, after KLayout finds every cell of those two unchanged in it (`make top-final`) |
+| GDS of the lane | `gds/trig_lane.gds` | The lane's final GDS (`make lane-final`) |
+| Netlist of the chip | `netlist/ephraim_trig.v` | Sign-off's `layout/final.v` of the lane and of the top in one file, linked in `sta` |
+| LEF | `lef/ephraim_trig.lef`, `lef/trig_lane.lef` | The top's from `write_abstract_lef` on the final database, the lane's from `make lane-abstract` |
+| Liberty, slow, typ, fast | `lib/ephraim_trig_CORNER.lib`, `lib/trig_lane_CORNER.lib` | The top's from `write_timing_model`, one corner a session, on sign-off's parasitics with the constraints without drivers, the lane's from `make lane-abstract` |
+| SPEF of each corner | `spef/LEVEL_CORNER.spef` | Sign-off's parasitics of each level |
+| SDC of each mode | `sdc/LEVEL_MODE.sdc`, `sdc/source/LEVEL.sdc` | The committed constraints read with the mode set and written back with every reference pin resolved, and as committed |
+| Budget and port report | `budget/budget.tsv`, `ports.tsv`, `ports_summary.txt` | Both versions of the partition budget, and the port report of `make flat-timing` |
 
 ## Layout of the repository
 
