@@ -8,9 +8,9 @@ endif
 CHECK_STAGE ?= 3_place
 CHECKS := $(BUILD)/checks/$(CHECK_STAGE)
 
-# The final databases of both levels are the post-route ECO's
+# The final databases of both levels are the post-route ECO's (the second round at the top)
 CHECK_LANE_RESULTS := $(if $(filter 6_final,$(CHECK_STAGE)),$(LANE_ECO_RESULTS),$(LANE_RESULTS))
-CHECK_TOP_RESULTS := $(if $(filter 6_final,$(CHECK_STAGE)),$(TOP_ECO_RESULTS),$(TOP_RESULTS))
+CHECK_TOP_RESULTS := $(if $(filter 6_final,$(CHECK_STAGE)),$(TOP_ECO2_RESULTS),$(TOP_RESULTS))
 CHECK_THREADS := 4
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib

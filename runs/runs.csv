@@ -46,3 +46,12 @@ lane_report_gap,trig_lane,final,-0.155,-0.664,-0.008,n/a,n/a,n/a,ORFS final repo
 lane_report_gap,trig_lane,eco,-0.188,-0.514,-0.012,n/a,n/a,n/a,ORFS final report of the eco variant of lane_eco repeated in openroad; worst path scan_en to the lane clock gate
 lane_report_gap,trig_lane,eco,0.007,0.000,0.042,n/a,n/a,n/a,eco variant of lane_eco timed in openroad as sign-off times it (SDC sourced on sign-off's SPEF; one corner a session); equals sign-off
 top_antenna_strict,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,GDS of top_signoff_first (eco variant); strict antenna deck 14 nets at 200 or more and worst 255.2 on the lane net to u_strobe_ram A_ADDR[4]; 1 over 220; kit deck 9 nets and worst 204.5
+lane_budget_v2,trig_lane,global_route,0.078,n/a,0.134,0,n/a,n/a,lane RTL of fb958b7 and the lane flow of 344e9ac with budget version 2 (d3d61ac and a3bec5d); ORFS figures after repair
+lane_budget_v2,trig_lane,signoff,0.037,0.000,0.047,0,0,542794,post-route ECO of the lane above; SIGNOFF PASS with 30 checks
+top_closure,ephraim_trig,detailed_place,-0.343,-9.144,-0.682,0,n/a,550950,top RTL of a67f378 and the top flow of 63da67f on the lane of lane_budget_v2; ideal clocks and the written reference
+top_closure,ephraim_trig,cts,0.010,n/a,0.050,n/a,n/a,608408,tree stage after the hook's repair (clk group at slow; 2223 hold buffers; 33 clock buffers from the split)
+top_closure,ephraim_trig,global_route,0.004,0.000,0.080,0,n/a,666484,ORFS metrics after repair; 1584 lane diodes
+top_closure,ephraim_trig,eco,-0.068,-0.362,-0.002,n/a,n/a,n/a,first ECO round's layout on sign-off's wires (signoff --only parasitics slack electrical clocks); electrical passes
+flat_timing_second,ephraim_trig,flat,0.037,0.000,0.002,n/a,n/a,n/a,lane of lane_budget_v2 and top of top_closure (variant eco2) in sta; 3 scan_out bits over budget version 2
+top_clock_split_try,ephraim_trig,global_route,0.044,n/a,0.081,0,n/a,n/a,"clock hook splitting before the gates move, with a reach of 600 um and dummy loads ignored, from the tree stage of top_closure; data gate still 0.63 ns late; stopped in detailed route; not committed"
+top_antenna_strict,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,GDS of top_closure (variant eco2); strict deck 9 nets at 200 or more and worst 205.0 on top input ports; none over 220; PASS

@@ -176,3 +176,21 @@ position. The flat extractions that confirmed two ratios used a script of this
 run that is not in the repository. The drivers of the top's ports outside the
 block, and why the router's check passes the SRAM address net, were not
 examined.
+
+Second run, on the rebuilt chip
+-------------------------------
+
+``make antenna-strict`` on the GDS of ``top_closure`` (variant ``eco2``), whose
+lane is that of ``lane_budget_v2``: 22 minutes on one thread, and the target
+passes. The lane net into the strobe SRAM's address pin no longer appears,
+since the rebuilt lane routes it differently. Nine nets read 200.1 to 205.0,
+all top input ports (``fe_ana_i``, ``fe_dig_i``) into the hold delay cells that
+stand between each pin and its pin register, on Metal4. Their drivers lie
+outside the block, so how they are protected in the chip is not known here.
+
+.. code-block:: text
+
+   Ant.b_Metal4         18     9   205.0          0
+   1. 205.0 Ant.b_Metal4 [m1 4, m2 13, m3 45, m4 143] ephraim_trig (459.08, 1728.26), 2 gates
+      top hold16966 (sg13g2_dlygate4sd3_1) pin A, net fe_ana_i[472] spanning 111 um, driven by port:fe_ana_i[472]
+   antenna: PASS
