@@ -11,11 +11,14 @@ the chip has to provide and what it can expect from the block.
 The top's figures come from its first whole sign-off run (run record
 ``top_signoff_first``) and from flat timing of that layout with the lane of
 ``lane_eco`` (run records ``flat_timing_first`` and ``flat_timing_reference``).
-The top is being built again on the RTL of commit ``a67f378``, which gives
-each lane its own copy of the descriptor, descriptor time, sample valid and
-sample time registers, and on the lane of run record ``lane_budget_v2``. That
-build changes the top's register count, clock tree and timing. Where a figure
-below will change with it, the text says so and gives the last recorded one.
+The top has since been built again on the RTL of commit ``a67f378``, which
+gives each lane its own copy of the descriptor, descriptor time, sample valid
+and sample time registers, and on the lane of run record ``lane_budget_v2``
+(run record ``top_closure``). Flat timing of that chip (run record
+``flat_timing_second``) gives a clock insertion of 4.846 ns at slow, a skew of
+0.399 ns within each lane and 0.874 ns over the top's own registers, and the
+top's static drop is 0.384%. Where a figure below comes from the first build,
+the text says so.
 
 Outline
 -------

@@ -55,3 +55,4 @@ top_closure,ephraim_trig,eco,-0.068,-0.362,-0.002,n/a,n/a,n/a,first ECO round's 
 flat_timing_second,ephraim_trig,flat,0.037,0.000,0.002,n/a,n/a,n/a,lane of lane_budget_v2 and top of top_closure (variant eco2) in sta; 3 scan_out bits over budget version 2
 top_clock_split_try,ephraim_trig,global_route,0.044,n/a,0.081,0,n/a,n/a,"clock hook splitting before the gates move, with a reach of 600 um and dummy loads ignored, from the tree stage of top_closure; data gate still 0.63 ns late; stopped in detailed route; not committed"
 top_antenna_strict,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,GDS of top_closure (variant eco2); strict deck 9 nets at 200 or more and worst 205.0 on top input ports; none over 220; PASS
+top_closure,ephraim_trig,signoff,0.198,0.000,0.002,0,0,668585,"second ECO round (eco2); whole run 28 passed, clocks open, slack failed only on a stale pending row and passes alone"

@@ -74,10 +74,10 @@ Results
      - 0, +0.004 ns, 2,223
    * - Setup slack, sign-off, slow
      - -0.061 ns
-     - SETUP_RESULT
+     - +0.198 ns
    * - Hold slack, sign-off, fast
      - -0.021 ns
-     - HOLD_RESULT
+     - +0.002 ns
    * - Electrical items
      - 80 capacitance, 68 slew, 11 fanout over
      - all pass
@@ -89,10 +89,28 @@ Results
      - 0.634 ns of 0.5 on 64 link output registers
    * - DRC, LVS
      - 0, pass
-     - DRC_RESULT
+     - 0, pass
    * - Verdict
      - SIGNOFF OPEN
-     - VERDICT_RESULT
+     - FAIL, only from a stale pending row; slack passes alone (see below)
+
+The whole run (``signoff run signoff/ephraim_trig.toml``, DRC 6,809 s) passed
+28 checks, DRC, LVS, routing, equivalence, gate-level runs, electrical, power
+(429.9 mW), IR drop (0.384%), levels and the die area goal among them. Its
+verdict reads FAIL only because the pending list still held the slack row
+written for the first ECO round: slack itself passed, and the check failed
+on "nothing fails under the pending row". The row was removed and an
+``--only slack`` run passed 39 of 39 items.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6809 s
+   OPEN  clocks       7 of 10 items passed
+         fail port_skew/func/slow_1p08V_125C/clk: 0.63458 ns (at most 0.5), u_link_tx.rec_data_o[2]$_DFF_PN0_/CLK at 4.616, mean 3.981
+         fail slew/func/typ_1p20V_25C: 235.35 ps (at most 150), u_cfg_parser.command_deskew[2]$_DFFE_PN0P_/CLK; 4 of 6090 pins over
+   SIGNOFF FAIL ephraim_trig (not signed off): 28 passed; failed: slack; open: clocks, record
+   PASS  slack        39 of 39 items passed         (--only slack, pending list corrected)
+   setup/func/slow_1p08V_125C 0.19777 ns, u_fe_rx.pin_time[0]$_DFF_PN1_/Q to u_desc_queue.lane_desc[26]$_DFF_PN0_/D
 
 Still open
 ----------

@@ -18,59 +18,66 @@ ports and registers are in [doc/interface.rst](doc/interface.rst).
 
 ## Status
 
-The RTL is frozen at commit `fb958b7` (the specification's RTL freeze
-section). Both levels are routed to GDS with scan, clock trees built by the
-flow and the project's own hooks, and a scripted post-route ECO on
-sign-off's extracted wires.
+The lane's RTL is frozen at commit `fb958b7` and the top's at `a67f378`
+(the specification's RTL freeze section). Both levels are routed to GDS with
+scan, clock trees built by the flow and the project's own hooks, and scripted
+post-route ECO rounds on sign-off's extracted wires.
 
-The lane `trig_lane` is signed off: `SIGNOFF PASS trig_lane` with all 28
-checks (run `lane_eco`, figures in [runs/signoff.csv](runs/signoff.csv)).
-The top `ephraim_trig` had its first whole sign-off run (`top_signoff_first`):
-DRC, LVS, routing, equivalence, gate-level runs, power and IR drop pass, and
-it is not signed off. Setup misses by 0.061 ns on one path into a clock gate
-of the link, hold by 0.021 ns on one path from a lane output into the
-combiner, 80 repair buffers on the long transport nets to the far lanes drive
-more than 300 fF, 11 clock buffers exceed the fanout of 8, and 4 clock pins
-see 155 ps of slew at typical against 150. Entries for the reset crossing and
-for the top's constant and unread ports were missing and have been added with
-reasons since that run. Flat timing of the whole chip finds the same setup
-miss and a hold miss of 0.038 ns from the lanes' outputs, with the clock
-within its limits. Each open item is in [signoff/pending](signoff/pending).
+The lane `trig_lane` is signed off on partition budget version 2:
+`SIGNOFF PASS trig_lane` with 30 checks (run `lane_budget_v2`). The top
+`ephraim_trig` is not signed off. Its whole run on the second ECO round's
+layout (`top_closure`) passed 28 checks, among them DRC, LVS, electrical,
+power, IR drop, levels and the die area goal, and setup (+0.198 ns) and hold
+(+0.002 ns) pass. Two clock items stay open: 4 clock pins of the
+configuration parser's gated branch see 235 ps of slew at typical against
+150, and the link's 64 output registers are clocked 0.634 ns after the mean
+against a port skew limit of 0.5 ns. That run's verdict reads FAIL only
+because the pending list still held a slack row written for the first ECO
+round; slack passes alone. Flat timing of the whole chip meets every path, and
+1,525 of 1,528 lane bits are within budget version 2; three `scan_out` bits
+miss on the top's hold side by 0.056 ns (`flat_timing_second`). One bench run
+that the RTL fails is kept as a listed miss (`make bench-misses`, a lane
+disabled around a READ). Each open item is in
+[signoff/pending](signoff/pending).
 
-Closed: the lane's sign-off, the top's layout checks (DRC, LVS, routing,
-antenna), its function, power and IR drop, the top's structure and reset
-crossing (checked with `--only structure,crossings` after their entries were
-added), flat clock insertion and skew, scan shift, the reset check, the die
-outline and the RTL freeze. Open: the top's slack, electrical, clock slew and
-record items, flat timing's misses and the ports over budget version 1
-(version 2 is written, not yet applied to the lane).
+Closed: the lane's sign-off, the top's slack, electrical, layout checks and
+die area, flat timing's paths, insertion and lane skew, scan shift, the reset
+check, the strict antenna deck, the die outline, CI at about 20 minutes.
+Open: the top's clock slew and port skew, its record row, three `scan_out`
+bits of the port report, and the disabled-lane bench miss.
 
 Figures below come from the runs named beside them (records in
-[runs/](runs/)), made from commit `827277c` and the lane of `344e9ac`.
+[runs/](runs/)), made from commit `e97a74b` (the top of `top_closure` and
+the lane of `lane_budget_v2`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | top_signoff_first |
-| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | top_signoff_first |
-| Bench runs | all pass | 12 of 12 | top_signoff_first |
-| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | top_signoff_first |
-| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | lane_eco |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | top_signoff_first |
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks | lane_eco |
-| Lane setup and hold slack, sign-off | not negative | +0.007 ns slow, +0.042 ns fast | lane_eco |
-| Top setup and hold slack, sign-off | not negative | -0.061 ns slow, -0.021 ns fast | top_signoff_first |
-| Flat setup and hold slack, own check | not negative | -0.061 ns slow, -0.038 ns fast | flat_timing_first |
-| Flat clock insertion, own check | 5.1 ns at most | 4.413 ns slow | flat_timing_first |
-| Clock skew within each lane instance, own check | 0.6 ns at most | 0.462 ns slow | flat_timing_first |
-| Lane ports within budget version 1, mode func | all | 1,407 of 1,528 timed bits | flat_timing_first |
-| DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_eco, top_signoff_first |
-| Static IR drop | 1.5% at most | lane 0.090%, top 0.389% | lane_eco, top_signoff_first |
-| Power on the workload, typical | n/a | lane 84.8 mW, top with lanes 425.3 mW | lane_eco, top_signoff_first |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | top_closure |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | top_closure |
+| Bench runs | all pass | 12 of 12; 1 listed miss in `make bench-misses` | top_closure |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | top_closure |
+| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | lane_budget_v2 |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | top_closure |
+| Lane sign-off | SIGNOFF PASS | PASS, 30 checks | lane_budget_v2 |
+| Top sign-off | SIGNOFF PASS | 28 checks pass; clocks open | top_closure |
+| Lane setup and hold slack, sign-off | not negative | +0.037 ns slow, +0.047 ns fast | lane_budget_v2 |
+| Top setup and hold slack, sign-off | not negative | +0.198 ns slow, +0.002 ns fast | top_closure |
+| Top clock slew at typical | 150 ps at most | 235.35 ps on 4 pins | top_closure |
+| Top port skew at slow | 0.5 ns at most | 0.634 ns | top_closure |
+| Flat setup and hold slack, own check | not negative | +0.037 ns slow, +0.002 ns fast | flat_timing_second |
+| Flat clock insertion, own check | 5.1 ns at most | 4.846 ns slow | flat_timing_second |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.399 ns slow | flat_timing_second |
+| Lane ports within budget version 2, mode func | all | 1,525 of 1,528 timed bits | flat_timing_second |
+| DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_budget_v2, top_closure |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 205.0, 9 nets at 200 or more | top_antenna_strict |
+| Static IR drop | 1.5% at most | lane 0.090%, top 0.384% | lane_budget_v2, top_closure |
+| Power on the workload, typical | n/a | lane 84.3 mW, top with lanes 429.9 mW | lane_budget_v2, top_closure |
+| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | lane_budget_v2, top_closure |
 | Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make die-outline` |
-| Lane outline | 52% starting utilization | 889.92 by 1409.94 um, 52.0% | lane_eco |
-| Cells in all, four lanes and the top | about 77,000 | 117,180 / 127,368 | both syntheses |
+| Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells | top_closure |
 | Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | `make check-scan CHECK_STAGE=6_final` |
-| No control output unknown after a 3-clock reset (own check) | none unknown | none of 19 unknown, final netlists | `make check-reset CHECK_STAGE=6_final` |
+| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | `make check-reset CHECK_STAGE=6_final` |
+| CI (`make test`) | about 20 minutes | 12 minutes from a clean clone of `e97a74b` with an empty HOME | `.ci/run` |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
