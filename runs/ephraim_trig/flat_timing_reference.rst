@@ -45,11 +45,11 @@ instance, but that mean took in the instance's four SRAM clock pins, which
 Fix
 ---
 
-Once the top's SDC has sourced the sign-off helper, the session answers its
+Once the top's SDC has sourced the sign-off SDC library, the session answers its
 call of ``at_mean_arrival`` with the register nearest the mean over the top's
-own registers. The latencies are the helper's own, midway between early and
+own registers. The latencies are the library's own, midway between early and
 late at each register's active edge, and the register is chosen by the
-helper's rule, so the top's chip-port delays now count from the same pin as
+library's rule, so the top's chip-port delays now count from the same pin as
 in the top's own run. Every mean leaves the SRAMs out. The report sets the
 chosen pin beside the one of the top's own run, and fails when the pin was
 chosen on a mean other than the one the timed session gives.

@@ -148,7 +148,7 @@ proc lane_budget {sdc mode ports} {
     return $result
 }
 
-# Only the sign-off helper may be sourced, and its procedures are stubbed
+# Only the sign-off SDC library may be sourced, and its procedures are stubbed
 proc lane_budget_source {reader file} {
     if {[file normalize $file] eq "/opt/signoff/sdc.tcl"} {
         return
@@ -300,9 +300,9 @@ if {[llength $unannotated_lanes]} {
 elapsed annotation
 
 # Clock arrival at the registers
-# The sign-off helper measures the latency of every register's active edge,
+# The sign-off SDC library measures the latency of every register's active edge,
 # midway between early and late. Each group keeps its own registers, and the
-# SRAMs stay out as they do where the helper sees them as macros.
+# SRAMs stay out as they do where the library sees them as macros.
 set sram_cells RM_IHPSG13_*
 
 proc sram_pin {pin} {
@@ -346,10 +346,10 @@ proc nearest_mean {clock latencies} {
 
 # The top's reference
 # The top's SDC asks at_mean_arrival for the register its port delays count
-# from. Over the flat design the helper would take the mean over the lanes'
+# from. Over the flat design the library would take the mean over the lanes'
 # registers as well, while the top's own run sees the lanes as macros and
 # takes the mean over the top's registers. Once the SDC has sourced the
-# helper, at_mean_arrival answers from the top's registers alone.
+# library, at_mean_arrival answers from the top's registers alone.
 proc top_mean_arrival {clock} {
     lassign [group_latencies $clock] name groups
     if {![dict exists $groups top]} {
