@@ -134,7 +134,9 @@ sign-off run of each level in `build/signoff/trig_lane.full` and
 `build/signoff/ephraim_trig.full`, and the port report of `make flat-timing`,
 all of which `make signoff` makes. It fails on a missing input, on a sign-off
 run whose recorded inputs differ from the final database or the lane's views,
-and on a port report older than sign-off's netlists.
+and on a port report older than sign-off's netlists. It was built once from
+the databases of `top_closure` and `lane_budget_v2`, and its manifest checks.
+Whether a clean clone rebuilds the same content has not been compared yet.
 
 | View | In `build/handoff/` | Made from |
 | --- | --- | --- |
