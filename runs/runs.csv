@@ -56,3 +56,9 @@ flat_timing_second,ephraim_trig,flat,0.037,0.000,0.002,n/a,n/a,n/a,lane of lane_
 top_clock_split_try,ephraim_trig,global_route,0.044,n/a,0.081,0,n/a,n/a,"clock hook splitting before the gates move, with a reach of 600 um and dummy loads ignored, from the tree stage of top_closure; data gate still 0.63 ns late; stopped in detailed route; not committed"
 top_antenna_strict,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,GDS of top_closure (variant eco2); strict deck 9 nets at 200 or more and worst 205.0 on top input ports; none over 220; PASS
 top_closure,ephraim_trig,signoff,0.198,0.000,0.002,0,0,668585,"second ECO round (eco2); whole run 28 passed, clocks open, slack failed only on a stale pending row and passes alone"
+lane_budget_v2_first,trig_lane,eco,n/a,n/a,n/a,n/a,n/a,n/a,"lane on the first draft of budget version 2 (scan_in 5.10 / 0.05 ns); global route -0.204 ns; stopped in its ECO when flat_timing_reference showed the scan_in budget could not work"
+top_closure_place_firm,ephraim_trig,detailed_place,n/a,n/a,n/a,n/a,n/a,n/a,"fixed pin and lane registers sized up in place by timing-driven placement; 122 overlaps, DPL-0033; stopped"
+top_closure_place_dont_touch,ephraim_trig,global_place,n/a,n/a,n/a,n/a,n/a,n/a,"fixed registers marked dont_touch; RSZ-3006, no buffer before a dont_touch load; stopped"
+top_closure_place_keep,ephraim_trig,detailed_place,n/a,n/a,n/a,n/a,n/a,n/a,"timing-driven resizes kept virtual; the resize step still sized fixed registers up; 167 overlaps, DPL-0033; replaced by reserving the widest cell of each family"
+top_closure_split_all,ephraim_trig,cts,n/a,n/a,n/a,n/a,n/a,n/a,"clock split of every clock net with two or more loads, from a missing check (1305 buffers); rerun"
+top_closure_split_250,ephraim_trig,cts,n/a,n/a,n/a,n/a,n/a,n/a,"clock split with a leaf spread of 250 um (99 buffers); rerun at 400 um (33 buffers)"
