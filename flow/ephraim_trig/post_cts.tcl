@@ -66,118 +66,8 @@ proc registers_below {net} {
   return $found
 }
 
-# The tree builder puts the lanes, the SRAM and the clock gates on one macro
-# tree and delays the register tree by the lanes' own insertion delay of
-# about 2.4 ns. The gated registers and the SRAM were then clocked about
-# 2.5 ns before the others, which took 3,872 hold buffers (top_cts_second).
-# Each clock gate and the SRAM move to the net of the register tree whose
-# arrival best matches the register tree's mean less the gate's own branch,
-# among the nets driven within reach.
-set leaf_pins {}
-foreach net [$block getNets] {
-  if {[string match clknet_leaf_*_clk_regs [$net getName]]} {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne "NULL" \
-          && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend leaf_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-}
-if {[llength $leaf_pins] < 1000} {
-  utl::error FLW 401 "only [llength $leaf_pins] registers on the register tree's leaves"
-}
-set register_mean [mean [lmap pin $leaf_pins {latency $pin}]]
-if {$register_mean eq ""} {
-  utl::error FLW 407 "no clock arrival at the register tree's leaves"
-}
-utl::info FLW 402 [format "register tree: %d registers, mean arrival %.3f ns" [llength $leaf_pins] $register_mean]
-
-set taps {}
-foreach net [$block getNets] {
-  if {![string match clknet_*_clk_regs [$net getName]]} continue
-  set driver [driver_of $net]
-  if {$driver eq ""} continue
-  set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-  lassign [[$driver getInst] getLocation] x y
-  lappend taps [list $net [latency $pin] $x $y]
-}
-
-# Loads on each register tree net, so that no net takes more than Liberty's
-# fanout limit of 8
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
-set reach [expr {300 * $dbu}]
-set moved 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq "sg13g2_slgcp_1"} {
-    set clock_pin [$inst findITerm CLK]
-    set branch_pins [registers_below [[$inst findITerm GCLK] getNet]]
-    set branch_mean [mean [lmap pin $branch_pins {latency $pin}]]
-    set gate_arrival [latency [$inst getName]/CLK]
-    if {$branch_mean eq "" || $gate_arrival eq ""} {
-      utl::error FLW 406 "no clock arrival below or at [$inst getName]"
-    }
-    set branch [expr {$branch_mean - $gate_arrival}]
-  } elseif {[string match RM_IHPSG13_* $master]} {
-    set clock_pin [$inst findITerm A_CLK]
-    set branch 0.0
-  } else {
-    continue
-  }
-  set target [expr {$register_mean - $branch}]
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    if {$arrival eq "" || [load_count $net] >= 8} continue
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    set cost [expr {abs($arrival - $target) + ($distance > $reach ? 10.0 : 0.0) + $distance / double($dbu) * 0.0002}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 403 "no register tree net for [$inst getName]"
-  }
-  set old [$clock_pin getNet]
-  $clock_pin disconnect
-  $clock_pin connect [lindex $best 0]
-  incr moved
-  utl::info FLW 404 [format "%s: branch %.3f ns, target %.3f ns, onto %s at %.3f ns, %.0f um away" \
-    [$inst getName] $branch $target [[lindex $best 0] getName] [lindex $best 1] \
-    [expr {(abs([lindex $best 2] - $x) + abs([lindex $best 3] - $y)) / double($dbu)}]]
-}
-utl::info FLW 405 "$moved clock gates and SRAMs moved onto the register tree"
-
-# Buffers of the macro tree that now drive nothing go
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-    }
-  }
-}
-# Clock nets over the fanout limit or spread too wide get one more level.
+# Clock nets over the fanout limit or spread too wide get one more level,
+# ahead of the clock gates' move, so that each gate's branch delay counts it.
 # The tree builder gave the link's gated roots 16 leaf buffers each and let
 # one leaf of the configuration parser's branch span 811 um, whose clock pins
 # then missed the slew limit at typical (top_signoff_first). Loads are split
@@ -232,7 +122,9 @@ proc split_loads {loads limit} {
 # The macro tree to the lanes and the SRAM is balanced by the tree builder
 # against the lanes' own insertion delay and stays as it is. Only leaf nets
 # are split for their spread, since the trunk's nets are long by design, and
-# a net that has been split once is split again only for its fanout.
+# a net that has been split once is split again only for its fanout. The
+# tree builder's dummy loads, inverters with no output, don't make a net a
+# trunk.
 set split_master [[ord::get_db] findMaster sg13g2_buf_8]
 set split_count 0
 set work [lmap net $clock_nets {list $net [expr {400 * $dbu}]}]
@@ -248,7 +140,8 @@ while {[llength $work]} {
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock]} {
       incr blocks
-    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]
+              && [[[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]] getNet] ne "NULL"} {
       incr buffers
     }
   }
@@ -283,6 +176,132 @@ while {[llength $work]} {
 }
 utl::info FLW 409 "$split_count clock buffers added for fanout and spread"
 global_connect
+estimate_parasitics -placement
+sta::worst_slack -max
+
+# The tree builder puts the lanes, the SRAM and the clock gates on one macro
+# tree and delays the register tree by the lanes' own insertion delay of
+# about 2.4 ns. The gated registers and the SRAM were then clocked about
+# 2.5 ns before the others, which took 3,872 hold buffers (top_cts_second).
+# A clock gate or the SRAM whose registers arrive more than 0.20 ns from the
+# register tree's mean moves to the register tree net whose arrival best
+# matches that mean less the gate's own branch, among the nets driven within
+# reach. The tree builder now balances the gated branches itself, to within
+# 0.16 ns, and moving them anyway hung the link's data gate 0.59 ns late
+# (top_closure).
+set leaf_pins {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_*_clk_regs [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getInst] getMaster] ne "NULL" \
+          && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend leaf_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {[llength $leaf_pins] < 1000} {
+  utl::error FLW 401 "only [llength $leaf_pins] registers on the register tree's leaves"
+}
+set register_mean [mean [lmap pin $leaf_pins {latency $pin}]]
+if {$register_mean eq ""} {
+  utl::error FLW 407 "no clock arrival at the register tree's leaves"
+}
+utl::info FLW 402 [format "register tree: %d registers, mean arrival %.3f ns" [llength $leaf_pins] $register_mean]
+
+set taps {}
+foreach net [$block getNets] {
+  if {![string match clknet_*_clk_regs [$net getName]]} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  lassign [[$driver getInst] getLocation] x y
+  lappend taps [list $net [latency $pin] $x $y]
+}
+
+# Loads on each register tree net, so that no net takes more than Liberty's
+# fanout limit of 8
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set reach [expr {600 * $dbu}]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    set clock_pin [$inst findITerm CLK]
+    set branch_pins [registers_below [[$inst findITerm GCLK] getNet]]
+    set branch_mean [mean [lmap pin $branch_pins {latency $pin}]]
+    set gate_arrival [latency [$inst getName]/CLK]
+    if {$branch_mean eq "" || $gate_arrival eq ""} {
+      utl::error FLW 406 "no clock arrival below or at [$inst getName]"
+    }
+    set branch [expr {$branch_mean - $gate_arrival}]
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    set clock_pin [$inst findITerm A_CLK]
+    set branch 0.0
+  } else {
+    continue
+  }
+  set arrival_now [latency "[$inst getName]/[[$clock_pin getMTerm] getName]"]
+  if {$arrival_now eq ""} {
+    utl::error FLW 410 "no clock arrival at [$inst getName]"
+  }
+  set offset [expr {$arrival_now + $branch - $register_mean}]
+  if {abs($offset) <= 0.20} {
+    utl::info FLW 411 [format "%s: stays, registers %+.3f ns from the mean" [$inst getName] $offset]
+    continue
+  }
+  set target [expr {$register_mean - $branch}]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    if {$arrival eq "" || [load_count $net] >= 8} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set cost [expr {abs($arrival - $target) + ($distance > $reach ? 10.0 : 0.0) + $distance / double($dbu) * 0.0002}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 403 "no register tree net for [$inst getName]"
+  }
+  set old [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 0]
+  incr moved
+  utl::info FLW 404 [format "%s: branch %.3f ns, target %.3f ns, onto %s at %.3f ns, %.0f um away" \
+    [$inst getName] $branch $target [[lindex $best 0] getName] [lindex $best 1] \
+    [expr {(abs([lindex $best 2] - $x) + abs([lindex $best 3] - $y)) / double($dbu)}]]
+}
+utl::info FLW 405 "$moved clock gates and SRAMs moved onto the register tree"
+
+# Buffers of the macro tree that now drive nothing go
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
 
 detailed_placement
 estimate_parasitics -placement
