@@ -19,8 +19,8 @@ flows. They read ``3_place.odb`` of each level. ``CHECK_STAGE`` names a later
 stage once it exists, for example ``make check-scan CHECK_STAGE=6_final``,
 which takes the final databases of the post-route ECO of both levels.
 Everything they write lies under ``build/checks/STAGE``. They use four
-threads. On the final netlists of ``lane_eco`` and ``top_signoff_first`` both
-pass: the lane's 4 chains shift in 1,535 cycles and the top's 20 in 1,998,
+threads. On the final netlists of ``lane_budget_v2`` and ``top_clocks`` both
+pass: the lane's 4 chains shift in 1,535 cycles and the top's 20 in 2,034,
 and none of the 19 control outputs is unknown after a reset of three clocks.
 
 Netlists
@@ -495,3 +495,103 @@ both corners. The top's own skew of 0.589 ns is not judged, but it would
 leave only 11 ps under the partition's limit. Only the rising edge is read, which suits a design whose
 every flop and SRAM takes the rising edge. A sink clocked on the falling edge
 would count as unclocked and stop the check.
+
+Checks on bad inputs
+--------------------
+
+Each own check has been run on a bad input as well as on a good one, so that
+its pass means something. A bad input changes one value in a copy. For scan
+shift, four-state reset and the flat sessions, the make targets above plant
+the fault themselves. The floorplan, placement and die outline checks were run
+on copies of the placed databases of ``lane_budget_v2`` and ``top_closure``.
+The die outline read the die of the placed top, which placement keeps as the
+floorplan set it. Each passed on the unchanged copy and failed on the changed
+one, with the one message in the table and no other. The port report was run
+on a copy of the sessions of ``flat_timing_second``.
+
+.. list-table:: Own checks on a bad input
+   :header-rows: 1
+   :widths: 18 30 32 20
+
+   * - Check
+     - Bad input
+     - Message
+     - Repeatable as
+   * - ``check-scan``
+     - ``SCD`` of a flop in the middle of a chain tied low
+     - ``scan_shift: FAIL`` on both levels, as in the results above
+     - ``make check-scan-broken``
+   * - ``check-reset``
+     - ``RESET_B`` of ``u_link_tx.ready_run[0]`` tied high
+     - ``reset_four_state: FAIL``, as in the results above
+     - ``make check-reset-broken``
+   * - ``flat-timing``, sessions
+     - lane SPEF whose name map matches no net
+     - ``flat_timing: FAIL, unannotated nets in ... u_lane0``
+     - ``make flat-timing-broken``
+   * - ``flat-timing``, port report
+     - version 2 of ``vio_*`` at 3.40 ns instead of 3.50 ns in ``budget.tsv``
+     - ``the lane's SDC is not at budget version 2 in mode func, 1 groups differ (vio_*)``, and the same for ``shift``
+     - by hand
+   * - ``flat-timing``, port report
+     - ``vio_record_o`` of ``u_lane0`` 0.1 ns earlier at the fast corner in ``func``
+     - ``4 lane pins over budget version 2 in mode func``, with that pin at -0.051 ns on the lane's hold side
+     - by hand
+   * - ``check-lane``, placement
+     - ``u_data_ram0/u_macro`` moved 1 nm east
+     - ``macro u_data_ram0/u_macro is off the manufacturing grid``
+     - ``[[fault]]`` ``lane_macro_off_grid``
+   * - ``check-lane``, floorplan
+     - pin ``vio_record_o`` moved one track, 0.48 um, south of the edge
+     - ``pin vio_record_o is not on the north edge``
+     - ``[[fault]]`` ``lane_pin_off_edge``
+   * - ``check-lane``, floorplan
+     - ``LANE_UTILIZATION`` at 53 in a copy of the lane's configuration
+     - ``the flow sets LANE_UTILIZATION to 53, the target is 52``
+     - by hand
+   * - ``check-top``, floorplan
+     - die widened by one site of 0.96 um
+     - ``die is 3641.280 by 1820.160 um, not twice as wide as tall``
+     - ``[[fault]]`` ``top_die_one_site_wider``
+   * - ``check-top``, floorplan
+     - port ``trig_o`` moved one track south of the edge
+     - ``port trig_o is not on the north edge``
+     - by hand
+   * - ``check-top``, placement
+     - descriptor SRAM moved 1 nm east
+     - ``macro u_desc_queue.u_desc_ram.u_macro is off the manufacturing grid``
+     - ``[[fault]]`` ``top_sram_off_grid``
+   * - ``die-outline``
+     - die of the floorplan widened by one site
+     - ``the top's floorplan is 3641.28 x 1820.16 um, not 3640.32 x 1820.16 um``
+     - ``[[fault]]`` ``die_outline_one_site_wider``
+
+The five ``[[fault]]`` entries are written for the faults check of sign-off,
+two for ``trig_lane`` and three for ``ephraim_trig``. Each names the database
+it needs and changes it in the copy with a script of ``tests/faults``. It then
+runs the make target with ``-o`` on the stamp of its stage, so that a copy
+never reruns the flow, whatever the dates of its files.
+
+.. code-block:: sh
+
+   make check-lane LANE_CORES=4 -o build/flow/trig_lane/stamps/base/place.done
+   make check-top TOP_THREADS=4 -o build/flow/ephraim_trig/stamps/place.done
+   make die-outline TOP_THREADS=4 -o build/flow/ephraim_trig/stamps/floorplan.done
+
+The entries are part of both sign-off configurations. The top's whole run of
+``top_clocks`` caught its three, and ``signoff run signoff/trig_lane.toml
+--only faults`` caught the lane's two. Each command passed on a clean copy and
+failed with its text on the copy with the fault.
+
+The port report cannot be checked this way. ``make flat-timing`` fails today
+on 13 ``scan_out`` bits (``top_clocks``), so a clean copy would not pass, and
+it reads the routed results of both levels' sign-off runs. On an unchanged
+copy of the sessions of ``flat_timing_second`` the report repeated that run's
+line for line, with the same three bits over budget. The change to
+``budget.tsv`` fails the comparison of the lane's SDC with version 2. The
+change to one arrival adds a fourth bit over budget.
+
+``die_outline.py`` compares the outline with the floorplan only when it is
+given a die, and the recipe passes on whatever ``die_area.tcl`` printed. A log
+without a ``DIE`` line would therefore pass without a comparison. A missing
+database stops ``die_area.tcl`` itself.

@@ -121,3 +121,21 @@ reason = "each 16-bit descriptor's chip select (bits 2 and 18) does not change t
 what = "unread_input"
 names = ["smp_time_i[7]"]
 reason = "the queues hold 128 clock records and are indexed by the low seven bits of the time"
+
+# The project's own floorplan and placement checks, each seen to fail on one
+# planted fault
+# check_floorplan_lane.tcl: a lane output one track below the north edge
+[[fault]]
+name = "lane_pin_off_edge"
+needs = ["build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/3_place.odb"]
+build = "FAULT_ODB=build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/3_place.odb FAULT_PIN=vio_record_o openroad -no_init -no_splash -exit -threads 1 tests/faults/pin_off_edge.tcl"
+command = "make check-lane LANE_CORES=4 -o build/flow/trig_lane/stamps/base/place.done"
+says = "FAIL: pin vio_record_o is not on the north edge"
+
+# check_place.tcl: a data SRAM 1 nm off the 5 nm manufacturing grid
+[[fault]]
+name = "lane_macro_off_grid"
+needs = ["build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/3_place.odb"]
+build = "FAULT_ODB=build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/3_place.odb FAULT_INST=u_data_ram0/u_macro openroad -no_init -no_splash -exit -threads 1 tests/faults/macro_off_grid.tcl"
+command = "make check-lane LANE_CORES=4 -o build/flow/trig_lane/stamps/base/place.done"
+says = "FAIL: macro u_data_ram0/u_macro is off the manufacturing grid"
