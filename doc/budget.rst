@@ -29,7 +29,7 @@ lane pin. The lane keeps the rest of the cycle less the uncertainty.
    * - Ports
      - Max (ns)
      - Min (ns)
-     - Driver
+     - Driving cell
      - Lane keeps (ns)
      - Driven by
    * - ``smp_*``
@@ -87,13 +87,13 @@ skew against the lane. Inside the lane the sample and configuration inputs go
 straight into a register, so 3.05 ns covers the port buffer, up to about 1,000
 um of wire to the band that holds the register, and the setup time. In the
 placed lane the configuration inputs keep 0.32 ns of it. ``dsc_blank_i`` is the
-exception: it passes about seven gates of the matcher before its register,
-which the first placed lane met only after setup repair.
+exception. It passes about seven gates of the matcher before its register, and
+the first placed lane met that path only after setup repair.
 
 The reset is asserted and released by the top's synchronizer on a clock edge,
 so ``rst_n`` is timed like data (recovery and removal). The top spreads it to
 four lanes across a 3.6 mm die, and the lane spreads it again to every
-register, so the cycle is shared more evenly.
+register, so the cycle is split more evenly.
 
 ``scan_en`` and ``test_mode`` stand still in mode ``func`` and change at the
 tester's pace in mode ``shift`` (40 ns). The flow times them in ``func`` with
@@ -281,26 +281,31 @@ than version 1 gave it.
      - 3.50 / 0.00
      - 4.30 / 0.00
 
-The changes have three causes. The analog strobe samples of a lane arrive at
-the west end of the die with the analog pins, so lane 3's strobe nets cross
-about 2.5 mm of the strip, and the descriptor broadcast and its time reach
-four lanes from one register near the SRAM. These inputs get more of the
-cycle, which the lane has to spare except for ``dsc_time_i``. There both
-sides took more than version 1 gave them, so a budget alone could not close
-it. The top now keeps a copy of the descriptor time and descriptor registers
-for each lane, placed over that lane, and ``dsc_time_i`` keeps the 4.00 ns of
-version 1. The configuration
-and blanking inputs give the lane back the few tens of picoseconds that its
-paths into the lane clock gate and the register file took. The top's
-registers behind the lanes' outputs are clocked up to 0.21 ns after the
-lanes' mean register clock, so the lane must hold its ``vio_`` outputs 0.25 ns
-past its own edge, which version 2 asks as a negative minimum output delay.
+The changes have three causes. First, the analog strobe samples of a lane
+arrive at the west end of the die with the analog pins, so lane 3's strobe
+nets cross about 2.5 mm of the strip. The descriptor broadcast and its time
+reach four lanes from one register near the SRAM. These inputs get more of the
+cycle, which the lane has to spare except for ``dsc_time_i``. There both sides
+took more than version 1 gave them, so a budget alone could not close it. The
+top now keeps a copy of the descriptor time and descriptor registers for each
+lane, placed over that lane, and ``dsc_time_i`` keeps the 4.00 ns of
+version 1.
+
+Second, the configuration and blanking inputs give the lane back the few tens
+of picoseconds that its paths into the lane clock gate and the register file
+took.
+
+Third, the top's registers behind the lanes' outputs are clocked up to 0.21 ns
+after the lanes' mean register clock. The lane must therefore hold its
+``vio_`` outputs 0.25 ns past its own edge, which version 2 asks as a negative
+minimum output delay.
+
 The scan ports are timed in mode ``func`` only because the flow leaves
-``scan_en`` free. Their budget follows the top's long routes to the scan pins.
-The first draft of version 2 gave ``scan_in`` 5.10 / 0.05 ns. With the flat
-reference fixed (run record ``flat_timing_reference``) the top's side of
-``scan_in`` read 0.434 ns longer, and the lane's hold side had no room for a
-lower minimum, so version 2 gives it 5.60 / 0.15 ns.
+``scan_en`` free, and their budget follows the top's long routes to the scan
+pins. The first draft of version 2 gave ``scan_in`` 5.10 / 0.05 ns. With the
+flat reference fixed (run record ``flat_timing_reference``), the top's side of
+``scan_in`` read 0.434 ns longer. The lane's hold side had no room for a lower
+minimum, so version 2 gives it 5.60 / 0.15 ns.
 
 Version 2 is in the lane's constraints and in the port entries of its
 sign-off configuration. The top's constraints are not changed by it, since

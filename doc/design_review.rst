@@ -5,8 +5,7 @@ The plan was reviewed twice by readers who had only the requirements and the
 plan, and who worked concrete cases through it. This table keeps each fault
 they could show, the fix that the specification now carries, and the bench run
 or flow run that covers it. Bench runs are named by their ``+test`` argument,
-and all of them pass on the current RTL. Items marked "not yet run" wait for a
-routed design.
+and all of them pass on the current RTL.
 
 First review
 ------------
@@ -52,7 +51,7 @@ First review
      - Dense time-indexed queues read at one common matcher time. The trigger
        leaves at 22 + ``L`` clocks. A deskew write blanks the lanes.
      - ``deskew``: -100 ns and +100 ns on different streams, a change in
-       mid-traffic; ``workload`` latency figure
+       mid-traffic. ``workload``: latency figure
    * - R5
      - No reset value of the credit counter works after a reset of this block
        alone.
@@ -65,8 +64,8 @@ First review
      - Asynchronous reset assertion can tear a record at the controller.
      - serious
      - Reset is asserted and released through the synchronizer.
-     - ``reset``: reset at several phases of a record transfer; four-state
-       reset simulation (not yet run)
+     - ``reset``: reset at several phases of a record transfer. Four-state
+       reset simulation on the final netlists (``make check-reset``)
    * - R7
      - No partition signal can cross an SRAM vertically.
      - serious
@@ -108,7 +107,7 @@ Second review
      - The link is lossy. A full staging buffer drops whole records per lane
        until a loss record with the count and the first lost time has been
        sent.
-     - ``link``: violations in all lanes with a stalled controller
+     - ``loss``: violations in all lanes with a stalled controller
    * - S3
      - DM changes during a read raise false violations, because the change
        mask merged DM with DQ.
@@ -160,8 +159,8 @@ Own findings
      - serious
      - Read data go straight into registers. Reads are issued from the
        registered matcher time.
-     - Lane placement timing (run ``lane_flat_data_ram0``); sign-off timing
-       not yet run
+     - Lane placement timing (run ``lane_flat_data_ram0``) and the lane's
+       sign-off timing (run ``lane_budget_v2``)
    * - D4
      - A write with WL of one CK (LPDDR) can start in its command's own clock,
        and the matcher used descriptors of earlier clocks only, so those first

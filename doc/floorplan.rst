@@ -85,8 +85,8 @@ the channel carry them to the data band.
 
 Every read data bit arrives 5.3 ns after the clock at the slow corner. The
 strobe macro's read data are used in the data band east of it, not in the band
-its pins face, and where the loads of an SRAM output lie more than 150 um from
-its pin, the post-route ECO buffers it at the pin (45 outputs in run record
+its pins face. Where the loads of an SRAM output lie more than 150 um from its
+pin, the post-route ECO buffers it at the pin (45 outputs in run record
 ``lane_budget_v2``).
 
 How the arrangement was chosen
@@ -144,17 +144,6 @@ because it is straight.
      - 0
      - 0
      - +0.025
-
-Global placement of upright macros
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The global placer turns a macro's pin offsets about the centre of the unturned
-master and adds them to the corner of the turned outline. For an SRAM in R90 or
-R270 it therefore sees every pin 360 um east and 360 um south of its place,
-and the first column lane had its tie cells and port registers there. While
-global placement runs, each signal pin of an upright macro hands its net to a
-fixed inverter on the pin, and the macro takes the net back afterwards. The
-stand-ins never reach the database of a later step.
 
 Keep-outs
 ~~~~~~~~~
@@ -223,15 +212,24 @@ location from ``scan_in[k]`` to ``scan_out[k]``, with ``scan_en`` on every
 scan enable and on the test enable of every clock gate. The lane has no
 synchronizer, so no chain can end on one.
 
+Global placement of upright macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global placer turns a macro's pin offsets about the centre of the unturned
+master and adds them to the corner of the turned outline. For an SRAM in R90 or
+R270 it therefore sees every pin 360 um east and 360 um south of its place,
+and the first column lane had its tie cells and port registers there. While
+global placement runs, each signal pin of an upright macro hands its net to a
+fixed inverter on the pin, and the macro takes the net back afterwards. The
+stand-ins never reach the database of a later step.
+
 Top
 ---
 
 The top ``ephraim_trig`` is 3640.32 um wide and 1820.16 um tall, twice as wide
-as tall. Its width is four lanes, three channels of 20.16 um and an edge of
-10.08 um on each side, rounded up to a multiple of 0.96 um. The flow reads the
-lane's width from its LEF, so a new lane outline moves the whole floorplan. The
-core lies one edge inside the die, and its rows start at 11.34 um, the first
-whole row.
+as tall. The flow reads the lane's width from its LEF, so a new lane outline
+moves the whole floorplan. The core lies one edge inside the die, and its rows
+start at 11.34 um, the first whole row.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +246,35 @@ whole row.
    * - Signal pins
      - north edge, Metal4
 
+Die outline
+~~~~~~~~~~~
+
+The die follows from the lane and two rules, so it can be stated before the
+top is routed. The lane is 889.92 um wide by choice and 1409.94 um tall at
+52% starting utilization. Four lanes, three channels of 20.16 um and an edge
+of 10.08 um on each side give a width of 3640.32 um. The width is rounded up
+to a multiple of 0.96 um, and this one already is. Twice as wide as tall, the
+die is 1820.16 um high, which leaves 390.06 um above the lanes inside the
+edges for the strip.
+
+.. list-table:: Die outline (``make die-outline``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Die width
+     - 3640.32 um
+   * - Die height
+     - 1820.16 um
+   * - Die area
+     - 6,625,965 um2 (6.626 mm2)
+
+``scripts/die_outline/die_outline.py`` computes these from the lane's LEF, the
+lane's floorplan log and the top's configuration, and ``make die-outline``
+compares them with the die of the top's floorplan database. The area is the
+figure for a goal on ``die_area_um2`` in the limits.
+
 Lanes
 ~~~~~
 
@@ -263,33 +290,41 @@ pins.
 Strip
 ~~~~~
 
-The strip above the lanes holds all of the top's logic. A script places every
-pin register, the register on each front-end input and on each output, in the
-top rows of the strip under its pin, and fixes it there. A register takes the
-nearest free place, where one row lower counts like one micrometre to the side.
-The pin registers of a channel lie a median of 8 to 25 um to the side of their
-pins and 32 to 47 um below the edge. A second script fixes every scan
-register whose output reaches the pins of one lane and nothing else in the
-strip's bottom rows over that lane's pin. These are the last transport register
-of each sample bit and each lane's copies of the descriptor and descriptor time
-registers. ``make check-top`` fails one that stands elsewhere. Registers that
-feed all four lanes, such as the configuration address and data, the blanking
-strobe and the reset, are left to the placer. Both scripts reserve for each
-register the width of the widest cell of its family, since repair may size it
-up in place. The placer finds the rest: the command decoder under the command
-group at the east end and the descriptor queue at the SRAM. The cells fill 40% of the strip's rows, since the height of
-the strip follows from the lanes and the 2:1 outline rather than from the top's
-own area. Left to the placer, the pin registers drifted toward their loads, up
-to 308 um below the edge, and the strobe registers of lanes 1 to 3 moved 330 to
-470 um east toward their lanes (run record ``top_pin_registers``).
+The strip above the lanes holds all of the top's logic. The cells fill 40% of
+the strip's rows, since the height of the strip follows from the lanes and the
+2:1 outline rather than from the top's own area.
+
+A script places every pin register, the register on each front-end input and
+on each output, in the top rows of the strip under its pin, and fixes it
+there. A register takes the nearest free place, where one row lower counts
+like one micrometre to the side. The pin registers of a channel lie a median
+of 8 to 25 um to the side of their pins and 32 to 47 um below the edge.
+
+A second script fixes every scan register whose output reaches the pins of one
+lane and nothing else in the strip's bottom rows over that lane's pin. These
+registers are the last transport register of each sample bit and each lane's
+copies of the descriptor and descriptor time registers. ``make check-top``
+fails one that stands elsewhere. Registers that feed all four lanes, such as
+the configuration address and data, the blanking strobe and the reset, are left
+to the placer. Both scripts reserve for each register the width of the widest
+cell of its family, since repair may size it up in place.
+
+The placer finds the rest. It puts the command decoder under the command group
+at the east end and the descriptor queue at the SRAM. Left to the placer, the
+pin registers had drifted toward their loads, up to 308 um below the edge, and
+the strobe registers of lanes 1 to 3 had moved 330 to 470 um east toward their
+lanes (run record ``top_pin_registers``).
 
 The descriptor SRAM stands over the channel between lanes 2 and 3, centred on
 it, 49.14 um below the core's north edge, with its pins facing south. There the
 two lanes' control pins (``dsc_``, ``cfg_`` and ``vio_``) face each other, and
 only the last 32 um of lane 2's data pins and the first 32 um of lane 3's lie
 under the macro. The descriptor queue sits between the macro's pins and those
-control pins, its output copies standing over their own lanes, and the command decoder stays at the east end under the command group,
-200 um east of the macro. At the east end of the strip the macro stood over
+control pins, with its output copies standing over their own lanes. The
+command decoder stays at the east end under the command group, 200 um east of
+the macro.
+
+An earlier top had the macro at the east end of the strip, where it stood over
 all of lane 3's pins. Their inputs had to run round it or over it, and once the
 pin registers were fixed under their pins the global route overflowed over the
 macro (run records ``top_sram_band`` and ``top_pin_registers``).
@@ -426,36 +461,40 @@ Clock tree
 
 The tree builder puts the lanes' clock pins, the SRAM and the 27 clock gates on
 one macro tree, and balances the register tree against the lanes' insertion
-delay of about 2.4 ns, which clocked gated registers and the SRAM about 2.5 ns
-early (run record ``top_clock_gates``). The tree stage's hook moves each gate
-and the SRAM onto the register tree net, within 300 um, whose arrival best
-matches the register tree's mean less the gate's own branch, and skips nets
-that already have 8 loads. It then splits every clock net that feeds no lane or
-SRAM and has more than 8 loads, and every leaf net whose loads spread over
-400 um, into halves across the longer side, with an ``sg13g2_buf_8`` at the
-centre of each group. The macro tree stays as built. The flow gives the 27
-gates' enables 0.15 ns more setup uncertainty than sign-off, since each gate's
-clock comes a gated branch early.
+delay of about 2.4 ns. With the gates and the SRAM on the short macro tree,
+the gated registers and the SRAM were clocked about 2.5 ns early (run record
+``top_clock_gates``).
+
+The tree stage's hook therefore moves each gate and the SRAM onto a register
+tree net within 300 um. It picks the net whose arrival best matches the
+register tree's mean less the gate's own branch, and skips nets that already
+have 8 loads. It then splits every clock net that feeds no lane or SRAM and
+has more than 8 loads, and every leaf net whose loads spread over 400 um. Each
+is split into halves across its longer side, with an ``sg13g2_buf_8`` at the
+centre of each group. The macro tree stays as built.
+
+The flow gives the 27 gates' enables 0.15 ns more setup uncertainty than
+sign-off, since each gate's clock comes a gated branch early.
 
 Layers
 ~~~~~~
 
 Top signals use Metal2 to TopMetal1. Global routing keeps 50% of Metal2 free
 for the cells' pin access, 40% of Metal3, 10% of Metal4 and 15% of Metal5 and
-TopMetal1 (run record ``top_cts_first``). The global route stage itself takes
-45% on Metal2 and 5% on Metal4, which cleared the last overflow of 17 under the
-analog pins (run record ``top_clock_gates``). Tracks on
-Metal1 to Metal5 follow the 0.48 um site width and the 0.42 um row pitch.
+TopMetal1 (run record ``top_cts_first``). The global route stage itself keeps
+45% of Metal2 and 5% of Metal4, which cleared the last overflow of 17 under the
+analog pins (run record ``top_clock_gates``). Tracks on Metal1 to Metal5
+follow the 0.48 um site width and the 0.42 um pin pitch of the cells.
 
 Results after placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures are those of run records ``top_place`` and
-``top_place_columns``, before the per-lane registers of commit ``a67f378`` and
-the lane registers and wire repair of commit ``63da67f``. They rest on the
-lane's placed abstract, at the slow corner for setup
-and the fast corner for hold, with scan, the clock gates, 5% derates and the
-clock uncertainty, ideal clocks and parasitics estimated from placement.
+These figures are those of run records ``top_place`` and ``top_place_columns``,
+before the per-lane registers of commit ``a67f378`` and the lane registers and
+wire repair of commit ``63da67f``. They rest on the lane's placed abstract, at
+the slow corner for setup and both corners for hold, with scan, the clock
+gates, 5% derates and the clock uncertainty, ideal clocks and parasitics
+estimated from placement.
 
 .. list-table::
    :header-rows: 1
@@ -481,35 +520,7 @@ clock uncertainty, ideal clocks and parasitics estimated from placement.
      - 26
 
 ``make check-top`` holds the placed top to this floorplan with
-``scripts/check_floorplan_top.tcl``: the outline, the lanes' row, order,
-channels and orientation, the strip, the SRAM, the side and order of every
-pin, each lane's data run over that lane, the lane input registers over their
-lanes, the layers and the top's four chains.
-
-Die outline
-~~~~~~~~~~~
-
-The die follows from the lane and two rules, so it can be stated before the
-top is routed. The lane is 889.92 um wide by choice and 1409.94 um tall at
-52% starting utilization. Four lanes, three channels of 20.16 um and an edge
-of 10.08 um on each side give a width of 3640.32 um, already a multiple of
-0.96 um. Twice as wide as tall, the die is 1820.16 um high, which leaves
-390.06 um above the lanes inside the edges for the strip.
-
-.. list-table:: Die outline (``make die-outline``)
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - Value
-   * - Die width
-     - 3640.32 um
-   * - Die height
-     - 1820.16 um
-   * - Die area
-     - 6,625,965 um2 (6.626 mm2)
-
-``scripts/die_outline/die_outline.py`` computes these from the lane's LEF,
-the lane's floorplan log and the top's configuration, and ``make
-die-outline`` compares them with the die of the top's floorplan database. The
-area is the figure for a goal on ``die_area_um2`` in the limits.
+``scripts/check_floorplan_top.tcl``. It checks the outline, the lanes' row,
+order, channels and orientation, the strip, the SRAM, the side and order of
+every pin, each lane's data run over that lane, the lane input registers over
+their lanes, the layers and the top's four chains.

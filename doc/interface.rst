@@ -1,12 +1,16 @@
 Interface of ephraim-trig
 =========================
 
-This page gives everything that can be seen at the ports of the two levels: the
-ports themselves, the configuration packet and its registers, the records that
-leave on the credit link, and the outcome wherever two requests meet on one
-register or resource. Times are counted in clocks of ``clk`` (7.27 ns), in
-samples (1/16 clock, 454.5 ps) and in fine units (1/16 sample, 28.4 ps). One
-clock is exactly 256 fine units.
+The top ``ephraim_trig`` takes sample words and configuration packets from the
+acquisition front end, raises a one-clock trigger with a fine timestamp, and
+sends violation and status records to the acquisition memory controller over a
+credit link. Everything that can be seen at the ports of the top and of the
+lane partition ``trig_lane`` is specified here, including the outcome wherever
+two requests meet on one register or resource.
+
+Times are counted in clocks of ``clk`` (7.27 ns), in samples (1/16 clock,
+454.5 ps) and in fine units (1/16 sample, 28.4 ps). One clock is exactly 256
+fine units.
 
 Top level ``ephraim_trig``
 --------------------------
@@ -369,16 +373,17 @@ four lanes at once.
    * - 6
      - ``LANE_CONTROL``
      - ``[0]``
-     - Lane enable. Outside blanking, the RTL stops the lane's clock from 8
-       cycles after the enable clears until it is set again, so the lane
-       stores no descriptor that reaches it in that time. A burst of such a
-       command that comes after the blanking of the enable is left unchecked,
-       against the lane timing contract. This is a known miss (test plan,
-       Known misses).
+     - Lane enable
    * - 7
      - ``CK_PERIOD``
      - ``[9:0]``
      - CK period in fine units, as the top register of that name
+
+Outside blanking, the RTL stops the lane's clock from 8 cycles after the lane
+enable clears until it is set again, so the lane stores no descriptor that
+reaches it in that time. A burst of such a command that comes after the
+blanking of the enable is left unchecked, against the lane timing contract.
+This is a known miss (test plan, Known misses).
 
 Records on the credit link
 --------------------------
@@ -447,9 +452,8 @@ Where requests meet
      - Outcome
    * - Write to a register in use
      - The new value reaches the lanes and the top's registers exactly 4
-       clocks after the packet. Strobe records
-       from 32 clocks before to 24 clocks after the packet's time may be
-       checked with either value.
+       clocks after the packet. Strobe records from 32 clocks before to 24
+       clocks after the packet's time may be checked with either value.
    * - Deskew write in mid-traffic (any stream)
      - Every lane blanks for 48 clocks and one blanking record is sent.
        Records from 8 clocks before to 16 clocks after the packet's time are

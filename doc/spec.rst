@@ -8,10 +8,8 @@ of its byte lane's strobe. Every clock it takes sixteen samples of each
 channel, finds the strobe edges to 1/16 sample, lines the strobe up with the
 data across the probe deskew, and checks every data transition against a
 window about each strobe edge. The ports and registers are given in the
-interface description. This page gives the algorithms, the formats inside the
-block, the pipeline, the reset, the credit link, and the clocks and test. The
-floorplan, the power grid and the top's clock tree are in the floorplan
-document.
+interface description, and the floorplan, the power grid and the top's clock
+tree in the floorplan document.
 
 Numbers that set the design
 ---------------------------
@@ -122,26 +120,32 @@ Engines and the carry
 
 A strobe record holds ``ENGINES`` edge slots. A crossing carried from the
 previous clock takes slot 0 and keeps its own ``{j, f}``, relative to the
-previous clock. The word's own crossings follow in time order. If the carried
-edge and the own crossings together exceed the slots, the first own crossing
-that has no slot is carried to the next clock, and the record is marked
-unresolved if any further crossing is left over. The carried crossing is
-interpolated in the next clock by engine 0, from the two samples that were kept
-for it. With three engines this never happens on a compliant bus, since seven
-crossings span more than two clocks.
+previous clock. The word's own crossings follow in time order.
+
+If the carried edge and the own crossings together exceed the slots, the first
+own crossing that has no slot is carried to the next clock. There engine 0
+interpolates it from the two samples that were kept for it. If any further
+crossing is left over, the record is marked unresolved. With three engines
+that never happens on a compliant bus, since seven crossings span more than
+two clocks.
 
 Preamble
 ~~~~~~~~
 
 A train of bursts begins at a rising crossing that follows at least
-``PREAMBLE`` consecutive samples at or below the low threshold, while no train is
-active. The run of low samples carries across words. A sample between the
-thresholds holds the run, and a low sample after it starts a new run at one. A train ends at the fourth
-consecutive sample strictly between the thresholds, where the strobe is
-tri-stated. The end keeps the run of low samples. Each recorded edge carries a bit that says whether the train is
-active at its sample. The starting edge is in the train. Invalid words change
-nothing. Seamless bursts have no preamble between them and stay in one train,
-which the matcher splits among descriptors by time.
+``PREAMBLE`` consecutive samples at or below the low threshold, while no train
+is active. The run of low samples carries across words. A sample between the
+thresholds holds the run as it is, and a low sample after such a sample starts
+a new run at one.
+
+A train ends at the fourth consecutive sample strictly between the thresholds,
+where the strobe is tri-stated. The end of a train leaves the run of low
+samples as it is. Invalid words change nothing.
+
+Each recorded edge carries a bit that says whether the train is active at its
+sample, and the starting edge is in the train. Seamless bursts have no
+preamble between them and stay in one train, which the matcher splits among
+descriptors by time.
 
 Strobe record
 ~~~~~~~~~~~~~
@@ -167,9 +171,10 @@ Strobe record
 Data path
 ---------
 
-The data encoder compares every sample word of the nine lines (DQ0 to DQ7 in
-bits 0 to 7, DM in bit 8) with the one before it. ``w(-1)`` is the last word of
-the previous valid corrected word, 0 after reset.
+The data encoder compares the word ``w(j)`` of the nine lines at each sample
+(DQ0 to DQ7 in bits 0 to 7, DM in bit 8) with the word of the sample before it.
+``w(-1)`` is the word of the last sample of the previous valid corrected word,
+0 after reset.
 
 .. list-table:: Data record (96 bits)
    :header-rows: 1
@@ -197,12 +202,12 @@ move DM freely during reads.
 Command path
 ------------
 
-The command decoder looks for CK rising edges in the corrected command word: a
-sample ``j`` with CK high where sample ``j - 1`` was low. At each such sample it
-decodes the command lines of that sample. A READ has CKE high, RAS_n high,
-CAS_n low and WE_n high, and a WRITE the same with WE_n low. The chip select is
-CS0 when CS0_n is low and CS0 is enabled, otherwise CS1 when CS1_n is low and
-CS1 is enabled. Anything else is no command.
+The command decoder looks for CK rising edges in the corrected command word,
+where sample ``j`` has CK high and sample ``j - 1`` had it low. At each such
+sample it decodes the command lines of that sample. A READ has CKE high, RAS_n
+high, CAS_n low and WE_n high, and a WRITE the same with WE_n low. The chip
+select is CS0 when CS0_n is low and CS0 is enabled, otherwise CS1 when CS1_n is
+low and CS1 is enabled. Anything else is no command.
 
 A READ or WRITE makes a 16-bit descriptor. The burst starts
 ``(CL * CK_PERIOD + 8) >> 4`` samples after the command's sample for a read, and
@@ -228,23 +233,38 @@ command's clock and limited to 1023.
 A descriptor record holds the clock's first descriptor in ``[15:0]`` and its
 second in ``[31:16]``. Further commands of the clock are dropped, and the
 count of dropped commands in the top status record grows by one for each clock
-that loses any. Up to 550 MT/s at most three CK edges fall in one clock, so that
-is one command.
+that loses any. Up to 550 MT/s at most three CK edges fall in one clock, so a
+clock never loses more than one command.
 
 Queues
 ------
 
 Each queue is dense and indexed by corrected time. Record ``C`` lies in word
 ``C[6:1]``, the even record in the low half. Each word is written once, when
-its odd record is complete, whether its records are valid or not. A read takes
-one word every second clock and a write one word every second clock. A
-one-word write buffer delays a write by one clock when it meets a read. In
-steady traffic the buffer is empty again before the next word. Only after a
-deskew change can a new word meet a full buffer, and the new word is then
-written and the buffered one dropped, which the blanking interval covers. The
-strobe queue uses ``u_strobe_ram``, the data queue ``u_data_ram0`` to
-``u_data_ram2`` (bits 0 to 63, 64 to 127 and 128 to 191 of the 192-bit word), and
-the top's descriptor queue ``u_desc_ram``.
+its odd record is complete, whether its records are valid or not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Record
+     - SRAM
+   * - Strobe, in each lane
+     - Strobe record, 32 bits
+     - ``u_strobe_ram``
+   * - Data, in each lane
+     - Data record, 96 bits
+     - ``u_data_ram0`` to ``u_data_ram2``, bits 0 to 63, 64 to 127 and 128 to
+       191 of the 192-bit word
+   * - Descriptor, in the top
+     - Descriptor record, 32 bits
+     - ``u_desc_ram``
+
+Reads and writes each take one word every second clock. A one-word write
+buffer delays a write by one clock when it meets a read, and in steady traffic
+the buffer is empty again before the next word. Only after a deskew change can
+a new word meet a full buffer. The new word is then written and the buffered
+one is dropped, which the blanking interval covers.
 
 Matcher
 -------
@@ -269,8 +289,8 @@ from the start of clock ``C``.
    strictly inside the window.
 4. Of all violating pairs the one with the smallest ``x`` is reported, and of
    those the one with the lowest edge slot. Its lines are known when ``x`` falls
-   on a named event: the event's word XOR the word before it (the previous
-   event's, or the start word), without DM in a read.
+   on a named event. They are the event's word XOR the word before it (the
+   previous event's, or the start word), without DM in a read.
 
 A clock marked unresolved is reported as such. The lane reports nothing while
 it is disabled or blanking. Blanking lasts 48 clocks after reset, after any
@@ -290,6 +310,32 @@ With ``CONTROL[1]`` set, each lane's record enters its staging buffer. A round
 robin over the four lanes and the top's own records (blanking and status) moves
 one record a clock into an eight-entry link buffer. The link sends one record a
 clock while it holds a credit.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clocks
+   * - Pin registers and transport to the lanes
+     - 2
+   * - Lane input to the matcher time ``M = T - 11``. The input register,
+       deskew shift, edge finder, interpolator, record and queue write take 9
+       or 10 clocks, and the rest is margin.
+     - 11
+   * - Queue read and read-data register
+     - 3
+   * - Matcher, including data after the hold window, and lane output register
+     - 3
+   * - Transport to the combiner, combiner, trigger register
+     - 3
+   * - Wait before the read for the largest lateness
+     - ``L``
+
+The stages add up to 22 + ``L`` clocks, so the trigger leaves 22 clocks after
+its strobe word at zero deskew.
 
 Sizes and margins
 -----------------
@@ -339,6 +385,53 @@ The main sizes follow from the bus and the deskew range.
      - 7 bits
      - It holds 64, the largest allowed controller.
 
+Credit link
+-----------
+
+The round trip is counted from a record leaving to its credit being usable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Clocks
+   * - ``rec_valid_o`` register to the controller's input register
+     - 1
+   * - Controller frees a slot and registers the credit
+     - 1 at least
+   * - ``rec_credit_i`` input register
+     - 1
+   * - Counter update to the next send
+     - 1
+   * - Our output register
+     - 1
+   * - Round trip
+     - 5 plus the controller's drain time
+
+At one record a clock the controller needs at least one slot for each clock of
+the round trip. It must have at least 8 slots and at most 64. The link is lossy
+by design, because the matchers never stall. A full staging buffer drops whole
+records and counts them.
+
+Clocks and test
+---------------
+
+There is one clock domain. Scan is full scan, with scan flops inserted by the
+flow and chains stitched by location, four in each lane and four in the top.
+``scan_en`` selects shift. Clock gates are the wrapped ``sg13g2_slgcp_1``, with
+its scan enable on ``scan_en``. They gate the matcher and queue logic of a
+disabled lane, the register file, and the link's buffers.
+
+Reset
+-----
+
+``rst_n`` is asserted and released through ``trig_reset_sync``, two flops with
+no reset of their own, so every register clears just after a clock edge and no
+record at the link is torn. ``rst_n`` must be low for at least three rising
+edges of ``clk``. ``test_mode`` bypasses the synchronizer. The SRAMs are not
+cleared. Blanking covers their old contents. The link stays down for at least
+8 clocks after reset, longer than any credit in flight.
+
 Limits of the design
 --------------------
 
@@ -371,95 +464,24 @@ Limits of the design
      - Ignored
      - Count in the top status record
    * - ``ENGINES``
-     - 2 or 3 build. The shipped block has 3, because 2 engines lose an edge
-       in the second clock of an ordinary DDR2-400 burst.
+     - The block builds with 2 or 3. The shipped block has 3, because 2
+       engines lose an edge in the second clock of an ordinary DDR2-400 burst.
      - Not applicable
-
-Pipeline and latency
---------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Clocks
-   * - Pin registers and transport to the lanes
-     - 2
-   * - Lane input to the matcher time ``M = T - 11``: input register, deskew
-       shift, edge finder, interpolator, record and queue write (9 or 10
-       clocks, the rest is margin)
-     - 11
-   * - Queue read and read-data register
-     - 3
-   * - Matcher, including data after the hold window, and lane output register
-     - 3
-   * - Transport to the combiner, combiner, trigger register
-     - 3
-   * - Wait before the read for the largest lateness
-     - ``L``
-
-The trigger leaves 22 clocks after its strobe word at zero deskew.
-
-Reset
------
-
-``rst_n`` is asserted and released through ``trig_reset_sync``, two flops with
-no reset of their own, so every register clears just after a clock edge and no
-record at the link is torn. ``rst_n`` must be low for at least three rising
-edges of ``clk``. ``test_mode`` bypasses the synchronizer. The SRAMs are not
-cleared. Blanking covers their old contents. The link stays down for at least
-8 clocks after reset, longer than any credit in flight.
-
-Credit link
------------
-
-The round trip is counted from a record leaving to its credit being usable.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - Clocks
-   * - ``rec_valid_o`` register to the controller's input register
-     - 1
-   * - Controller frees a slot and registers the credit
-     - 1 at least
-   * - ``rec_credit_i`` input register
-     - 1
-   * - Counter update to the next send
-     - 1
-   * - Our output register
-     - 1
-   * - Round trip
-     - 5 plus the controller's drain time
-
-At one record a clock the controller needs at least one slot for each clock of
-the round trip. It must have at least 8 slots and at most 64. The link is lossy
-by design: the matchers never stall, and a full staging buffer drops whole
-records and counts them.
-
-Clocks and test
----------------
-
-There is one clock domain. Scan is full scan, with scan flops inserted by the
-flow and chains stitched by location, four in each lane and four in the top.
-``scan_en`` selects shift. Clock gates are the wrapped ``sg13g2_slgcp_1``, with
-its scan enable on ``scan_en``. They gate the matcher and queue logic of a
-disabled lane, the register file, and the link's buffers.
 
 RTL freeze
 ----------
 
-The lane's RTL is frozen at commit ``fb958b7`` and the top's at commit
+The lane's RTL is frozen at commit ``fb958b7``. The top's is frozen at commit
 ``a67f378``, the last commit that changed a file in ``rtl/``. That commit
 gives each lane its own copy of the descriptor and descriptor time registers,
 and keeps the four lanes' sample valid and sample time registers apart, so
-that each copy can stand over its lane. Its reasons are the 80 transport nets
-over 300 fF from the single descriptor register in run record
-``top_signoff_first``, and ``dsc_time_i``, which took more than its budget on
-both sides in ``flat_timing_first``. The latency stays 22 clocks. The lane
-passes its whole sign-off run on its RTL with budget version 2 (run record
-``lane_budget_v2``), and the top is built again from synthesis. From here on
-an RTL change needs a reason from a sign-off report, a review finding or a
-failing test, named in its commit, and starts every level whose files it
+that each copy can stand over its lane. It has two reasons. In run record
+``top_signoff_first`` 80 transport nets from the single descriptor register
+were over 300 fF, and in ``flat_timing_first`` ``dsc_time_i`` took more than
+its budget on both sides. The latency stays 22 clocks.
+
+The lane passes its whole sign-off run on its RTL with budget version 2 (run
+record ``lane_budget_v2``), and the top is built again from synthesis. From
+here on an RTL change needs a reason from a sign-off report, a review finding
+or a failing test, named in its commit. It starts every level whose files it
 changes again from synthesis.

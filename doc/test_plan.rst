@@ -1,13 +1,14 @@
 Test plan
 =========
 
-The top-level testbench drives ``ephraim_trig`` with recorded front-end words and
-checks every trigger and every record on the link against an expectation. Both
-come from two Python programs in the repository. ``model/ephraim_trig_model.py``
-is the reference model, written from the design specification and the interface
-description alone. ``tests/generate_cases.py`` builds the probed bus waveforms of
-each run, runs the model on them and writes ``tests/cases/NAME/stimulus.hex`` and
-``expected.txt``. Both use the standard library only.
+The top-level testbench drives ``ephraim_trig`` with recorded front-end words
+and checks every trigger and every record on the link against an expectation.
+Both come from two Python programs in the repository.
+``model/ephraim_trig_model.py`` is the reference model, written from the design
+specification and the interface description alone. ``tests/generate_cases.py``
+builds the probed bus waveforms of each run, runs the model on them and writes
+``tests/cases/NAME/stimulus.hex`` and ``expected.txt``. Both use the standard
+library only.
 
 .. code-block:: sh
 
@@ -85,15 +86,19 @@ clock where it was planted, with the expected distance to its edge where the
 case is about a window bound. Where a case is about the lines or the
 interpolation, the reported lines and the exact edge time must be the ones the
 case intends, and where it is about the windows of several edges, the count of
-edges that violate. Every required violation and unresolved record must belong to a
-planted case. Each edge that a case declares clean must be checked and free of
-violations, and each edge that a case declares unchecked must lie in a reported
-record with no edge checked. An edge that a case declares quiet must lie in a
-reported record without a violation, whatever else that record checks. A run
-whose scenario does not do what it claims is not written. Next to an idle word
-the generator accepts the violations that the model finds, since a line that
-changes during the gap shows as a transition at the first sample after it. The
-testbench checks those records like any other.
+edges that violate.
+
+Every required violation and unresolved record must belong to a planted case.
+Each edge that a case declares clean must be checked and free of violations,
+and each edge that a case declares unchecked must lie in a reported record with
+no edge checked. An edge that a case declares quiet must lie in a reported
+record without a violation, whatever else that record checks. A run whose
+scenario does not do what it claims is not written.
+
+Next to an idle word the generator accepts the violations that the model finds,
+since a line that changes during the gap shows as a transition at the first
+sample after it. The testbench checks those records like any other.
+
 
 Stimulus
 --------
@@ -143,43 +148,48 @@ Runs
      - R4 (latency at zero deskew)
    * - ``windows``
      - 2660
-     - The command probe is one clock late and configured to match, so that
-       the whole run has a lateness of one clock and the queues write in the
-       other phase against their reads than at zero deskew. No command for
-       the first 256 clocks after reset, with a lane CK period of 1023, and
-       write bursts without a command around clock 256, where
-       the reset contents of the descriptor list alias. Their edges must not
-       be checked. Then seamless and then isolated writes and reads with one
+     - The command probe is one clock late and configured to match. The
+       whole run therefore has a lateness of one clock, and the queues write
+       in the other phase against their reads than at zero deskew.
+
+       There is no command for the first 256 clocks after reset, with a lane
+       CK period of 1023, and write bursts without a command come around
+       clock 256, where the reset contents of the descriptor list alias.
+       Their edges must not be checked.
+
+       Then come seamless and then isolated writes and reads with one
        violation a clock, lanes in turn, at named event 0, 1, 2 or 3 of its
-       data record, with every line, one line or DM alone changing and up to
-       two further changes after it, on an edge with chosen samples. A last
+       data record. Every line, one line or DM alone changes, with up to two
+       further changes after it, on an edge with chosen samples. A last
        sweep changes alternate lines (``0x155`` and ``0x0AA``) at each named
        event of data records ``C - 1`` to ``C + 1``, so that every bit of the
-       reported lines is seen set and clear. Then
-       four phases in which each lane takes each of four
-       roles. In the first, noise-free edges lie halfway between samples, and
-       transitions exactly on the open bounds or outside give no violation
-       while one sample inside gives one, on the setup and the hold side of
-       reads and writes. In the second, DM moves in the middle of read eyes
+       reported lines is seen set and clear.
+
+       Then come four phases in which each lane takes each of four roles. In
+       the first, noise-free edges lie halfway between samples. Transitions
+       exactly on the open bounds or outside give no violation, while one
+       sample inside gives one, on the setup and the hold side of reads and
+       writes. In the second, DM moves in the middle of read eyes
        (no violation) and inside a write window on either side (violation).
        In the third, reads at the full 0.8 ns line spread and writes at the
        full 2.1 ns spread give no violation, with a write window of 10 fine
        units before the edge and 6 after, the 0.45 ns that the spread leaves.
        In the fourth, a glitch inside a window has its lines named, and one
-       after more than four changes has them unknown. Last, a ringing strobe
-       carries its fourth crossing into the next clock, where a write setup
-       limit of 127 fine units reaches data record ``C - 2``, at each of its
-       named events. The same ringing with a single data change shows that
-       lines which stay high are not reported, and with alternate lines
-       changing it repeats the named events of ``C - 2``. Ringing that carries
-       its fourth crossing from sample 6, 7 or 8 reaches samples 6 to 8 of
-       ``C - 1`` and no earlier. Then write windows that lie wholly after the
-       edge hold a violation at each named event of data record ``C + 1``,
-       also with alternate lines, from a falling edge that is the first or
-       the second of its clock and opens the window at sample 4, 5, 6 or 7.
-       A read window that ends before the edge, on a strobe that rings in the
-       first samples of its clock, puts the edge of the third slot at 21 fine
-       units with a window reaching data record ``C - 1``.
+       after more than four changes has them unknown.
+
+       Last, a ringing strobe carries its fourth crossing into the next clock,
+       where a write setup limit of 127 fine units reaches data record
+       ``C - 2``, at each of its named events. The same ringing with a single
+       data change shows that lines which stay high are not reported, and with
+       alternate lines changing it repeats the named events of ``C - 2``.
+       Ringing that carries its fourth crossing from sample 6, 7 or 8 reaches
+       samples 6 to 8 of ``C - 1`` and no earlier. Then write windows that lie
+       wholly after the edge hold a violation at each named event of data
+       record ``C + 1``, also with alternate lines, from a falling edge that is
+       the first or the second of its clock and opens the window at sample 4,
+       5, 6 or 7. A read window that ends before the edge, on a strobe that
+       rings in the first samples of its clock, puts the edge of the third slot
+       at 21 fine units with a window reaching data record ``C - 1``.
      - R1, DM in reads
    * - ``strobe``
      - 2370
@@ -217,33 +227,33 @@ Runs
    * - ``lpddr``
      - 1690
      - LPDDR-400 BL2 reads on every CK edge, with violations in the second
-       command of clocks that hold two. Reads and writes alternating at tCCD
-       of one CK, told apart by transitions that only the right direction's
-       window catches. Reads on every CK edge at CL 6, where a burst's own
-       descriptor is the sixth or seventh newest when its edges are checked.
-       Three READs in each of 24 clocks, the third at samples 4 to 15, and
-       later a READ on every CK edge while CK runs at 2.4 ns, three in almost
-       every clock for 116 clocks, so that the two top status records count
-       24 and 136 dropped commands. A write on every lane 258
-       clocks after the last commands, which catches a matcher that keeps too
-       few bits of a descriptor's clock. Last, with CL and WL of 9 and the
-       lane ``CK_PERIOD`` written again, BL2 writes whose first edge lies on
-       ``S - Q`` or one fine unit before it, or whose last edge lies one fine
-       unit before ``S + D - Q`` or on it, with 0 to 7 newer descriptors in
-       the list, and BL8 and BL16 writes after ``BURST`` writes whose last
-       edge lies at the end of the extent. Only the edges inside it violate.
+       command of clocks that hold two. Reads and writes alternating at tCCD of
+       one CK, told apart by transitions that only the right direction's window
+       catches. Reads on every CK edge at CL 6, where a burst's own descriptor
+       is the sixth or seventh newest when its edges are checked. Three READs
+       in each of 24 clocks, the third at samples 4 to 15, and later a READ on
+       every CK edge while CK runs at 2.4 ns, three in almost every clock for
+       116 clocks, so that the two top status records count 24 and 136 dropped
+       commands. A write on every lane 258 clocks after the last commands,
+       which catches a matcher that keeps too few bits of a descriptor's clock.
+       Last, with CL and WL of 9 and the lane ``CK_PERIOD`` written again, BL2
+       writes whose first edge lies on ``S - Q`` or one fine unit before it, or
+       whose last edge lies one fine unit before ``S + D - Q`` or on it, with 0
+       to 7 newer descriptors in the list, and BL8 and BL16 writes after
+       ``BURST`` writes whose last edge lies at the end of the extent. Only the
+       edges inside it violate.
      - R3
    * - ``deskew``
      - 2550
      - Strobe deskews of +100 ns and -100 ns and data deskews of +100 ns and
        -100 ns on four lanes at once with a command deskew of 45 ns, so the
        trigger leaves 35 clocks after its strobe word. The other four lane
-       streams have small deskews that are not whole clocks. Idle words
-       without a packet, single and in pairs, in mid-traffic with these
-       deskews and later with none. Deskew writes in
-       mid-traffic with their blanking records, down to a lateness of 0 and
-       up again to 3. Then the command group alone sets the largest lateness,
-       at the odd values of 3 and 9 clocks.
+       streams have small deskews that are not whole clocks. Idle words without
+       a packet, single and in pairs, in mid-traffic with these deskews and
+       later with none. Deskew writes in mid-traffic with their blanking
+       records, down to a lateness of 0 and up again to 3. Then the command
+       group alone sets the largest lateness, at the odd values of 3 and 9
+       clocks.
      - R4
    * - ``config``
      - 1630
@@ -322,12 +332,13 @@ write and when a lane's clock starts again, and each of these starts the
 48-cycle blanking. The extra write goes to the word of a record that the
 matcher reads within the queue residency of 40 clocks at most, so inside the
 blanking, and the stream writes that word afresh before it is read again. No
-input sequence can therefore show it. In the same way, the matcher's
-first-stage valid bit and the lane's presented-record valid bit are low only in
-the first cycles after reset, and the queue's even-record register sees an odd
-record before an even one only after a jump of the record time, all inside the
-blanking. Each of these mutants passes all nine runs in the lane's mutants
-checks below.
+input sequence can therefore show it.
+
+In the same way, the matcher's first-stage valid bit and the lane's
+presented-record valid bit are low only in the first cycles after reset, and
+the queue's even-record register sees an odd record before an even one only
+after a jump of the record time, all inside the blanking. Each of these mutants
+passes all nine runs in the lane's mutants checks below.
 
 A disabled lane takes in no descriptors, which shows only with a burst more than
 about 48 clocks after its command (CL times ``CK_PERIOD`` above about 12,300
@@ -378,30 +389,32 @@ descriptor for it and leaves its edges unchecked.
 Mutants
 -------
 
-signoff's mutants check of the top catches 30 of the 30 mutants it draws over
-all modules and 20 of the 20 in control logic. A second draw (``--seed 2``)
-caught 27 of 30 and 17 of 20, and its survivors show what the runs still miss:
+The mutants check of ``signoff`` on the top catches 30 of the 30 mutants it
+draws over all modules and 20 of the 20 in control logic. A second draw
+(``--seed 2``) caught 27 of 30 and 17 of 20, and its survivors show what the
+runs still miss:
 
-- a register without reset whose value shows on ``rec_data_o`` only in cycles
-  without ``rec_valid_o``, which the interface leaves open;
-- the descriptor list's clock field, which matters only after the matcher
-  time steps back, and that is always blanked;
-- a wrongly named event 3 in record ``C - 2``, whose sample 0 no window
-  reaches;
-- bit 10 of the loss counter, which needs a stall of over 1,000 cycles;
-- the crossing counter of the edge finder with five or more crossings in a
-  clock at particular splits;
-- one control mutant in the preamble's low run that was not analysed.
+- A register without reset whose value shows on ``rec_data_o`` only in cycles
+  without ``rec_valid_o``, which the interface leaves open.
+- The descriptor list's clock field, which matters only after the matcher
+  time steps back. That step is always blanked.
+- A wrongly named event 3 in record ``C - 2``, whose sample 0 no window
+  reaches.
+- Bit 10 of the loss counter, which needs a stall of over 1,000 cycles.
+- The crossing counter of the edge finder with five or more crossings in a
+  clock at particular splits.
+- One control mutant in the preamble's low run, which was not analysed.
 
 The check of the lane draws its mutants in the lane's own modules. Three draws
 were run on the runs before and after the cases for the lane's survivors were
 added: the exact and the long preambles, the armed start over mid-level
 samples, the idle word in a preamble, the train ends at every sample, the
 crossing samples on the thresholds, the extent bounds and the alternate lines.
-Each figure below comes from ``signoff run signoff/trig_lane.toml --only
-bench,mutants`` with the draw shown, except the default draw before the
-cases, which is from run ``lane_eco``. The top's check still catches 30 of 30
-and 20 of 20 with the added cases.
+Each figure below comes from
+``signoff run signoff/trig_lane.toml --only bench,mutants`` with the draw
+shown, except the default draw before the cases, which is from run
+``lane_eco``. The top's check still catches 30 of 30 and 20 of 20 with the
+added cases.
 
 .. list-table:: Mutants caught in the lane's own modules
    :header-rows: 1
