@@ -62,3 +62,12 @@ top_closure_place_dont_touch,ephraim_trig,global_place,n/a,n/a,n/a,n/a,n/a,n/a,"
 top_closure_place_keep,ephraim_trig,detailed_place,n/a,n/a,n/a,n/a,n/a,n/a,"timing-driven resizes kept virtual; the resize step still sized fixed registers up; 167 overlaps, DPL-0033; replaced by reserving the widest cell of each family"
 top_closure_split_all,ephraim_trig,cts,n/a,n/a,n/a,n/a,n/a,n/a,"clock split of every clock net with two or more loads, from a missing check (1305 buffers); rerun"
 top_closure_split_250,ephraim_trig,cts,n/a,n/a,n/a,n/a,n/a,n/a,"clock split with a leaf spread of 250 um (99 buffers); rerun at 400 um (33 buffers)"
+top_clocks,ephraim_trig,cts,n/a,n/a,n/a,n/a,n/a,n/a,"probe of the tree stage before the clock hook (CTS_SNAPSHOTS): every gated branch within 0.18 ns of the mean of 6,095 clock pins; the hook now moves a gate only beyond 0.20 ns (1 of 27 moved)"
+top_clocks,ephraim_trig,global_route,-0.023,n/a,n/a,0,n/a,n/a,"top RTL of a67f378 on the lane of lane_budget_v2; clock hook of this run and a flow-only minimum output delay of -0.45 ns at scan_out; ORFS metrics after repair"
+top_clocks,ephraim_trig,eco,-0.440,n/a,n/a,n/a,n/a,n/a,"first ECO round on sign-off's wires, before repair (98 endpoints); second round before repair -0.130 ns"
+top_clocks,ephraim_trig,signoff,0.110,0.000,0.001,0,0,673843,"second ECO round (eco2); SIGNOFF PASS with 31 checks; clock slew 87.60 ps, port skew 0.200 ns"
+top_clocks,ephraim_trig,flat,0.037,0.000,0.001,n/a,n/a,n/a,"lane of lane_budget_v2 and top of top_clocks in sta; 13 scan_out bits over budget version 2 on the top's setup side (-0.888 ns)"
+top_scan_out,ephraim_trig,global_route,-0.008,n/a,n/a,0,n/a,n/a,"as top_clocks with a flow-only set_min_delay 0.25 ns from the lanes' scan_out pins instead of -0.45 ns; copy of the checkout with its own build folder; not landed"
+top_scan_out,ephraim_trig,signoff,n/a,n/a,-0.001,0,n/a,n/a,"whole run: slack fails on one hold endpoint by 0.6 ps (a scan input of the link); not landed"
+top_scan_out,ephraim_trig,flat,0.037,0.000,-0.001,n/a,n/a,n/a,"7 scan_out bits over budget version 2 on the top's setup side (-0.428 ns); hold side met on every bit; not landed"
+lane_enable_preview,trig_lane,global_route,-0.050,n/a,n/a,0,n/a,n/a,"candidate fix of the disabled-lane miss (descriptor intake on the free-running clock), four threads, copy of the checkout; worst path cfg_data_i to strobe_deskew; not committed"

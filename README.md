@@ -23,60 +23,62 @@ The lane's RTL is frozen at commit `fb958b7` and the top's at `a67f378`
 scan, clock trees built by the flow and the project's own hooks, and scripted
 post-route ECO rounds on sign-off's extracted wires.
 
-The lane `trig_lane` is signed off on partition budget version 2:
-`SIGNOFF PASS trig_lane` with 30 checks (run `lane_budget_v2`). The top
-`ephraim_trig` is not signed off. Its whole run on the second ECO round's
-layout (`top_closure`) passed 28 checks, among them DRC, LVS, electrical,
-power, IR drop, levels and the die area goal, and setup (+0.198 ns) and hold
-(+0.002 ns) pass. Two clock items stay open: 4 clock pins of the
-configuration parser's gated branch see 235 ps of slew at typical against
-150, and the link's 64 output registers are clocked 0.634 ns after the mean
-against a port skew limit of 0.5 ns. That run's verdict reads FAIL only
-because the pending list still held a slack row written for the first ECO
-round; slack passes alone. Flat timing of the whole chip meets every path, and
-1,525 of 1,528 lane bits are within budget version 2; three `scan_out` bits
-miss on the top's hold side by 0.056 ns (`flat_timing_second`). One bench run
-that the RTL fails is kept as a listed miss (`make bench-misses`, a lane
-disabled around a READ). Each open item is in
+Both levels are signed off. The lane `trig_lane` gives `SIGNOFF PASS
+trig_lane` with 30 checks on partition budget version 2 (run
+`lane_budget_v2`). The top `ephraim_trig` gives `SIGNOFF PASS ephraim_trig`
+with 31 checks on the second ECO round's layout (run `top_clocks`), with its
+figures recorded in [runs/signoff.csv](runs/signoff.csv). The clock hook now
+leaves clock gates on the tree builder's balanced branches, which closed the
+clock slew (87.6 ps at typical) and the port skew (0.200 ns at slow).
+
+The block is not yet closed as a whole. Flat timing of the whole chip meets
+every path (setup +0.037 ns, hold +0.001 ns), but 13 `scan_out` bits miss
+budget version 2 on the top's setup side, the worst by 0.888 ns
+(`top_clocks`). The flow's extra hold at the `scan_out` ports, meant for the
+three bits that missed on the hold side before, padded the lanes' scan wires
+too far. A second try that times the top's share from the budget's edge
+brought it to 7 bits and is not landed (`top_scan_out` in the same record).
+One bench run that the RTL fails is kept as a listed miss
+(`make bench-misses`, a lane disabled around a READ), with a second fault of
+the same cause found by reading the RTL. Each open item is in
 [signoff/pending](signoff/pending).
 
-Closed: the lane's sign-off, the top's slack, electrical, layout checks and
-die area, flat timing's paths, insertion and lane skew, scan shift, the reset
-check, the strict antenna deck, the die outline, CI at about 20 minutes.
-Open: the top's clock slew and port skew, its record row, three `scan_out`
-bits of the port report, and the disabled-lane bench miss.
+Closed: both levels' sign-off, flat timing's paths, insertion and lane skew,
+scan shift, the reset check, the strict antenna deck, the die outline, CI at
+about 20 minutes. Open: 13 `scan_out` bits of the port report, the
+disabled-lane bench miss, and release 1.0.
 
 Figures below come from the runs named beside them (records in
-[runs/](runs/)), made from commit `e97a74b` (the top of `top_closure` and
-the lane of `lane_budget_v2`).
+[runs/](runs/)). The top's come from the inputs of commit `195bb9c` (run
+`top_clocks` on the lane of `lane_budget_v2`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | top_closure |
-| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | top_closure |
-| Bench runs | all pass | 12 of 12; 1 listed miss in `make bench-misses` | top_closure |
-| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | top_closure |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | top_clocks |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | top_clocks |
+| Bench runs | all pass | 9 of 9 runs, 12 of 12 sign-off bench items; 1 listed miss in `make bench-misses` | top_clocks |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | top_clocks |
 | Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | lane_budget_v2 |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | top_closure |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | top_clocks |
 | Lane sign-off | SIGNOFF PASS | PASS, 30 checks | lane_budget_v2 |
-| Top sign-off | SIGNOFF PASS | 28 checks pass; clocks open | top_closure |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks | top_clocks |
 | Lane setup and hold slack, sign-off | not negative | +0.037 ns slow, +0.047 ns fast | lane_budget_v2 |
-| Top setup and hold slack, sign-off | not negative | +0.198 ns slow, +0.002 ns fast | top_closure |
-| Top clock slew at typical | 150 ps at most | 235.35 ps on 4 pins | top_closure |
-| Top port skew at slow | 0.5 ns at most | 0.634 ns | top_closure |
-| Flat setup and hold slack, own check | not negative | +0.037 ns slow, +0.002 ns fast | flat_timing_second |
-| Flat clock insertion, own check | 5.1 ns at most | 4.846 ns slow | flat_timing_second |
-| Clock skew within each lane instance, own check | 0.6 ns at most | 0.399 ns slow | flat_timing_second |
-| Lane ports within budget version 2, mode func | all | 1,525 of 1,528 timed bits | flat_timing_second |
-| DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_budget_v2, top_closure |
+| Top setup and hold slack, sign-off | not negative | +0.110 ns slow, +0.001 ns fast | top_clocks |
+| Top clock slew at typical | 150 ps at most | 87.60 ps | top_clocks |
+| Top port skew at slow | 0.5 ns at most | 0.200 ns | top_clocks |
+| Flat setup and hold slack, own check | not negative | +0.037 ns slow, +0.001 ns fast | top_clocks |
+| Flat clock insertion, own check | 5.1 ns at most | 4.329 ns slow | top_clocks |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.400 ns slow | top_clocks |
+| Lane ports within budget version 2, mode func | all | 1,515 of 1,528 timed bits | top_clocks |
+| DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_budget_v2, top_clocks |
 | Strict antenna deck on the chip's GDS | ratio 220 at most | 205.0, 9 nets at 200 or more | top_antenna_strict |
-| Static IR drop | 1.5% at most | lane 0.090%, top 0.384% | lane_budget_v2, top_closure |
-| Power on the workload, typical | n/a | lane 84.3 mW, top with lanes 429.9 mW | lane_budget_v2, top_closure |
-| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | lane_budget_v2, top_closure |
+| Static IR drop | 1.5% at most | lane 0.090%, top 0.357% | lane_budget_v2, top_clocks |
+| Power on the workload, typical | n/a | lane 84.3 mW, top with lanes 430.0 mW | lane_budget_v2, top_clocks |
+| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | lane_budget_v2, top_clocks |
 | Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make die-outline` |
 | Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells | top_closure |
-| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | `make check-scan CHECK_STAGE=6_final` |
-| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | `make check-reset CHECK_STAGE=6_final` |
+| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | top_clocks, `make check-scan CHECK_STAGE=6_final` |
+| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | top_clocks, `make check-reset CHECK_STAGE=6_final` |
 | CI (`make test`) | about 20 minutes | 12 minutes from a clean clone of `e97a74b` with an empty HOME | `.ci/run` |
 
 `signoff` is the project's sign-off and is needed to build and check the
@@ -135,7 +137,7 @@ sign-off run of each level in `build/signoff/trig_lane.full` and
 all of which `make signoff` makes. It fails on a missing input, on a sign-off
 run whose recorded inputs differ from the final database or the lane's views,
 and on a port report older than sign-off's netlists. It was built once from
-the databases of `top_closure` and `lane_budget_v2`, and its manifest checks.
+the databases of `top_clocks` and `lane_budget_v2`, and its manifest checks.
 Whether a clean clone rebuilds the same content has not been compared yet.
 
 | View | In `build/handoff/` | Made from |
