@@ -8,26 +8,24 @@ supplies, and every signal pin lies on its north edge, where the acquisition
 front end and the acquisition memory controller connect. This page gives what
 the chip has to provide and what it can expect from the block.
 
-The top's figures come from its first whole sign-off run (run record
-``top_signoff_first``) and from flat timing of that layout with the lane of
-``lane_eco`` (run records ``flat_timing_first`` and ``flat_timing_reference``).
-The top has since been built again on the RTL of commit ``a67f378``, which
-gives each lane its own copy of the descriptor, descriptor time, sample valid
-and sample time registers, and on the lane of run record ``lane_budget_v2``
-(run record ``top_closure``). Flat timing of that chip (run record
-``flat_timing_second``) gives a clock insertion of 4.846 ns at slow, a skew of
-0.399 ns within each lane and 0.874 ns over the top's own registers, and the
-top's static drop is 0.384%. Where a figure below comes from the first build,
-the text says so.
+The figures on this page are those of run ``top_clocks``, which built the top
+on the RTL of commit ``a67f378`` and on the lane of run ``lane_budget_v2``.
+That RTL gives each lane its own copy of the descriptor, descriptor time,
+sample valid and sample time registers. The run signed the top off on its
+final layout, timed that layout flat with the lane (``make flat-timing``) and
+ran the scan and reset checks on its final netlists. The hand-off views were
+built from the same layout. The lane's own figures are those of
+``lane_budget_v2``. Where a figure comes from another run, the text or the
+table names it.
 
 Outline
 -------
 
 The die follows from the lane's outline and the 2:1 rule, so it is fixed
 before the top is routed. The lane of ``lane_budget_v2`` keeps the outline of
-``lane_eco``, and the die does not change with the rebuild.
+``lane_eco``, so the die has not changed since the first build.
 
-.. list-table:: Outline (``make die-outline``, layout of ``top_signoff_first``)
+.. list-table:: Outline (``make die-outline``, final database of ``top_clocks``)
    :header-rows: 1
    :widths: 40 60
 
@@ -45,7 +43,7 @@ before the top is routed. The lane of ``lane_budget_v2`` keeps the outline of
    * - Strip with the top's logic and ``u_desc_ram``
      - y = 1421.28 to 1806.84 um
    * - Edge between die and core
-     - 10.08 um
+     - 10.08 um, with rows from y = 11.34 to 1806.84 um
 
 Pins
 ----
@@ -58,8 +56,9 @@ Each lane's data run stands over that lane's own data pins wherever the runs
 beside it leave room. The clock, the reset and the test controls enter at the
 middle of the edge, since they reach every register.
 
-The table is read from the routed top of ``top_signoff_first``. Neither the
-pin script nor the lane's pins have changed since that run.
+The table is read from the final database of ``top_clocks``. The pin and
+floorplan scripts are unchanged since the first build, and the runs stand
+where they stood in ``top_signoff_first``.
 
 .. list-table:: Pin runs, west to east
    :header-rows: 1
@@ -161,7 +160,7 @@ across the block, 5.0 um wide, with VDD and VSS alternating 37.8 um apart. Over
 each lane they join the lane's TopMetal1 supply pins, and in the strip they
 join the strip's TopMetal1 straps.
 
-.. list-table:: Supply pins on TopMetal2 (layout of ``top_signoff_first``)
+.. list-table:: Supply pins on TopMetal2 (final database of ``top_clocks``)
    :header-rows: 1
    :widths: 10 10 14 36 30
 
@@ -191,9 +190,11 @@ shares it as 1.5% for a lane and 1.5% for the top, because their drops add.
 Sign-off feeds each level at its own supply pins, held at the supply. The
 top's figure therefore counts from its TopMetal2 pins, and the drop of the
 chip's grid up to those pins comes on top of both levels. The top's figure is
-taken at the power of its workload run at the typical corner, 425.3 mW for the
-whole block, of which 344.5 mW is in the SRAMs (``top_signoff_first``). The
-lane's is taken at its own 84.8 mW (``lane_eco``).
+taken at the power of its workload run at the typical corner, 430.0 mW for the
+whole block (``top_clocks``). Of this the four lanes take 337.2 mW, each
+counted at the 84.3 mW of its own run (``lane_budget_v2``), the top's SRAM
+5.2 mW and the top's own cells 87.7 mW. The lane's figure is taken at its own
+84.3 mW.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -206,23 +207,22 @@ lane's is taken at its own 84.8 mW (``lane_eco``).
      - Run
    * - ``trig_lane``
      - 0.090%
-     - 0.073%
+     - 0.070%
      - 1.5%
-     - ``lane_eco``
+     - ``lane_budget_v2``
    * - ``ephraim_trig``
-     - 0.389%
+     - 0.330%
      - 0.357%
      - 1.5%
-     - ``top_signoff_first``
+     - ``top_clocks``
    * - Both levels
-     - 0.479%
-     - 0.430%
+     - 0.420%
+     - 0.427%
      - 3%
      - sum of the two runs
 
-The top's drop and power will change slightly with the rebuild. The IR drop of
-the lane of ``lane_budget_v2`` is not recorded. Its power on the workload is
-84.3 mW against 84.8 mW in ``lane_eco``.
+The top's worst drop on either rail lies in the strip, about 250 to 290 um
+from the die's west edge, with 3.96 mV on VDD and 4.28 mV on VSS.
 
 Clock
 -----
@@ -238,53 +238,58 @@ lane's own. The flat clock report measures it from the ``clk`` pin to every
 sink, with the late derate on the latest arrival and the early derate on the
 earliest.
 
-.. list-table:: Clock from the ``clk`` pin (ns)
+.. list-table:: Clock from the ``clk`` pin (ns, run ``top_clocks``)
    :header-rows: 1
    :widths: 44 14 14 28
 
    * - Figure
      - Slow
      - Fast
-     - Run
+     - Measured by
    * - Largest insertion delay, any sink (limit 5.1)
-     - 4.413
-     - 1.975
-     - ``flat_timing_first``
+     - 4.329
+     - 1.939
+     - flat timing
    * - Earliest sink
-     - 2.813
-     - 1.246
-     - ``flat_timing_first``
+     - 2.997
+     - 1.319
+     - flat timing
    * - Mean arrival at the top's registers, the reference of the port budgets
-     - 3.853
-     - 1.696
-     - ``top_signoff_first``, ``flat_timing_reference``
+     - 3.890
+     - 1.714
+     - sign-off and flat timing
    * - Skew within each lane instance (limit 0.6)
-     - 0.456 to 0.462
-     - 0.298 to 0.303
-     - ``flat_timing_first``
+     - 0.397 to 0.400
+     - 0.265
+     - flat timing
    * - Skew of the top's own registers
-     - 0.500
-     - 0.257
-     - ``flat_timing_first``
+     - 0.539
+     - 0.247
+     - flat timing
    * - Port skew of sign-off, registers on port paths against the mean
        (limit 0.5)
-     - 0.350
-     - n/a
-     - ``top_signoff_first``
+     - 0.200
+     - 0.078
+     - sign-off
 
-``flat_timing_reference`` repeated the insertion and lane skew figures exactly.
-The typical corner is not timed flat.
+The top's sign-off run and flat timing choose the same reference register and
+give the same mean, over the top's 6,090 registers. The typical corner is not
+timed flat. There the top's sign-off run gives a mean arrival of 2.477 ns and
+a port skew of 0.120 ns.
 
 The chip's tree sees ``clk`` as a single sink. Every port budget below counts
 from the clock of the top's register nearest the mean arrival over all the
 top's registers, not from the edge at the pin. A chip register that launches
 into the block or captures from it should therefore be clocked at that mean,
 so the chip balances its tree as if ``clk`` had an insertion delay of
-3.853 ns at the slow corner and 1.696 ns at the fast corner. Any difference
+3.890 ns at the slow corner and 1.714 ns at the fast corner. Any difference
 between the chip register's clock and that mean comes out of the port
-budgets. All of these figures will change with the rebuild, whose clock hook
-also splits the top's clock nets with more than 8 loads and the leaf nets
-whose loads spread over 400 um.
+budgets.
+
+Sign-off picks the reference register at each corner. The hand-off
+constraints name one register for all three corners,
+``u_combiner.lane_record[24]``, whose clock arrives within 1 ps of the mean at
+both the slow and the fast corner in flat timing.
 
 Reset
 -----
@@ -321,7 +326,7 @@ torn. The clock must therefore run while ``rst_n`` is low.
        directly, so it must stay high while the chains shift.
 
 ``make check-reset CHECK_STAGE=6_final`` ran the final netlists of
-``lane_eco`` and ``top_signoff_first`` from an unknown state with a reset of
+``lane_budget_v2`` and ``top_clocks`` from an unknown state with a reset of
 three clocks. None of the 19 control outputs of the block and its lanes was
 unknown in the 96 clocks after the release.
 
@@ -344,24 +349,22 @@ in ``func``. Shift runs at 25 MHz on ``clk``.
    * - ``4*L``, ``4*L+1``, ``4*L+2``
      - lane ``L``
      - 1,023
-     - ``lane_eco``
+     - ``lane_budget_v2``
    * - ``4*L+3``
      - lane ``L``
      - 1,020
-     - ``lane_eco``
+     - ``lane_budget_v2``
    * - 16 to 19
      - the strip, in quarters from west to east
-     - 1,486
-     - ``top_signoff_first``
+     - 1,522
+     - ``top_clocks``
 
 ``make check-scan CHECK_STAGE=6_final`` shifted a random stream through every
-chain of the final netlists of ``lane_eco`` and ``top_signoff_first``, the top
+chain of the final netlists of ``lane_budget_v2`` and ``top_clocks``, the top
 with the lane's netlist in all four lanes. Every bit arrived after its chain's
-length, in 1,535 cycles for the lane alone and 1,998 for the top (the longest
-chain plus 512). The top's chains 16 to 19 will be longer after the rebuild,
-since the RTL of ``a67f378`` adds registers to the top. The chain lengths of
-the lane of ``lane_budget_v2`` are not recorded. The two flops of the reset
-synchronizer and the SRAMs lie on no chain.
+length, in 1,535 cycles for the lane alone and 2,034 for the top (the longest
+chain plus 512). The two flops of the reset synchronizer and the SRAMs lie on
+no chain.
 
 ``scan_en`` and ``test_mode`` must not change at the functional rate. Sign-off
 holds both at 0 in mode ``func`` and at 1 in mode ``shift``, so the change of
@@ -426,18 +429,37 @@ mode ``shift``, at 40 ns.
 
 The constraints assume an ``sg13g2_buf_4`` driving every input and a load of
 10 fF on every output. Within these budgets the block's worst chip-port paths
-keep +0.544 ns of setup at the slow corner and +0.151 ns of hold at the fast
-corner in mode ``func``. Flat timing and the top's own run agree on both to
-within 0.1 ps (``flat_timing_reference``, ``top_signoff_first``). These
-margins will change with the rebuild.
+keep the margins below in mode ``func``. Flat timing and the top's own
+sign-off run give the same worst paths, and no chip-port path differs between
+the two by more than 3 ps.
 
-Nine input ports, ``fe_dig_i[1]``, ``[399]``, ``[402]``, ``[413]``,
-``[628]``, ``[634]`` and ``fe_ana_i[104]``, ``[149]``, ``[180]``, are reported
-by the kit's antenna deck at ratios of 200.5 to 204.5 (run record
-``top_antenna_strict``, against the project's limit of 220). Nothing drives
-them in the block's GDS, so the whole wire from the pin to the first gate
-counts. In the chip their ratio depends on the layer at which the chip's
-driver joins each net, which the block's checks cannot see.
+.. list-table:: Worst chip-port paths in mode ``func`` (run ``top_clocks``)
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Check
+     - Margin (ns)
+     - Path
+   * - Setup, slow
+     - +0.447
+     - ``rec_ready_i`` into ``u_link_tx.link_count[3]``
+   * - Hold, fast
+     - +0.120
+     - ``fe_dig_i[674]`` into its pin register,
+       ``u_fe_rx.digital_samples[674]``
+
+While the top's layout is built, its flow also asks 0.45 ns of hold at every
+``scan_out`` port (a minimum output delay of -0.45 ns). Sign-off and the
+hand-off constraints keep the minimum of 0.0 ns in the table above.
+
+The strict antenna deck (``make antenna-strict``) on the GDS of
+``top_clocks`` reports seven input ports at ratios of 200.2 to 205.0, against
+the project's limit of 220. They are ``fe_ana_i[158]``, ``[173]``, ``[449]``,
+``[454]``, ``[501]`` and ``fe_dig_i[464]``, ``[683]``, each into the hold delay
+cell between its pin and its pin register. Nothing drives them in the block's
+GDS, so the whole wire from the pin to the first gate counts. In the chip
+their ratio depends on the layer at which the chip's driver joins each net,
+which the block's checks cannot see.
 
 Credit link
 -----------
@@ -491,15 +513,42 @@ returns credits.
 
 The bench's ``link`` run sends one violation record a clock for about 190
 clocks to a controller of 8 slots, and every record arrives. It passed with
-the other 11 bench runs in ``top_signoff_first``.
+the other eight bench runs of the sign-off bench in ``top_clocks``, where all
+12 items of sign-off's bench check passed.
 
 Open items
 ----------
 
-The top is not signed off. Its open sign-off items lie inside the block: a
-setup miss of 0.061 ns into a clock gate of the link, a hold miss of 0.021 ns
-(0.038 ns in flat timing) from a lane output into the combiner, capacitance
-and slew on the transport nets to the far lanes, clock buffers over a fanout
-of 8, and clock slew at the typical corner (``top_signoff_first``,
-``flat_timing_first``). None of them moves a pin or a port budget. Each is
-listed in ``signoff/pending``.
+Both levels are signed off, the top with 31 checks in ``top_clocks`` and the
+lane with 30 checks in ``lane_budget_v2``. Two items stay open, both inside
+the block and both listed in ``signoff/pending``, and release 1.0 has not been
+made.
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - State
+   * - Lane ``scan_out`` budget
+     - ``make flat-timing`` fails. 13 of the 16 ``scan_out`` pins of the
+       lanes miss partition budget version 2 on the top's setup side, the
+       worst by 0.888 ns at pin ``scan_out[1]`` of ``u_lane1``. The flow's
+       0.45 ns of hold at the ``scan_out`` ports padded the scan wires from
+       the lanes to the ports beyond the top's share of the budget. Every flat
+       path meets, with setup +0.037 ns and hold +0.001 ns, and the chip-port
+       paths of ``scan_out`` meet their own budgets (``top_clocks``).
+   * - Disabled lane
+     - ``make bench-misses`` fails. A lane that is disabled before a READ and
+       enabled again 9 clocks after its command never stores that
+       descriptor, so the burst goes unchecked. With the same cause, a
+       descriptor still valid when the lane's clock stops comes back if the
+       lane is enabled 256 to 383 clocks after its command, and can check a
+       later burst against the wrong window. Only a lane that is disabled and
+       enabled again while reads are on the bus is concerned.
+
+Neither candidate fix changes a pin or a chip-port delay. The ``scan_out`` fix
+rebuilds the top's layout, and the fix of the disabled lane, which clocks the
+descriptor intake from the free-running clock, changes the hardened lane. The
+clock, IR drop and margin figures on this page would then be read again from
+the new runs.

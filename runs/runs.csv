@@ -71,3 +71,4 @@ top_scan_out,ephraim_trig,global_route,-0.008,n/a,n/a,0,n/a,n/a,"as top_clocks w
 top_scan_out,ephraim_trig,signoff,n/a,n/a,-0.001,0,n/a,n/a,"whole run: slack fails on one hold endpoint by 0.6 ps (a scan input of the link); not landed"
 top_scan_out,ephraim_trig,flat,0.037,0.000,-0.001,n/a,n/a,n/a,"7 scan_out bits over budget version 2 on the top's setup side (-0.428 ns); hold side met on every bit; not landed"
 lane_enable_preview,trig_lane,global_route,-0.050,n/a,n/a,0,n/a,n/a,"candidate fix of the disabled-lane miss (descriptor intake on the free-running clock), four threads, copy of the checkout; worst path cfg_data_i to strobe_deskew; not committed"
+top_antenna_strict,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,GDS of top_clocks (variant eco2); strict deck 7 nets at 200 or more and worst 205.0 on top input ports; none over 220; PASS

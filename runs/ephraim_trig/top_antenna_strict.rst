@@ -194,3 +194,22 @@ outside the block, so how they are protected in the chip is not known here.
    1. 205.0 Ant.b_Metal4 [m1 4, m2 13, m3 45, m4 143] ephraim_trig (459.08, 1728.26), 2 gates
       top hold16966 (sg13g2_dlygate4sd3_1) pin A, net fe_ana_i[472] spanning 111 um, driven by port:fe_ana_i[472]
    antenna: PASS
+
+Third run, on the signed-off top
+--------------------------------
+
+``make antenna-strict`` on the GDS of ``top_clocks`` (variant ``eco2``): 21
+minutes on one thread, and the target passes. Seven nets read 200.2 to 205.0,
+again only top input ports into the hold delay cells behind them, on Metal4.
+No net is over 220.
+
+.. code-block:: text
+
+   Ant.b_Metal4         14     7   205.0          0
+   1. 205.0 Ant.b_Metal4 [m1 4, m2 49, m3 4, m4 148] ephraim_trig (507.08, 1713.14), 2 gates
+      top hold18825 (sg13g2_dlygate4sd3_1) pin A, net fe_ana_i[501] spanning 106 um, driven by port:fe_ana_i[501]
+   Nets over the limits of this check: 0
+   antenna: PASS
+
+The kit's own antenna deck was not rerun on this GDS apart from sign-off's
+antenna check, which passed.

@@ -71,7 +71,7 @@ Figures below come from the runs named beside them (records in
 | Clock skew within each lane instance, own check | 0.6 ns at most | 0.400 ns slow | top_clocks |
 | Lane ports within budget version 2, mode func | all | 1,515 of 1,528 timed bits | top_clocks |
 | DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_budget_v2, top_clocks |
-| Strict antenna deck on the chip's GDS | ratio 220 at most | 205.0, 9 nets at 200 or more | top_antenna_strict |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 205.0, 7 nets at 200 or more | top_antenna_strict, on top_clocks |
 | Static IR drop | 1.5% at most | lane 0.090%, top 0.357% | lane_budget_v2, top_clocks |
 | Power on the workload, typical | n/a | lane 84.3 mW, top with lanes 430.0 mW | lane_budget_v2, top_clocks |
 | Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | lane_budget_v2, top_clocks |
@@ -79,7 +79,7 @@ Figures below come from the runs named beside them (records in
 | Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells | top_closure |
 | Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | top_clocks, `make check-scan CHECK_STAGE=6_final` |
 | No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | top_clocks, `make check-reset CHECK_STAGE=6_final` |
-| CI (`make test`) | about 20 minutes | 12 minutes from a clean clone of `e97a74b` with an empty HOME | `.ci/run` |
+| CI (`make test`) | about 20 minutes | 13 minutes from a clean clone of `d577c31` with an empty HOME | `.ci/run` |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
