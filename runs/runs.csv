@@ -72,3 +72,4 @@ top_scan_out,ephraim_trig,signoff,n/a,n/a,-0.001,0,n/a,n/a,"whole run: slack fai
 top_scan_out,ephraim_trig,flat,0.037,0.000,-0.001,n/a,n/a,n/a,"7 scan_out bits over budget version 2 on the top's setup side (-0.428 ns); hold side met on every bit; not landed"
 lane_enable_preview,trig_lane,global_route,-0.050,n/a,n/a,0,n/a,n/a,"candidate fix of the disabled-lane miss (descriptor intake on the free-running clock), four threads, copy of the checkout; worst path cfg_data_i to strobe_deskew; not committed"
 top_antenna_strict,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,GDS of top_clocks (variant eco2); strict deck 7 nets at 200 or more and worst 205.0 on top input ports; none over 220; PASS
+top_scan_out_max,ephraim_trig,global_route,0.013,n/a,n/a,0,n/a,n/a,"as top_scan_out with a flow-only set_max_delay 4.9 ns beside the minimum; every scan_out wire within the maximum but 0.02 to 0.15 ns short of the minimum; stopped at global route; not landed"

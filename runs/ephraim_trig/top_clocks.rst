@@ -157,6 +157,14 @@ same pins, derived from the budget, beside the minimum. The one hold miss of
 0.6 ps is on a scan path inside the link, which the second ECO round left at
 +0.05 ns on its own wires.
 
+A third try at global route added a flow-only ``set_max_delay 4.9`` from the
+same pins, which leaves 1.08 ns for the wire after the port's 3.6 ns and the
+0.22 ns of uncertainty, against about 1.2 ns in budget version 2. Every
+``scan_out`` wire then met the maximum, with 0.26 to 0.63 ns to spare, but
+hold repair no longer padded them: the minimum delays read 0.15 to 0.28 ns
+against 0.30 ns. Why repair skips these endpoints once both bounds are set
+was not found. The try stopped at global route.
+
 What failed or went unchecked
 -----------------------------
 
