@@ -68,7 +68,7 @@ top_clocks,ephraim_trig,eco,-0.440,n/a,n/a,n/a,n/a,n/a,"first ECO round on sign-
 top_clocks,ephraim_trig,signoff,0.110,0.000,0.001,0,0,673843,"second ECO round (eco2); SIGNOFF PASS with 31 checks; clock slew 87.60 ps, port skew 0.200 ns"
 top_clocks,ephraim_trig,flat,0.037,0.000,0.001,n/a,n/a,n/a,"lane of lane_budget_v2 and top of top_clocks in sta; 13 scan_out bits over budget version 2 on the top's setup side (-0.888 ns)"
 top_scan_out,ephraim_trig,global_route,-0.008,n/a,n/a,0,n/a,n/a,"as top_clocks with a flow-only set_min_delay 0.25 ns from the lanes' scan_out pins instead of -0.45 ns; copy of the checkout with its own build folder; not landed"
-top_scan_out,ephraim_trig,signoff,n/a,n/a,-0.001,0,n/a,n/a,"whole run: slack fails on one hold endpoint by 0.6 ps (a scan input of the link); not landed"
+top_scan_out,ephraim_trig,signoff,0.084,0.000,-0.001,0,0,677200,"SIGNOFF FAIL, 29 passed: slack fails on one hold endpoint by 0.6 ps (a scan input of the link), faults fail since check-top finds the scan_out ports unconstrained in the flow; not landed"
 top_scan_out,ephraim_trig,flat,0.037,0.000,-0.001,n/a,n/a,n/a,"7 scan_out bits over budget version 2 on the top's setup side (-0.428 ns); hold side met on every bit; not landed"
 lane_enable_preview,trig_lane,global_route,-0.050,n/a,n/a,0,n/a,n/a,"candidate fix of the disabled-lane miss (descriptor intake on the free-running clock), four threads, copy of the checkout; worst path cfg_data_i to strobe_deskew; not committed"
 top_antenna_strict,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,GDS of top_clocks (variant eco2); strict deck 7 nets at 200 or more and worst 205.0 on top input ports; none over 220; PASS

@@ -139,12 +139,26 @@ synthesis, with the same sign-off run and flat timing.
    * - Worst top hold margin on ``scan_out``
      - +0.297 ns
      - +0.231 ns
+   * - Verdict of the whole run
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF FAIL, 29 passed, slack and faults failed
 
 .. code-block:: text
 
    FAIL  slack        37 of 39 items passed, 90 s
          fail hold/func/fast_1p32V_m40C: -0.000572 ns (at least 0), u_cfg_parser.read_delay[6]$_DFF_PN0_/Q to u_link_tx.g_lane[1].g_slot[1].slot_record[34]$_DFF_PN0_/SCD; 1 of 13641 endpoints miss
    flat_timing: FAIL, hold func fast_1p32V_m40C WNS -0.001 ns; ... 7 lane pins over budget version 2 in mode func
+
+The faults check failed because ``make check-top`` fails on the clean copy
+already: its ``check_setup`` finds the 16 ``scan_out`` ports unconstrained in
+the flow's constraints. This is the same effect as below, seen by the project's
+own placement check.
+
+.. code-block:: text
+
+   error top_die_one_site_wider: the command fails without the fault: make: *** [flow/ephraim_trig/flow.mk:116: check-top] Error 1
+   FAIL: check_setup finds unconstrained endpoints, unclocked registers or ports without delays
+   SIGNOFF FAIL ephraim_trig (not signed off): 29 passed; failed: slack, faults; not applicable: frozen, rebuilt, record
 
 The hold side of every ``scan_out`` bit now meets, and the three bits of the
 near lane keep +0.37 to +0.48 ns on the setup side. The seven bits still over

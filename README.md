@@ -41,7 +41,7 @@ brought it to 7 bits and is not landed (`top_scan_out` in the same record).
 One bench run that the RTL fails is kept as a listed miss
 (`make bench-misses`, a lane disabled around a READ), with a second fault of
 the same cause found by reading the RTL. Each open item is in
-[signoff/pending](signoff/pending).
+[signoff/pending](signoff/pending), and the bench miss in [tb/pending](tb/pending).
 
 Closed: both levels' sign-off, flat timing's paths, insertion and lane skew,
 scan shift, the reset check, the strict antenna deck, the die outline, CI at
@@ -49,37 +49,38 @@ about 20 minutes. Open: 13 `scan_out` bits of the port report, the
 disabled-lane bench miss, and release 1.0.
 
 Figures below come from the runs named beside them (records in
-[runs/](runs/)). The top's come from the inputs of commit `195bb9c` (run
-`top_clocks` on the lane of `lane_budget_v2`).
+[runs/](runs/)) and the commits whose inputs made them. The top's come from
+commit `195bb9c` (run `top_clocks`), built on the lane of `lane_budget_v2`,
+whose inputs are those of commit `d20b9f3` (lane RTL of `fb958b7`).
 
-| Target | Limit | Measured | Run |
-| --- | --- | --- | --- |
-| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | top_clocks |
-| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | top_clocks |
-| Bench runs | all pass | 9 of 9 runs, 12 of 12 sign-off bench items; 1 listed miss in `make bench-misses` | top_clocks |
-| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | top_clocks |
-| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | lane_budget_v2 |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | top_clocks |
-| Lane sign-off | SIGNOFF PASS | PASS, 30 checks | lane_budget_v2 |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks | top_clocks |
-| Lane setup and hold slack, sign-off | not negative | +0.037 ns slow, +0.047 ns fast | lane_budget_v2 |
-| Top setup and hold slack, sign-off | not negative | +0.110 ns slow, +0.001 ns fast | top_clocks |
-| Top clock slew at typical | 150 ps at most | 87.60 ps | top_clocks |
-| Top port skew at slow | 0.5 ns at most | 0.200 ns | top_clocks |
-| Flat setup and hold slack, own check | not negative | +0.037 ns slow, +0.001 ns fast | top_clocks |
-| Flat clock insertion, own check | 5.1 ns at most | 4.329 ns slow | top_clocks |
-| Clock skew within each lane instance, own check | 0.6 ns at most | 0.400 ns slow | top_clocks |
-| Lane ports within budget version 2, mode func | all | 1,515 of 1,528 timed bits | top_clocks |
-| DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_budget_v2, top_clocks |
-| Strict antenna deck on the chip's GDS | ratio 220 at most | 205.0, 7 nets at 200 or more | top_antenna_strict, on top_clocks |
-| Static IR drop | 1.5% at most | lane 0.090%, top 0.357% | lane_budget_v2, top_clocks |
-| Power on the workload, typical | n/a | lane 84.3 mW, top with lanes 430.0 mW | lane_budget_v2, top_clocks |
-| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | lane_budget_v2, top_clocks |
-| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make die-outline` |
-| Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells | top_closure |
-| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | top_clocks, `make check-scan CHECK_STAGE=6_final` |
-| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | top_clocks, `make check-reset CHECK_STAGE=6_final` |
-| CI (`make test`) | about 20 minutes | 13 minutes from a clean clone of `d577c31` with an empty HOME | `.ci/run` |
+| Target | Limit | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | top_clocks | `195bb9c` |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | top_clocks | `195bb9c` |
+| Bench runs | all pass | 9 of 9 runs, 12 of 12 sign-off bench items; 1 listed miss in `make bench-misses` | top_clocks | `195bb9c` |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | top_clocks | `195bb9c` |
+| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | lane_budget_v2 | `d20b9f3` |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | top_clocks | `195bb9c` |
+| Lane sign-off | SIGNOFF PASS | PASS, 30 checks | lane_budget_v2 | `d20b9f3` |
+| Top sign-off | SIGNOFF PASS | PASS, 31 checks | top_clocks | `195bb9c` |
+| Lane setup and hold slack, sign-off | not negative | +0.037 ns slow, +0.047 ns fast | lane_budget_v2 | `d20b9f3` |
+| Top setup and hold slack, sign-off | not negative | +0.110 ns slow, +0.001 ns fast | top_clocks | `195bb9c` |
+| Top clock slew at typical | 150 ps at most | 87.60 ps | top_clocks | `195bb9c` |
+| Top port skew at slow | 0.5 ns at most | 0.200 ns | top_clocks | `195bb9c` |
+| Flat setup and hold slack, own check | not negative | +0.037 ns slow, +0.001 ns fast | top_clocks | `195bb9c` |
+| Flat clock insertion, own check | 5.1 ns at most | 4.329 ns slow | top_clocks | `195bb9c` |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.400 ns slow | top_clocks | `195bb9c` |
+| Lane ports within budget version 2, mode func | all | 1,515 of 1,528 timed bits | top_clocks | `195bb9c` |
+| DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_budget_v2, top_clocks | `d20b9f3`, `195bb9c` |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 205.0, 7 nets at 200 or more | top_antenna_strict, on top_clocks | `195bb9c` |
+| Static IR drop | 1.5% at most | lane 0.090%, top 0.357% | lane_budget_v2, top_clocks | `d20b9f3`, `195bb9c` |
+| Power on the workload, typical | n/a | lane 84.3 mW, top with lanes 430.0 mW | lane_budget_v2, top_clocks | `d20b9f3`, `195bb9c` |
+| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | lane_budget_v2, top_clocks | `d20b9f3`, `195bb9c` |
+| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make die-outline` on top_clocks | `195bb9c` |
+| Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells | top_closure | `e97a74b` |
+| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | top_clocks, `make check-scan CHECK_STAGE=6_final` | `195bb9c` |
+| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | top_clocks, `make check-reset CHECK_STAGE=6_final` | `195bb9c` |
+| CI (`make test`) | about 20 minutes | 13 minutes from a clean clone with an empty HOME | `.ci/run` | `ce998c4` |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
@@ -118,7 +119,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | The top's clock tree, global route with diodes at the lanes' pins, detailed route, final database and GDS |
 | `make check-scan`, `check-reset` | Own checks: a shift through every scan chain of both levels, and a four-state simulation in which no control output is unknown after a reset of minimum length; `CHECK_STAGE=6_final` takes the final netlists |
 | `make flat-timing` | Own check: flat timing of the whole chip in `sta` with both levels' final netlists and parasitics, and the partition budget against the flat arrival at every lane port |
-| `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in the pending list; fails while a miss remains |
+| `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in `tb/pending`; fails while a miss remains |
 | `make antenna-strict` | The kit's antenna deck made stricter at run time, on the top's final GDS; fails above a ratio of 220 |
 | `make handoff` | The hand-off views of both levels, from the final databases and sign-off runs (see below) |
 | `make die-outline` | The die outline that the lane, the channels and the 2:1 rule give, compared with the top's floorplan |
