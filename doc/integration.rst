@@ -521,8 +521,8 @@ Open items
 
 Both levels are signed off, the top with 31 checks in ``top_clocks`` and the
 lane with 30 checks in ``lane_budget_v2``. Two items stay open, both inside
-the block and listed in ``signoff/pending`` and ``tb/pending``, and release
-1.0 has not been made.
+the block and listed in ``signoff/pending``, and release 1.0 has not been
+made.
 
 .. list-table:: Open items
    :header-rows: 1

@@ -12,7 +12,7 @@ Cause and fix
 The matcher takes descriptors in on the gated lane clock. A descriptor that
 reaches a disabled lane is never stored, so the burst of a READ issued just
 before the lane is enabled again goes unchecked (``misses/lane_enable`` in
-``tb/pending``). Entries already in the list freeze with the clock, and one
+``signoff/pending``). Entries already in the list freeze with the clock, and one
 that is still valid comes back valid when the lane is enabled 256 to 383
 clocks after its command. The fix clocks the matcher's two-stage descriptor
 delay, its eight-entry descriptor list and ``presented_time`` from the

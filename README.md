@@ -41,7 +41,7 @@ brought it to 7 bits and is not landed (`top_scan_out` in the same record).
 One bench run that the RTL fails is kept as a listed miss
 (`make bench-misses`, a lane disabled around a READ), with a second fault of
 the same cause found by reading the RTL. Each open item is in
-[signoff/pending](signoff/pending), and the bench miss in [tb/pending](tb/pending).
+[signoff/pending](signoff/pending).
 
 Closed: both levels' sign-off, flat timing's paths, insertion and lane skew,
 scan shift, the reset check, the strict antenna deck, the die outline, CI at
@@ -119,7 +119,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | The top's clock tree, global route with diodes at the lanes' pins, detailed route, final database and GDS |
 | `make check-scan`, `check-reset` | Own checks: a shift through every scan chain of both levels, and a four-state simulation in which no control output is unknown after a reset of minimum length; `CHECK_STAGE=6_final` takes the final netlists |
 | `make flat-timing` | Own check: flat timing of the whole chip in `sta` with both levels' final netlists and parasitics, and the partition budget against the flat arrival at every lane port |
-| `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in `tb/pending`; fails while a miss remains |
+| `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in `signoff/pending`; fails while a miss remains |
 | `make antenna-strict` | The kit's antenna deck made stricter at run time, on the top's final GDS; fails above a ratio of 220 |
 | `make handoff` | The hand-off views of both levels, from the final databases and sign-off runs (see below) |
 | `make die-outline` | The die outline that the lane, the channels and the 2:1 rule give, compared with the top's floorplan |
