@@ -80,7 +80,7 @@ whose inputs are those of commit `d20b9f3` (lane RTL of `fb958b7`).
 | Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells | top_closure | `e97a74b` |
 | Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | top_clocks, `make check-scan CHECK_STAGE=6_final` | `195bb9c` |
 | No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | top_clocks, `make check-reset CHECK_STAGE=6_final` | `195bb9c` |
-| CI (`make test`) | about 20 minutes | 13 minutes from a clean clone with an empty HOME | `.ci/run` | `ce998c4` |
+| CI (`make test`) | about 20 minutes | 13 minutes from a clean clone with an empty HOME | `.ci/run` | `8e5dbb9` |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
