@@ -591,7 +591,9 @@ line for line, with the same three bits over budget. The change to
 ``budget.tsv`` fails the comparison of the lane's SDC with version 2. The
 change to one arrival adds a fourth bit over budget.
 
-``die_outline.py`` compares the outline with the floorplan only when it is
-given a die, and the recipe passes on whatever ``die_area.tcl`` printed. A log
-without a ``DIE`` line would therefore pass without a comparison. A missing
-database stops ``die_area.tcl`` itself.
+``die_outline.py`` needs the die of the top's floorplan and fails when the
+recipe hands it anything but four corners, as it would for a ``die_area.tcl``
+log without a ``DIE`` line. Run by hand on the inputs of ``top_clocks`` with
+an empty die, it stopped with ``die_outline: no die of the top's floorplan to
+compare, given ''`` and exit status 1. A missing database stops
+``die_area.tcl`` itself.

@@ -35,7 +35,7 @@ def main():
     parser.add_argument("--lef", required=True, help="the lane's abstract")
     parser.add_argument("--lane-log", required=True, help="the lane's floorplan log")
     parser.add_argument("--top-config", required=True, help="the top's ORFS configuration")
-    parser.add_argument("--die", help="DIE_AREA of the top's floorplan, x0 y0 x1 y1, to compare")
+    parser.add_argument("--die", required=True, help="DIE_AREA of the top's floorplan, x0 y0 x1 y1")
     args = parser.parse_args()
 
     width, height = lane_size(args.lef)
@@ -58,12 +58,14 @@ def main():
     print(f"die area        {area:.0f} um2 ({area / 1e6:.3f} mm2)")
     print(f"above the lanes {die_height - height - 2 * edge:.2f} um inside the edges")
 
-    if args.die:
-        x0, y0, x1, y1 = (float(value) for value in args.die.split())
-        if abs((x1 - x0) - die_width) > 0.005 or abs((y1 - y0) - die_height) > 0.005:
-            sys.exit(f"die_outline: the top's floorplan is {x1 - x0:.2f} x {y1 - y0:.2f} um, "
-                     f"not {die_width:.2f} x {die_height:.2f} um")
-        print("top floorplan   matches")
+    corners = args.die.split()
+    if len(corners) != 4:
+        sys.exit(f"die_outline: no die of the top's floorplan to compare, given '{args.die}'")
+    x0, y0, x1, y1 = (float(value) for value in corners)
+    if abs((x1 - x0) - die_width) > 0.005 or abs((y1 - y0) - die_height) > 0.005:
+        sys.exit(f"die_outline: the top's floorplan is {x1 - x0:.2f} x {y1 - y0:.2f} um, "
+                 f"not {die_width:.2f} x {die_height:.2f} um")
+    print("top floorplan   matches")
 
 
 if __name__ == "__main__":
