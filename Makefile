@@ -25,7 +25,7 @@ endef
 FORCE:
 
 help:
-	@echo "targets: test lint check-cases top-synth-early lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset flat-timing antenna-strict bench-misses handoff signoff views"
+	@echo "targets: test lint check-cases top-synth-early lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset flat-timing antenna-strict bench-misses handoff chip-picture signoff views"
 
 # Port-only stand-ins for the two kit cells keep the kit's models out of lint
 lint: $(BUILD)/lint/kit_stubs.sv

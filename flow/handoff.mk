@@ -187,3 +187,12 @@ $(HANDOFF)/MANIFEST.sha256: $(HANDOFF_MADE) FORCE | handoff-inputs
 	  --lane-views $(LANE_VIEWS) --top-sdc constraints/ephraim_trig.sdc --lane-sdc $(LANE_SDC) \
 	  --budget $(HANDOFF_BUDGET) --flat $(HANDOFF_FLAT) --gds-check $(HANDOFF_LOGS)/gds_check.txt \
 	  --link-log $(HANDOFF_LOGS)/link_netlist.log
+
+# Picture of the assembled chip, from the hand-off GDS with every level drawn
+.PHONY: chip-picture
+chip-picture:
+	@test -s $(HANDOFF)/gds/ephraim_trig.gds || { echo "chip-picture: FAIL, no $(HANDOFF)/gds/ephraim_trig.gds, from make handoff"; exit 1; }
+	@mkdir -p $(HANDOFF)/picture
+	$(PYTHON_EXE) scripts/handoff/chip_picture.py --gds $(HANDOFF)/gds/ephraim_trig.gds \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	  --out $(HANDOFF)/picture/ephraim_trig.png

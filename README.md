@@ -122,6 +122,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in `signoff/pending`; fails while a miss remains |
 | `make antenna-strict` | The kit's antenna deck made stricter at run time, on the top's final GDS; fails above a ratio of 220 |
 | `make handoff` | The hand-off views of both levels, from the final databases and sign-off runs (see below) |
+| `make chip-picture` | A picture of the assembled chip from the hand-off GDS, every cell level drawn, into `build/handoff/picture/` |
 | `make die-outline` | The die outline that the lane, the channels and the 2:1 rule give, compared with the top's floorplan |
 | `make signoff` | Every result from committed files: both levels to GDS, the own checks on the final netlists, `signoff run` in full on each level, flat timing |
 
