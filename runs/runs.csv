@@ -73,3 +73,6 @@ top_scan_out,ephraim_trig,flat,0.037,0.000,-0.001,n/a,n/a,n/a,"7 scan_out bits o
 lane_enable_preview,trig_lane,global_route,-0.050,n/a,n/a,0,n/a,n/a,"candidate fix of the disabled-lane miss (descriptor intake on the free-running clock), four threads, copy of the checkout; worst path cfg_data_i to strobe_deskew; not committed"
 top_antenna_strict,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,GDS of top_clocks (variant eco2); strict deck 7 nets at 200 or more and worst 205.0 on top input ports; none over 220; PASS
 top_scan_out_max,ephraim_trig,global_route,0.013,n/a,n/a,0,n/a,n/a,"as top_scan_out with a flow-only set_max_delay 4.9 ns beside the minimum; every scan_out wire within the maximum but 0.02 to 0.15 ns short of the minimum; stopped at global route; not landed"
+top_scan_out_pad,ephraim_trig,global_route,0.03,0.000,n/a,0,n/a,n/a,"placed top of top_clocks; no flow-only hold at scan_out, the clock tree hook pads the 16 lane scan_out wires to 0.20 ns at fast with dlygate4sd1_1 (8 cells); 6 threads; copy of the checkout; not landed"
+top_scan_out_pad,ephraim_trig,signoff,0.033,n/a,0.001,n/a,n/a,n/a,"--only slack on the second ECO round's layout (route and ECO on 4 threads); the other checks not run; not landed"
+top_scan_out_pad,ephraim_trig,flat,0.033,0.000,0.001,n/a,n/a,n/a,"make flat-timing PASS: 0 of 1,528 lane bits over budget version 2, scan_out top setup +0.348 ns and top hold +0.100 ns at worst; lane of lane_budget_v2; not landed"
