@@ -7,9 +7,10 @@ comes from a register of the top that sits in the strip directly above the
 lane, and each lane output goes to such a register. A path across the
 boundary therefore has one clock-to-output delay, one stretch of top wiring and
 one stretch of lane wiring. The budget below says how much of the cycle each
-side may use. Version 1 was written before the first lane run. Version 2
-follows from flat timing with extracted parasitics across both levels, and the
-lane is built to it.
+side may use. Version 1 was written before the first lane run, and the input
+and output tables below give its shares. Version 2 follows from flat timing
+with extracted parasitics across both levels. It changes some of the shares,
+and the lane of run ``lane_budget_v2`` is built to it.
 
 All delays count from the mean clock arrival at the lane's registers
 (``at_mean_arrival`` in the constraints), so the top's clock skew against the
@@ -22,7 +23,7 @@ Inputs
 An input delay is the time that the top may take from its clock edge to the
 lane pin. The lane keeps the rest of the cycle less the uncertainty.
 
-.. list-table::
+.. list-table:: Inputs, version 1
    :header-rows: 1
    :widths: 24 10 10 12 12 32
 
@@ -86,9 +87,10 @@ with repeaters on Metal5. That leaves the top more than 1.5 ns for its clock
 skew against the lane. Inside the lane the sample and configuration inputs go
 straight into a register, so 3.05 ns covers the port buffer, up to about 1,000
 um of wire to the band that holds the register, and the setup time. In the
-placed lane the configuration inputs keep 0.32 ns of it. ``dsc_blank_i`` is the
-exception. It passes about seven gates of the matcher before its register, and
-the first placed lane met that path only after setup repair.
+placed lane of run ``lane_flat_data_ram0`` the configuration inputs kept 0.32
+ns of it. ``dsc_blank_i`` is the exception. It passes about seven gates of the
+matcher before its register, and the first placed lane met that path only after
+setup repair.
 
 The reset is asserted and released by the top's synchronizer on a clock edge,
 so ``rst_n`` is timed like data (recovery and removal). The top spreads it to
@@ -107,7 +109,7 @@ Outputs
 An output delay is the time that the top needs from the lane pin to its own
 register, setup included. The lane keeps the rest.
 
-.. list-table::
+.. list-table:: Outputs, version 1
    :header-rows: 1
    :widths: 24 10 10 12 12 32
 
@@ -131,11 +133,11 @@ register, setup included. The lane keeps the rest.
      - the top's scan output path
 
 Every ``vio_`` output comes from a register of the matcher in the data band or
-the north band. Its path runs north through open rows to the pins, and in the
-placed lane it arrives 1.85 ns after the clock at the latest, well inside 3.55
-ns. The top gets 3.50 ns for up to 1 mm of wire and the setup time of its
-register. The load of 20 fF stands for about 100 um of top wiring and one
-buffer input.
+the north band. Its path runs north through open rows to the pins. In the
+placed lane of run ``lane_flat_data_ram0`` it arrived 1.85 ns after the clock
+at the latest, well inside 3.55 ns. The top gets 3.50 ns for up to 1 mm of wire
+and the setup time of its register. The load of 20 fF stands for about 100 um
+of top wiring and one buffer input.
 
 Hold
 ----
@@ -302,11 +304,30 @@ minimum output delay.
 
 The scan ports are timed in mode ``func`` only because the flow leaves
 ``scan_en`` free, and their budget follows the top's long routes to the scan
-pins. The first draft of version 2 gave ``scan_in`` 5.10 / 0.05 ns. With the
-flat reference fixed (run record ``flat_timing_reference``), the top's side of
-``scan_in`` read 0.434 ns longer. The lane's hold side had no room for a lower
-minimum, so version 2 gives it 5.60 / 0.15 ns.
+pins. The first draft of version 2 gave ``scan_in`` 5.10 / 0.05 ns, and the
+lane built on it (run ``lane_budget_v2_first``) was stopped in its ECO. With
+the flat reference fixed (run record ``flat_timing_reference``), the top's
+side of ``scan_in`` read 0.434 ns longer. The lane's hold side had no room for
+a lower minimum, so version 2 gives it 5.60 / 0.15 ns.
 
 Version 2 is in the lane's constraints and in the port entries of its
-sign-off configuration. The top's constraints are not changed by it, since
-the top's side of each lane port is judged only in flat timing.
+sign-off configuration. The top's constraints, as sign-off reads them, are
+not changed by it, since the top's side of each lane port is judged only in
+flat timing.
+
+Version 2 in flat timing
+------------------------
+
+In flat timing of the built chip (run ``top_clocks``, with the lane of
+``lane_budget_v2``), every timed lane pin meets version 2 except 13
+``scan_out`` bits, which miss on the top's setup side by up to 0.888 ns. The
+top's flow, but not its sign-off, asks 0.45 ns of hold at its ``scan_out``
+ports, and hold repair padded the wires from the lanes' ``scan_out`` pins
+beyond the top's share. In the earlier run ``flat_timing_second`` three
+``scan_out`` bits missed on the top's hold side instead, by up to 0.056 ns.
+
+Run ``top_scan_out_pad`` drops the flow's extra hold and pads the 16 wires in
+the clock tree hook to the window that version 2 leaves. In a copy of the
+checkout it passed ``make flat-timing`` with 0 of 1,528 lane bits over
+version 2. It is not landed, since no whole run from synthesis has signed it
+off.

@@ -5,7 +5,9 @@ The plan was reviewed twice by readers who had only the requirements and the
 plan, and who worked concrete cases through it. This table keeps each fault
 they could show, the fix that the specification now carries, and the bench run
 or flow run that covers it. Bench runs are named by their ``+test`` argument,
-and all of them pass on the current RTL.
+and all of them pass on the current RTL. The one bench case that fails today,
+a lane enabled again shortly after a READ (``misses/lane_enable``), is not a
+review finding and is listed in ``signoff/pending``.
 
 First review
 ------------
@@ -65,15 +67,17 @@ First review
      - serious
      - Reset is asserted and released through the synchronizer.
      - ``reset``: reset at several phases of a record transfer. Four-state
-       reset simulation on the final netlists (``make check-reset``)
+       reset simulation on the final netlists (``make check-reset
+       CHECK_STAGE=6_final``)
    * - R7
      - No partition signal can cross an SRAM vertically.
      - serious
-     - Each macro faces one logic band, and nets between bands use side
-       channels sized from the crossing count.
+     - Each macro faces one logic band. The plan's side channels gave way to
+       one SRAM lying flat along the south edge and three standing upright on
+       it, so that no net has to cross a macro.
      - Lane placement and global route: no overflow and no route over a macro
        (run ``lane_flat_data_ram0``), after full-width macro rows had
-       overflowed by 3,556
+       overflowed by 3,556 (run ``lane_setup_repair``)
    * - R8
      - Seamless bursts have no preamble between them.
      - minor
@@ -120,7 +124,7 @@ Second review
      - serious
      - ``ENGINES`` is 3 in the shipped block. The cell figure is reported, not
        reached by changing the engine count.
-     - synthesis cell counts in ``runs/``
+     - the run record Cell counts at synthesis
    * - S5
      - The credit link had no round trip, minimum buffer or maximum credit
        count.

@@ -1,6 +1,10 @@
 ephraim-trig floorplan
 ======================
 
+This is the floorplan of the lane as built in run ``lane_budget_v2`` and of
+the top as built in run ``top_clocks``. Run ``release_1_0`` rebuilt these
+databases unchanged.
+
 Partition
 ---------
 
@@ -112,38 +116,44 @@ because it is straight.
 
 .. list-table:: Arrangements after placement, global route with no capacity over macros
    :header-rows: 1
-   :widths: 40 20 14 14 12
+   :widths: 30 20 12 12 12 14
 
    * - Arrangement
      - Nets with pins on both sides of a macro
      - Overflow
      - Over macros
      - Setup WNS (ns)
+     - Run
    * - Three rows, ``u_data_ram0`` facing north
      - 383 and 182
      - 8,060
      - n/a
      - -0.921
+     - ``lane_ram0_north``
    * - Three rows, ``u_strobe_ram`` facing north
      - 296 and 154
      - 3,556
      - 3,273
      - +0.015
+     - ``lane_setup_repair``
    * - Four columns, pair in the middle
      - 235 and 131
      - 704
      - 587
      - +0.015
+     - ``lane_upright_columns``
    * - Four columns, pair next to a port band
      - 177 and 151
      - 150
      - 150
      - 0.000
+     - ``lane_port_band``
    * - One flat macro, three columns
      - 0 across, 140 and 120 round the column ends
      - 0
      - 0
      - +0.025
+     - ``lane_flat_data_ram0``
 
 Keep-outs
 ~~~~~~~~~
@@ -159,7 +169,7 @@ round every keep-out, so that no cell, rail or rail via lands in one.
 Outline
 ~~~~~~~
 
-The width of 889.92 um stays as the top's floorplan has it, a multiple of
+The width of 889.92 um is set by the top's floorplan and is a multiple of
 0.96 um. The height follows from a starting utilization of 52% (cells after
 scan replacement without the ABC buffers, and macros, over the core). The core
 stands one row and one site inside the die, so that no rail reaches the lane's
@@ -169,12 +179,15 @@ edge. With 446,221 um2 of cells and 201,957 um2 of macros the lane is
 Pins
 ~~~~
 
-All 401 signal pins lie on the north edge, west to east in data-flow order:
-``smp_strobe_i``, ``smp_data_i``, ``smp_valid_i`` and ``smp_time_i`` above the
-edge finder and encoder, then ``dsc_``, ``cfg_``, ``vio_``, ``scan_en``,
-``test_mode``, ``scan_in``, ``scan_out``, ``clk`` and ``rst_n`` at the east end.
-Bits follow in ascending order. Pins stand 1.92 um apart and alternate between
-Metal4 and Metal2, with 9.6 um between groups, from 19.2 um to 835.2 um.
+All 401 signal pins lie on the north edge, west to east in data-flow order.
+The sample inputs ``smp_strobe_i``, ``smp_data_i``, ``smp_valid_i`` and
+``smp_time_i`` come first, above the edge finder and encoder. The ``dsc_``,
+``cfg_`` and ``vio_`` groups follow, then ``scan_en``, the ``scan_in`` and
+``scan_out`` pins and ``test_mode``, and ``clk`` and ``rst_n`` at the east
+end. Where a group holds several buses, their bits are interleaved, so bit 0
+of every bus comes first, then bit 1, and so on. Pins stand 1.92 um apart and
+alternate between Metal4 and Metal2, with 9.6 um between groups, from 19.2 um
+to 835.2 um.
 
 Every pin lies on a multiple of 0.96 um from the lane's west edge, and the
 width is a multiple of 0.96 um too. A copy flipped about the vertical axis at a
@@ -199,7 +212,7 @@ cross it. On an upright macro they run east to west under the TopMetal1 straps,
 which reach them through stacked vias. The straps stand at half the pitch of
 the first lanes so that a VDD strap crosses each part of every column. The
 macro step places each column where that holds, which widened the strobe band
-from 90 um to 118.8 um, and the check of the placed lane confirms a via on every
+from 90 um to 118.8 um. The check of the placed lane confirms a via on every
 supply pin of every macro. Outside the flat macro, Metal5 carries only
 signals.
 
@@ -217,11 +230,11 @@ Global placement of upright macros
 
 The global placer turns a macro's pin offsets about the centre of the unturned
 master and adds them to the corner of the turned outline. For an SRAM in R90 or
-R270 it therefore sees every pin 360 um east and 360 um south of its place,
-and the first column lane had its tie cells and port registers there. While
-global placement runs, each signal pin of an upright macro hands its net to a
-fixed inverter on the pin, and the macro takes the net back afterwards. The
-stand-ins never reach the database of a later step.
+R270 it therefore sees every pin 360 um east and 360 um south of its place, and
+the first lane with upright macros had its tie cells and port registers there.
+While global placement runs, each signal pin of an upright macro hands its net
+to a fixed inverter on the pin, and the macro takes the net back afterwards.
+The stand-ins never reach the database of a later step.
 
 Top
 ---
@@ -290,24 +303,27 @@ pins.
 Strip
 ~~~~~
 
-The strip above the lanes holds all of the top's logic. The cells fill 40% of
-the strip's rows, since the height of the strip follows from the lanes and the
-2:1 outline rather than from the top's own area.
+The strip above the lanes holds all of the top's logic. After placement in
+run ``top_place`` the cells filled 40% of the strip's rows, since the height
+of the strip follows from the lanes and the 2:1 outline rather than from the
+top's own area.
 
 A script places every pin register, the register on each front-end input and
 on each output, in the top rows of the strip under its pin, and fixes it
 there. A register takes the nearest free place, where one row lower counts
-like one micrometre to the side. The pin registers of a channel lie a median
-of 8 to 25 um to the side of their pins and 32 to 47 um below the edge.
+like one micrometre to the side. In run ``top_pin_registers`` the pin
+registers of a channel lay a median of 8 to 25 um to the side of their pins
+and 32 to 47 um below the edge.
 
-A second script fixes every scan register whose output reaches the pins of one
-lane and nothing else in the strip's bottom rows over that lane's pin. These
-registers are the last transport register of each sample bit and each lane's
-copies of the descriptor and descriptor time registers. ``make check-top``
-fails one that stands elsewhere. Registers that feed all four lanes, such as
-the configuration address and data, the blanking strobe and the reset, are left
-to the placer. Both scripts reserve for each register the width of the widest
-cell of its family, since repair may size it up in place.
+A second script takes every scan register whose output reaches the pins of one
+lane and nothing else. It fixes each one in the strip's bottom rows, over the
+lane pin that it drives. These registers are the last transport register of
+each sample bit and each lane's copies of the descriptor and descriptor time
+registers. ``make check-top`` fails one that stands elsewhere. Registers that
+feed all four lanes, such as the configuration address and data, the blanking
+strobe and the reset, are left to the placer. Both scripts reserve for each
+register the width of the widest cell of its family, since repair may size it
+up in place.
 
 The placer finds the rest. It puts the command decoder under the command group
 at the east end and the descriptor queue at the SRAM. Left to the placer, the
@@ -454,24 +470,36 @@ nothing, and no chain can end on the synchronizer's first stage. After global
 placement the flow stitches chains 16 to 19 by location, each through a
 quarter of the top's flops from west to east, in stripes of 60 um that it runs
 down and up in turn. A buffer drives each ``scan_out``. Each chain holds a
-quarter of the top's scan flops, 1,486 in run record ``top_signoff_first``.
+quarter of the top's scan flops, 1,522 in run ``top_clocks``.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree builder puts the lanes' clock pins, the SRAM and the 27 clock gates on
-one macro tree, and balances the register tree against the lanes' insertion
-delay of about 2.4 ns. With the gates and the SRAM on the short macro tree,
-the gated registers and the SRAM were clocked about 2.5 ns early (run record
-``top_clock_gates``).
+The tree builder puts the lanes' clock pins on a macro tree and balances the
+register tree against the lanes' insertion delay of about 2.4 ns. In the
+built top it balances the branches behind the 27 clock gates as well. Before
+the tree stage's hook runs, the registers below each gate arrive within
+0.17 ns of the mean of all 6,095 clock pins (4.159 ns), and the SRAM at
+4.298 ns (run record ``top_clocks``). An earlier flow had the gates and the
+SRAM on the short macro tree, where the gated registers and the SRAM were
+clocked about 2.5 ns early (run record ``top_clock_gates``).
 
-The tree stage's hook therefore moves each gate and the SRAM onto a register
-tree net within 300 um. It picks the net whose arrival best matches the
-register tree's mean less the gate's own branch, and skips nets that already
-have 8 loads. It then splits every clock net that feeds no lane or SRAM and
-has more than 8 loads, and every leaf net whose loads spread over 400 um. Each
-is split into halves across its longer side, with an ``sg13g2_buf_8`` at the
-centre of each group. The macro tree stays as built.
+The hook first splits every clock net that feeds no lane or SRAM and has more
+than 8 loads, and every leaf net whose loads spread over 400 um. Each is split
+into halves across its longer side, with an ``sg13g2_buf_8`` at the centre of
+each group. The macro tree stays as built. The split runs first, so that each
+gate's branch delay includes the added level. In ``top_clocks`` it added 37
+clock buffers, and the configuration parser's leaf of 1.56 mm, which had set
+the clock slew, became three groups.
+
+The hook then moves a clock gate or the SRAM onto a register tree net only
+where its registers arrive more than 0.20 ns from the register tree's mean.
+It picks the net within 600 um whose arrival best matches the mean less the
+gate's own branch, and skips nets that already have 8 loads. In
+``top_clocks`` one entry gate of the link moved, and the other 26 gates and
+the SRAM stayed. An earlier hook moved every gate, and the link's data gate,
+which found no net with room, was left 0.59 ns late (run record
+``top_closure``).
 
 The flow gives the 27 gates' enables 0.15 ns more setup uncertainty than
 sign-off, since each gate's clock comes a gated branch early.
@@ -489,12 +517,13 @@ follow the 0.48 um site width and the 0.42 um pin pitch of the cells.
 Results after placement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures are those of run records ``top_place`` and ``top_place_columns``,
+These figures are those of runs ``top_place`` and ``top_place_columns``,
 before the per-lane registers of commit ``a67f378`` and the lane registers and
 wire repair of commit ``63da67f``. They rest on the lane's placed abstract, at
 the slow corner for setup and both corners for hold, with scan, the clock
 gates, 5% derates and the clock uncertainty, ideal clocks and parasitics
-estimated from placement.
+estimated from placement. No placement figures of the built top are recorded.
+Its final figures are in the run record ``top_clocks``.
 
 .. list-table::
    :header-rows: 1

@@ -16,8 +16,8 @@ or model, a netlist that does not parse, or a bench that does not finish.
 
 The targets are in ``flow/checks.mk``, which the Makefile includes after the
 flows. They read ``3_place.odb`` of each level. ``CHECK_STAGE`` names a later
-stage once it exists, for example ``make check-scan CHECK_STAGE=6_final``,
-which takes the final databases of the post-route ECO of both levels.
+stage, for example ``make check-scan CHECK_STAGE=6_final``, which takes the
+final databases of the post-route ECO of both levels.
 Everything they write lies under ``build/checks/STAGE``. They use four
 threads. On the final netlists of ``lane_budget_v2`` and ``top_clocks`` both
 pass: the lane's 4 chains shift in 1,535 cycles and the top's 20 in 2,034,
@@ -27,11 +27,13 @@ Netlists
 --------
 
 ``scripts/scan_shift/write_netlist.tcl`` reads a database and writes its
-Verilog. In the lane's database the four tie cells that held ``scan_out`` low
-in the RTL still drive nets named ``scan_out[0]`` to ``scan_out[3]``, while the
-ports themselves moved to the chains. Written as they are, those names would
-make each tie a second driver of its port. The script renames such nets before
-writing and lists them in its log.
+Verilog. A lane stitched before commit ``ffffa4f`` kept the four tie cells that
+held ``scan_out`` low in the RTL, on nets still named ``scan_out[0]`` to
+``scan_out[3]``, while the ports themselves had moved to the chains. Written as
+they are, those names would make each tie a second driver of its port. The
+script renames such nets before writing and lists them in its log. The lane's
+stitching step now removes those tie cells, so the databases of
+``lane_budget_v2`` have none.
 
 Scan shift
 ----------
@@ -56,7 +58,7 @@ the chain's inversion. The top's bench instantiates the placed lane's netlist
 in all four lanes, so chains 0 to 15 run through real lanes and the top's
 wiring between the ports and the lanes is checked too.
 
-.. list-table:: Chains of the placed databases
+.. list-table:: Chains of the final netlists of ``lane_budget_v2`` and ``top_clocks``
    :header-rows: 1
 
    * - Level
@@ -71,8 +73,8 @@ wiring between the ports and the lanes is checked too.
      - none
    * - ``ephraim_trig``, own logic
      - 16 to 19
-     - 1486 each
-     - 5944
+     - 1522 each
+     - 6088
      - the two stages of ``trig_reset_sync``
    * - ``ephraim_trig``, through the lanes
      - 0 to 15
@@ -82,6 +84,9 @@ wiring between the ports and the lanes is checked too.
 
 The top's lengths equal those that its stitching step reports. Every bit
 arrived after its chain's length on all 20 chains, with no chain inverted.
+The first trial, on the placed top of run ``top_place_columns``, had 1,486
+flops on each top chain, before the per-lane registers of commit
+``a67f378``.
 
 Four-state reset
 ----------------
@@ -121,7 +126,7 @@ rises.
 Results
 -------
 
-.. list-table:: Placed databases, four threads
+.. list-table:: First trial on the placed databases of ``lane_flat_data_ram0`` and ``top_place_columns``, four threads
    :header-rows: 1
 
    * - Target
@@ -296,10 +301,21 @@ miss. For a ``vio_`` output in ``func``, the lane keeps 7.27 - 0.22 - 3.50 =
 reason: a constant, no cell of the lane on the pin, or no constrained path.
 ``clk`` is listed as the clock.
 
+Result on the built chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-timing`` on the sign-off outputs of ``top_clocks`` and
+``lane_budget_v2`` fails. Every path meets, with setup +0.037 ns and hold
++0.001 ns. The largest clock insertion is 4.329 ns and the largest lane skew
+is 0.400 ns, both within their limits. But 13 ``scan_out`` bits miss budget
+version 2 on the top's setup side, the worst by 0.888 ns (run record
+``top_clocks``). *Partition budget*, section Version 2 in flat timing,
+gives the cause and a fix that is not landed yet.
+
 Trial on the placed top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top is not routed yet, so the check was run with ``make
+Before the top was routed, the check was first run with ``make
 flat-timing-dev``. It writes the placed top's netlist and parasitics
 estimated from its placement (one set for both corners), and takes the lane's
 netlist, SPEFs and slacks from the lane's sign-off run. The lane's netlist
@@ -365,25 +381,26 @@ Shown to fail
 ``make flat-timing-broken`` copies the lane's slow SPEF with every name of its
 name map prefixed, as a SPEF of another lane build would read, and runs the
 first session on it. The session stopped after 20 s with 32,208 unannotated
-drivers in each lane, and the target passed. ``make flat-timing`` itself
-stopped at the missing ``build/signoff/ephraim_trig.full/layout/final.v``, and
-a session on the lane's netlist with its tie cells stopped with "16 nets have
-more drivers than the layout".
+drivers in each lane, and the target passed. Before the top's first sign-off
+run, ``make flat-timing`` itself stopped at the missing
+``build/signoff/ephraim_trig.full/layout/final.v``, and a session on the lane's
+netlist with its tie cells stopped with "16 nets have more drivers than the
+layout".
 
 Limits
 ~~~~~~
 
-Reading each port at a cell pin moves the lane's stretch of wire from the
-edge to its port buffer into the top's share. A pin's required time is that of
-its worst-slack path, and its arrival that of its latest path, which differ
-only where two clocks or exceptions meet at one pin. In the flat session
+Reading each port at a cell pin moves the lane's stretch of wire, from the
+edge to its port buffer, into the top's share. A pin's required time is taken
+from its worst-slack path and its arrival from its latest path. The two differ
+only where two clocks or exceptions meet at one pin. In the flat session,
 ``at_mean_arrival`` of the top's SDC answers with the register nearest the
-mean over the top's own registers, as in the top's own run, and the session
-compares the top's port paths with that run (run record
-``flat_timing_reference``). The lane's margins count from the mean of each
-instance, as the budget does, while the lane's own run counts from its
-reference register's late and early arrival, which is stricter on the lane by
-about 0.11 ns in setup and 0.05 ns in hold.
+mean over the top's own registers, as it does in the top's own run. The
+session compares the top's port paths with that run (run record
+``flat_timing_reference``). The lane's margins count from the mean clock
+arrival of each instance, as the budget does. The lane's own run counts from
+the late and early arrival of its reference register instead, which is
+stricter on the lane by about 0.11 ns in setup and 0.05 ns in hold.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,11 +464,11 @@ point the target at a copy.
      FLAT_DEV_LANE_NETLIST=build/flat/lane/trig_lane.v FLAT_LANE_PARASITICS=build/flat/lane \
      FLAT_LANE_TIMING=build/flat/lane/timing
 
-The lane's netlist, SPEFs and slacks were copied from its whole sign-off run
-(``SIGNOFF PASS``). Every instance had all its sinks clocked: 4,089 registers
-and 4 SRAMs in each lane, and 5,946 registers and 1 SRAM in the top. The
-figures in ``shift`` equal those in ``func`` to the picosecond, since both
-modes use the same tree.
+The lane's netlist, SPEFs and slacks were copied from its whole sign-off run in
+``lane_eco`` (``SIGNOFF PASS``). Every instance had all its sinks clocked:
+4,089 registers and 4 SRAMs in each lane, and 5,946 registers and 1 SRAM in the
+top. The figures in ``shift`` equal those in ``func`` to the picosecond, since
+both modes use the same tree.
 
 .. list-table:: Top at ``4_cts`` with estimated parasitics, lanes from sign-off, both modes (ns)
    :header-rows: 1
@@ -583,11 +600,12 @@ The entries are part of both sign-off configurations. The top's whole run of
 --only faults`` caught the lane's two. Each command passed on a clean copy and
 failed with its text on the copy with the fault.
 
-The port report cannot be checked this way. ``make flat-timing`` fails today
-on 13 ``scan_out`` bits (``top_clocks``), so a clean copy would not pass, and
-it reads the routed results of both levels' sign-off runs. On an unchanged
-copy of the sessions of ``flat_timing_second`` the report repeated that run's
-line for line, with the same three bits over budget. The change to
+The port report cannot be checked this way. ``make flat-timing`` fails today on
+13 ``scan_out`` bits (``top_clocks``), so a clean copy would not pass, and it
+reads the routed results of both levels' sign-off runs. The fix in run
+``top_scan_out_pad`` passed it in a copy of the checkout and is not landed. On
+an unchanged copy of the sessions of ``flat_timing_second`` the report repeated
+that run's line for line, with the same three bits over budget. The change to
 ``budget.tsv`` fails the comparison of the lane's SDC with version 2. The
 change to one arrival adds a fourth bit over budget.
 

@@ -7,9 +7,9 @@ and raises a trigger when a data line changes inside the setup or hold window
 of its byte lane's strobe. Every clock it takes sixteen samples of each
 channel, finds the strobe edges to 1/16 sample, lines the strobe up with the
 data across the probe deskew, and checks every data transition against a
-window about each strobe edge. The ports and registers are given in the
-interface description, and the floorplan, the power grid and the top's clock
-tree in the floorplan document.
+window about each strobe edge. The ports and registers are given in
+*Interface of ephraim-trig*, and the floorplan, the power grid and the top's
+clock tree in *ephraim-trig floorplan*.
 
 Numbers that set the design
 ---------------------------
@@ -481,7 +481,16 @@ were over 300 fF, and in ``flat_timing_first`` ``dsc_time_i`` took more than
 its budget on both sides. The latency stays 22 clocks.
 
 The lane passes its whole sign-off run on its RTL with budget version 2 (run
-record ``lane_budget_v2``), and the top is built again from synthesis. From
-here on an RTL change needs a reason from a sign-off report, a review finding
-or a failing test, named in its commit. It starts every level whose files it
-changes again from synthesis.
+record ``lane_budget_v2``). The top, built again from synthesis on that lane,
+passes its whole sign-off run in run record ``top_clocks``. Run
+``release_1_0`` rebuilt both databases unchanged. From here on an RTL change
+needs a reason from a sign-off report, a review finding or a failing test,
+named in its commit. It starts every level whose files it changes again from
+synthesis.
+
+One bench case fails on the frozen RTL. A lane that is disabled before a READ
+and enabled again shortly after its command never stores that descriptor,
+because its clock is stopped while it is disabled, so the burst goes
+unchecked. A fix that clocks the lane's descriptor intake from the
+free-running clock passes every bench run. It is not landed, since it changes
+the hardened lane, which would have to be built and signed off again.
