@@ -76,3 +76,7 @@ top_scan_out_max,ephraim_trig,global_route,0.013,n/a,n/a,0,n/a,n/a,"as top_scan_
 top_scan_out_pad,ephraim_trig,global_route,0.03,0.000,n/a,0,n/a,n/a,"placed top of top_clocks; no flow-only hold at scan_out, the clock tree hook pads the 16 lane scan_out wires to 0.20 ns at fast with dlygate4sd1_1 (8 cells); 6 threads; copy of the checkout; not landed"
 top_scan_out_pad,ephraim_trig,signoff,0.033,n/a,0.001,n/a,n/a,n/a,"--only slack on the second ECO round's layout (route and ECO on 4 threads); the other checks not run; not landed"
 top_scan_out_pad,ephraim_trig,flat,0.033,0.000,0.001,n/a,n/a,n/a,"make flat-timing PASS: 0 of 1,528 lane bits over budget version 2, scan_out top setup +0.348 ns and top hold +0.100 ns at worst; lane of lane_budget_v2; not landed"
+release_1_0,trig_lane,signoff,0.037,0.000,0.047,0,0,542794,"make signoff on a clean clone of 45549b8 with an empty build folder; SIGNOFF PASS with 31 checks, --release PASS; final database bit for bit that of lane_budget_v2"
+release_1_0,ephraim_trig,signoff,0.110,0.000,0.001,0,0,673843,"same run; SIGNOFF PASS with 32 checks, --release PASS; clock slew 87.60 ps, port skew 0.200 ns; final database bit for bit that of top_clocks"
+release_1_0,ephraim_trig,flat,0.037,0.000,0.001,n/a,n/a,n/a,"same run; make flat-timing FAIL on 13 scan_out bits over budget version 2 (-0.888 ns), report equal to top_clocks"
+release_1_0,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,"strict deck on the run's GDS; 7 nets at 200 or more, worst 205.0, none over 220; PASS"
