@@ -16,7 +16,9 @@ final layout, timed that layout flat with the lane (``make flat-timing``) and
 ran the scan and reset checks on its final netlists. The hand-off views were
 built from the same layout. The lane's own figures are those of
 ``lane_budget_v2``. Where a figure comes from another run, the text or the
-table names it.
+table names it. Release 1.0 (run ``release_1_0``, commit ``45549b8``) rebuilt
+both levels from a clean checkout into the same final databases, so every
+figure here is also the release's.
 
 Outline
 -------
@@ -519,10 +521,10 @@ the other eight bench runs of the sign-off bench in ``top_clocks``, where all
 Open items
 ----------
 
-Both levels are signed off, the top with 31 checks in ``top_clocks`` and the
-lane with 30 checks in ``lane_budget_v2``. Two items stay open, both inside
-the block and listed in ``signoff/pending``, and release 1.0 has not been
-made.
+Both levels are signed off. In release 1.0 (``release_1_0``) the top passed
+32 checks and the lane 31, and ``signoff run --release`` passed at both
+levels. Two items stay open, both inside the block and listed in
+``signoff/pending``.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -548,7 +550,10 @@ made.
        enabled again while reads are on the bus is concerned.
 
 Neither candidate fix changes a pin or a chip-port delay. The ``scan_out`` fix
-rebuilds the top's layout, and the fix of the disabled lane, which clocks the
-descriptor intake from the free-running clock, changes the hardened lane. The
+pads the wires in the clock tree hook to the budget's window instead of asking
+hold at the ports, and passed flat timing in a copy of the checkout
+(``top_scan_out_pad``). It rebuilds the top's layout. The fix of the disabled
+lane, which clocks the descriptor intake from the free-running clock, changes
+the hardened lane. The
 clock, IR drop and margin figures on this page would then be read again from
 the new runs.

@@ -14,73 +14,79 @@ each) and a top (`ephraim_trig`, one SRAM) in IHP SG13G2, built with
 OpenROAD-flow-scripts. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![ephraim_trig routed](runs/ephraim_trig/top_final.png)
+![ephraim_trig, the assembled chip with its four lanes](runs/ephraim_trig/chip_release_1_0.png)
 
-## Status
+The picture is the chip's hand-off GDS of release 1.0, with the four lanes
+along the south edge, each with its four SRAMs, and the top's strip and SRAM
+above them (`make chip-picture`).
 
-The lane's RTL is frozen at commit `fb958b7` and the top's at `a67f378`
-(the specification's RTL freeze section). Both levels are routed to GDS with
-scan, clock trees built by the flow and the project's own hooks, and scripted
-post-route ECO rounds on sign-off's extracted wires.
+## Release 1.0
 
-Both levels are signed off. The lane `trig_lane` gives `SIGNOFF PASS
-trig_lane` with 30 checks on partition budget version 2 (run
-`lane_budget_v2`). The top `ephraim_trig` gives `SIGNOFF PASS ephraim_trig`
-with 31 checks on the second ECO round's layout (run `top_clocks`), with its
-figures recorded in [runs/signoff.csv](runs/signoff.csv). The clock hook now
-leaves clock gates on the tree builder's balanced branches, which closed the
-clock slew (87.6 ps at typical) and the port skew (0.200 ns at slow).
+Release 1.0 is commit `45549b8`. Its figures come from one `make signoff` in a
+clean clone of that commit with an empty build folder (run `release_1_0`,
+record [runs/release_1_0.rst](runs/release_1_0.rst)), which took 228 minutes.
+It gave `SIGNOFF PASS trig_lane` with 31 checks and `SIGNOFF PASS
+ephraim_trig` with 32 checks, and `signoff run --release` passed at both
+levels. The final databases of both levels are bit for bit those of runs
+`lane_budget_v2` and `top_clocks`, which the release therefore reproduces.
 
-The block is not yet closed as a whole. Flat timing of the whole chip meets
-every path (setup +0.037 ns, hold +0.001 ns), but 13 `scan_out` bits miss
-budget version 2 on the top's setup side, the worst by 0.888 ns
-(`top_clocks`). The flow's extra hold at the `scan_out` ports, meant for the
-three bits that missed on the hold side before, padded the lanes' scan wires
-too far. A second try that times the top's share from the budget's edge
-brought it to 7 bits and is not landed (`top_scan_out` in the same record).
-One bench run that the RTL fails is kept as a listed miss
-(`make bench-misses`, a lane disabled around a READ), with a second fault of
-the same cause found by reading the RTL. Each open item is in
+Both levels are signed off. The block is not closed as a whole, since two
+items that sign-off does not measure stay open, each listed in
 [signoff/pending](signoff/pending).
 
-Closed: both levels' sign-off, flat timing's paths, insertion and lane skew,
-scan shift, the reset check, the strict antenna deck, the die outline, CI at
-about 20 minutes. Open: 13 `scan_out` bits of the port report, the
-disabled-lane bench miss, and release 1.0.
+- `make flat-timing` fails. Flat timing of the whole chip meets every path
+  (setup +0.037 ns, hold +0.001 ns), but 13 lane `scan_out` bits miss budget
+  version 2 on the top's setup side, the worst by 0.888 ns. The flow's hold
+  at the `scan_out` ports padded the wires from the lanes to the ports too
+  far. A change that pads these wires in the clock tree hook to the budget's
+  window instead passed flat timing in a copy of the checkout
+  (`top_scan_out_pad`). It is not part of the release.
+- One bench run fails and is kept as a listed miss (`make bench-misses`). A
+  lane that is disabled before a READ and enabled again shortly after its
+  command leaves that burst unchecked, and with the same cause a stale
+  descriptor can check a later burst. A fix that clocks the lane's
+  descriptor intake from the free-running clock passes every bench run and
+  is not part of the release, since it changes the hardened lane.
 
-Figures below come from the runs named beside them (records in
-[runs/](runs/)) and the commits whose inputs made them. The top's come from
-commit `195bb9c` (run `top_clocks`), built on the lane of `lane_budget_v2`,
-whose inputs are those of commit `d20b9f3` (lane RTL of `fb958b7`).
+Closed: both levels' sign-off and release bars, flat timing's paths, the
+clock insertion and the skew within each lane, scan shift, the four-state
+reset check, the strict antenna deck, the die outline, the hand-off views
+and CI at about 20 minutes. Open: the 13 `scan_out` bits of the port report
+and the disabled-lane bench miss.
+
+The lane's RTL is frozen at commit `fb958b7` and the top's at `a67f378` (the
+specification's RTL freeze section). Figures below come from `release_1_0`
+unless the table names another run.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | top_clocks | `195bb9c` |
-| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | top_clocks | `195bb9c` |
-| Bench runs | all pass | 9 of 9 runs, 12 of 12 sign-off bench items; 1 listed miss in `make bench-misses` | top_clocks | `195bb9c` |
-| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | top_clocks | `195bb9c` |
-| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | lane_budget_v2 | `d20b9f3` |
-| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | top_clocks | `195bb9c` |
-| Lane sign-off | SIGNOFF PASS | PASS, 30 checks | lane_budget_v2 | `d20b9f3` |
-| Top sign-off | SIGNOFF PASS | PASS, 31 checks | top_clocks | `195bb9c` |
-| Lane setup and hold slack, sign-off | not negative | +0.037 ns slow, +0.047 ns fast | lane_budget_v2 | `d20b9f3` |
-| Top setup and hold slack, sign-off | not negative | +0.110 ns slow, +0.001 ns fast | top_clocks | `195bb9c` |
-| Top clock slew at typical | 150 ps at most | 87.60 ps | top_clocks | `195bb9c` |
-| Top port skew at slow | 0.5 ns at most | 0.200 ns | top_clocks | `195bb9c` |
-| Flat setup and hold slack, own check | not negative | +0.037 ns slow, +0.001 ns fast | top_clocks | `195bb9c` |
-| Flat clock insertion, own check | 5.1 ns at most | 4.329 ns slow | top_clocks | `195bb9c` |
-| Clock skew within each lane instance, own check | 0.6 ns at most | 0.400 ns slow | top_clocks | `195bb9c` |
-| Lane ports within budget version 2, mode func | all | 1,515 of 1,528 timed bits | top_clocks | `195bb9c` |
-| DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | lane_budget_v2, top_clocks | `d20b9f3`, `195bb9c` |
-| Strict antenna deck on the chip's GDS | ratio 220 at most | 205.0, 7 nets at 200 or more | top_antenna_strict, on top_clocks | `195bb9c` |
-| Static IR drop | 1.5% at most | lane 0.090%, top 0.357% | lane_budget_v2, top_clocks | `d20b9f3`, `195bb9c` |
-| Power on the workload, typical | n/a | lane 84.3 mW, top with lanes 430.0 mW | lane_budget_v2, top_clocks | `d20b9f3`, `195bb9c` |
-| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | lane_budget_v2, top_clocks | `d20b9f3`, `195bb9c` |
-| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | `make die-outline` on top_clocks | `195bb9c` |
-| Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells | top_closure | `e97a74b` |
-| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | top_clocks, `make check-scan CHECK_STAGE=6_final` | `195bb9c` |
-| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | top_clocks, `make check-reset CHECK_STAGE=6_final` | `195bb9c` |
-| CI (`make test`) | about 20 minutes | 13 minutes from a clean clone with an empty HOME | `.ci/run` | `8e5dbb9` |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | release_1_0 | `45549b8` |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | release_1_0 | `45549b8` |
+| Bench runs | all pass | 9 of 9 runs, 12 of 12 sign-off bench items at both levels | release_1_0 | `45549b8` |
+| Listed bench miss, kept out of sign-off | passes | `misses/lane_enable` fails | `make bench-misses` on the RTL of `45549b8`, after the release | `45549b8` |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | release_1_0 | `45549b8` |
+| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | release_1_0 | `45549b8` |
+| RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | release_1_0 | `45549b8` |
+| Lane sign-off, whole run and release bars | SIGNOFF PASS | PASS, 31 checks; `--release` PASS | release_1_0 | `45549b8` |
+| Top sign-off, whole run and release bars | SIGNOFF PASS | PASS, 32 checks; `--release` PASS | release_1_0 | `45549b8` |
+| Lane setup and hold slack, sign-off | not negative | +0.037 ns slow, +0.047 ns fast | release_1_0 | `45549b8` |
+| Top setup and hold slack, sign-off | not negative | +0.110 ns slow, +0.001 ns fast | release_1_0 | `45549b8` |
+| Top clock slew at typical | 150 ps at most | 87.60 ps | release_1_0 | `45549b8` |
+| Top port skew at slow | 0.5 ns at most | 0.200 ns | release_1_0 | `45549b8` |
+| Flat setup and hold slack, own check | not negative | +0.037 ns slow, +0.001 ns fast | release_1_0 | `45549b8` |
+| Flat clock insertion, own check | 5.1 ns at most | 4.329 ns slow | release_1_0 | `45549b8` |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.400 ns slow | release_1_0 | `45549b8` |
+| Lane ports within budget version 2, mode func | all | 1,515 of 1,528 timed bits | release_1_0 | `45549b8` |
+| DRC, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | release_1_0 | `45549b8` |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 205.0, 7 nets at 200 or more | release_1_0 | `45549b8` |
+| Static IR drop | 1.5% at most | lane 0.090%, top 0.357% | release_1_0 | `45549b8` |
+| Power on the workload, typical | n/a | lane 84.3 mW, top with lanes 430.0 mW | release_1_0 | `45549b8` |
+| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | release_1_0 | `45549b8` |
+| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 | release_1_0, `make die-outline` | `45549b8` |
+| Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells (25,464 a lane, 15,321 in the top) | release_1_0, sign-off's size check | `45549b8` |
+| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | release_1_0, `make check-scan CHECK_STAGE=6_final` | `45549b8` |
+| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | release_1_0, `make check-reset CHECK_STAGE=6_final` | `45549b8` |
+| CI (`make test`) | about 20 minutes | 13 minutes from a clean clone with an empty HOME | `.ci/run` at the landing of `45549b8` | `45549b8` |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
@@ -138,9 +144,12 @@ sign-off run of each level in `build/signoff/trig_lane.full` and
 `build/signoff/ephraim_trig.full`, and the port report of `make flat-timing`,
 all of which `make signoff` makes. It fails on a missing input, on a sign-off
 run whose recorded inputs differ from the final database or the lane's views,
-and on a port report older than sign-off's netlists. It was built once from
-the databases of `top_clocks` and `lane_budget_v2`, and its manifest checks.
-Whether a clean clone rebuilds the same content has not been compared yet.
+and on a port report older than sign-off's netlists. It was built from the
+databases of `top_clocks` and `lane_budget_v2` and again in the clean clone of
+release 1.0 (`release_1_0`). Of its 27 files, 19 came out byte for byte the
+same. The two GDS files differ only in their time stamps, with layouts that
+KLayout's `strmcmp` finds equal, and the six SPEF files only in their `*DATE`
+line. The views of release 1.0 are those of `release_1_0`.
 
 | View | In `build/handoff/` | Made from |
 | --- | --- | --- |
