@@ -615,3 +615,10 @@ log without a ``DIE`` line. Run by hand on the inputs of ``top_clocks`` with
 an empty die, it stopped with ``die_outline: no die of the top's floorplan to
 compare, given ''`` and exit status 1. A missing database stops
 ``die_area.tcl`` itself.
+
+``chip_picture.py`` draws the chip only from a GDS whose top cell is
+``ephraim_trig`` with four ``trig_lane`` instances and a lane cell that holds
+layout, so that a picture of an unmerged chip cannot pass for the assembled
+one. Run by hand on the lane's hand-off GDS, it stopped with ``chip_picture:
+top cell of build/handoff/gds/trig_lane.gds is not ephraim_trig`` and exit
+status 1.
