@@ -80,3 +80,7 @@ release_1_0,trig_lane,signoff,0.037,0.000,0.047,0,0,542794,"make signoff on a cl
 release_1_0,ephraim_trig,signoff,0.110,0.000,0.001,0,0,673843,"same run; SIGNOFF PASS with 32 checks, --release PASS; clock slew 87.60 ps, port skew 0.200 ns; final database bit for bit that of top_clocks"
 release_1_0,ephraim_trig,flat,0.037,0.000,0.001,n/a,n/a,n/a,"same run; make flat-timing FAIL on 13 scan_out bits over budget version 2 (-0.888 ns), report equal to top_clocks"
 release_1_0,ephraim_trig,antenna,n/a,n/a,n/a,n/a,n/a,n/a,"strict deck on the run's GDS; 7 nets at 200 or more, worst 205.0, none over 220; PASS"
+lane_enable_rebuild,trig_lane,global_route,-0.05,-0.13,n/a,0,n/a,n/a,"b8aab4b with the disabled-lane fix and the scan_out padding, neither landed; make signoff in a copy of the checkout at the Makefile's threads"
+lane_enable_rebuild,trig_lane,signoff,-0.094,-0.144,0.050,n/a,n/a,n/a,"--only slack on the lane's ECO layout; FAIL on 4 endpoints, present_even to u_matcher/record_violating[120]; ECO rebuffering failed (RSZ-0075); not landed"
+lane_enable_rebuild,ephraim_trig,global_route,0.03,0.000,n/a,0,n/a,n/a,"same run on the new lane's views; scan_out hook 7 delay cells, one wire 1.040 ns at slow; not landed"
+lane_enable_rebuild,ephraim_trig,eco,-0.995,n/a,n/a,n/a,n/a,n/a,"first ECO round before repair (173 endpoints), -0.090 ns after; second round crashed in repair_timing with RSZ-0074; run stopped; not landed"
