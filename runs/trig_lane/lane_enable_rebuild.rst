@@ -58,7 +58,7 @@ Results
      - 0, -0.02 ns
      - 0, +0.03 ns
    * - Top first ECO round, setup before / after repair
-     - -0.440 ns / met
+     - -0.440 / +0.035 ns
      - -0.995 / -0.090 ns
    * - Top second ECO round
      - completed
