@@ -25,7 +25,7 @@ endef
 FORCE:
 
 help:
-	@echo "targets: test lint check-cases top-synth-early lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset flat-timing antenna-strict bench-misses handoff chip-picture signoff views"
+	@echo "targets: test lint check-cases top-synth-early lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset flat-timing antenna-strict handoff chip-picture signoff views"
 
 # Port-only stand-ins for the two kit cells keep the kit's models out of lint
 lint: $(BUILD)/lint/kit_stubs.sv
@@ -97,5 +97,4 @@ views: lane-abstract top-synth
 -include flow/checks.mk
 -include flow/flat.mk
 -include flow/antenna.mk
--include flow/bench_misses.mk
 -include flow/handoff.mk

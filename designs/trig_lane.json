@@ -53,7 +53,10 @@
       "+test=config",
       "+test=reset",
       "+test=link",
-      "+test=loss"
+      "+test=loss",
+      "+test=lane_enable",
+      "+test=lane_enable_late",
+      "+test=lane_enable_long"
     ]
   },
   "spec": "doc/spec.rst",

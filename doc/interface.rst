@@ -379,11 +379,9 @@ four lanes at once.
      - ``[9:0]``
      - CK period in fine units, as the top register of that name
 
-Outside blanking, the RTL stops the lane's clock from 8 cycles after the lane
-enable clears until it is set again, so the lane stores no descriptor that
-reaches it in that time. A burst of such a command that comes after the
-blanking of the enable is left unchecked, against the lane timing contract.
-This is a known miss (test plan, Known misses).
+A disabled lane reports nothing but still takes in every descriptor, so a
+burst whose command came while the lane was disabled is checked like any other
+once the blanking of the enable has ended.
 
 Records on the credit link
 --------------------------

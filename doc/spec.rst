@@ -420,7 +420,10 @@ There is one clock domain. Scan is full scan, with scan flops inserted by the
 flow and chains stitched by location, four in each lane and four in the top.
 ``scan_en`` selects shift. Clock gates are the wrapped ``sg13g2_slgcp_1``, with
 its scan enable on ``scan_en``. They gate the matcher and queue logic of a
-disabled lane, the register file, and the link's buffers.
+disabled lane, the register file, and the link's buffers. The matcher's
+descriptor delay and descriptor list stay on the free-running clock, so that a
+disabled lane still takes in every command and owns the bursts that come after
+it is enabled again.
 
 Reset
 -----

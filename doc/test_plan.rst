@@ -288,9 +288,35 @@ Runs
        them, then isolated violations once the link has recovered. Loss
        records are allowed only in this run.
      - Lossy link
+   * - ``lane_enable``
+     - 460
+     - Three READs on a slow bus with CK at 28.4 ns and CL 15, so that each
+       burst starts 59 clocks after its command, with a violation planted in
+       every lane. Lane 0 is disabled 21 clocks before the second READ and
+       enabled again 9 clocks after its command. The burst lies past the
+       blanking of the enable and must be checked against the descriptor
+       that reached the lane while it was disabled.
+     - Disabled lane
+   * - ``lane_enable_late``
+     - 460
+     - As ``lane_enable``, with the enable 11 clocks after the second READ's
+       command, the latest that leaves its burst outside the 48 clocks
+       that the expectation ignores after a packet. The descriptor joins the
+       list while the lane's clock is stopped.
+     - Disabled lane
+   * - ``lane_enable_long``
+     - 620
+     - Lane 0 is disabled about 110 clocks after a READ, while that READ's
+       entry is still in the descriptor list, and enabled again 268 clocks
+       after the command. A WRITE burst then starts where the READ's burst
+       would lie 256 clocks later, with one transition 15 fine units after an
+       edge, inside the write window and outside the read window. It must be
+       reported as a write violation, which shows that an entry whose 8-bit
+       clock has wrapped does not come back.
+     - Disabled lane
    * - total
-     - 17166
-     - 5.6 MB in ``tests/cases``
+     - 18706
+     - 5.9 MB in ``tests/cases``
      -
 
 What is not covered
@@ -340,51 +366,19 @@ the queue's even-record register sees an odd record before an even one only
 after a jump of the record time, all inside the blanking. Each of these mutants
 passes all nine runs in the lane's mutants checks below.
 
-A disabled lane takes in no descriptors, which shows only with a burst more than
-about 48 clocks after its command (CL times ``CK_PERIOD`` above about 12,300
-fine units), far beyond DDR2 and LPDDR at 400 MT/s. No bench run has such a
-burst around a lane enable, and the known miss below is the case that fails.
-Since no run has a command in the cycles just after a disable either, a flush
-count of 9 instead of 8 after the enable clears, which only lets the lane take
-in descriptors for one more cycle, cannot show in the runs.
+A disabled lane reports nothing but still takes in every descriptor, since the
+matcher's descriptor list and the presented record time run on the free-running
+clock. A command that reaches a disabled lane matters only when its burst comes
+more than about 48 clocks later, past the blanking of the enable (CL times
+``CK_PERIOD`` above about 12,300 fine units), far beyond DDR2 and LPDDR at
+400 MT/s. The three ``lane_enable`` runs use such a slow bus. The flush count
+now only keeps the lane's clock running until the matcher's outputs are zero,
+so a count of 9 instead of 8 after the enable clears cannot show in the runs.
 
 One limit of the specification shows in the runs without being tested as a
 fault. An LPDDR read strobe that trails CK by the
 2 ns to 6 ns that tDQSCK allows falls outside a descriptor's margin of a quarter
 CK, so the runs keep tDQSCK small.
-
-Known misses
-------------
-
-A known miss is a run that the RTL fails today. It is generated with the other
-runs into ``tests/cases/misses/`` and kept out of the bench's run list, so that
-the bench checks of both levels judge only what the design meets.
-``make bench-misses`` builds the same testbench with Verilator, runs each known
-miss, prints its mismatches and fails while any of them fails. A miss stays
-until the design meets it, and then it joins the bench's runs.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 8 46 30
-
-   * - Run
-     - Cycles
-     - What it covers
-     - Result of ``make bench-misses``
-   * - ``misses/lane_enable``
-     - 460
-     - Three READs on a slow bus with CK at 28.4 ns and CL 15, so that each
-       burst starts 59 clocks after its command, with a planted violation in
-       every lane. Lane 0 is disabled 21 clocks before the second READ and
-       enabled again 9 clocks after its command.
-     - Fails. Lane 0 reports the first and third violations and not the
-       second (expected at time ``000105e8``). Lanes 1 to 3 report all three.
-
-The lane's clock stops 8 cycles after its enable clears and starts again with
-the enable, so the matcher stores no descriptor for the second READ. Its burst
-lies past the blanking of the enable, and the interface's lane timing contract
-and the model check it against the descriptor of that command. The RTL has no
-descriptor for it and leaves its edges unchecked.
 
 Mutants
 -------

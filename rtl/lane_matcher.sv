@@ -7,6 +7,7 @@
 // finds the earliest one and its lines, and stage 3 loads the outputs.
 module lane_matcher (
   input  logic         clk,
+  input  logic         descriptor_clk,
   input  logic         rst_n,
   input  logic         record_valid,
   input  logic [7:0]   record_time,
@@ -93,7 +94,9 @@ module lane_matcher (
   // Command clock m arrives when dsc_time is m and joins the list two cycles
   // later, so record C, in stage 1 while dsc_time is C + 3, sees exactly the
   // command clocks up to C. A write with a latency of one CK can start in its
-  // command's own clock.
+  // command's own clock. The delay and the list run on descriptor_clk, which
+  // keeps running while the lane is disabled, so that a burst whose command
+  // came in that time is still owned once the lane is enabled again.
   descriptor_t incoming_first;
   descriptor_t incoming_second;
   descriptor_t delayed_first [DELAY];
@@ -103,7 +106,7 @@ module lane_matcher (
   assign incoming_first = {dsc_desc[14:5], dsc_desc[4:3], dsc_desc[1], dsc_desc[0]};
   assign incoming_second = {dsc_desc[30:21], dsc_desc[20:19], dsc_desc[17], dsc_desc[16]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < DELAY; i++) begin
         delayed_first[i] <= '0;
@@ -241,16 +244,29 @@ module lane_matcher (
                         entry.valid & ((distance == 8'd0) | (distance[7] & (distance[6:0] != 7'd0)))};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < LIST; n++) begin
         list[n] <= '0;
+      end
+    end else begin
+      for (int n = 0; n < LIST; n++) begin
+        list[n] <= stored[n];
+      end
+    end
+  end
+
+  // The extents and their offsets are formed afresh in every cycle. After the
+  // lane's clock has stopped they are right again two cycles after it starts,
+  // inside the blanking of the enable.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int n = 0; n < LIST; n++) begin
         owned_from[n] <= '0;
         owned_until[n] <= '0;
       end
     end else begin
       for (int n = 0; n < LIST; n++) begin
-        list[n] <= stored[n];
         owned_from[n] <= next_from[n];
         owned_until[n] <= next_until[n];
       end

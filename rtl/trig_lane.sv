@@ -166,7 +166,9 @@ module trig_lane #(
   // The matcher and queues keep their clock for 8 cycles after the lane
   // enable clears, so that the matcher's outputs flush to zero. The clock
   // also runs in a cycle with dsc_blank_i and while the matcher blanks, so
-  // that vio_blank_o keeps its 48-cycle rule in a disabled lane.
+  // that vio_blank_o keeps its 48-cycle rule in a disabled lane. The
+  // matcher's descriptor list and the presented time stay on clk, so that a
+  // disabled lane still takes in every command.
   logic [3:0] flush_count;
   logic       lane_clock_enable;
   logic       lane_clk;
@@ -383,11 +385,15 @@ module trig_lane #(
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       presented_valid <= 1'b0;
+    end else if (read_data_due) begin
+      presented_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       presented_time <= '0;
     end else begin
-      if (read_data_due) begin
-        presented_valid <= 1'b1;
-      end
       presented_time <= dsc_time_i - 8'd2;
     end
   end
@@ -405,6 +411,7 @@ module trig_lane #(
   // Matcher
   lane_matcher u_matcher (
     .clk              (lane_clk),
+    .descriptor_clk   (clk),
     .rst_n            (rst_n),
     .record_valid     (presented_valid),
     .record_time      (presented_time),

@@ -2113,36 +2113,71 @@ def loss():
     return run
 
 
-# Known misses
-# The RTL fails these runs today. They stay out of the bench's run list, and make bench-misses runs them.
+# Disabled lane
 
-def lane_enable():
-    run = Run("misses/lane_enable", 460, seed=101)
+def slow_bus(name, cycles, seed):
+    """A run on a slow bus, CK at 1000 fine units (28.4 ns) with CL 15 and WL 5, so that a read burst
+    starts 59 clocks after its command, past the blanking of a lane enable written a few clocks later."""
+    run = Run(name, cycles, seed=seed)
     stimulus, memory = run.stimulus, run.memory
     n0 = stimulus.reset(0, 4)
     memory.period, memory.cas, memory.write_latency = 1000, 15, 5
     memory.run_clock(37.0, 256 * (stimulus.length + 80))
     stimulus.configure(n0, ddr2_setup(code=1, cas=15, write=5,
                                       extra=[(CK_PERIOD, 1000), (BROADCAST + LANE_CK_PERIOD, 1000)]))
+    return run, n0
 
-    def read(clock, note):
-        k = memory.edge(256 * (n0 + clock))
-        beats = {lane: 1 + lane % 3 for lane in range(LANES)}
-        bursts = memory.access(k, "read", 4, per_lane={lane: {"moves": {(beats[lane], lane): 50}}
-                                                       for lane in range(LANES)})
-        for lane in range(LANES):
-            run.violation(lane, bursts[lane].edges[beats[lane]], f"{note}, lane {lane}")
-        return k
 
-    # Lane 0 is disabled before the second READ and enabled again 9 clocks after its command. Its burst
-    # starts 59 clocks after the command, past the blanking of the enable, so the interface has it
-    # checked against the descriptor of that command.
-    read(60, "read before the disable")
+def planted_access(run, n0, clock, kind, offset, note):
+    """A BL4 access at the first CK edge from a clock, with one transition moved into a window in every lane."""
+    memory = run.memory
+    k = memory.edge(256 * (n0 + clock))
+    beats = {lane: 1 + lane % 3 for lane in range(LANES)}
+    bursts = memory.access(k, kind, 4, per_lane={lane: {"moves": {(beats[lane], lane): offset}}
+                                                 for lane in range(LANES)})
+    for lane in range(LANES):
+        run.violation(lane, bursts[lane].edges[beats[lane]], f"{note}, lane {lane}")
+    assert memory.ck[k] + 16 * 1000 < 256 * (run.stimulus.length - 40)
+    return k
+
+
+def enable_after_read(name, delay):
+    """Lane 0 is disabled before the second of three READs and enabled again a number of clocks after its
+    command. The burst lies past the blanking of the enable, so it is checked against that command's
+    descriptor, which reached the lane while it was disabled."""
+    run, n0 = slow_bus(name, 460, seed=101)
+    stimulus, memory = run.stimulus, run.memory
+    planted_access(run, n0, 60, "read", 50, "read before the disable")
     stimulus.packet(n0 + 180, lane_address(0, LANE_CONTROL), 0)
-    k = read(200, "read whose command comes while lane 0 is disabled")
-    stimulus.packet(clock_of(memory.ck[k]) + 9, lane_address(0, LANE_CONTROL), 1)
-    k = read(300, "read after the enable")
-    assert memory.ck[k] + 16 * 1000 < 256 * (stimulus.length - 40)
+    k = planted_access(run, n0, 200, "read", 50, "read whose command comes while lane 0 is disabled")
+    stimulus.packet(clock_of(memory.ck[k]) + delay, lane_address(0, LANE_CONTROL), 1)
+    planted_access(run, n0, 300, "read", 50, "read after the enable")
+    return run
+
+
+def lane_enable():
+    return enable_after_read("lane_enable", 9)
+
+
+# The enable comes 11 clocks after the command, the latest that keeps the burst, 59 clocks after
+# the command, outside the 48 clocks that the expectation ignores after a packet
+def lane_enable_late():
+    return enable_after_read("lane_enable_late", 11)
+
+
+def lane_enable_long():
+    """Lane 0 is disabled for about 160 clocks while the entry of a READ is still in its descriptor list,
+    and enabled again 268 clocks after that command. A WRITE burst then starts where the READ's burst
+    would lie 256 clocks later, with one transition 15 fine units after an edge, inside the write window
+    (20, 20) and outside the read window (-32, 72). It must be checked as a write."""
+    run, n0 = slow_bus("lane_enable_long", 620, seed=103)
+    stimulus, memory = run.stimulus, run.memory
+    k = planted_access(run, n0, 60, "read", 50, "read before the disable")
+    read_start = memory.first_edge(k, "read", 0, 0)
+    stimulus.packet(n0 + 170, lane_address(0, LANE_CONTROL), 0)
+    stimulus.packet(n0 + 60 + 256 + 12, lane_address(0, LANE_CONTROL), 1)
+    write_k = memory.edge(read_start + 256 * 256 - memory.write_latency * memory.period)
+    planted_access(run, n0, clock_of(memory.ck[write_k]) - n0, "write", 15, "write after the long disable")
     return run
 
 
@@ -2156,10 +2191,9 @@ SCENARIOS = {
     "reset": reset,
     "link": link,
     "loss": loss,
-}
-
-MISSES = {
-    "misses/lane_enable": lane_enable,
+    "lane_enable": lane_enable,
+    "lane_enable_late": lane_enable_late,
+    "lane_enable_long": lane_enable_long,
 }
 
 
@@ -2167,10 +2201,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="runs to build (default: all)")
     arguments = parser.parse_args()
-    runs = {**SCENARIOS, **MISSES}
-    names = arguments.runs or list(runs)
+    names = arguments.runs or list(SCENARIOS)
     for name in names:
-        run = runs[name]()
+        run = SCENARIOS[name]()
         cycles = run.build()
         shutil.rmtree(CASES / name, ignore_errors=True)
         run.write(cycles)

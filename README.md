@@ -41,18 +41,18 @@ items that sign-off does not measure stay open, each listed in
   far. A change that pads these wires in the clock tree hook to the budget's
   window instead passed flat timing in a copy of the checkout
   (`top_scan_out_pad`). It is not part of the release.
-- One bench run fails and is kept as a listed miss (`make bench-misses`). A
-  lane that is disabled before a READ and enabled again shortly after its
-  command leaves that burst unchecked, and with the same cause a stale
-  descriptor can check a later burst. A fix that clocks the lane's
-  descriptor intake from the free-running clock passes every bench run and
-  is not part of the release, since it changes the hardened lane.
+- The disabled-lane bench miss of release 1.0 is fixed after the release.
+  A lane that was disabled before a READ and enabled again shortly after
+  its command left that burst unchecked, and with the same cause a stale
+  descriptor could check a later burst. The lane's descriptor intake now
+  runs on the free-running clock, and the three cases `lane_enable`,
+  `lane_enable_late` and `lane_enable_long` are regular bench runs. The
+  change rebuilds the hardened lane.
 
 Closed: both levels' sign-off and release bars, flat timing's paths, the
 clock insertion and the skew within each lane, scan shift, the four-state
 reset check, the strict antenna deck, the die outline, the hand-off views
-and CI at about 20 minutes. Open: the 13 `scan_out` bits of the port report
-and the disabled-lane bench miss.
+and CI at about 20 minutes. Open: the 13 `scan_out` bits of the port report.
 
 The lane's RTL is frozen at commit `fb958b7` and the top's at `a67f378` (the
 specification's RTL freeze section). Figures below come from `release_1_0`
@@ -63,7 +63,6 @@ unless the table names another run.
 | Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | release_1_0 | `45549b8` |
 | Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | release_1_0 | `45549b8` |
 | Bench runs | all pass | 9 of 9 runs, 12 of 12 sign-off bench items at both levels | release_1_0 | `45549b8` |
-| Listed bench miss, kept out of sign-off | passes | `misses/lane_enable` fails | `make bench-misses` on the RTL of `45549b8`, after the release | `45549b8` |
 | Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | release_1_0 | `45549b8` |
 | Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | release_1_0 | `45549b8` |
 | RTL coverage, lines / branches | 90% / 90% | 99.5% / 98.4% | release_1_0 | `45549b8` |
@@ -125,7 +124,6 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | The top's clock tree, global route with diodes at the lanes' pins, detailed route, final database and GDS |
 | `make check-scan`, `check-reset` | Own checks: a shift through every scan chain of both levels, and a four-state simulation in which no control output is unknown after a reset of minimum length; `CHECK_STAGE=6_final` takes the final netlists |
 | `make flat-timing` | Own check: flat timing of the whole chip in `sta` with both levels' final netlists and parasitics, and the partition budget against the flat arrival at every lane port |
-| `make bench-misses` | Bench runs that the RTL fails today, kept out of the sign-off bench and listed in `signoff/pending`; fails while a miss remains |
 | `make antenna-strict` | The kit's antenna deck made stricter at run time, on the top's final GDS; fails above a ratio of 220 |
 | `make handoff` | The hand-off views of both levels, from the final databases and sign-off runs (see below) |
 | `make chip-picture` | A picture of the assembled chip from the hand-off GDS, every cell level drawn, into `build/handoff/picture/` |
