@@ -80,13 +80,9 @@ set_output_delay {*}$outside -max 3.6 $test_out
 set_output_delay {*}$outside -min 0.0 $test_out
 
 # The lanes' chains end at scan_out through the top's wires alone. Budget
-# version 2 gives the top's share of that hold from the lane's scan_out
-# changing at the clock edge, while the lane's real output comes up to 0.40 ns
-# later, so sign-off met and the top's share missed by 0.056 ns
-# (flat_timing_second). The flow asks 0.45 ns of hold at these ports.
-if {!([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
-  set_output_delay {*}$outside -min -0.45 $test_out
-}
+# version 2 bounds those wires from the lane pin, which a port delay cannot
+# express, so the clock tree stage pads them to the budget's window
+# (scan_out_wires.tcl) and the ports keep the tester's figures here.
 
 # rst_n is asynchronous to clk and is taken in by the reset synchronizer, or
 # by every reset pin in test_mode. Its input delay only marks it as an input

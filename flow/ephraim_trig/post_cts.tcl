@@ -313,8 +313,10 @@ report_tns
 
 repair_timing_helper
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] scan_out_wires.tcl]
+check_placement -verbose
 
 puts "After repair"
 report_tns
