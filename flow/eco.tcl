@@ -133,7 +133,105 @@ foreach macro [$block getInsts] {
 utl::info FLW 703 "SRAM pins: $buffered outputs buffered at the pin, $resized input drivers sized up"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+
+# Weak drivers of long wires
+# On routed nets repair_timing cannot rebuffer. Its buffer move finds no tree
+# for a net (RSZ-0075, lane_enable_rebuild) or stops the run (RSZ-0074 at the
+# top), so setup repair below only sizes, swaps, clones and splits loads. A
+# combinational cell on a path short of the margin that takes more than
+# ECO_WEAK_DELAY to drive loads over ECO_WEAK_REACH away gets a strong buffer
+# beside it, which takes the wire. So does an input port with such loads,
+# since the port's driver is a small cell of the constraints.
+proc far_loads {net x y driver reach} {
+  foreach other [$net getITerms] {
+    if {$other eq $driver} continue
+    lassign [[$other getInst] getLocation] other_x other_y
+    if {abs($other_x - $x) + abs($other_y - $y) > $reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set weak_delay $::env(ECO_WEAK_DELAY)
+set weak_reach [expr {$::env(ECO_WEAK_REACH) * $dbu}]
+set strong_master [$db findMaster sg13g2_buf_8]
+set weak_drivers [dict create]
+set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
+foreach path_end $path_ends {
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set name [get_full_name $pin]
+    if {[dict exists $weak_drivers $name]} {
+      set previous $arrival
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$previous eq "" && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+      set net [$bterm getNet]
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [far_loads $net $x $y "" $weak_reach]} {
+        dict set weak_drivers $name [list $net $x $y port]
+      }
+    } elseif {$previous ne "" && [get_property $pin direction] eq "output" \
+        && $arrival - $previous > $weak_delay} {
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL"} {
+        set driver [$iterm getInst]
+        set master [$driver getMaster]
+        set net [$iterm getNet]
+        lassign [$driver getLocation] x y
+        if {![$master isBlock] && ![regexp {^sg13g2_(s?df|dl|s?lgcp)} [$master getName]] \
+            && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![llength [$net getBTerms]] \
+            && [far_loads $net $x $y $iterm $weak_reach]} {
+          dict set weak_drivers $name [list $net $x $y [format "%.3f ns" [expr {$arrival - $previous}]]]
+        }
+      }
+    }
+    set previous $arrival
+  }
+}
+
+set weak_buffered 0
+dict for {name driver} $weak_drivers {
+  lassign $driver net x y delay
+  set loads {}
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} {
+      lappend loads $other
+    }
+  }
+  set buffer [odb::dbInst_create $block $strong_master "weak_driver_buffer_$weak_buffered"]
+  set far_net [odb::dbNet_create $block "weak_driver_net_$weak_buffered"]
+  foreach other $loads {
+    $other disconnect
+    $other connect $far_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 705 "weak driver $name ($delay): buffer weak_driver_buffer_$weak_buffered"
+  incr weak_buffered
+}
+utl::info FLW 704 "weak drivers: $weak_buffered buffered on [llength $path_ends] paths"
+
+# Sign-off's parasitics still give the driver the whole wire. Both halves are
+# estimated afresh from placement, and repair goes on from global routes.
+est::set_parasitics_src placement
+for {set number 0} {$number < $weak_buffered} {incr number} {
+  est::estimate_parasitic_net [get_nets weak_driver_net_$number]
+  est::estimate_parasitic_net [get_nets -of_objects [get_pins weak_driver_buffer_$number/A]]
+}
+est::set_parasitics_src global_routing
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp \
+  -sequence unbuffer,sizeup,swap,clone,split
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -134,7 +134,7 @@ $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.done $(TOP_STAMPS)/parasitics.done 
   TOP_LAYOUT_THREADS = $(TOP_ROUTE_THREADS)
 
 # Clock tree, then setup and hold repair against it
-$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha $(addprefix flow/ephraim_trig/,config_cts.mk post_cts.tcl) FORCE
+$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha $(addprefix flow/ephraim_trig/,config_cts.mk post_cts.tcl scan_out_wires.tcl) FORCE
 	$(stamp)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.done
@@ -172,7 +172,7 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(LANE_STAMPS)/eco.done
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/ephraim_trig/eco
 TOP_ECO_PARASITICS := $(BUILD)/signoff/ephraim_trig.routed
 TOP_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-  ECO_SRAM_REACH=150
+  ECO_SRAM_REACH=150 ECO_WEAK_DELAY=0.35 ECO_WEAK_REACH=80
 
 $(TOP_STAMPS)/parasitics.done: $(TOP_STAMPS)/final.done
 	-signoff run signoff/ephraim_trig.toml -D variant=base --only parasitics \

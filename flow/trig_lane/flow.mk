@@ -151,7 +151,7 @@ LANE_ECO_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/trig_lane/eco
 LANE_ECO_REPORTS := $(LANE_WORK)/reports/ihp-sg13g2/trig_lane/eco
 LANE_ECO_PARASITICS := $(BUILD)/signoff/trig_lane.routed
 LANE_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-  ECO_SRAM_REACH=150
+  ECO_SRAM_REACH=150 ECO_WEAK_DELAY=0.35 ECO_WEAK_REACH=80
 
 $(LANE_STAMPS)/parasitics.done: $(LANE_STAMPS)/final.done
 	-signoff run signoff/trig_lane.toml -D variant=base --only parasitics \
