@@ -84,3 +84,7 @@ lane_enable_rebuild,trig_lane,global_route,-0.05,-0.13,n/a,0,n/a,n/a,"b8aab4b wi
 lane_enable_rebuild,trig_lane,signoff,-0.094,-0.144,0.050,n/a,n/a,n/a,"--only slack on the lane's ECO layout; FAIL on 4 endpoints, present_even to u_matcher/record_violating[120]; ECO rebuffering failed (RSZ-0075); not landed"
 lane_enable_rebuild,ephraim_trig,global_route,0.03,0.000,n/a,0,n/a,n/a,"same run on the new lane's views; scan_out hook 7 delay cells, one wire 1.040 ns at slow; not landed"
 lane_enable_rebuild,ephraim_trig,eco,-0.995,n/a,n/a,n/a,n/a,n/a,"first ECO round before repair (173 endpoints), -0.090 ns after; second round crashed in repair_timing with RSZ-0074; run stopped; not landed"
+lane_eco_weak_drivers,trig_lane,signoff,-0.427,n/a,n/a,n/a,n/a,n/a,"try 1, parasitics from placement for touched nets: ECO's own figure after repair, stopped before sign-off; lane of lane_enable_rebuild"
+lane_eco_weak_drivers,trig_lane,signoff,-0.030,n/a,0.050,n/a,n/a,n/a,"try 2, buf_8 beside 4 weak drivers, no buffer move: --only slack"
+lane_eco_weak_drivers,trig_lane,signoff,-1.438,n/a,0.052,n/a,n/a,n/a,"try 3, try 2 with repair_design -max_wire_length 800 (buf_1 repeaters): --only slack"
+lane_eco_weak_drivers,trig_lane,signoff,0.022,n/a,0.050,n/a,0,n/a,"try 4, weak drivers and input ports buffered, halves estimated afresh (flow/eco.tcl of 9515c01): --only slack,electrical,routing,antenna pass"
