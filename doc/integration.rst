@@ -450,9 +450,11 @@ the two by more than 3 ps.
      - ``fe_dig_i[674]`` into its pin register,
        ``u_fe_rx.digital_samples[674]``
 
-While the top's layout is built, its flow also asks 0.45 ns of hold at every
-``scan_out`` port (a minimum output delay of -0.45 ns). Sign-off and the
-hand-off constraints keep the minimum of 0.0 ns in the table above.
+The constraints of the flow, of sign-off and of the hand-off are the same at
+the ``scan_out`` ports. The top's clock tree hook instead pads the wire from
+each lane's ``scan_out`` pin to its port with delay cells until it takes at
+least 0.20 ns at the fast corner, the window that partition budget version 2
+leaves the top.
 
 The strict antenna deck (``make antenna-strict``) on the GDS of
 ``top_clocks`` reports seven input ports at ratios of 200.2 to 205.0, against

@@ -491,9 +491,10 @@ needs a reason from a sign-off report, a review finding or a failing test,
 named in its commit. It starts every level whose files it changes again from
 synthesis.
 
-One bench case fails on the frozen RTL. A lane that is disabled before a READ
-and enabled again shortly after its command never stores that descriptor,
-because its clock is stopped while it is disabled, so the burst goes
-unchecked. A fix that clocks the lane's descriptor intake from the
-free-running clock passes every bench run. It is not landed, since it changes
-the hardened lane, which would have to be built and signed off again.
+One bench case failed on the RTL of release 1.0. A lane that was disabled
+before a READ and enabled again shortly after its command never stored that
+descriptor, because its clock was stopped while it was disabled, so the burst
+went unchecked. Commit ``10731ca`` names that failing case as its reason and
+clocks the lane's descriptor intake from the free-running clock. It is the one
+change to the lane's RTL since the freeze, and the lane and the top were built
+again from synthesis on it.

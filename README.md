@@ -54,8 +54,9 @@ clock insertion and the skew within each lane, scan shift, the four-state
 reset check, the strict antenna deck, the die outline, the hand-off views
 and CI at about 20 minutes. Open: the 13 `scan_out` bits of the port report.
 
-The lane's RTL is frozen at commit `fb958b7` and the top's at `a67f378` (the
-specification's RTL freeze section). Figures below come from `release_1_0`
+The lane's RTL was frozen at commit `fb958b7` and changed once since, in
+`10731ca`, for the failing disabled-lane bench case. The top's is frozen at
+`a67f378` (the specification's RTL freeze section). Figures below come from `release_1_0`
 unless the table names another run.
 
 | Target | Limit | Measured | Run | Commit |
