@@ -32,6 +32,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 export LANE_WIDTH = 889.92
 export LANE_UTILIZATION = 52
+
+# The outline is held at the 52% outline of the die-area goal. Taken from the
+# cell area, the height gained a row when the descriptor-intake fix added
+# 940 um2 of cells (closure_clean), and the die then missed the goal.
+export LANE_HEIGHT = 1409.94
 export LANE_STROBE_BAND = 90
 
 # TopMetal1 straps, which the upright SRAMs are placed to meet
