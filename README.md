@@ -30,34 +30,46 @@ ephraim_trig` with 32 checks, and `signoff run --release` passed at both
 levels. The final databases of both levels are bit for bit those of runs
 `lane_budget_v2` and `top_clocks`, which the release therefore reproduces.
 
-Both levels are signed off. The block is not closed as a whole, since two
-items that sign-off does not measure stay open, each listed in
-[signoff/pending](signoff/pending).
+Both levels were signed off in release 1.0. Two items that sign-off does not
+measure stayed open. `make flat-timing` failed on 13 lane `scan_out` bits
+over budget version 2 on the top's setup side (the worst by 0.888 ns), while
+every flat path met (setup +0.037 ns, hold +0.001 ns). A bench run with a
+lane disabled before a READ and enabled shortly after its command failed and
+was kept as a listed miss.
 
-- `make flat-timing` fails. Flat timing of the whole chip meets every path
-  (setup +0.037 ns, hold +0.001 ns), but 13 lane `scan_out` bits miss budget
-  version 2 on the top's setup side, the worst by 0.888 ns. The flow's hold
-  at the `scan_out` ports padded the wires from the lanes to the ports too
-  far. A change that pads these wires in the clock tree hook to the budget's
-  window instead passed flat timing in a copy of the checkout
-  (`top_scan_out_pad`). It is not part of the release.
-- The disabled-lane bench miss of release 1.0 is fixed after the release.
-  A lane that was disabled before a READ and enabled again shortly after
-  its command left that burst unchecked, and with the same cause a stale
-  descriptor could check a later burst. The lane's descriptor intake now
-  runs on the free-running clock, and the three cases `lane_enable`,
-  `lane_enable_late` and `lane_enable_long` are regular bench runs. The
-  change rebuilds the hardened lane.
+## After release 1.0
 
-Closed: both levels' sign-off and release bars, flat timing's paths, the
-clock insertion and the skew within each lane, scan shift, the four-state
-reset check, the strict antenna deck, the die outline, the hand-off views
-and CI at about 20 minutes. Open: the 13 `scan_out` bits of the port report.
+The main line has three changes since the release, each with its run record.
+
+- The lane's descriptor intake runs on the free-running clock, so a
+  disabled lane still takes in every command. The three disabled-lane cases
+  `lane_enable`, `lane_enable_late` and `lane_enable_long` are regular bench
+  runs, and the listed miss is gone. This is the one change to the lane's
+  RTL since its freeze.
+- The top's clock tree hook pads the wires from the lanes' `scan_out` pins to
+  the ports to the budget's window, in place of the flow's 0.45 ns of hold
+  at the ports ([runs/ephraim_trig/top_scan_out_pad.rst](runs/ephraim_trig/top_scan_out_pad.rst)).
+- The routed ECO no longer uses `repair_timing`'s buffer move, which failed
+  on routed nets and crashed the top's second round. A strong buffer goes
+  beside each weak driver of a long wire on a short path instead
+  ([runs/trig_lane/lane_eco_weak_drivers.rst](runs/trig_lane/lane_eco_weak_drivers.rst)).
+
+One `make signoff` in a clean clone of `9515c01`, which holds all three (run
+`closure_clean`, record [runs/closure_clean.rst](runs/closure_clean.rst)),
+passed flat timing with every lane port bit within budget version 2 and the
+strict antenna deck (worst ratio 203.4). The lane passed 30 of its 31 sign-off
+checks with setup +0.022 ns and hold +0.050 ns, but missed the die-area goal,
+since the fix's extra cells gave the outline one more row. Commit `a470da2`
+holds the lane at the goal's outline. The top passed 31 of its 32 checks,
+failing only `levels` on the lane's verdict, with setup +0.194 ns and hold
++0.007 ns. A whole run of `a470da2` from a clean checkout is the remaining
+step of the closure, and until it passes, the figures in the table below stay
+those of release 1.0.
 
 The lane's RTL was frozen at commit `fb958b7` and changed once since, in
 `10731ca`, for the failing disabled-lane bench case. The top's is frozen at
-`a67f378` (the specification's RTL freeze section). Figures below come from `release_1_0`
-unless the table names another run.
+`a67f378` (the specification's RTL freeze section). Figures below come from
+`release_1_0` unless the table names another run.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
