@@ -523,39 +523,18 @@ the other eight bench runs of the sign-off bench in ``top_clocks``, where all
 Open items
 ----------
 
-Both levels are signed off. In release 1.0 (``release_1_0``) the top passed
-32 checks and the lane 31, and ``signoff run --release`` passed at both
-levels. Two items stay open, both inside the block and listed in
-``signoff/pending``.
+Both levels were signed off in release 1.0 (``release_1_0``), where the top
+passed 32 checks and the lane 31, and ``signoff run --release`` passed at both
+levels. Two items stayed open there, 13 lane ``scan_out`` bits over partition
+budget version 2 in ``make flat-timing``, and a failing bench run with a lane
+disabled and enabled again while reads were on the bus.
 
-.. list-table:: Open items
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Item
-     - State
-   * - Lane ``scan_out`` budget
-     - ``make flat-timing`` fails. 13 of the 16 ``scan_out`` pins of the
-       lanes miss partition budget version 2 on the top's setup side, the
-       worst by 0.888 ns at pin ``scan_out[1]`` of ``u_lane1``. The flow's
-       0.45 ns of hold at the ``scan_out`` ports padded the scan wires from
-       the lanes to the ports beyond the top's share of the budget. Every flat
-       path meets, with setup +0.037 ns and hold +0.001 ns, and the chip-port
-       paths of ``scan_out`` meet their own budgets (``top_clocks``).
-   * - Disabled lane
-     - ``make bench-misses`` fails. A lane that is disabled before a READ and
-       enabled again 9 clocks after its command never stores that
-       descriptor, so the burst goes unchecked. With the same cause, a
-       descriptor still valid when the lane's clock stops comes back if the
-       lane is enabled 256 to 383 clocks after its command, and can check a
-       later burst against the wrong window. Only a lane that is disabled and
-       enabled again while reads are on the bus is concerned.
-
-Neither candidate fix changes a pin or a chip-port delay. The ``scan_out`` fix
-pads the wires in the clock tree hook to the budget's window instead of asking
-hold at the ports, and passed flat timing in a copy of the checkout
-(``top_scan_out_pad``). It rebuilds the top's layout. The fix of the disabled
-lane, which clocks the descriptor intake from the free-running clock, changes
-the hardened lane. The
-clock, IR drop and margin figures on this page would then be read again from
-the new runs.
+Both are fixed on the main line. The lane's descriptor intake runs on the
+free-running clock, which changes the hardened lane but none of its pins, and
+the top's clock tree hook pads the wires from the lanes' ``scan_out`` pins to
+the ports to the budget's window. A whole run with both fixes
+(``closure_clean``) passed flat timing with every lane pin bit within budget
+version 2, and the top passed every check but ``levels``. The lane missed its
+die-area goal by one row of height, which the main line now holds at the
+goal's outline. The figures on this page stay those of ``top_clocks`` until a
+whole run of that outline passes.
