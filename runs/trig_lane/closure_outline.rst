@@ -1,0 +1,65 @@
+Lane at the goal's outline (closure_outline)
+============================================
+
+Inputs: commit ``a470da2``, which holds the lane at 889.92 by 1409.94 um.
+``make signoff`` in a fresh clone with an empty build folder, at the thread
+counts that the Makefile pins. While its top was still in the flow, the
+lane's whole sign-off run was started on the lane's final layout into a
+folder of its own (``trig_lane.ahead``, 5 jobs), to have the lane's verdict
+early. The session ended before the top's sign-off run, so this record holds
+the lane only.
+
+Findings
+--------
+
+The floorplan came out at the goal's outline, at 52.1% starting utilization.
+The routed ECO buffered six weak drivers in the matcher and found no setup
+violation left. Sign-off's slack check passed, with setup +0.047 ns at slow
+and hold +0.043 ns at fast in mode ``func``.
+
+The clocks check failed on one clock pin. The tree builder left register
+``u_strobe_queue/read_word[28]`` on the branch net
+``clknet_4_10__leaf_read_clk``, between four leaf buffers and a load
+inverter, instead of on a leaf net. That net spans about 200 by 340 um, and
+the register's pin sees a slew of 277 ps at the typical corner, against the
+limit of 150 ps. In ``closure_clean``, on the one-row-taller outline, every
+clock pin met the limit.
+
+.. code-block:: text
+
+   lane outline 889.92 x 1409.94 um: cells 447161 um2, macros 201957 um2, utilization 52.1%
+   [INFO FLW-0704] weak drivers: 6 buffered on 11 paths
+   [INFO RSZ-0098] No setup violations found
+   PASS  slack        42 of 42 items passed, 147 s
+   FAIL  clocks       8 of 10 items passed, 281 s
+           fail slew/func/typ_1p20V_25C: 276.63 ps (at most 150), u_strobe_queue/read_word[28]$_DFF_PN0_/CLK; 1 of 4089 pins over
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``closure_clean``
+     - ``closure_outline``
+   * - Lane outline
+     - 889.92 by 1413.72 um
+     - 889.92 by 1409.94 um
+   * - Lane setup / hold slack, sign-off
+     - +0.022 / +0.050 ns
+     - +0.047 / +0.043 ns
+   * - Worst clock-pin slew at typical
+     - within 150 ps
+     - 276.63 ps, one pin
+
+What failed or went unchecked
+-----------------------------
+
+The lane fails sign-off's clocks check on one pin, listed in
+``signoff/pending``. The fix belongs in the lane's clock tree hook, which
+should move any register left on a branch net onto a leaf buffer, and it was
+not made. The lane's run had not finished its DRC when this record was
+written, the top was not signed off, and flat timing, the antenna deck and the
+hand-off did not run on these layouts.
