@@ -102,7 +102,7 @@ The lane's RTL was frozen at commit `fb958b7` and changed once since, in
 | Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells (25,464 a lane, 15,321 in the top) | release_1_0, sign-off's size check | `45549b8` |
 | Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | release_1_0, `make check-scan CHECK_STAGE=6_final` | `45549b8` |
 | No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | release_1_0, `make check-reset CHECK_STAGE=6_final` | `45549b8` |
-| CI (`make test`) | about 20 minutes | 13 minutes at the landing of `45549b8`; 10 minutes from a clean clone of `5b88a94` with an empty HOME | `.ci/run` | `45549b8`, `5b88a94` |
+| CI (`make test`) | about 20 minutes | 13 minutes at the landing of `45549b8`; 12 minutes from a clean clone of `6164702` with an empty HOME, beside two flow runs | `.ci/run` | `45549b8`, `6164702` |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
