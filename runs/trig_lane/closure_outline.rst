@@ -33,6 +33,11 @@ clock pin met the limit.
    PASS  slack        42 of 42 items passed, 147 s
    FAIL  clocks       8 of 10 items passed, 281 s
            fail slew/func/typ_1p20V_25C: 276.63 ps (at most 150), u_strobe_queue/read_word[28]$_DFF_PN0_/CLK; 1 of 4089 pins over
+   PASS  drc          3 of 3 items passed, 1195 s
+   PASS  goals        1 of 1 items passed, 0 s
+   figures: ... synth_cells=27746 die_area_um2=1.2547e+06 ... power_mw=84.818 period_ns=7.27
+     setup_slack_ns=0.047355 hold_slack_ns=0.043234 timed_endpoints=25202
+   SIGNOFF FAIL trig_lane (not signed off): 30 passed; failed: clocks; not applicable: frozen, rebuilt, levels
 
 Results
 -------
@@ -53,6 +58,12 @@ Results
    * - Worst clock-pin slew at typical
      - within 150 ps
      - 276.63 ps, one pin
+   * - Lane die area
+     - 1,258,101 um2 (over the goal)
+     - 1,254,734 um2
+   * - Lane sign-off
+     - 30 of 31 checks, goals failed
+     - 30 of 31 checks, clocks failed
 
 What failed or went unchecked
 -----------------------------
@@ -60,6 +71,7 @@ What failed or went unchecked
 The lane fails sign-off's clocks check on one pin, listed in
 ``signoff/pending``. The fix belongs in the lane's clock tree hook, which
 should move any register left on a branch net onto a leaf buffer, and it was
-not made. The lane's run had not finished its DRC when this record was
-written, the top was not signed off, and flat timing, the antenna deck and the
+not made. Every other check of the
+lane's run passed, DRC with the kit's extra rules and the die-area goal among
+them. The top was not signed off, and flat timing, the antenna deck and the
 hand-off did not run on these layouts.

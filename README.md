@@ -64,8 +64,9 @@ holds the lane at the goal's outline. The top passed 31 of its 32 checks,
 failing only `levels` on the lane's verdict, with setup +0.194 ns and hold
 +0.007 ns. A whole run of `a470da2` from a clean checkout (`closure_outline`,
 [runs/trig_lane/closure_outline.rst](runs/trig_lane/closure_outline.rst))
-had signed off no level when this was written. Its lane meets setup
-(+0.047 ns) and hold (+0.043 ns) at the goal's outline, but one register that
+had signed off no level when this was written. Its lane passed 30 of
+its 31 sign-off checks, the die-area goal and DRC among them, with setup
++0.047 ns and hold +0.043 ns, but one register that
 the tree builder left on a branch net of the read clock sees a clock slew of
 277 ps at typical, over the 150 ps limit, which `signoff/pending` lists. Until
 a whole run passes, the figures in the table below stay those of release 1.0.
