@@ -197,8 +197,15 @@ foreach path_end $path_ends {
   }
 }
 
+# Names go on from those of an earlier round on the same database
 set weak_buffered 0
+set weak_number 0
+set weak_buffers {}
 dict for {name driver} $weak_drivers {
+  while {[$block findInst weak_driver_buffer_$weak_number] ne "NULL" \
+      || [$block findNet weak_driver_net_$weak_number] ne "NULL"} {
+    incr weak_number
+  }
   lassign $driver net x y delay
   set loads {}
   foreach other [$net getITerms] {
@@ -206,8 +213,8 @@ dict for {name driver} $weak_drivers {
       lappend loads $other
     }
   }
-  set buffer [odb::dbInst_create $block $strong_master "weak_driver_buffer_$weak_buffered"]
-  set far_net [odb::dbNet_create $block "weak_driver_net_$weak_buffered"]
+  set buffer [odb::dbInst_create $block $strong_master "weak_driver_buffer_$weak_number"]
+  set far_net [odb::dbNet_create $block "weak_driver_net_$weak_number"]
   foreach other $loads {
     $other disconnect
     $other connect $far_net
@@ -216,7 +223,8 @@ dict for {name driver} $weak_drivers {
   [$buffer findITerm X] connect $far_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 705 "weak driver $name ($delay): buffer weak_driver_buffer_$weak_buffered"
+  utl::info FLW 705 "weak driver $name ($delay): buffer weak_driver_buffer_$weak_number"
+  lappend weak_buffers $weak_number
   incr weak_buffered
 }
 utl::info FLW 704 "weak drivers: $weak_buffered buffered on [llength $path_ends] paths"
@@ -224,7 +232,7 @@ utl::info FLW 704 "weak drivers: $weak_buffered buffered on [llength $path_ends]
 # Sign-off's parasitics still give the driver the whole wire. Both halves are
 # estimated afresh from placement, and repair goes on from global routes.
 est::set_parasitics_src placement
-for {set number 0} {$number < $weak_buffered} {incr number} {
+foreach number $weak_buffers {
   est::estimate_parasitic_net [get_nets weak_driver_net_$number]
   est::estimate_parasitic_net [get_nets -of_objects [get_pins weak_driver_buffer_$number/A]]
 }
