@@ -6,8 +6,8 @@ Inputs: commit ``a470da2``, which holds the lane at 889.92 by 1409.94 um.
 counts that the Makefile pins. While its top was still in the flow, the
 lane's whole sign-off run was started on the lane's final layout into a
 folder of its own (``trig_lane.ahead``, 5 jobs), to have the lane's verdict
-early. The session ended before the top's sign-off run, so this record holds
-the lane only.
+early. ``make signoff`` itself stopped in the top's second ECO round, so this
+record holds the lane and that stop.
 
 Findings
 --------
@@ -65,6 +65,17 @@ Results
      - 30 of 31 checks, goals failed
      - 30 of 31 checks, clocks failed
 
+The top's second ECO round found weak drivers again, which in
+``closure_clean`` it had not. Its buffers took the names that the first round
+had used, ``odb::dbNet_create`` returned no net for such a name, and the run
+stopped. Commit ``a829bb9`` takes names that are free in the database.
+
+.. code-block:: text
+
+   [ERROR ODB-0440] Attempt to connect iterm _17256_/C to a null net
+   Error: eco.tcl, 221 ODB-0440
+   make: *** [Makefile:77: signoff] Error 2
+
 What failed or went unchecked
 -----------------------------
 
@@ -73,5 +84,5 @@ The lane fails sign-off's clocks check on one pin, listed in
 should move any register left on a branch net onto a leaf buffer, and it was
 not made. Every other check of the
 lane's run passed, DRC with the kit's extra rules and the die-area goal among
-them. The top was not signed off, and flat timing, the antenna deck and the
-hand-off did not run on these layouts.
+them. The top has no final layout from this run, so it was not signed off, and
+flat timing, the antenna deck and the hand-off did not run.

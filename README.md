@@ -64,7 +64,8 @@ holds the lane at the goal's outline. The top passed 31 of its 32 checks,
 failing only `levels` on the lane's verdict, with setup +0.194 ns and hold
 +0.007 ns. A whole run of `a470da2` from a clean checkout (`closure_outline`,
 [runs/trig_lane/closure_outline.rst](runs/trig_lane/closure_outline.rst))
-had signed off no level when this was written. Its lane passed 30 of
+stopped in the top's second ECO round, whose weak-driver buffers reused the
+first round's names (fixed in `a829bb9`). Its lane passed 30 of
 its 31 sign-off checks, the die-area goal and DRC among them, with setup
 +0.047 ns and hold +0.043 ns, but one register that
 the tree builder left on a branch net of the read clock sees a clock slew of
