@@ -86,3 +86,8 @@ not made. Every other check of the
 lane's run passed, DRC with the kit's extra rules and the die-area goal among
 them. The top has no final layout from this run, so it was not signed off, and
 flat timing, the antenna deck and the hand-off did not run.
+
+A rerun of only the top's second round with ``a829bb9``'s script was started
+in the same clone and stopped by hand while make was still rerunning the
+lane's ECO ahead of it. It decided nothing, and it emptied the lane's ECO
+results in that build folder.

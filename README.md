@@ -70,12 +70,21 @@ its 31 sign-off checks, the die-area goal and DRC among them, with setup
 +0.047 ns and hold +0.043 ns, but one register that
 the tree builder left on a branch net of the read clock sees a clock slew of
 277 ps at typical, over the 150 ps limit, which `signoff/pending` lists. Until
-a whole run passes, the figures in the table below stay those of release 1.0.
+a whole run passes, the release's figures stand as the block's signed-off
+figures, and the main line's are in the second table below.
+
+Closed on the main line: the disabled-lane bench miss, the 13 `scan_out`
+bits of the port report (`make flat-timing` passes on `9515c01`'s layouts),
+the routed ECO's rebuffer crash (RSZ-0074), the lane's die-area goal, and CI at about 20 minutes.
+Open: SIGNOFF PASS at both levels on one whole run of the current commit. Its
+known misses are the lane's one clock pin over the slew limit and the top's
+second ECO round, whose fix in `a829bb9` has not run yet (`signoff/pending`).
 
 The lane's RTL was frozen at commit `fb958b7` and changed once since, in
 `10731ca`, for the failing disabled-lane bench case. The top's is frozen at
-`a67f378` (the specification's RTL freeze section). Figures below come from
-`release_1_0` unless the table names another run.
+`a67f378` (the specification's RTL freeze section). The first table below
+gives release 1.0's figures, from `release_1_0` unless a row names another
+run.
 
 | Target | Limit | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -105,6 +114,31 @@ The lane's RTL was frozen at commit `fb958b7` and changed once since, in
 | Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | release_1_0, `make check-scan CHECK_STAGE=6_final` | `45549b8` |
 | No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | release_1_0, `make check-reset CHECK_STAGE=6_final` | `45549b8` |
 | CI (`make test`) | about 20 minutes | 13 minutes at the landing of `45549b8`; 12 minutes from a clean clone of `6164702` with an empty HOME, beside two flow runs | `.ci/run` | `45549b8`, `6164702` |
+
+Figures of the main line after release 1.0, from the two whole runs named in
+each row. They are not yet a signed-off state of the block.
+
+| Target | Limit | Measured | Run | Commit | State |
+| --- | --- | --- | --- | --- | --- |
+| Bench runs | all pass | 12 of 12 runs, 15 of 15 sign-off bench items at both levels | closure_clean | `9515c01` | closed |
+| `bench_records_per_clock` / `bench_latency_cycles` | at least 1.0 / at most 22 | 1.0 / 22 | closure_clean | `9515c01` | closed |
+| Mutants caught, top / lane: all and control | 85% / 70% | 30 of 30 and 20 of 20 / 29 of 30 and 18 of 20 | closure_clean | `9515c01` | closed |
+| RTL coverage, lines / branches | 90% / 90% | top 99.5% / 98.4%, lane 99.5% / 98.5% | closure_clean | `9515c01` | closed |
+| Lane sign-off, whole run | SIGNOFF PASS | FAIL, 30 of 31 passed, goals: die area 1,258,101 um2 | closure_clean | `9515c01` | fixed in `a470da2` |
+| Top sign-off, whole run | SIGNOFF PASS | FAIL, 31 of 32 passed, levels on the lane's verdict | closure_clean | `9515c01` | open |
+| Top setup and hold slack, sign-off | not negative | +0.194 ns slow, +0.007 ns fast | closure_clean | `9515c01` | met |
+| Top clock slew at typical / port skew at slow | 150 ps / 0.5 ns at most | 65.69 ps / 0.201 ns | closure_clean | `9515c01` | met |
+| Flat setup and hold slack, own check | not negative | +0.018 ns slow, +0.007 ns fast | closure_clean | `9515c01` | met |
+| Flat insertion / skew within a lane instance | 5.1 / 0.6 ns at most | 4.433 / 0.385 ns | closure_clean | `9515c01` | met |
+| Lane ports within budget version 2, mode func | all | 1,528 of 1,528 timed bits | closure_clean | `9515c01` | closed |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 203.4, 7 nets at 200 or more | closure_preview, bit for bit closure_clean's layout | `9515c01` | met |
+| DRC with extra rules, LVS | pass | lane and top pass | closure_clean | `9515c01` | met |
+| Static IR drop | 1.5% at most | lane 0.085%, top 0.352% | closure_clean | `9515c01` | met |
+| Power on the workload, typical | n/a | lane 85.3 mW, top with lanes 433.2 mW | closure_clean | `9515c01` | n/a |
+| Lane sign-off, whole run | SIGNOFF PASS | FAIL, 30 of 31 passed, clocks: one pin at 276.63 ps | closure_outline, lane run ahead | `a470da2` | open |
+| Lane setup and hold slack, sign-off | not negative | +0.047 ns slow, +0.043 ns fast | closure_outline | `a470da2` | met |
+| Lane die area | 1,254,800 um2 at most | 1,254,734 um2 | closure_outline | `a470da2` | met |
+| Top through the flow | final layout | stopped in the second ECO round, ODB-0440 | closure_outline | `a470da2` | fix `a829bb9` not run |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
