@@ -113,7 +113,7 @@ run.
 | Cells in all, four lanes and the top | about 77,000 | 117,177 logic cells (25,464 a lane, 15,321 in the top) | release_1_0, sign-off's size check | `45549b8` |
 | Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | release_1_0, `make check-scan CHECK_STAGE=6_final` | `45549b8` |
 | No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | release_1_0, `make check-reset CHECK_STAGE=6_final` | `45549b8` |
-| CI (`make test`) | about 20 minutes | 13 minutes at the landing of `45549b8`; 12 minutes from a clean clone of `6164702` with an empty HOME, beside two flow runs | `.ci/run` | `45549b8`, `6164702` |
+| CI (`make test`) | about 20 minutes | 13 minutes at the landing of `45549b8`; 11 minutes from a clean clone of `e288189` with an empty HOME | `.ci/run` | `45549b8`, `e288189` |
 
 Figures of the main line after release 1.0, from the two whole runs named in
 each row. They are not yet a signed-off state of the block.
