@@ -27,6 +27,38 @@ foreach inst [$block getInsts] {
     insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_16 -buffer_name enable_buffer \
         -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
 }
+# Now and then the tree builder leaves a register on a branch net among the
+# leaf buffers, at the far end of several hundred microns of wire
+# (276.63 ps of clock slew at typical in closure_outline). Such a register
+# gets a leaf buffer of its own, of the leaf buffers' size.
+set sinks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set branch 0
+    set net_sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+            set branch 1
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend net_sinks $iterm
+        }
+    }
+    if {$branch} {
+        lappend sinks {*}$net_sinks
+    }
+}
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] sink_x sink_y
+    puts [format "%s: clock sink on branch net %s" [$inst getName] [[$iterm getNet] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -buffer_name sink_buffer \
+        -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+        -location [list [expr {$sink_x / double($dbu)}] [expr {$sink_y / double($dbu)}]]
+}
+puts "[llength $sinks] clock sinks moved off branch nets"
+
 detailed_placement
 estimate_parasitics -placement
 
