@@ -137,7 +137,9 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 # Weak drivers of long wires
 # On routed nets repair_timing cannot rebuffer. Its buffer move finds no tree
 # for a net (RSZ-0075, lane_enable_rebuild) or stops the run (RSZ-0074 at the
-# top), so setup repair below only sizes, swaps, clones and splits loads. A
+# top), and its unbuffer move crashed in the slew estimate after removal on
+# the lane of closure_sinks (signal 11 in Resizer::stitchTrees). Setup repair
+# below therefore only sizes, swaps, clones and splits loads. A
 # combinational cell on a path short of the margin that takes more than
 # ECO_WEAK_DELAY to drive loads over ECO_WEAK_REACH away gets a strong buffer
 # beside it, which takes the wire. So does an input port with such loads,
@@ -239,7 +241,7 @@ foreach number $weak_buffers {
 est::set_parasitics_src global_routing
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp \
-  -sequence unbuffer,sizeup,swap,clone,split
+  -sequence sizeup,swap,clone,split
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
