@@ -536,5 +536,31 @@ the ports to the budget's window. A whole run with both fixes
 (``closure_clean``) passed flat timing with every lane pin bit within budget
 version 2, and the top passed every check but ``levels``. The lane missed its
 die-area goal by one row of height, which the main line now holds at the
-goal's outline. The figures on this page stay those of ``top_clocks`` until a
-whole run of that outline passes.
+goal's outline.
+
+The whole run ``closure_sinks`` (commit ``ec5ebd6``) signs off both levels of
+the main line. It gave ``SIGNOFF PASS`` for the lane with 31 checks and for
+the top with 32, ``signoff run --release`` passed at both levels, and flat
+timing passed with all 1,528 timed lane pin bits within budget version 2. Its
+main figures for the chip are in the table below. The other figures on this
+page are still those of ``top_clocks`` and were not redrawn from
+``closure_sinks``. The die outline is the same in both runs.
+
+.. list-table:: Main figures of ``closure_sinks``
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Setup and hold slack at the top, sign-off
+     - +0.085 ns at slow, +0.006 ns at fast
+   * - Flat setup and hold slack
+     - +0.085 ns at slow, +0.006 ns at fast
+   * - Clock insertion from the ``clk`` pin, flat
+     - 4.417 ns at slow, 1.964 ns at fast
+   * - Power on the workload at typical, with the lanes
+     - 432.6 mW
+   * - Static IR drop at the top
+     - 0.366%
+   * - Worst ratio of the strict antenna deck
+     - 204.5, on the hold buffers of four front-end input ports

@@ -92,3 +92,5 @@ closure_clean,trig_lane,signoff,0.022,0.000,0.050,n/a,0,1258101,"make signoff in
 closure_clean,ephraim_trig,signoff,0.194,0.000,0.007,n/a,0,6625965,"same run; SIGNOFF FAIL, 31 passed, levels on the lane's verdict; make flat-timing PASS (0 of 1,528 bits over budget v2)"
 closure_outline,trig_lane,signoff,0.047,0.000,0.043,n/a,n/a,1254734,"make signoff in a clean clone of a470da2, lane run ahead into trig_lane.ahead; SIGNOFF FAIL, 30 passed, clocks: one pin's slew 276.63 ps at typical; make signoff stopped in the top's second ECO round (ODB-0440, weak-driver names reused; fixed in a829bb9)"
 closure_preview,ephraim_trig,signoff,0.194,0.000,0.007,n/a,n/a,n/a,"9515c01 in a copy of the checkout from the lane's views on, top at 6 threads; final databases bit for bit closure_clean's; --only slack,electrical,clocks PASS, make flat-timing PASS, make antenna-strict PASS (203.4); record in runs/closure_clean.rst"
+closure_sinks,trig_lane,signoff,0.072,0.000,0.049,n/a,0,1254734,"make signoff in a clean clone of e987542, stopped in the lane's ECO (signal 11 in the unbuffer move), resumed in the same clone on 1036fd7 and ec5ebd6; SIGNOFF PASS, 31 passed; --release PASS; worst clock-pin slew 34.42 ps"
+closure_sinks,ephraim_trig,signoff,0.085,0.000,0.006,n/a,0,6625965,"same run; SIGNOFF PASS, 32 passed; --release PASS; make flat-timing PASS (1,528 of 1,528 bits within budget v2); make antenna-strict PASS (204.5)"

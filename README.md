@@ -14,11 +14,12 @@ each) and a top (`ephraim_trig`, one SRAM) in IHP SG13G2, built with
 OpenROAD-flow-scripts. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst).
 
-![ephraim_trig, the assembled chip with its four lanes](runs/ephraim_trig/chip_release_1_0.png)
+![ephraim_trig, the assembled chip with its four lanes](runs/ephraim_trig/chip_closure_sinks.png)
 
-The picture is the chip's hand-off GDS of release 1.0, with the four lanes
-along the south edge, each with its four SRAMs, and the top's strip and SRAM
-above them (`make chip-picture`).
+The picture is the chip's hand-off GDS of run `closure_sinks`, with the four
+lanes along the south edge, each with its four SRAMs, and the top's strip and
+SRAM above them (`make chip-picture`). Release 1.0's is
+[runs/ephraim_trig/chip_release_1_0.png](runs/ephraim_trig/chip_release_1_0.png).
 
 ## Release 1.0
 
@@ -39,7 +40,7 @@ was kept as a listed miss.
 
 ## After release 1.0
 
-The main line has three changes since the release, each with its run record.
+The main line has five changes since the release, each with its run record.
 
 - The lane's descriptor intake runs on the free-running clock, so a
   disabled lane still takes in every command. The three disabled-lane cases
@@ -49,36 +50,39 @@ The main line has three changes since the release, each with its run record.
 - The top's clock tree hook pads the wires from the lanes' `scan_out` pins to
   the ports to the budget's window, in place of the flow's 0.45 ns of hold
   at the ports ([runs/ephraim_trig/top_scan_out_pad.rst](runs/ephraim_trig/top_scan_out_pad.rst)).
-- The routed ECO no longer uses `repair_timing`'s buffer move, which failed
-  on routed nets and crashed the top's second round. A strong buffer goes
-  beside each weak driver of a long wire on a short path instead
-  ([runs/trig_lane/lane_eco_weak_drivers.rst](runs/trig_lane/lane_eco_weak_drivers.rst)).
+- The routed ECO repairs setup only by sizing, pin swaps, cloning and load
+  splitting. `repair_timing`'s buffer move failed on routed nets and crashed
+  the top's second round, and its unbuffer move crashed the lane's ECO. A
+  strong buffer goes beside each weak driver of a long wire on a short path
+  instead ([runs/trig_lane/lane_eco_weak_drivers.rst](runs/trig_lane/lane_eco_weak_drivers.rst)).
+- The lane is held at the die-area goal's outline, 889.92 by 1409.94 um
+  ([runs/trig_lane/closure_outline.rst](runs/trig_lane/closure_outline.rst)).
+- The lane's clock tree hook gives each register that the tree builder leaves
+  on a branch net a leaf buffer of its own, which took the lane's worst
+  clock-pin slew at typical from 276.63 ps to 34.42 ps
+  ([runs/closure_sinks.rst](runs/closure_sinks.rst)).
 
-One `make signoff` in a clean clone of `9515c01`, which holds all three (run
-`closure_clean`, record [runs/closure_clean.rst](runs/closure_clean.rst)),
-passed flat timing with every lane port bit within budget version 2 and the
-strict antenna deck (worst ratio 203.4). The lane passed 30 of its 31 sign-off
-checks with setup +0.022 ns and hold +0.050 ns, but missed the die-area goal,
-since the fix's extra cells gave the outline one more row. Commit `a470da2`
-holds the lane at the goal's outline. The top passed 31 of its 32 checks,
-failing only `levels` on the lane's verdict, with setup +0.194 ns and hold
-+0.007 ns. A whole run of `a470da2` from a clean checkout (`closure_outline`,
-[runs/trig_lane/closure_outline.rst](runs/trig_lane/closure_outline.rst))
-stopped in the top's second ECO round, whose weak-driver buffers reused the
-first round's names (fixed in `a829bb9`). Its lane passed 30 of
-its 31 sign-off checks, the die-area goal and DRC among them, with setup
-+0.047 ns and hold +0.043 ns, but one register that
-the tree builder left on a branch net of the read clock sees a clock slew of
-277 ps at typical, over the 150 ps limit, which `signoff/pending` lists. Until
-a whole run passes, the release's figures stand as the block's signed-off
-figures, and the main line's are in the second table below.
+One `make signoff` of commit `ec5ebd6` (run `closure_sinks`, record
+[runs/closure_sinks.rst](runs/closure_sinks.rst)) gave `SIGNOFF PASS
+trig_lane` with 31 checks and `SIGNOFF PASS ephraim_trig` with 32 checks.
+`make flat-timing`, the scan shift and the four-state reset check passed on
+its final layouts, with all 1,528 timed lane pin bits within budget version 2,
+and `signoff run --release` passed at both levels. The run started in a clean
+clone of `e987542` and stopped in the lane's ECO on the resizer's crash. It
+went on in the same clone from `1036fd7`, which changes only the ECO script,
+so every stage from the lane's ECO on ran on the final inputs and the stages
+before it were kept by their content stamps. The two whole runs before it,
+`closure_clean` ([runs/closure_clean.rst](runs/closure_clean.rst)) and
+`closure_outline`, each missed one check, the lane's die-area goal and one
+clock pin's slew.
 
-Closed on the main line: the disabled-lane bench miss, the 13 `scan_out`
-bits of the port report (`make flat-timing` passes on `9515c01`'s layouts),
-the routed ECO's rebuffer crash (RSZ-0074), the lane's die-area goal, and CI at about 20 minutes.
-Open: SIGNOFF PASS at both levels on one whole run of the current commit. Its
-known misses are the lane's one clock pin over the slew limit and the top's
-second ECO round, whose fix in `a829bb9` has not run yet (`signoff/pending`).
+`signoff/pending` lists no open item. The weaknesses that the record lists
+are the lane's timing views, written on the ECO's unscaled SPEF at every
+corner, the port delays of the stages after the clock tree, which count from
+one register that the tree stage found nearest the mean arrival, the ECO's
+weak-driver thresholds, read from one path and not tuned, and three mutants
+of the lane's own draw that the bench does not catch (the test plan's mutants
+section).
 
 The lane's RTL was frozen at commit `fb958b7` and changed once since, in
 `10731ca`, for the failing disabled-lane bench case. The top's is frozen at
@@ -115,30 +119,38 @@ run.
 | No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | release_1_0, `make check-reset CHECK_STAGE=6_final` | `45549b8` |
 | CI (`make test`) | about 20 minutes | 13 minutes at the landing of `45549b8`; 11 minutes from a clean clone of `e288189` with an empty HOME | `.ci/run` | `45549b8`, `e288189` |
 
-Figures of the main line after release 1.0, from the two whole runs named in
-each row. They are not yet a signed-off state of the block.
+Figures of the main line, from run `closure_sinks` on commit `ec5ebd6`. The
+sign-off figures are those of the whole runs of `make signoff`, and the
+release bars were judged in runs of their own on the same layouts.
 
-| Target | Limit | Measured | Run | Commit | State |
-| --- | --- | --- | --- | --- | --- |
-| Bench runs | all pass | 12 of 12 runs, 15 of 15 sign-off bench items at both levels | closure_clean | `9515c01` | closed |
-| `bench_records_per_clock` / `bench_latency_cycles` | at least 1.0 / at most 22 | 1.0 / 22 | closure_clean | `9515c01` | closed |
-| Mutants caught, top / lane: all and control | 85% / 70% | 30 of 30 and 20 of 20 / 29 of 30 and 18 of 20 | closure_clean | `9515c01` | closed |
-| RTL coverage, lines / branches | 90% / 90% | top 99.5% / 98.4%, lane 99.5% / 98.5% | closure_clean | `9515c01` | closed |
-| Lane sign-off, whole run | SIGNOFF PASS | FAIL, 30 of 31 passed, goals: die area 1,258,101 um2 | closure_clean | `9515c01` | fixed in `a470da2` |
-| Top sign-off, whole run | SIGNOFF PASS | FAIL, 31 of 32 passed, levels on the lane's verdict | closure_clean | `9515c01` | open |
-| Top setup and hold slack, sign-off | not negative | +0.194 ns slow, +0.007 ns fast | closure_clean | `9515c01` | met |
-| Top clock slew at typical / port skew at slow | 150 ps / 0.5 ns at most | 65.69 ps / 0.201 ns | closure_clean | `9515c01` | met |
-| Flat setup and hold slack, own check | not negative | +0.018 ns slow, +0.007 ns fast | closure_clean | `9515c01` | met |
-| Flat insertion / skew within a lane instance | 5.1 / 0.6 ns at most | 4.433 / 0.385 ns | closure_clean | `9515c01` | met |
-| Lane ports within budget version 2, mode func | all | 1,528 of 1,528 timed bits | closure_clean | `9515c01` | closed |
-| Strict antenna deck on the chip's GDS | ratio 220 at most | 203.4, 7 nets at 200 or more | closure_preview, bit for bit closure_clean's layout | `9515c01` | met |
-| DRC with extra rules, LVS | pass | lane and top pass | closure_clean | `9515c01` | met |
-| Static IR drop | 1.5% at most | lane 0.085%, top 0.352% | closure_clean | `9515c01` | met |
-| Power on the workload, typical | n/a | lane 85.3 mW, top with lanes 433.2 mW | closure_clean | `9515c01` | n/a |
-| Lane sign-off, whole run | SIGNOFF PASS | FAIL, 30 of 31 passed, clocks: one pin at 276.63 ps | closure_outline, lane run ahead | `a470da2` | open |
-| Lane setup and hold slack, sign-off | not negative | +0.047 ns slow, +0.043 ns fast | closure_outline | `a470da2` | met |
-| Lane die area | 1,254,800 um2 at most | 1,254,734 um2 | closure_outline | `a470da2` | met |
-| Top through the flow | final layout | stopped in the second ECO round, ODB-0440 | closure_outline | `a470da2` | fix `a829bb9` not run |
+| Target | Limit | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | closure_sinks | `ec5ebd6` |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | closure_sinks | `ec5ebd6` |
+| Bench runs | all pass | 12 of 12 runs, 15 of 15 sign-off bench items at both levels | closure_sinks | `ec5ebd6` |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | closure_sinks | `ec5ebd6` |
+| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | closure_sinks | `ec5ebd6` |
+| RTL coverage, lines / branches | 90% / 90% | top 99.5% / 98.4%, lane 99.5% / 98.5% | closure_sinks | `ec5ebd6` |
+| Lane sign-off, whole run and release bars | SIGNOFF PASS | PASS, 31 checks; `--release` PASS | closure_sinks | `ec5ebd6` |
+| Top sign-off, whole run and release bars | SIGNOFF PASS | PASS, 32 checks; `--release` PASS | closure_sinks | `ec5ebd6` |
+| Lane setup and hold slack, sign-off | not negative | +0.072 ns slow, +0.049 ns fast | closure_sinks | `ec5ebd6` |
+| Top setup and hold slack, sign-off | not negative | +0.085 ns slow, +0.006 ns fast | closure_sinks | `ec5ebd6` |
+| Clock slew at typical, lane / top | 150 ps at most | 34.42 ps / 71.05 ps | closure_sinks | `ec5ebd6` |
+| Port skew at slow, lane / top | 0.5 ns at most | 0.217 ns / 0.200 ns | closure_sinks | `ec5ebd6` |
+| Flat setup and hold slack, own check | not negative | +0.085 ns slow, +0.006 ns fast | closure_sinks | `ec5ebd6` |
+| Flat clock insertion, own check | 5.1 ns at most | 4.417 ns slow | closure_sinks | `ec5ebd6` |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.294 ns slow | closure_sinks | `ec5ebd6` |
+| Lane ports within budget version 2, modes func and shift | all | 1,528 of 1,528 timed bits in each mode | closure_sinks | `ec5ebd6` |
+| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | closure_sinks | `ec5ebd6` |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 204.5, 4 nets at 200 or more | closure_sinks | `ec5ebd6` |
+| Static IR drop | 1.5% at most | lane 0.089%, top 0.366% | closure_sinks | `ec5ebd6` |
+| Power on the workload, typical | n/a | lane 85.0 mW, top with lanes 432.6 mW | closure_sinks | `ec5ebd6` |
+| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | closure_sinks | `ec5ebd6` |
+| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 (`make die-outline`) | closure_sinks | `ec5ebd6` |
+| Cells in all, four lanes and the top | about 77,000 | 117,277 logic cells (25,489 a lane, 15,321 in the top) | closure_sinks | `ec5ebd6` |
+| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | closure_sinks | `ec5ebd6` |
+| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | closure_sinks | `ec5ebd6` |
+| CI (`make test`) | about 20 minutes | passed in 11 minutes from a clean clone of `ec5ebd6` with an empty HOME | `.ci/run` | `ec5ebd6` |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
@@ -200,7 +212,9 @@ databases of `top_clocks` and `lane_budget_v2` and again in the clean clone of
 release 1.0 (`release_1_0`). Of its 27 files, 19 came out byte for byte the
 same. The two GDS files differ only in their time stamps, with layouts that
 KLayout's `strmcmp` finds equal, and the six SPEF files only in their `*DATE`
-line. The views of release 1.0 are those of `release_1_0`.
+line. The views of release 1.0 are those of `release_1_0`. The main line's
+views were built from the databases and sign-off runs of `closure_sinks`,
+where the hand-off found both runs' verdicts PASS and its GDS check passed.
 
 | View | In `build/handoff/` | Made from |
 | --- | --- | --- |
