@@ -203,7 +203,13 @@ What failed or went unchecked
 resumed once in the same clone, after the ECO fix, and the stages before the
 lane's ECO come from ``e987542``. Their inputs equal those of ``ec5ebd6`` in
 content, since the two later commits change only ``flow/eco.tcl`` and
-``signoff/pending``. No second, uninterrupted run was made.
+``signoff/pending``. No second, uninterrupted run of both levels was made.
+A fresh clone of ``996a813`` with an empty build folder ran ``make lane-place
+check-lane lane-final`` in 32 minutes, through the lane's ECO. Its clock tree
+database, its final database before and after the ECO and the ECO's netlist
+are bit for bit those of this run, and its SPEF differs only in the
+``*DATE`` line. Every stage of the top ran after the resumption, on the final
+inputs.
 
 The lane's run ahead (``trig_lane.ahead``) failed clocks only on the row for
 the clock pin that ``signoff/pending`` still held. That row was removed before

@@ -94,3 +94,4 @@ closure_outline,trig_lane,signoff,0.047,0.000,0.043,n/a,n/a,1254734,"make signof
 closure_preview,ephraim_trig,signoff,0.194,0.000,0.007,n/a,n/a,n/a,"9515c01 in a copy of the checkout from the lane's views on, top at 6 threads; final databases bit for bit closure_clean's; --only slack,electrical,clocks PASS, make flat-timing PASS, make antenna-strict PASS (203.4); record in runs/closure_clean.rst"
 closure_sinks,trig_lane,signoff,0.072,0.000,0.049,n/a,0,1254734,"make signoff in a clean clone of e987542, stopped in the lane's ECO (signal 11 in the unbuffer move), resumed in the same clone on 1036fd7 and ec5ebd6; SIGNOFF PASS, 31 passed; --release PASS; worst clock-pin slew 34.42 ps"
 closure_sinks,ephraim_trig,signoff,0.085,0.000,0.006,n/a,0,6625965,"same run; SIGNOFF PASS, 32 passed; --release PASS; make flat-timing PASS (1,528 of 1,528 bits within budget v2); make antenna-strict PASS (204.5)"
+closure_sinks_lane,trig_lane,eco,0.077,0.000,0.051,n/a,n/a,1254734,"make lane-place check-lane lane-final in a clean clone of 996a813; 4_cts.odb, 6_final.odb, the ECO's 6_final.odb and 6_final.v bit for bit closure_sinks'; SPEF differs only in *DATE; slacks are the ECO's own repair figures"

@@ -71,7 +71,9 @@ and `signoff run --release` passed at both levels. The run started in a clean
 clone of `e987542` and stopped in the lane's ECO on the resizer's crash. It
 went on in the same clone from `1036fd7`, which changes only the ECO script,
 so every stage from the lane's ECO on ran on the final inputs and the stages
-before it were kept by their content stamps. The two whole runs before it,
+before it were kept by their content stamps. The lane rebuilt from a clean
+clone of `996a813` through its ECO came out bit for bit the same. The two whole runs
+before it,
 `closure_clean` ([runs/closure_clean.rst](runs/closure_clean.rst)) and
 `closure_outline`, each missed one check, the lane's die-area goal and one
 clock pin's slew.
@@ -150,7 +152,7 @@ release bars were judged in runs of their own on the same layouts.
 | Cells in all, four lanes and the top | about 77,000 | 117,277 logic cells (25,489 a lane, 15,321 in the top) | closure_sinks | `ec5ebd6` |
 | Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | closure_sinks | `ec5ebd6` |
 | No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | closure_sinks | `ec5ebd6` |
-| CI (`make test`) | about 20 minutes | passed in 11 minutes from a clean clone of `ec5ebd6` with an empty HOME | `.ci/run` | `ec5ebd6` |
+| CI (`make test`) | about 20 minutes | passed in 11 minutes from clean clones of `ec5ebd6` and `996a813` with an empty HOME | `.ci/run` | `ec5ebd6`, `996a813` |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
