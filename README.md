@@ -72,11 +72,10 @@ clone of `e987542` and stopped in the lane's ECO on the resizer's crash. It
 went on in the same clone from `1036fd7`, which changes only the ECO script,
 so every stage from the lane's ECO on ran on the final inputs and the stages
 before it were kept by their content stamps. The lane rebuilt from a clean
-clone of `996a813` through its ECO came out bit for bit the same. The two whole runs
-before it,
-`closure_clean` ([runs/closure_clean.rst](runs/closure_clean.rst)) and
-`closure_outline`, each missed one check, the lane's die-area goal and one
-clock pin's slew.
+clone of `996a813` through its ECO came out bit for bit the same. The two
+whole runs before it, `closure_clean`
+([runs/closure_clean.rst](runs/closure_clean.rst)) and `closure_outline`, each
+missed one check, the lane's die-area goal and one clock pin's slew.
 
 `signoff/pending` lists no open item. The weaknesses that the record lists
 are the lane's timing views, written on the ECO's unscaled SPEF at every
