@@ -95,3 +95,5 @@ closure_preview,ephraim_trig,signoff,0.194,0.000,0.007,n/a,n/a,n/a,"9515c01 in a
 closure_sinks,trig_lane,signoff,0.072,0.000,0.049,n/a,0,1254734,"make signoff in a clean clone of e987542, stopped in the lane's ECO (signal 11 in the unbuffer move), resumed in the same clone on 1036fd7 and ec5ebd6; SIGNOFF PASS, 31 passed; --release PASS; worst clock-pin slew 34.42 ps"
 closure_sinks,ephraim_trig,signoff,0.085,0.000,0.006,n/a,0,6625965,"same run; SIGNOFF PASS, 32 passed; --release PASS; make flat-timing PASS (1,528 of 1,528 bits within budget v2); make antenna-strict PASS (204.5)"
 closure_sinks_lane,trig_lane,eco,0.077,0.000,0.051,n/a,n/a,1254734,"make lane-place check-lane lane-final in a clean clone of 996a813; 4_cts.odb, 6_final.odb, the ECO's 6_final.odb and 6_final.v bit for bit closure_sinks'; SPEF differs only in *DATE; slacks are the ECO's own repair figures"
+closure_outline_eco2,ephraim_trig,eco,n/a,n/a,0.050,n/a,n/a,n/a,"rerun of only the top's second ECO round on closure_outline's databases with a829bb9's eco.tcl; ended normally, 1 weak driver buffered as weak_driver_buffer_57, 1 hold buffer; record in runs/closure_sinks.rst"
+closure_sinks_eco_variants,trig_lane,eco,0.077,n/a,0.051,n/a,n/a,n/a,"two copies of eco.tcl on closure_sinks' routed lane, stopped after timing repair: dont_touch on the weak-driver buffers crashed again (signal 11, UnbufferMove); without the unbuffer move WNS -0.102 to +0.077 ns by 3 resizes, 16 hold buffers; this became 1036fd7"

@@ -77,13 +77,18 @@ whole runs before it, `closure_clean`
 ([runs/closure_clean.rst](runs/closure_clean.rst)) and `closure_outline`, each
 missed one check, the lane's die-area goal and one clock pin's slew.
 
-`signoff/pending` lists no open item. The weaknesses that the record lists
-are the lane's timing views, written on the ECO's unscaled SPEF at every
-corner, the port delays of the stages after the clock tree, which count from
-one register that the tree stage found nearest the mean arrival, the ECO's
-weak-driver thresholds, read from one path and not tuned, and three mutants
-of the lane's own draw that the bench does not catch (the test plan's mutants
-section).
+Closed on the main line since release 1.0: the disabled-lane bench miss, the
+13 `scan_out` bits of the port report, the routed ECO's crashes (the buffer
+move's RSZ-0074 and the unbuffer move's signal 11), the lane's die-area goal,
+the lane's clock pin over the slew limit, SIGNOFF PASS at both levels on one
+`make signoff` (resumed once, as above), and CI at about 20 minutes. Open:
+nothing that sign-off or the project's own checks fail. `signoff/pending`
+lists no open item. The weaknesses that the record lists are the lane's timing
+views, written on the ECO's unscaled SPEF at every corner, the port delays of
+the stages after the clock tree, which count from one register that the tree
+stage found nearest the mean arrival, the ECO's weak-driver thresholds, read
+from one path and not tuned, and three mutants of the lane's own draw that the
+bench does not catch (the test plan's mutants section).
 
 The lane's RTL was frozen at commit `fb958b7` and changed once since, in
 `10731ca`, for the failing disabled-lane bench case. The top's is frozen at
@@ -124,34 +129,34 @@ Figures of the main line, from run `closure_sinks` on commit `ec5ebd6`. The
 sign-off figures are those of the whole runs of `make signoff`, and the
 release bars were judged in runs of their own on the same layouts.
 
-| Target | Limit | Measured | Run | Commit |
-| --- | --- | --- | --- | --- |
-| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | closure_sinks | `ec5ebd6` |
-| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | closure_sinks | `ec5ebd6` |
-| Bench runs | all pass | 12 of 12 runs, 15 of 15 sign-off bench items at both levels | closure_sinks | `ec5ebd6` |
-| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | closure_sinks | `ec5ebd6` |
-| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | closure_sinks | `ec5ebd6` |
-| RTL coverage, lines / branches | 90% / 90% | top 99.5% / 98.4%, lane 99.5% / 98.5% | closure_sinks | `ec5ebd6` |
-| Lane sign-off, whole run and release bars | SIGNOFF PASS | PASS, 31 checks; `--release` PASS | closure_sinks | `ec5ebd6` |
-| Top sign-off, whole run and release bars | SIGNOFF PASS | PASS, 32 checks; `--release` PASS | closure_sinks | `ec5ebd6` |
-| Lane setup and hold slack, sign-off | not negative | +0.072 ns slow, +0.049 ns fast | closure_sinks | `ec5ebd6` |
-| Top setup and hold slack, sign-off | not negative | +0.085 ns slow, +0.006 ns fast | closure_sinks | `ec5ebd6` |
-| Clock slew at typical, lane / top | 150 ps at most | 34.42 ps / 71.05 ps | closure_sinks | `ec5ebd6` |
-| Port skew at slow, lane / top | 0.5 ns at most | 0.217 ns / 0.200 ns | closure_sinks | `ec5ebd6` |
-| Flat setup and hold slack, own check | not negative | +0.085 ns slow, +0.006 ns fast | closure_sinks | `ec5ebd6` |
-| Flat clock insertion, own check | 5.1 ns at most | 4.417 ns slow | closure_sinks | `ec5ebd6` |
-| Clock skew within each lane instance, own check | 0.6 ns at most | 0.294 ns slow | closure_sinks | `ec5ebd6` |
-| Lane ports within budget version 2, modes func and shift | all | 1,528 of 1,528 timed bits in each mode | closure_sinks | `ec5ebd6` |
-| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | closure_sinks | `ec5ebd6` |
-| Strict antenna deck on the chip's GDS | ratio 220 at most | 204.5, 4 nets at 200 or more | closure_sinks | `ec5ebd6` |
-| Static IR drop | 1.5% at most | lane 0.089%, top 0.366% | closure_sinks | `ec5ebd6` |
-| Power on the workload, typical | n/a | lane 85.0 mW, top with lanes 432.6 mW | closure_sinks | `ec5ebd6` |
-| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | closure_sinks | `ec5ebd6` |
-| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 (`make die-outline`) | closure_sinks | `ec5ebd6` |
-| Cells in all, four lanes and the top | about 77,000 | 117,277 logic cells (25,489 a lane, 15,321 in the top) | closure_sinks | `ec5ebd6` |
-| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | closure_sinks | `ec5ebd6` |
-| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | closure_sinks | `ec5ebd6` |
-| CI (`make test`) | about 20 minutes | passed in 11 minutes from clean clones of `ec5ebd6` and `996a813` with an empty HOME | `.ci/run` | `ec5ebd6`, `996a813` |
+| Target | Limit | Measured | Run | Commit | State |
+| --- | --- | --- | --- | --- | --- |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | closure_sinks | `ec5ebd6` | closed |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | closure_sinks | `ec5ebd6` | closed |
+| Bench runs | all pass | 12 of 12 runs, 15 of 15 sign-off bench items at both levels | closure_sinks | `ec5ebd6` | closed |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | closure_sinks | `ec5ebd6` | closed |
+| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | closure_sinks | `ec5ebd6` | closed |
+| RTL coverage, lines / branches | 90% / 90% | top 99.5% / 98.4%, lane 99.5% / 98.5% | closure_sinks | `ec5ebd6` | closed |
+| Lane sign-off, whole run and release bars | SIGNOFF PASS | PASS, 31 checks; `--release` PASS | closure_sinks | `ec5ebd6` | closed |
+| Top sign-off, whole run and release bars | SIGNOFF PASS | PASS, 32 checks; `--release` PASS | closure_sinks | `ec5ebd6` | closed |
+| Lane setup and hold slack, sign-off | not negative | +0.072 ns slow, +0.049 ns fast | closure_sinks | `ec5ebd6` | closed |
+| Top setup and hold slack, sign-off | not negative | +0.085 ns slow, +0.006 ns fast | closure_sinks | `ec5ebd6` | closed |
+| Clock slew at typical, lane / top | 150 ps at most | 34.42 ps / 71.05 ps | closure_sinks | `ec5ebd6` | closed |
+| Port skew at slow, lane / top | 0.5 ns at most | 0.217 ns / 0.200 ns | closure_sinks | `ec5ebd6` | closed |
+| Flat setup and hold slack, own check | not negative | +0.085 ns slow, +0.006 ns fast | closure_sinks | `ec5ebd6` | closed |
+| Flat clock insertion, own check | 5.1 ns at most | 4.417 ns slow | closure_sinks | `ec5ebd6` | closed |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.294 ns slow | closure_sinks | `ec5ebd6` | closed |
+| Lane ports within budget version 2, modes func and shift | all | 1,528 of 1,528 timed bits in each mode | closure_sinks | `ec5ebd6` | closed |
+| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | closure_sinks | `ec5ebd6` | closed |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 204.5, 4 nets at 200 or more | closure_sinks | `ec5ebd6` | closed |
+| Static IR drop | 1.5% at most | lane 0.089%, top 0.366% | closure_sinks | `ec5ebd6` | closed |
+| Power on the workload, typical | n/a | lane 85.0 mW, top with lanes 432.6 mW | closure_sinks | `ec5ebd6` | n/a |
+| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | closure_sinks | `ec5ebd6` | closed |
+| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 (`make die-outline`) | closure_sinks | `ec5ebd6` | closed |
+| Cells in all, four lanes and the top | about 77,000 | 117,277 logic cells (25,489 a lane, 15,321 in the top) | closure_sinks | `ec5ebd6` | reported as is |
+| Scan shift through every chain (own check) | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | closure_sinks | `ec5ebd6` | closed |
+| No control output unknown after a 3-clock reset (own check) | none unknown | none unknown, final netlists | closure_sinks | `ec5ebd6` | closed |
+| CI (`make test`) | about 20 minutes | passed in 11 minutes from clean clones of `ec5ebd6` and `996a813` with an empty HOME | `.ci/run` | `ec5ebd6`, `996a813` | closed |
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
