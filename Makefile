@@ -70,14 +70,23 @@ test: lint check-cases
 
 # Every result from committed files: both levels to GDS, the own checks on
 # the final netlists, the whole sign-off run of each level, then flat timing
-# and the die outline. The lane's run comes first, since the top's check
-# levels reads it, and every run is made whatever the verdict before it.
+# and the die outline. The lane's run goes alongside the top's flow, and its
+# log is shown when both have ended. It comes before the top's run, since
+# the top's check levels reads it, and every run is made whatever the verdict
+# before it.
+LANE_SIGNOFF_CORES ?= 6
+
 signoff: lint check-cases
 	$(MAKE) lane-place check-lane lane-final lane-abstract
-	$(MAKE) top-place check-top top-final die-outline
-	$(MAKE) check-scan check-reset CHECK_STAGE=6_final
-	status=0; \
-	signoff run signoff/trig_lane.toml --out $(BUILD)/signoff/trig_lane.full -j $(SIGNOFF_CORES) || status=1; \
+	@mkdir -p $(BUILD)/signoff
+	status=0; flow=0; \
+	signoff run signoff/trig_lane.toml --out $(BUILD)/signoff/trig_lane.full -j $(LANE_SIGNOFF_CORES) \
+	  > $(BUILD)/signoff/trig_lane.full.log 2>&1 & lane=$$!; \
+	$(MAKE) top-place check-top top-final die-outline || flow=1; \
+	test $$flow -eq 1 || $(MAKE) check-scan check-reset CHECK_STAGE=6_final || flow=1; \
+	wait $$lane || status=1; \
+	cat $(BUILD)/signoff/trig_lane.full.log; \
+	test $$flow -eq 0 || exit 1; \
 	signoff run signoff/ephraim_trig.toml --out $(BUILD)/signoff/ephraim_trig.full -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) flat-timing || status=1; \
 	exit $$status

@@ -76,15 +76,29 @@ check-lane: $(LANE_STAMPS)/place.done
 	  $(LANE_OPENROAD) scripts/check_floorplan_lane.tcl
 
 # Abstract views of the routed lane for the top, one corner a session, from
-# the constraints without drivers, timed on the flow's extracted wires
-$(LANE_VIEWS)/trig_lane.lef: $(LANE_STAMPS)/eco.done flow/trig_lane/abstract.tcl
-	@mkdir -p $(LANE_VIEWS)
-	LANE_CORNER=fast LANE_LIBS="$(LANE_FAST_LIBS)" $(LANE_VIEW_SESSION)
-	LANE_CORNER=typ LANE_LIBS="$(LANE_TYP_LIBS)" $(LANE_VIEW_SESSION)
-	LANE_CORNER=slow LANE_LIBS="$(LANE_SLOW_LIBS)" $(LANE_VIEW_SESSION)
+# the constraints without drivers. Each corner is timed on sign-off's
+# extraction of the ECO's layout at that corner, which scales the wire
+# capacitance as sign-off's timing does.
+LANE_VIEW_PARASITICS := $(BUILD)/signoff/trig_lane.views
 
-LANE_VIEW_SESSION = LANE_VIEWS=1 LANE_ODB=$(LANE_ECO_RESULTS)/6_final.odb \
-  LANE_SPEF=$(LANE_ECO_RESULTS)/6_final.spef LANE_SDC=$(LANE_SDC) \
+$(LANE_STAMPS)/view_parasitics.done: $(LANE_STAMPS)/eco.done
+	-signoff run signoff/trig_lane.toml --only parasitics \
+	  --out $(LANE_VIEW_PARASITICS) -j $(LANE_CORES)
+	test -s $(LANE_VIEW_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	test -s $(LANE_VIEW_PARASITICS)/parasitics/typ_1p20V_25C.spef
+	test -s $(LANE_VIEW_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	touch $@
+
+$(LANE_VIEWS)/trig_lane.lef: $(LANE_STAMPS)/view_parasitics.done flow/trig_lane/abstract.tcl
+	@mkdir -p $(LANE_VIEWS)
+	LANE_CORNER=fast LANE_LIBS="$(LANE_FAST_LIBS)" \
+	  LANE_SPEF=$(LANE_VIEW_PARASITICS)/parasitics/fast_1p32V_m40C.spef $(LANE_VIEW_SESSION)
+	LANE_CORNER=typ LANE_LIBS="$(LANE_TYP_LIBS)" \
+	  LANE_SPEF=$(LANE_VIEW_PARASITICS)/parasitics/typ_1p20V_25C.spef $(LANE_VIEW_SESSION)
+	LANE_CORNER=slow LANE_LIBS="$(LANE_SLOW_LIBS)" \
+	  LANE_SPEF=$(LANE_VIEW_PARASITICS)/parasitics/slow_1p08V_125C.spef $(LANE_VIEW_SESSION)
+
+LANE_VIEW_SESSION = LANE_VIEWS=1 LANE_ODB=$(LANE_ECO_RESULTS)/6_final.odb LANE_SDC=$(LANE_SDC) \
   LANE_VIEWS_DIR=$(LANE_VIEWS) $(LANE_OPENROAD) flow/trig_lane/abstract.tcl
 
 # Clock tree, routing and the final database. These stages read their own
