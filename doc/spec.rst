@@ -266,6 +266,11 @@ the buffer is empty again before the next word. Only after a deskew change can
 a new word meet a full buffer. The new word is then written and the buffered
 one is dropped, which the blanking interval covers.
 
+No SRAM is written while the block is in reset. The lane clock runs in reset so
+that the queue registers clear, and from the first clock edge after the
+synchronized reset falls the lane queues hold their SRAM enables low. The
+descriptor queue may read in reset but never writes.
+
 Matcher
 -------
 

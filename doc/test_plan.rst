@@ -347,24 +347,26 @@ each bit. A descriptor's clock field serves only to drop entries that are too
 old or ahead of the record, and the second happens only after a backward step of
 the matcher time, inside the blanking that the step brings.
 
-The enable of the data queue's SRAM matters only for what a write cycle
-without a word does. Forced on, it writes the write buffer's old word once more
-to that word's address. The strobe queue's write-buffer valid bit, stuck high
-or inverted while a word arrives, does the same to the strobe SRAM. Since words
-arrive every second cycle, every write cycle holds either a new word or a
+The enable of the data queue's SRAM matters at the ports only for what a write
+cycle without a word does. Forced on, it writes the write buffer's old word once
+more to that word's address. The strobe queue's write-buffer valid bit, stuck
+high or inverted while a word arrives, does the same to the strobe SRAM. Since
+words arrive every second cycle, every write cycle holds either a new word or a
 buffered one, except where the phase between the record time and the matcher
 time changes. That happens only in the first cycles after reset, after a deskew
 write and when a lane's clock starts again, and each of these starts the
 48-cycle blanking. The extra write goes to the word of a record that the
 matcher reads within the queue residency of 40 clocks at most, so inside the
 blanking, and the stream writes that word afresh before it is read again. No
-input sequence can therefore show it.
+input sequence can therefore show it at the ports. In reset every cycle is a
+write cycle without a word, so the forced enable also writes the cleared write
+buffer to word 0 there, which only a check at the SRAM's pins could see.
 
 In the same way, the matcher's first-stage valid bit and the lane's
 presented-record valid bit are low only in the first cycles after reset, and
 the queue's even-record register sees an odd record before an even one only
 after a jump of the record time, all inside the blanking. Each of these mutants
-passes all nine runs in the lane's mutants checks below.
+passes all twelve runs in the lane's mutants checks below.
 
 A disabled lane reports nothing but still takes in every descriptor, since the
 matcher's descriptor list and the presented record time run on the free-running
@@ -436,10 +438,11 @@ added cases.
      - 19 of 20
 
 The default draw's survivors are the data SRAM's enable, the first-stage valid
-bit and the even-record register that the previous section describes. The
-added cases catch all eight survivors of the second draw in all modules: two
-positions of the last sample that is not low before a run, the run count at 32
-and more, the mid-level history across a clock boundary, bit 3 of the lane's
+bit and the even-record register that the previous section describes, and the
+last part of this section gives the tests tried for them. The added cases
+catch all eight survivors of the second draw in all modules: two positions of
+the last sample that is not low before a run, the run count at 32 and more, the
+mid-level history across a clock boundary, bit 3 of the lane's
 ``CK_PERIOD``, the end of the fourth newest descriptor's extent, bit 0 of the
 lines of a named event, and sample 6 of data record ``C + 1`` as the earliest
 transition. They also catch two of its four survivors in control logic, the
@@ -458,3 +461,108 @@ data record ``C - 2``). That bound lies so early only with a hold limit of -122
 fine units or less, a strobe deskew fraction of 9 or more and a crossing
 carried from sample 2 of a clock that itself began with a carried crossing, and
 no run has such a window.
+
+Survivors of the lane's default draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A better test was sought for each of the three survivors of the lane's default
+draw. Mutants are simulated on a flattened netlist of the lane, in which every
+internal net loses its name and the RTL's assertions are removed. Only the
+lane's ports and the instances of the SRAM macros and clock gates keep their
+names and module types. The testbench drives the top, so it sees the top's
+ports alone. A check on a ``lane_queue`` or ``lane_matcher`` signal could
+attach only in RTL runs and would never catch a mutant.
+
+.. list-table:: Survivors of the lane's default draw
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - Test tried
+     - Outcome
+   * - 7, enable of ``u_data_ram1`` stuck at 1 at the macro's ``A_MEN``
+     - No SRAM write while the block is in reset, asserted at the pins of
+       every SRAM macro
+     - Caught by the check, which the testbench cannot carry. Survives.
+   * - 108, ``stage1_active`` of the matcher stuck at 1
+     - None possible at the ports, macro pins or clock gates
+     - Survives
+   * - 109, the even-record register of the data queue loaded by every record
+     - None possible at the ports, macro pins or clock gates
+     - Survives
+
+For mutant 7 a check at the SRAM's pins was tried. The design specification
+states that no SRAM is written while the block is in reset (Queues section),
+and the forced enable breaks that rule in every reset cycle. An SVA checker
+bound to the macro type ``RM_IHPSG13_1P_64x64_c2_bm_bist`` asserted that
+``A_MEN`` and ``A_WEN`` are never high together from the fourth clock edge of a
+reset on, since the synchronizer clears the queue controllers only after the
+second. It judged nothing before the first reset, because gate-level runs
+start from random states. The bind attached it to all 17 macros in RTL,
+gate-level and mutant runs. It held in every run of the design as it is, and
+with the enable of ``u_data_ram1`` tied high in a copy of the RTL it failed in
+all twelve runs, at the fourth clock edge of the first reset.
+
+The check caught mutant 7, but the ``design`` check of ``signoff`` counts a
+``bind`` in the testbench as reaching inside the design (its item
+``bench/inside`` fails on it at both levels), so the testbench does not carry
+the checker and mutant 7 remains a survivor. The tool also takes a simulation
+model of a macro in place of the kit's. A model of the SRAM that carries the
+same check was not tried, because it would replace the kit's model in every
+gate-level and mutant run of both levels. The runs below are on commit
+3df6813. Those marked with the check had the checker added to the testbench
+files of both designs.
+
+.. list-table:: Runs for the lane's default draw
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Run (``--out``)
+     - Check
+     - Bench runs passed
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``build/signoff/mut.lane.base``
+     - no
+     - 12 of 12
+     - 29 of 30
+     - 18 of 20
+     - 7, 108, 109
+   * - ``build/signoff/mut.lane``
+     - yes
+     - 12 of 12
+     - 30 of 30
+     - 18 of 20
+     - 108, 109
+   * - ``build/signoff/mut.top``
+     - yes
+     - 12 of 12
+     - 30 of 30
+     - 20 of 20
+     - none
+
+The top's draw caught as many with the check as the first paragraph of this
+section gives, and none of its mutants failed on the check. With the check,
+gate-level simulation passed 24 of 24 items at each level
+(``build/signoff/gates.lane`` and ``build/signoff/gates.top``), each of the
+twelve runs on the synthesized and the final netlist of the current layout,
+from three random starts and from all ones.
+
+The matcher's first-stage valid bit (mutant 108) follows the presented-record
+valid bit, which rises within four lane clocks after reset and then stays high.
+It feeds only the report of the output stage, which the blanking of 48 lane
+clocks after reset also holds off, so no lane output changes. It reaches no
+SRAM pin and no clock gate enable. The lane's ports would show it only if
+``dsc_time_i`` kept one odd value through the whole blanking, and the lane
+timing contract has it advance by one every clock outside a change of the
+largest lateness.
+
+The data queue's even-record register (mutant 109) differs from the design only
+when an odd record follows another odd record, after a jump of the record time.
+The only points that it changes are the data pins of ``u_data_ram0`` and the
+low half of ``u_data_ram1``, in the first word written after the jump. That
+word should hold the record before it, which the pins do not carry, so no check
+at the macro could know the right value. Its effect on the lane's outputs would
+need a jump without blanking, and the top raises ``dsc_blank_i`` with every
+deskew write, while a lane's clock restarts only with a blanking.
