@@ -97,3 +97,7 @@ closure_sinks,ephraim_trig,signoff,0.085,0.000,0.006,n/a,0,6625965,"same run; SI
 closure_sinks_lane,trig_lane,eco,0.077,0.000,0.051,n/a,n/a,1254734,"make lane-place check-lane lane-final in a clean clone of 996a813; 4_cts.odb, 6_final.odb, the ECO's 6_final.odb and 6_final.v bit for bit closure_sinks'; SPEF differs only in *DATE; slacks are the ECO's own repair figures"
 closure_outline_eco2,ephraim_trig,eco,n/a,n/a,0.050,n/a,n/a,n/a,"rerun of only the top's second ECO round on closure_outline's databases with a829bb9's eco.tcl; ended normally, 1 weak driver buffered as weak_driver_buffer_57, 1 hold buffer; record in runs/closure_sinks.rst"
 closure_sinks_eco_variants,trig_lane,eco,0.077,n/a,0.051,n/a,n/a,n/a,"two copies of eco.tcl on closure_sinks' routed lane, stopped after timing repair: dont_touch on the weak-driver buffers crashed again (signal 11, UnbufferMove); without the unbuffer move WNS -0.102 to +0.077 ns by 3 resizes, 16 hold buffers; this became 1036fd7"
+lane_views_per_corner,trig_lane,views,n/a,n/a,n/a,n/a,n/a,n/a,"make lane-abstract of 22056df in a trial folder on closure_sinks' ECO database: typical view byte for byte as before, 1,901 and 1,899 of 1,939 values changed at slow and fast; closure_sinks' top timed with the new views by signoff --only parasitics,slack kept setup +0.08519 and hold +0.005667 ns; record in runs/release_1_1_first.rst"
+lane_mutants_sram_check,trig_lane,mutants,n/a,n/a,n/a,n/a,n/a,n/a,"3df6813 with an SVA checker bound to the SRAM macro type (no SRAM write in reset): lane 30 of 30 / 18 of 20, mutant 7 caught, 108 and 109 survive; top 30 of 30 / 20 of 20; gatesim 24 of 24 at both levels; signoff's design check fails on bench/inside, so the checker is not in the testbench; test plan's mutants section"
+release_1_1_first,trig_lane,signoff,0.072,0.000,0.049,n/a,0,1254734,"make signoff in a clean clone of 5751a8d, run once to the end in 193 min; SIGNOFF PASS, 31 passed; --release PASS; lane databases bit for bit closure_sinks'"
+release_1_1_first,ephraim_trig,signoff,0.082,0.000,0.040,n/a,0,6625965,"same run; SIGNOFF PASS, 32 passed; --release PASS; make flat-timing FAIL on u_lane2/scan_in[0], 0.069 ns over budget v2 on the top's side, every flat path meets (+0.082 / +0.017 ns); make antenna-strict PASS (203.8); make handoff 27 files; not a release"
