@@ -8,17 +8,14 @@ supplies, and every signal pin lies on its north edge, where the acquisition
 front end and the acquisition memory controller connect. This page gives what
 the chip has to provide and what it can expect from the block.
 
-The figures on this page are those of run ``top_clocks``, which built the top
-on the RTL of commit ``a67f378`` and on the lane of run ``lane_budget_v2``.
-That RTL gives each lane its own copy of the descriptor, descriptor time,
-sample valid and sample time registers. The run signed the top off on its
-final layout, timed that layout flat with the lane (``make flat-timing``) and
-ran the scan and reset checks on its final netlists. The hand-off views were
-built from the same layout. The lane's own figures are those of
-``lane_budget_v2``. Where a figure comes from another run, the text or the
-table names it. Release 1.0 (run ``release_1_0``, commit ``45549b8``) rebuilt
-both levels from a clean checkout into the same final databases, so every
-figure here is also the release's.
+The block's last release is release 1.0 (run ``release_1_0``, commit
+``45549b8``). The main figures of the latest whole run, ``release_1_1_first``
+on commit ``5751a8d``, are in the table at the end of this page. The other
+figures on this page are those of run ``top_clocks``,
+which built the top on the RTL of commit ``a67f378`` and on the lane of run
+``lane_budget_v2``, and they were not redrawn from the later runs. Where a figure
+comes from another run, the text or the table names it. The die outline is
+the same in every run since.
 
 Outline
 -------
@@ -523,44 +520,40 @@ the other eight bench runs of the sign-off bench in ``top_clocks``, where all
 Open items
 ----------
 
-Both levels were signed off in release 1.0 (``release_1_0``), where the top
-passed 32 checks and the lane 31, and ``signoff run --release`` passed at both
-levels. Two items stayed open there, 13 lane ``scan_out`` bits over partition
-budget version 2 in ``make flat-timing``, and a failing bench run with a lane
-disabled and enabled again while reads were on the bus.
+Release 1.0 (``release_1_0``) signed off both levels and left two items open,
+13 lane ``scan_out`` bits over partition budget version 2 in ``make
+flat-timing``, and a failing bench run with a lane disabled and enabled again
+while reads were on the bus. The main line has closed both. The lane's
+descriptor intake runs on the free-running clock, which changes the hardened
+lane but none of its pins, and the top's clock tree hook pads the wires from
+the lanes' ``scan_out`` pins to the ports to the budget's window. The lane's
+Liberty views are now written on sign-off's extraction at each corner, so the
+top is timed against lane arcs with the corner's own wire capacitance.
 
-Both are fixed on the main line. The lane's descriptor intake runs on the
-free-running clock, which changes the hardened lane but none of its pins, and
-the top's clock tree hook pads the wires from the lanes' ``scan_out`` pins to
-the ports to the budget's window. A whole run with both fixes
-(``closure_clean``) passed flat timing with every lane pin bit within budget
-version 2, and the top passed every check but ``levels``. The lane missed its
-die-area goal by one row of height, which the main line now holds at the
-goal's outline.
+The first run for release 1.1, ``release_1_1_first``, gave ``SIGNOFF PASS``
+for the lane with 31 checks and for the top with 32, and ``signoff run
+--release`` passed at both levels. Flat timing met on every path but found
+one lane pin bit, ``u_lane2/scan_in[0]``, 0.069 ns later than budget version
+2 allows on the top's side, so the run is not a release. The lane's side of
+the budget has 0.684 ns to spare at that pin. Its main figures for the chip are in the table below.
 
-The whole run ``closure_sinks`` (commit ``ec5ebd6``) signs off both levels of
-the main line. It gave ``SIGNOFF PASS`` for the lane with 31 checks and for
-the top with 32, ``signoff run --release`` passed at both levels, and flat
-timing passed with all 1,528 timed lane pin bits within budget version 2. Its
-main figures for the chip are in the table below. The other figures on this
-page are still those of ``top_clocks`` and were not redrawn from
-``closure_sinks``. The die outline is the same in both runs.
-
-.. list-table:: Main figures of ``closure_sinks``
+.. list-table:: Main figures of ``release_1_1_first``
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Setup and hold slack at the top, sign-off
-     - +0.085 ns at slow, +0.006 ns at fast
+     - +0.082 ns at slow, +0.040 ns at fast
    * - Flat setup and hold slack
-     - +0.085 ns at slow, +0.006 ns at fast
+     - +0.082 ns at slow, +0.017 ns at fast
    * - Clock insertion from the ``clk`` pin, flat
-     - 4.417 ns at slow, 1.964 ns at fast
+     - 4.575 ns at slow, 2.011 ns at fast
+   * - Worst clock-pin slew at typical, top
+     - 143.69 ps of 150 ps, on ``u_cfg_parser.read_delay[3]``
    * - Power on the workload at typical, with the lanes
-     - 432.6 mW
+     - 433.2 mW
    * - Static IR drop at the top
-     - 0.366%
+     - 0.373%
    * - Worst ratio of the strict antenna deck
-     - 204.5, on the hold buffers of four front-end input ports
+     - 203.8, on the hold buffers of front-end input ports

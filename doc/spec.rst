@@ -268,7 +268,7 @@ one is dropped, which the blanking interval covers.
 
 No SRAM is written while the block is in reset. The lane clock runs in reset so
 that the queue registers clear, and from the first clock edge after the
-synchronized reset falls the lane queues hold their SRAM enables low. The
+synchronized reset is asserted the lane queues hold their SRAM enables low. The
 descriptor queue may read in reset but never writes.
 
 Matcher
