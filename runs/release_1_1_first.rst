@@ -382,7 +382,10 @@ What failed or went unchecked
 
 - ``make flat-timing`` failed on ``u_lane2/scan_in[0]``, 0.069 ns over
   budget version 2 on the top's side, as above. It is listed in
-  ``signoff/pending``, and this run is not release 1.1.
+  ``signoff/pending``, and this run is not release 1.1. A try that made the
+  buffers on the scan_in wires strong fixed that bit but moved another lane
+  input over its budget and the top's clock-pin slew over its limit
+  (``runs/ephraim_trig/top_scan_in_drivers.rst``).
 - The top's worst clock-pin slew at typical is 143.69 ps of the 150 ps limit,
   on a register that the top's clock split leaves beside two split buffers.
   Sign-off passes it, and the hook was not changed.

@@ -101,3 +101,4 @@ lane_views_per_corner,trig_lane,views,n/a,n/a,n/a,n/a,n/a,n/a,"make lane-abstrac
 lane_mutants_sram_check,trig_lane,mutants,n/a,n/a,n/a,n/a,n/a,n/a,"3df6813 with an SVA checker bound to the SRAM macro type (no SRAM write in reset): lane 30 of 30 / 18 of 20, mutant 7 caught, 108 and 109 survive; top 30 of 30 / 20 of 20; gatesim 24 of 24 at both levels; signoff's design check fails on bench/inside, so the checker is not in the testbench; test plan's mutants section"
 release_1_1_first,trig_lane,signoff,0.072,0.000,0.049,n/a,0,1254734,"make signoff in a clean clone of 5751a8d, run once to the end in 193 min; SIGNOFF PASS, 31 passed; --release PASS; lane databases bit for bit closure_sinks'"
 release_1_1_first,ephraim_trig,signoff,0.082,0.000,0.040,n/a,0,6625965,"same run; SIGNOFF PASS, 32 passed; --release PASS; make flat-timing FAIL on u_lane2/scan_in[0], 0.069 ns over budget v2 on the top's side, every flat path meets (+0.082 / +0.017 ns); make antenna-strict PASS (203.8); make handoff 27 files; not a release"
+top_scan_in_drivers,ephraim_trig,eco,0.037,0.000,0.008,n/a,n/a,6625965,"copy of release_1_1_first's build, top rerun from its clock tree with every buffer on the 16 lane scan_in wires made sg13g2_buf_8 (not committed); signoff --only parasitics,slack,clocks,electrical FAIL on clock slew 152.31 ps at u_cfg_parser.read_delay[3]; make flat-timing FAIL, scan_in +0.973 ns but u_lane3/dsc_blank_i 0.016 ns over budget v2"

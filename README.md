@@ -91,7 +91,11 @@ sign-off's extraction at each corner.
 
 Open: one lane pin bit, `u_lane2/scan_in[0]`, arrives 0.069 ns after its
 budget on the top's side in flat timing, while every flat path meets. It is
-the one row of `signoff/pending`. The project also lists these weaknesses,
+the one row of `signoff/pending`. The top's flow times the wires into the
+lanes only against the lanes' Liberty arcs, so several lane inputs keep only
+about 0.1 ns of the budget, and a try with strong buffers on the scan_in wires
+moved `dsc_blank_i` over instead
+([runs/ephraim_trig/top_scan_in_drivers.rst](runs/ephraim_trig/top_scan_in_drivers.rst)). The project also lists these weaknesses,
 under which no check fails:
 
 - The top's worst clock-pin slew at typical is 143.69 ps of 150 ps, on a
