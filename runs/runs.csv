@@ -102,3 +102,4 @@ lane_mutants_sram_check,trig_lane,mutants,n/a,n/a,n/a,n/a,n/a,n/a,"3df6813 with 
 release_1_1_first,trig_lane,signoff,0.072,0.000,0.049,n/a,0,1254734,"make signoff in a clean clone of 5751a8d, run once to the end in 193 min; SIGNOFF PASS, 31 passed; --release PASS; lane databases bit for bit closure_sinks'"
 release_1_1_first,ephraim_trig,signoff,0.082,0.000,0.040,n/a,0,6625965,"same run; SIGNOFF PASS, 32 passed; --release PASS; make flat-timing FAIL on u_lane2/scan_in[0], 0.069 ns over budget v2 on the top's side, every flat path meets (+0.082 / +0.017 ns); make antenna-strict PASS (203.8); make handoff 27 files; not a release"
 top_scan_in_drivers,ephraim_trig,eco,0.037,0.000,0.008,n/a,n/a,6625965,"copy of release_1_1_first's build, top rerun from its clock tree with every buffer on the 16 lane scan_in wires made sg13g2_buf_8 (not committed); signoff --only parasitics,slack,clocks,electrical FAIL on clock slew 152.31 ps at u_cfg_parser.read_delay[3]; make flat-timing FAIL, scan_in +0.973 ns but u_lane3/dsc_blank_i 0.016 ns over budget v2"
+make_n_signoff,both,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"make -n signoff in the main checkout's older build folder ran the recipe's lines that call make and so started the lane and top sign-off runs there; stopped in the top's DRC, no figure used"
