@@ -21,6 +21,9 @@ set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(ECO_CONSTRAINTS_TCL)]} {
+  source $::env(ECO_CONSTRAINTS_TCL)
+}
 
 proc report_state {title} {
   puts "$title"

@@ -123,7 +123,17 @@ TOP_ORFS_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(ROOT)/$(TOP_WORK) NUM_CORES=$(TOP_LAYOUT_THREADS) \
   TOP_VERILOG="$(abspath $(TOP_VERILOG))" TOP_LANE_RTL="$(abspath $(TOP_LANE_RTL))" \
   TOP_LANE_VIEWS=$(abspath $(TOP_VIEWS)) \
-  TOP_LANE_GDS=$(ROOT)/$(LANE_ECO_RESULTS)/6_final.gds
+  TOP_LANE_GDS=$(ROOT)/$(LANE_ECO_RESULTS)/6_final.gds \
+  TOP_LANE_BUDGET=$(ROOT)/$(TOP_LANE_BUDGET) TOP_LANE_MEAN_ARRIVAL=$(abspath $(TOP_LANE_MEAN_ARRIVAL))
+
+# The partition budget and the lane's mean clock arrival, which the flow
+# holds the lanes' inputs to from the clock tree on
+TOP_LANE_BUDGET := scripts/flat_timing/budget.tsv
+TOP_LANE_MEAN_ARRIVAL := $(LANE_VIEWS)/trig_lane_slow.mean_arrival
+TOP_LANE_BUDGET_INPUTS := flow/ephraim_trig/lane_budget.tcl $(TOP_LANE_BUDGET) $(TOP_LANE_MEAN_ARRIVAL)
+
+$(TOP_LANE_MEAN_ARRIVAL): $(LANE_VIEWS)/trig_lane.lef
+	test -s $@
 
 .PHONY: top-cts top-grt top-route top-final
 
@@ -134,7 +144,8 @@ $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.done $(TOP_STAMPS)/parasitics.done 
   TOP_LAYOUT_THREADS = $(TOP_ROUTE_THREADS)
 
 # Clock tree, then setup and hold repair against it
-$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha $(addprefix flow/ephraim_trig/,config_cts.mk post_cts.tcl scan_out_wires.tcl) FORCE
+$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha $(addprefix flow/ephraim_trig/,config_cts.mk post_cts.tcl scan_out_wires.tcl) \
+    $(TOP_LANE_BUDGET_INPUTS) FORCE
 	$(stamp)
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.done
@@ -172,7 +183,8 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(LANE_STAMPS)/eco.done
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/ephraim_trig/eco
 TOP_ECO_PARASITICS := $(BUILD)/signoff/ephraim_trig.routed
 TOP_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-  ECO_SRAM_REACH=150 ECO_WEAK_DELAY=0.35 ECO_WEAK_REACH=80
+  ECO_SRAM_REACH=150 ECO_WEAK_DELAY=0.35 ECO_WEAK_REACH=80 \
+  ECO_CONSTRAINTS_TCL=$(ROOT)/flow/ephraim_trig/lane_budget.tcl
 
 $(TOP_STAMPS)/parasitics.done: $(TOP_STAMPS)/final.done
 	-signoff run signoff/ephraim_trig.toml -D variant=base --only parasitics \
@@ -181,7 +193,7 @@ $(TOP_STAMPS)/parasitics.done: $(TOP_STAMPS)/final.done
 	test -s $(TOP_ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	touch $@
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/parasitics.done flow/eco.tcl
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/parasitics.done flow/eco.tcl $(TOP_LANE_BUDGET_INPUTS)
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
@@ -210,7 +222,7 @@ $(TOP_STAMPS)/parasitics2.done: $(TOP_STAMPS)/eco.done
 	test -s $(TOP_ECO2_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	touch $@
 
-$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/parasitics2.done flow/eco.tcl
+$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/parasitics2.done flow/eco.tcl $(TOP_LANE_BUDGET_INPUTS)
 	rm -rf $(TOP_ECO2_RESULTS)
 	mkdir -p $(TOP_ECO2_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO2_RESULTS)/5_route.sdc

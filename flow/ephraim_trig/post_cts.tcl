@@ -175,6 +175,51 @@ while {[llength $work]} {
   }
 }
 utl::info FLW 409 "$split_count clock buffers added for fanout and spread"
+
+# A group of one load stays on its parent net beside the new buffers, and
+# the tree builder too leaves a register among its branch buffers now and
+# then. One such register, u_cfg_parser.read_delay[3], had 143.69 ps of
+# clock slew at typical against the limit of 150 (release_1_1_first). As in
+# the lane, each register on a net that also drives clock buffers gets a
+# buffer of its own, of its neighbours' size.
+set sinks {}
+foreach net $clock_nets {
+  set branch_master ""
+  set net_sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clkbuf_* [$inst getName]]} {
+      set branch_master [$master getName]
+    } elseif {[$master isSequential] && ![$master isBlock]
+              && ![string match sg13g2_slgcp_* [$master getName]]} {
+      lappend net_sinks $iterm
+    }
+  }
+  if {$branch_master ne ""} {
+    foreach iterm $net_sinks {
+      lappend sinks $iterm $branch_master
+    }
+  }
+}
+set sink_count 0
+foreach {iterm master} $sinks {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  utl::info FLW 412 "[$inst getName]: clock sink on branch net [$net getName]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_sink_$sink_count]
+  set branch [odb::dbNet_create $block clknet_sink_$sink_count]
+  $branch setSigType CLOCK
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $iterm disconnect
+  $iterm connect $branch
+  incr sink_count
+}
+utl::info FLW 413 "$sink_count clock sinks moved off branch nets"
 global_connect
 estimate_parasitics -placement
 sta::worst_slack -max
@@ -305,6 +350,8 @@ while {$removed} {
 
 detailed_placement
 estimate_parasitics -placement
+
+source [file join [file dirname [info script]] lane_budget.tcl]
 
 puts "Before repair"
 report_worst_slack -max

@@ -18,6 +18,14 @@ if {[info exists ::env(LANE_SPEF)]} {
     estimate_parasitics -placement
 }
 
+# The lane's mean clock arrival at its registers, from which the partition
+# budget counts, for the top's flow
+if {[info exists ::env(LANE_SPEF)]} {
+    set arrival_file [open $::env(LANE_VIEWS_DIR)/trig_lane_$::env(LANE_CORNER).mean_arrival w]
+    puts $arrival_file [format %.4f [mean_clock_arrival clk]]
+    close $arrival_file
+}
+
 write_timing_model -library_name trig_lane_$::env(LANE_CORNER) \
     $::env(LANE_VIEWS_DIR)/trig_lane_$::env(LANE_CORNER).lib
 if {$::env(LANE_CORNER) eq "slow"} {
