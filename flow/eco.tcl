@@ -135,7 +135,42 @@ foreach macro [$block getInsts] {
 }
 utl::info FLW 703 "SRAM pins: $buffered outputs buffered at the pin, $resized input drivers sized up"
 
+# Antenna diodes out of the fanout count
+# The resizer counts the router's antenna diodes as loads in its fanout
+# check, while sign-off counts them as capacitance only. On a net at
+# Liberty's limit of 8 loads, one diode made repair_design put a
+# sg13g2_buf_1 into the top's worst path in each round (top_lane_budget,
+# -0.41 ns at u_desc_queue.lane_desc[1]). With ECO_DIODES_NO_FANOUT set,
+# such diodes leave their nets while repair_design runs. The lane's ECO
+# runs without it, so that its release layout stays as it is.
+set diode_pins {}
+if {[info exists ::env(ECO_DIODES_NO_FANOUT)]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend diodes $iterm
+      }
+    }
+    if {[llength $diodes] && $loads > 8 && $loads - [llength $diodes] <= 8} {
+      foreach iterm $diodes {
+        lappend diode_pins $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
+  utl::info FLW 706 "[expr {[llength $diode_pins] / 2}] antenna diodes out of the fanout count"
+}
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+foreach {iterm net} $diode_pins {
+  $iterm connect $net
+}
 
 # Weak drivers of long wires
 # On routed nets repair_timing cannot rebuffer. Its buffer move finds no tree

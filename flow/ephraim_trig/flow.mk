@@ -124,12 +124,12 @@ TOP_ORFS_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   TOP_VERILOG="$(abspath $(TOP_VERILOG))" TOP_LANE_RTL="$(abspath $(TOP_LANE_RTL))" \
   TOP_LANE_VIEWS=$(abspath $(TOP_VIEWS)) \
   TOP_LANE_GDS=$(ROOT)/$(LANE_ECO_RESULTS)/6_final.gds \
-  TOP_LANE_BUDGET=$(ROOT)/$(TOP_LANE_BUDGET) TOP_LANE_MEAN_ARRIVAL=$(abspath $(TOP_LANE_MEAN_ARRIVAL))
+  TOP_LANE_BUDGET=$(ROOT)/$(TOP_LANE_BUDGET) TOP_LANE_MEAN_ARRIVALS=$(abspath $(LANE_VIEWS))
 
-# The partition budget and the lane's mean clock arrival, which the flow
-# holds the lanes' inputs to from the clock tree on
+# The partition budget and the lane's mean clock arrival at slow and fast,
+# which the flow holds the lanes' pins to from the clock tree on
 TOP_LANE_BUDGET := scripts/flat_timing/budget.tsv
-TOP_LANE_MEAN_ARRIVAL := $(LANE_VIEWS)/trig_lane_slow.mean_arrival
+TOP_LANE_MEAN_ARRIVAL := $(addprefix $(LANE_VIEWS)/trig_lane_,slow.mean_arrival fast.mean_arrival)
 TOP_LANE_BUDGET_INPUTS := flow/ephraim_trig/lane_budget.tcl $(TOP_LANE_BUDGET) $(TOP_LANE_MEAN_ARRIVAL)
 
 $(TOP_LANE_MEAN_ARRIVAL): $(LANE_VIEWS)/trig_lane.lef
@@ -184,7 +184,7 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/ephraim_trig/eco
 TOP_ECO_PARASITICS := $(BUILD)/signoff/ephraim_trig.routed
 TOP_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
   ECO_SRAM_REACH=150 ECO_WEAK_DELAY=0.35 ECO_WEAK_REACH=80 \
-  ECO_CONSTRAINTS_TCL=$(ROOT)/flow/ephraim_trig/lane_budget.tcl
+  ECO_CONSTRAINTS_TCL=$(ROOT)/flow/ephraim_trig/lane_budget.tcl ECO_DIODES_NO_FANOUT=1
 
 $(TOP_STAMPS)/parasitics.done: $(TOP_STAMPS)/final.done
 	-signoff run signoff/ephraim_trig.toml -D variant=base --only parasitics \
