@@ -331,3 +331,46 @@ the clock tree hook to the window that version 2 leaves. In a copy of the
 checkout it passed ``make flat-timing`` with 0 of 1,528 lane bits over
 version 2. It is not landed, since no whole run from synthesis has signed it
 off.
+
+Version 2 in the top's flow
+---------------------------
+
+The lane's timing views give the top a setup check at each lane input and the
+lane's real clock-to-output delay at each output. Both count the lane's real
+paths, so where the lane has time to spare the top's flow could let a wire
+take more than the top's share, and flat timing would find the pin over
+budget while the flow saw slack. Run ``release_1_1_first`` had one such
+input, ``u_lane2/scan_in[0]``, 0.069 ns over on the top's side, where the
+top's flow read 0.58 ns of slack. The first trial of run ``top_lane_budget``
+had one such output, ``u_lane2/vio_edges_o[1]``, 0.004 ns short of the hold
+edge.
+
+From the clock tree on, the top's flow therefore holds the lanes' pins to
+version 2 with flow-only exceptions. Each edge of each input gets a
+``set_max_delay`` to the pin whose required time at slow is the budget's
+edge less 0.10 ns. The edge is the clock's arrival at the lane's clock pin,
+plus the lane's own mean clock arrival at its registers, plus the budget's
+maximum. A path delay to a check endpoint keeps the capture clock, its
+uncertainty and the check's setup time, so the value is taken from the
+check's required time. Each edge of each ``vio_`` output gets a
+``set_min_delay`` through the pin, by which the lane's real output at fast
+arrives after the budget's hold edge. Hold repair then leaves the top's wire
+after the pin its share, as if the lane's output changed at that edge. The
+hold edge is the lane's mean clock arrival plus the hold uncertainty less
+the budget's minimum, as flat timing reckons it.
+
+``make lane-abstract`` writes the lane's mean clock arrival at each corner
+beside the views. The bounds are set in the clock tree hook, carried by the
+flow's constraints through routing, and set again on sign-off's parasitics in
+each post-route ECO round. Sign-off and flat timing do not read them.
+
+``scan_en`` and ``test_mode`` have no bound, as above. Nor has ``rst_n``,
+since the flow leaves ``test_mode`` free, and the reset port then reaches the
+lanes' reset pins under its own bound without clock latency. The
+``scan_out`` wires are padded to their window in the clock tree hook, as
+described above.
+
+The lane's mean clock arrival is measured in the lane alone, with the lane's
+own clock driver, and comes out earlier than the flat arrival inside the top
+(2.23 ns against about 2.37 ns at slow in ``top_lane_budget``). The bounds are
+therefore stricter than flat timing, on both edges.
