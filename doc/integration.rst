@@ -8,10 +8,9 @@ supplies, and every signal pin lies on its north edge, where the acquisition
 front end and the acquisition memory controller connect. This page gives what
 the chip has to provide and what it can expect from the block.
 
-The block's last release is release 1.0 (run ``release_1_0``, commit
-``45549b8``). The main figures of the latest whole run, ``release_1_1_first``
-on commit ``5751a8d``, are in the table at the end of this page. The other
-figures on this page are those of run ``top_clocks``,
+The block's release is release 1.1 (run ``release_1_1``, commit
+``dcbef00``). Its main figures are in the table at the end of this page. The
+other figures on this page are those of run ``top_clocks``,
 which built the top on the RTL of commit ``a67f378`` and on the lane of run
 ``lane_budget_v2``, and they were not redrawn from the later runs. Where a figure
 comes from another run, the text or the table names it. The die outline is
@@ -517,43 +516,43 @@ clocks to a controller of 8 slots, and every record arrives. It passed with
 the other eight bench runs of the sign-off bench in ``top_clocks``, where all
 12 items of sign-off's bench check passed.
 
-Open items
-----------
+Release 1.1
+-----------
 
 Release 1.0 (``release_1_0``) signed off both levels and left two items open,
 13 lane ``scan_out`` bits over partition budget version 2 in ``make
 flat-timing``, and a failing bench run with a lane disabled and enabled again
-while reads were on the bus. The main line has closed both. The lane's
-descriptor intake runs on the free-running clock, which changes the hardened
-lane but none of its pins, and the top's clock tree hook pads the wires from
-the lanes' ``scan_out`` pins to the ports to the budget's window. The lane's
-Liberty views are now written on sign-off's extraction at each corner, so the
-top is timed against lane arcs with the corner's own wire capacitance.
+while reads were on the bus. Release 1.1 closes both. The lane's descriptor
+intake runs on the free-running clock, which changes the hardened lane but
+none of its pins. The top's flow pads the wires from the lanes' ``scan_out``
+pins to the ports to the budget's window, and holds every other lane input
+and ``vio_`` output to the budget as well. The lane's Liberty views are
+written on sign-off's extraction at each corner, so the top is timed against
+lane arcs with the corner's own wire capacitance.
 
-The first run for release 1.1, ``release_1_1_first``, gave ``SIGNOFF PASS``
-for the lane with 31 checks and for the top with 32, and ``signoff run
---release`` passed at both levels. Flat timing met on every path but found
-one lane pin bit, ``u_lane2/scan_in[0]``, 0.069 ns later than budget version
-2 allows on the top's side, so the run is not a release. The lane's side of
-the budget has 0.684 ns to spare at that pin. Its main figures for the chip are in the table below.
+Release 1.1 gave ``SIGNOFF PASS`` for the lane with 31 checks and for the top
+with 32, ``signoff run --release`` passed at both levels, and every own check
+passed. Flat timing met on every path, with all 1,528 timed lane pin bits
+within budget version 2. No item is open. Its main figures for the chip are
+in the table below.
 
-.. list-table:: Main figures of ``release_1_1_first``
+.. list-table:: Main figures of release 1.1 (``release_1_1``)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Setup and hold slack at the top, sign-off
-     - +0.082 ns at slow, +0.040 ns at fast
+     - +0.133 ns at slow, +0.009 ns at fast
    * - Flat setup and hold slack
-     - +0.082 ns at slow, +0.017 ns at fast
+     - +0.089 ns at slow, +0.009 ns at fast
    * - Clock insertion from the ``clk`` pin, flat
-     - 4.575 ns at slow, 2.011 ns at fast
+     - 4.551 ns at slow, 2.002 ns at fast
    * - Worst clock-pin slew at typical, top
-     - 143.69 ps of 150 ps, on ``u_cfg_parser.read_delay[3]``
+     - 52.09 ps of 150 ps
    * - Power on the workload at typical, with the lanes
-     - 433.2 mW
+     - 433.4 mW
    * - Static IR drop at the top
-     - 0.373%
+     - 0.364%
    * - Worst ratio of the strict antenna deck
-     - 203.8, on the hold buffers of front-end input ports
+     - 202.3, on the hold buffers of front-end input ports

@@ -106,3 +106,5 @@ make_n_signoff,both,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"make -n signoff in the main
 top_lane_budget,ephraim_trig,eco,-0.411,-3.886,0.003,n/a,n/a,6625965,"copy of release_1_1_first's build, top rerun from its clock tree on 3662d31 (lane inputs bounded to budget v2 in the flow, registers on clock branch nets buffered); signoff --only parasitics,slack,clocks,electrical FAIL on setup at u_desc_queue.lane_desc[1] behind two ECO fanout buffers; clock slew 52.52 ps; make flat-timing FAIL, every lane input met, u_lane2/vio_edges_o[1] 0.004 ns over on the top's hold side"
 release_1_1_second,both,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff in a clean clone of 3662d31, stopped in the top's detailed route once top_lane_budget had failed on the same commit; lane views bit for bit release_1_1_first's, top clock tree database bit for bit the trial's, global route database not; no figure used"
 top_lane_budget_second,ephraim_trig,eco,0.133,0.000,0.009,n/a,n/a,6625965,"same copy, top rerun from its clock tree on dcbef00 (lane outputs also bounded, antenna diodes out of the ECO's fanout count); signoff --only parasitics,slack,clocks,electrical PASS, clock slew 52.09 ps, port skew 0.237 ns; make flat-timing PASS, 1,528 of 1,528 lane bits within budget v2, flat +0.089 / +0.009 ns"
+release_1_1,trig_lane,signoff,0.072,0.000,0.049,n/a,0,1254734,"release 1.1: make signoff in a clean clone of dcbef00, run once to the end in 197 min; SIGNOFF PASS, 31 passed; --release PASS; lane databases and views bit for bit release_1_1_first's"
+release_1_1,ephraim_trig,signoff,0.133,0.000,0.009,n/a,0,6625965,"same run; SIGNOFF PASS, 32 passed; --release PASS; make flat-timing PASS, 1,528 of 1,528 lane bits within budget v2, flat +0.089 / +0.009 ns; scan shift, reset check, floorplan checks, die outline pass; make antenna-strict PASS (202.3); make handoff 27 files; final database bit for bit top_lane_budget_second's"

@@ -2,19 +2,19 @@ name,figure,value
 ephraim_trig,bench_cycles,2930
 ephraim_trig,bench_latency_cycles,22
 ephraim_trig,bench_records_per_clock,1
-ephraim_trig,cell_area_um2,683024
+ephraim_trig,cell_area_um2,684805
 ephraim_trig,core_area_um2,6.5e+06
 ephraim_trig,die_area_um2,6.62596e+06
-ephraim_trig,excepted_endpoints,12252
+ephraim_trig,excepted_endpoints,12258
 ephraim_trig,exceptions,3
-ephraim_trig,hold_slack_ns,0.040267
+ephraim_trig,hold_slack_ns,0.008791
 ephraim_trig,max_delays_ns,47.27
 ephraim_trig,period_ns,7.27
-ephraim_trig,power_mw,433.225
-ephraim_trig,setup_slack_ns,0.082277
+ephraim_trig,power_mw,433.422
+ephraim_trig,setup_slack_ns,0.133211
 ephraim_trig,synth_cells,16328
-ephraim_trig,timed_endpoints,39697
-ephraim_trig,wire_length_um,3.33334e+06
+ephraim_trig,timed_endpoints,39700
+ephraim_trig,wire_length_um,3.34575e+06
 trig_lane,bench_cycles,2930
 trig_lane,bench_latency_cycles,22
 trig_lane,bench_records_per_clock,1

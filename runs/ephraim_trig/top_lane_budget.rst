@@ -142,7 +142,9 @@ DRC, LVS, power, IR drop or the antenna decks. The lane's mean clock arrival
 that ``make lane-abstract`` writes is measured with the lane's own clock
 driver, and the flat arrival inside the top is later (2.23 ns against about
 2.37 ns at slow), so the bounds are stricter than flat timing by that much.
-The global route stage of the same commit gave a different database in a
-clean run (``release_1_1_second``, stopped in the top's detailed route) than
-in the trial, with the clock tree database the same, so a trial's outcome is
-a strong sign for a clean run but not a proof of it.
+In the clean runs of both commits (``release_1_1_second`` and
+``release_1_1``) the top's clock tree database was bit for bit the trial's
+and its global route database was not. For commit ``dcbef00`` the routed,
+ECO and final databases were again bit for bit the trial's, so the
+difference at global route does not reach the layout. Its cause was not
+traced.

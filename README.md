@@ -15,51 +15,49 @@ OpenROAD-flow-scripts. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 chip integrator's notes are in [doc/integration.rst](doc/integration.rst).
 
-![ephraim_trig, the assembled chip with its four lanes](runs/ephraim_trig/chip_release_1_1_first.png)
+![ephraim_trig, the assembled chip with its four lanes](runs/ephraim_trig/chip_release_1_1.png)
 
-The picture is the hand-off GDS of run `release_1_1_first` (`make
+The picture is the hand-off GDS of release 1.1, run `release_1_1` (`make
 chip-picture`), with the four lanes along the south edge, each with its four
 SRAMs, and the top's strip and SRAM above them.
 
 ## Targets
 
-Every figure below is from run `release_1_1_first` on commit `5751a8d`, the
-main line's latest whole run: one `make signoff` in a clean clone with an
-empty build folder, run once from start to end, and in the same clone
-`signoff run --release` at each level and `make antenna-strict`. Both levels
-gave SIGNOFF PASS, but flat timing found one lane pin bit over the partition
-budget, so the run is not a release. The record is
-[runs/release_1_1_first.rst](runs/release_1_1_first.rst).
+Every figure below is from release 1.1, run `release_1_1` on commit
+`dcbef00`: one `make signoff` in a clean clone with an empty build folder,
+run once from start to end, and in the same clone `signoff run --release` at
+each level and `make antenna-strict`. The record is
+[runs/release_1_1.rst](runs/release_1_1.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
 | --- | --- | --- | --- | --- | --- |
-| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | release_1_1_first | `5751a8d` | closed |
-| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | release_1_1_first | `5751a8d` | closed |
-| Bench runs | all pass | 12 of 12 runs, 15 of 15 sign-off bench items at both levels | release_1_1_first | `5751a8d` | closed |
-| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | release_1_1_first | `5751a8d` | closed |
-| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | release_1_1_first | `5751a8d` | closed |
-| RTL coverage, lines / branches | 90% / 90% | top 99.5% / 98.4%, lane 99.5% / 98.5% | release_1_1_first | `5751a8d` | closed |
-| Lane sign-off, whole run and release bars | SIGNOFF PASS | PASS, 31 checks; `--release` PASS | release_1_1_first | `5751a8d` | closed |
-| Top sign-off, whole run and release bars | SIGNOFF PASS | PASS, 32 checks; `--release` PASS | release_1_1_first | `5751a8d` | closed |
-| Lane setup and hold slack, sign-off | not negative | +0.072 ns slow, +0.049 ns fast | release_1_1_first | `5751a8d` | closed |
-| Top setup and hold slack, sign-off | not negative | +0.082 ns slow, +0.040 ns fast | release_1_1_first | `5751a8d` | closed |
-| Clock slew at typical, lane / top | 150 ps at most | 34.42 ps / 143.69 ps | release_1_1_first | `5751a8d` | closed |
-| Port skew at slow, lane / top | 0.5 ns at most | 0.217 ns / 0.261 ns | release_1_1_first | `5751a8d` | closed |
-| Flat setup and hold slack, own check | not negative | +0.082 ns slow, +0.017 ns fast | release_1_1_first | `5751a8d` | closed |
-| Flat clock insertion, own check | 5.1 ns at most | 4.575 ns slow | release_1_1_first | `5751a8d` | closed |
-| Clock skew within each lane instance, own check | 0.6 ns at most | 0.294 ns slow | release_1_1_first | `5751a8d` | closed |
-| Lane ports within budget version 2, modes func and shift | all | 1,527 of 1,528 timed bits in each mode; `u_lane2/scan_in[0]` 0.069 ns over on the top's side | release_1_1_first | `5751a8d` | open, listed in `signoff/pending` |
-| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | release_1_1_first | `5751a8d` | closed |
-| Strict antenna deck on the chip's GDS | ratio 220 at most | 203.8, 5 nets at 200 or more | release_1_1_first | `5751a8d` | closed |
-| Static IR drop | 1.5% at most | lane 0.089%, top 0.373% | release_1_1_first | `5751a8d` | closed |
-| Power on the workload, typical | n/a | lane 85.0 mW, top with lanes 433.2 mW | release_1_1_first | `5751a8d` | n/a |
-| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | release_1_1_first | `5751a8d` | closed |
-| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 (`make die-outline`) | release_1_1_first | `5751a8d` | closed |
-| Cells in all, four lanes and the top | about 77,000 | 117,277 logic cells (25,489 a lane, 15,321 in the top) | release_1_1_first | `5751a8d` | reported as is |
-| Scan shift through every chain, own check | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | release_1_1_first | `5751a8d` | closed |
-| No control output unknown after a 3-clock reset, own check | none unknown | none unknown, final netlists | release_1_1_first | `5751a8d` | closed |
-| Floorplan and placement checks, own check | pass | lane and top pass | release_1_1_first | `5751a8d` | closed |
-| CI (`make test`) | about 20 minutes | 11 minutes from a clean clone of `5751a8d` with an empty HOME | `.ci/run` | `5751a8d` | closed |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | release_1_1 | `dcbef00` | closed |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | release_1_1 | `dcbef00` | closed |
+| Bench runs | all pass | 12 of 12 runs, 15 of 15 sign-off bench items at both levels | release_1_1 | `dcbef00` | closed |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | release_1_1 | `dcbef00` | closed |
+| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | release_1_1 | `dcbef00` | closed |
+| RTL coverage, lines / branches | 90% / 90% | top 99.5% / 98.4%, lane 99.5% / 98.5% | release_1_1 | `dcbef00` | closed |
+| Lane sign-off, whole run and release bars | SIGNOFF PASS | PASS, 31 checks; `--release` PASS | release_1_1 | `dcbef00` | closed |
+| Top sign-off, whole run and release bars | SIGNOFF PASS | PASS, 32 checks; `--release` PASS | release_1_1 | `dcbef00` | closed |
+| Lane setup and hold slack, sign-off | not negative | +0.072 ns slow, +0.049 ns fast | release_1_1 | `dcbef00` | closed |
+| Top setup and hold slack, sign-off | not negative | +0.133 ns slow, +0.009 ns fast | release_1_1 | `dcbef00` | closed |
+| Clock slew at typical, lane / top | 150 ps at most | 34.42 ps / 52.09 ps | release_1_1 | `dcbef00` | closed |
+| Port skew at slow, lane / top | 0.5 ns at most | 0.217 ns / 0.237 ns | release_1_1 | `dcbef00` | closed |
+| Flat setup and hold slack, own check | not negative | +0.089 ns slow, +0.009 ns fast | release_1_1 | `dcbef00` | closed |
+| Flat clock insertion, own check | 5.1 ns at most | 4.551 ns slow | release_1_1 | `dcbef00` | closed |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.294 ns slow | release_1_1 | `dcbef00` | closed |
+| Lane ports within budget version 2, modes func and shift | all | 1,528 of 1,528 timed bits in each mode | release_1_1 | `dcbef00` | closed |
+| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | release_1_1 | `dcbef00` | closed |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 202.3, 4 nets at 200 or more | release_1_1 | `dcbef00` | closed |
+| Static IR drop | 1.5% at most | lane 0.089%, top 0.364% | release_1_1 | `dcbef00` | closed |
+| Power on the workload, typical | n/a | lane 85.0 mW, top with lanes 433.4 mW | release_1_1 | `dcbef00` | n/a |
+| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | release_1_1 | `dcbef00` | closed |
+| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 (`make die-outline`) | release_1_1 | `dcbef00` | closed |
+| Cells in all, four lanes and the top | about 77,000 | 117,277 logic cells (25,489 a lane, 15,321 in the top) | release_1_1 | `dcbef00` | reported as is |
+| Scan shift through every chain, own check | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | release_1_1 | `dcbef00` | closed |
+| No control output unknown after a 3-clock reset, own check | none unknown | none unknown, final netlists | release_1_1 | `dcbef00` | closed |
+| Floorplan and placement checks, own check | pass | lane and top pass | release_1_1 | `dcbef00` | closed |
+| CI (`make test`) | about 20 minutes | 10.5 minutes from a clean clone of `d1f0744`, whose code is `dcbef00`'s, with an empty HOME | `.ci/run` | `d1f0744` | closed |
 
 `ENGINES` is 3, the value the specification fixes for DDR2-400, since two
 engines lose an edge in an ordinary DDR2-400 burst. The cell count is about
@@ -77,30 +75,33 @@ SRAMs.
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | `45549b8` | release_1_0 | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | flat timing FAIL (13 lane `scan_out` bits over budget version 2); one bench run failing, kept out of sign-off's bench | [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1, first run, not a release | `5751a8d` | release_1_1_first | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | flat timing FAIL (one lane `scan_in` bit 0.069 ns over budget version 2); scan shift, reset check, floorplan checks, die outline and strict antenna deck pass | [runs/release_1_1_first.rst](runs/release_1_1_first.rst) |
+| 1.1 | `dcbef00` | release_1_1 | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | all pass: flat timing with 1,528 of 1,528 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck | [runs/release_1_1.rst](runs/release_1_1.rst) |
 
-Release 1.1 is not made yet. Its first run is not a release, since it failed
-one own check, and the next release run comes after that miss is fixed. The
-main line's history since release 1.0 is in the first section of that run's
-record.
+Release 1.1 is the hand-off release. The main line's history since release
+1.0 is in the first section of the first run's record, and the changes since
+that run in release 1.1's record. A second clean run, of the intermediate
+commit `3662d31`, was stopped once a trial of that commit had failed
+sign-off ([runs/ephraim_trig/top_lane_budget.rst](runs/ephraim_trig/top_lane_budget.rst)).
 
 Closed since release 1.0: both items that it left open (the 13 lane
 `scan_out` bits over budget version 2 and the failing disabled-lane bench
 run), the routed ECO's crashes, the lane's die-area goal, the lane's clock pin
-over the slew limit, and the lane's timing views, which are now written on
-sign-off's extraction at each corner.
+over the slew limit, the lane's timing views, which are now written on
+sign-off's extraction at each corner, and the lane pin bit over budget in the
+first run for release 1.1. The top's flow now holds every lane input and
+`vio_` output to budget version 2, and gives each register that the clock
+split leaves beside clock buffers a buffer of its own, which took the top's
+worst clock-pin slew from 143.69 ps to 52.09 ps.
 
-Open: one lane pin bit, `u_lane2/scan_in[0]`, arrives 0.069 ns after its
-budget on the top's side in flat timing, while every flat path meets. It is
-the one row of `signoff/pending`. The top's flow times the wires into the
-lanes only against the lanes' Liberty arcs, so several lane inputs keep only
-about 0.1 ns of the budget, and a try with strong buffers on the scan_in wires
-moved `dsc_blank_i` over instead
-([runs/ephraim_trig/top_scan_in_drivers.rst](runs/ephraim_trig/top_scan_in_drivers.rst)). The project also lists these weaknesses,
+Open: `signoff/pending` has no row. The project lists these weaknesses,
 under which no check fails:
 
-- The top's worst clock-pin slew at typical is 143.69 ps of 150 ps, on a
-  register that the top's clock split leaves on a net beside two split
-  buffers, the pattern that the lane's hook already removes.
+- The top's hold slack is 8.8 ps at sign-off, where the ECO's own estimate
+  had 0.05 ns. The difference was not traced.
+- The flow's bounds on the lane pins count from the lane's mean clock
+  arrival as measured in the lane alone, about 0.14 ns earlier than inside
+  the top, so they are stricter than flat timing, and their margin was not
+  tuned.
 - Three mutants of the lane's own draw survive. A check at the SRAM pins
   catches one, but the testbench may not bind it, and the other two reach no
   point that a test can observe (the test plan's mutants section).
@@ -135,7 +136,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `check-lane` | Lane flow stages and the lane's floorplan and constraint checks |
 | `make lane-cts`, `lane-grt`, `lane-route` | The lane's clock tree, global route and detailed route |
 | `make lane-final` | The lane's final database and GDS, then the post-route ECO on sign-off's parasitics (variant `eco`) and its clock reports |
-| `make lane-abstract` | The routed lane's LEF and Liberty views (slow, fast, typical), one corner a session, each on sign-off's extraction of the lane at that corner |
+| `make lane-abstract` | The routed lane's LEF and Liberty views (slow, fast, typical), one corner a session, each on sign-off's extraction of the lane at that corner, and the lane's mean clock arrival at each corner, which the top's flow holds the lane pins to the budget with |
 | `make top-synth`, `top-floorplan`, `top-place`, `check-top` | Top flow stages and checks |
 | `make top-synth-early` | The top's synthesis before the lane is routed, with a stub that has the ports of the lane's synthesized netlist, for CI's early run |
 | `make top-cts`, `top-grt`, `top-route`, `top-final` | The top's clock tree, global route with diodes at the lanes' pins, detailed route, final database and GDS |
