@@ -151,6 +151,25 @@ Figures
 
 ``make signoff`` ended with status 0 after 11,842 s.
 
+The port report of ``make flat-timing`` gives, for each port group, the
+worst margin of each side over the four lanes in mode ``func``, in ns. These
+are its lines for the groups whose smallest margin is on the top's side or
+was over budget in an earlier run.
+
+.. code-block:: text
+
+   port               bits  timed  v2 max / min  over  top setup  lane setup  top hold  lane hold
+   cfg_data_i         96    64     3.95 / 0.10   0     0.295      0.354       0.240     0.390
+   dsc_blank_i        4     4      3.50 / 0.10   0     0.286      0.120       0.343     0.485
+   scan_in            16    16     5.60 / 0.15   0     0.454      0.506       0.274     0.057
+   scan_out           16    16     4.30 / 0.00   0     0.467      0.417       0.039     0.069
+   vio_edge_o         40    40     3.50 / -0.25  0     1.907      1.375       0.166     0.027
+   vio_offset_o       40    28     3.50 / -0.25  0     1.997      1.327       0.172     0.028
+
+The smallest margin on the top's side is now the hold side of the
+``scan_out`` wires, 0.039 ns. Those wires are padded to the budget's window
+by their own step in the clock tree hook and carry no flow bound.
+
 The top's hold slack is 8.8 ps, at the scan input of a slot register of the
 credit link, in sign-off and in flat timing alike. The second ECO round ended
 its hold repair at +0.052 ns by its own estimate, on another path. Why the
