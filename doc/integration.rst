@@ -525,8 +525,9 @@ flat-timing``, and a failing bench run with a lane disabled and enabled again
 while reads were on the bus. Release 1.1 closes both. The lane's descriptor
 intake runs on the free-running clock, which changes the hardened lane but
 none of its pins. The top's flow pads the wires from the lanes' ``scan_out``
-pins to the ports to the budget's window, and holds every other lane input
-and ``vio_`` output to the budget as well. The lane's Liberty views are
+pins to the ports to the budget's window, and holds the lanes' data,
+configuration and scan inputs and their ``vio_`` outputs to the budget as
+well. The lane's Liberty views are
 written on sign-off's extraction at each corner, so the top is timed against
 lane arcs with the corner's own wire capacitance.
 

@@ -25,8 +25,9 @@ top's flow timed the wires into the lanes only against the lanes' Liberty
 views. Three changes to the top's flow followed, each tried in a copy rerun
 from the top's clock tree (``runs/ephraim_trig/top_lane_budget.rst``).
 
-- The clock tree hook and both post-route ECO rounds hold every lane input to
-  the budget's setup edge and every ``vio_`` output to its hold edge, with
+- The clock tree hook and both post-route ECO rounds hold the lanes' data,
+  configuration and scan inputs to the budget's setup edge and every ``vio_``
+  output to its hold edge, with
   flow-only ``set_max_delay`` and ``set_min_delay`` whose values come from
   the lane's mean clock arrival, which ``make lane-abstract`` now writes
   beside the views (the budget document's section on the top's flow).

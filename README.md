@@ -88,8 +88,9 @@ Closed since release 1.0: both items that it left open (the 13 lane
 run), the routed ECO's crashes, the lane's die-area goal, the lane's clock pin
 over the slew limit, the lane's timing views, which are now written on
 sign-off's extraction at each corner, and the lane pin bit over budget in the
-first run for release 1.1. The top's flow now holds every lane input and
-`vio_` output to budget version 2, and gives each register that the clock
+first run for release 1.1. The top's flow now holds the lanes' data and
+configuration inputs, their `scan_in` pins and their `vio_` outputs to budget
+version 2, and gives each register that the clock
 split leaves beside clock buffers a buffer of its own, which took the top's
 worst clock-pin slew from 143.69 ps to 52.09 ps.
 
