@@ -108,3 +108,4 @@ release_1_1_second,both,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"make signoff in a clean
 top_lane_budget_second,ephraim_trig,eco,0.133,0.000,0.009,n/a,n/a,6625965,"same copy, top rerun from its clock tree on dcbef00 (lane outputs also bounded, antenna diodes out of the ECO's fanout count); signoff --only parasitics,slack,clocks,electrical PASS, clock slew 52.09 ps, port skew 0.237 ns; make flat-timing PASS, 1,528 of 1,528 lane bits within budget v2, flat +0.089 / +0.009 ns"
 release_1_1,trig_lane,signoff,0.072,0.000,0.049,n/a,0,1254734,"release 1.1: make signoff in a clean clone of dcbef00, run once to the end in 197 min; SIGNOFF PASS, 31 passed; --release PASS; lane databases and views bit for bit release_1_1_first's"
 release_1_1,ephraim_trig,signoff,0.133,0.000,0.009,n/a,0,6625965,"same run; SIGNOFF PASS, 32 passed; --release PASS; make flat-timing PASS, 1,528 of 1,528 lane bits within budget v2, flat +0.089 / +0.009 ns; scan shift, reset check, floorplan checks, die outline pass; make antenna-strict PASS (202.3); make handoff 27 files; final database bit for bit top_lane_budget_second's"
+lane_budget_probe,ephraim_trig,eco,n/a,n/a,n/a,n/a,n/a,n/a,"openroad sessions on the final top databases of release_1_1_first and top_lane_budget with sign-off's SPEF, no layout change: set_max_delay to a lane input keeps the capture clock, uncertainty and the view's setup time (so bounds are taken from the check's required time), set_min_delay through a lane output adds its value to the hold requirement, and the output bound must count from mean + hold uncertainty - budget minimum as flat timing does; decided lane_budget.tcl, recorded in the budget document's section on the top's flow"
