@@ -53,9 +53,9 @@
       "+test=reset",
       "+test=link",
       "+test=loss",
-      "+test=lane_enable",
-      "+test=lane_enable_late",
-      "+test=lane_enable_long"
+      "+test=lane_enable,lane_enable_late,lane_enable_long",
+      "+test=preamble_write,threshold_write",
+      "+test=burst_write,blanking_loss"
     ]
   },
   "spec": "doc/spec.rst",

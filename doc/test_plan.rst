@@ -44,6 +44,8 @@ uses are those of the specification.
      - ``n0`` to ``n0 + 47``
    * - Register write of a packet in cycle ``n``
      - reaches the lanes in ``n + 4``, in use from ``n + 5``
+   * - Strobe records with either value, write of packet time ``P``
+     - ``P - 32`` to ``P + 24``
    * - Blanking after a deskew write or a lane enable in cycle ``n``
      - ``n + 5`` to ``n + 52``
    * - Status counters of a request in cycle ``n``
@@ -74,7 +76,8 @@ Expectations
 Every run starts with ``rst_n`` low for at least three cycles. Around each
 configuration packet the expectation ignores records and triggers whose time
 lies from 40 clocks before to 48 clocks after the packet, and after each reset
-those of times 0 to 48. Records and triggers that leave within 16 cycles
+those of times 0 to 48. The runs about register writes in traffic instead
+check every record near their writes, as the next subsection describes. Records and triggers that leave within 16 cycles
 before a reset asserts are optional. When the controller is stalled or in reset
 in those 16 cycles, everything since 40 cycles before the stall began is
 optional. Records that leave in the last 40 cycles that the testbench runs are
@@ -98,6 +101,56 @@ scenario does not do what it claims is not written.
 Next to an idle word the generator accepts the violations that the model finds,
 since a line that changes during the gap shows as a transition at the first
 sample after it. The testbench checks those records like any other.
+
+Records near a write
+~~~~~~~~~~~~~~~~~~~~
+
+The interface lets each strobe record from 32 clocks before to 24 clocks after
+a write's packet take the old or the new value, but only one of them. For the
+writes that a run names, the expectation sets no ignored interval. It gives
+every strobe record time ``C`` of that interval twice, with the records and
+the trigger that the model finds when the write is in use from the latest
+record the interval allows (old value) and from the earliest (new value).
+The latest and the earliest are those that leave every record outside the
+interval as the expectation has it. For ``BURST`` they lie a few clocks inside
+the interval, since a descriptor reaches the records after its command.
+
+The testbench takes each received record or trigger that one of the two lists
+names under its record time. At the end it requires, for every such time,
+exactly the records and trigger of one list. A record or trigger within two
+clocks before to one clock after such an interval that neither list nor the
+plain expectation holds fails at once. Before it writes such a run, the
+generator runs the model once for each first record with the new value
+between the two bounds and checks that every record time then fits one list
+and every other record stays as expected.
+
+A loss record of the top (type 3, lane field 0, bit 16 set) stands for
+blanking records in the top's stream, which it counts from the packet time
+in its time field, as a lane's loss record does for that lane. It may
+cover only blanking records and is accepted only in runs that allow loss.
+
+.. list-table:: Lines of ``expected.txt``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line
+     - Meaning
+   * - ``CYCLES N``, ``LOSS_ALLOWED 0|1``
+     - Stimulus lines, and whether loss records may appear
+   * - ``IGNORE A B``
+     - Lane records and triggers of coarse times ``A`` to ``B`` are not read
+   * - ``EITHER A B``
+     - Strobe record times ``A`` to ``B`` are checked with either value
+   * - ``FIGURE_WINDOW A B``
+     - Status requests at these times give the throughput figure
+   * - ``T CYCLE TIME CLOCK R|O``
+     - Trigger in a cycle, required or optional, of strobe record ``CLOCK``
+   * - ``R STREAM RECORD R|O``
+     - Record of a stream (lanes 0 to 3, the top 4), in stream order
+   * - ``A CLOCK STREAM RECORD``, ``B ...``
+     - Lane record of strobe record ``CLOCK`` with the old or the new value
+   * - ``TA CLOCK CYCLE TIME``, ``TB ...``
+     - Trigger of strobe record ``CLOCK`` with the old or the new value
 
 
 Stimulus
@@ -129,6 +182,13 @@ of that clock.
 
 Runs
 ----
+
+The ``signoff`` bench takes twelve runs at most. One plusargs entry may
+therefore name several runs, separated by commas (``+test=a,b``), which the
+testbench plays one after the other from their own resets, each with its own
+summary and ``CASE`` verdict line. The three ``lane_enable`` runs share one
+entry, ``preamble_write`` and ``threshold_write`` another, and ``burst_write``
+and ``blanking_loss`` a third.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +346,7 @@ Runs
      - Violations in every clock of all four lanes while the controller is
        stalled for 100 cycles, so records are lost and loss records stand for
        them, then isolated violations once the link has recovered. Loss
-       records are allowed only in this run.
+       records are allowed only in this run and ``blanking_loss``.
      - Lossy link
    * - ``lane_enable``
      - 460
@@ -314,9 +374,43 @@ Runs
        reported as a write violation, which shows that an entry whose 8-bit
        clock has wrapped does not come back.
      - Disabled lane
+   * - ``preamble_write``
+     - 900
+     - Thresholds 170 and 90. A ``PREAMBLE`` write between a run of low
+       samples and a rising crossing from mid-level samples 150 clocks later.
+       A run of 2 after a raise from 0 to 3 must start no train, and a run
+       of 3 after a fall from 8 to 3 must start one. Lane 1 has runs of 4
+       and 10, which start a train with either value. Each edge is owned by
+       a BL8 read and DQ0 changes at every sample around it.
+     - Preamble against the value at the crossing
+   * - ``threshold_write``
+     - 1800
+     - Lane 0's ``THRESHOLD`` alternates 16 times between (150, 100) and
+       (200, 60), 60 to 140 clocks apart. Every strobe word has a rising
+       crossing at sample 8 with the first (edge at 117, violated by data
+       changes at 120 and 136) and none with the second. BL16 reads every 8
+       clocks at a lane ``CK_PERIOD`` of 1023 own every edge. Records near
+       each write are checked with either value.
+     - Crossings and interpolation from one ``THRESHOLD``
+   * - ``burst_write``
+     - 720
+     - ``BURST`` switches six times between BL2 on CS0 (``0x4``) and BL16 on
+       CS1 alone (``0xB``), at each phase of READs on CS0 every third clock
+       at CL 2. Lane 0's strobe toggles every 88 fine units and DQ0 changes
+       at every sample, so each owned edge violates. Records near each
+       write are checked with either value.
+     - Descriptor from one ``BURST``
+   * - ``blanking_loss``
+     - 1000
+     - Sixteen ``STROBE_DESKEW`` writes three clocks apart while the
+       controller is in reset for 250 clocks, then 24 ``DATA_DESKEW`` writes
+       two clocks apart while the controller frees one slot every 40 clocks.
+       Each blanking record must arrive in order or be counted in a loss
+       record of the top.
+     - Blanking records beyond the queue
    * - total
-     - 18706
-     - 5.9 MB in ``tests/cases``
+     - 23126
+     - 7.3 MB in ``tests/cases``
      -
 
 What is not covered

@@ -24,6 +24,8 @@ STATUS_LAG = 17
 CONFIG_REACH = 4
 
 # Expected-file conventions
+EITHER_BEFORE_WRITE = 32
+EITHER_AFTER_WRITE = 24
 IGNORE_BEFORE_WRITE = 40
 IGNORE_AFTER_WRITE = 48
 IGNORE_AFTER_RESET = 48
@@ -190,9 +192,11 @@ class RegisterTimeline:
         self.cycles = [-1 << 40]
         self.values = [Registers()]
 
-    def write(self, cycle, address, data):
+    def write(self, cycle, address, data, delay=CONFIG_REACH + 1):
         registers, kind = write_register(self.values[-1], address, data)
-        self.cycles.append(cycle + CONFIG_REACH + 1)
+        if cycle + delay < self.cycles[-1]:
+            raise ValueError(f"write of cycle {cycle} would take effect before the write before it")
+        self.cycles.append(cycle + delay)
         self.values.append(registers)
         return kind
 
@@ -249,8 +253,12 @@ def fe_rx(cycles):
     return epochs
 
 
-def cfg_parser(epoch):
-    """Configuration packets of an epoch, applied to the register timeline."""
+def cfg_parser(epoch, delays=None):
+    """Configuration packets of an epoch, applied to the register timeline.
+
+    delays moves the cycle from which a packet's write is in use, by the packet's cycle, so that the
+    records near a write can be built with the old or the new value."""
+    delays = delays or {}
     epoch.registers = RegisterTimeline()
     for n in range(epoch.n0, epoch.last_cycle + 1):
         cycle = epoch.cycles[n]
@@ -259,7 +267,7 @@ def cfg_parser(epoch):
         key, address, data = packet_fields(cycle)
         packet = Packet(n, n - epoch.n0, address, data, key == KEY)
         if packet.good:
-            packet.kind = epoch.registers.write(n, address, data)
+            packet.kind = epoch.registers.write(n, address, data, delays.get(n, CONFIG_REACH + 1))
         epoch.packets.append(packet)
 
 
@@ -594,6 +602,7 @@ class Output:
     optional: bool = False
     lane: int = 0
     n0: int = 0
+    alternative: str = ""  # "A" with the old value, "B" with the new one, inside an either interval
 
 
 @dataclass
@@ -689,8 +698,8 @@ def blank_intervals(epoch):
     return intervals
 
 
-def run_epoch(epoch):
-    cfg_parser(epoch)
+def run_epoch(epoch, delays=None):
+    cfg_parser(epoch, delays)
     last_clock = epoch.words() + 2
     strobe, data, descriptors, dropped = stream_records(epoch, last_clock)
     descriptor_clocks = [d.clock for d in descriptors]
@@ -786,20 +795,29 @@ class Expected:
     figure_window: object
     outputs: list
     epochs: list
+    either: list = field(default_factory=list)
+    switch: list = field(default_factory=list)   # latest and earliest first record with the new value
 
     def text(self):
         lines = [f"CYCLES {self.cycles}", f"LOSS_ALLOWED {int(self.loss_allowed)}"]
         lines += [f"IGNORE {a} {b}" for a, b in self.ignore]
+        lines += [f"EITHER {a} {b}" for a, b in self.either]
         if self.figure_window:
             lines.append(f"FIGURE_WINDOW {self.figure_window[0]} {self.figure_window[1]}")
-        for output in sorted((o for o in self.outputs if o.kind == "T"), key=lambda o: o.cycle):
+        plain = [o for o in self.outputs if not o.alternative]
+        for output in sorted((o for o in plain if o.kind == "T"), key=lambda o: o.cycle):
             flag = "O" if output.optional else "R"
             lines.append(f"T {output.cycle} {output.value:08x} {output.clock} {flag}")
         for stream in range(LANES + 1):
-            for output in self.outputs:
+            for output in plain:
                 if output.kind == "R" and output.stream == stream:
                     flag = "O" if output.optional else "R"
                     lines.append(f"R {stream} {output.value:016x} {flag}")
+        for output in sorted((o for o in self.outputs if o.alternative), key=lambda o: (o.clock, o.alternative)):
+            if output.kind == "T":
+                lines.append(f"T{output.alternative} {output.clock} {output.cycle} {output.value:08x}")
+            else:
+                lines.append(f"{output.alternative} {output.clock} {output.stream} {output.value:016x}")
         return "\n".join(lines) + "\n"
 
 
@@ -829,20 +847,14 @@ def optional_from(cycles, reset_assert):
     return first
 
 
-def run_model(cycles, loss_allowed=False, figure_window=False):
-    """Runs the stimulus (without the bench's trailing hold) and returns the expectation."""
-    count = len(cycles)
-    extended = list(cycles) + [cycles[-1]] * HOLD_CYCLES
+def epoch_outputs(extended, count, delays=None):
+    """Epochs of the stimulus with their results and the outputs that the bench sees."""
     epochs = fe_rx(extended)
-    ignore = []
     outputs = []
     results = []
     for epoch in epochs:
-        result = run_epoch(epoch)
+        result = run_epoch(epoch, delays)
         results.append(result)
-        ignore.append((0, IGNORE_AFTER_RESET))
-        for packet in epoch.packets:
-            ignore.append((packet.time - IGNORE_BEFORE_WRITE, packet.time + IGNORE_AFTER_WRITE))
         first_optional = optional_from(extended, epoch.reset_assert) if epoch.reset_assert is not None else None
         for output in result.outputs:
             output.n0 = epoch.n0
@@ -856,7 +868,65 @@ def run_model(cycles, loss_allowed=False, figure_window=False):
             if output.kind == "R" and output.cycle >= count + HOLD_CYCLES - OPTIONAL_AT_END:
                 output.optional = True
             outputs.append(output)
+    return results, outputs
+
+
+def switch_delays(either, offset):
+    """Delays for the writes of the either packets, so that strobe record P + offset is the first with the
+    new value."""
+    return {cycle: CONFIG_REACH + 1 + offset for cycle in either}
+
+
+def either_intervals(results, either):
+    """Strobe clocks, by epoch time, that may take the old or the new value of each either packet."""
+    intervals = []
+    for result in results:
+        for packet in result.epoch.packets:
+            if packet.good and packet.cycle in either:
+                intervals.append((packet.time - EITHER_BEFORE_WRITE, packet.time + EITHER_AFTER_WRITE))
+    return intervals
+
+
+def output_key(output):
+    return output.kind, output.stream, output.value, output.cycle if output.kind == "T" else 0
+
+
+def switch_bounds(extended, count, either, away):
+    """Latest and earliest first records with the new value that leave every record outside the either
+    intervals as it is. A write that reaches the lanes through a descriptor changes records some clocks
+    after the command, so its bounds lie inside the intervals."""
+    bounds = []
+    for offsets in (range(EITHER_AFTER_WRITE + 1, 0, -1), range(-EITHER_BEFORE_WRITE, 1)):
+        for offset in offsets:
+            _, outputs = epoch_outputs(extended, count, switch_delays(either, offset))
+            if away(outputs) == away(None):
+                bounds.append((offset, outputs))
+                break
+        else:
+            raise ValueError("no first record with the new value keeps the records outside the intervals")
+    return bounds
+
+
+def run_model(cycles, loss_allowed=False, figure_window=False, either=()):
+    """Runs the stimulus (without the bench's trailing hold) and returns the expectation.
+
+    either holds the cycles of packets whose strobe records near the write are listed with both values
+    instead of ignored. Each of those records is given as the model finds it with the write in use from
+    the latest record that the interval allows (old value, "A") and from the earliest (new value, "B")."""
+    count = len(cycles)
+    extended = list(cycles) + [cycles[-1]] * HOLD_CYCLES
+    either = set(either)
+    results, outputs = epoch_outputs(extended, count)
+    if either and len(results) != 1:
+        raise ValueError("either packets need a run with one reset")
+    ignore = []
+    for result in results:
+        ignore.append((0, IGNORE_AFTER_RESET))
+        for packet in result.epoch.packets:
+            if packet.cycle not in either:
+                ignore.append((packet.time - IGNORE_BEFORE_WRITE, packet.time + IGNORE_AFTER_WRITE))
     ignore = merge(ignore)
+    intervals = either_intervals(results, either)
 
     def ignored(output):
         if output.kind == "R" and not output.lane_stream:
@@ -864,12 +934,29 @@ def run_model(cycles, loss_allowed=False, figure_window=False):
         coarse = signed(output.time >> 8, 24)
         return any(a <= coarse <= b for a, b in ignore)
 
-    outputs = [o for o in outputs if not ignored(o)]
+    def near_write(output):
+        return output.lane_stream and any(a <= output.clock <= b for a, b in intervals)
+
+    outputs = [o for o in outputs if not ignored(o) and not near_write(o)]
+    plain = sorted(output_key(o) for o in outputs if o.lane_stream)
+
+    def away(others):
+        if others is None:
+            return plain
+        return sorted(output_key(o) for o in others if o.lane_stream and not ignored(o) and not near_write(o))
+
+    bounds = switch_bounds(extended, count, either, away) if either else []
+    for alternative, (offset, alternatives) in zip("AB", bounds):
+        for output in alternatives:
+            if near_write(output) and not ignored(output):
+                output.alternative = alternative
+                outputs.append(output)
     window = None
     if figure_window:
-        requests = [p.time for e in epochs for p in e.packets if p.good and p.kind == "status"]
+        requests = [p.time for r in results for p in r.epoch.packets if p.good and p.kind == "status"]
         window = (requests[0], requests[1])
-    return Expected(count, loss_allowed, ignore, window, outputs, results)
+    return Expected(count, loss_allowed, ignore, window, outputs, results, merge(intervals),
+                    [offset for offset, _ in bounds])
 
 
 def read_stimulus(path):
@@ -936,12 +1023,15 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--loss-allowed", action="store_true")
     parser.add_argument("--figure-window", action="store_true")
+    parser.add_argument("--either", type=int, nargs="*", default=[], metavar="CYCLE",
+                        help="cycles of packets whose nearby strobe records may take either value")
     arguments = parser.parse_args()
     if arguments.selftest:
         return selftest()
     if not arguments.stimulus:
         parser.error("a stimulus file is needed")
-    expected = run_model(read_stimulus(arguments.stimulus), arguments.loss_allowed, arguments.figure_window)
+    expected = run_model(read_stimulus(arguments.stimulus), arguments.loss_allowed, arguments.figure_window,
+                         arguments.either)
     sys.stdout.write(expected.text())
     return 0
 

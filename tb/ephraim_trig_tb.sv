@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Self-checking top-level testbench of ephraim_trig, driven by tests/cases/NAME
+// Self-checking top-level testbench of ephraim_trig, driven by tests/cases/NAME (or a comma-separated list)
 module ephraim_trig_tb;
 
   localparam int MAX_LINES = 8192;
@@ -11,6 +11,7 @@ module ephraim_trig_tb;
   localparam int MESSAGE_LIMIT = 30;
   localparam int LOOKAHEAD = 64;
   localparam int SATURATED_LOSS = 65535;
+  localparam int BLANKING_LOST = 16;
 
   typedef struct {
     logic [63:0] record;
@@ -26,6 +27,24 @@ module ephraim_trig_tb;
     int          line_number;
     logic        seen;
   } expected_trigger_t;
+
+  // Outcome of one strobe record near a write, with the old (A) or the new (B) value
+  typedef struct {
+    int          clock;
+    logic        new_value;
+    logic        is_trigger;
+    int          stream;
+    logic [63:0] record;
+    int          cycle;
+    int          line_number;
+  } alternative_t;
+
+  typedef struct {
+    int          clock;
+    logic        is_trigger;
+    int          stream;
+    logic [63:0] record;
+  } received_alternative_t;
 
   // Design ports
   logic         clk = 1'b0;
@@ -91,6 +110,7 @@ module ephraim_trig_tb;
   );
 
   // Run settings and vectors
+  string       test_list;
   string       test_name;
   string       case_folder;
   real         period_ns;
@@ -101,6 +121,10 @@ module ephraim_trig_tb;
   int          figure_end;
   int          ignore_low[$];
   int          ignore_high[$];
+  int          either_low[$];
+  int          either_high[$];
+  alternative_t          alternatives[$];
+  received_alternative_t received_alternatives[$];
   logic [LINE_BITS-1:0] stimulus [MAX_LINES];
 
   expected_trigger_t triggers[$];
@@ -124,6 +148,9 @@ module ephraim_trig_tb;
   logic released;
   int   judge_start;
   int   watchdog_cycles;
+  int   clock_count;
+  int   case_errors;
+  int   total_cycles;
   logic [31:0] last_trig_time;
   int   latency_max;
   int   latency_count;
@@ -178,6 +205,23 @@ module ephraim_trig_tb;
     return 1'b0;
   endfunction
 
+  function automatic logic in_either(input int clock);
+    foreach (either_low[i])
+      if (clock >= either_low[i] && clock <= either_high[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A violation lies from two clocks before to one clock after its record's time
+  function automatic logic near_either(input logic [31:0] time_value);
+    int coarse;
+    coarse = coarse_of(time_value);
+    foreach (either_low[i])
+      if (coarse >= either_low[i] - 2 && coarse <= either_high[i] + 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Arrays of queues are avoided, since Verilator 5.046 mixes up their elements
   function automatic int line_key(input int stream, input int index);
     return (stream << 24) + index;
@@ -195,7 +239,8 @@ module ephraim_trig_tb;
                              signed'(record[14:5]), record[4:3], record[2]);
       3'd1: text = $sformatf("unresolved lane %0d time %h", record[60:59], record[58:27]);
       3'd2: text = $sformatf("blanking time %h length %0d", record[58:27], record[26:19]);
-      3'd3: text = $sformatf("loss lane %0d time %h count %0d", record[60:59], record[58:27], record[15:0]);
+      3'd3: text = record[BLANKING_LOST] ? $sformatf("loss of blanking records time %h count %0d", record[58:27], record[15:0])
+                                         : $sformatf("loss lane %0d time %h count %0d", record[60:59], record[58:27], record[15:0]);
       3'd4: text = $sformatf("lane status lane %0d checked %0d edges %0d violations %0d unresolved %0d",
                              record[60:59], record[58:35], record[34:19], record[18:11], record[10:3]);
       3'd5: text = $sformatf("top status bad packets %0d dropped commands %0d", record[58:43], record[42:35]);
@@ -249,6 +294,35 @@ module ephraim_trig_tb;
           $fatal(1, "%s:%0d: bad IGNORE line", path, number);
         ignore_low.push_back(first);
         ignore_high.push_back(second);
+
+      end else if (word == "EITHER") begin
+        if ($sscanf(line, "EITHER %d %d", first, second) != 2 || second < first)
+          $fatal(1, "%s:%0d: bad EITHER line", path, number);
+        either_low.push_back(first);
+        either_high.push_back(second);
+
+      end else if (word == "A" || word == "B" || word == "TA" || word == "TB") begin
+        alternative_t alternative;
+        alternative.new_value = (word == "B" || word == "TB");
+        alternative.is_trigger = (word == "TA" || word == "TB");
+        alternative.line_number = number;
+        alternative.stream = TOP_STREAM;
+        alternative.cycle = -1;
+        if (alternative.is_trigger) begin
+          if ($sscanf(line, "%s %d %d %h", flag, first, second, time_value) != 4)
+            $fatal(1, "%s:%0d: bad %s line", path, number, word);
+          alternative.cycle = second;
+          alternative.record = {32'd0, time_value};
+        end else begin
+          if ($sscanf(line, "%s %d %d %h", flag, first, stream, record) != 4 || stream < 0 || stream >= TOP_STREAM)
+            $fatal(1, "%s:%0d: bad %s line", path, number, word);
+          alternative.stream = stream;
+          alternative.record = record;
+        end
+        alternative.clock = first;
+        if (!in_either(first))
+          $fatal(1, "%s:%0d: record time %0d lies in no EITHER interval", path, number, first);
+        alternatives.push_back(alternative);
 
       end else if (word == "FIGURE_WINDOW") begin
         if ($sscanf(line, "FIGURE_WINDOW %d %d", figure_start, figure_end) != 2 || figure_end <= figure_start)
@@ -336,6 +410,12 @@ module ephraim_trig_tb;
       triggers_ignored++;
       return;
     end
+    if (!trigger_at_cycle.exists(cycle) && take_alternative(1'b1, TOP_STREAM, {32'd0, time_value}))
+      return;
+    if (!trigger_at_cycle.exists(cycle) && near_either(time_value)) begin
+      fail($sformatf("trigger near a write fits neither the old nor the new value: trig_time_o %h", time_value));
+      return;
+    end
     if (!trigger_at_cycle.exists(cycle)) begin
       string hint;
       hint = "";
@@ -388,6 +468,7 @@ module ephraim_trig_tb;
       last = pointer[stream] + limit;
     for (int q = pointer[stream]; q < last; q++) begin
       if (by_time ? expected_line(stream, q).record[58:27] == record[58:27]
+                    && (stream != TOP_STREAM || expected_line(stream, q).record[63:61] == 3'd2)
                   : expected_line(stream, q).record == record)
         return q;
       if (expected_line(stream, q).required && !pass_any)
@@ -427,6 +508,13 @@ module ephraim_trig_tb;
         fail($sformatf("stream %0d: loss of %0d records but only %0d expected records remain", stream, count, remaining));
       count = remaining;
     end
+    if (stream == TOP_STREAM)
+      for (int q = first; q < first + count; q++)
+        if (expected_line(stream, q).record[63:61] != 3'd2) begin
+          fail($sformatf("loss of blanking records covers %s (expected.txt line %0d)",
+                         describe(expected_line(stream, q).record), expected_line(stream, q).line_number));
+          break;
+        end
     pointer[stream] = first + count;
     loss_covered[stream] += count;
     lenient[stream] = (int'(record[15:0]) == SATURATED_LOSS);
@@ -437,7 +525,8 @@ module ephraim_trig_tb;
     int line;
 
     case (record[63:61])
-      3'd0, 3'd1, 3'd3: stream = int'(record[60:59]);
+      3'd0, 3'd1: stream = int'(record[60:59]);
+      3'd3: stream = record[BLANKING_LOST] ? TOP_STREAM : int'(record[60:59]);
       3'd2, 3'd4, 3'd5: stream = TOP_STREAM;
       default: begin
         fail($sformatf("record of unknown type: %h", record));
@@ -446,6 +535,8 @@ module ephraim_trig_tb;
     endcase
     received[stream]++;
 
+    if (record[63:61] == 3'd3 && record[BLANKING_LOST] && record[60:59] != 2'd0)
+      fail($sformatf("loss record of blanking records with lane field %0d: %s", record[60:59], describe(record)));
     if (stream != TOP_STREAM && is_ignored(record[58:27])) begin
       ignored[stream]++;
       return;
@@ -456,8 +547,14 @@ module ephraim_trig_tb;
       check_loss(stream, record);
       return;
     end
+    if (stream != TOP_STREAM && take_alternative(1'b0, stream, record))
+      return;
 
     line = find_line(stream, record, 1'b0, lenient[stream], 0);
+    if (line < 0 && stream != TOP_STREAM && near_either(record[58:27])) begin
+      fail($sformatf("stream %0d: record near a write fits neither the old nor the new value: %s", stream, describe(record)));
+      return;
+    end
     if (line < 0) begin
       report_mismatch(stream, record, "");
 
@@ -475,6 +572,96 @@ module ephraim_trig_tb;
     pointer[stream] = line + 1;
     lenient[stream] = 1'b0;
     matched[stream]++;
+  endfunction
+
+  // Records and triggers near a write that an outcome lists are judged by record time at the end
+  function automatic logic take_alternative(input logic is_trigger, input int stream, input logic [63:0] record);
+    received_alternative_t taken;
+    for (int i = 0; i < alternatives.size(); i++)
+      if (alternatives[i].is_trigger == is_trigger && alternatives[i].stream == stream
+          && alternatives[i].record == record && (!is_trigger || alternatives[i].cycle == cycle)) begin
+        taken.clock = alternatives[i].clock;
+        taken.is_trigger = is_trigger;
+        taken.stream = stream;
+        taken.record = record;
+        received_alternatives.push_back(taken);
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  function automatic logic outcome_fits(input int clock, input logic new_value);
+    logic used[int];
+    int   listed;
+    int   received_here;
+    logic found;
+
+    received_here = 0;
+    for (int r = 0; r < received_alternatives.size(); r++)
+      if (received_alternatives[r].clock == clock)
+        received_here++;
+    listed = 0;
+    for (int i = 0; i < alternatives.size(); i++) begin
+      if (alternatives[i].clock != clock || alternatives[i].new_value != new_value)
+        continue;
+      listed++;
+      found = 1'b0;
+      for (int r = 0; r < received_alternatives.size() && !found; r++)
+        if (!used.exists(r) && received_alternatives[r].clock == clock
+            && received_alternatives[r].is_trigger == alternatives[i].is_trigger
+            && received_alternatives[r].stream == alternatives[i].stream
+            && received_alternatives[r].record == alternatives[i].record) begin
+          used[r] = 1'b1;
+          found = 1'b1;
+        end
+      if (!found)
+        return 1'b0;
+    end
+    return listed == received_here;
+  endfunction
+
+  function automatic void judge_alternatives();
+    logic clocks[int];
+    int   fits_old;
+    int   fits_new;
+    int   fits_both;
+    logic old_fits;
+    logic new_fits;
+
+    fits_old = 0;
+    fits_new = 0;
+    fits_both = 0;
+    foreach (alternatives[i])
+      clocks[alternatives[i].clock] = 1'b1;
+    foreach (clocks[clock]) begin
+      old_fits = outcome_fits(clock, 1'b0);
+      new_fits = outcome_fits(clock, 1'b1);
+      if (old_fits && new_fits)
+        fits_both++;
+      else if (old_fits)
+        fits_old++;
+      else if (new_fits)
+        fits_new++;
+      else begin
+        string text;
+        text = "";
+        foreach (received_alternatives[r])
+          if (received_alternatives[r].clock == clock)
+            text = {text, received_alternatives[r].is_trigger
+                          ? $sformatf(" trigger %h;", received_alternatives[r].record[31:0])
+                          : $sformatf(" stream %0d %s;", received_alternatives[r].stream,
+                                      describe(received_alternatives[r].record))};
+        foreach (alternatives[i])
+          if (alternatives[i].clock == clock) begin
+            text = {text, $sformatf(" expected.txt line %0d", alternatives[i].line_number)};
+            break;
+          end
+        fail($sformatf("record time %0d near a write: the records and trigger received fit neither the old nor the new value (got%s)",
+                       clock, text == "" ? " none;" : text));
+      end
+    end
+    $display("  record times near writes: %0d fit the old value, %0d the new, %0d both, %0d neither", fits_old, fits_new,
+             fits_both, clocks.size() - fits_old - fits_new - fits_both);
   endfunction
 
   // Status requests as this design accepts them
@@ -543,6 +730,8 @@ module ephraim_trig_tb;
       $display("  stream %0d: %0d received, %0d matched, %0d ignored, %0d loss records covering %0d, %0d expected (%0d required missing)",
                s, received[s], matched[s], ignored[s], loss_records[s], loss_covered[s], expected_count[s], missing);
     end
+    if (alternatives.size() > 0)
+      judge_alternatives();
     $display("  link: %0d records taken, %0d credits returned, %0d protocol errors", records_taken, credits_returned,
              controller_errors);
   endfunction
@@ -590,27 +779,23 @@ module ephraim_trig_tb;
   endfunction
 
   initial begin : watchdog
-    wait (watchdog_cycles > 0);
-    repeat (watchdog_cycles) @(posedge clk);
-    $display("ERROR watchdog: no verdict after %0d cycles", watchdog_cycles);
-    $display("BENCH FAIL");
-    $fatal(1, "watchdog expired");
+    clock_count = 0;
+    forever begin
+      @(posedge clk);
+      clock_count++;
+      if (watchdog_cycles > 0 && clock_count > watchdog_cycles) begin
+        $display("ERROR watchdog: no verdict after %0d cycles", clock_count);
+        $display("BENCH FAIL");
+        $fatal(1, "watchdog expired");
+      end
+    end
   end
 
-  initial begin : main
-    period_ns = 7.27;
-    if ($value$plusargs("period_ns=%f", period_ns) && period_ns <= 0.0)
-      $fatal(1, "bad +period_ns");
-    if (!$value$plusargs("test=%s", test_name))
-      $fatal(1, "no +test=NAME");
-    case_folder = {"tests/cases/", test_name};
-
-    errors = 0;
+  task automatic clear_case();
     cycle = 0;
     active = 1'b0;
     released = 1'b0;
     n0 = 0;
-    watchdog_cycles = 0;
     last_trig_time = '0;
     latency_max = 0;
     latency_count = 0;
@@ -618,6 +803,19 @@ module ephraim_trig_tb;
     triggers_seen = 0;
     triggers_matched = 0;
     triggers_ignored = 0;
+    ignore_low.delete();
+    ignore_high.delete();
+    either_low.delete();
+    either_high.delete();
+    alternatives.delete();
+    received_alternatives.delete();
+    triggers.delete();
+    trigger_at_cycle.delete();
+    expected_records.delete();
+    request_time.delete();
+    request_cycle.delete();
+    pending_requests.delete();
+    lane_status_checked.delete();
     for (int s = 0; s < STREAMS; s++) begin
       expected_count[s] = 0;
       pointer[s] = 0;
@@ -630,16 +828,25 @@ module ephraim_trig_tb;
     end
     for (int lane = 0; lane < 4; lane++)
       lane_status_seen[lane] = 0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
+  endtask
+
+  // One case from its first stimulus line; the line before it stays on the pins until the first edge
+  task automatic run_case(input string name);
+    int errors_before;
+    int controller_errors_before;
+
+    test_name = name;
+    case_folder = {"tests/cases/", test_name};
+    clear_case();
+    errors_before = errors;
+    controller_errors_before = controller_errors;
 
     read_expected({case_folder, "/expected.txt"});
     read_stimulus({case_folder, "/stimulus.hex"});
-    watchdog_cycles = cycles + WATCHDOG_MARGIN;
-    $display("test %s: %0d cycles, %0d triggers, records %0d %0d %0d %0d %0d, %0d ignore windows", test_name, cycles,
-             triggers.size(), expected_count[0], expected_count[1], expected_count[2], expected_count[3],
-             expected_count[4], ignore_low.size());
+    watchdog_cycles = clock_count + cycles + WATCHDOG_MARGIN;
+    $display("test %s: %0d cycles, %0d triggers, records %0d %0d %0d %0d %0d, %0d ignore windows, %0d either windows",
+             test_name, cycles, triggers.size(), expected_count[0], expected_count[1], expected_count[2],
+             expected_count[3], expected_count[4], ignore_low.size(), either_low.size());
 
     for (int n = 0; n < cycles + TAIL_CYCLES; n++) begin
       if (n > 0)
@@ -667,7 +874,43 @@ module ephraim_trig_tb;
     summarize();
     if (figure_run)
       report_figures();
-    $display("FIGURE cycles %0d", cycles + TAIL_CYCLES);
+    total_cycles += cycles + TAIL_CYCLES;
+    case_errors = errors - errors_before + controller_errors - controller_errors_before;
+    $display("CASE %s %s (%0d errors)", test_name, case_errors == 0 ? "PASS" : "FAIL", case_errors);
+  endtask
+
+  initial begin : main
+    string names[$];
+    int    from;
+
+    period_ns = 7.27;
+    if ($value$plusargs("period_ns=%f", period_ns) && period_ns <= 0.0)
+      $fatal(1, "bad +period_ns");
+    if (!$value$plusargs("test=%s", test_list))
+      $fatal(1, "no +test=NAME");
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        if (i == from)
+          $fatal(1, "empty case name in +test=%s", test_list);
+        names.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    errors = 0;
+    total_cycles = 0;
+    watchdog_cycles = 0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    foreach (names[i]) begin
+      if (i > 0)
+        @(negedge clk);
+      run_case(names[i]);
+    end
+
+    $display("FIGURE cycles %0d", total_cycles);
     errors += controller_errors;
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -442,6 +442,7 @@ class Run:
         self.memory = Memory(seed + 1)
         self.loss_allowed = loss_allowed
         self.figure_window = figure_window
+        self.either = []
         self.expectations = []
         self.expected = None
 
@@ -477,11 +478,60 @@ class Run:
         """Violations and unresolved records of a range may be reported, as the model finds them."""
         self.expectations.append(Expectation("busy", lane, first, note, last=last))
 
+    def either_write(self, cycle, address, data):
+        """A register write in use whose nearby strobe records are listed with the old and the new value."""
+        self.stimulus.packet(cycle, address, data)
+        self.either.append(cycle)
+
     def build(self):
         cycles = self.stimulus.render(self.memory)
-        self.expected = model.run_model(cycles, self.loss_allowed, self.figure_window)
+        self.expected = model.run_model(cycles, self.loss_allowed, self.figure_window, self.either)
         self.verify()
+        if self.either:
+            self.verify_either(cycles)
         return cycles
+
+    def verify_either(self, cycles):
+        """The two outcomes listed for each record time near a write must hold whichever record is the first
+        with the new value. The model is run with each possible first record, and every record time must then
+        give exactly the records and trigger of one outcome, and every other time those of the expectation."""
+        def outcome(outputs, clock):
+            return sorted(model.output_key(o) for o in outputs if o.lane_stream and o.clock == clock)
+
+        expected = self.expected
+        listed = {}
+        for output in expected.outputs:
+            if output.alternative:
+                listed.setdefault((output.clock, output.alternative), []).append(output)
+        plain = sorted(model.output_key(o) for o in expected.outputs if o.lane_stream and not o.alternative)
+        extended = list(cycles) + [cycles[-1]] * model.HOLD_CYCLES
+        ignore = expected.ignore
+        problems = []
+        latest, earliest = expected.switch
+        for offset in range(earliest, latest + 1):
+            _, outputs = model.epoch_outputs(extended, len(cycles), model.switch_delays(self.either, offset))
+            outputs = [o for o in outputs if not any(a <= model.signed(o.time >> 8, 24) <= b for a, b in ignore)]
+            near = lambda o: any(a <= o.clock <= b for a, b in expected.either)
+            rest = sorted(model.output_key(o) for o in outputs if o.lane_stream and not near(o))
+            if rest != plain:
+                problems.append(f"first new record at P{offset:+d}: records away from the writes differ")
+            for first, last in expected.either:
+                for clock in range(first, last + 1):
+                    got = outcome(outputs, clock)
+                    if got not in (outcome(listed.get((clock, "A"), []), clock),
+                                   outcome(listed.get((clock, "B"), []), clock)):
+                        problems.append(f"first new record at P{offset:+d}: record time {clock} fits neither "
+                                        f"outcome: {got}")
+        values = {}
+        for output in expected.outputs:
+            if output.alternative and output.kind == "R":
+                values.setdefault((output.stream, output.value), set()).add(output.clock)
+        problems += [f"record {value:016x} of stream {stream} listed at several record times {sorted(clocks)}"
+                     for (stream, value), clocks in values.items() if len(clocks) > 1]
+        if problems:
+            for problem in problems[:20]:
+                print(f"{self.name}: {problem}", file=sys.stderr)
+            raise SystemExit(f"{self.name}: {len(problems)} either-value checks failed")
 
     def reported(self):
         """Every lane result that the model reports, by lane and absolute cycle of its strobe clock."""
@@ -2181,6 +2231,173 @@ def lane_enable_long():
     return run
 
 
+# Register writes in traffic
+
+def quiet_strobes(memory):
+    for lane in range(LANES):
+        memory.set_noise(lane, -1e18, 0)
+
+
+def set_strobe_clock(memory, lane, clock, levels):
+    """Sets every sample of a clock, from a list of sixteen values or a table by sample over the tri-state level."""
+    for j in range(16):
+        value = levels[j] if isinstance(levels, (list, tuple)) else levels.get(j, TRI)
+        memory.samples[lane][256 * clock + 16 * j] = value
+
+
+def preamble_write():
+    """A PREAMBLE write between a run of low samples and the rising crossing after it, with mid-level samples
+    in between. The crossing is judged against the PREAMBLE in force when it comes: a run of 2 after a raise
+    from 0 to 3 starts no train, and a run of 3 after a fall from 8 to 3 starts one. Lane 1 has runs of 4 and
+    10 samples, which start a train with either value."""
+    run = Run("preamble_write", 900, seed=111)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(170, 90)),
+        (BROADCAST + WRITE_WINDOW, window(60, 60)),
+        (BROADCAST + READ_WINDOW, window(60, 60)),
+        (BROADCAST + PREAMBLE, 0),
+        (BROADCAST + LANE_CK_PERIOD, TCK),
+        (LATENCY, latency(3, 2)),
+        (CK_PERIOD, TCK),
+        (BURST, burst_register(2)),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    rise = {7: 220, 8: 220, 9: 220, 10: LOW, 11: LOW}
+
+    def case(start, runs, before, after, note):
+        if before is not None:
+            stimulus.packet(start - 100, BROADCAST + PREAMBLE, before)
+        for lane, length in enumerate(runs):
+            set_strobe_clock(memory, lane, start, {j: LOW for j in range(1, 1 + length)})
+        stimulus.packet(start + 50, BROADCAST + PREAMBLE, after)
+        crossing = start + 200
+        edge = 256 * crossing + 16 * 7 - 15
+        memory.command(memory.edge(edge - 16 * 33 - 200), "read")
+        for lane, length in enumerate(runs):
+            set_strobe_clock(memory, lane, crossing, rise)
+            memory.toggle(lane, 0, edge - 256, edge + 512)
+            if length >= after:
+                run.violation(lane, edge, f"{note}, run of {length} against PREAMBLE {after}", edge=edge)
+            else:
+                run.unchecked(lane, edge, f"{note}, run of {length} against PREAMBLE {after}")
+
+    case(n0 + 100, (2, 4), None, 3, "PREAMBLE raised from 0")
+    case(n0 + 500, (3, 10), 8, 3, "PREAMBLE lowered from 8")
+    return run
+
+
+def threshold_write():
+    """Lane 0's THRESHOLD alternates between (150, 100) and (200, 60) in traffic. Every strobe word has a rising
+    crossing at sample 8 with the first (edge at 117, violated by the data changes at 120 and 136) and none
+    with the second. Each record near a write must give the edge of one value or no crossing."""
+    run = Run("threshold_write", 1800, seed=121)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(150, 100)),
+        (BROADCAST + WRITE_WINDOW, window(60, 60)),
+        (BROADCAST + READ_WINDOW, window(60, 60)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, 1023),
+        (LATENCY, latency(3, 2)),
+        (CK_PERIOD, TCK),
+        (BURST, burst_register(3)),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+
+    # BL16 READs every 8 clocks, whose bursts of 32 clocks at a lane CK_PERIOD of 1023 own every edge
+    for clock in range(n0 + 20, stimulus.length, 8):
+        memory.command(memory.edge(256 * clock), "read")
+    word = [LOW] * 7 + [110, 160] + [175] * 7
+    first, last = n0 + 30, stimulus.length + 80
+    for clock in range(first, last):
+        set_strobe_clock(memory, 0, clock, word)
+        memory.events[0].append((256 * clock + 120, 1))
+        memory.events[0].append((256 * clock + 136, 0))
+    run.allowed(0, 256 * first, 256 * last, "edge at 117 in every clock with (150, 100)")
+
+    time = n0 + 100
+    gaps = (60, 140, 75, 121, 90, 105, 67, 130, 83, 110, 96, 72, 61, 139, 88, 101)
+    for number, gap in enumerate(gaps):
+        value = thresholds(200, 60) if number % 2 == 0 else thresholds(150, 100)
+        run.either_write(time, lane_address(0, THRESHOLD), value)
+        if number % 2 == 1:
+            middle = time + gap // 2
+            run.violation(0, 256 * middle + 117, "rising edge of (150, 100) between writes", edge=256 * middle + 117)
+        time += gap
+    assert time + 60 < stimulus.length
+    return run
+
+
+def burst_write():
+    """BURST switches between BL2 on CS0 (0x4) and BL16 on CS1 alone (0xB) while READs on CS0 come every third
+    clock at CL 2. Lane 0's strobe toggles every 88 fine units and its DQ0 changes at every sample, so every
+    owned edge violates. A descriptor built from one BURST value owns one CK of edges (old) or none (new)."""
+    run = Run("burst_write", 720, seed=131)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(60, 60)),
+        (BROADCAST + READ_WINDOW, window(60, 60)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, TCK),
+        (LATENCY, latency(2, 2)),
+        (CK_PERIOD, TCK),
+        (BURST, burst_register(0)),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    for t in range(first, last, 16):
+        memory.samples[0][t] = HIGH if ((t - first) // 88) % 2 else LOW
+    memory.toggle(0, 0, first, last)
+    for clock in range(n0 + 36, stimulus.length, 3):
+        memory.command(memory.edge(256 * clock - 88), "read")
+    run.allowed(0, first, last, "violations at the edges of BL2 reads on CS0")
+
+    # The writes fall at each of the three phases of the READs, in both directions
+    for number in range(6):
+        time = n0 + 100 + 80 * number
+        value = burst_register(3, cs0=False, cs1=True) if number % 2 == 0 else burst_register(0)
+        run.either_write(time, BURST, value)
+    return run
+
+
+def blanking_loss():
+    """More deskew writes than the top's blanking queue and the link buffer hold: 16 while the controller is in
+    reset, then 24 two clocks apart while it frees one slot every 40 clocks. Every blanking record must arrive
+    in order, or be counted in a loss record of the top."""
+    run = Run("blanking_loss", 1000, seed=141, loss_allowed=True)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    stimulus.configure(n0, ddr2_setup(code=1))
+    rng = random.Random(142)
+
+    stimulus.hold_controller_reset(n0 + 150, n0 + 399)
+    for number in range(16):
+        stimulus.packet(n0 + 200 + 3 * number, BROADCAST + STROBE_DESKEW, rng.randint(-100, 100) & 0x1FFF)
+
+    stall = n0 + 480
+    for n in range(stall, n0 + 800):
+        stimulus.stall[n] = int((n - stall) % 40 != 39)
+    for number in range(24):
+        stimulus.packet(n0 + 500 + 2 * number, BROADCAST + DATA_DESKEW, rng.randint(0, 15))
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "windows": windows,
@@ -2194,6 +2411,10 @@ SCENARIOS = {
     "lane_enable": lane_enable,
     "lane_enable_late": lane_enable_late,
     "lane_enable_long": lane_enable_long,
+    "preamble_write": preamble_write,
+    "threshold_write": threshold_write,
+    "burst_write": burst_write,
+    "blanking_loss": blanking_loss,
 }
 
 
