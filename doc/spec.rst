@@ -113,7 +113,8 @@ crossing let ``a = mid - s(j)`` and ``b = s(j-1) - s(j)``. The fraction is
 ``f = floor(16*a/b)`` when ``0 <= a < b``, 0 when ``a < 0``, and 15 otherwise.
 The edge lies ``f`` fine units before sample ``j``, at ``16*j - f`` from the
 start of the clock. It is stored as ``{j, f}`` in 8 bits. Each engine has its
-own interpolator, a four-stage restoring divider.
+own interpolator, a four-stage restoring divider. A record's crossings and its
+``mid`` come from one value of ``THRESHOLD``.
 
 Engines and the carry
 ~~~~~~~~~~~~~~~~~~~~~
@@ -124,10 +125,10 @@ previous clock. The word's own crossings follow in time order.
 
 If the carried edge and the own crossings together exceed the slots, the first
 own crossing that has no slot is carried to the next clock. There engine 0
-interpolates it from the two samples that were kept for it. If any further
-crossing is left over, the record is marked unresolved. With three engines
-that never happens on a compliant bus, since seven crossings span more than
-two clocks.
+interpolates it from the two samples and the ``mid`` of the clock in which it
+was found, all kept for it. If any further crossing is left over, the record
+is marked unresolved. With three engines that never happens on a compliant
+bus, since seven crossings span more than two clocks.
 
 Preamble
 ~~~~~~~~
@@ -136,7 +137,8 @@ A train of bursts begins at a rising crossing that follows at least
 ``PREAMBLE`` consecutive samples at or below the low threshold, while no train
 is active. The run of low samples carries across words. A sample between the
 thresholds holds the run as it is, and a low sample after such a sample starts
-a new run at one.
+a new run at one. The run is compared with ``PREAMBLE`` at the crossing, and
+all crossings of one word are judged against one value of it.
 
 A train ends at the fourth consecutive sample strictly between the thresholds,
 where the strobe is tri-stated. The end of a train leaves the run of low

@@ -124,8 +124,10 @@ module lane_edge_finder #(
   logic [15:0] level;
   logic [15:0] level_before;
   logic [15:0] crossing;
+  logic [7:0]  mid_level;
 
   always_comb begin
+    mid_level = 8'((9'(threshold_high) + 9'(threshold_low) + 9'd1) >> 1);
     for (int j = 0; j < 16; j++) begin
       above[j] = word[j] >= threshold_high;
       below[j] = word[j] <= threshold_low;
@@ -144,6 +146,7 @@ module lane_edge_finder #(
   logic             select_valid;
   logic [7:0]       select_time;
   logic             select_start_level;
+  logic [7:0]       select_mid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,6 +169,7 @@ module lane_edge_finder #(
       select_valid <= 1'b0;
       select_time <= '0;
       select_start_level <= 1'b0;
+      select_mid <= '0;
     end else begin
       select_word <= word;
       select_before <= last_sample;
@@ -176,6 +180,7 @@ module lane_edge_finder #(
       select_valid <= word_valid;
       select_time <= word_time;
       select_start_level <= level_state;
+      select_mid <= mid_level;
     end
   end
 
@@ -228,10 +233,12 @@ module lane_edge_finder #(
   logic [7:0]              carry_sample;
   logic [7:0]              carry_previous;
   logic                    carry_rising;
+  logic [7:0]              carry_mid;
   logic [ENGINES-1:0][3:0] slot_position;
   logic [ENGINES-1:0][7:0] slot_sample;
   logic [ENGINES-1:0][7:0] slot_previous;
   logic [ENGINES-1:0]      slot_rising;
+  logic [7:0]              slot_mid;
   logic [ENGINES-1:0]      slot_used;
   logic [1:0]              slot_count;
   logic                    carry_next;
@@ -259,6 +266,7 @@ module lane_edge_finder #(
       end
       slot_count = slot_count + 2'(slot_used[k]);
     end
+    slot_mid = carry_valid ? carry_mid : select_mid;
     carry_next = carry_valid ? total[ENGINES - 1] : total[ENGINES];
     carry_next_position = carry_valid ? own_position[ENGINES - 1] : own_position[ENGINES];
     carry_next_sample = carry_valid ? own_sample[ENGINES - 1] : own_sample[ENGINES];
@@ -274,19 +282,24 @@ module lane_edge_finder #(
       carry_sample <= '0;
       carry_previous <= '0;
       carry_rising <= 1'b0;
+      carry_mid <= '0;
     end else begin
       carry_valid <= carry_next;
       carry_position <= carry_next_position;
       carry_sample <= carry_next_sample;
       carry_previous <= carry_next_previous;
       carry_rising <= carry_next_rising;
+      carry_mid <= select_mid;
     end
   end
 
-  // Engine operands
+  // Engine operands. The interpolation level comes from the THRESHOLD value
+  // that found the crossings, so engine 0 takes the carry's own level when it
+  // interpolates a carried crossing.
   logic [ENGINES-1:0][7:0] engine_sample;
   logic [ENGINES-1:0][7:0] engine_previous;
   logic [ENGINES-1:0]      engine_rising;
+  logic [7:0]              first_engine_level;
   logic [7:0]              interpolation_level;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -294,12 +307,14 @@ module lane_edge_finder #(
       engine_sample <= '0;
       engine_previous <= '0;
       engine_rising <= '0;
+      first_engine_level <= '0;
       interpolation_level <= '0;
     end else begin
       engine_sample <= slot_sample;
       engine_previous <= slot_previous;
       engine_rising <= slot_rising;
-      interpolation_level <= 8'((9'(threshold_high) + 9'(threshold_low) + 9'd1) >> 1);
+      first_engine_level <= slot_mid;
+      interpolation_level <= select_mid;
     end
   end
 
@@ -403,7 +418,7 @@ module lane_edge_finder #(
       .rising   (engine_rising[k]),
       .sample   (engine_sample[k]),
       .previous (engine_previous[k]),
-      .level    (interpolation_level),
+      .level    (k == 0 ? first_engine_level : interpolation_level),
       .fraction (fraction[k])
     );
   end
