@@ -48,7 +48,7 @@
       "+test=windows",
       "+test=strobe",
       "+test=lpddr",
-      "+test=deskew",
+      "+test=deskew,deskew_write,command_deskew_write",
       "+test=config",
       "+test=reset",
       "+test=link",

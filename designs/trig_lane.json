@@ -49,7 +49,7 @@
       "+test=windows",
       "+test=strobe",
       "+test=lpddr",
-      "+test=deskew",
+      "+test=deskew,deskew_write,command_deskew_write",
       "+test=config",
       "+test=reset",
       "+test=link",

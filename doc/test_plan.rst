@@ -46,8 +46,16 @@ uses are those of the specification.
      - reaches the lanes in ``n + 4``, in use from ``n + 5``
    * - Strobe records with either value, write of packet time ``P``
      - ``P - 32`` to ``P + 24``
-   * - Blanking after a deskew write or a lane enable in cycle ``n``
-     - ``n + 5`` to ``n + 52``
+   * - Deskew write of a packet in cycle ``n``
+     - reaches the register in ``n + 4``, in effect from ``n + 21``
+   * - Lanes' ``dsc_blank_i`` and blanking record of a deskew write in cycle ``n``
+     - ``n + 20``
+   * - Matcher lateness after a deskew write in cycle ``n``
+     - new ``L`` in ``dsc_time_i`` from ``n + 33``, in stage 1 from ``n + 34``
+   * - Strobe records blanked by a deskew write of packet time ``P``
+     - ``P + 5 - L_old`` to ``P + 33``, or ``P + 42`` when ``L_old - L_new`` is odd
+   * - Blanking after a lane enable in cycle ``n``
+     - ``n + 6`` to ``n + 53``
    * - Status counters of a request in cycle ``n``
      - lane results up to cycle ``n + 2``
 
@@ -56,7 +64,7 @@ and the runs are built so that the choice shows only inside an ignored interval.
 The exception is the count of strobe records checked in a status record, which
 depends on the exact cycle in which a lane enable takes effect. The model takes
 the latest that the interface allows (4 clocks) and blanks a newly enabled lane
-for the 48 cycles after the write reaches it, as after a deskew write, so a
+for the 48 cycles after the write reaches it, so a
 design that applies the enable earlier reports a few records more. The model
 also makes these readings, which the documents leave open.
 
@@ -69,6 +77,15 @@ also makes these readings, which the documents leave open.
   status record.
 * The command decoder keeps the CK level of the last valid word across an
   invalid word, as the edge finder keeps its level.
+* A deskew write applied while the matcher time's step of an earlier one is
+  still to come joins that step, which takes the lateness of the latest write.
+
+A deskew write takes effect as the interface describes it. Each stream moves
+from the last record of its old alignment to the first of its new one and
+carries its state across. The blanked strobe records of several writes are
+the union of their ranges. A write that changes ``COMMAND_DESKEW`` drops every
+descriptor of the old alignment from the record of the first command clock of
+the new one on.
 
 Expectations
 ------------
@@ -77,7 +94,9 @@ Every run starts with ``rst_n`` low for at least three cycles. Around each
 configuration packet the expectation ignores records and triggers whose time
 lies from 40 clocks before to 48 clocks after the packet, and after each reset
 those of times 0 to 48. The runs about register writes in traffic instead
-check every record near their writes, as the next subsection describes. Records and triggers that leave within 16 cycles
+check every record near their writes, as the next subsection describes. The
+runs about deskew writes set no ignored interval around the writes they name
+and check every record that the model does not blank. Records and triggers that leave within 16 cycles
 before a reset asserts are optional. When the controller is stalled or in reset
 in those 16 cycles, everything since 40 cycles before the stall began is
 optional. Records that leave in the last 40 cycles that the testbench runs are
@@ -187,8 +206,9 @@ The ``signoff`` bench takes twelve runs at most. One plusargs entry may
 therefore name several runs, separated by commas (``+test=a,b``), which the
 testbench plays one after the other from their own resets, each with its own
 summary and ``CASE`` verdict line. The three ``lane_enable`` runs share one
-entry, ``preamble_write`` and ``threshold_write`` another, and ``burst_write``
-and ``blanking_loss`` a third.
+entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``
+and ``blanking_loss`` a third, and ``deskew``, ``deskew_write`` and
+``command_deskew_write`` a fourth.
 
 .. list-table::
    :header-rows: 1
@@ -408,9 +428,33 @@ and ``blanking_loss`` a third.
        Each blanking record must arrive in order or be counted in a loss
        record of the top.
      - Blanking records beyond the queue
+   * - ``deskew_write``
+     - 1440
+     - Lane 0 violates in every clock, with BL16 reads every 8 clocks at a
+       lane ``CK_PERIOD`` of 1023 owning every edge. Lane 2's
+       ``DATA_DESKEW`` is written with its present value at a lateness of 0.
+       Then lane 2's ``STROBE_DESKEW`` takes the lateness up to 13 and the
+       same writes of lanes 2 and 3 follow. Further writes take it down to 3
+       and 0 and up to 2, so that the steps are odd and even in both
+       directions. Then lane 1 violates in every clock while its own
+       ``STROBE_DESKEW`` and ``DATA_DESKEW`` change, and a status request
+       follows. No read command lies in the clocks next to a step of the
+       matcher time. Every record outside the blanked range is checked.
+     - Deskew write blanks only the records it can affect
+   * - ``command_deskew_write``
+     - 900
+     - CK at 1023 fine units, CL 15 and BL2, so bursts start 60 clocks after
+       their command, with lane 3's ``DATA_DESKEW`` of 208 samples holding
+       the lateness at 13. Lane 0's strobe toggles every 88 fine units and
+       DQ0 changes at every sample. A READ 20 clocks before a
+       ``COMMAND_DESKEW`` write of 208 and another 10 clocks before the write
+       back to 0 have bursts past the blanked range at their old alignment.
+       No record may check them. READs well before and after each write are
+       checked.
+     - Bursts of the old command alignment
    * - total
-     - 23126
-     - 7.3 MB in ``tests/cases``
+     - 25466
+     - 8.1 MB in ``tests/cases``
      -
 
 What is not covered
@@ -448,8 +492,8 @@ high or inverted while a word arrives, does the same to the strobe SRAM. Since
 words arrive every second cycle, every write cycle holds either a new word or a
 buffered one, except where the phase between the record time and the matcher
 time changes. That happens only in the first cycles after reset, after a deskew
-write and when a lane's clock starts again, and each of these starts the
-48-cycle blanking. The extra write goes to the word of a record that the
+write and when a lane's clock starts again, and each of these starts a
+blanking. The extra write goes to the word of a record that the
 matcher reads within the queue residency of 40 clocks at most, so inside the
 blanking, and the stream writes that word afresh before it is read again. No
 input sequence can therefore show it at the ports. In reset every cycle is a

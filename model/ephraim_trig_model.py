@@ -23,6 +23,11 @@ STATUS_LAG = 17
 # the fourth cycle after the packet and is in use from the fifth.
 CONFIG_REACH = 4
 
+# A deskew write is applied, and every lane blanks, 20 cycles after its packet. The matcher time
+# follows the new largest lateness 13 cycles after the apply.
+APPLY_LAG = 20
+STEP_LAG = 13
+
 # Expected-file conventions
 EITHER_BEFORE_WRITE = 32
 EITHER_AFTER_WRITE = 24
@@ -133,11 +138,26 @@ class Registers:
     lanes: tuple = field(default_factory=lambda: tuple(LaneRegisters() for _ in range(LANES)))
 
     def lateness(self):
-        clocks = [self.command_deskew >> 4]
-        for lane in self.lanes:
-            clocks.append(lane.strobe_samples() >> 4)
-            clocks.append(lane.data_deskew >> 4)
-        return max(0, max(clocks))
+        return deskew_lateness(deskew_values(self))
+
+
+def deskew_values(registers):
+    """The deskew of every stream: command, strobe of each lane (fine units), data of each lane."""
+    return (registers.command_deskew, tuple(lane.strobe_deskew for lane in registers.lanes),
+            tuple(lane.data_deskew for lane in registers.lanes))
+
+
+def deskew_lateness(values):
+    command, strobes, datas = values
+    clocks = [command >> 4] + [(fine >> 4) >> 4 for fine in strobes] + [samples >> 4 for samples in datas]
+    return max(0, max(clocks))
+
+
+def with_deskew(registers, values):
+    command, strobes, datas = values
+    lanes = tuple(replace(lane, strobe_deskew=strobe, data_deskew=data)
+                  for lane, strobe, data in zip(registers.lanes, strobes, datas))
+    return replace(registers, command_deskew=command, lanes=lanes)
 
 
 def write_lane_register(lane, number, data):
@@ -225,6 +245,7 @@ class Epoch:
     cycles: list
     registers: RegisterTimeline = None
     packets: list = field(default_factory=list)
+    deskew: object = None
 
     def words(self):
         return self.last_cycle - self.n0 + 1
@@ -269,6 +290,97 @@ def cfg_parser(epoch, delays=None):
         if packet.good:
             packet.kind = epoch.registers.write(n, address, data, delays.get(n, CONFIG_REACH + 1))
         epoch.packets.append(packet)
+    epoch.deskew = DeskewTimeline(epoch)
+
+
+@dataclass
+class Apply:
+    cycle: int            # W, the cycle in which the top raises dsc_blank_i
+    time: int             # P of the packet whose apply this is
+    before: tuple
+    after: tuple
+
+
+class DeskewTimeline:
+    """Deskew values in effect, the matcher's lateness and the strobe records that deskew writes blank.
+
+    Every deskew packet has an apply cycle W = n + 20, in which the top raises dsc_blank_i. All deskew
+    values written before W take effect from W + 1. The matcher time follows the largest lateness of
+    the applied values from S = W + 13, where an apply inside a pending step joins that step."""
+
+    def __init__(self, epoch):
+        self.n0 = epoch.n0
+        values = deskew_values(Registers())
+        self.applies = []
+        for packet in epoch.packets:
+            if not packet.good or packet.kind != "deskew":
+                continue
+            cycle = packet.cycle + APPLY_LAG
+            after = deskew_values(epoch.registers.at(cycle))
+            self.applies.append(Apply(cycle, packet.time, values, after))
+            values = after
+        self.apply_cycles = [a.cycle + 1 for a in self.applies]
+
+        # matcher time steps
+        step_cycles = []
+        for apply in self.applies:
+            if not step_cycles or apply.cycle >= step_cycles[-1]:
+                step_cycles.append(apply.cycle + STEP_LAG)
+        self.steps = []
+        for step in step_cycles:
+            latest = [a for a in self.applies if a.cycle < step][-1]
+            self.steps.append((step, deskew_lateness(latest.after)))
+        self.step_cycles = [step for step, _ in self.steps]
+
+        # blanked strobe records: from dsc_time - 2 to smp_time + 15 of each apply cycle, to
+        # smp_time + 11 of a step cycle in which the matcher time moves by an even amount
+        ranges = []
+        for apply in self.applies:
+            smp_time = apply.cycle - self.n0 - 2
+            ranges.append([smp_time - 13 - self.matcher_lateness(apply.cycle), smp_time + 15, apply.cycle])
+        for step, lateness in self.steps:
+            if (self.matcher_lateness(step - 1) - lateness) % 2:
+                latest = [r for r in ranges if r[2] <= step][-1]
+                latest[1] = max(latest[1], step - self.n0 - 2 + 11)
+        self.blanked = merge((first, last) for first, last, _ in ranges)
+
+        # descriptor records that drop the older entries of a lane's descriptor list
+        self.flags = [a.time + 19 - (a.after[0] >> 4) for a in self.applies if a.after[0] != a.before[0]]
+
+    def values_at(self, cycle):
+        index = bisect.bisect_right(self.apply_cycles, cycle) - 1
+        return self.applies[index].after if index >= 0 else deskew_values(Registers())
+
+    def matcher_lateness(self, cycle):
+        """Lateness by which dsc_time_i trails the record time in a cycle."""
+        index = bisect.bisect_right(self.step_cycles, cycle) - 1
+        return self.steps[index][1] if index >= 0 else 0
+
+    def is_blanked(self, clock):
+        return any(first <= clock <= last for first, last in self.blanked)
+
+    def oldest_descriptor(self, clock):
+        """Command clock of the oldest descriptor that strobe record clock may be checked against."""
+        flags = [flag for flag in self.flags if flag <= clock]
+        return flags[-1] if flags else None
+
+    def plan(self, select, first_offset, last_offset, last_clock):
+        """Corrected records of one stream in the order formed, as (first, last, deskew) segments.
+
+        Up to record P + last_offset - dc_old with the old deskew, from P + first_offset - dc_new with the
+        new one, where dc is the deskew in whole clocks. Records of neither are never formed."""
+        value = select(deskew_values(Registers()))
+        segments = []
+        start = 0
+        for apply in self.applies:
+            new = select(apply.after)
+            if new == value:
+                continue
+            segments.append((start, apply.time + last_offset - (value >> 4), value))
+            start = apply.time + first_offset - (new >> 4)
+            value = new
+        segments.append((start, last_clock, value))
+        return segments
 
 
 # Deskew shift
@@ -633,15 +745,17 @@ def data_samples(cycle, lane):
 
 
 def stream_records(epoch, last_clock):
-    """Strobe, data and descriptor records of every corrected clock of the epoch."""
+    """Strobe, data and descriptor records of every corrected clock of the epoch.
+
+    Each stream is formed in record order with the deskew in effect, and a deskew change moves it
+    from the last record of the old alignment straight to the first of the new one, carrying its
+    state. A command clock decoded again keeps the new descriptors."""
     registers_for = lambda clock: epoch.registers.at(epoch.n0 + clock + CONFIG_REACH + 1)
-    strobe = [[] for _ in range(LANES)]
-    data = [[] for _ in range(LANES)]
-    finders = [EdgeFinder() for _ in range(LANES)]
-    encoders = [DataEncoder() for _ in range(LANES)]
-    decoder = CommandDecoder()
-    descriptors = []
-    dropped = []
+    deskew = epoch.deskew
+    empty_strobe = StrobeRecord([], False, False, 0)
+    empty_data = DataRecord(0, 0, 0, [], 0)
+    strobe = [[empty_strobe] * (last_clock + 1) for _ in range(LANES)]
+    data = [[empty_data] * (last_clock + 1) for _ in range(LANES)]
     cache = {}
 
     def source(kind, lane):
@@ -660,27 +774,38 @@ def stream_records(epoch, last_clock):
             return cache[key]
         return at
 
-    strobe_source = [source("strobe", lane) for lane in range(LANES)]
-    data_source = [source("data", lane) for lane in range(LANES)]
+    def segments(select, first_offset, last_offset):
+        for first, last, value in deskew.plan(select, first_offset, last_offset, last_clock):
+            for clock in range(max(first, 0), min(last, last_clock) + 1):
+                yield clock, value
+
+    for lane in range(LANES):
+        finder = EdgeFinder()
+        strobe_source = source("strobe", lane)
+        for clock, samples_deskew in segments(lambda v: v[1][lane] >> 4, 18, 17):
+            lane_registers = registers_for(clock).lanes[lane]
+            samples = deskew_shift(strobe_source, clock, samples_deskew)
+            strobe[lane][clock] = finder.word(samples, lane_registers.high, lane_registers.low,
+                                              lane_registers.preamble)
+        encoder = DataEncoder()
+        data_source = source("data", lane)
+        for clock, samples_deskew in segments(lambda v: v[2][lane], 18, 17):
+            data[lane][clock] = encoder.word(deskew_shift(data_source, clock, samples_deskew))
+
+    decoder = CommandDecoder()
     command_source = source("command", 0)
-    for clock in range(last_clock + 1):
-        registers = registers_for(clock)
-        for lane in range(LANES):
-            lane_registers = registers.lanes[lane]
-            samples = deskew_shift(strobe_source[lane], clock, lane_registers.strobe_samples())
-            strobe[lane].append(finders[lane].word(samples, lane_registers.high, lane_registers.low,
-                                                   lane_registers.preamble))
-            words = deskew_shift(data_source[lane], clock, lane_registers.data_deskew)
-            data[lane].append(encoders[lane].word(words))
-        samples = deskew_shift(command_source, clock, registers.command_deskew)
-        kept, lost = decoder.word(clock, samples, registers)
-        descriptors.extend(kept)
-        dropped.extend([clock] * min(lost, 1))
+    by_clock = {}
+    lost = {}
+    for clock, samples_deskew in segments(lambda v: v[0], 19, 18):
+        samples = deskew_shift(command_source, clock, samples_deskew)
+        by_clock[clock], lost[clock] = decoder.word(clock, samples, registers_for(clock))
+    descriptors = [d for clock in sorted(by_clock) for d in by_clock[clock]]
+    dropped = [clock for clock in sorted(lost) if lost[clock]]
     return strobe, data, descriptors, dropped
 
 
 def blank_intervals(epoch):
-    """Output cycles in which each lane blanks."""
+    """Output cycles in which each lane blanks after reset and after a lane enable."""
     intervals = [[(epoch.n0, epoch.n0 + BLANK_CLOCKS - 1)] for _ in range(LANES)]
     previous = epoch.registers.at(epoch.n0)
     for packet in epoch.packets:
@@ -690,9 +815,7 @@ def blank_intervals(epoch):
         current = epoch.registers.at(reach + 1)
         for lane in range(LANES):
             enabled = current.lanes[lane].enable and not previous.lanes[lane].enable
-            if packet.kind == "deskew":
-                intervals[lane].append((reach + 1, reach + BLANK_CLOCKS))
-            elif enabled:
+            if enabled:
                 intervals[lane].append((reach + 2, reach + 1 + BLANK_CLOCKS))
         previous = current
     return intervals
@@ -703,6 +826,7 @@ def run_epoch(epoch, delays=None):
     last_clock = epoch.words() + 2
     strobe, data, descriptors, dropped = stream_records(epoch, last_clock)
     descriptor_clocks = [d.clock for d in descriptors]
+    deskew = epoch.deskew
     blanks = blank_intervals(epoch)
     empty = DataRecord(0, 0, 0, [], 0)
 
@@ -713,17 +837,18 @@ def run_epoch(epoch, delays=None):
     reported = []                      # (output cycle, lane, result)
     outputs = []
     for q in range(epoch.n0, epoch.last_cycle + 1):
-        registers = epoch.registers.at(q)
-        clock = q - epoch.n0 - LANE_RESULT_LAG - registers.lateness()
+        clock = q - epoch.n0 - LANE_RESULT_LAG - deskew.matcher_lateness(q - 4)
         if clock < 0 or clock > last_clock - 1:
             continue
-        used = epoch.registers.at(q - 3)
+        used = with_deskew(epoch.registers.at(q - 3), deskew.values_at(q - 3))
         enable = epoch.registers.at(q - 1)
         count = bisect.bisect_right(descriptor_clocks, clock)
-        recent = descriptors[max(0, count - DESCRIPTOR_LIST):count]
+        oldest = deskew.oldest_descriptor(clock)
+        first = bisect.bisect_left(descriptor_clocks, oldest) if oldest is not None else 0
+        recent = descriptors[max(first, count - DESCRIPTOR_LIST):count]
         lane_results = [None] * LANES
         for lane in range(LANES):
-            if not enable.lanes[lane].enable or blanking(lane, q):
+            if not enable.lanes[lane].enable or blanking(lane, q) or deskew.is_blanked(clock):
                 continue
             records = [data[lane][c] if 0 <= c <= last_clock else empty for c in range(clock - 2, clock + 2)]
             result = match(clock, strobe[lane][clock], records, recent, used.lanes[lane])
@@ -757,7 +882,7 @@ def run_epoch(epoch, delays=None):
         if not packet.good:
             continue
         if packet.kind == "deskew":
-            outputs.append(Output(packet.cycle + CONFIG_REACH + 1, "R", stream=4,
+            outputs.append(Output(packet.cycle + APPLY_LAG, "R", stream=4,
                                   value=blanking_record(packet.time), lane_stream=False))
         if packet.kind == "status":
             if packet.cycle <= status_queued_until:
@@ -809,7 +934,7 @@ class Expected:
             flag = "O" if output.optional else "R"
             lines.append(f"T {output.cycle} {output.value:08x} {output.clock} {flag}")
         for stream in range(LANES + 1):
-            for output in plain:
+            for output in sorted(plain, key=lambda o: o.cycle):
                 if output.kind == "R" and output.stream == stream:
                     flag = "O" if output.optional else "R"
                     lines.append(f"R {stream} {output.value:016x} {flag}")
@@ -907,12 +1032,13 @@ def switch_bounds(extended, count, either, away):
     return bounds
 
 
-def run_model(cycles, loss_allowed=False, figure_window=False, either=()):
+def run_model(cycles, loss_allowed=False, figure_window=False, either=(), exact=()):
     """Runs the stimulus (without the bench's trailing hold) and returns the expectation.
 
     either holds the cycles of packets whose strobe records near the write are listed with both values
     instead of ignored. Each of those records is given as the model finds it with the write in use from
-    the latest record that the interval allows (old value, "A") and from the earliest (new value, "B")."""
+    the latest record that the interval allows (old value, "A") and from the earliest (new value, "B").
+    exact holds the cycles of deskew packets whose nearby records are checked as the model finds them."""
     count = len(cycles)
     extended = list(cycles) + [cycles[-1]] * HOLD_CYCLES
     either = set(either)
@@ -923,7 +1049,7 @@ def run_model(cycles, loss_allowed=False, figure_window=False, either=()):
     for result in results:
         ignore.append((0, IGNORE_AFTER_RESET))
         for packet in result.epoch.packets:
-            if packet.cycle not in either:
+            if packet.cycle not in either and packet.cycle not in exact:
                 ignore.append((packet.time - IGNORE_BEFORE_WRITE, packet.time + IGNORE_AFTER_WRITE))
     ignore = merge(ignore)
     intervals = either_intervals(results, either)
@@ -1025,13 +1151,15 @@ def main():
     parser.add_argument("--figure-window", action="store_true")
     parser.add_argument("--either", type=int, nargs="*", default=[], metavar="CYCLE",
                         help="cycles of packets whose nearby strobe records may take either value")
+    parser.add_argument("--exact", type=int, nargs="*", default=[], metavar="CYCLE",
+                        help="cycles of deskew packets whose nearby records are checked without an ignored interval")
     arguments = parser.parse_args()
     if arguments.selftest:
         return selftest()
     if not arguments.stimulus:
         parser.error("a stimulus file is needed")
     expected = run_model(read_stimulus(arguments.stimulus), arguments.loss_allowed, arguments.figure_window,
-                         arguments.either)
+                         arguments.either, arguments.exact)
     sys.stdout.write(expected.text())
     return 0
 

@@ -422,7 +422,7 @@ class Memory:
 
 @dataclass
 class Expectation:
-    kind: str            # violation, possible, unresolved, clean, unchecked, quiet, busy
+    kind: str            # violation, possible, unresolved, clean, unchecked, quiet, busy, blanked
     lane: int
     time: float          # bus time of the strobe edge concerned, fine units from cycle 0
     note: str
@@ -443,6 +443,7 @@ class Run:
         self.loss_allowed = loss_allowed
         self.figure_window = figure_window
         self.either = []
+        self.exact = []
         self.expectations = []
         self.expected = None
 
@@ -483,9 +484,18 @@ class Run:
         self.stimulus.packet(cycle, address, data)
         self.either.append(cycle)
 
+    def exact_write(self, cycle, address, data):
+        """A deskew write whose nearby records are all checked, with no ignored interval around it."""
+        self.stimulus.packet(cycle, address, data)
+        self.exact.append(cycle)
+
+    def blanked(self, lane, first, last, note):
+        """Strobe records of the cycles first to last are not reported, and those just outside are."""
+        self.expectations.append(Expectation("blanked", lane, 256 * first, note, last=256 * last))
+
     def build(self):
         cycles = self.stimulus.render(self.memory)
-        self.expected = model.run_model(cycles, self.loss_allowed, self.figure_window, self.either)
+        self.expected = model.run_model(cycles, self.loss_allowed, self.figure_window, self.either, self.exact)
         self.verify()
         if self.either:
             self.verify_either(cycles)
@@ -585,6 +595,13 @@ class Run:
                 if entry is None or entry[1].checked or entry[1].violation:
                     problems.append(f"edge of {item.note} checked or not reported "
                                     f"(lane {item.lane}, cycle {centre}): {entry}")
+            elif item.kind == "blanked":
+                first, last = clock_of(item.time), clock_of(item.last)
+                shown = [n for n in range(first, last + 1) if (item.lane, n) in table]
+                outside = [n for n in (first - 1, last + 1) if (item.lane, n) not in table]
+                if shown or outside:
+                    problems.append(f"{item.note}: records {shown} reported inside, {outside} missing outside "
+                                    f"(lane {item.lane}, cycles {first} to {last})")
             elif item.kind == "quiet":
                 entry = table.get((item.lane, centre))
                 if entry is None or entry[1].violation:
@@ -2398,6 +2415,159 @@ def blanking_loss():
     return run
 
 
+def deskew_blanking(cycle, before, after):
+    """First and last strobe record, by cycle, that a deskew write in a cycle blanks, for the largest
+    lateness before and after it."""
+    return cycle + 5 - before, cycle + (42 if (before - after) % 2 else 33)
+
+
+def command_window(cycle, before, after):
+    """Command clocks next to the matcher time's step after a deskew write, whose descriptors may be lost,
+    with a margin of two clocks."""
+    return cycle + 20 - max(before, after) - 2, cycle + 24 - min(before, after) + 2
+
+
+def toggling_strobe(memory, lane, first, last):
+    """A strobe that toggles every 88 fine units, with DQ0 changing at every sample."""
+    for t in range(first, last, 16):
+        memory.samples[lane][t] = HIGH if ((t - first) // 88) % 2 else LOW
+    memory.toggle(lane, 0, first, last)
+
+
+def deskew_write():
+    """Lane 0 violates in every clock, with every edge owned by BL16 READs. Deskew writes that change
+    nothing lane 0 depends on come at a lateness of 0 and 13 clocks, and lane 2's strobe deskew moves the
+    lateness up and down by odd and even steps. The records from 5 - L_old clocks after each packet to
+    33 clocks after it (42 for an odd change of the lateness) are blanked, and every record before and
+    after that range is checked. Then lane 1 violates in every clock too and its own strobe and data deskew
+    change, so that its records after the range are checked with the new alignment and fraction. A status
+    request at the end counts no blanked record."""
+    run = Run("deskew_write", 1440, seed=151)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(60, 60)),
+        (BROADCAST + READ_WINDOW, window(60, 60)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, 1023),
+        (LATENCY, latency(3, 2)),
+        (CK_PERIOD, TCK),
+        (BURST, burst_register(3)),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    # Lane 0 until lane 1 takes over, since the link carries one record a clock
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    lane_first = 256 * (n0 + 150 + 115 * 8 - 60)
+    toggling_strobe(memory, 0, first, lane_first)
+    run.allowed(0, first, lane_first, "violations in every clock")
+
+    # Address, value and the largest lateness after the write
+    writes = [(lane_address(2, DATA_DESKEW), 0, 0),
+              (lane_address(2, STROBE_DESKEW), 3400, 13),
+              (lane_address(2, DATA_DESKEW), 0, 13),
+              (lane_address(3, DATA_DESKEW), 0, 13),
+              (lane_address(2, STROBE_DESKEW), 800, 3),
+              (lane_address(2, STROBE_DESKEW), 0, 0),
+              (lane_address(2, STROBE_DESKEW), 600, 2),
+              (BROADCAST + DATA_DESKEW, 0, 2),
+              (lane_address(1, STROBE_DESKEW), 40, 2),
+              (lane_address(1, DATA_DESKEW), 25, 2)]
+    lateness = 0
+    avoid = []
+    for number, (address, value, after) in enumerate(writes):
+        cycle = n0 + 150 + 115 * number
+        run.exact_write(cycle, address, value & 0x1FFF)
+        a, b = deskew_blanking(cycle, lateness, after)
+        for lane in (0, 1) if number >= 8 else (0,):
+            run.blanked(lane, a, b, f"write {number} of {address:#04x}, lateness {lateness} to {after}")
+        avoid.append(command_window(cycle, lateness, after))
+        lateness = after
+
+    # Lane 1 from before its own deskew writes: a strobe edge every 88 fine units and DQ every 48
+    for t in range(lane_first, last, 16):
+        memory.samples[1][t] = HIGH if ((t - lane_first) // 88) % 2 else LOW
+    value = 0
+    for t in range(lane_first + 8, last, 48):
+        value ^= 1
+        memory.events[9].append((t, value))
+    run.allowed(1, lane_first, last, "violations in every clock")
+    stimulus.packet(cycle + 110, STATUS_REQUEST, 0)
+    assert cycle + 210 < stimulus.length
+
+    # BL16 READs about every 8 clocks, whose bursts of 32 clocks own every edge, none in the command
+    # clocks next to a step of the matcher time
+    clock = n0 + 20
+    while clock < stimulus.length:
+        window_hit = [w for w in avoid if w[0] <= clock <= w[1]]
+        if window_hit:
+            clock = window_hit[0][1] + 1
+            continue
+        memory.command(memory.edge(256 * clock), "read")
+        clock += 8
+    return run
+
+
+def command_deskew_write():
+    """A READ at CL 15 on a CK of 1023 fine units, whose burst starts 60 clocks after its command, comes 20
+    clocks before a COMMAND_DESKEW write of 208 samples, and another 10 clocks before the write back to 0.
+    Lane 3's data deskew of 208 samples holds the lateness at 13. Each burst lies past the blanked records
+    at its old alignment and before them at its new one, so no record may check its edges. READs well
+    before and after each write are checked."""
+    run = Run("command_deskew_write", 900, seed=161)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.period, memory.cas, memory.write_latency = 1023, 15, 5
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(120, 120)),
+        (BROADCAST + READ_WINDOW, window(120, 120)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, 1023),
+        (LATENCY, latency(15, 5)),
+        (CK_PERIOD, 1023),
+        (BURST, burst_register(0)),
+        (lane_address(3, DATA_DESKEW), 208),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at the edges of owned bursts")
+    start = (15 * 1023 + 8) >> 4 << 4
+
+    def read(clock, deskew, note, checked):
+        """A READ at the first CK edge from a clock, with the burst where a command clock decoded with the
+        given command deskew (in clocks) puts it."""
+        k = memory.edge(256 * clock)
+        memory.command(k, "read")
+        burst = memory.ck[k] - 256 * deskew + start
+        for edge in range(first + 88 * math.ceil((burst - first) / 88), int(burst + 1023 - 256), 88):
+            if checked:
+                run.violation(0, edge, note)
+            else:
+                run.unchecked(0, edge, note)
+        return burst
+
+    for number, (value, before) in enumerate(((208, 0), (0, 13))):
+        packet = n0 + 200 + 350 * number
+        after = value >> 4
+        read(packet - 150, before, f"READ before write {number}", True)
+        run.exact_write(packet, COMMAND_DESKEW, value)
+        a, b = deskew_blanking(packet, 13, 13)
+        run.blanked(0, a, b, f"COMMAND_DESKEW write {number}")
+        late = 20 if number == 0 else 10
+        burst = read(packet - late, before, f"READ {late} clocks before write {number}, old alignment", False)
+        assert clock_of(burst) > b + 1 and clock_of(burst) - packet < 48
+        read(packet + 60, after, f"READ after write {number}", True)
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "windows": windows,
@@ -2415,6 +2585,8 @@ SCENARIOS = {
     "threshold_write": threshold_write,
     "burst_write": burst_write,
     "blanking_loss": blanking_loss,
+    "deskew_write": deskew_write,
+    "command_deskew_write": command_deskew_write,
 }
 
 
