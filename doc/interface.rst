@@ -177,11 +177,14 @@ lane number to every record and gives each lane its own write strobe.
    * - ``dsc_desc_i``
      - in
      - 32
-     - Descriptor record of command clock ``M``
+     - Descriptor record of command clock ``M``. Bit 15, start bit 10 of the
+       first descriptor, which a descriptor never sets, marks the first record
+       of a new command alignment.
    * - ``dsc_blank_i``
      - in
      - 1
-     - Start a blanking interval
+     - Put the written deskew values in use and blank the records that this
+       can affect
    * - ``cfg_write_i``
      - in
      - 1
@@ -267,17 +270,27 @@ fixed distance. Both are exact in every cycle outside reset.
    * - ``dsc_time_i`` against ``smp_time_i`` in the same cycle
      - ``smp_time_i - 11 - L`` (mod 256), where ``L`` is the largest lateness
        (0 to 13), at least the whole-clock deskew of every stream of the lane
+       in use. ``L`` changes only 13 cycles after a cycle with
+       ``dsc_blank_i`` high, and a stream may be later than ``L`` in the 12
+       cycles between.
    * - ``dsc_desc_i``
      - the descriptor record of command clock ``dsc_time_i``
    * - ``vio_`` outputs for strobe record ``C``
      - in the cycle in which ``dsc_time_i`` equals ``C + 6``
    * - descriptors used for strobe record ``C``
-     - those of command clocks up to ``C``
+     - those of command clocks up to ``C``, from the newest marked record on
+   * - deskew in use
+     - ``STROBE_DESKEW`` and ``DATA_DESKEW`` as written up to the cycle with
+       ``dsc_blank_i`` high, from the next cycle on
    * - blanking
-     - ``vio_blank_o`` is high in the 48 cycles after a cycle with
-       ``dsc_blank_i`` high, in the 48 cycles after the first cycle in which
-       the lane enable register is set, and in the first 48 cycles after
-       reset
+     - ``vio_blank_o`` is high for the outputs of strobe records
+       ``dsc_time_i - 2`` to ``smp_time_i + 15`` of a cycle with
+       ``dsc_blank_i`` high. While that range is open, a step of
+       ``dsc_time_i`` by an even amount extends it to ``smp_time_i + 11`` of
+       the cycle of the step, and a further ``dsc_blank_i`` extends it to its
+       own end. ``vio_blank_o`` is also high in the 48 cycles after the first
+       cycle in which the lane enable register is set, and in the first 48
+       cycles after reset.
 
 Configuration
 -------------
@@ -406,7 +419,7 @@ bits. Counters wrap.
      - ``[58:27]`` start of the record's clock
    * - 2 blanking
      - ``[58:27]`` time of the configuration packet that caused it,
-       ``[26:19]`` length in clocks (48)
+       ``[26:19]`` the constant 48
    * - 3 loss
      - ``[58:27]`` time of the first lost record, ``[15:0]`` records lost
        (saturating)
@@ -451,12 +464,22 @@ Where requests meet
    * - Write to a register in use
      - The new value reaches the lanes and the top's registers exactly 4
        clocks after the packet. Strobe records from 32 clocks before to 24
-       clocks after the packet's time may be checked with either value.
+       clocks after the packet's time may be checked with either value. A
+       deskew value is put in use later, as the next row describes.
    * - Deskew write in mid-traffic (any stream)
-     - Every lane blanks for 48 clocks and one blanking record is sent.
-       Records from 8 clocks before to 16 clocks after the packet's time are
-       never reported. Records from 40 clocks after it on are checked with the
-       new alignment. Between those bounds a record may be either.
+     - The written deskew values of every stream are put in use 20 clocks
+       after the packet. With ``L_old`` the largest lateness before and
+       ``L_new`` after, the matcher time steps 33 clocks after the packet,
+       and strobe records from ``5 - L_old`` clocks after the packet's time
+       to 33 clocks after it (42 when ``L_old - L_new`` is odd) are never
+       reported. Earlier records are reported once with the old values, and
+       later ones are checked with the new alignment. One blanking record is
+       sent. Of several deskew writes, each blanks its own range.
+   * - Deskew write that changes ``COMMAND_DESKEW``
+     - No record after that range is checked against a burst whose command
+       was decoded with the old command deskew, whatever ``CL`` and
+       ``CK_PERIOD`` are. Corrected command clocks that the new deskew skips
+       are empty.
    * - Two READ or WRITE commands in one clock
      - Both are kept, in time order. A third is dropped and counted.
    * - Status request while status records are still queued

@@ -300,9 +300,37 @@ from the start of clock ``C``.
    previous event's, or the start word), without DM in a read.
 
 A clock marked unresolved is reported as such. The lane reports nothing while
-it is disabled or blanking. Blanking lasts 48 clocks after reset, after any
-deskew write and after the lane is enabled, because the queues then hold words
-from another alignment.
+it is disabled or blanking. Blanking lasts 48 clocks after reset and after the
+lane is enabled, because the queues then hold words from another alignment.
+
+Deskew changes
+~~~~~~~~~~~~~~
+
+A deskew write reaches its register 4 clocks after the packet like any other,
+but the new value is put in use only 20 clocks after the packet, when the top
+raises ``dsc_blank_i``. By then the matcher has begun every record up to
+``P + 4 - L_old``, where ``P`` is the packet's time, and those records keep the
+old values whatever the lateness is. Every deskew value written by then is put
+in use together, in the lanes and in the command decoder. Each stream forms
+its records with the old deskew up to record ``P + 17 - dc_old`` and with the
+new one from record ``P + 18 - dc_new``, and its edge finder or data encoder
+keeps its state across the change.
+
+The top takes the new largest lateness ``L_new`` at the same time, and the
+matcher time follows it 13 clocks later, 33 clocks after the packet. The
+step repeats or skips records, and in the 12 clocks before it a stream may be
+later than the matcher time. Each lane therefore blanks by record time, from
+record ``P + 5 - L_old``, the first that the matcher takes after the deskew is
+in use, to record ``P + 33``, the last whose queue words a deskew of -14
+clocks can leave unwritten. A step of the matcher time by an even amount
+gives two queue reads in a row, which drops one buffered word of each queue,
+so it extends the range to ``P + 42``. The outputs that leave in the cycle of
+the step belong to blanked records.
+
+A change of ``COMMAND_DESKEW`` marks the first descriptor record of the new
+alignment. When it reaches a lane's descriptor list, every older descriptor is
+dropped, so no burst decoded with the old command deskew owns an edge of a
+record after the blanking, however long its latency.
 
 Top
 ---
@@ -378,10 +406,15 @@ The main sizes follow from the bus and the deskew range.
      - Edge times lie in -286 to 240 fine units of their clock and windows
        reach 127 units either side, so transitions from two clocks before to
        one clock after are needed.
-   * - Blanking
+   * - Blanking after reset and enable
      - 48 clocks
      - It covers the queue residency after a change of alignment (40
        clocks) and the matcher's pipeline.
+   * - Blanking after a deskew write
+     - 29 + ``L_old`` records, or 38 + ``L_old``
+     - Records from the first that the matcher takes after the apply to the
+       last that a deskew of -14 clocks, or an even step of the matcher time,
+       can leave unwritten, as in the section on deskew changes.
    * - Staging buffer
      - 4 records a lane
      - A lane produces at most one record a clock, and the round robin
@@ -464,9 +497,12 @@ Limits of the design
    * - A third READ or WRITE in one clock
      - Dropped
      - Count in the top status record
-   * - Deskew or lane enable changed
-     - The lanes blank for 48 clocks.
-     - Blanking record for a deskew write
+   * - Deskew changed
+     - The lanes blank the records that the change can affect.
+     - Blanking record
+   * - Lane enable changed
+     - The lane blanks for 48 clocks.
+     - Nothing
    * - Violations faster than the link
      - Whole records are dropped per lane.
      - Loss record with count and first lost time

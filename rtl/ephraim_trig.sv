@@ -72,6 +72,8 @@ module ephraim_trig (
   logic [2:0]  cfg_address;
   logic [23:0] cfg_data;
   logic        deskew_blank;
+  logic        lane_apply;
+  logic        command_realign;
   logic [23:0] packet_time;
   logic        status_request;
   logic [3:0]  lateness;
@@ -83,26 +85,28 @@ module ephraim_trig (
   logic [15:0] bad_packets;
 
   trig_cfg_parser u_cfg_parser (
-    .clk            (clk),
-    .rst_n          (rst_sync_n),
-    .scan_en        (scan_en),
-    .pin_time       (pin_time),
-    .pin_valid      (pin_valid),
-    .pin_cfg        (pin_cfg),
-    .config_word    (config_word),
-    .cfg_write      (cfg_write),
-    .cfg_address    (cfg_address),
-    .cfg_data       (cfg_data),
-    .deskew_blank   (deskew_blank),
-    .packet_time    (packet_time),
-    .status_request (status_request),
-    .lateness       (lateness),
-    .control        (control),
-    .command_deskew (command_deskew),
-    .burst          (burst),
-    .read_delay     (read_delay),
-    .write_delay    (write_delay),
-    .bad_packets    (bad_packets)
+    .clk             (clk),
+    .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
+    .pin_time        (pin_time),
+    .pin_valid       (pin_valid),
+    .pin_cfg         (pin_cfg),
+    .config_word     (config_word),
+    .cfg_write       (cfg_write),
+    .cfg_address     (cfg_address),
+    .cfg_data        (cfg_data),
+    .deskew_blank    (deskew_blank),
+    .packet_time     (packet_time),
+    .status_request  (status_request),
+    .lane_apply      (lane_apply),
+    .command_realign (command_realign),
+    .lateness        (lateness),
+    .control         (control),
+    .command_deskew  (command_deskew),
+    .burst           (burst),
+    .read_delay      (read_delay),
+    .write_delay     (write_delay),
+    .bad_packets     (bad_packets)
   );
 
   // Commands and descriptors
@@ -133,6 +137,7 @@ module ephraim_trig (
     .rst_n        (rst_sync_n),
     .record       (command_record),
     .record_clock (command_clock),
+    .realign      (command_realign),
     .pin_time     (pin_time),
     .lateness     (lateness),
     .matcher_time (matcher_time),
@@ -165,7 +170,7 @@ module ephraim_trig (
     .smp_time_i        (lane_time[0]),
     .dsc_time_i        (dsc_time[0]),
     .dsc_desc_i        (dsc_desc[0]),
-    .dsc_blank_i       (deskew_blank),
+    .dsc_blank_i       (lane_apply),
     .cfg_write_i       (cfg_write[0]),
     .cfg_address_i     (cfg_address),
     .cfg_data_i        (cfg_data),
@@ -195,7 +200,7 @@ module ephraim_trig (
     .smp_time_i        (lane_time[1]),
     .dsc_time_i        (dsc_time[1]),
     .dsc_desc_i        (dsc_desc[1]),
-    .dsc_blank_i       (deskew_blank),
+    .dsc_blank_i       (lane_apply),
     .cfg_write_i       (cfg_write[1]),
     .cfg_address_i     (cfg_address),
     .cfg_data_i        (cfg_data),
@@ -225,7 +230,7 @@ module ephraim_trig (
     .smp_time_i        (lane_time[2]),
     .dsc_time_i        (dsc_time[2]),
     .dsc_desc_i        (dsc_desc[2]),
-    .dsc_blank_i       (deskew_blank),
+    .dsc_blank_i       (lane_apply),
     .cfg_write_i       (cfg_write[2]),
     .cfg_address_i     (cfg_address),
     .cfg_data_i        (cfg_data),
@@ -255,7 +260,7 @@ module ephraim_trig (
     .smp_time_i        (lane_time[3]),
     .dsc_time_i        (dsc_time[3]),
     .dsc_desc_i        (dsc_desc[3]),
-    .dsc_blank_i       (deskew_blank),
+    .dsc_blank_i       (lane_apply),
     .cfg_write_i       (cfg_write[3]),
     .cfg_address_i     (cfg_address),
     .cfg_data_i        (cfg_data),

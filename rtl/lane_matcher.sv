@@ -4,7 +4,9 @@
 // C+1, and every DM transition in a write, is checked against that edge's
 // open setup and hold window. The burst extents are prepared a cycle ahead.
 // Stage 1 resolves ownership and marks the violating transitions, stage 2
-// finds the earliest one and its lines, and stage 3 loads the outputs.
+// finds the earliest one and its lines, and stage 3 loads the outputs. A
+// deskew apply blanks a range of records by their time, so that the
+// outputs follow the records and not the cycles when the matcher time steps.
 module lane_matcher (
   input  logic         clk,
   input  logic         descriptor_clk,
@@ -20,6 +22,7 @@ module lane_matcher (
   input  logic [31:0]  dsc_desc,
   // verilator lint_on UNUSEDSIGNAL
   input  logic         dsc_blank,
+  input  logic [7:0]   sample_time,
   input  logic         lane_enable,
   input  logic [3:0]   strobe_fraction,
   input  logic [7:0]   write_setup,
@@ -29,6 +32,7 @@ module lane_matcher (
   input  logic [9:0]   ck_period,
   output logic         vio_record,
   output logic         vio_blank,
+  output logic         blank_open,
   output logic         vio_valid,
   output logic         vio_unresolved,
   output logic [1:0]   vio_checked,
@@ -96,12 +100,15 @@ module lane_matcher (
   // command clocks up to C. A write with a latency of one CK can start in its
   // command's own clock. The delay and the list run on descriptor_clk, which
   // keeps running while the lane is disabled, so that a burst whose command
-  // came in that time is still owned once the lane is enabled again.
+  // came in that time is still owned once the lane is enabled again. Bit 15
+  // marks the first record of a new command alignment, and every older entry
+  // is dropped when it joins the list.
   descriptor_t incoming_first;
   descriptor_t incoming_second;
   descriptor_t delayed_first [DELAY];
   descriptor_t delayed_second [DELAY];
   logic [7:0]  delayed_clock [DELAY];
+  logic        delayed_flush [DELAY];
 
   assign incoming_first = {dsc_desc[14:5], dsc_desc[4:3], dsc_desc[1], dsc_desc[0]};
   assign incoming_second = {dsc_desc[30:21], dsc_desc[20:19], dsc_desc[17], dsc_desc[16]};
@@ -112,15 +119,18 @@ module lane_matcher (
         delayed_first[i] <= '0;
         delayed_second[i] <= '0;
         delayed_clock[i] <= '0;
+        delayed_flush[i] <= 1'b0;
       end
     end else begin
       delayed_first[0] <= incoming_first;
       delayed_second[0] <= incoming_second;
       delayed_clock[0] <= dsc_time;
+      delayed_flush[0] <= dsc_desc[15];
       for (int i = 1; i < DELAY; i++) begin
         delayed_first[i] <= delayed_first[i-1];
         delayed_second[i] <= delayed_second[i-1];
         delayed_clock[i] <= delayed_clock[i-1];
+        delayed_flush[i] <= delayed_flush[i-1];
       end
     end
   end
@@ -240,8 +250,16 @@ module lane_matcher (
     assign next_from[n] = clamp(signed'(from_time));
     assign next_until[n] = clamp(signed'(until_time));
 
+    logic flushed;
+
+    // Entries 0 and 1 may be arriving ones, the older entries never are
+    if (n < 2) begin : g_arriving
+      assign flushed = delayed_flush[DELAY-1] & ({1'b0, arriving_count} <= 3'(n));
+    end else begin : g_kept
+      assign flushed = delayed_flush[DELAY-1];
+    end
     assign stored[n] = {entry.clock, entry.start_clock, entry.start_sample, entry.code, entry.write,
-                        entry.valid & ((distance == 8'd0) | (distance[7] & (distance[6:0] != 7'd0)))};
+                        entry.valid & ~flushed & ((distance == 8'd0) | (distance[7] & (distance[6:0] != 7'd0)))};
   end
 
   always_ff @(posedge descriptor_clk or negedge rst_n) begin
@@ -426,6 +444,7 @@ module lane_matcher (
 
   // Stage 1 registers
   logic               stage1_active;
+  logic [7:0]         stage1_time;
   logic               stage1_unresolved;
   logic signed [9:0]  stage1_edge_time [ENGINES];
   logic [ENGINES-1:0] stage1_checked;
@@ -438,6 +457,7 @@ module lane_matcher (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_active <= 1'b0;
+      stage1_time <= '0;
       stage1_unresolved <= 1'b0;
       stage1_checked <= '0;
       stage1_write <= '0;
@@ -454,6 +474,7 @@ module lane_matcher (
       end
     end else begin
       stage1_active <= record_valid;
+      stage1_time <= record_time;
       stage1_unresolved <= strobe_record[28];
       stage1_checked <= edge_active & edge_owned;
       stage1_write <= edge_write;
@@ -562,6 +583,7 @@ module lane_matcher (
 
   // Stage 2 registers
   logic               stage2_active;
+  logic [7:0]         stage2_time;
   logic               stage2_unresolved;
   logic signed [9:0]  stage2_edge_time [ENGINES];
   logic [ENGINES-1:0] stage2_checked;
@@ -575,6 +597,7 @@ module lane_matcher (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_active <= 1'b0;
+      stage2_time <= '0;
       stage2_unresolved <= 1'b0;
       stage2_checked <= '0;
       stage2_write <= '0;
@@ -588,6 +611,7 @@ module lane_matcher (
       end
     end else begin
       stage2_active <= stage1_active;
+      stage2_time <= stage1_time;
       stage2_unresolved <= stage1_unresolved;
       stage2_checked <= stage1_checked;
       stage2_write <= stage1_write;
@@ -602,14 +626,14 @@ module lane_matcher (
     end
   end
 
-  // Blanking
+  // Blanking after reset and lane enable, counted in cycles
   logic       enable_previous;
   logic [5:0] blank_remaining;
   logic [5:0] next_remaining;
   logic       next_blank;
 
   always_comb begin
-    if (dsc_blank || (lane_enable && !enable_previous)) begin
+    if (lane_enable && !enable_previous) begin
       next_blank = 1'b1;
       next_remaining = BLANK_REMAINING;
     end else if (blank_remaining != 6'd0) begin
@@ -621,6 +645,62 @@ module lane_matcher (
     end
   end
 
+  // Blanking after a deskew apply, counted in records
+  // The range runs from the record that enters stage 1 after the apply to
+  // the record of sample_time + 15 at the apply. A step of dsc_time that
+  // keeps its parity makes two read cycles in a row, which drops one
+  // buffered word of each queue, so it extends the range to the record of
+  // sample_time + 11 at the step. An open range only grows.
+  logic [7:0] range_first;
+  logic [7:0] range_last;
+  logic [7:0] apply_last;
+  logic [7:0] step_last;
+  logic [7:0] extended_last;
+  logic [7:0] growth;
+  logic       parity_step;
+  logic       extend;
+  logic       range_entered;
+  logic [7:0] output_distance;
+  logic       range_blank;
+  logic       range_passed;
+
+  assign apply_last = sample_time + 8'd15;
+  assign step_last = sample_time + 8'd11;
+  assign parity_step = dsc_time[0] == delayed_clock[0][0];
+  assign extended_last = dsc_blank ? apply_last : step_last;
+  assign growth = extended_last - range_last;
+  assign extend = ~blank_open | (growth < 8'd128);
+
+  assign output_distance = stage2_time - range_first;
+  assign range_blank = blank_open & (output_distance <= range_last - range_first);
+  assign range_passed = range_entered & ~range_blank & (output_distance < 8'd128);
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_open <= 1'b0;
+      range_entered <= 1'b0;
+      range_first <= '0;
+      range_last <= '0;
+    end else begin
+      if (dsc_blank) begin
+        blank_open <= 1'b1;
+      end else if (range_passed) begin
+        blank_open <= 1'b0;
+      end
+      if (range_passed | (dsc_blank & ~blank_open)) begin
+        range_entered <= 1'b0;
+      end else if (range_blank) begin
+        range_entered <= 1'b1;
+      end
+      if (dsc_blank & ~blank_open) begin
+        range_first <= dsc_time - 8'd2;
+      end
+      if ((dsc_blank | (blank_open & parity_step)) & extend) begin
+        range_last <= extended_last;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_previous <= 1'b0;
@@ -629,7 +709,7 @@ module lane_matcher (
     end else begin
       enable_previous <= lane_enable;
       blank_remaining <= next_remaining;
-      vio_blank <= next_blank;
+      vio_blank <= next_blank | range_blank;
     end
   end
 
@@ -638,7 +718,7 @@ module lane_matcher (
   logic       found;
   logic [1:0] selected;
 
-  assign report = stage2_active & lane_enable & ~next_blank;
+  assign report = stage2_active & lane_enable & ~next_blank & ~range_blank;
   assign found = report & (|stage2_hits);
 
   assign selected = stage2_hits[0] ? 2'd0 : stage2_hits[1] ? 2'd1 : 2'd2;

@@ -2,10 +2,12 @@
 // lane write strobes. A packet in the pin registers is checked in one stage,
 // decoded in the next and sent from the output registers, so a packet
 // presented in cycle n reaches the lanes and the register file in cycle n + 4,
-// and the new values are in use from cycle n + 5. Each stream's whole-clock
-// lateness is taken from the checked packet and the largest lateness L is
-// ready in cycle n + 4, so that the matcher time moves in cycle n + 5 together
-// with the lanes' own deskew registers.
+// and the new values are in use from cycle n + 5. Deskew values are the
+// exception: a deskew packet raises lane_apply in cycle n + 20, and every
+// deskew value written by then takes effect in the lanes and the command
+// decoder from the next cycle. The largest lateness of the applied values
+// moves the matcher time 13 cycles after the apply, once the lanes have
+// started to blank.
 module trig_cfg_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +24,8 @@ module trig_cfg_parser (
   output logic        deskew_blank,
   output logic [23:0] packet_time,
   output logic        status_request,
+  output logic        lane_apply,
+  output logic        command_realign,
 
   output logic [3:0]  lateness,
 
@@ -114,63 +118,6 @@ module trig_cfg_parser (
     end
   end
 
-  // Lateness of every stream
-  logic [3:0][3:0] strobe_late;
-  logic [3:0][3:0] data_late;
-  logic [3:0]      command_late;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      strobe_late <= '0;
-      data_late <= '0;
-      command_late <= '0;
-    end else if (checked_valid) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (checked_lanes[lane] & (checked_address[2:0] == STROBE_DESKEW)) begin
-          strobe_late[lane] <= lateness_of(checked_data[12], checked_data[11:8]);
-        end
-        if (checked_lanes[lane] & (checked_address[2:0] == DATA_DESKEW)) begin
-          data_late[lane] <= lateness_of(checked_data[8], checked_data[7:4]);
-        end
-      end
-      if (checked_address == COMMAND_DESKEW) begin
-        command_late <= lateness_of(checked_data[8], checked_data[7:4]);
-      end
-    end
-  end
-
-  // Largest lateness
-  // Each stream's lateness is compared with every step, the steps are ORed
-  // over the nine streams and the resulting thermometer code is encoded.
-  logic [12:0] late_above;
-  logic [3:0]  largest;
-
-  always_comb begin
-    late_above = '0;
-    for (int step = 0; step < 13; step++) begin
-      late_above[step] = command_late > 4'(step);
-      for (int lane = 0; lane < 4; lane++) begin
-        late_above[step] = late_above[step]
-                         | (strobe_late[lane] > 4'(step))
-                         | (data_late[lane] > 4'(step));
-      end
-    end
-    largest = '0;
-    for (int step = 0; step < 13; step++) begin
-      if (late_above[step]) begin
-        largest = 4'(step + 1);
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lateness <= '0;
-    end else begin
-      lateness <= largest;
-    end
-  end
-
   // Decode
   logic        decoded_valid;
   logic [3:0]  decoded_lanes;
@@ -233,8 +180,93 @@ module trig_cfg_parser (
     end
   end
 
+  // Lateness of every written stream
+  // Taken on the same edge as the lane registers, so that an apply sees
+  // exactly the values that the lanes hold.
+  logic [3:0][3:0] strobe_late;
+  logic [3:0][3:0] data_late;
+  logic [3:0]      command_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_late <= '0;
+      data_late <= '0;
+      command_late <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (cfg_write[lane] & (cfg_address == STROBE_DESKEW)) begin
+          strobe_late[lane] <= lateness_of(cfg_data[12], cfg_data[11:8]);
+        end
+        if (cfg_write[lane] & (cfg_address == DATA_DESKEW)) begin
+          data_late[lane] <= lateness_of(cfg_data[8], cfg_data[7:4]);
+        end
+      end
+      if (top_write & (cfg_address == COMMAND_DESKEW[2:0])) begin
+        command_late <= lateness_of(cfg_data[8], cfg_data[7:4]);
+      end
+    end
+  end
+
+  // Largest lateness
+  // Each stream's lateness is compared with every step, the steps are ORed
+  // over the nine streams and the resulting thermometer code is encoded.
+  logic [12:0] late_above;
+  logic [3:0]  largest;
+
+  always_comb begin
+    late_above = '0;
+    for (int step = 0; step < 13; step++) begin
+      late_above[step] = command_late > 4'(step);
+      for (int lane = 0; lane < 4; lane++) begin
+        late_above[step] = late_above[step]
+                         | (strobe_late[lane] > 4'(step))
+                         | (data_late[lane] > 4'(step));
+      end
+    end
+    largest = '0;
+    for (int step = 0; step < 13; step++) begin
+      if (late_above[step]) begin
+        largest = 4'(step + 1);
+      end
+    end
+  end
+
+  // Deskew apply and matcher step
+  // The apply comes 16 cycles after the write, so that every strobe record
+  // that the matcher has begun before it is reported with the old values
+  // whatever L is. The matcher time follows 13 cycles later, when the lanes
+  // blank every record that the step repeats or skips and the outputs of
+  // the step cycle itself.
+  localparam int APPLY_DELAY = 16;
+  localparam int STEP_DELAY = 11;
+
+  logic [APPLY_DELAY-1:0] apply_delay;
+  logic [STEP_DELAY-1:0]  step_delay;
+  logic [3:0]             target_lateness;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_delay <= '0;
+      step_delay <= '0;
+      target_lateness <= '0;
+      lateness <= '0;
+    end else begin
+      apply_delay <= {apply_delay[APPLY_DELAY-2:0], deskew_blank};
+      step_delay <= {step_delay[STEP_DELAY-2:0], lane_apply};
+      if (lane_apply) begin
+        target_lateness <= largest;
+      end
+      if (step_delay[STEP_DELAY-1]) begin
+        lateness <= target_lateness;
+      end
+    end
+  end
+
+  assign lane_apply = apply_delay[APPLY_DELAY-1];
+
   // Register file
   logic       register_clk;
+  logic [8:0] command_written;
   logic [3:0] cas_latency;
   logic [3:0] write_latency;
   logic [9:0] ck_period;
@@ -274,7 +306,7 @@ module trig_cfg_parser (
   always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= '0;
-      command_deskew <= '0;
+      command_written <= '0;
       cas_latency <= '0;
       write_latency <= '0;
       ck_period <= '0;
@@ -286,7 +318,7 @@ module trig_cfg_parser (
         control <= cfg_data[1:0];
       end
       if (cfg_address == COMMAND_DESKEW[2:0]) begin
-        command_deskew <= clamp_samples(cfg_data[8:0]);
+        command_written <= clamp_samples(cfg_data[8:0]);
       end
       if (cfg_address == BURST[2:0]) begin
         burst <= cfg_data[3:0];
@@ -298,5 +330,24 @@ module trig_cfg_parser (
       write_delay <= write_delay_next;
     end
   end
+
+  // Command deskew in use
+  // A change of the applied value marks the first descriptor record of the
+  // new alignment, which leaves the command decoder four cycles later.
+  logic [3:0] realign_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_deskew <= '0;
+      realign_delay <= '0;
+    end else begin
+      if (lane_apply) begin
+        command_deskew <= command_written;
+      end
+      realign_delay <= {realign_delay[2:0], lane_apply & (command_written != command_deskew)};
+    end
+  end
+
+  assign command_realign = realign_delay[3];
 
 endmodule

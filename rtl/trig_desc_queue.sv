@@ -3,13 +3,16 @@
 // even record in the low half, and read back at the matcher time
 // M = T - 11 - L for the lanes. A word is written once its odd record is
 // complete, reads and writes take alternate cycles, and a one-word write
-// buffer holds a write that meets a read.
+// buffer holds a write that meets a read. The first record of a new command
+// alignment carries bit 15 (start bit 10 of its first descriptor, which a
+// descriptor never sets), so that the lanes drop every older descriptor.
 module trig_desc_queue (
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic [31:0] record,
   input  logic [6:0]  record_clock,
+  input  logic        realign,
 
   input  logic [23:0] pin_time,
   input  logic [3:0]  lateness,
@@ -45,6 +48,7 @@ module trig_desc_queue (
   // second cycle, so a buffered write normally waits one cycle at most. Two
   // reads in a row happen only when the matcher time jumps, and a write that
   // has waited then takes the second cycle, since the lanes are blanking.
+  logic [31:0] marked_record;
   logic [31:0] previous_record;
   logic [6:0]  previous_clock;
   logic        continuous;
@@ -56,6 +60,7 @@ module trig_desc_queue (
   logic        write_go;
   logic        read_go;
 
+  assign marked_record = {record[31:16], record[15] | realign, record[14:0]};
   assign continuous = record_clock == previous_clock + 7'd1;
   assign read_want = ~read_ahead[0];
   assign write_go = buffer_full & (~read_want | buffer_waited);
@@ -70,10 +75,10 @@ module trig_desc_queue (
       buffer_full <= 1'b0;
       buffer_waited <= 1'b0;
     end else begin
-      previous_record <= record;
+      previous_record <= marked_record;
       previous_clock <= record_clock;
       if (record_clock[0]) begin
-        buffer_word <= {record, continuous ? previous_record : 32'd0};
+        buffer_word <= {marked_record, continuous ? previous_record : 32'd0};
         buffer_address <= record_clock[6:1];
         buffer_full <= 1'b1;
         buffer_waited <= 1'b0;

@@ -24,6 +24,10 @@
 //
 // The data path keeps two cycles of margin. The strobe path has none when the
 // edge finder takes its full 8 cycles.
+//
+// STROBE_DESKEW and DATA_DESKEW take effect only in the cycle after
+// dsc_blank_i, which the top raises well after the write, so that every
+// record that the matcher began before it keeps the old alignment.
 module trig_lane #(
   parameter int ENGINES = 3
 ) (
@@ -162,16 +166,31 @@ module trig_lane #(
     end
   end
 
+  // Deskew in use
+  logic signed [12:0] strobe_deskew_applied;
+  logic signed [8:0]  data_deskew_applied;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_deskew_applied <= '0;
+      data_deskew_applied <= '0;
+    end else if (dsc_blank_i) begin
+      strobe_deskew_applied <= strobe_deskew;
+      data_deskew_applied <= data_deskew;
+    end
+  end
+
   // Lane clock gate
   // The matcher and queues keep their clock for 8 cycles after the lane
   // enable clears, so that the matcher's outputs flush to zero. The clock
   // also runs in a cycle with dsc_blank_i and while the matcher blanks, so
-  // that vio_blank_o keeps its 48-cycle rule in a disabled lane. The
+  // that vio_blank_o keeps its rules in a disabled lane. The
   // matcher's descriptor list and the presented time stay on clk, so that a
   // disabled lane still takes in every command.
   logic [3:0] flush_count;
   logic       lane_clock_enable;
   logic       lane_clk;
+  logic       blank_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +202,7 @@ module trig_lane #(
     end
   end
 
-  assign lane_clock_enable = lane_enable | (flush_count != 4'd0) | dsc_blank_i | vio_blank_o;
+  assign lane_clock_enable = lane_enable | (flush_count != 4'd0) | dsc_blank_i | vio_blank_o | blank_open;
 
   trig_clock_gate u_lane_gate (
     .clk       (clk),
@@ -230,7 +249,7 @@ module trig_lane #(
   logic [31:0] strobe_record;
   logic [8:0]  strobe_deskew_samples;
 
-  assign strobe_deskew_samples = 9'(strobe_deskew >>> 4);
+  assign strobe_deskew_samples = 9'(strobe_deskew_applied >>> 4);
 
   lane_edge_finder #(
     .ENGINES (ENGINES)
@@ -263,7 +282,7 @@ module trig_lane #(
     .samples        (data_samples),
     .samples_valid  (samples_valid),
     .samples_time   (samples_time),
-    .deskew_samples (data_deskew),
+    .deskew_samples (data_deskew_applied),
     .record_write   (data_record_write),
     .record_time    (data_record_time),
     .record         (data_record)
@@ -420,8 +439,9 @@ module trig_lane #(
     .dsc_time         (dsc_time_i),
     .dsc_desc         (dsc_desc_i),
     .dsc_blank        (dsc_blank_i),
+    .sample_time      (smp_time_i),
     .lane_enable      (lane_enable),
-    .strobe_fraction  (strobe_deskew[3:0]),
+    .strobe_fraction  (strobe_deskew_applied[3:0]),
     .write_setup      (write_window[7:0]),
     .write_hold       (write_window[15:8]),
     .read_setup       (read_window[7:0]),
@@ -429,6 +449,7 @@ module trig_lane #(
     .ck_period        (ck_period),
     .vio_record       (vio_record_o),
     .vio_blank        (vio_blank_o),
+    .blank_open       (blank_open),
     .vio_valid        (vio_valid_o),
     .vio_unresolved   (vio_unresolved_o),
     .vio_checked      (vio_checked_o),
