@@ -64,7 +64,8 @@ where the floorplan needs them.
      - out
      - 32
      - Fine time of the violation that caused the last trigger. It changes
-       only in the cycle in which ``trig_o`` is high.
+       only in the cycle in which ``trig_o`` is high, and clears to 0 with
+       ``trig_o`` in reset.
    * - ``rec_valid_o``
      - out
      - 1
@@ -152,7 +153,10 @@ lane number to every record and gives each lane its own write strobe.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - Clock, and the synchronized reset from the top
+     - Clock, and the synchronized reset from the top. Every lane register
+       has an asynchronous clear and clears as ``rst_n`` falls, so from that
+       moment ``vio_blank_o`` is high and every other ``vio_`` output is low.
+       The SRAMs keep their contents.
    * - ``smp_strobe_i``
      - in
      - 128
@@ -204,7 +208,7 @@ lane number to every record and gives each lane its own write strobe.
    * - ``vio_blank_o``
      - out
      - 1
-     - The lane is blanking
+     - The lane is blanking. High in reset.
    * - ``vio_valid_o``
      - out
      - 1
@@ -253,13 +257,17 @@ lane number to every record and gives each lane its own write strobe.
      - Scan chains
 
 Every ``vio_`` output comes from a register. When ``vio_record_o`` is low,
-every other ``vio_`` output except ``vio_blank_o`` is zero.
+every other ``vio_`` output except ``vio_blank_o`` is zero. When
+``vio_valid_o`` is low, ``vio_write_o``, ``vio_offset_o``, ``vio_edge_o``,
+``vio_lines_o`` and ``vio_lines_known_o`` are zero, and ``vio_lines_o`` is
+zero whenever ``vio_lines_known_o`` is low.
 
 Lane timing contract
 ~~~~~~~~~~~~~~~~~~~~
 
 The top keeps the lane's inputs in a fixed relation, and the lane answers at a
-fixed distance. Both are exact in every cycle outside reset.
+fixed distance. Both are exact in every cycle outside reset, except in the
+cycle in which ``dsc_time_i`` steps with a change of ``L``.
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +281,21 @@ fixed distance. Both are exact in every cycle outside reset.
        in use. ``L`` changes only 13 cycles after a cycle with
        ``dsc_blank_i`` high, and a stream may be later than ``L`` in the 12
        cycles between.
+   * - ``dsc_time_i`` against its value in the cycle before
+     - one more (mod 256), except 13 cycles after a cycle with
+       ``dsc_blank_i`` high, where it steps by ``1 + L - L'`` when ``L``
+       changes to ``L'``. The ``vio_`` outputs of that cycle still follow the
+       old count, and the lane blanks them (``vio_blank_o`` high, every other
+       ``vio_`` output zero).
    * - ``dsc_desc_i``
      - the descriptor record of command clock ``dsc_time_i``
    * - ``vio_`` outputs for strobe record ``C``
      - in the cycle in which ``dsc_time_i`` equals ``C + 6``
+   * - register write, ``cfg_write_i`` high in a cycle with ``smp_time_i``
+       equal to ``S``
+     - the lane uses the new value from the next cycle on, except a deskew
+       value (see deskew in use). Strobe records
+       from ``S - 34`` to ``S + 22`` may be checked with either value.
    * - descriptors used for strobe record ``C``
      - those of command clocks up to ``C``, from the newest marked record on
    * - deskew in use
@@ -361,8 +380,9 @@ four lanes at once.
    * - 0
      - ``THRESHOLD``
      - ``[7:0]``, ``[15:8]``
-     - High and low strobe threshold. The interpolation level is
-       ``(high + low + 1) / 2``, rounded down.
+     - High and low strobe threshold. The high threshold must be above the
+       low one. The interpolation level is ``(high + low + 1) / 2``, rounded
+       down.
    * - 1
      - ``STROBE_DESKEW``
      - ``[12:0]``
@@ -400,8 +420,9 @@ Records on the credit link
 --------------------------
 
 Every record is 64 bits. Bits ``[63:61]`` give its type and ``[60:59]`` its
-lane. Times are fine times of 32 bits, the coarse clock count in the upper 24
-bits. Counters wrap.
+lane, which is 0 in blanking and top status records and in the loss record of
+lost blanking records. Times are fine times of 32 bits, the coarse clock count
+in the upper 24 bits. Counters wrap.
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +446,10 @@ bits. Counters wrap.
        (saturating)
    * - 4 lane status
      - ``[58:35]`` strobe records checked, ``[34:19]`` edges checked,
-       ``[18:11]`` violation records, ``[10:3]`` unresolved records
+       ``[18:11]`` violation records, ``[10:3]`` unresolved records. The
+       last two count every such result of the lane, whether or not a record
+       was sent for it (``CONTROL[1]`` clear, or dropped in a loss). A
+       violation that is also unresolved counts in both.
    * - 5 top status
      - ``[58:43]`` bad packets, ``[42:35]`` commands dropped (a third READ or
        WRITE in one clock)
@@ -441,16 +465,22 @@ records from before the loss and precedes those after it, so each lane's
 records arrive in order. Records of different lanes may interleave in any
 order.
 
+The five status records of one request leave the top in the order lane 0 to
+3, then the top. A blanking record waiting in the top goes ahead of every
+status record that has not yet entered the link buffer.
+
 Credit link
 -----------
 
-``rec_link_o`` is low during reset and rises after ``rec_ready_i`` has been
-high for 8 clocks. It falls again in the cycle after ``rec_ready_i`` is seen
-low. While it is low the credit counter is zero, credits are ignored and no
-record is sent. The controller returns one credit for each free slot after it
-sees ``rec_link_o`` rise, one for each slot it frees later, and none while
-``rec_link_o`` is low. The controller must have at least 8 slots and at most
-64, which the 7-bit counter holds.
+``rec_link_o`` rises just after the eighth consecutive rising edge of ``clk``
+at which ``rec_ready_i`` is high, and falls just after the first edge at which
+``rec_ready_i`` is low. The count starts at the edge that takes the first word
+after reset. In reset ``rec_link_o`` clears at the first rising edge at which
+the synchronized reset is low. While it is low the credit counter is zero,
+credits are ignored and no record is sent. The controller returns one credit
+for each free slot after it sees ``rec_link_o`` rise, one for each slot it
+frees later, and none while ``rec_link_o`` is low. The controller must have at
+least 8 slots and at most 64, which the 7-bit counter holds.
 
 Where requests meet
 -------------------
@@ -465,7 +495,10 @@ Where requests meet
      - The new value reaches the lanes and the top's registers exactly 4
        clocks after the packet. Strobe records from 32 clocks before to 24
        clocks after the packet's time may be checked with either value. A
-       deskew value is put in use later, as the next row describes.
+       ``CONTROL`` write at time ``P`` governs the trigger and the record of
+       every strobe record from ``P - 15 - L`` on, and the earlier ones follow
+       the old value. A deskew value is put in use later, as the next row
+       describes.
    * - Deskew write in mid-traffic (any stream)
      - The written deskew values of every stream are put in use 20 clocks
        after the packet. With ``L_old`` the largest lateness before and
@@ -483,10 +516,15 @@ Where requests meet
    * - Two READ or WRITE commands in one clock
      - Both are kept, in time order. A third is dropped and counted.
    * - Status request while status records are still queued
-     - The request is ignored.
+     - The request is ignored when, 4 clocks after its packet, the last
+       status record of the earlier request (the top's) has not yet entered
+       the link buffer.
    * - Reset during a record transfer
-     - ``rec_valid_o`` and ``rec_data_o`` clear together just after a clock
-       edge, so the controller takes a whole record or none.
+     - ``rec_valid_o`` and ``rec_data_o`` clear together at the first rising
+       edge of ``clk`` at which the synchronized reset is low, the third with
+       ``rst_n`` low in mode ``func``. A record presented in the cycle before
+       is held whole until that edge, so the controller takes a whole record
+       or none.
    * - Credits in flight at reset
      - They arrive while ``rec_link_o`` is low and are ignored. The
        controller credits its free slots again after ``rec_link_o`` rises.
@@ -496,8 +534,11 @@ Where requests meet
    * - Packet in the first word after reset
      - Accepted like any other.
    * - Status request in mid-traffic
-     - The counters include every strobe record up to clock
-       ``T - 17 - L``, where ``T`` is the request packet's time.
+     - The lane counters include every strobe record up to clock
+       ``T - 17 - L``, where ``T`` is the request packet's time. The top's
+       counters include every bad packet of time up to ``T + 2`` and every
+       dropped command of command clock up to ``T - dc``, where ``dc`` is
+       ``COMMAND_DESKEW`` divided by 16 and rounded down.
    * - Samples after reset
      - Records before time 16 are never reported, and records from time 40
        on are checked.

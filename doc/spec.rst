@@ -120,15 +120,18 @@ Engines and the carry
 ~~~~~~~~~~~~~~~~~~~~~
 
 A strobe record holds ``ENGINES`` edge slots. A crossing carried from the
-previous clock takes slot 0 and keeps its own ``{j, f}``, relative to the
-previous clock. The word's own crossings follow in time order.
+previous clock takes slot 0, also when the word of this clock is invalid, and
+keeps its own ``{j, f}``, relative to the previous clock. The word's own
+crossings follow in time order.
 
 If the carried edge and the own crossings together exceed the slots, the first
 own crossing that has no slot is carried to the next clock. There engine 0
-interpolates it from the two samples and the ``mid`` of the clock in which it
-was found, all kept for it. If any further crossing is left over, the record
-is marked unresolved. With three engines that never happens on a compliant
-bus, since seven crossings span more than two clocks.
+interpolates it from the two samples that were kept for it, with the
+interpolation level of the clock in which it was found. If any further
+crossing is left over, the record is marked unresolved. With three engines
+that never happens on a compliant bus, since seven crossings span more than
+two clocks. For the rule that each strobe record is checked with one value of
+a register, a carried crossing counts with the clock in which it was found.
 
 Preamble
 ~~~~~~~~
@@ -205,11 +208,13 @@ Command path
 ------------
 
 The command decoder looks for CK rising edges in the corrected command word,
-where sample ``j`` has CK high and sample ``j - 1`` had it low. At each such
-sample it decodes the command lines of that sample. A READ has CKE high, RAS_n
-high, CAS_n low and WE_n high, and a WRITE the same with WE_n low. The chip
-select is CS0 when CS0_n is low and CS0 is enabled, otherwise CS1 when CS1_n is
-low and CS1 is enabled. Anything else is no command.
+where sample ``j`` has CK high and sample ``j - 1`` had it low. For sample 0,
+sample ``j - 1`` is the last sample of the previous valid corrected command
+word, with CK low after reset. At each such sample it decodes the
+command lines of that sample. A READ has CKE high, RAS_n high, CAS_n low and
+WE_n high, and a WRITE the same with WE_n low. The chip select is CS0 when
+CS0_n is low and CS0 is enabled, otherwise CS1 when CS1_n is low and CS1 is
+enabled. Anything else is no command.
 
 A READ or WRITE makes a 16-bit descriptor. The burst starts
 ``(CL * CK_PERIOD + 8) >> 4`` samples after the command's sample for a read, and
@@ -471,9 +476,15 @@ Reset
 ``rst_n`` is asserted and released through ``trig_reset_sync``, two flops with
 no reset of their own, so every register clears just after a clock edge and no
 record at the link is torn. ``rst_n`` must be low for at least three rising
-edges of ``clk``. ``test_mode`` bypasses the synchronizer. The SRAMs are not
-cleared. Blanking covers their old contents. The link stays down for at least
-8 clocks after reset, longer than any credit in flight.
+edges of ``clk``. The output registers of the link and the trigger
+(``rec_valid_o``, ``rec_data_o``, ``rec_link_o``, ``trig_o`` and
+``trig_time_o``) clear synchronously, at the first rising edge at which the
+synchronized reset is low, which is the third rising edge with ``rst_n`` low.
+A record or trigger presented in the cycle before is held whole until that
+edge. Every other register clears as the synchronized reset falls.
+``test_mode`` bypasses the synchronizer. The SRAMs are not cleared. Blanking
+covers their old contents. The link stays down for at least 8 clocks after
+reset, longer than any credit in flight.
 
 Limits of the design
 --------------------
