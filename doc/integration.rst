@@ -315,8 +315,9 @@ torn. The clock must therefore run while ``rst_n`` is low.
      - No record for times before 16 is reported. Every record from time 40
        on is checked. The lanes blank for the first 48 clocks.
    * - ``rec_link_o``
-     - Low in reset. It rose 9 clocks after the release with ``rec_ready_i``
-       high in ``make check-reset``.
+     - Low from the third rising edge of ``clk`` with ``rst_n`` low. It rose 9
+       clocks after the release with ``rec_ready_i`` high in
+       ``make check-reset``.
    * - SRAMs
      - Not cleared. Blanking covers their old contents.
    * - ``test_mode`` high

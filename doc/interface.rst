@@ -77,8 +77,9 @@ where the floorplan needs them.
    * - ``rec_link_o``
      - out
      - 1
-     - The link is up. Low in reset and while ``rec_ready_i`` has not been high
-       for 8 clocks.
+     - The link is up. Low in reset, from the third rising edge of ``clk``
+       with ``rst_n`` low, and while ``rec_ready_i`` has not been high for 8
+       clocks.
    * - ``rec_credit_i``
      - in
      - 1
@@ -442,8 +443,8 @@ in the upper 24 bits. Counters wrap.
      - ``[58:27]`` time of the configuration packet that caused it,
        ``[26:19]`` the constant 48
    * - 3 loss
-     - ``[58:27]`` time of the first lost record, ``[15:0]`` records lost
-       (saturating)
+     - ``[58:27]`` time of the first lost record, ``[16]`` the lost records
+       are blanking records, ``[15:0]`` records lost (saturating)
    * - 4 lane status
      - ``[58:35]`` strobe records checked, ``[34:19]`` edges checked,
        ``[18:11]`` violation records, ``[10:3]`` unresolved records. The
@@ -464,6 +465,13 @@ until the lane's loss record has been sent. The loss record follows the lane's
 records from before the loss and precedes those after it, so each lane's
 records arrive in order. Records of different lanes may interleave in any
 order.
+
+The top's blanking records wait in a queue of four behind the link buffer.
+When a blanking record finds that queue full, it and every later blanking
+record are dropped until their loss record has been sent. That loss record has
+lane field 0 and bit 16 set, and its time is that of the configuration packet
+of the first lost blanking record. It follows the blanking records sent before
+the loss and precedes later ones. Bit 16 is zero in a lane's loss record.
 
 The five status records of one request leave the top in the order lane 0 to
 3, then the top. A blanking record waiting in the top goes ahead of every
@@ -507,7 +515,8 @@ Where requests meet
        to 33 clocks after it (42 when ``L_old - L_new`` is odd) are never
        reported. Earlier records are reported once with the old values, and
        later ones are checked with the new alignment. One blanking record is
-       sent. Of several deskew writes, each blanks its own range.
+       sent, or counted in a loss record when the top's blanking queue is
+       full. Of several deskew writes, each blanks its own range.
    * - Deskew write that changes ``COMMAND_DESKEW``
      - No record after that range is checked against a burst whose command
        was decoded with the old command deskew, whatever ``CL`` and

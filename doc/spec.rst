@@ -476,15 +476,18 @@ Reset
 ``rst_n`` is asserted and released through ``trig_reset_sync``, two flops with
 no reset of their own, so every register clears just after a clock edge and no
 record at the link is torn. ``rst_n`` must be low for at least three rising
-edges of ``clk``. The output registers of the link and the trigger
-(``rec_valid_o``, ``rec_data_o``, ``rec_link_o``, ``trig_o`` and
-``trig_time_o``) clear synchronously, at the first rising edge at which the
-synchronized reset is low, which is the third rising edge with ``rst_n`` low.
-A record or trigger presented in the cycle before is held whole until that
-edge. Every other register clears as the synchronized reset falls.
-``test_mode`` bypasses the synchronizer. The SRAMs are not cleared. Blanking
-covers their old contents. The link stays down for at least 8 clocks after
-reset, longer than any credit in flight.
+edges of ``clk``. ``test_mode`` bypasses the synchronizer.
+
+The output registers of ``trig_o``, ``trig_time_o``, ``rec_valid_o``,
+``rec_data_o`` and ``rec_link_o`` have no asynchronous clear. They clear
+synchronously at the first rising edge of ``clk`` at which the synchronized
+reset is low, the third of the minimum reset, so that their clear is an
+ordinary timed path to the ports. A record or trigger presented in the cycle
+before is held whole until that edge. Every other register clears just after
+the edge before.
+
+The SRAMs are not cleared. Blanking covers their old contents. The link stays
+down for at least 8 clocks after reset, longer than any credit in flight.
 
 Limits of the design
 --------------------
@@ -517,6 +520,10 @@ Limits of the design
    * - Violations faster than the link
      - Whole records are dropped per lane.
      - Loss record with count and first lost time
+   * - More than four blanking records waiting behind the link buffer
+     - That blanking record and every later one are dropped until their loss
+       record is sent.
+     - Loss record with bit 16 set, count and first lost packet time
    * - Bad configuration packet
      - Ignored
      - Count in the top status record

@@ -29,7 +29,11 @@ module ephraim_trig (
 );
 
   // Reset
+  // The output registers of the link and the trigger take it as a synchronous
+  // clear, every other register as an asynchronous one.
+  /* verilator lint_off SYNCASYNCNET */
   logic rst_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   trig_reset_sync u_reset_sync (
     .clk        (clk),

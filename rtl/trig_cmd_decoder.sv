@@ -136,6 +136,8 @@ module trig_cmd_decoder (
   logic       second_write;
   logic       second_cs1;
   logic [3:0] second_at;
+  // Length code of the BURST value whose enables selected the commands
+  logic [1:0] decoded_length;
   logic [6:0] decoded_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,6 +151,7 @@ module trig_cmd_decoder (
       second_write <= 1'b0;
       second_cs1 <= 1'b0;
       second_at <= '0;
+      decoded_length <= '0;
       decoded_clock <= 7'h7c;
       commands_dropped <= '0;
     end else begin
@@ -163,6 +166,7 @@ module trig_cmd_decoder (
       second_write <= |(second_hot & write_at);
       second_cs1 <= |(second_hot & cs1_at);
       second_at <= second_sample;
+      decoded_length <= burst[1:0];
       decoded_clock <= corrected_clock;
       if (third) begin
         commands_dropped <= commands_dropped + 8'd1;
@@ -195,9 +199,9 @@ module trig_cmd_decoder (
       record_clock <= 7'h7b;
     end else begin
       record[15:0] <= descriptor(first_valid, first_write, first_cs1, first_at,
-                                 burst[1:0], read_delay, write_delay);
+                                 decoded_length, read_delay, write_delay);
       record[31:16] <= descriptor(second_valid, second_write, second_cs1, second_at,
-                                  burst[1:0], read_delay, write_delay);
+                                  decoded_length, read_delay, write_delay);
       record_clock <= decoded_clock;
     end
   end

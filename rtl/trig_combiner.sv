@@ -119,7 +119,9 @@ module trig_combiner (
   end
 
   // Trigger output
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Cleared synchronously, so that the clear reaches the ports on an ordinary
+  // timed path
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       trig_o <= 1'b0;
       trig_time_o <= '0;

@@ -4,7 +4,8 @@
 // a clock into the eight-entry link buffer. The link sends one record a clock
 // while it is up and holds a credit. A lane whose staging buffer is full drops
 // that record and every later one until its loss record has been moved, and
-// the loss record is offered once the lane's earlier records have gone.
+// the loss record is offered once the lane's earlier records have gone. The
+// top's blanking records are queued and lost in the same way.
 module trig_link_tx (
   input  logic             clk,
   input  logic             rst_n,
@@ -160,17 +161,25 @@ module trig_link_tx (
                          : {LOSS, 2'(lane), loss_time, 11'd0, loss_count};
   end
 
-  // Blanking records
-  // A blanking record that finds the queue full is dropped.
+  // Blanking records and their loss record
   logic [3:0][23:0] blank_times;
   logic [1:0]       blank_write;
   logic [1:0]       blank_read;
   logic [2:0]       blank_count;
-  logic             blank_push;
+  logic             blank_losing;
+  logic [23:0]      blank_loss_time;
+  logic [15:0]      blank_loss_count;
   logic             blank_pop;
+  logic             blank_pop_loss;
+  logic             blank_push;
+  logic             blank_drop;
 
-  assign blank_push = deskew_blank & (blank_count != 3'd4);
   assign blank_pop = grant[TOP] & (blank_count != 3'd0);
+  assign blank_pop_loss = grant[TOP] & (blank_count == 3'd0) & blank_losing;
+  assign blank_push = deskew_blank
+                    & (~blank_losing | blank_pop_loss)
+                    & ((blank_count != 3'd4) | blank_pop);
+  assign blank_drop = deskew_blank & ~blank_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,6 +199,24 @@ module trig_link_tx (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blank_losing <= 1'b0;
+      blank_loss_time <= '0;
+      blank_loss_count <= '0;
+    end else if (blank_pop_loss) begin
+      blank_losing <= 1'b0;
+    end else if (blank_drop) begin
+      blank_losing <= 1'b1;
+      if (!blank_losing) begin
+        blank_loss_time <= packet_time;
+        blank_loss_count <= 16'd1;
+      end else if (blank_loss_count != 16'hffff) begin
+        blank_loss_count <= blank_loss_count + 16'd1;
+      end
+    end
+  end
+
   // Status records
   logic             status_pending;
   logic [2:0]       status_index;
@@ -202,7 +229,7 @@ module trig_link_tx (
   logic [63:0]      status_record;
 
   assign status_accept = status_request & ~status_pending;
-  assign status_advance = grant[TOP] & (blank_count == 3'd0);
+  assign status_advance = grant[TOP] & (blank_count == 3'd0) & ~blank_losing;
 
   trig_clock_gate u_status_gate (
     .clk       (clk),
@@ -246,9 +273,16 @@ module trig_link_tx (
     end
   end
 
-  assign request[TOP] = (blank_count != 3'd0) | status_pending;
-  assign offered[TOP] = (blank_count != 3'd0)
-                      ? {BLANKING, 2'd0, blank_times[blank_read], 8'h00, BLANK_CLOCKS, 19'd0}
+  // Blanking records, then their loss record, then status records
+  logic [63:0] blank_record;
+  logic [63:0] blank_loss_record;
+
+  assign blank_record = {BLANKING, 2'd0, blank_times[blank_read], 8'h00, BLANK_CLOCKS, 19'd0};
+  assign blank_loss_record = {LOSS, 2'd0, blank_loss_time, 8'h00, 10'd0, 1'b1, blank_loss_count};
+
+  assign request[TOP] = (blank_count != 3'd0) | blank_losing | status_pending;
+  assign offered[TOP] = (blank_count != 3'd0) ? blank_record
+                      : blank_losing ? blank_loss_record
                       : status_record;
 
   // Link buffer
@@ -314,7 +348,6 @@ module trig_link_tx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_run <= '0;
-      rec_link_o <= 1'b0;
       credit <= 1'b0;
       credits <= '0;
     end else begin
@@ -323,13 +356,14 @@ module trig_link_tx (
       end else if (ready_run != 3'd7) begin
         ready_run <= ready_run + 3'd1;
       end
-      rec_link_o <= link_next;
       credit <= rec_credit_i & rec_link_o;
       credits <= link_next ? credits + 7'(credit) - 7'(send) : 7'd0;
     end
   end
 
   // Output registers
+  // These clear synchronously, so that the clear reaches the ports on an
+  // ordinary timed path. The data register's clock gate is open in reset.
   logic data_clk;
 
   trig_clock_gate u_data_gate (
@@ -340,7 +374,7 @@ module trig_link_tx (
     .gated_clk (data_clk)
   );
 
-  always_ff @(posedge data_clk or negedge rst_n) begin
+  always_ff @(posedge data_clk) begin
     if (!rst_n) begin
       rec_data_o <= '0;
     end else begin
@@ -348,11 +382,13 @@ module trig_link_tx (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       rec_valid_o <= 1'b0;
+      rec_link_o <= 1'b0;
     end else begin
       rec_valid_o <= send;
+      rec_link_o <= link_next;
     end
   end
 
