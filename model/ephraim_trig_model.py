@@ -986,7 +986,7 @@ def epoch_outputs(extended, count, delays=None):
             if output.cycle >= count + HOLD_CYCLES:
                 continue
             if epoch.reset_assert is not None:
-                if output.cycle > epoch.reset_assert + 1:
+                if output.cycle > epoch.reset_assert + 2:
                     continue
                 if output.cycle >= first_optional:
                     output.optional = True

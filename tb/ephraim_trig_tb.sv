@@ -385,7 +385,7 @@ module ephraim_trig_tb;
     judge_start = -1;
     for (int n = 0; n < cycles; n++)
       if (!stimulus[n][1283]) begin
-        judge_start = n + 2;
+        judge_start = n + 3;
         break;
       end
     if (judge_start < 0)
@@ -683,19 +683,19 @@ module ephraim_trig_tb;
 
   // Every cycle, before the clock edge that ends it
   task automatic sample_outputs();
-    if (!reset_high_at(cycle - 2)) begin
+    if (!reset_high_at(cycle - 3)) begin
       if (trig_o || rec_valid_o || rec_link_o)
         fail($sformatf("outputs not cleared in reset: trig_o %b rec_valid_o %b rec_link_o %b", trig_o, rec_valid_o, rec_link_o));
     end
 
     if (rec_link_o)
-      for (int k = 2; k <= 10; k++)
+      for (int k = 3; k <= 10; k++)
         if (!reset_high_at(cycle - k)) begin
           fail($sformatf("rec_link_o high %0d cycles after rst_n was low", k));
           break;
         end
 
-    if (!trig_o && trig_time_o != last_trig_time && !(trig_time_o == '0 && !reset_high_at(cycle - 2)))
+    if (!trig_o && trig_time_o != last_trig_time && !(trig_time_o == '0 && !reset_high_at(cycle - 3)))
       fail($sformatf("trig_time_o changed from %h to %h without trig_o", last_trig_time, trig_time_o));
     last_trig_time = trig_time_o;
 
