@@ -664,8 +664,19 @@ module lane_matcher (
   logic       range_blank;
   logic       range_passed;
 
-  assign apply_last = sample_time + 8'd15;
-  assign step_last = sample_time + 8'd11;
+  // Both ends are summed from sample_time of the cycle before, which is one
+  // less in every cycle outside reset, since the port leaves too little of
+  // the cycle for the sums, the growth and the compare behind them.
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      apply_last <= '0;
+      step_last <= '0;
+    end else begin
+      apply_last <= sample_time + 8'd16;
+      step_last <= sample_time + 8'd12;
+    end
+  end
+
   assign parity_step = dsc_time[0] == delayed_clock[0][0];
   assign extended_last = dsc_blank ? apply_last : step_last;
   assign growth = extended_last - range_last;
