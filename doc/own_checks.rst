@@ -247,6 +247,14 @@ session log and any line of the session files that it does not know.
      - the session
    * - negative setup slack at the slow corner, negative hold slack at either corner, or a lane pin over its budget
      - the report, after writing its files
+   * - in mode ``func``, an output register of ``trig_o``, ``trig_time_o``, ``rec_valid_o``, ``rec_data_o`` or ``rec_link_o`` without a timed path from the reset synchronizer, or such a path with negative slack
+     - the report, from ``output_clear.tsv``
+
+The link and trigger output registers clear synchronously, so their clear is
+an ordinary path from the synchronizer's second stage through the reset tree
+to each register's data input. The session finds the registers from the paths
+to those ports and writes the worst setup and hold slack of the clear path to
+each in ``output_clear.tsv``, and the report shows the worst of each session.
 
 The top's SDC does not call ``set_propagated_clock`` itself. Its call of
 ``at_mean_arrival`` does, once ``::clock_tree_built`` is set, and the session

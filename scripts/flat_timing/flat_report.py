@@ -211,6 +211,23 @@ def read_endpoints(path):
     return endpoints
 
 
+def read_output_clear(path):
+    if not path.is_file():
+        raise InputError(f"missing {path}")
+    lines = path.read_text().splitlines()
+    first = lines[0].split("\t") if lines else []
+    if len(first) != 2 or first[0] != "registers" or not first[1].isdigit():
+        raise InputError(f"{path}:1: expected the register count, read '{lines[0] if lines else ''}'")
+    paths = []
+    for line_number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        where = f"{path}:{line_number}"
+        if len(fields) != 3 or fields[0] not in ("max", "min"):
+            raise InputError(f"{where}: expected side, slack and endpoint, read '{line}'")
+        paths.append({"side": fields[0], "slack": number(fields[1], where), "end": fields[2]})
+    return {"registers": int(first[1]), "paths": paths}
+
+
 def read_crossing(path):
     paths = []
     for where, fields in rows(path, 7):
@@ -392,6 +409,7 @@ def main():
                     "ports": read_ports(folder / "ports.tsv"),
                     "endpoints": read_endpoints(folder / "endpoints.tsv"),
                     "crossing": read_crossing(folder / "crossing.tsv"),
+                    "output_clear": read_output_clear(folder / "output_clear.tsv"),
                     "lane_alone": read_alone(arguments.lane_alone / mode / corner / "sta.tsv")}
                 if arguments.top_alone:
                     sessions[(mode, corner)]["top_alone"] = read_alone(arguments.top_alone / mode / corner / "sta.tsv")
@@ -451,6 +469,31 @@ def main():
             misses.append(f"hold {mode} {corner} WNS {hold['wns']:.3f} ns")
     text.append("Setup and hold (ns)")
     text += table(["mode", "corner", "setup WNS", "TNS", "failing", "hold WNS", "TNS", "failing", "run s"], body)
+    text.append("")
+
+    # Synchronous clear of the link and trigger outputs, from the reset
+    # synchronizer to each output register. Mode shift bypasses the
+    # synchronizer, so only func must time every register.
+    text.append("Clear of the link and trigger output registers from the reset synchronizer (ns)")
+    body = []
+    clear_summary = []
+    for (mode, corner), session in sessions.items():
+        clear = session["output_clear"]
+        entry = {"mode": mode, "corner": corner, "registers": clear["registers"]}
+        for side in ("max", "min"):
+            slacks = [path["slack"] for path in clear["paths"] if path["side"] == side and path["slack"] is not None]
+            entry[side] = {"timed": len(slacks), "worst": min(slacks) if slacks else None}
+            if mode == "func" and (clear["registers"] == 0 or len(slacks) != clear["registers"]):
+                misses.append(f"output clear {mode} {corner}: {len(slacks)} of {clear['registers']} "
+                              f"output registers timed for {'setup' if side == 'max' else 'hold'}")
+            elif slacks and min(slacks) < 0 and (side == "min" or corner == arguments.slow):
+                misses.append(f"output clear {mode} {corner} {'setup' if side == 'max' else 'hold'} "
+                              f"slack {min(slacks):.3f} ns")
+        clear_summary.append(entry)
+        body.append([mode, corner, clear["registers"], entry["max"]["timed"], cell(entry["max"]["worst"]),
+                     entry["min"]["timed"], cell(entry["min"]["worst"])])
+    summary["output_clear"] = clear_summary
+    text += table(["mode", "corner", "registers", "setup timed", "setup worst", "hold timed", "hold worst"], body)
     text.append("")
 
     # Where the failing endpoints are
