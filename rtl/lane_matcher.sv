@@ -22,7 +22,7 @@ module lane_matcher (
   input  logic [31:0]  dsc_desc,
   // verilator lint_on UNUSEDSIGNAL
   input  logic         dsc_blank,
-  input  logic [7:0]   sample_time,
+  input  logic [7:0]   previous_sample_time,
   input  logic         lane_enable,
   input  logic [3:0]   strobe_fraction,
   input  logic [7:0]   write_setup,
@@ -647,10 +647,10 @@ module lane_matcher (
 
   // Blanking after a deskew apply, counted in records
   // The range runs from the record that enters stage 1 after the apply to
-  // the record of sample_time + 15 at the apply. A step of dsc_time that
+  // the record of the sample time + 15 at the apply. A step of dsc_time that
   // keeps its parity makes two read cycles in a row, which drops one
   // buffered word of each queue, so it extends the range to the record of
-  // sample_time + 11 at the step. An open range only grows.
+  // the sample time + 11 at the step. An open range only grows.
   logic [7:0] range_first;
   logic [7:0] range_last;
   logic [7:0] apply_last;
@@ -664,19 +664,11 @@ module lane_matcher (
   logic       range_blank;
   logic       range_passed;
 
-  // Both ends are summed from sample_time of the cycle before, which is one
-  // less in every cycle outside reset, since the port leaves too little of
-  // the cycle for the sums, the growth and the compare behind them.
-  always_ff @(posedge descriptor_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      apply_last <= '0;
-      step_last <= '0;
-    end else begin
-      apply_last <= sample_time + 8'd16;
-      step_last <= sample_time + 8'd12;
-    end
-  end
-
+  // Both ends are summed from the sample time of the cycle before, which is
+  // one less in every cycle outside reset, since smp_time_i leaves too little
+  // of the cycle for the sums, the growth and the compare behind them.
+  assign apply_last = previous_sample_time + 8'd16;
+  assign step_last = previous_sample_time + 8'd12;
   assign parity_step = dsc_time[0] == delayed_clock[0][0];
   assign extended_last = dsc_blank ? apply_last : step_last;
   assign growth = extended_last - range_last;

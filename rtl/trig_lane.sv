@@ -439,7 +439,7 @@ module trig_lane #(
     .dsc_time         (dsc_time_i),
     .dsc_desc         (dsc_desc_i),
     .dsc_blank        (dsc_blank_i),
-    .sample_time      (smp_time_i),
+    .previous_sample_time (samples_time),
     .lane_enable      (lane_enable),
     .strobe_fraction  (strobe_deskew_applied[3:0]),
     .write_setup      (write_window[7:0]),
