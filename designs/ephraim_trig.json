@@ -46,9 +46,9 @@
     "plusargs": [
       "+test=workload",
       "+test=windows",
-      "+test=strobe",
+      "+test=strobe,preamble_hold",
       "+test=lpddr",
-      "+test=deskew,deskew_write,command_deskew_write",
+      "+test=deskew,deskew_write,command_deskew_write,command_deskew_list,deskew_restart",
       "+test=config",
       "+test=reset",
       "+test=link",

@@ -207,8 +207,9 @@ therefore name several runs, separated by commas (``+test=a,b``), which the
 testbench plays one after the other from their own resets, each with its own
 summary and ``CASE`` verdict line. The three ``lane_enable`` runs share one
 entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``
-and ``blanking_loss`` a third, and ``deskew``, ``deskew_write`` and
-``command_deskew_write`` a fourth.
+and ``blanking_loss`` a third, ``strobe`` and ``preamble_hold`` a fourth, and
+``deskew``, ``deskew_write``, ``command_deskew_write``,
+``command_deskew_list`` and ``deskew_restart`` a fifth.
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +305,16 @@ and ``blanking_loss`` a third, and ``deskew``, ``deskew_write`` and
        63, where the run spans four clocks or more, together with runs of
        over 64 samples. The status request comes after all of these.
      - R2, R8
+   * - ``preamble_hold``
+     - 420
+     - Isolated writes on every lane after a run of 12 low samples, six
+       mid-level samples, a new run of one or two low samples and 11 to 26
+       mid-level samples up to the rising crossing. The new run ends at
+       every sample of its clock. It replaces the long run, so against a
+       ``PREAMBLE`` of 8 the write starts no train and is not checked. The
+       same shape without the new run keeps the long run over the mid-level
+       samples, and that write is checked.
+     - Preamble run restarted after mid-level samples
    * - ``lpddr``
      - 1690
      - LPDDR-400 BL2 reads on every CK edge, with violations in the second
@@ -452,9 +463,31 @@ and ``blanking_loss`` a third, and ``deskew``, ``deskew_write`` and
        No record may check them. READs well before and after each write are
        checked.
      - Bursts of the old command alignment
+   * - ``command_deskew_list``
+     - 900
+     - As ``command_deskew_write``, with ``COMMAND_DESKEW`` writes of 16
+       samples and back to 0. Before each write, eight BL2 READs at
+       consecutive CK edges fill the descriptor list, all with bursts past
+       the blanked range at their old alignment and commands that the new
+       alignment places at clocks already passed. No record may check them,
+       whichever entry of the list each READ holds when the first record of
+       the new alignment arrives.
+     - Bursts of the old command alignment
+   * - ``deskew_restart``
+     - 1300
+     - Lane 0 violates in every clock, with BL16 reads every 8 clocks at a
+       lane ``CK_PERIOD`` of 1023 owning every edge. Three ``DATA_DESKEW``
+       writes of lane 3 step the lateness between 13 and 12. About 240
+       clocks before each, lane 0 is disabled, so that its clock stops, and
+       its enable reaches it in the cycle in which the deskew write is put in
+       use. The blanking of the enable then ends five or six records before
+       the deskew write's blanked range, whose last records must not be
+       reported. The disable comes 8, 22 and 36 clocks later from one write
+       to the next, and the records after each range are checked.
+     - Deskew write in a lane whose clock was stopped
    * - total
-     - 25466
-     - 8.1 MB in ``tests/cases``
+     - 28086
+     - 8.9 MB in ``tests/cases``
      -
 
 What is not covered
@@ -523,10 +556,64 @@ CK, so the runs keep tDQSCK small.
 Mutants
 -------
 
-The mutants check of ``signoff`` on the top catches 30 of the 30 mutants it
-draws over all modules and 20 of the 20 in control logic. A second draw
-(``--seed 2``) caught 27 of 30 and 17 of 20, and its survivors show what the
-runs still miss:
+The table gives the default draw of each level on the present RTL, before and
+after the runs ``preamble_hold``, ``command_deskew_list`` and
+``deskew_restart`` were added. The figures before come from ``signoff run
+CONFIG --only mutants``, those after from ``--only
+lock,design,bench,coverage,mutants``.
+
+.. list-table:: Mutants caught in the default draws
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - Level
+     - Before, all modules
+     - Before, control logic
+     - After, all modules
+     - After, control logic
+     - Survivors after
+   * - Top
+     - 29 of 30
+     - 19 of 20
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - Lane
+     - 27 of 30
+     - 19 of 20
+     - 29 of 30
+     - 19 of 20
+     - 7, 111
+
+The added runs catch three of the survivors before.
+
+- Mutant 18 of both draws keeps one entry of the descriptor list, not the
+  newest, when the first record of a new command alignment arrives. It
+  shows only if that entry holds a READ whose burst at the old alignment
+  lies past the blanked range. ``command_deskew_write`` has one such READ,
+  always the newest entry, and ``command_deskew_list`` has eight, one in
+  every entry.
+- Mutant 95 of the top's control draw ends a deskew write's blanking as
+  soon as a record from before the range reaches the matcher's output after
+  one inside it. In a lane that runs this never happens, since a step of the
+  matcher time goes back at most to the first record of the range. When the
+  deskew write restarts the clock of a disabled lane, the first output is
+  the record left in the stopped pipeline, whose 8-bit time, about 250
+  clocks old, can fall inside the range, and the next one lies before it.
+  The mutant then reports the last records of the range that the enable's
+  blanking does not cover, which ``deskew_restart`` checks.
+- Mutant 20 of the lane's draw drops samples 4 and 5 from the prefix that
+  finds the last sample of a word that is not mid-level. When samples 6 to
+  15 are mid-level, a new run of low samples at samples 4 and 5 after
+  mid-level samples is then lost and the run before it stays.
+  ``preamble_hold`` has such runs at every sample of a clock.
+
+The lane's two other survivors, 7 (the data SRAM's enable) and 111 (the
+matcher's first-stage valid bit), change nothing at the ports, as the
+previous section and the last part of this section explain.
+
+An earlier second draw (``--seed 2``) of the top caught 27 of 30 and 17 of
+20, and its survivors show what the runs still miss:
 
 - A register without reset whose value shows on ``rec_data_o`` only in cycles
   without ``rec_valid_o``, which the interface leaves open.
@@ -547,8 +634,7 @@ crossing samples on the thresholds, the extent bounds and the alternate lines.
 Each figure below comes from
 ``signoff run signoff/trig_lane.toml --only bench,mutants`` with the draw
 shown, except the default draw before the cases, which is from run
-``lane_eco``. The top's check still catches 30 of 30 and 20 of 20 with the
-added cases.
+``lane_eco``.
 
 .. list-table:: Mutants caught in the lane's own modules
    :header-rows: 1
@@ -622,10 +708,12 @@ attach only in RTL runs and would never catch a mutant.
      - No SRAM write while the block is in reset, asserted at the pins of
        every SRAM macro
      - Caught by the check, which the testbench cannot carry. Survives.
-   * - 108, ``stage1_active`` of the matcher stuck at 1
+   * - 111 (108 on commit 3df6813), ``stage1_active`` of the matcher stuck
+       at 1
      - None possible at the ports, macro pins or clock gates
      - Survives
-   * - 109, the even-record register of the data queue loaded by every record
+   * - 109 on commit 3df6813, the even-record register of the data queue
+       loaded by every record (not drawn on the present RTL)
      - None possible at the ports, macro pins or clock gates
      - Survives
 
@@ -687,7 +775,7 @@ gate-level simulation passed 24 of 24 items at each level
 twelve runs on the synthesized and the final netlist of the current layout,
 from three random starts and from all ones.
 
-The matcher's first-stage valid bit (mutant 108) follows the presented-record
+The matcher's first-stage valid bit (mutant 111) follows the presented-record
 valid bit, which rises within four lane clocks after reset and then stays high.
 It feeds only the report of the output stage, which the blanking of 48 lane
 clocks after reset also holds off, so no lane output changes. It reaches no

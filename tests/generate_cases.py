@@ -433,6 +433,7 @@ class Expectation:
     lines: object = None
     edge: object = None  # exact bus time of the edge as the model interpolates it
     edges: object = None  # count of violating edges in the record
+    after_only: bool = False  # a blanked range whose record before may be unreported too
 
 
 class Run:
@@ -489,9 +490,11 @@ class Run:
         self.stimulus.packet(cycle, address, data)
         self.exact.append(cycle)
 
-    def blanked(self, lane, first, last, note):
-        """Strobe records of the cycles first to last are not reported, and those just outside are."""
-        self.expectations.append(Expectation("blanked", lane, 256 * first, note, last=256 * last))
+    def blanked(self, lane, first, last, note, after_only=False):
+        """Strobe records of the cycles first to last are not reported, and those just outside are (with
+        after_only, the one just after)."""
+        self.expectations.append(Expectation("blanked", lane, 256 * first, note, last=256 * last,
+                                             after_only=after_only))
 
     def build(self):
         cycles = self.stimulus.render(self.memory)
@@ -598,7 +601,8 @@ class Run:
             elif item.kind == "blanked":
                 first, last = clock_of(item.time), clock_of(item.last)
                 shown = [n for n in range(first, last + 1) if (item.lane, n) in table]
-                outside = [n for n in (first - 1, last + 1) if (item.lane, n) not in table]
+                around = (last + 1,) if item.after_only else (first - 1, last + 1)
+                outside = [n for n in around if (item.lane, n) not in table]
                 if shown or outside:
                     problems.append(f"{item.note}: records {shown} reported inside, {outside} missing outside "
                                     f"(lane {item.lane}, cycles {first} to {last})")
@@ -1701,6 +1705,53 @@ def armed_gap_cases(run, first):
     return clock_of(memory.ck[k])
 
 
+def restarted_run_cases(run, first):
+    """Per lane, a run of 12 low samples, then 6 mid-level samples, a new run of one or two low samples that
+    ends at every sample of its clock, and 11 to 26 mid-level samples up to the rising crossing of a write.
+    The new run replaces the long one, so the write starts no train against a PREAMBLE of 8. The same
+    shape without the new run keeps the long one over all the mid-level samples, and that write is
+    checked."""
+    memory = run.memory
+    k = memory.edge(256 * first)
+    for number in range(48):
+        short, target = (0, 1, 2)[number % 3], number // 3
+        beats = {lane: (number + lane) % 8 for lane in range(LANES)}
+        per_lane = {lane: {"beats": hold_data(memory, lane)[:2], "moves": {(1, beats[lane]): 4}}
+                    for lane in range(LANES)}
+        bursts = memory.access(k, "write", 2, per_lane=per_lane)
+        for lane in range(LANES):
+            m = crossing_sample(bursts[lane].edges[0])
+            end = m - 12 - (m - 12 - target) % 16
+            long_end = end - short - 6 if short else end
+            levels = {j: TRI for j in range(long_end - 24, m)}
+            levels.update({j: LOW for j in range(long_end - 11, long_end + 1)})
+            levels.update({j: LOW for j in range(end - short + 1, end + 1)})
+            for j, level in levels.items():
+                memory.samples[lane][16 * j] = level
+            memory.samples[lane][16 * m] = HIGH
+            if short:
+                note = f"write after a new run of {short} ending at sample {target}, {m - 1 - end} mid samples"
+                for time in crossing_samples(bursts[lane]):
+                    run.unchecked(lane, time, note)
+            else:
+                note = f"write after 12 low samples ending at sample {target}, {m - 1 - end} mid samples"
+                run.violation(lane, bursts[lane].edges[1], note)
+        k += 8
+    return clock_of(memory.ck[k])
+
+
+def preamble_hold():
+    """Runs of low samples restarted after mid-level samples, ahead of isolated writes."""
+    run = Run("preamble_hold", 420, seed=191)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    stimulus.configure(n0, ddr2_setup(code=1, extra=[(BROADCAST + WRITE_WINDOW, window(12, 12))]))
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    stop = restarted_run_cases(run, n0 + 64)
+    assert stop < stimulus.length - 60, stop
+    return run
+
+
 def lpddr():
     run = Run("lpddr", 1690, seed=41)
     stimulus, memory = run.stimulus, run.memory
@@ -2568,11 +2619,127 @@ def command_deskew_write():
     return run
 
 
+def command_deskew_list():
+    """Eight BL2 READs at consecutive CK edges before each COMMAND_DESKEW write fill the lane's descriptor
+    list. At their old alignment every burst lies past the blanked records, and the new alignment places
+    every command at a clock already passed, so no record may check them, whichever entry of the list a
+    READ holds when the first record of the new alignment arrives. The writes go from 0 to 16 samples and
+    back, with lane 3's data deskew of 208 samples holding the lateness at 13. READs well before and after
+    each write are checked."""
+    run = Run("command_deskew_list", 900, seed=171)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.period, memory.cas, memory.write_latency = 1023, 15, 5
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(120, 120)),
+        (BROADCAST + READ_WINDOW, window(120, 120)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, 1023),
+        (LATENCY, latency(15, 5)),
+        (CK_PERIOD, 1023),
+        (BURST, burst_register(0)),
+        (lane_address(3, DATA_DESKEW), 208),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at the edges of owned bursts")
+    start = (15 * 1023 + 8) >> 4 << 4
+
+    def read(k, deskew, note, checked):
+        """A READ at CK edge k, with the burst where a command clock decoded with the given command deskew
+        (in clocks) puts it."""
+        memory.command(k, "read")
+        burst = memory.ck[k] - 256 * deskew + start
+        for edge in range(first + 88 * math.ceil((burst - first) / 88), int(burst + 1023 - 256), 88):
+            if checked:
+                run.violation(0, edge, note)
+            else:
+                run.unchecked(0, edge, note)
+        return burst
+
+    for number, (value, before) in enumerate(((16, 0), (0, 1))):
+        packet = n0 + 200 + 350 * number
+        after = value >> 4
+        read(memory.edge(256 * (packet - 150)), before, f"READ before write {number}", True)
+        run.exact_write(packet, COMMAND_DESKEW, value)
+        a, b = deskew_blanking(packet, 13, 13)
+        run.blanked(0, a, b, f"COMMAND_DESKEW write {number}")
+        k = memory.edge(256 * (packet - 22))
+        for entry in range(8):
+            note = f"READ {entry + 1} of 8 before write {number}, old alignment"
+            burst = read(k + entry, before, note, False)
+            assert clock_of(burst) > b + 1 and clock_of(memory.ck[k + entry]) - before <= packet + 16 - after
+        read(memory.edge(256 * (packet + 60)), after, f"READ after write {number}", True)
+    return run
+
+
+def deskew_restart():
+    """Lane 0 violates in every clock, with every edge owned by BL16 READs, and is disabled for about 240
+    clocks before each of three deskew writes that step the lateness between 13 and 12. Its enable reaches
+    it in the cycle in which the deskew write is put in use, so that the blanking of the enable ends a few
+    records before the deskew write's odd step ends its blanked range. Those last records of the range
+    are not reported, and the records after it are checked. The disable comes 8, 22 and 36 clocks later in
+    the three writes."""
+    run = Run("deskew_restart", 1300, seed=181)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(60, 60)),
+        (BROADCAST + READ_WINDOW, window(60, 60)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, 1023),
+        (LATENCY, latency(3, 2)),
+        (CK_PERIOD, TCK),
+        (BURST, burst_register(3)),
+        (lane_address(3, DATA_DESKEW), 208),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations in every clock")
+
+    lateness = 13
+    avoid = []
+    for number, (value, after) in enumerate(((192, 12), (208, 13), (192, 12))):
+        cycle = n0 + 330 + 330 * number
+        stimulus.packet(cycle - 239 + 14 * number, lane_address(0, LANE_CONTROL), 0)
+        run.exact_write(cycle, lane_address(3, DATA_DESKEW), value)
+        run.exact_write(cycle + 15, lane_address(0, LANE_CONTROL), 1)
+        a, b = deskew_blanking(cycle, lateness, after)
+        enable_last = cycle + 15 + 53 - 19 - after
+        assert a < enable_last < b - 3
+        run.blanked(0, enable_last + 1, b, f"write {number}, lateness {lateness} to {after}, past the enable's "
+                    f"blanking", after_only=True)
+        avoid.append(command_window(cycle, lateness, after))
+        lateness = after
+
+    # BL16 READs about every 8 clocks, none in the command clocks next to a step of the matcher time
+    clock = n0 + 20
+    while clock < stimulus.length:
+        window_hit = [w for w in avoid if w[0] <= clock <= w[1]]
+        if window_hit:
+            clock = window_hit[0][1] + 1
+            continue
+        memory.command(memory.edge(256 * clock), "read")
+        clock += 8
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "windows": windows,
     "strobe": strobe,
     "lpddr": lpddr,
+    "preamble_hold": preamble_hold,
     "deskew": deskew,
     "config": config,
     "reset": reset,
@@ -2587,6 +2754,8 @@ SCENARIOS = {
     "blanking_loss": blanking_loss,
     "deskew_write": deskew_write,
     "command_deskew_write": command_deskew_write,
+    "command_deskew_list": command_deskew_list,
+    "deskew_restart": deskew_restart,
 }
 
 
