@@ -269,14 +269,27 @@ dict for {name driver} $weak_drivers {
 }
 utl::info FLW 704 "weak drivers: $weak_buffered buffered on [llength $path_ends] paths"
 
-# Sign-off's parasitics still give the driver the whole wire. Both halves are
-# estimated afresh from placement, and repair goes on from global routes.
+# Sign-off's parasitics know nothing of the nets that the steps above made or
+# changed: a new net has no wire at all, and a weak driver still gets its
+# whole old wire. Every such net is estimated afresh from placement, and
+# repair goes on from global routes. Without this, a sg13g2_buf_1 that
+# repair_design put on 189 fF of a lane input's fanout looked free, and the
+# lane missed setup by 0.30 ns at sign-off (register_writes).
 est::set_parasitics_src placement
-foreach number $weak_buffers {
-  est::estimate_parasitic_net [get_nets weak_driver_net_$number]
-  est::estimate_parasitic_net [get_nets -of_objects [get_pins weak_driver_buffer_$number/A]]
+set estimated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set timing_net [get_nets -quiet $name]
+  if {[llength $timing_net] != 1} {
+    utl::error FLW 708 "net $name changed by the ECO is not found by the timer"
+  }
+  est::estimate_parasitic_net $timing_net
+  incr estimated
 }
 est::set_parasitics_src global_routing
+utl::info FLW 707 "$estimated nets made or changed before repair, estimated from placement"
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp \
   -sequence sizeup,swap,clone,split
