@@ -141,8 +141,9 @@ utl::info FLW 703 "SRAM pins: $buffered outputs buffered at the pin, $resized in
 # Liberty's limit of 8 loads, one diode made repair_design put a
 # sg13g2_buf_1 into the top's worst path in each round (top_lane_budget,
 # -0.41 ns at u_desc_queue.lane_desc[1]). With ECO_DIODES_NO_FANOUT set,
-# such diodes leave their nets while repair_design runs. The lane's ECO
-# runs without it, so that its release layout stays as it is.
+# such diodes leave their nets while repair_design runs. Both levels set it
+# (on the lane, a sg13g2_buf_1 split such a net of cfg_data_i[7] and missed
+# setup by 0.30 ns in run register_writes).
 set diode_pins {}
 if {[info exists ::env(ECO_DIODES_NO_FANOUT)]} {
   foreach net [$block getNets] {
@@ -272,9 +273,7 @@ utl::info FLW 704 "weak drivers: $weak_buffered buffered on [llength $path_ends]
 # Sign-off's parasitics know nothing of the nets that the steps above made or
 # changed: a new net has no wire at all, and a weak driver still gets its
 # whole old wire. Every such net is estimated afresh from placement, and
-# repair goes on from global routes. Without this, a sg13g2_buf_1 that
-# repair_design put on 189 fF of a lane input's fanout looked free, and the
-# lane missed setup by 0.30 ns at sign-off (register_writes).
+# repair goes on from global routes.
 est::set_parasitics_src placement
 set estimated 0
 foreach net [$block getNets] {

@@ -165,7 +165,7 @@ LANE_ECO_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/trig_lane/eco
 LANE_ECO_REPORTS := $(LANE_WORK)/reports/ihp-sg13g2/trig_lane/eco
 LANE_ECO_PARASITICS := $(BUILD)/signoff/trig_lane.routed
 LANE_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
-  ECO_SRAM_REACH=150 ECO_WEAK_DELAY=0.35 ECO_WEAK_REACH=80
+  ECO_SRAM_REACH=150 ECO_WEAK_DELAY=0.35 ECO_WEAK_REACH=80 ECO_DIODES_NO_FANOUT=1
 
 $(LANE_STAMPS)/parasitics.done: $(LANE_STAMPS)/final.done
 	-signoff run signoff/trig_lane.toml -D variant=base --only parasitics \
@@ -174,7 +174,13 @@ $(LANE_STAMPS)/parasitics.done: $(LANE_STAMPS)/final.done
 	test -s $(LANE_ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	touch $@
 
-$(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/parasitics.done flow/eco.tcl
+# The ECO's script and settings, by content
+$(LANE_STAMPS)/eco.sha: flow/eco.tcl FORCE
+	@mkdir -p $(dir $@)
+	@{ cat flow/eco.tcl; echo '$(LANE_ECO_MARGINS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+$(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/parasitics.done $(LANE_STAMPS)/eco.sha
 	rm -rf $(LANE_ECO_RESULTS)
 	mkdir -p $(LANE_ECO_RESULTS)
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_ECO_RESULTS)/5_route.sdc
