@@ -114,13 +114,8 @@ reason = "the lane has no synchronizer or reset bypass, so scan needs only scan_
 
 [[allow]]
 what = "unread_input"
-names = ["dsc_desc_i[2]", "dsc_desc_i[18]", "dsc_desc_i[15]", "dsc_desc_i[31]"]
-reason = "each 16-bit descriptor's chip select (bits 2 and 18) does not change the lane's windows, and the command decoder clamps the 11-bit start to 1023, so its top bit (15 and 31) is always zero"
-
-[[allow]]
-what = "unread_input"
-names = ["smp_time_i[7]"]
-reason = "the queues hold 128 clock records and are indexed by the low seven bits of the time"
+names = ["dsc_desc_i[2]", "dsc_desc_i[18]", "dsc_desc_i[31]"]
+reason = "each 16-bit descriptor's chip select (bits 2 and 18) does not change the lane's windows, and the command decoder clamps the 11-bit start to 1023, so the top bit of the second descriptor's start (31) is always zero; bit 15 of the first marks the first record of a new command alignment"
 
 # The project's own floorplan and placement checks, each seen to fail on one
 # planted fault
