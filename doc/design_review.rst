@@ -4,10 +4,8 @@ Design review
 The plan was reviewed twice by readers who had only the requirements and the
 plan, and who worked concrete cases through it. This table keeps each fault
 they could show, the fix that the specification now carries, and the bench run
-or flow run that covers it. Bench runs are named by their ``+test`` argument,
-and all of them pass on the current RTL. The one bench case that fails today,
-a lane enabled again shortly after a READ (``misses/lane_enable``), is not a
-review finding and is listed in ``signoff/pending``.
+or flow run that covers it. Bench cases are named as in the test plan, and
+all of them pass on the current RTL.
 
 First review
 ------------
@@ -149,8 +147,10 @@ Own findings
      - After reset or a deskew change the queues hold words of another
        alignment, which the matcher would read as records.
      - serious
-     - The lanes blank for 48 clocks, which covers the longest residency.
-     - ``reset``, ``deskew``
+     - The lanes blank for 48 clocks after reset. After a deskew write they
+       blank the strobe records that the write can affect, counted in
+       records (finding W4).
+     - ``reset``, ``deskew``, ``deskew_write``
    * - D2
      - A status request in mid-traffic has no defined boundary, so the
        counters can't be checked.
@@ -172,3 +172,69 @@ Own findings
      - serious
      - The matcher uses descriptors of command clocks up to the record's own.
      - ``lpddr``: violations planted on first edges in the command's clock
+
+Register writes in traffic
+--------------------------
+
+These faults were shown with directed cases that check every strobe record
+around a register write against the interface's rule that each record is
+checked with one value. The earlier bench expectations ignored the records
+near each packet, so none of them showed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A run of two low samples before a PREAMBLE write to 3 starts a train
+       at a rising crossing 150 clocks later, since the start was armed with
+       the old value.
+     - serious
+     - The run is held and compared with PREAMBLE at the crossing.
+     - ``preamble_write``
+   * - W2
+     - Deskew writes while the link is down lose every blanking record after
+       the twelfth without a trace.
+     - minor
+     - Lost blanking records are counted in a loss record with bit 16 set.
+     - ``blanking_loss``
+   * - W3
+     - A BURST write that changes both fields gives a CS0 READ the new burst
+       length under the old chip-select enable.
+     - serious
+     - The length code is taken with the enables at the decode stage.
+     - ``burst_write``
+   * - W4
+     - A deskew write blanked 6 + L records that it could not affect, before
+       the packet's time minus 8.
+     - serious
+     - Deskew values are put in use 20 clocks after the packet, and the lanes
+       blank the affected records, counted in records, including those that
+       a change of L repeats or skips.
+     - ``deskew_write``
+   * - W5
+     - A THRESHOLD write gives one record the crossings of the old value and
+       the interpolation level of the new.
+     - serious
+     - The level is computed beside the comparison and kept with the word and
+       with a carried crossing.
+     - ``threshold_write``
+   * - W6
+     - After a COMMAND_DESKEW write, a burst decoded with the old alignment is
+       checked 40 clocks later.
+     - serious
+     - The first descriptor of the new alignment is marked, and the lanes drop
+       older descriptors when it arrives.
+     - ``command_deskew_write``
+   * - W7
+     - The asynchronous clear of the link and trigger output registers reaches
+       the ports on a path that no timing check covers.
+     - serious
+     - Those registers clear synchronously, so the path is timed as any other.
+     - Sign-off timing of each level, and flat timing's report of the clear
+       path (run ``register_writes``)

@@ -314,6 +314,10 @@ torn. The clock must therefore run while ``rst_n`` is low.
    * - Records
      - No record for times before 16 is reported. Every record from time 40
        on is checked. The lanes blank for the first 48 clocks.
+   * - ``trig_o``, ``trig_time_o``, ``rec_valid_o``, ``rec_data_o``
+     - Cleared synchronously at the third rising edge of ``clk`` with
+       ``rst_n`` low, one edge after the other registers, so a record or
+       trigger on the outputs is held whole until that edge
    * - ``rec_link_o``
      - Low from the third rising edge of ``clk`` with ``rst_n`` low. It rose 9
        clocks after the release with ``rec_ready_i`` high in

@@ -535,9 +535,8 @@ Limits of the design
 RTL freeze
 ----------
 
-The lane's RTL is frozen at commit ``fb958b7``. The top's is frozen at commit
-``a67f378``, the last commit that changed a file in ``rtl/``. That commit
-gives each lane its own copy of the descriptor and descriptor time registers,
+The lane's RTL was frozen at commit ``fb958b7`` and the top's at commit
+``a67f378``. That commit gives each lane its own copy of the descriptor and descriptor time registers,
 and keeps the four lanes' sample valid and sample time registers apart, so
 that each copy can stand over its lane. It has two reasons. In run record
 ``top_signoff_first`` 80 transport nets from the single descriptor register
@@ -556,6 +555,36 @@ One bench case failed on the RTL of release 1.0. A lane that was disabled
 before a READ and enabled again shortly after its command never stored that
 descriptor, because its clock was stopped while it was disabled, so the burst
 went unchecked. Commit ``10731ca`` names that failing case as its reason and
-clocks the lane's descriptor intake from the free-running clock. It is the one
-change to the lane's RTL since the freeze, and the lane and the top were built
-again from synthesis on it.
+clocks the lane's descriptor intake from the free-running clock, and the lane
+and the top were built again from synthesis on it.
+
+The later RTL changes are listed below, each with its reason. Both levels
+were built again from synthesis on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``b87af8d``
+     - One ``PREAMBLE`` and one ``THRESHOLD`` value for every crossing of a
+       strobe record, in the lane's preamble tracker and edge finder
+     - Bench cases ``preamble_write`` and ``threshold_write`` failed
+   * - ``73d795d``
+     - Deskew writes put in use 20 clocks after the packet and blanking
+       counted in records, a ``COMMAND_DESKEW`` change drops the old
+       alignment's descriptors
+     - Bench cases ``deskew_write`` and ``command_deskew_write`` failed
+   * - ``33230c3``, ``c960bcc``
+     - The ends of the lane's blanking range summed from the lane's
+       registered sample time
+     - The lane's global route in run ``register_writes`` was 0.22 ns short
+       on paths from ``smp_time_i``. The behaviour is the same
+   * - ``adc5f75``
+     - One ``BURST`` value per descriptor, lost blanking records reported in
+       a loss record, and a synchronous clear of the link and trigger output
+       registers
+     - Bench cases ``burst_write`` and ``blanking_loss`` failed. The clear's
+       path to the ports was timed by no check
