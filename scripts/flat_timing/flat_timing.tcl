@@ -508,30 +508,6 @@ foreach side {max min} {
 close $endpoints
 elapsed endpoints
 
-# Clear of the link and trigger outputs
-# Their registers clear synchronously, on a path from the reset synchronizer
-# through the reset tree to each register's data input. In mode shift
-# test_mode bypasses the synchronizer, and no such path is timed.
-set output_ports [get_ports {trig_o trig_time_o* rec_valid_o rec_data_o* rec_link_o}]
-set output_registers {}
-foreach end [find_timing_paths -path_delay max -to $output_ports -group_path_count 100000 -endpoint_path_count 1] {
-    lappend output_registers [[get_property $end startpoint] instance]
-}
-set output_registers [lsort -unique $output_registers]
-set synchronizer [get_cells -quiet {u_reset_sync.second_stage*}]
-if {[llength $synchronizer] != 1} {
-    fail "[llength $synchronizer] cells match the reset synchronizer's second stage"
-}
-set clear_file [open $out/output_clear.tsv w]
-puts $clear_file [join [list registers [llength $output_registers]] \t]
-foreach side {max min} {
-    foreach end [find_timing_paths -path_delay $side -from $synchronizer -to $output_registers \
-                     -group_path_count 100000 -endpoint_path_count 1] {
-        puts $clear_file [join [list $side [ns [$end slack]] [name [$end pin]]] \t]
-    }
-}
-close $clear_file
-elapsed output_clear
 
 # Lane pins
 # A port's arrival is read at its lane-side cell pins: the loads of an input
@@ -685,6 +661,40 @@ dict for {port value} [dict get $budget case] {
     puts $budget_file [join [list case $port $value] \t]
 }
 close $budget_file
+
+# Clear of the link and trigger outputs
+# This comes last, since the timer's path searches with -from and -to leave
+# arrivals behind that the port figures above must not see.
+# Their registers clear synchronously, on a path from the reset synchronizer
+# through the reset tree to each register's data input. In mode shift
+# test_mode bypasses the synchronizer, and no such path is timed.
+set output_ports [get_ports {trig_o trig_time_o* rec_valid_o rec_data_o* rec_link_o}]
+set output_registers {}
+foreach end [find_timing_paths -path_delay max -to $output_ports -group_path_count 100000 -endpoint_path_count 1] {
+    lappend output_registers [[get_property $end startpoint] instance]
+}
+set output_registers [lsort -unique $output_registers]
+# The synchronizer's second stage by name, among the registers only, since
+# the flow names the tie cell of its reset pin after it
+set synchronizer {}
+foreach cell [all_registers -cells] {
+    if {[string match {u_reset_sync.second_stage*} [get_full_name $cell]]} {
+        lappend synchronizer $cell
+    }
+}
+if {[llength $synchronizer] != 1} {
+    fail "[llength $synchronizer] cells match the reset synchronizer's second stage"
+}
+set clear_file [open $out/output_clear.tsv w]
+puts $clear_file [join [list registers [llength $output_registers]] \t]
+foreach side {max min} {
+    foreach end [find_timing_paths -path_delay $side -from $synchronizer -to $output_registers \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        puts $clear_file [join [list $side [ns [$end slack]] [name [$end pin]]] \t]
+    }
+}
+close $clear_file
+elapsed output_clear
 
 elapsed end
 fact end
