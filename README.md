@@ -23,51 +23,53 @@ SRAMs, and the top's strip and SRAM above them.
 
 ## Targets
 
-Every figure below is from release 1.1, run `release_1_1` on commit
-`dcbef00`: one `make signoff` in a clean clone with an empty build folder,
-run once from start to end, and in the same clone `signoff run --release` at
-each level and `make antenna-strict`. The record is
-[runs/release_1_1.rst](runs/release_1_1.rst).
+Every figure below is from run `register_writes` on commit `6315a7d`, the
+main line after release 1.1 with the mends of six functional defects around
+register writes in traffic and a synchronous clear of the link and trigger
+outputs. Both levels were built from synthesis in a clean clone with an empty
+build folder, and the own checks ran on the final databases. The lane's
+whole sign-off run passed, and the top's was still in its DRC when this
+table was written. The record is
+[runs/register_writes.rst](runs/register_writes.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
 | --- | --- | --- | --- | --- | --- |
-| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | release_1_1 | `dcbef00` | closed |
-| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | release_1_1 | `dcbef00` | closed |
-| Bench runs | all pass | 12 of 12 runs, 15 of 15 sign-off bench items at both levels | release_1_1 | `dcbef00` | closed |
-| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | release_1_1 | `dcbef00` | closed |
-| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 18 of 20 | release_1_1 | `dcbef00` | closed |
-| RTL coverage, lines / branches | 90% / 90% | top 99.5% / 98.4%, lane 99.5% / 98.5% | release_1_1 | `dcbef00` | closed |
-| Lane sign-off, whole run and release bars | SIGNOFF PASS | PASS, 31 checks; `--release` PASS | release_1_1 | `dcbef00` | closed |
-| Top sign-off, whole run and release bars | SIGNOFF PASS | PASS, 32 checks; `--release` PASS | release_1_1 | `dcbef00` | closed |
-| Lane setup and hold slack, sign-off | not negative | +0.072 ns slow, +0.049 ns fast | release_1_1 | `dcbef00` | closed |
-| Top setup and hold slack, sign-off | not negative | +0.133 ns slow, +0.009 ns fast | release_1_1 | `dcbef00` | closed |
-| Clock slew at typical, lane / top | 150 ps at most | 34.42 ps / 52.09 ps | release_1_1 | `dcbef00` | closed |
-| Port skew at slow, lane / top | 0.5 ns at most | 0.217 ns / 0.237 ns | release_1_1 | `dcbef00` | closed |
-| Flat setup and hold slack, own check | not negative | +0.089 ns slow, +0.009 ns fast | release_1_1 | `dcbef00` | closed |
-| Flat clock insertion, own check | 5.1 ns at most | 4.551 ns slow | release_1_1 | `dcbef00` | closed |
-| Clock skew within each lane instance, own check | 0.6 ns at most | 0.294 ns slow | release_1_1 | `dcbef00` | closed |
-| Lane ports within budget version 2, modes func and shift | all | 1,528 of 1,528 timed bits in each mode | release_1_1 | `dcbef00` | closed |
-| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | release_1_1 | `dcbef00` | closed |
-| Strict antenna deck on the chip's GDS | ratio 220 at most | 202.3, 4 nets at 200 or more | release_1_1 | `dcbef00` | closed |
-| Static IR drop | 1.5% at most | lane 0.089%, top 0.364% | release_1_1 | `dcbef00` | closed |
-| Power on the workload, typical | n/a | lane 85.0 mW, top with lanes 433.4 mW | release_1_1 | `dcbef00` | n/a |
-| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | release_1_1 | `dcbef00` | closed |
-| Die outline, lane at 52% | 2:1 | 3640.32 by 1820.16 um, 6.626 mm2 (`make die-outline`) | release_1_1 | `dcbef00` | closed |
-| Cells in all, four lanes and the top | about 77,000 | 117,277 logic cells (25,489 a lane, 15,321 in the top) | release_1_1 | `dcbef00` | reported as is |
-| Scan shift through every chain, own check | all bits arrive | lane 4 chains and top 20 chains pass, final netlists | release_1_1 | `dcbef00` | closed |
-| No control output unknown after a 3-clock reset, own check | none unknown | none unknown, final netlists | release_1_1 | `dcbef00` | closed |
-| Floorplan and placement checks, own check | pass | lane and top pass | release_1_1 | `dcbef00` | closed |
-| CI (`make test`) | about 20 minutes | 10.5 minutes from a clean clone of `d1f0744`, whose code is `dcbef00`'s, with an empty HOME | `.ci/run` | `d1f0744` | closed |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | register_writes | `6315a7d` | closed |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | register_writes | `6315a7d` | closed |
+| Bench runs | all pass | 12 of 12 entries (21 cases), 15 of 15 sign-off bench items at both levels | register_writes | `6315a7d` | closed |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | register_writes | `6315a7d` | closed |
+| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 19 of 20 | register_writes | `6315a7d` | closed |
+| RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.6%, lane 99.8% / 99.1% | register_writes | `6315a7d` | closed |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks | register_writes | `6315a7d` | closed |
+| Top sign-off, whole run | SIGNOFF PASS | not finished when this table was written: every check but drc, levels, goals, faults and record passed | register_writes | `6315a7d` | open |
+| Lane setup and hold slack, sign-off | not negative | +0.054 ns slow, +0.055 ns fast | register_writes | `6315a7d` | closed |
+| Top setup and hold slack, sign-off | not negative | +0.068 ns slow, +0.0027 ns fast | register_writes | `6315a7d` | closed |
+| Clock slew at typical, lane / top | 150 ps at most | 33.98 ps / 59.39 ps | register_writes | `6315a7d` | closed |
+| Port skew at slow, lane / top | 0.5 ns at most | 0.207 ns / 0.208 ns | register_writes | `6315a7d` | closed |
+| Flat setup and hold slack, own check | not negative | +0.054 ns slow; hold -0.010 ns fast on 8 top scan-data endpoints | register_writes | `6315a7d` | open |
+| Flat clock insertion, own check | 5.1 ns at most | 4.429 ns slow | register_writes | `6315a7d` | closed |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.269 ns slow | register_writes | `6315a7d` | closed |
+| Lane ports within budget version 2, modes func and shift | all | func 1,525 of 1,536 timed bits (11 over, lane side of `cfg_data_i`, `cfg_write_i`, one `scan_in`), shift 1,536 of 1,536 | register_writes | `6315a7d` | open |
+| Clear of the link and trigger output registers from the reset synchronizer, flat timing | not negative | 96 registers, setup +3.684 ns slow, hold +0.569 ns fast | register_writes | `6315a7d` | closed |
+| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top DRC still running, LVS pass, 0 | register_writes | `6315a7d` | open |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 233.9 on one net inside each lane, by the flat SRAM's pins; the kit's deck passes | register_writes | `6315a7d` | open |
+| Static IR drop | 1.5% at most | lane 0.098%, top 0.421% | register_writes | `6315a7d` | closed |
+| Power on the workload, typical | n/a | lane 86.0 mW, top with lanes 437.9 mW | register_writes | `6315a7d` | n/a |
+| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | register_writes | `6315a7d` | closed |
+| Lane starting utilization, own floorplan check | 52% +/- 1 | 52.9% | register_writes | `6315a7d` | closed |
+| Cells, sign-off's `synth_cells` | about 16,000 a lane, 13,000 the top | lane 28,014, top 16,853 | register_writes | `6315a7d` | reported as is |
+| Scan shift through every chain, own check | all bits arrive | lane 4 chains (1,553 cycles) and top 20 chains (2,057 cycles) pass, final netlists | register_writes | `6315a7d` | closed |
+| No control output unknown after a 3-clock reset, own check | none unknown | none unknown, 19 control outputs over 96 cycles, final netlists | register_writes | `6315a7d` | closed |
+| Floorplan and placement checks, own check | pass | lane and top pass | register_writes | `6315a7d` | closed |
+| CI (`make test`) | about 20 minutes | 12 minutes from a clean clone of `762c84d`, whose code is `6315a7d`'s, with an empty HOME | `.ci/run` | `762c84d` | closed |
 
 `ENGINES` is 3, the value the specification fixes for DDR2-400, since two
-engines lose an edge in an ordinary DDR2-400 burst. The cell count is about
-half again the 77,000 that the requirements estimate (16,000 a lane and 13,000
-for the top). The lane's matcher alone has 10,454 cells and its edge finder
-5,390, and the speed-oriented mapping that closes 7.27 ns on this kit adds
-cells. We report the count as it is: the design is neither padded nor cut to
-reach the estimate. The counts are from ORFS synthesis (Yosys and ABC with
-`ABC_AREA = 1`), logic cells without buffers and ties, and all cells with the
-SRAMs.
+engines lose an edge in an ordinary DDR2-400 burst. Sign-off's cell count,
+four lanes and the top, is about 1.7 times the 77,000 that the requirements
+estimate. The lane's matcher and edge
+finder are the largest units, and the speed-oriented mapping that closes
+7.27 ns on this kit adds cells. We report the count as it is: the design is
+neither padded nor cut to reach the estimate.
 
 ## Releases
 
@@ -76,45 +78,52 @@ SRAMs.
 | 1.0 | `45549b8` | release_1_0 | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | flat timing FAIL (13 lane `scan_out` bits over budget version 2); one bench run failing, kept out of sign-off's bench | [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1, first run, not a release | `5751a8d` | release_1_1_first | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | flat timing FAIL (one lane `scan_in` bit 0.069 ns over budget version 2); scan shift, reset check, floorplan checks, die outline and strict antenna deck pass | [runs/release_1_1_first.rst](runs/release_1_1_first.rst) |
 | 1.1 | `dcbef00` | release_1_1 | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | all pass: flat timing with 1,528 of 1,528 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| Main line, not a release | `6315a7d` | register_writes | SIGNOFF PASS, 31 checks | not finished (DRC still running); all other checks passed | flat timing FAIL (hold -0.010 ns on 8 top endpoints, 11 lane pin bits over budget version 2) and strict antenna deck FAIL (233.9); scan shift, reset check, floorplan checks, die outline pass | [runs/register_writes.rst](runs/register_writes.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
-that run in release 1.1's record. A second clean run, of the intermediate
-commit `3662d31`, was stopped once a trial of that commit had failed
-sign-off ([runs/ephraim_trig/top_lane_budget.rst](runs/ephraim_trig/top_lane_budget.rst)).
+that run in release 1.1's record.
 
-Closed since release 1.0: both items that it left open (the 13 lane
-`scan_out` bits over budget version 2 and the failing disabled-lane bench
-run), the routed ECO's crashes, the lane's die-area goal, the lane's clock pin
-over the slew limit, the lane's timing views, which are now written on
-sign-off's extraction at each corner, and the lane pin bit over budget in the
-first run for release 1.1. The top's flow now holds the lanes' data and
-configuration inputs, their `scan_in` pins and their `vio_` outputs to budget
-version 2, and gives each register that the clock
-split leaves beside clock buffers a buffer of its own, which took the top's
-worst clock-pin slew from 143.69 ps to 52.09 ps.
+Since release 1.1 the main line mends six functional defects that directed
+cases showed at the ports, each named with its failing bench case in the
+specification's RTL freeze section and kept in the design review (W1 to W6):
+a PREAMBLE or THRESHOLD write that gave one strobe record two values, a BURST
+write that built a descriptor of both values, blanking records lost without
+a trace, a deskew write that blanked records it could not affect, and bursts
+of the old command alignment checked after a COMMAND_DESKEW write. Deskew
+values are now put in use 20 clocks after the packet, and the lanes blank the
+affected strobe records counted in records (the interface description, Where
+requests meet). The link and trigger output registers clear synchronously at
+the third clock edge of a reset, so their clear is timed like any other path
+(W7). The bench checks every record around a write against the old and the
+new value, and nine new cases cover the defects and the mutants that
+survived them. Run `register_writes` built both levels again on this RTL
+with four flow fixes that the new layout needed, each in its record: no
+Metal5 capacity over the upright SRAMs in the lane's global route, the
+lane's blanking range summed from a register, the ECO's new nets estimated
+from placement, and antenna diodes out of the lane ECO's fanout count.
 
-Open: `signoff/pending` has no row. The project lists these weaknesses,
-under which no check fails:
+Open: `signoff/pending` lists three items of run `register_writes`: flat timing misses hold by 0.010 ns on eight scan-data paths of the top's link buffer, which the top alone meets by 2.7 ps; eleven lane pin bits of `cfg_data_i`, `cfg_write_i` and `scan_in` are over budget version 2 on the lane's side inside the chip; and the strict antenna deck finds one net inside each lane at 233.9. Each needs another layout of its level, so the main line is not yet signed off as a whole. The project lists these weaknesses, under which no check
+fails:
 
-- The top's hold slack is 8.8 ps at sign-off, where the ECO's own estimate
-  had 0.05 ns. The difference was not traced.
 - The flow's bounds on the lane pins count from the lane's mean clock
   arrival as measured in the lane alone, about 0.14 ns earlier than inside
   the top, so they are stricter than flat timing, and their margin was not
   tuned.
-- Three mutants of the lane's own draw survive. A check at the SRAM pins
-  catches one, but the testbench may not bind it, and the other two reach no
-  point that a test can observe (the test plan's mutants section).
+- Two mutants of the lane's own draw survive, and neither changes anything
+  at the ports (the test plan's mutants section).
 - The flow's port delays after the clock tree count from one register that
   `write_sdc` names, 0.215 ns after the mean on the routed lane, so ORFS's own
   reports differ from sign-off's at the ports
   ([runs/trig_lane/lane_report_gap.rst](runs/trig_lane/lane_report_gap.rst)).
 - The ECO's weak-driver thresholds are read from one path and not tuned.
-
-The lane's RTL was frozen at commit `fb958b7` and changed once since, in
-`10731ca`, for the failing disabled-lane bench run of release 1.0. The top's
-is frozen at `a67f378` (the specification's RTL freeze section).
+- After a deskew write that changes `L`, the descriptors of a few command
+  clocks next to the step of the matcher time can be lost, and only bursts
+  that reach past the blanked range would show it. No bench case covers
+  those command clocks (the specification, Deskew changes).
+- `signoff run --release`, `make handoff` and the chip picture were not run
+  on `register_writes`. The picture above and the hand-off views are
+  release 1.1's.
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
