@@ -95,9 +95,9 @@ values are now put in use 20 clocks after the packet, and the lanes blank the
 affected strobe records counted in records (the interface description, Where
 requests meet). The link and trigger output registers clear synchronously at
 the third clock edge of a reset, so their clear is timed like any other path
-(W7). The bench checks every record around a write against the old and the
-new value, and nine new cases cover the defects and the mutants that
-survived them. Run `register_writes` built both levels again on this RTL
+(W7). Nine new bench cases check the records around each write against the
+old and the new value, and cover the defects and the mutants that survived
+them. Run `register_writes` built both levels again on this RTL
 with four flow fixes that the new layout needed, each in its record: no
 Metal5 capacity over the upright SRAMs in the lane's global route, the
 lane's blanking range summed from a register, the ECO's new nets estimated
@@ -108,8 +108,8 @@ fails:
 
 - The flow's bounds on the lane pins count from the lane's mean clock
   arrival as measured in the lane alone, about 0.14 ns earlier than inside
-  the top, so they are stricter than flat timing, and their margin was not
-  tuned.
+  the top in release 1.1, so they are stricter than flat timing, and their
+  margin was not tuned.
 - Two mutants of the lane's own draw survive, and neither changes anything
   at the ports (the test plan's mutants section).
 - The flow's port delays after the clock tree count from one register that
