@@ -158,8 +158,7 @@ Verdicts
        typical, port skew 0.207 ns, IR 0.098%, DRC with the extra rules
        943 s
    * - ``signoff run signoff/ephraim_trig.toml``
-     - Not finished when this record was written. Every check but ``drc``,
-       ``levels``, ``goals``, ``faults`` and ``record`` had passed: setup
+     - ``SIGNOFF PASS, 32 checks``, DRC with the extra rules 5886 s: setup
        +0.068 ns, hold +0.0027 ns, clock slew 59.39 ps at typical, port skew
        0.208 ns, IR 0.421%, LVS, gate-level simulation, equivalence and
        mutants (30 of 30, 20 of 20)

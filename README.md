@@ -28,8 +28,7 @@ main line after release 1.1 with the mends of six functional defects around
 register writes in traffic and a synchronous clear of the link and trigger
 outputs. Both levels were built from synthesis in a clean clone with an empty
 build folder, and the own checks ran on the final databases. The lane's
-whole sign-off run passed, and the top's was still in its DRC when this
-table was written. The record is
+whole sign-off run passed, and so did the top's. The record is
 [runs/register_writes.rst](runs/register_writes.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -41,7 +40,7 @@ table was written. The record is
 | Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 19 of 20 | register_writes | `6315a7d` | closed |
 | RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.6%, lane 99.8% / 99.1% | register_writes | `6315a7d` | closed |
 | Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks | register_writes | `6315a7d` | closed |
-| Top sign-off, whole run | SIGNOFF PASS | not finished when this table was written: every check but drc, levels, goals, faults and record passed | register_writes | `6315a7d` | open |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 32 checks | register_writes | `6315a7d` | closed |
 | Lane setup and hold slack, sign-off | not negative | +0.054 ns slow, +0.055 ns fast | register_writes | `6315a7d` | closed |
 | Top setup and hold slack, sign-off | not negative | +0.068 ns slow, +0.0027 ns fast | register_writes | `6315a7d` | closed |
 | Clock slew at typical, lane / top | 150 ps at most | 33.98 ps / 59.39 ps | register_writes | `6315a7d` | closed |
@@ -51,7 +50,7 @@ table was written. The record is
 | Clock skew within each lane instance, own check | 0.6 ns at most | 0.269 ns slow | register_writes | `6315a7d` | closed |
 | Lane ports within budget version 2, modes func and shift | all | func 1,525 of 1,536 timed bits (11 over, lane side of `cfg_data_i`, `cfg_write_i`, one `scan_in`), shift 1,536 of 1,536 | register_writes | `6315a7d` | open |
 | Clear of the link and trigger output registers from the reset synchronizer, flat timing | not negative | 96 registers, setup +3.684 ns slow, hold +0.569 ns fast | register_writes | `6315a7d` | closed |
-| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top DRC still running, LVS pass, 0 | register_writes | `6315a7d` | open |
+| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | register_writes | `6315a7d` | closed |
 | Strict antenna deck on the chip's GDS | ratio 220 at most | 233.9 on one net inside each lane, by the flat SRAM's pins; the kit's deck passes | register_writes | `6315a7d` | open |
 | Static IR drop | 1.5% at most | lane 0.098%, top 0.421% | register_writes | `6315a7d` | closed |
 | Power on the workload, typical | n/a | lane 86.0 mW, top with lanes 437.9 mW | register_writes | `6315a7d` | n/a |
@@ -78,7 +77,7 @@ neither padded nor cut to reach the estimate.
 | 1.0 | `45549b8` | release_1_0 | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | flat timing FAIL (13 lane `scan_out` bits over budget version 2); one bench run failing, kept out of sign-off's bench | [runs/release_1_0.rst](runs/release_1_0.rst) |
 | 1.1, first run, not a release | `5751a8d` | release_1_1_first | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | flat timing FAIL (one lane `scan_in` bit 0.069 ns over budget version 2); scan shift, reset check, floorplan checks, die outline and strict antenna deck pass | [runs/release_1_1_first.rst](runs/release_1_1_first.rst) |
 | 1.1 | `dcbef00` | release_1_1 | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | all pass: flat timing with 1,528 of 1,528 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck | [runs/release_1_1.rst](runs/release_1_1.rst) |
-| Main line, not a release | `6315a7d` | register_writes | SIGNOFF PASS, 31 checks | not finished (DRC still running); all other checks passed | flat timing FAIL (hold -0.010 ns on 8 top endpoints, 11 lane pin bits over budget version 2) and strict antenna deck FAIL (233.9); scan shift, reset check, floorplan checks, die outline pass | [runs/register_writes.rst](runs/register_writes.rst) |
+| Main line, not a release | `6315a7d` | register_writes | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | flat timing FAIL (hold -0.010 ns on 8 top endpoints, 11 lane pin bits over budget version 2) and strict antenna deck FAIL (233.9); scan shift, reset check, floorplan checks, die outline pass | [runs/register_writes.rst](runs/register_writes.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
