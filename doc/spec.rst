@@ -337,6 +337,13 @@ alignment. When it reaches a lane's descriptor list, every older descriptor is
 dropped, so no burst decoded with the old command deskew owns an edge of a
 record after the blanking, however long its latency.
 
+The step of the matcher time has one known limit. The descriptor queue reads
+three clocks ahead and clears each word as it reads it, so the descriptors of
+a few command clocks next to the step, about ``P + 20 - max(L_old, L_new)``
+to ``P + 24 - min(L_old, L_new)``, can be lost, and when ``L`` falls the
+``L_old - L_new`` command clocks that the step skips are lost as well. Only a
+burst that owns edges after the blanked range shows it.
+
 Top
 ---
 
