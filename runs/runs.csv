@@ -115,3 +115,4 @@ register_writes_lane_area,trig_lane,floorplan,n/a,n/a,n/a,n/a,n/a,n/a,"same clon
 register_writes_lane_eco,trig_lane,signoff,-0.296,n/a,0.055,0,n/a,1254734,"same clone on d047a0f and c960bcc: --record run of the ECO layout failed slack, cfg_data_i[7] to read_window[7] through a sg13g2_buf_1 of the ECO's fanout repair (189 fF); whole run also failed structure (two stale allowances); fixed by f097eb6, e842495, 6315a7d"
 register_writes,trig_lane,signoff,0.054,0.000,0.055,0,0,1254734,"clean clone, lane from synthesis on 6315a7d's inputs (RTL of c960bcc, flow fixes c3ca687, f097eb6, e842495); SIGNOFF PASS, 31 passed; --record wrote the lane's rows of signoff.csv; clock slew 33.98 ps, port skew 0.207 ns, IR 0.098%, DRC 943 s; make antenna-strict FAIL, one net of 233.9 by u_data_ram0's pins"
 register_writes,ephraim_trig,signoff,0.068,0.000,0.003,0,0,6625965,"same clone on 6315a7d, top from synthesis on the lane's new views; SIGNOFF PASS, 32 checks; --record wrote the top's rows of signoff.csv; make flat-timing FAIL on the --record run's netlist and SPEF: hold -0.010 ns on 8 top scan-data endpoints at fast, 11 lane pin bits over budget v2 in func (lane side of cfg_data_i, cfg_write_i, scan_in), setup +0.054 ns, insertion 4.429 ns, lane skew 0.269 ns, output clear +3.684 / +0.569 ns; scan shift, reset check, floorplan checks and die outline pass"
+ci_a663d0c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of a663d0c with an empty HOME: rc=0 in 14 min (also 535800c in 13 min and 762c84d in 12 min)"
