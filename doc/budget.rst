@@ -374,3 +374,22 @@ The lane's mean clock arrival is measured in the lane alone, with the lane's
 own clock driver, and comes out earlier than the flat arrival inside the top
 (2.23 ns against about 2.37 ns at slow in ``top_lane_budget``). The bounds are
 therefore stricter than flat timing, on both edges.
+
+Input transition
+----------------
+
+The shares hold only where the top's edge at a lane pin is about as sharp as
+the lane's constraints assume. In flat timing of run ``register_writes`` the
+configuration inputs of ``u_lane0`` and ``u_lane1`` came straight from the
+top's write stage register over long wires, and ``cfg_data_i[0]`` of
+``u_lane0`` reached the lane with a transition of 0.74 ns at the slow corner.
+The hold delay cell at that pin then took 0.94 ns where the same cell of
+``u_lane2``, behind a top buffer, took 0.70 ns. Eleven lane pins went over
+the lane's share by up to 0.145 ns, while the lane alone, driven by an
+``sg13g2_buf_4``, had met them all.
+
+The budget therefore limits the transition of every lane input except ``clk``
+to 0.30 ns at the lane pin. The lane's constraints time setup at that
+transition and hold with an ``sg13g2_buf_4`` driving the pin. The lane's
+timing views carry the limit as each input pin's ``max_transition``, so the
+top's repair buffers its nets to it and the top's sign-off checks it.

@@ -26,8 +26,26 @@ if {[info exists ::env(LANE_SPEF)]} {
     close $arrival_file
 }
 
-write_timing_model -library_name trig_lane_$::env(LANE_CORNER) \
-    $::env(LANE_VIEWS_DIR)/trig_lane_$::env(LANE_CORNER).lib
+set lib_path $::env(LANE_VIEWS_DIR)/trig_lane_$::env(LANE_CORNER).lib
+write_timing_model -library_name trig_lane_$::env(LANE_CORNER) $lib_path
+
+# The lane's input transition limit goes on each input pin of the view, so
+# that the top's repair and sign-off hold its nets to it. write_timing_model
+# writes no limits.
+if {![info exists ::lane_input_transition]} {
+    error "abstract.tcl: the lane's constraints set no lane_input_transition"
+}
+set lib_file [open $lib_path]
+set lib_text [read $lib_file]
+close $lib_file
+set limited [regsub -all {(\n(\s*)pin\("(?!clk")[^"]*"\) \{\n\s*direction : input;)} $lib_text \
+    "\\1\n\\2  max_transition : [format %.4f $::lane_input_transition];" lib_text]
+if {$limited == 0} {
+    error "abstract.tcl: no input pin in $lib_path"
+}
+set lib_file [open $lib_path w]
+puts -nonewline $lib_file $lib_text
+close $lib_file
 if {$::env(LANE_CORNER) eq "slow"} {
     set lef_path $::env(LANE_VIEWS_DIR)/trig_lane.lef
     write_abstract_lef -bloat_occupied_layers $lef_path
