@@ -107,7 +107,7 @@ LANE_VIEW_SESSION = LANE_VIEWS=1 LANE_ODB=$(LANE_ECO_RESULTS)/6_final.odb LANE_S
 LANE_CTS_CONFIG := flow/trig_lane/config_cts.mk
 LANE_ROUTE_CONFIG := flow/trig_lane/config_route.mk
 LANE_CTS_TCL := flow/trig_lane/post_cts.tcl
-LANE_ROUTE_TCL := flow/trig_lane/global_route.tcl
+LANE_ROUTE_TCL := flow/trig_lane/global_route.tcl flow/trig_lane/routing_layers.tcl flow/sram_diodes.tcl
 
 LANE_ORFS_LAYOUT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(ROOT)/$(LANE_WORK) FLOW_VARIANT=$(LANE_VARIANT) NUM_CORES=$(LANE_CORES) \

@@ -1,6 +1,8 @@
-# Global-route layers and capacity, as the placed lane was judged with
+# Global-route layers and capacity, as the placed lane was judged with, and
+# diodes at the SRAMs' far-driven inputs
 
 source [file join [file dirname [info script]] routing_layers.tcl]
+source [file join [file dirname [info script]] .. sram_diodes.tcl]
 
 # An upright SRAM meets each TopMetal1 strap above it with a column of vias
 # from its Metal4 supply pins, and every such column cuts all the Metal5
