@@ -52,6 +52,10 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set before [$net getName] [net_signature $net]
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 remove_fillers
 global_route -start_incremental
@@ -293,7 +297,24 @@ utl::info FLW 707 "$estimated nets made or changed before repair, estimated from
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp \
   -sequence sizeup,swap,clone,split
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new and resized cells move in legalization. With every cell free,
+# about 30 new and resized cells moved others, 288 nets were routed again,
+# and hold at the top's link buffer read 0.05 ns in the ECO and 0.003 ns at
+# sign-off (register_writes, second round).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of touched nets go, so that the detailed router builds them anew

@@ -156,7 +156,8 @@ top-cts: $(TOP_STAMPS)/cts.done
 
 # Global route with antenna diodes at the lanes' pins, repair and antenna
 # repair
-$(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.sha $(addprefix flow/ephraim_trig/,config_route.mk global_route.tcl lane_diodes.tcl) FORCE
+$(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.sha $(addprefix flow/ephraim_trig/,config_route.mk global_route.tcl lane_diodes.tcl) \
+                     flow/sram_diodes.tcl FORCE
 	$(stamp)
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha $(TOP_STAMPS)/cts.done
@@ -182,7 +183,11 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(LANE_STAMPS)/eco.done
 # top, as for the lane
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/ephraim_trig/eco
 TOP_ECO_PARASITICS := $(BUILD)/signoff/ephraim_trig.routed
-TOP_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
+
+# The hold margin is wider than the lane's, since flat timing clocked the
+# top's link buffer 12.7 ps later than the top's own sign-off did
+# (register_writes).
+TOP_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.07 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
   ECO_SRAM_REACH=150 ECO_WEAK_DELAY=0.35 ECO_WEAK_REACH=80 \
   ECO_CONSTRAINTS_TCL=$(ROOT)/flow/ephraim_trig/lane_budget.tcl ECO_DIODES_NO_FANOUT=1
 
@@ -193,7 +198,13 @@ $(TOP_STAMPS)/parasitics.done: $(TOP_STAMPS)/final.done
 	test -s $(TOP_ECO_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	touch $@
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/parasitics.done flow/eco.tcl $(TOP_LANE_BUDGET_INPUTS)
+# The ECO's script, settings and budget, by content
+$(TOP_STAMPS)/eco.sha: flow/eco.tcl $(TOP_LANE_BUDGET_INPUTS) FORCE
+	@mkdir -p $(dir $@)
+	@{ cat flow/eco.tcl $(TOP_LANE_BUDGET_INPUTS); echo '$(subst $(ROOT)/,,$(TOP_ECO_MARGINS))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/parasitics.done $(TOP_STAMPS)/eco.sha
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_route.sdc
@@ -222,7 +233,7 @@ $(TOP_STAMPS)/parasitics2.done: $(TOP_STAMPS)/eco.done
 	test -s $(TOP_ECO2_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	touch $@
 
-$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/parasitics2.done flow/eco.tcl $(TOP_LANE_BUDGET_INPUTS)
+$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/parasitics2.done $(TOP_STAMPS)/eco.sha
 	rm -rf $(TOP_ECO2_RESULTS)
 	mkdir -p $(TOP_ECO2_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO2_RESULTS)/5_route.sdc
