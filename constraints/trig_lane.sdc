@@ -49,18 +49,24 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # Drivers and loads of the top above the lane
-# The top delivers every input within the lane's input transition limit at
-# the slow corner, which the lane's views carry as each input pin's
-# max_transition. Setup is timed at that limit and hold at a strong driver's
-# edge. The views are written without drivers, since write_timing_model
-# would count the clock's driver into every arc of the view.
+# The top delivers every input within the lane's input transition limit,
+# which the lane's views carry as each input pin's max_transition. The flow
+# and the views time setup at that limit, and the flow times hold at a strong
+# driver's edge. Sign-off asks for driving cells on both edges. The views are
+# written without drivers, since write_timing_model would count the clock's
+# driver into every arc of the view.
 set lane_input_transition 0.30
 set_load 0.020 $violation_outputs
 set_load 0.020 $scan_outputs
-set_input_transition -max $lane_input_transition [all_inputs -no_clocks]
-if {![info exists ::env(LANE_VIEWS)]} {
+if {[info exists ::SIGNOFF_MODE]} {
     set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
-    set_driving_cell -min -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_input_transition -max $lane_input_transition [all_inputs -no_clocks]
+    if {![info exists ::env(LANE_VIEWS)]} {
+        set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
+        set_driving_cell -min -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+    }
 }
 
 set outside [at_mean_arrival clk]

@@ -389,7 +389,9 @@ the lane's share by up to 0.145 ns, while the lane alone, driven by an
 ``sg13g2_buf_4``, had met them all.
 
 The budget therefore limits the transition of every lane input except ``clk``
-to 0.30 ns at the lane pin. The lane's constraints time setup at that
-transition and hold with an ``sg13g2_buf_4`` driving the pin. The lane's
-timing views carry the limit as each input pin's ``max_transition``, so the
-top's repair buffers its nets to it and the top's sign-off checks it.
+to 0.30 ns at the lane pin. The lane's flow times setup at that transition
+and hold with an ``sg13g2_buf_4`` driving the pin. Sign-off asks for driving
+cells on both edges, so the lane's sign-off keeps the ``sg13g2_buf_4`` on
+both, and flat timing judges the lane's side with the top's real edges. The
+lane's timing views carry the limit as each input pin's ``max_transition``,
+so the top's repair buffers its nets to it and the top's sign-off checks it.

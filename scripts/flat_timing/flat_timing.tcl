@@ -103,7 +103,6 @@ proc lane_budget {sdc mode ports} {
         proc set_max_fanout {args} {}
         proc set_load {args} {}
         proc set_driving_cell {args} {}
-        proc set_input_transition {args} {}
         proc at_mean_arrival {clock} { list -clock $clock }
 
         proc port_delay {kind arguments} {
