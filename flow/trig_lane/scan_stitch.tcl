@@ -37,8 +37,19 @@ puts "dangling tie cells removed: [expr {[llength $dangling] / 2}]"
 
 # Buffers at the scan ports
 # buffer_ports ran before the chains existed, so each scan port gets its own
-# buffer here, placed on the flop that it meets.
+# buffer here. The input's buffer sits at the port, inside the core, so that
+# the top drives one buffer's input and not the wire across the lane. Placed
+# on its flop, up to 1.9 mm from the port, it left the pin 0.34 pF, which no
+# top driver brings within the lane's input transition limit
+# (slew_contract, RSZ-0090 in the top's second ECO round). Repair buffers the
+# wire behind it.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set core [$block getCoreArea]
+proc inside_core {core x y margin} {
+    list [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+        [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+}
+set core_margin [expr {10 * [$block getDbUnitsPerMicron]}]
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set outer [$scan_in getNet]
@@ -54,7 +65,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set cell [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
     [$cell findITerm A] connect $outer
     [$cell findITerm X] connect $inner
-    $cell setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    set port_box [$scan_in getBBox]
+    $cell setLocation {*}[inside_core $core [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+        [expr {([$port_box yMin] + [$port_box yMax]) / 2}] $core_margin]
     $cell setPlacementStatus PLACED
 
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
