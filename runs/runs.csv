@@ -116,3 +116,7 @@ register_writes_lane_eco,trig_lane,signoff,-0.296,n/a,0.055,0,n/a,1254734,"same 
 register_writes,trig_lane,signoff,0.054,0.000,0.055,0,0,1254734,"clean clone, lane from synthesis on 6315a7d's inputs (RTL of c960bcc, flow fixes c3ca687, f097eb6, e842495); SIGNOFF PASS, 31 passed; --record wrote the lane's rows of signoff.csv; clock slew 33.98 ps, port skew 0.207 ns, IR 0.098%, DRC 943 s; make antenna-strict FAIL, one net of 233.9 by u_data_ram0's pins"
 register_writes,ephraim_trig,signoff,0.068,0.000,0.003,0,0,6625965,"same clone on 6315a7d, top from synthesis on the lane's new views; SIGNOFF PASS, 32 checks; --record wrote the top's rows of signoff.csv; make flat-timing FAIL on the --record run's netlist and SPEF: hold -0.010 ns on 8 top scan-data endpoints at fast, 11 lane pin bits over budget v2 in func (lane side of cfg_data_i, cfg_write_i, scan_in), setup +0.054 ns, insertion 4.429 ns, lane skew 0.269 ns, output clear +3.684 / +0.569 ns; scan shift, reset check, floorplan checks and die outline pass"
 ci_a663d0c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of a663d0c with an empty HOME: rc=0 in 14 min (also 535800c in 13 min and 762c84d in 12 min)"
+ci_173f58b,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 173f58b with an empty HOME: rc=0 in 13 min; on 2aa3a43 it failed sign-off's sdc check in the early lane run (344 inputs without a max-edge driving cell), mended by 173f58b"
+slew_contract,trig_lane,signoff,0.065,0.000,0.052,0,0,1254734,"clean clone of 173f58b, lane from synthesis (input transition limit 0.30 ns, SRAM diodes, ECO placement); global route +0.003 ns, 105 SRAM diodes; ECO from -0.128 ns; SIGNOFF PASS, 31 passed; clock slew 37.14 ps, port skew 0.213 ns, IR 0.0965%, DRC 1188 s"
+slew_contract,ephraim_trig,eco,0.103,n/a,0.021,0,n/a,6625965,"same clone, top from synthesis on the new views; global route -0.29 ns on flow-only rst_n paths, -0.18 ns real; second ECO round stopped with RSZ-0090 at the lanes' scan_in pins (0.344 pF, best 0.554 ns against 0.30 ns); figures are sign-off's slack checks on the first round's layout, electrical FAIL (u_lane2/scan_in[0] 0.3001 ns); flat timing on it FAIL: setup +0.073, hold +0.024 ns, 2 lane scan_out bits over budget v2 on the top's side"
+scan_port_lane_grt,trig_lane,grt,0.041,n/a,n/a,0,n/a,n/a,"clone of e5552e5, lane from placement on slew_contract's synthesis and floorplan: scan_in buffers at the ports; global route slack +0.041 ns with the flow's margin"

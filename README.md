@@ -29,7 +29,11 @@ register writes in traffic and a synchronous clear of the link and trigger
 outputs. Both levels were built from synthesis in a clean clone with an empty
 build folder, and the own checks ran on the final databases. The lane's
 whole sign-off run passed, and so did the top's. The record is
-[runs/register_writes.rst](runs/register_writes.rst).
+[runs/register_writes.rst](runs/register_writes.rst). The main line's flow
+and constraints have changed since, for the open rows below: run
+`slew_contract` built a new lane on them, which signed off, but its top
+stopped in the second post-route ECO round, so no figure here is from it
+([runs/slew_contract.rst](runs/slew_contract.rst)).
 
 | Target | Limit | Measured | Run | Commit | State |
 | --- | --- | --- | --- | --- | --- |
@@ -78,6 +82,7 @@ neither padded nor cut to reach the estimate.
 | 1.1, first run, not a release | `5751a8d` | release_1_1_first | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | flat timing FAIL (one lane `scan_in` bit 0.069 ns over budget version 2); scan shift, reset check, floorplan checks, die outline and strict antenna deck pass | [runs/release_1_1_first.rst](runs/release_1_1_first.rst) |
 | 1.1 | `dcbef00` | release_1_1 | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | all pass: flat timing with 1,528 of 1,528 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | Main line, not a release | `6315a7d` | register_writes | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | flat timing FAIL (hold -0.010 ns on 8 top endpoints, 11 lane pin bits over budget version 2) and strict antenna deck FAIL (233.9); scan shift, reset check, floorplan checks, die outline pass | [runs/register_writes.rst](runs/register_writes.rst) |
+| Main line, not a release | `173f58b` | slew_contract | SIGNOFF PASS, 31 checks | no final database: the second ECO round stopped on the lanes' `scan_in` pins (`RSZ-0090`) | flat timing on the first ECO round's layout FAIL (2 lane `scan_out` bits over budget version 2 on the top's side), hold +0.024 ns and the configuration pins within budget; nothing else run on the top | [runs/slew_contract.rst](runs/slew_contract.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
@@ -102,7 +107,7 @@ Metal5 capacity over the upright SRAMs in the lane's global route, the
 lane's blanking range summed from a register, the ECO's new nets estimated
 from placement, and antenna diodes out of the lane ECO's fanout count.
 
-Open: `signoff/pending` lists three items of run `register_writes`: flat timing misses hold by 0.010 ns on eight scan-data paths of the top's link buffer, which the top alone meets by 2.7 ps; eleven lane pin bits of `cfg_data_i`, `cfg_write_i` and `scan_in` are over budget version 2 on the lane's side inside the chip; and the strict antenna deck finds one net inside each lane at 233.9. Each needs another layout of its level, so the main line is not yet signed off as a whole. The project lists these weaknesses, under which no check
+Open: `signoff/pending` lists five items. Three are from run `register_writes`, the last layout signed off at both levels: flat timing misses hold by 0.010 ns on eight scan-data paths of the top's link buffer, eleven lane pin bits of `cfg_data_i`, `cfg_write_i` and `scan_in` are over budget version 2 on the lane's side, and the strict antenna deck finds one net inside each lane at 233.9. The main line mends all three (a 0.30 ns input transition limit at the lane's inputs, diodes at far-driven SRAM inputs, and an ECO that leaves untouched cells in place with a wider hold margin at the top), and on the first ECO round of run `slew_contract` they pass, but that layout is not final. Two are new in that run: the top's second ECO round stops on the lanes' `scan_in` pins, whose 0.34 pF no driver brings within the limit (mended in `e5552e5`, run to the lane's global route only), and two `scan_out` bits of lane 2 are over budget on the top's side. The main line is therefore not signed off as a whole. The project lists these weaknesses, under which no check
 fails:
 
 - The flow's bounds on the lane pins count from the lane's mean clock
@@ -116,6 +121,11 @@ fails:
   reports differ from sign-off's at the ports
   ([runs/trig_lane/lane_report_gap.rst](runs/trig_lane/lane_report_gap.rst)).
 - The ECO's weak-driver thresholds are read from one path and not tuned.
+- The lane's sign-off times its inputs with an `sg13g2_buf_4` on both edges,
+  since sign-off's `sdc` check asks for driving cells, so only the lane's
+  flow and flat timing hold it to the 0.30 ns input transition limit. The
+  limit and the diode reach of 100 um at the SRAM inputs are each read from
+  one net and not tuned.
 - After a deskew write that changes `L`, the descriptors of a few command
   clocks next to the step of the matcher time can be lost, and only bursts
   that reach past the blanked range would show it. No bench case covers
