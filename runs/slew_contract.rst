@@ -16,20 +16,20 @@ configuration pins and the antenna net pass.
 Causes and fixes
 ----------------
 
-Lane pins over budget (``e110ba3``, ``173f58b``). A flat session on
-``register_writes`` traced ``u_lane0/cfg_data_i[0]``. The top drove it
-straight from ``u_cfg_parser.cfg_data[0]`` over 0.279 pF, and the edge reached
-the lane at 0.731 ns. The lane's hold delay cell at the pin then took 0.938 ns,
-where the same cell in ``u_lane2``, behind a top buffer, took 0.701 ns at an
-edge of 0.172 ns. The lane alone is driven by an ``sg13g2_buf_4`` and had met
+Lane pins over budget (``e110ba3``, ``173f58b``). A flat STA session on
+``register_writes`` at the slow corner traced ``u_lane0/cfg_data_i[0]``. The
+top drove it straight from ``u_cfg_parser.cfg_data[0]``, whose output carried
+0.279 pF, and the edge reached the lane's first cell at 0.741 ns. The lane's
+hold delay cell at the pin then took 0.938 ns, where the same cell in
+``u_lane2``, behind a top buffer, took 0.701 ns at an edge of 0.172 ns. The lane alone is driven by an ``sg13g2_buf_4`` and had met
 the pin by 0.224 ns. Inside the chip its side was 0.066 ns short.
 
 .. code-block:: text
 
-   u_lane0  0.731  0.071  0.957 v u_lane0/hold11917/A (sg13g2_dlygate4sd3_1)
-                   0.938  1.895 v u_lane0/hold11917/X
-   u_lane2  0.172  0.045  2.026 v u_lane2/hold11917/A (sg13g2_dlygate4sd3_1)
-                   0.701  2.728 v u_lane2/hold11917/X
+               0.741    0.071    0.957 v u_lane0/hold11917/A (sg13g2_dlygate4sd3_1)
+      0.003    0.060    0.938    1.895 v u_lane0/hold11917/X (sg13g2_dlygate4sd3_1)
+               0.172    0.045    2.026 v u_lane2/hold11917/A (sg13g2_dlygate4sd3_1)
+      0.003    0.060    0.701    2.728 v u_lane2/hold11917/X (sg13g2_dlygate4sd3_1)
 
 The partition budget now limits the transition at every lane input except
 ``clk`` to 0.30 ns. The lane's flow and its views time setup at that edge, and
