@@ -37,13 +37,17 @@ puts "dangling tie cells removed: [expr {[llength $dangling] / 2}]"
 
 # Buffers at the scan ports
 # buffer_ports ran before the chains existed, so each scan port gets its own
-# buffer here. The input's buffer sits at the port, inside the core, so that
-# the top drives one buffer's input and not the wire across the lane. Placed
-# on its flop, up to 1.9 mm from the port, it left the pin 0.34 pF, which no
-# top driver brings within the lane's input transition limit
-# (slew_contract, RSZ-0090 in the top's second ECO round). Repair buffers the
-# wire behind it.
+# buffer here. Both sit at their port, inside the core, so that the top
+# drives one buffer's input and not the wire across the lane, and the output
+# buffer drives only the top's wire. Placed on their flops, up to 1.9 mm from
+# the ports, the input left its pin 0.34 pF, which no top driver brings within
+# the lane's input transition limit (slew_contract, RSZ-0090 in the top's
+# second ECO round), and the output reached the top at 1.59 ns of transition,
+# which put u_lane2/scan_out[2] 0.063 ns over the top's share. Repair
+# buffers the wires behind them. The output's buffer is a strong one, since
+# the lane's constraints load it with 20 fF and the top's wire is longer.
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set output_buffer [[ord::get_db] findMaster sg13g2_buf_8]
 set core [$block getCoreArea]
 proc inside_core {core x y margin} {
     list [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
@@ -84,9 +88,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     $scan_out disconnect
     set outer [odb::dbNet_create $block "scan_out_buffered_$chain"]
     $scan_out connect $outer
-    set cell [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    set cell [odb::dbInst_create $block $output_buffer "scan_out_buffer_$chain"]
     [$cell findITerm A] connect $inner
     [$cell findITerm X] connect $outer
-    $cell setLocation {*}[[[lindex $drivers 0] getInst] getLocation]
+    set port_box [$scan_out getBBox]
+    $cell setLocation {*}[inside_core $core [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+        [expr {([$port_box yMin] + [$port_box yMax]) / 2}] $core_margin]
     $cell setPlacementStatus PLACED
 }
