@@ -121,3 +121,4 @@ slew_contract,trig_lane,signoff,0.065,0.000,0.052,0,0,1254734,"clean clone of 17
 slew_contract,ephraim_trig,eco,0.103,n/a,0.021,0,n/a,6625965,"same clone, top from synthesis on the new views; global route -0.29 ns on flow-only rst_n paths, -0.18 ns real; second ECO round stopped with RSZ-0090 at the lanes' scan_in pins (0.344 pF, best 0.554 ns against 0.30 ns); figures are sign-off's slack checks on the first round's layout, electrical FAIL (u_lane2/scan_in[0] 0.3001 ns); flat timing on it FAIL: setup +0.073, hold +0.024 ns, 2 lane scan_out bits over budget v2 on the top's side"
 scan_port_lane_grt,trig_lane,grt,0.041,n/a,n/a,0,n/a,n/a,"clone of e5552e5, lane from placement on slew_contract's synthesis and floorplan: scan_in buffers at the ports; global route slack +0.041 ns with the flow's margin"
 ci_274f29c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 274f29c with an empty HOME: rc=0 in 13 min, the lane placed with e5552e5's scan port buffers and check_floorplan_lane PASS"
+ci_c2417fd,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of c2417fd with an empty HOME: rc=0 in 14 min, the lane placed with the sg13g2_buf_8 scan_out port buffers"

@@ -64,7 +64,7 @@ stopped in the second post-route ECO round, so no figure here is from it
 | Scan shift through every chain, own check | all bits arrive | lane 4 chains (1,553 cycles) and top 20 chains (2,057 cycles) pass, final netlists | register_writes | `6315a7d` | closed |
 | No control output unknown after a 3-clock reset, own check | none unknown | none unknown, 19 control outputs over 96 cycles, final netlists | register_writes | `6315a7d` | closed |
 | Floorplan and placement checks, own check | pass | lane and top pass | register_writes | `6315a7d` | closed |
-| CI (`make test`) | about 20 minutes | 13 minutes from a clean clone of `274f29c` with an empty HOME; later commits change documents and records only | `.ci/run` | `274f29c` | closed |
+| CI (`make test`) | about 20 minutes | 14 minutes from a clean clone of `c2417fd` with an empty HOME; later commits change documents and records only | `.ci/run` | `c2417fd` | closed |
 
 `ENGINES` is 3, the value the specification fixes for DDR2-400, since two
 engines lose an edge in an ordinary DDR2-400 burst. Sign-off's cell count,
