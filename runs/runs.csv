@@ -122,3 +122,6 @@ slew_contract,ephraim_trig,eco,0.103,n/a,0.021,0,n/a,6625965,"same clone, top fr
 scan_port_lane_grt,trig_lane,grt,0.041,n/a,n/a,0,n/a,n/a,"clone of e5552e5, lane from placement on slew_contract's synthesis and floorplan: scan_in buffers at the ports; global route slack +0.041 ns with the flow's margin"
 ci_274f29c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 274f29c with an empty HOME: rc=0 in 13 min, the lane placed with e5552e5's scan port buffers and check_floorplan_lane PASS"
 ci_c2417fd,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of c2417fd with an empty HOME: rc=0 in 14 min, the lane placed with the sg13g2_buf_8 scan_out port buffers"
+scan_ports,trig_lane,signoff,0.021,0.000,0.050,0,0,1254734,"fresh checkout of c2417fd with an empty build folder, lane from synthesis (scan port buffers at the ports); global route +0.009 ns; ECO from -0.26 ns at data_deskew[0], 12 weak drivers, 6 sized, 18 hold buffers; SIGNOFF PASS, 31 passed; clock slew 35.84 ps, port skew 0.215 ns, IR 0.096%, DRC 1499 s"
+scan_ports,ephraim_trig,signoff,0.056,0.000,0.020,0,0,6625965,"same checkout, top from synthesis on the new views; global route -0.18 ns at u_link_tx.credits[6]; first ECO round from -0.62 ns, 96 weak drivers, 16 sized, 30 hold buffers; second round 3 weak drivers, 3 hold buffers; SIGNOFF PASS, 32 passed; lane scan_in slew 0.27 ns; DRC 7283 s"
+scan_ports,both,flat,0.056,0.000,0.009,n/a,n/a,n/a,"make flat-timing on both whole sign-off runs: PASS, 1536 of 1536 lane bits within budget v2 in func and shift, insertion 4.238 ns, lane skew 0.304 ns, output clear +3.388/+0.611 ns; antenna-strict PASS 205.0; check-scan and check-reset PASS on the final netlists"

@@ -2,31 +2,31 @@ name,figure,value
 ephraim_trig,bench_cycles,2930
 ephraim_trig,bench_latency_cycles,22
 ephraim_trig,bench_records_per_clock,1
-ephraim_trig,cell_area_um2,687073
+ephraim_trig,cell_area_um2,681966
 ephraim_trig,core_area_um2,6.5e+06
 ephraim_trig,die_area_um2,6.62596e+06
-ephraim_trig,excepted_endpoints,12438
+ephraim_trig,excepted_endpoints,12432
 ephraim_trig,exceptions,3
-ephraim_trig,hold_slack_ns,0.002683
+ephraim_trig,hold_slack_ns,0.020098
 ephraim_trig,max_delays_ns,47.27
 ephraim_trig,period_ns,7.27
-ephraim_trig,power_mw,437.881
-ephraim_trig,setup_slack_ns,0.067754
+ephraim_trig,power_mw,438.253
+ephraim_trig,setup_slack_ns,0.056126
 ephraim_trig,synth_cells,16853
-ephraim_trig,timed_endpoints,40068
-ephraim_trig,wire_length_um,3.30061e+06
+ephraim_trig,timed_endpoints,40065
+ephraim_trig,wire_length_um,3.27775e+06
 trig_lane,bench_cycles,2930
 trig_lane,bench_latency_cycles,22
 trig_lane,bench_records_per_clock,1
-trig_lane,cell_area_um2,553456
+trig_lane,cell_area_um2,554542
 trig_lane,core_area_um2,1.24666e+06
 trig_lane,die_area_um2,1.25473e+06
 trig_lane,excepted_endpoints,0
 trig_lane,exceptions,1
-trig_lane,hold_slack_ns,0.054584
+trig_lane,hold_slack_ns,0.050424
 trig_lane,period_ns,7.27
-trig_lane,power_mw,86.0487
-trig_lane,setup_slack_ns,0.053573
+trig_lane,power_mw,86.1663
+trig_lane,setup_slack_ns,0.021221
 trig_lane,synth_cells,28014
 trig_lane,timed_endpoints,25652
-trig_lane,wire_length_um,1.76474e+06
+trig_lane,wire_length_um,1.77907e+06

@@ -23,47 +23,44 @@ SRAMs, and the top's strip and SRAM above them.
 
 ## Targets
 
-Every figure below is from run `register_writes` on commit `6315a7d`, the
-main line after release 1.1 with the mends of six functional defects around
-register writes in traffic and a synchronous clear of the link and trigger
-outputs. Both levels were built from synthesis in a clean clone with an empty
-build folder, and the own checks ran on the final databases. The lane's
-whole sign-off run passed, and so did the top's. The record is
-[runs/register_writes.rst](runs/register_writes.rst). The main line's flow
-and constraints have changed since, for the open rows below: run
-`slew_contract` built a new lane on them, which signed off, but its top
-stopped in the second post-route ECO round, so no figure here is from it
-([runs/slew_contract.rst](runs/slew_contract.rst)).
+Every figure below is from run `scan_ports` on commit `c2417fd`, the main
+line after release 1.1 with the mends of six functional defects around
+register writes in traffic, a synchronous clear of the link and trigger
+outputs, and the flow and constraint fixes that runs `register_writes` and
+`slew_contract` called for. Both levels were built from synthesis in a fresh
+checkout with an empty build folder, and the own checks ran on the final
+databases. The lane's whole sign-off run passed, and so did the top's. The
+record is [runs/scan_ports.rst](runs/scan_ports.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
 | --- | --- | --- | --- | --- | --- |
-| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | register_writes | `6315a7d` | closed |
-| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | register_writes | `6315a7d` | closed |
-| Bench runs | all pass | 12 of 12 entries (21 cases), 15 of 15 sign-off bench items at both levels | register_writes | `6315a7d` | closed |
-| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | register_writes | `6315a7d` | closed |
-| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 19 of 20 | register_writes | `6315a7d` | closed |
-| RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.6%, lane 99.8% / 99.1% | register_writes | `6315a7d` | closed |
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks | register_writes | `6315a7d` | closed |
-| Top sign-off, whole run | SIGNOFF PASS | PASS, 32 checks | register_writes | `6315a7d` | closed |
-| Lane setup and hold slack, sign-off | not negative | +0.054 ns slow, +0.055 ns fast | register_writes | `6315a7d` | closed |
-| Top setup and hold slack, sign-off | not negative | +0.068 ns slow, +0.0027 ns fast | register_writes | `6315a7d` | closed |
-| Clock slew at typical, lane / top | 150 ps at most | 33.98 ps / 59.39 ps | register_writes | `6315a7d` | closed |
-| Port skew at slow, lane / top | 0.5 ns at most | 0.207 ns / 0.208 ns | register_writes | `6315a7d` | closed |
-| Flat setup and hold slack, own check | not negative | +0.054 ns slow; hold -0.010 ns fast on 8 top scan-data endpoints | register_writes | `6315a7d` | open |
-| Flat clock insertion, own check | 5.1 ns at most | 4.429 ns slow | register_writes | `6315a7d` | closed |
-| Clock skew within each lane instance, own check | 0.6 ns at most | 0.269 ns slow | register_writes | `6315a7d` | closed |
-| Lane ports within budget version 2, modes func and shift | all | func 1,525 of 1,536 timed bits (11 over, lane side of `cfg_data_i`, `cfg_write_i`, one `scan_in`), shift 1,536 of 1,536 | register_writes | `6315a7d` | open |
-| Clear of the link and trigger output registers from the reset synchronizer, flat timing | not negative | 96 registers, setup +3.684 ns slow, hold +0.569 ns fast | register_writes | `6315a7d` | closed |
-| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | register_writes | `6315a7d` | closed |
-| Strict antenna deck on the chip's GDS | ratio 220 at most | 233.9 on one net inside each lane, by the flat SRAM's pins; the kit's deck passes | register_writes | `6315a7d` | open |
-| Static IR drop | 1.5% at most | lane 0.098%, top 0.421% | register_writes | `6315a7d` | closed |
-| Power on the workload, typical | n/a | lane 86.0 mW, top with lanes 437.9 mW | register_writes | `6315a7d` | n/a |
-| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | register_writes | `6315a7d` | closed |
-| Lane starting utilization, own floorplan check | 52% +/- 1 | 52.9% | register_writes | `6315a7d` | closed |
-| Cells, sign-off's `synth_cells` | about 16,000 a lane, 13,000 the top | lane 28,014, top 16,853 | register_writes | `6315a7d` | reported as is |
-| Scan shift through every chain, own check | all bits arrive | lane 4 chains (1,553 cycles) and top 20 chains (2,057 cycles) pass, final netlists | register_writes | `6315a7d` | closed |
-| No control output unknown after a 3-clock reset, own check | none unknown | none unknown, 19 control outputs over 96 cycles, final netlists | register_writes | `6315a7d` | closed |
-| Floorplan and placement checks, own check | pass | lane and top pass | register_writes | `6315a7d` | closed |
+| Sustained throughput, `bench_records_per_clock` | at least 1.0 | 1.0 | scan_ports | `c2417fd` | closed |
+| Sample in to trigger out at zero deskew, `bench_latency_cycles` | at most 22 | 22 | scan_ports | `c2417fd` | closed |
+| Bench runs | all pass | 12 of 12 entries (21 cases), 15 of 15 sign-off bench items at both levels | scan_ports | `c2417fd` | closed |
+| Mutants caught, top: all / control | 85% / 70% | 30 of 30 / 20 of 20 | scan_ports | `c2417fd` | closed |
+| Mutants caught, lane's own draw: all / control | 85% / 70% | 29 of 30 / 19 of 20 | scan_ports | `c2417fd` | closed |
+| RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.6%, lane 99.8% / 99.1% | scan_ports | `c2417fd` | closed |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks | scan_ports | `c2417fd` | closed |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 32 checks | scan_ports | `c2417fd` | closed |
+| Lane setup and hold slack, sign-off | not negative | +0.021 ns slow, +0.050 ns fast | scan_ports | `c2417fd` | closed |
+| Top setup and hold slack, sign-off | not negative | +0.056 ns slow, +0.020 ns fast | scan_ports | `c2417fd` | closed |
+| Clock slew at typical, lane / top | 150 ps at most | 35.84 ps / 72.91 ps | scan_ports | `c2417fd` | closed |
+| Port skew at slow, lane / top | 0.5 ns at most | 0.215 ns / 0.215 ns | scan_ports | `c2417fd` | closed |
+| Flat setup and hold slack, own check | not negative | +0.056 ns slow, +0.009 ns fast | scan_ports | `c2417fd` | closed |
+| Flat clock insertion, own check | 5.1 ns at most | 4.238 ns slow | scan_ports | `c2417fd` | closed |
+| Clock skew within each lane instance, own check | 0.6 ns at most | 0.304 ns slow | scan_ports | `c2417fd` | closed |
+| Lane ports within budget version 2, modes func and shift | all | func 1,536 of 1,536 timed bits, shift 1,536 of 1,536 | scan_ports | `c2417fd` | closed |
+| Clear of the link and trigger output registers from the reset synchronizer, flat timing | not negative | 96 registers, setup +3.388 ns slow, hold +0.611 ns fast | scan_ports | `c2417fd` | closed |
+| DRC with the extra rules, LVS, router violations | none | lane 0, pass, 0; top 0, pass, 0 | scan_ports | `c2417fd` | closed |
+| Strict antenna deck on the chip's GDS | ratio 220 at most | 205.0, on a net of the top; no net inside a lane reported | scan_ports | `c2417fd` | closed |
+| Static IR drop | 1.5% at most | lane 0.096%, top 0.431% | scan_ports | `c2417fd` | closed |
+| Power on the workload, typical | n/a | lane 86.2 mW, top with lanes 438.3 mW | scan_ports | `c2417fd` | n/a |
+| Die area | lane 1,254,800 um2, top 6,626,000 um2 at most | 1,254,734 and 6,625,965 um2 | scan_ports | `c2417fd` | closed |
+| Lane starting utilization, own floorplan check | 52% +/- 1 | 52.6% | scan_ports | `c2417fd` | closed |
+| Cells, sign-off's `synth_cells` | about 16,000 a lane, 13,000 the top | lane 28,014, top 16,853 | scan_ports | `c2417fd` | reported as is |
+| Scan shift through every chain, own check | all bits arrive | lane 4 chains (1,553 cycles) and top 20 chains (2,057 cycles) pass, final netlists | scan_ports | `c2417fd` | closed |
+| No control output unknown after a 3-clock reset, own check | none unknown | none unknown, 19 control outputs over 96 cycles, final netlists | scan_ports | `c2417fd` | closed |
+| Floorplan and placement checks, own check | pass | lane and top pass | scan_ports | `c2417fd` | closed |
 | CI (`make test`) | about 20 minutes | 14 minutes from a clean clone of `c2417fd` with an empty HOME; later commits change documents and records only | `.ci/run` | `c2417fd` | closed |
 
 `ENGINES` is 3, the value the specification fixes for DDR2-400, since two
@@ -83,6 +80,7 @@ neither padded nor cut to reach the estimate.
 | 1.1 | `dcbef00` | release_1_1 | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks; `--release` PASS | all pass: flat timing with 1,528 of 1,528 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | Main line, not a release | `6315a7d` | register_writes | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | flat timing FAIL (hold -0.010 ns on 8 top endpoints, 11 lane pin bits over budget version 2) and strict antenna deck FAIL (233.9); scan shift, reset check, floorplan checks, die outline pass | [runs/register_writes.rst](runs/register_writes.rst) |
 | Main line, not a release | `173f58b` | slew_contract | SIGNOFF PASS, 31 checks | no final database: the second ECO round stopped on the lanes' `scan_in` pins (`RSZ-0090`) | flat timing on the first ECO round's layout FAIL (2 lane `scan_out` bits over budget version 2 on the top's side), hold +0.024 ns and the configuration pins within budget; nothing else run on the top | [runs/slew_contract.rst](runs/slew_contract.rst) |
+| Main line, not a release | `c2417fd` | scan_ports | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | all pass: flat timing with 1,536 of 1,536 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck (205.0) | [runs/scan_ports.rst](runs/scan_ports.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
@@ -106,8 +104,16 @@ with four flow fixes that the new layout needed, each in its record: no
 Metal5 capacity over the upright SRAMs in the lane's global route, the
 lane's blanking range summed from a register, the ECO's new nets estimated
 from placement, and antenna diodes out of the lane ECO's fanout count.
+Runs `slew_contract` and `scan_ports` then added a 0.30 ns transition limit
+at the lane's inputs, diodes beside SRAM inputs whose driver lies far away,
+an ECO that leaves the cells it does not change in place, and buffers at the
+lane's scan ports. Run `scan_ports` is the layout signed off.
 
-Open: `signoff/pending` lists five items. Three are from run `register_writes`, the last layout signed off at both levels: flat timing misses hold by 0.010 ns on eight scan-data paths of the top's link buffer, eleven lane pin bits of `cfg_data_i`, `cfg_write_i` and `scan_in` are over budget version 2 on the lane's side, and the strict antenna deck finds one net inside each lane at 233.9. The main line mends all three (a 0.30 ns input transition limit at the lane's inputs, diodes at far-driven SRAM inputs, and an ECO that leaves untouched cells in place with a wider hold margin at the top), and on the first ECO round of run `slew_contract` they pass, but that layout is not final. Two are new in that run: the top's second ECO round stops on the lanes' `scan_in` pins, whose 0.34 pF no driver brings within the limit (mended in `e5552e5`, run to the lane's global route only), and two `scan_out` bits of lane 2 are over budget on the top's side. The main line is therefore not signed off as a whole. The project lists these weaknesses, under which no check
+Open: nothing. `signoff/pending` is empty, since its five items from runs
+`register_writes` and `slew_contract` (flat hold at the top's link buffer,
+lane pin bits over budget version 2 on both sides, the strict antenna deck
+inside each lane, and the top's second ECO round on the lanes' `scan_in`
+pins) pass on run `scan_ports`. The project lists these weaknesses, under which no check
 fails:
 
 - The flow's bounds on the lane pins count from the lane's mean clock
@@ -131,8 +137,8 @@ fails:
   that reach past the blanked range would show it. No bench case covers
   those command clocks (the specification, Deskew changes).
 - `signoff run --release`, `make handoff` and the chip picture were not run
-  on `register_writes`. The picture above and the hand-off views are
-  release 1.1's.
+  on `scan_ports`. The picture above and the hand-off views are release
+  1.1's.
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
