@@ -138,9 +138,12 @@ inside a lane reported.
 Not run or not closed
 ---------------------
 
-- ``signoff run --release``, ``make handoff`` and ``make chip-picture`` did
-  not run on this layout. The README's picture and the hand-off views are
-  release 1.1's.
+- ``signoff run --release`` did not run on this layout.
+- ``make handoff`` ran once after both sign-off runs and flat timing. Its
+  checks passed (``check_gds: pass``, ``link_netlist: pass``, 27 files in the
+  manifest), and ``make chip-picture`` drew
+  ``runs/ephraim_trig/chip_scan_ports.png`` from its GDS. The views were not
+  built a second time in a clean clone for comparison.
 - The ECO's weak-driver thresholds, the 0.30 ns input transition limit and
   the 100 um diode reach are each read from one net and not tuned.
 

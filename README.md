@@ -15,9 +15,9 @@ OpenROAD-flow-scripts. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 chip integrator's notes are in [doc/integration.rst](doc/integration.rst).
 
-![ephraim_trig, the assembled chip with its four lanes](runs/ephraim_trig/chip_release_1_1.png)
+![ephraim_trig, the assembled chip with its four lanes](runs/ephraim_trig/chip_scan_ports.png)
 
-The picture is the hand-off GDS of release 1.1, run `release_1_1` (`make
+The picture is the hand-off GDS of run `scan_ports` (`make
 chip-picture`), with the four lanes along the south edge, each with its four
 SRAMs, and the top's strip and SRAM above them.
 
@@ -136,9 +136,9 @@ fails:
   clocks next to the step of the matcher time can be lost, and only bursts
   that reach past the blanked range would show it. No bench case covers
   those command clocks (the specification, Deskew changes).
-- `signoff run --release`, `make handoff` and the chip picture were not run
-  on `scan_ports`. The picture above and the hand-off views are release
-  1.1's.
+- `signoff run --release` was not run on `scan_ports`, and its hand-off
+  views were built once, in the run's own checkout, with no clean-clone
+  comparison.
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
@@ -186,7 +186,9 @@ sign-off run of each level in `build/signoff/trig_lane.full` and
 all of which `make signoff` makes. It fails on a missing input, on a sign-off
 run whose recorded inputs differ from the final database or the lane's views,
 and on a port report older than sign-off's netlists. The views of release 1.1
-were built in the clean clone of run `release_1_1`, after its `make signoff`.
+were built in the clean clone of run `release_1_1`, after its `make signoff`,
+and those of run `scan_ports` in that run's checkout, after its sign-off runs
+and flat timing.
 
 | View | In `build/handoff/` | Made from |
 | --- | --- | --- |
