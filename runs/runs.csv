@@ -125,3 +125,4 @@ ci_c2417fd,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of c2417fd 
 scan_ports,trig_lane,signoff,0.021,0.000,0.050,0,0,1254734,"fresh checkout of c2417fd with an empty build folder, lane from synthesis (scan port buffers at the ports); global route +0.009 ns; ECO from -0.26 ns at data_deskew[0], 12 weak drivers, 6 sized, 18 hold buffers; SIGNOFF PASS, 31 passed; clock slew 35.84 ps, port skew 0.215 ns, IR 0.096%, DRC 1499 s"
 scan_ports,ephraim_trig,signoff,0.056,0.000,0.020,0,0,6625965,"same checkout, top from synthesis on the new views; global route -0.18 ns at u_link_tx.credits[6]; first ECO round from -0.62 ns, 96 weak drivers, 16 sized, 30 hold buffers; second round 3 weak drivers, 3 hold buffers; SIGNOFF PASS, 32 passed; lane scan_in slew 0.27 ns; DRC 7283 s"
 scan_ports,both,flat,0.056,0.000,0.009,n/a,n/a,n/a,"make flat-timing on both whole sign-off runs: PASS, 1536 of 1536 lane bits within budget v2 in func and shift, insertion 4.238 ns, lane skew 0.304 ns, output clear +3.388/+0.611 ns; antenna-strict PASS 205.0; check-scan and check-reset PASS on the final netlists"
+ci_9973d38,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 9973d38 with an empty HOME: rc=0 in 14 min, with signoff/pending empty and runs/signoff.csv from run scan_ports"
