@@ -138,7 +138,9 @@ inside a lane reported.
 Not run or not closed
 ---------------------
 
-- ``signoff run --release`` did not run on this layout.
+- ``signoff run signoff/trig_lane.toml --release`` ended ``SIGNOFF PASS
+  trig_lane: 31 passed``. The top's ``--release`` run did not run, since its
+  DRC alone takes about two hours.
 - ``make handoff`` ran once after both sign-off runs and flat timing. Its
   checks passed (``check_gds: pass``, ``link_netlist: pass``, 27 files in the
   manifest), and ``make chip-picture`` drew
