@@ -139,8 +139,10 @@ Not run or not closed
 ---------------------
 
 - ``signoff run signoff/trig_lane.toml --release`` ended ``SIGNOFF PASS
-  trig_lane: 31 passed``. The top's ``--release`` run did not run, since its
-  DRC alone takes about two hours.
+  trig_lane: 31 passed``. Its DRC left out the kit's extra rules, as its
+  note says for a release of over 10,000 cells; the whole run above ran
+  them. The top's ``--release`` run did not run, since its DRC alone takes
+  about two hours.
 - ``make handoff`` ran once after both sign-off runs and flat timing. Its
   checks passed (``check_gds: pass``, ``link_netlist: pass``, 27 files in the
   manifest), and ``make chip-picture`` drew

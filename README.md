@@ -136,9 +136,9 @@ fails:
   clocks next to the step of the matcher time can be lost, and only bursts
   that reach past the blanked range would show it. No bench case covers
   those command clocks (the specification, Deskew changes).
-- `signoff run --release` ran on `scan_ports` at the lane only (PASS), and its hand-off
-  views were built once, in the run's own checkout, with no clean-clone
-  comparison.
+- `signoff run --release` ran on `scan_ports` at the lane only, where it
+  passed. The hand-off views were built once, in the run's own checkout,
+  with no clean-clone comparison.
 
 `signoff` is the project's sign-off and is needed to build and check the
 design. The project's own scripts cover only what it does not measure: flat
