@@ -111,7 +111,7 @@ inside a lane reported.
      - stopped, ``RSZ-0090``
      - ran
    * - Worst lane ``scan_in`` transition at sign-off
-     - within 0.30 ns (no limit then)
+     - no limit then, not read
      - 0.3001 ns, FAIL
      - 0.27 ns
    * - Flat setup and hold slack
