@@ -126,3 +126,6 @@ scan_ports,trig_lane,signoff,0.021,0.000,0.050,0,0,1254734,"fresh checkout of c2
 scan_ports,ephraim_trig,signoff,0.056,0.000,0.020,0,0,6625965,"same checkout, top from synthesis on the new views; global route -0.18 ns at u_link_tx.credits[6]; first ECO round from -0.62 ns, 96 weak drivers, 16 sized, 30 hold buffers; second round 3 weak drivers, 3 hold buffers; SIGNOFF PASS, 32 passed; lane scan_in slew 0.27 ns; DRC 7283 s"
 scan_ports,both,flat,0.056,0.000,0.009,n/a,n/a,n/a,"make flat-timing on both whole sign-off runs: PASS, 1536 of 1536 lane bits within budget v2 in func and shift, insertion 4.238 ns, lane skew 0.304 ns, output clear +3.388/+0.611 ns; antenna-strict PASS 205.0; check-scan and check-reset PASS on the final netlists"
 ci_9973d38,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 9973d38 with an empty HOME: rc=0 in 14 min, with signoff/pending empty and runs/signoff.csv from run scan_ports"
+scan_ports_flat_early,both,flat,0.056,0.000,0.009,n/a,n/a,n/a,"make flat-timing on the lane's whole run and the top's --record run (--only bench,size,layout,timing) before the top's DRC ended: PASS, figures equal to the scan_ports flat row but for run times"
+scan_ports_release,trig_lane,signoff,0.021,0.000,0.050,0,0,1254734,"signoff run --release on the lane of scan_ports: SIGNOFF PASS, 31 passed; its DRC left out the kit's extra rules for a release of over 10,000 cells; the top's --release run did not run"
+scan_ports_handoff,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff once in the run's checkout after both whole runs and flat timing: check_gds pass, link_netlist pass, 27 files in the manifest; make chip-picture drew runs/ephraim_trig/chip_scan_ports.png; no clean-clone comparison"
