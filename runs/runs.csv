@@ -129,3 +129,4 @@ ci_9973d38,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 9973d38 
 scan_ports_flat_early,both,flat,0.056,0.000,0.009,n/a,n/a,n/a,"make flat-timing on the lane's whole run and the top's --record run (--only bench,size,layout,timing) before the top's DRC ended: PASS, figures equal to the scan_ports flat row but for run times"
 scan_ports_release,trig_lane,signoff,0.021,0.000,0.050,0,0,1254734,"signoff run --release on the lane of scan_ports: SIGNOFF PASS, 31 passed; its DRC left out the kit's extra rules for a release of over 10,000 cells; the top's --release run did not run"
 scan_ports_handoff,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff once in the run's checkout after both whole runs and flat timing: check_gds pass, link_netlist pass, 27 files in the manifest; make chip-picture drew runs/ephraim_trig/chip_scan_ports.png; no clean-clone comparison"
+ci_dad98dc,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of dad98dc with an empty HOME: rc=0 in 15 min"

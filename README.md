@@ -61,7 +61,7 @@ record is [runs/scan_ports.rst](runs/scan_ports.rst).
 | Scan shift through every chain, own check | all bits arrive | lane 4 chains (1,553 cycles) and top 20 chains (2,057 cycles) pass, final netlists | scan_ports | `c2417fd` | closed |
 | No control output unknown after a 3-clock reset, own check | none unknown | none unknown, 19 control outputs over 96 cycles, final netlists | scan_ports | `c2417fd` | closed |
 | Floorplan and placement checks, own check | pass | lane and top pass | scan_ports | `c2417fd` | closed |
-| CI (`make test`) | about 20 minutes | 14 minutes from a clean clone of `9973d38` with an empty HOME; later commits change documents and records only | `.ci/run` | `9973d38` | closed |
+| CI (`make test`) | about 20 minutes | 15 minutes from a clean clone of `dad98dc` with an empty HOME; later commits change documents and records only | `.ci/run` | `dad98dc` | closed |
 
 `ENGINES` is 3, the value the specification fixes for DDR2-400, since two
 engines lose an edge in an ordinary DDR2-400 burst. Sign-off's cell count,
