@@ -49,14 +49,14 @@
       "+test=windows",
       "+test=strobe,preamble_hold",
       "+test=lpddr",
-      "+test=deskew,deskew_write,command_deskew_write,command_deskew_list,deskew_restart",
+      "+test=deskew,deskew_write,command_deskew_write,command_deskew_list,deskew_restart,deskew_descriptors",
       "+test=config",
       "+test=reset",
       "+test=link",
       "+test=loss",
       "+test=lane_enable,lane_enable_late,lane_enable_long",
       "+test=preamble_write,threshold_write",
-      "+test=burst_write,blanking_loss"
+      "+test=burst_write,blanking_loss,blanking_chain"
     ]
   },
   "spec": "doc/spec.rst",

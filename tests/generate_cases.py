@@ -2734,6 +2734,119 @@ def deskew_restart():
     return run
 
 
+def toggling_lines(memory, lane, first, last):
+    """A strobe that toggles every 88 fine units, with all eight DQ lines changing at every sample."""
+    for t in range(first, last, 16):
+        memory.samples[lane][t] = HIGH if ((t - first) // 88) % 2 else LOW
+    for line in range(8):
+        memory.toggle(lane, line, first, last)
+
+
+def first_edge(first, clock):
+    """Bus time of the first edge in a clock of a strobe from toggling_strobe, as the model places it with
+    thresholds of 176 and 80. A crossing at the first sample of a new level lies half a sample before it."""
+    t = max(256 * clock, first + 16)
+    level = lambda time: ((time - first) // 88) % 2
+    while level(t) == level(t - 16):
+        t += 16
+    return t - 8
+
+
+def blanking_chain():
+    """Six DATA_DESKEW writes of lane 2, 21 clocks apart, keep its present value of 0, so the alignment and
+    the lateness stay as they are. Each is put in use while the range of the one before is open, so one
+    range runs from record P1 + 5 to P6 + 33, 134 records. Lane 0 violates in every clock, with every edge
+    owned by BL16 READs, and every record after the range is checked for the rest of the run."""
+    run = Run("blanking_chain", 1400, seed=191)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(170, 90)),
+        (BROADCAST + WRITE_WINDOW, window(60, 60)),
+        (BROADCAST + READ_WINDOW, window(60, 60)),
+        (BROADCAST + PREAMBLE, 2),
+        (BROADCAST + LANE_CK_PERIOD, 1023),
+        (LATENCY, latency(3, 2)),
+        (CK_PERIOD, TCK),
+        (BURST, burst_register(3, cs1=True)),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_lines(memory, 0, first, last)
+    run.allowed(0, first, last, "violations in every clock")
+
+    # BL16 READs every 8 clocks, whose bursts of 32 clocks at a lane CK_PERIOD of 1023 own every edge
+    for clock in range(n0 + 20, stimulus.length, 8):
+        memory.command(memory.edge(256 * clock), "read")
+
+    packets = [n0 + 150 + 21 * number for number in range(6)]
+    for packet in packets:
+        run.exact_write(packet, lane_address(2, DATA_DESKEW), 0)
+    a, b = deskew_blanking(packets[0], 0, 0)[0], deskew_blanking(packets[-1], 0, 0)[1]
+    assert b - a + 1 == 134
+    run.blanked(0, a, b, "six DATA_DESKEW writes of lane 2, one range of 134 records")
+
+    # The records after the range, beyond the 128 that an 8-bit distance can tell apart
+    for clock in range(b + 1, stimulus.length - 60, 16):
+        run.violation(0, 256 * clock + 128, f"record {clock - packets[-1]} after the last write")
+    return run
+
+
+def deskew_descriptors():
+    """READs on CS0 at every CK edge of a 1023 fine unit CK, with CL 7 and BL2, so that each burst starts 28
+    clocks after its command, lasts one CK and is followed at once by the next. Lane 0's strobe toggles every
+    88 fine units and DQ0 changes at every sample, so every record has a violation. Lane 3's DATA_DESKEW
+    takes the lateness from 13 to 0 and about 260 clocks later back to 13. The commands of the clocks next to
+    each step of the matcher time own the first records after the blanked range, and those records must be
+    checked against them. Then CL and WL become 6 and CK 960 fine units, where a burst starts 22.5 clocks
+    after its command and lasts 3.75, and the lateness falls from 13 to 3."""
+    run = Run("deskew_descriptors", 1150, seed=201)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.period, memory.cas, memory.write_latency = 1023, 7, 7
+    change = n0 + 700
+    resume = memory.run_clock(37.0, 256 * change)
+    memory.run_clock(resume, 256 * (stimulus.length + 80), period=960)
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(120, 120)),
+        (BROADCAST + READ_WINDOW, window(120, 120)),
+        (BROADCAST + PREAMBLE, 0),
+        (BROADCAST + LANE_CK_PERIOD, 1023),
+        (LATENCY, latency(7, 7)),
+        (CK_PERIOD, 1023),
+        (BURST, burst_register(0, cs1=True)),
+        (lane_address(3, DATA_DESKEW), 208),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at the edges of owned bursts")
+
+    # READs on every CK edge from after the command clocks next to the step of the configuration's deskew
+    for k in range(memory.edge(256 * (n0 + 40)), len(memory.ck)):
+        memory.command(k, "read")
+
+    # Lateness 13 to 0 and back at CL 7, then 13 to 3 at CL 6, each with the first 12 records after the
+    # blanked range checked against the bursts of the commands next to the step
+    stimulus.configure(change - 30, [(LATENCY, latency(6, 6)), (CK_PERIOD, 960), (BROADCAST + LANE_CK_PERIOD, 960)])
+    for packet, value, before, after in ((n0 + 200, 0, 13, 0), (n0 + 460, 208, 0, 13), (change + 120, 48, 13, 3)):
+        run.exact_write(packet, lane_address(3, DATA_DESKEW), value)
+        a, b = deskew_blanking(packet, before, after)
+        run.blanked(0, a, b, f"DATA_DESKEW write of lane 3, lateness {before} to {after}")
+        for clock in range(b + 1, b + 13):
+            edge = first_edge(first, clock)
+            run.violation(0, edge, f"record {clock - packet} after the write, lateness {before} to {after}",
+                          edge=edge)
+    assert change + 300 < stimulus.length
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "windows": windows,
@@ -2756,6 +2869,8 @@ SCENARIOS = {
     "command_deskew_write": command_deskew_write,
     "command_deskew_list": command_deskew_list,
     "deskew_restart": deskew_restart,
+    "blanking_chain": blanking_chain,
+    "deskew_descriptors": deskew_descriptors,
 }
 
 
