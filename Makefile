@@ -21,11 +21,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all help lint check-cases test signoff views FORCE
+.PHONY: all help lint check-cases lane-bench test signoff views FORCE
 FORCE:
 
 help:
-	@echo "targets: test lint check-cases top-synth-early lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset flat-timing antenna-strict handoff chip-picture signoff views"
+	@echo "targets: test lint check-cases lane-bench top-synth-early lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset flat-timing antenna-strict handoff chip-picture signoff views"
 
 # Port-only stand-ins for the two kit cells keep the kit's models out of lint
 lint: $(BUILD)/lint/kit_stubs.sv
@@ -51,12 +51,34 @@ check-cases:
 	cd $(BUILD)/regen && $(PYTHON) tests/generate_cases.py > generate.log
 	diff -rq $(BUILD)/regen/tests/cases tests/cases
 
+# The lane's own testbench, on the kit's SRAM model. The kit's clock gate
+# model needs its timing checks to drive its delayed inputs, which Verilator
+# does not run, so a latch model of the same function stands in for it.
+LANE_BENCH := $(BUILD)/lane_bench
+LANE_BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LANE_BENCH_MODELS := $(LANE_BENCH_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(LANE_BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(LANE_BENCH)/clock_gate.sv
+
+$(LANE_BENCH)/clock_gate.sv:
+	@mkdir -p $(dir $@)
+	@printf '%s\n' 'module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);' \
+	  '  logic enable;' '  always_latch if (!CLK) enable = GATE | SCE;' '  assign GCLK = CLK & enable;' 'endmodule' > $@
+
+$(LANE_BENCH)/obj/trig_lane_tb: $(LANE_BENCH)/clock_gate.sv $(LANE_RTL) tb/trig_lane_tb.sv
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module trig_lane_tb -Mdir $(dir $@) -o trig_lane_tb $(LANE_BENCH_MODELS) $(LANE_RTL) tb/trig_lane_tb.sv \
+	  > $(LANE_BENCH)/build.log 2>&1 || { tail -20 $(LANE_BENCH)/build.log; exit 1; }
+
+lane-bench: $(LANE_BENCH)/obj/trig_lane_tb
+	$< > $(LANE_BENCH)/run.log 2>&1; grep '^ERROR\|^SUMMARY\|^BENCH' $(LANE_BENCH)/run.log; \
+	  grep -v '^- ' $(LANE_BENCH)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+
 SIGNOFF_CORES ?= 8
 
 # The README's test command, what CI runs on every landing: the RTL and bench
 # checks of both levels, the lane through placement with its floorplan and
 # scan checks, and each level's constraints before routing
-test: lint check-cases
+test: lint check-cases lane-bench
 	signoff run signoff/ephraim_trig.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci.ephraim_trig.function -j $(SIGNOFF_CORES)
 	signoff run signoff/trig_lane.toml --only lock,design,bench,coverage \

@@ -134,3 +134,9 @@ needs = ["build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/3_place.odb"]
 build = "FAULT_ODB=build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/3_place.odb FAULT_INST=u_data_ram0/u_macro openroad -no_init -no_splash -exit -threads 1 tests/faults/macro_off_grid.tcl"
 command = "make check-lane LANE_CORES=4 -o build/flow/trig_lane/stamps/base/place.done"
 says = "FAIL: macro u_data_ram0/u_macro is off the manufacturing grid"
+
+# The lane's own testbench, for the blanking rules of the lane timing contract
+[[extra_bench]]
+top = "trig_lane_tb"
+files = ["tb/trig_lane_tb.sv"]
+plusargs = ["+scenario=stopped_clock,long_range"]
