@@ -206,10 +206,11 @@ The ``signoff`` bench takes twelve runs at most. One plusargs entry may
 therefore name several runs, separated by commas (``+test=a,b``), which the
 testbench plays one after the other from their own resets, each with its own
 summary and ``CASE`` verdict line. The three ``lane_enable`` runs share one
-entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``
-and ``blanking_loss`` a third, ``strobe`` and ``preamble_hold`` a fourth, and
-``deskew``, ``deskew_write``, ``command_deskew_write``,
-``command_deskew_list`` and ``deskew_restart`` a fifth.
+entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``,
+``blanking_loss`` and ``blanking_chain`` a third, ``strobe`` and
+``preamble_hold`` a fourth, and ``deskew``, ``deskew_write``,
+``command_deskew_write``, ``command_deskew_list``, ``deskew_restart`` and
+``deskew_descriptors`` a fifth.
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +486,99 @@ and ``blanking_loss`` a third, ``strobe`` and ``preamble_hold`` a fourth, and
        reported. The disable comes 8, 22 and 36 clocks later from one write
        to the next, and the records after each range are checked.
      - Deskew write in a lane whose clock was stopped
+   * - ``blanking_chain``
+     - 1400
+     - Lane 0 violates in every clock. Its strobe toggles every 88 fine units
+       between levels beyond both thresholds (170 and 90), all eight DQ lines
+       change at every sample, and BL16 reads every 8 clocks at a lane
+       ``CK_PERIOD`` of 1023 own every edge. Six writes of lane 2's
+       ``DATA_DESKEW``, 21 clocks apart, keep its value of 0, so neither the
+       alignment nor the lateness changes. Each is put in use while the range
+       of the one before is still open, so one blanked range runs from record
+       ``P1 + 5`` to ``P6 + 33``, 134 records, more than a distance of 8 bits
+       from its first record can tell apart. Every record after it is
+       checked, about 1,060 of them.
+     - Several deskew writes, one range past 128 records
+   * - ``deskew_descriptors``
+     - 1150
+     - CK at 1023 fine units with CL 7 and BL2, and a READ on CS0 at every
+       CK edge, so each burst starts 28 clocks after its command and lasts
+       one CK, and the next follows at once. Lane 0's strobe toggles every 88
+       fine units and DQ0 changes at every sample, so every record has a
+       violation. Lane 3's ``DATA_DESKEW`` takes the lateness from 13 to 0,
+       and 260 clocks later back to 13. The first records after each blanked
+       range belong to the bursts of the command clocks next to the step of
+       the matcher time, and each must be checked with its violation. Then
+       CL and WL become 6 and CK, with the top's and the lanes'
+       ``CK_PERIOD``, 960 fine units, and the lateness falls from 13 to 3.
+       That step is even, so its range ends at ``P + 33``.
+     - Descriptors next to the matcher time's step, for any ``CL``,
+       ``CK_PERIOD`` and change of ``L``
    * - total
-     - 28086
-     - 8.9 MB in ``tests/cases``
+     - 30636
+     - 9.8 MB in ``tests/cases``
      -
+
+Lane testbench
+--------------
+
+The top reads no ``vio_blank_o``, so it shows a lane that blanks too early or
+too late only where the records concerned hold a violation, and never what a
+lane does while its clock is stopped. ``tb/trig_lane_tb.sv`` therefore drives
+one ``trig_lane`` at its own ports as the lane timing contract in
+*Interface of ephraim-trig* allows, and checks its outputs in every cycle.
+``dsc_time_i`` is ``smp_time_i - 11``, since ``L`` stays 0, and each cycle's
+descriptor record is that of command clock ``dsc_time_i``. The strobe toggles
+every 88 fine units between 40 and 216 and DQ0 changes at every sample, with
+thresholds of 170 and 90, windows of 60 fine units each way, and a BL16 read
+every 8 clocks at a lane ``CK_PERIOD`` of 1023, so every reported record has
+a violation. Inputs change at the falling edge of ``clk``, away from the
+edges of the lane's gated clocks.
+
+.. list-table:: Checks of the lane testbench in every cycle
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Output
+     - Expected
+   * - ``vio_blank_o``
+     - High in reset, in the first 48 cycles after reset, in the 48 cycles
+       after the first cycle with the lane enable set, and for the outputs of
+       strobe records ``dsc_time_i - 2`` to ``smp_time_i + 15`` of each
+       cycle with ``dsc_blank_i`` high. A pulse while a range is open
+       extends that range to its own end. Low in every other cycle.
+   * - ``vio_record_o``
+     - High exactly when the lane is enabled and not blanking. The records
+       that a ``LANE_CONTROL`` write leaves to either value are not judged.
+   * - Other ``vio_`` outputs
+     - Zero while ``vio_record_o`` is low. A reported record has at least
+       one edge checked and ``vio_valid_o`` high.
+
+.. list-table:: Scenarios of the lane testbench (``+scenario=NAME``, both by default)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Scenario
+     - What it covers
+   * - ``stopped_clock``
+     - A reset of three cycles, the lane enabled in traffic, a single
+       ``dsc_blank_i`` pulse and three pulses 3 and 4 cycles apart. Then
+       ``LANE_CONTROL`` is written 0, and 250 cycles later, with the lane's
+       clock stopped, a single pulse must blank only its own range, although
+       the lane's pipeline still holds the record from before the stop. The
+       lane is enabled again 60 cycles after the pulse, a pulse in traffic
+       follows, and a reset in mid-traffic ends the run.
+   * - ``long_range``
+     - Twenty-two pulses five cycles apart keep one range open for 134
+       records. No output after the range is blanked. A single pulse about
+       300 cycles later, and two pulses two cycles apart after it, must
+       blank their own ranges and nothing before or after them.
+
+``make lane-bench`` builds the testbench with Verilator in
+``build/lane_bench``, on the kit's SRAM model and a latch model of the clock
+gate, and ``make test`` runs it. Sign-off takes it as an extra bench of
+``trig_lane``, which its coverage and mutant checks run and its bench check
+does not.
 
 What is not covered
 -------------------

@@ -135,7 +135,8 @@ build = "FAULT_ODB=build/flow/trig_lane/results/ihp-sg13g2/trig_lane/base/3_plac
 command = "make check-lane LANE_CORES=4 -o build/flow/trig_lane/stamps/base/place.done"
 says = "FAIL: macro u_data_ram0/u_macro is off the manufacturing grid"
 
-# The lane's own testbench, for the blanking rules of the lane timing contract
+# The lane's own testbench, for the blanking rules of the lane timing contract.
+# The coverage and mutant checks run it, the bench check does not.
 [[extra_bench]]
 top = "trig_lane_tb"
 files = ["tb/trig_lane_tb.sv"]
