@@ -5,8 +5,8 @@
 // open setup and hold window. The burst extents are prepared a cycle ahead.
 // Stage 1 resolves ownership and marks the violating transitions, stage 2
 // finds the earliest one and its lines, and stage 3 loads the outputs. A
-// deskew apply blanks a range of records by their time, so that the
-// outputs follow the records and not the cycles when the matcher time steps.
+// deskew apply blanks a range of records, and each record carries its
+// blanking flag from stage 1 to the outputs.
 module lane_matcher (
   input  logic         clk,
   input  logic         descriptor_clk,
@@ -58,10 +58,10 @@ module lane_matcher (
   localparam int LAST = 55;
 
   typedef struct packed {
-    logic [9:0] start;
-    logic [1:0] code;
-    logic       write;
-    logic       valid;
+    logic [10:0] start;
+    logic [1:0]  code;
+    logic        write;
+    logic        valid;
   } descriptor_t;
 
   typedef struct packed {
@@ -95,14 +95,17 @@ module lane_matcher (
   endfunction
 
   // Descriptor delay
-  // Command clock m arrives when dsc_time is m and joins the list two cycles
+  // A descriptor that arrives when dsc_time is d joins the list two cycles
   // later, so record C, in stage 1 while dsc_time is C + 3, sees exactly the
-  // command clocks up to C. A write with a latency of one CK can start in its
-  // command's own clock. The delay and the list run on descriptor_clk, which
-  // keeps running while the lane is disabled, so that a burst whose command
-  // came in that time is still owned once the lane is enabled again. Bit 15
-  // marks the first record of a new command alignment, and every older entry
-  // is dropped when it joins the list.
+  // descriptors that arrived up to C. The top sends a descriptor of command
+  // clock m when dsc_time is m, or later while the lane catches up after a
+  // forward step of dsc_time, and counts its signed start from clock d. A
+  // write with a latency of one CK can start in its command's own clock. The
+  // delay and the list run on descriptor_clk, which keeps running while the
+  // lane is disabled, so that a burst whose command came in that time is
+  // still owned once the lane is enabled again. Bit 2 marks the first
+  // descriptors of a new command alignment, and every older entry is dropped
+  // when they join the list.
   descriptor_t incoming_first;
   descriptor_t incoming_second;
   descriptor_t delayed_first [DELAY];
@@ -110,8 +113,8 @@ module lane_matcher (
   logic [7:0]  delayed_clock [DELAY];
   logic        delayed_flush [DELAY];
 
-  assign incoming_first = {dsc_desc[14:5], dsc_desc[4:3], dsc_desc[1], dsc_desc[0]};
-  assign incoming_second = {dsc_desc[30:21], dsc_desc[20:19], dsc_desc[17], dsc_desc[16]};
+  assign incoming_first = {dsc_desc[15:5], dsc_desc[4:3], dsc_desc[1], dsc_desc[0]};
+  assign incoming_second = {dsc_desc[31:21], dsc_desc[20:19], dsc_desc[17], dsc_desc[16]};
 
   always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,7 +128,7 @@ module lane_matcher (
       delayed_first[0] <= incoming_first;
       delayed_second[0] <= incoming_second;
       delayed_clock[0] <= dsc_time;
-      delayed_flush[0] <= dsc_desc[15];
+      delayed_flush[0] <= dsc_desc[2];
       for (int i = 1; i < DELAY; i++) begin
         delayed_first[i] <= delayed_first[i-1];
         delayed_second[i] <= delayed_second[i-1];
@@ -149,7 +152,7 @@ module lane_matcher (
   function automatic entry_t make_entry(input descriptor_t burst, input logic [7:0] clock);
     entry_t entry;
     entry.clock = clock;
-    entry.start_clock = clock + {2'b00, burst.start[9:4]};
+    entry.start_clock = clock + {burst.start[10], burst.start[10:4]};
     entry.start_sample = burst.start[3:0];
     entry.code = burst.code;
     entry.write = burst.write;
@@ -193,8 +196,7 @@ module lane_matcher (
   // Burst extents
   // Descriptor n owns edges in [S - Q, S + D - Q) with S = 256*(Cn - C) +
   // 16*start. An entry is dropped once Cn is 128 clocks old, before its 8-bit
-  // clock can wrap, since such a burst has ended before any edge. An entry
-  // ahead of C after a backward step of dsc_time is dropped as well. Bounds
+  // clock can wrap, since such a burst has ended before any edge. Bounds
   // and the edge times of stage 1 both carry the strobe fraction, and the
   // bounds are clamped to 10 bits, which cannot change a comparison with an
   // edge between -271 and 240. A step of dsc_time leaves one record with
@@ -242,7 +244,7 @@ module lane_matcher (
 
     assign entry = next_list[n];
 
-    // Cn - (C + 1), zero or negative while the entry counts
+    // Cn - (C + 1)
     assign distance = entry.clock + ~record_time;
     assign start_time = {entry.start_clock, entry.start_sample, 4'b0000};
     assign from_time = start_time + from_base;
@@ -251,6 +253,7 @@ module lane_matcher (
     assign next_until[n] = clamp(signed'(until_time));
 
     logic flushed;
+    logic counts;
 
     // Entries 0 and 1 may be arriving ones, the older entries never are
     if (n < 2) begin : g_arriving
@@ -258,8 +261,13 @@ module lane_matcher (
     end else begin : g_kept
       assign flushed = delayed_flush[DELAY-1];
     end
+
+    // Entries up to 127 clocks old count, and so do entries up to 31 clocks
+    // ahead, which a backward step of dsc_time leaves for a few blanked
+    // records. No step carries an entry from one side to the other.
+    assign counts = (distance[7] & (distance[6:0] != 7'd0)) | (distance[7:5] == 3'd0);
     assign stored[n] = {entry.clock, entry.start_clock, entry.start_sample, entry.code, entry.write,
-                        entry.valid & ~flushed & ((distance == 8'd0) | (distance[7] & (distance[6:0] != 7'd0)))};
+                        entry.valid & ~flushed & counts};
   end
 
   always_ff @(posedge descriptor_clk or negedge rst_n) begin
@@ -444,7 +452,6 @@ module lane_matcher (
 
   // Stage 1 registers
   logic               stage1_active;
-  logic [7:0]         stage1_time;
   logic               stage1_unresolved;
   logic signed [9:0]  stage1_edge_time [ENGINES];
   logic [ENGINES-1:0] stage1_checked;
@@ -457,7 +464,6 @@ module lane_matcher (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_active <= 1'b0;
-      stage1_time <= '0;
       stage1_unresolved <= 1'b0;
       stage1_checked <= '0;
       stage1_write <= '0;
@@ -474,7 +480,6 @@ module lane_matcher (
       end
     end else begin
       stage1_active <= record_valid;
-      stage1_time <= record_time;
       stage1_unresolved <= strobe_record[28];
       stage1_checked <= edge_active & edge_owned;
       stage1_write <= edge_write;
@@ -583,7 +588,6 @@ module lane_matcher (
 
   // Stage 2 registers
   logic               stage2_active;
-  logic [7:0]         stage2_time;
   logic               stage2_unresolved;
   logic signed [9:0]  stage2_edge_time [ENGINES];
   logic [ENGINES-1:0] stage2_checked;
@@ -597,7 +601,6 @@ module lane_matcher (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_active <= 1'b0;
-      stage2_time <= '0;
       stage2_unresolved <= 1'b0;
       stage2_checked <= '0;
       stage2_write <= '0;
@@ -611,7 +614,6 @@ module lane_matcher (
       end
     end else begin
       stage2_active <= stage1_active;
-      stage2_time <= stage1_time;
       stage2_unresolved <= stage1_unresolved;
       stage2_checked <= stage1_checked;
       stage2_write <= stage1_write;
@@ -650,19 +652,19 @@ module lane_matcher (
   // the record of the sample time + 15 at the apply. A step of dsc_time that
   // keeps its parity makes two read cycles in a row, which drops one
   // buffered word of each queue, so it extends the range to the record of
-  // the sample time + 11 at the step. An open range only grows.
-  logic [7:0] range_first;
+  // the sample time + 11 at the step. An open range only grows, and it
+  // closes when the record entering stage 1 lies beyond its end. Each record
+  // takes its flag at stage 1, since a step repeats or skips records and the
+  // lane's clock may have stopped with older records in the stages.
   logic [7:0] range_last;
   logic [7:0] apply_last;
   logic [7:0] step_last;
   logic [7:0] extended_last;
   logic [7:0] growth;
+  logic [7:0] entry_distance;
   logic       parity_step;
   logic       extend;
-  logic       range_entered;
-  logic [7:0] output_distance;
-  logic       range_blank;
-  logic       range_passed;
+  logic       entry_blank;
 
   // Both ends are summed from the sample time of the cycle before, which is
   // one less in every cycle outside reset, since smp_time_i leaves too little
@@ -674,33 +676,35 @@ module lane_matcher (
   assign growth = extended_last - range_last;
   assign extend = ~blank_open | (growth < 8'd128);
 
-  assign output_distance = stage2_time - range_first;
-  assign range_blank = blank_open & (output_distance <= range_last - range_first);
-  assign range_passed = range_entered & ~range_blank & (output_distance < 8'd128);
+  assign entry_distance = record_time - range_last;
+  assign entry_blank = blank_open & ((entry_distance == 8'd0) | entry_distance[7]);
 
   always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       blank_open <= 1'b0;
-      range_entered <= 1'b0;
-      range_first <= '0;
       range_last <= '0;
     end else begin
       if (dsc_blank) begin
         blank_open <= 1'b1;
-      end else if (range_passed) begin
+      end else if (!entry_blank) begin
         blank_open <= 1'b0;
-      end
-      if (range_passed | (dsc_blank & ~blank_open)) begin
-        range_entered <= 1'b0;
-      end else if (range_blank) begin
-        range_entered <= 1'b1;
-      end
-      if (dsc_blank & ~blank_open) begin
-        range_first <= dsc_time - 8'd2;
       end
       if ((dsc_blank | (blank_open & parity_step)) & extend) begin
         range_last <= extended_last;
       end
+    end
+  end
+
+  logic stage1_blank;
+  logic stage2_blank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_blank <= 1'b0;
+      stage2_blank <= 1'b0;
+    end else begin
+      stage1_blank <= entry_blank;
+      stage2_blank <= stage1_blank;
     end
   end
 
@@ -712,7 +716,7 @@ module lane_matcher (
     end else begin
       enable_previous <= lane_enable;
       blank_remaining <= next_remaining;
-      vio_blank <= next_blank | range_blank;
+      vio_blank <= next_blank | stage2_blank;
     end
   end
 
@@ -721,7 +725,7 @@ module lane_matcher (
   logic       found;
   logic [1:0] selected;
 
-  assign report = stage2_active & lane_enable & ~next_blank & ~range_blank;
+  assign report = stage2_active & lane_enable & ~next_blank & ~stage2_blank;
   assign found = report & (|stage2_hits);
 
   assign selected = stage2_hits[0] ? 2'd0 : stage2_hits[1] ? 2'd1 : 2'd2;

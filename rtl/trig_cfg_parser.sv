@@ -28,6 +28,8 @@ module trig_cfg_parser (
   output logic        command_realign,
 
   output logic [3:0]  lateness,
+  output logic [3:0]  lateness_next,
+  output logic [3:0]  command_lateness,
 
   output logic [1:0]  control,
   output logic [8:0]  command_deskew,
@@ -263,6 +265,7 @@ module trig_cfg_parser (
   end
 
   assign lane_apply = apply_delay[APPLY_DELAY-1];
+  assign lateness_next = step_delay[STEP_DELAY-1] ? target_lateness : lateness;
 
   // Register file
   logic       register_clk;
@@ -333,16 +336,20 @@ module trig_cfg_parser (
 
   // Command deskew in use
   // A change of the applied value marks the first descriptor record of the
-  // new alignment, which leaves the command decoder four cycles later.
+  // new alignment, which leaves the command decoder four cycles later. The
+  // descriptor time follows the new lateness from the same cycle as the
+  // decoder.
   logic [3:0] realign_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_deskew <= '0;
+      command_lateness <= '0;
       realign_delay <= '0;
     end else begin
       if (lane_apply) begin
         command_deskew <= command_written;
+        command_lateness <= command_late;
       end
       realign_delay <= {realign_delay[2:0], lane_apply & (command_written != command_deskew)};
     end

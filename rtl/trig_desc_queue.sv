@@ -1,11 +1,17 @@
-// Descriptor queue and the common matcher time. Descriptor records are kept
-// densely by command clock in u_desc_ram, record C in word C[6:1] with the
-// even record in the low half, and read back at the matcher time
-// M = T - 11 - L for the lanes. A word is written once its odd record is
-// complete, reads and writes take alternate cycles, and a one-word write
-// buffer holds a write that meets a read. The first record of a new command
-// alignment carries bit 15 (start bit 10 of its first descriptor, which a
-// descriptor never sets), so that the lanes drop every older descriptor.
+// Descriptor queue. Descriptor records are kept densely by command clock in
+// u_desc_ram, record C in word C[6:1] with the even record in the low half,
+// and read back in order at the descriptor time D = T - 10 - Lc, where Lc is
+// the command group's lateness, so that every record is read once whatever
+// the matcher time M = T - 11 - L does. The records wait in a ring of 16
+// until the lanes' matcher time reaches their clock. Each cycle the lanes
+// get the next two descriptors that are due, with their start counted from
+// the clock in which they arrive, so that they catch up after a forward step
+// of M. While the lanes blank, a descriptor with eight newer ones up to the
+// end of the blanked range is skipped, since the list will have dropped it.
+// A word is written once its odd record is complete, reads and writes take
+// alternate cycles, and a one-word write buffer holds a write that meets a
+// read. The first record of a new command alignment carries bit 15 (start
+// bit 10 of its first descriptor, which a descriptor never sets).
 module trig_desc_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -16,29 +22,37 @@ module trig_desc_queue (
 
   input  logic [23:0] pin_time,
   input  logic [3:0]  lateness,
+  input  logic [3:0]  lateness_next,
+  input  logic [3:0]  command_lateness,
+  input  logic        lane_apply,
 
   output logic [23:0]      matcher_time,
   output logic [3:0][7:0]  lane_time,
   output logic [3:0][31:0] lane_desc
 );
 
-  // Matcher time
+  // Matcher and descriptor times
   // The word in the pin registers reaches the lanes in the next cycle, and
   // lateness is the L of that cycle, so the next matcher time is
-  // pin_time - 11 - L. The read address runs three cycles ahead of it (macro,
-  // read register, broadcast register).
+  // pin_time - 11 - L, and the one after it uses the next L. The read
+  // address runs three cycles ahead of the descriptor time (macro, read
+  // register, ring).
   logic [23:0] matcher_next;
+  logic [7:0]  matcher_after;
+  logic [7:0]  descriptor_time;
   logic [6:0]  read_ahead;
 
   assign matcher_next = pin_time - 24'd11 - 24'(lateness);
+  assign matcher_after = pin_time[7:0] - 8'd10 - {4'd0, lateness_next};
+  assign descriptor_time = pin_time[7:0] - 8'd10 - {4'd0, command_lateness};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       matcher_time <= 24'hfffff3;
-      read_ahead <= 7'h76;
+      read_ahead <= 7'h77;
     end else begin
       matcher_time <= matcher_next;
-      read_ahead <= matcher_next[6:0] + 7'd3;
+      read_ahead <= descriptor_time[6:0] + 7'd3;
     end
   end
 
@@ -46,8 +60,8 @@ module trig_desc_queue (
   // A record that does not follow its predecessor in time (after a change of
   // the command deskew) pairs with an empty even record. Reads come every
   // second cycle, so a buffered write normally waits one cycle at most. Two
-  // reads in a row happen only when the matcher time jumps, and a write that
-  // has waited then takes the second cycle, since the lanes are blanking.
+  // reads in a row happen only when the descriptor time jumps with the
+  // command deskew, and a write that has waited then takes the second cycle.
   logic [31:0] marked_record;
   logic [31:0] previous_record;
   logic [6:0]  previous_clock;
@@ -92,7 +106,7 @@ module trig_desc_queue (
   // Written words
   // A word counts as written from its write until it is read. A read of a
   // word that was not written since its last read (after reset, or after a
-  // jump of the matcher or of the command clock) gives empty records, so the
+  // jump of the descriptor time or of the command clock) gives empty records, so the
   // lanes never see records left from an earlier pass of the ring.
   logic [63:0] written;
 
@@ -151,9 +165,243 @@ module trig_desc_queue (
     end
   end
 
-  // Broadcast, one copy for each lane
+  // Records waiting for the lanes
+  // The record of the descriptor time comes from the read register, and the
+  // ring, indexed by the low four bits of the clock and tagged with the high
+  // four, holds the ones before it. A clock that the ring does not hold,
+  // skipped by a change of the command deskew, is an empty record.
+  localparam int RING = 16;
+
+  logic [31:0] arrival_record;
+  logic [3:0]  ring_tag [RING];
+  logic [31:0] ring_record [RING];
+
+  assign arrival_record = (read_written & (read_tag == descriptor_time[6:1]))
+                        ? (descriptor_time[0] ? read_word[63:32] : read_word[31:0]) : 32'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < RING; i++) begin
+        ring_tag[i] <= '0;
+        ring_record[i] <= '0;
+      end
+    end else begin
+      ring_tag[descriptor_time[3:0]] <= descriptor_time[7:4];
+      ring_record[descriptor_time[3:0]] <= arrival_record;
+    end
+  end
+
+  function automatic logic signed_above(input logic [7:0] clock, input logic [7:0] limit);
+    logic [7:0] difference;
+    difference = clock - limit;
+    return (difference != 8'd0) & ~difference[7];
+  endfunction
+
+  // Blanked range of the lanes
+  // The same range as each lane's, in record clocks: from an apply to the
+  // sample time + 15, to the sample time + 11 at an even step of the matcher
+  // time while it is open. It closes once the lanes' next matcher time has
+  // passed it.
+  logic       range_open;
+  logic [7:0] range_last;
+  logic [7:0] range_end;
+  logic       even_step;
+
+  assign even_step = matcher_next[0] == matcher_time[0];
+  assign range_end = lane_apply ? pin_time[7:0] + 8'd14 : pin_time[7:0] + 8'd11;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_open <= 1'b0;
+      range_last <= '0;
+    end else begin
+      if (lane_apply) begin
+        range_open <= 1'b1;
+      end else if (signed_above(matcher_after, range_last)) begin
+        range_open <= 1'b0;
+      end
+      if ((lane_apply | (range_open & even_step)) & (~range_open | ~signed_above(range_last, range_end))) begin
+        range_last <= range_end;
+      end
+    end
+  end
+
+  // Records at the sending point
+  // Record next_clock + k, in the ring or arriving, and whether it is due:
+  // it has arrived and the lanes' matcher time reaches it when they see it.
+  logic [7:0]  next_clock;
+  logic        next_half;
+  logic [31:0] near_record [3];
+  logic        near_due [3];
+
+  for (genvar k = 0; k < 3; k++) begin : g_near
+    logic [7:0] clock;
+    logic       seen;
+
+    assign clock = next_clock + 8'(k);
+    assign seen = ~signed_above(clock, descriptor_time);
+    assign near_due[k] = seen & ~signed_above(clock, matcher_after);
+
+    always_comb begin
+      if (clock == descriptor_time) begin
+        near_record[k] = arrival_record;
+      end else if (seen & (ring_tag[clock[3:0]] == clock[7:4])) begin
+        near_record[k] = ring_record[clock[3:0]];
+      end else begin
+        near_record[k] = '0;
+      end
+    end
+  end
+
+  // Skipping
+  // While the lanes blank, the record at the sending point is skipped when
+  // the records after it, up to the range's end, hold eight descriptors or
+  // more. Each ring slot is counted from its own tag, and the arriving
+  // record's slot still holds the record 16 clocks older, which lies
+  // outside the window.
+  logic [4:0] newer_count;
+  logic       skip;
+
+  function automatic logic newer(input logic [7:0] clock, input logic [7:0] from, input logic [7:0] last);
+    logic [7:0] distance;
+    distance = clock - from;
+    return (distance != 8'd0) & (distance[7:4] == 4'd0) & ~signed_above(clock, last);
+  endfunction
+
+  always_comb begin
+    newer_count = '0;
+    for (int i = 0; i < RING; i++) begin
+      if (newer({ring_tag[i], 4'(i)}, next_clock, range_last)) begin
+        newer_count = newer_count + 5'(ring_record[i][0]) + 5'(ring_record[i][16]);
+      end
+    end
+    if (newer(descriptor_time, next_clock, range_last)) begin
+      newer_count = newer_count + 5'(arrival_record[0]) + 5'(arrival_record[16]);
+    end
+  end
+
+  assign skip = range_open & ~signed_above(matcher_after, range_last) & (newer_count >= 5'd8) & near_due[0];
+
+  // Descriptors sent
+  // Record a goes whole, and record b follows in the same cycle with what is
+  // left of the two places, unless it is marked and a sent something or is
+  // marked itself. A record's mark travels in bit 2 of the first place.
+  logic [31:0] record_a;
+  logic [31:0] record_b;
+  logic [7:0]  clock_a;
+  logic [7:0]  clock_b;
+  logic        due_a;
+  logic        due_b;
+  logic        half_a;
+  logic [1:0]  valid_a;
+  logic [1:0]  valid_b;
+  logic        mark_a;
+  logic        mark_b;
+  logic [1:0]  count_a;
+  logic        join_b;
+  logic        split_b;
+  logic [15:0] place [2];
+  logic [7:0]  place_clock [2];
+  logic [1:0]  place_used;
+
+  assign record_a = skip ? near_record[1] : near_record[0];
+  assign record_b = skip ? near_record[2] : near_record[1];
+  assign clock_a = next_clock + {7'd0, skip};
+  assign clock_b = clock_a + 8'd1;
+  assign due_a = skip ? near_due[1] : near_due[0];
+  assign due_b = skip ? near_due[2] : near_due[1];
+  assign half_a = next_half & ~skip;
+  assign valid_a = {record_a[16], record_a[0] & ~half_a};
+  assign valid_b = {record_b[16], record_b[0]};
+  assign mark_a = record_a[15] & ~half_a;
+  assign mark_b = record_b[15];
+  assign count_a = {1'b0, valid_a[0]} + {1'b0, valid_a[1]};
+  assign join_b = due_a & due_b & ~(mark_b & ((count_a != 2'd0) | mark_a)) & (count_a != 2'd2);
+  assign split_b = join_b & (count_a == 2'd1) & (valid_b == 2'b11);
+
+  always_comb begin
+    place[0] = '0;
+    place[1] = '0;
+    place_clock[0] = clock_a;
+    place_clock[1] = clock_a;
+    place_used = '0;
+    if (due_a) begin
+      if (valid_a[0]) begin
+        place[0] = record_a[15:0];
+        place_used[0] = 1'b1;
+      end
+      if (valid_a[1]) begin
+        place[valid_a[0]] = record_a[31:16];
+        place_used[valid_a[0]] = 1'b1;
+      end
+    end
+    if (join_b) begin
+      if (valid_b[0]) begin
+        place[count_a[0]] = record_b[15:0];
+        place_clock[count_a[0]] = clock_b;
+        place_used[count_a[0]] = 1'b1;
+      end
+      if (valid_b[1] & ~split_b) begin
+        place[count_a[0] ^ valid_b[0]] = record_b[31:16];
+        place_clock[count_a[0] ^ valid_b[0]] = clock_b;
+        place_used[count_a[0] ^ valid_b[0]] = 1'b1;
+      end
+    end
+  end
+
+  // Each start counts from the lanes' matcher time when they see it, and is
+  // negative for a descriptor sent after its own clock.
+  logic [31:0] sent;
+
+  for (genvar p = 0; p < 2; p++) begin : g_place
+    logic [10:0] start;
+
+    assign start = {1'b0, place[p][14:5]} + {place_clock[p][6:0] - matcher_after[6:0], 4'b0000};
+    assign sent[16*p +: 16] = place_used[p] ? {start, place[p][4:3], 1'b0, place[p][1:0]} : 16'd0;
+  end
+
+  // Sending point
+  // A rise of the command lateness steps the descriptor time back, and when
+  // a marked record comes after records already sent, the sending goes back
+  // to it. It also starts again from the newest record when it is more than
+  // 16 records away from it, as after reset.
+  // Only the high bits of the distance count
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0] arrival_distance;
+  // verilator lint_on UNUSEDSIGNAL
+  logic       sending_lost;
+  logic [7:0] advance;
+
+  assign arrival_distance = next_clock - descriptor_time;
+  assign sending_lost = (arrival_distance[7:4] != 4'b1111) & (arrival_distance[7:4] != 4'b0000);
+  assign advance = {7'd0, skip} + {7'd0, due_a} + {7'd0, join_b & ~split_b};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_clock <= 8'hf4;
+      next_half <= 1'b0;
+    end else if ((arrival_record[15] & signed_above(next_clock, descriptor_time)) | sending_lost) begin
+      next_clock <= descriptor_time;
+      next_half <= 1'b0;
+    end else begin
+      next_clock <= next_clock + advance;
+      next_half <= split_b ? 1'b1 : (due_a ? 1'b0 : next_half);
+    end
+  end
+
+  // Sent descriptors and broadcast, one copy for each lane
   // The copies are equal, and keep stops synthesis from merging them, so that
   // each can stand over its own lane at the end of the long transport wire.
+  logic [31:0] sent_record;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_record <= '0;
+    end else begin
+      sent_record <= {sent[31:3], sent[2] | ((mark_a & due_a) | (mark_b & join_b & ~(count_a != 2'd0))), sent[1:0]};
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
@@ -162,11 +410,7 @@ module trig_desc_queue (
         lane_desc[lane] <= '0;
       end else begin
         lane_time[lane] <= matcher_next[7:0];
-        if (read_written & (read_tag == matcher_next[6:1])) begin
-          lane_desc[lane] <= matcher_next[0] ? read_word[63:32] : read_word[31:0];
-        end else begin
-          lane_desc[lane] <= '0;
-        end
+        lane_desc[lane] <= sent_record;
       end
     end
   end

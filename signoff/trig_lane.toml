@@ -114,8 +114,8 @@ reason = "the lane has no synchronizer or reset bypass, so scan needs only scan_
 
 [[allow]]
 what = "unread_input"
-names = ["dsc_desc_i[2]", "dsc_desc_i[18]", "dsc_desc_i[31]"]
-reason = "each 16-bit descriptor's chip select (bits 2 and 18) does not change the lane's windows, and the command decoder clamps the 11-bit start to 1023, so the top bit of the second descriptor's start (31) is always zero; bit 15 of the first marks the first record of a new command alignment"
+names = ["dsc_desc_i[18]"]
+reason = "the top sends no chip select to the lanes, since it does not change the windows; bit 2, the first descriptor's chip-select place, carries the mark of a new command alignment and bit 18 is always zero"
 
 # The project's own floorplan and placement checks, each seen to fail on one
 # planted fault

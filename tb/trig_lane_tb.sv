@@ -70,8 +70,6 @@ module trig_lane_tb;
     .dsc_time_i        (dsc_time_i),
     .dsc_desc_i        (dsc_desc_i),
     .dsc_blank_i       (dsc_blank_i),
-    // The lane's lateness input dsc_lateness_i[3:0] is connected here as
-    // .dsc_lateness_i (4'd0) once the lane has it, since L is 0 throughout
     .cfg_write_i       (cfg_write_i),
     .cfg_address_i     (cfg_address_i),
     .cfg_data_i        (cfg_data_i),
