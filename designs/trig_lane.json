@@ -48,8 +48,8 @@
       "+test=workload",
       "+test=windows",
       "+test=strobe,preamble_hold",
-      "+test=lpddr",
-      "+test=deskew,deskew_write,command_deskew_write,command_deskew_list,deskew_restart,deskew_descriptors",
+      "+test=lpddr,descriptor_stress",
+      "+test=deskew,deskew_write,command_deskew_write,command_deskew_list,deskew_restart,deskew_descriptors,restart_commands,descriptor_latency",
       "+test=config",
       "+test=reset",
       "+test=link",

@@ -2678,6 +2678,29 @@ def command_deskew_list():
     return run
 
 
+def restart_writes(run, n0):
+    """Three DATA_DESKEW writes of lane 3 that step the lateness between 13 and 12. Lane 0 is disabled about
+    240 clocks before each and enabled in the cycle in which the write is put in use, and the records of
+    the range after the enable's blanking are not reported. Returns each write's cycle, the lateness before
+    and after it, and the last record of its range."""
+    stimulus = run.stimulus
+    lateness = 13
+    writes = []
+    for number, (value, after) in enumerate(((192, 12), (208, 13), (192, 12))):
+        cycle = n0 + 330 + 330 * number
+        stimulus.packet(cycle - 239 + 14 * number, lane_address(0, LANE_CONTROL), 0)
+        run.exact_write(cycle, lane_address(3, DATA_DESKEW), value)
+        run.exact_write(cycle + 15, lane_address(0, LANE_CONTROL), 1)
+        a, b = deskew_blanking(cycle, lateness, after)
+        enable_last = cycle + 15 + 53 - 19 - after
+        assert a < enable_last < b - 3
+        run.blanked(0, enable_last + 1, b, f"write {number}, lateness {lateness} to {after}, past the enable's "
+                    f"blanking", after_only=True)
+        writes.append((cycle, lateness, after, b))
+        lateness = after
+    return writes
+
+
 def deskew_restart():
     """Lane 0 violates in every clock, with every edge owned by BL16 READs, and is disabled for about 240
     clocks before each of three deskew writes that step the lateness between 13 and 12. Its enable reaches
@@ -2706,21 +2729,7 @@ def deskew_restart():
     first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
     toggling_strobe(memory, 0, first, last)
     run.allowed(0, first, last, "violations in every clock")
-
-    lateness = 13
-    avoid = []
-    for number, (value, after) in enumerate(((192, 12), (208, 13), (192, 12))):
-        cycle = n0 + 330 + 330 * number
-        stimulus.packet(cycle - 239 + 14 * number, lane_address(0, LANE_CONTROL), 0)
-        run.exact_write(cycle, lane_address(3, DATA_DESKEW), value)
-        run.exact_write(cycle + 15, lane_address(0, LANE_CONTROL), 1)
-        a, b = deskew_blanking(cycle, lateness, after)
-        enable_last = cycle + 15 + 53 - 19 - after
-        assert a < enable_last < b - 3
-        run.blanked(0, enable_last + 1, b, f"write {number}, lateness {lateness} to {after}, past the enable's "
-                    f"blanking", after_only=True)
-        avoid.append(command_window(cycle, lateness, after))
-        lateness = after
+    avoid = [command_window(cycle, before, after) for cycle, before, after, _ in restart_writes(run, n0)]
 
     # BL16 READs about every 8 clocks, none in the command clocks next to a step of the matcher time
     clock = n0 + 20
@@ -2731,6 +2740,56 @@ def deskew_restart():
             continue
         memory.command(memory.edge(256 * clock), "read")
         clock += 8
+    return run
+
+
+def restart_commands():
+    """As deskew_restart, with lane 0 disabled before each of the three writes and enabled as the write is put
+    in use, but with a READ or a WRITE on CS0 or CS1 at every second edge of a CK of 1023 fine units, also in
+    the command clocks next to each step of the matcher time. At CL and WL of 12 and BL4 each burst starts 48
+    clocks after its command and lasts 8 clocks, and the next follows at once, so every edge of lane 0's
+    strobe is owned by exactly one burst, whose descriptor is at most the seventh newest. DQ0 changes at every
+    sample, and the read and write windows differ. The records after each range that open inside the burst
+    of a command next to the step must be checked at their first edge."""
+    run = Run("restart_commands", 1300, seed=241)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.period, memory.cas, memory.write_latency = 1023, 12, 12
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(20, 20)),
+        (BROADCAST + READ_WINDOW, window(-32, 72)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, 1023),
+        (LATENCY, latency(12, 12)),
+        (CK_PERIOD, 1023),
+        (BURST, burst_register(1, cs1=True)),
+        (lane_address(3, DATA_DESKEW), 208),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at every owned edge")
+    writes = restart_writes(run, n0)
+
+    rng = random.Random(242)
+    start = (12 * 1023 + 8) >> 4
+    for k in range(memory.edge(256 * (n0 + 20)), len(memory.ck), 2):
+        memory.command(k, rng.choice(("read", "write")), rng.randrange(2))
+        sample = math.ceil(memory.ck[k] / 16)
+        begin = 16 * (sample + start) - 255
+        for cycle, before, after, b in writes:
+            low, high = command_window(cycle, before, after)
+            if not low <= sample // 16 <= high:
+                continue
+            for clock in range(max(b + 1, clock_of(begin + 8)), b + 23):
+                edge = first_edge(first, clock)
+                if begin <= edge < begin + 2046:
+                    run.violation(0, edge, f"record {clock - b} after write at cycle {cycle}, burst of the command "
+                                  f"in clock {sample // 16 - cycle:+d}", edge=edge)
     return run
 
 
@@ -2847,6 +2906,307 @@ def deskew_descriptors():
     return run
 
 
+# Descriptors across steps of the matcher time
+
+DESKEW_STREAMS = {"data": lane_address(3, DATA_DESKEW), "command": COMMAND_DESKEW,
+                  "strobe": lane_address(2, STROBE_DESKEW)}
+
+
+def stress_lateness(state):
+    """Largest lateness of lane 3's data deskew and the command deskew in samples and lane 2's strobe deskew
+    in fine units, the only streams that the descriptor runs move."""
+    return max(0, state["data"] >> 4, state["command"] >> 4, state["strobe"] >> 8)
+
+
+def deskew_group(run, packet, writes, state):
+    """Deskew writes from a packet cycle on, each (offset, stream, value). Writes within 15 clocks of the
+    first are put in use by its apply, and writes from 17 clocks on by a second apply with its own step
+    of the matcher time. The command probe moves with COMMAND_DESKEW from the first word of the new
+    alignment. Returns the first and last blanked record by cycle, the records that start a new command
+    alignment and the bus clocks that no alignment decodes."""
+    before = stress_lateness(state)
+    lateness = before
+    ranges = []
+    flags = []
+    skipped = set()
+    for part in ([w for w in writes if w[0] <= 15], [w for w in writes if w[0] >= 17]):
+        if not part:
+            continue
+        apply = part[0][0]
+        command = state["command"]
+        for offset, stream, value in part:
+            run.exact_write(packet + offset, DESKEW_STREAMS[stream], value & 0x1FFF)
+            state[stream] = value
+        if state["command"] != command:
+            run.stimulus.set_delay(("command",), packet + apply + 19, 16 * state["command"])
+            flags.append(packet + apply + 19 - (state["command"] >> 4))
+            skipped |= set(range(packet + apply + 19 - (command >> 4), packet + apply + 19 - (state["command"] >> 4)))
+        after = stress_lateness(state)
+        last = max(packet + max(w[0] for w in part) + 33, packet + apply + (42 if (lateness - after) % 2 else 33))
+        ranges.append((packet + apply + 5 - lateness, last))
+        lateness = after
+    assert len(ranges) == 1 or ranges[1][0] <= ranges[0][1] + 1, ranges
+    assert len(writes) == sum(1 for w in writes if w[0] <= 15 or w[0] >= 17)
+    return ranges[0][0], max(last for _, last in ranges), flags, skipped
+
+
+def toggle_edges(first, last):
+    """Bus times of the edges of a strobe from toggling_strobe, as the model places them."""
+    return [first + 16 * math.ceil(88 * m / 16) - 8 for m in range(1, (last - first) // 88)]
+
+
+def descriptor_stress():
+    """LPDDR-400 BL2 traffic with a READ or a WRITE on CS0 or CS1 at every CK edge, so that almost half the
+    command clocks hold two descriptors and the descriptor list is always full. CL and WL are equal, so the
+    burst of each command follows the one before on the bus, and every edge of lane 0's strobe is owned by
+    exactly one burst. DQ0 changes at every sample, so each record reports its first owned edge, with the
+    window of that burst's direction, and the count of owned edges. Deskew writes of lane 3's data, lane
+    2's strobe and the command group move the lateness up and down by 1 to 13 clocks, with the command
+    probe moved to match. Some raise the command lateness above the old largest lateness, some come while
+    an earlier write's step is still to come or its range is open, some change the command deskew by
+    samples alone, and some take it to -220 samples, where the new alignment starts at the end of the
+    range. The first twelve records after each range are checked at their first edge. Then CL and WL
+    become 6, where a burst's own descriptor is the seventh or eighth newest, and the steps repeat with
+    even falls of the lateness whose catch-up ends a few records before the range's end."""
+    run = Run("descriptor_stress", 3130, seed=211)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(20, 20)),
+        (BROADCAST + READ_WINDOW, window(-32, 72)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, TCK),
+        (LATENCY, latency(3, 3)),
+        (CK_PERIOD, TCK),
+        (BURST, burst_register(0, cs1=True)),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+
+    # One strobe edge lies 8 fine units before the start of each burst and one 88 after it, since the CK
+    # edges and the strobe both repeat every 176 fine units
+    first = 48 + 176 * math.ceil((256 * (n0 + 30) - 48) / 176)
+    last = 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at every owned edge")
+    rng = random.Random(212)
+    for k in range(memory.edge(256 * (n0 + 20)), len(memory.ck)):
+        memory.command(k, rng.choice(("read", "write")), rng.randrange(2))
+
+    phases = [
+        [[(0, "data", 208)],
+         [(0, "data", 192)],
+         [(0, "data", 0)],
+         [(0, "data", 160)],
+         [(0, "command", 208)],
+         [(0, "command", 80)],
+         [(0, "data", 0), (1, "command", -220)],
+         [(0, "command", 16)],
+         [(0, "data", 208), (1, "command", 32)],
+         [(0, "data", 0)],
+         [(0, "command", 0)],
+         [(0, "data", 32)],
+         [(0, "strobe", 1900)],
+         [(0, "strobe", 800)],
+         [(0, "data", 208), (12, "command", 64)],
+         [(0, "data", 16), (13, "command", 48)],
+         [(0, "data", 208), (1, "command", 0), (2, "strobe", 0)],
+         [(0, "data", 0), (18, "command", 160)],
+         [(0, "data", 208), (25, "data", 0), (26, "command", 32)]],
+        [[(0, "data", 192)],
+         [(0, "data", 0), (1, "command", 0)],
+         [(0, "data", 208), (1, "command", 16)],
+         [(0, "data", 0)],
+         [(0, "command", 0), (1, "data", 176)],
+         [(0, "data", 16)],
+         [(0, "data", 192)],
+         [(0, "data", 32)],
+         [(0, "data", 128)],
+         [(0, "data", 0)],
+         [(0, "command", 20)],
+         [(0, "command", 28)],
+         [(0, "command", -100)],
+         [(0, "command", -220)],
+         [(0, "command", 208)],
+         [(0, "data", 192)],
+         [(0, "data", 0), (1, "command", 96)],
+         [(0, "command", 0)],
+         [(0, "command", -32), (17, "command", 160)],
+         [(0, "command", 0), (17, "command", -220)]],
+    ]
+    state = {"data": 0, "command": 0, "strobe": 0}
+    packet = n0 + 120
+    for phase, groups in enumerate(phases):
+        cas = 3 * (phase + 1)
+        if phase:
+            stimulus.packet(packet + 50, LATENCY, latency(cas, cas))
+            packet += 150
+        for writes in groups:
+            before = stress_lateness(state)
+            a, b, flags, _ = deskew_group(run, packet, writes, state)
+            after = stress_lateness(state)
+            note = f"deskew writes at cycle {packet}, lateness {before} to {after}"
+            run.blanked(0, a, b, note)
+
+            # Records owned by commands from before the new alignment's first record are not checked
+            owned = max([b + 1] + [flag + cas * TCK // 256 + 2 for flag in flags])
+            for clock in range(owned, b + 13):
+                edge = first_edge(first, clock)
+                run.violation(0, edge, f"record {clock - packet} after the {note}", edge=edge)
+            packet = b + 25 + after
+    assert packet + 40 < stimulus.length, packet
+    return run
+
+
+def command_word(stimulus, time):
+    """Cycle of the word that holds a bus time on the command probe."""
+    cycle = math.floor(time / 256)
+    for _ in range(3):
+        cycle = math.floor((time + stimulus.delay(("command",), cycle)) / 256)
+    return cycle
+
+
+def descriptor_latency():
+    """Bursts that start long after their commands, across the same kinds of steps of the matcher time as
+    descriptor_stress, with CL and WL of 15 throughout. First CK is 512 fine units with BL2, so bursts start
+    30 clocks after their commands, and READs and WRITEs on CS0 and CS1 come in groups of one to four on
+    consecutive CK edges with gaps of one to five. Then CK is 1023 fine units with BL4, bursts start 60 clocks
+    after their commands, and a command comes every 4 to 11 CK edges. Last CK is 176 fine units with BL4,
+    bursts start 10 clocks after their commands, which come every 4 to 9 CK edges, and the lateness falls by
+    12 and 13 clocks, so that the descriptors of the clocks just before each range's end reach the lanes
+    while they catch up. Commands are placed without regard to the writes, also next to each step and
+    before each packet.
+    Lane 0's strobe toggles every 88 fine units and DQ0 changes at every sample, so every owned edge
+    violates. Where a burst's first edge opens a record after a range with no other burst before it, that
+    edge must be checked, or must not be when a COMMAND_DESKEW change has dropped its descriptor."""
+    run = Run("descriptor_latency", 2830, seed=231)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.cas, memory.write_latency = 15, 15
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(20, 20)),
+        (BROADCAST + READ_WINDOW, window(-32, 72)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, 512),
+        (LATENCY, latency(15, 15)),
+        (CK_PERIOD, 512),
+        (BURST, burst_register(0, cs1=True)),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at every owned edge")
+
+    # CK period, burst length code, commands in a group, CK edges between groups, and the deskew writes
+    phases = [
+        (512, 0, (1, 4), (1, 5),
+         [[(0, "data", 208)],
+          [(0, "data", 16)],
+          [(0, "command", 176)],
+          [(0, "command", 0)],
+          [(0, "data", 208), (12, "command", 32)],
+          [(0, "data", 0), (18, "command", 208)],
+          [(0, "command", -220)],
+          [(0, "command", 0), (1, "data", 80)],
+          [(0, "data", 64)]]),
+        (1023, 1, (1, 1), (3, 10),
+         [[(0, "data", 208)],
+          [(0, "command", -32), (17, "command", 160)],
+          [(0, "data", 0), (1, "command", 0)],
+          [(0, "command", 160)],
+          [(0, "command", 0), (22, "data", 208)],
+          [(0, "data", 176)],
+          [(0, "data", 0), (1, "command", -220)],
+          [(0, "command", 160), (17, "command", -220)],
+          [(0, "command", 48), (13, "strobe", 3400)]]),
+        (TCK, 1, (1, 1), (3, 8),
+         [[(0, "strobe", 3072)],
+          [(0, "strobe", 0), (1, "command", 0)],
+          [(0, "data", 208)],
+          [(0, "data", 16)],
+          [(0, "data", 0), (1, "command", 160)],
+          [(0, "command", 0)]]),
+    ]
+    state = {"data": 0, "command": 0, "strobe": 0}
+    packet = n0 + 130
+    ranges = []
+    flags = []
+    skipped = set()
+    changes = [n0]
+    for number, (period, code, _, _, groups) in enumerate(phases):
+        if number:
+            changes.append(packet)
+            stimulus.configure(packet, [(CK_PERIOD, period), (BROADCAST + LANE_CK_PERIOD, period),
+                                        (BURST, burst_register(code, cs1=True))])
+            packet += 110
+        for writes in groups:
+            before = stress_lateness(state)
+            a, b, group_flags, group_skipped = deskew_group(run, packet, writes, state)
+            after = stress_lateness(state)
+            run.blanked(0, a, b, f"deskew writes at cycle {packet}, lateness {before} to {after}")
+            ranges.append((a, b, packet))
+            flags += group_flags
+            skipped |= group_skipped
+            packet = b + (70 if period == 1023 else 40) + after
+    assert packet < stimulus.length - 40, packet
+    changes.append(stimulus.length + 80)
+    resume = 37.0
+    for (period, _, _, _, _), stop in zip(phases, changes[1:]):
+        resume = memory.run_clock(resume, 256 * stop, period=period)
+
+    # The decoder's CK level carries over from another bus time next to a new alignment
+    skipped |= {flag + d for flag in flags for d in (-1, 0, 1)}
+
+    # Commands, none in a packet's word or the word after it, and none in the last clocks of a phase
+    rng = random.Random(232)
+    extents = []
+    for (period, code, group, gap, _), begin, stop in zip(phases, changes, changes[1:]):
+        k = memory.edge(256 * (begin + 20))
+        while memory.ck[k] < 256 * (stop - 75):
+            for _ in range(rng.randint(*group)):
+                word = command_word(stimulus, memory.ck[k])
+                if word not in stimulus.packets and word - 1 not in stimulus.packets:
+                    memory.command(k, rng.choice(("read", "write")), rng.randrange(2))
+                    sample = math.ceil(memory.ck[k] / 16)
+                    start = 16 * (sample + ((15 * period + 8) >> 4))
+                    extents.append((sample // 16, start - (period >> 2), start + (period << code) - (period >> 2)))
+                k += 1
+            k += rng.randint(*gap)
+
+    # Bursts that open a record after a range, with the command deskew matched to the probe
+    edges = toggle_edges(first, last)
+    decoded = sorted(clock for clock, _, _ in extents if clock not in skipped)
+    for number, (clock, begin, end) in enumerate(extents):
+        edge = edges[bisect.bisect_left(edges, begin)]
+        record = (edge + 8) // 256
+        after = [r for r in ranges if r[1] < record]
+        if clock in skipped or not after or edge >= end:
+            continue
+        a, b, packet = after[-1]
+        following = [r[0] for r in ranges if r[0] > b] + [c - 40 for c in changes if c > b]
+        if record > b + 40 or record >= min(following) - 2:
+            continue
+        if any(cycle in stimulus.packets for cycle in range(record - 2, record + 2)):
+            continue
+        if any(other_begin < edge and other_end > 256 * record - 16
+               for _, other_begin, other_end in extents[max(0, number - 12):number]):
+            continue
+        newer = bisect.bisect_right(decoded, record) - bisect.bisect_right(decoded, clock)
+        dropped = any(clock < flag <= record for flag in flags)
+        note = f"burst of the command in clock {clock - packet:+d} of the write at cycle {packet}"
+        if dropped:
+            run.unchecked(0, edge, note + ", old command alignment")
+        elif newer <= 6:
+            run.violation(0, edge, note, edge=edge)
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "windows": windows,
@@ -2871,6 +3231,9 @@ SCENARIOS = {
     "deskew_restart": deskew_restart,
     "blanking_chain": blanking_chain,
     "deskew_descriptors": deskew_descriptors,
+    "descriptor_stress": descriptor_stress,
+    "descriptor_latency": descriptor_latency,
+    "restart_commands": restart_commands,
 }
 
 
