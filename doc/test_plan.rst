@@ -208,9 +208,10 @@ testbench plays one after the other from their own resets, each with its own
 summary and ``CASE`` verdict line. The three ``lane_enable`` runs share one
 entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``,
 ``blanking_loss`` and ``blanking_chain`` a third, ``strobe`` and
-``preamble_hold`` a fourth, and ``deskew``, ``deskew_write``,
-``command_deskew_write``, ``command_deskew_list``, ``deskew_restart`` and
-``deskew_descriptors`` a fifth.
+``preamble_hold`` a fourth, ``lpddr`` and ``descriptor_stress`` a fifth, and
+``deskew``, ``deskew_write``, ``command_deskew_write``,
+``command_deskew_list``, ``deskew_restart``, ``deskew_descriptors``,
+``restart_commands`` and ``descriptor_latency`` a sixth.
 
 .. list-table::
    :header-rows: 1
@@ -514,9 +515,72 @@ entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``,
        That step is even, so its range ends at ``P + 33``.
      - Descriptors next to the matcher time's step, for any ``CL``,
        ``CK_PERIOD`` and change of ``L``
+   * - ``restart_commands``
+     - 1300
+     - As ``deskew_restart``, with the same disables and enables of lane 0 and
+       the same ``DATA_DESKEW`` writes, but with a READ or a WRITE on CS0 or
+       CS1 at every second edge of a CK of 1023 fine units. Commands also lie
+       in the command clocks next to each step of the matcher time, which
+       ``deskew_restart`` leaves empty. At CL and WL of 12 and BL4 each burst
+       starts 48 clocks after its command and the next follows at once, so
+       every edge of lane 0's strobe belongs to exactly one burst. A burst's
+       descriptor is at most the seventh newest when its edges are checked.
+       DQ0 changes at every sample, and the read window (32 to 72 fine units
+       after the edge) and the write window (20 either side) tell the two
+       directions apart. The first edge of every record after a range that
+       lies in the burst of a command next to the step must be checked, 22
+       records in all.
+     - Commands next to the step in a lane whose clock was stopped
+   * - ``descriptor_stress``
+     - 3130
+     - LPDDR-400 BL2 traffic with a READ or a WRITE on CS0 or CS1 at every CK
+       edge, so that 45% of the command clocks hold two descriptors and the
+       descriptor list is always full. CL and WL are equal, 3 and after a
+       ``LATENCY`` write 6, so each burst follows the one before on the bus
+       and every edge of lane 0's strobe belongs to exactly one burst. A
+       burst's own descriptor is then the fourth or fifth newest, and at CL 6
+       the seventh or eighth. DQ0 changes at every sample, so each record
+       reports its first owned edge in the window of that burst's direction,
+       and the number of owned edges.
+
+       Fifty-four deskew writes of lane 3's ``DATA_DESKEW``, lane 2's
+       ``STROBE_DESKEW`` and ``COMMAND_DESKEW`` make the largest lateness
+       fall by 1 to 13 clocks and rise by 1 to 13, with the command probe
+       moved to match. Some raise the command lateness above the old largest
+       lateness, some change the command deskew by samples alone, and some
+       take it to -220 samples, where the new alignment starts at the end of
+       the range. The falls from 12 to 0, 13 to 1, 11 to 1, 12 to 2 and 8 to 0
+       are even, so the range ends at ``P + 33`` and the lanes finish
+       catching up between its last record and four records before it. In
+       pairs of writes 12, 13, 17, 18 and 25 clocks apart the second is put
+       in use before the first's step, at it, while the lanes catch up after
+       it, or while its range is open, and two ``COMMAND_DESKEW`` changes 17
+       clocks apart each mark a record. The first twelve records after each
+       of the 39 ranges must be checked at their first edge.
+     - R3 and R4, a full descriptor list across every kind of step
+   * - ``descriptor_latency``
+     - 2830
+     - Bursts that start long after their commands, across the same kinds of
+       steps as ``descriptor_stress``, with CL and WL of 15 and the command
+       probe moved with ``COMMAND_DESKEW``. With CK at 512 fine units and BL2
+       each burst starts 30 clocks after its command, and commands come in
+       groups of one to four on consecutive CK edges, so a burst's descriptor
+       may be anything from the newest to the eighth newest. With CK at 1023
+       and BL4 bursts start 60 clocks after commands that come every 4 to 11
+       CK edges. With CK at 176 and BL4 they start 10 clocks after commands
+       every 4 to 9 edges, while the lateness falls by 12 and 13, so the
+       descriptors that the first records after a range need reach the lanes
+       while they catch up. Commands are placed without regard to the writes,
+       also before each packet and next to each step, so those records belong
+       to bursts whose descriptors reached the top long before the step, or
+       while the command lateness was above the matcher's. Where a burst's
+       first edge opens a record after a range, it must be checked, 73 edges
+       in all, or must not be when a ``COMMAND_DESKEW`` change has dropped
+       its descriptor, 7 edges.
+     - Descriptors of long bursts held across a step
    * - total
-     - 30636
-     - 9.8 MB in ``tests/cases``
+     - 37896
+     - 12.1 MB in ``tests/cases``
      -
 
 Lane testbench
