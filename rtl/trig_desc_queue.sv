@@ -268,17 +268,33 @@ module trig_desc_queue (
     return (distance != 8'd0) & (distance[7:4] == 4'd0) & ~signed_above(clock, last);
   endfunction
 
-  always_comb begin
-    newer_count = '0;
-    for (int i = 0; i < RING; i++) begin
-      if (newer({ring_tag[i], 4'(i)}, next_clock, range_last)) begin
-        newer_count = newer_count + 5'(ring_record[i][0]) + 5'(ring_record[i][16]);
-      end
-    end
-    if (newer(descriptor_time, next_clock, range_last)) begin
-      newer_count = newer_count + 5'(arrival_record[0]) + 5'(arrival_record[16]);
-    end
+  // Descriptors of each slot in the window, summed in a tree
+  logic [1:0] slot_count [RING];
+  logic [2:0] pair_count [RING/2];
+  logic [3:0] quad_count [RING/4];
+  logic [4:0] half_count [2];
+  logic [1:0] arrival_count;
+
+  for (genvar i = 0; i < RING; i++) begin : g_slot_count
+    assign slot_count[i] = newer({ring_tag[i], 4'(i)}, next_clock, range_last)
+                         ? {1'b0, ring_record[i][0]} + {1'b0, ring_record[i][16]} : 2'd0;
   end
+
+  for (genvar i = 0; i < RING/2; i++) begin : g_pair_count
+    assign pair_count[i] = {1'b0, slot_count[2*i]} + {1'b0, slot_count[2*i+1]};
+  end
+
+  for (genvar i = 0; i < RING/4; i++) begin : g_quad_count
+    assign quad_count[i] = {1'b0, pair_count[2*i]} + {1'b0, pair_count[2*i+1]};
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_half_count
+    assign half_count[i] = {1'b0, quad_count[2*i]} + {1'b0, quad_count[2*i+1]};
+  end
+
+  assign arrival_count = newer(descriptor_time, next_clock, range_last)
+                       ? {1'b0, arrival_record[0]} + {1'b0, arrival_record[16]} : 2'd0;
+  assign newer_count = half_count[0] + half_count[1] + {3'd0, arrival_count};
 
   assign skip = range_open & ~signed_above(matcher_after, range_last) & (newer_count >= 5'd8) & near_due[0];
 
