@@ -49,7 +49,7 @@
       "+test=windows",
       "+test=strobe,preamble_hold",
       "+test=lpddr,descriptor_stress",
-      "+test=deskew,deskew_write,command_deskew_write,command_deskew_list,deskew_restart,deskew_descriptors,restart_commands,descriptor_latency",
+      "+test=deskew,deskew_write,command_deskew_write,command_deskew_list,deskew_restart,deskew_descriptors,restart_commands,descriptor_latency,ahead_descriptors",
       "+test=config",
       "+test=reset",
       "+test=link",

@@ -3207,6 +3207,77 @@ def descriptor_latency():
     return run
 
 
+def ahead_descriptors():
+    """Descriptors that a backward step of the matcher time leaves ahead of the records it repeats. Lane 3's
+    DATA_DESKEW takes the lateness from 1 to 13 and back, eight times. Before each rise, a group of one to
+    eight READs on consecutive edges of a 464 fine unit CK falls in command clocks P + 6 to P + 18, the
+    newest late in P + 18. They reach the lanes before the step takes the matcher time from P + 18 back to
+    P + 7, where the lanes repeat records from P + 4, so the oldest READ of the group is entry 0 to 7 of the
+    descriptor list while it is ahead. No command follows before the next group. At CL 15 and BL2 each
+    burst starts 27.19 clocks after its command, so the oldest READ's burst reaches past the blanked range,
+    which ends at P + 33, and its first edge in each record there must be checked against it. Lane 0's
+    strobe toggles every 88 fine units and DQ0 changes at every sample, so every owned edge violates."""
+    run = Run("ahead_descriptors", 1000, seed=241)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    period = 464
+    memory.cas, memory.write_latency = 15, 15
+    memory.run_clock(37.0, 256 * (stimulus.length + 80), period=period)
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(20, 20)),
+        (BROADCAST + READ_WINDOW, window(-32, 72)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, period),
+        (LATENCY, latency(15, 15)),
+        (CK_PERIOD, period),
+        (BURST, burst_register(0)),
+        (lane_address(3, DATA_DESKEW), 16),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at every owned edge")
+    edges = toggle_edges(first, last)
+
+    earliest = n0 + 80
+    for count in range(1, 9):
+        # The newest READ lies late in clock P + 18, so eight of them start in clock P + 6
+        newest = memory.edge(256 * (earliest + 18))
+        while not 176 <= memory.ck[newest] % 256 < 240:
+            newest += 1
+        packet = clock_of(memory.ck[newest]) - 18
+        run.exact_write(packet, lane_address(3, DATA_DESKEW), 208)
+        a, b = deskew_blanking(packet, 1, 13)
+        run.blanked(0, a, b, f"DATA_DESKEW write of lane 3 at cycle {packet}, lateness 1 to 13")
+
+        oldest = newest - count + 1
+        for k in range(oldest, newest + 1):
+            memory.command(k, "read")
+        assert clock_of(memory.ck[oldest]) >= packet + 6
+
+        # The oldest READ's burst, from its first edge in each record after the range
+        start = 16 * (math.ceil(memory.ck[oldest] / 16) + ((15 * period + 8) >> 4))
+        begin, end = start - (period >> 2), start + period - (period >> 2)
+        owned = [edge for edge in edges if begin <= edge < end and (edge + 8) // 256 > b]
+        assert owned
+        for record in sorted({(edge + 8) // 256 for edge in owned}):
+            edge = min(edge for edge in owned if (edge + 8) // 256 == record)
+            run.violation(0, edge, f"oldest of {count} READs ahead of the step at cycle {packet}, "
+                          f"record {record - packet} after it", edge=edge)
+
+        # Lateness back to 1 once the group's bursts have passed
+        lower = packet + 60
+        run.exact_write(lower, lane_address(3, DATA_DESKEW), 16)
+        a, b = deskew_blanking(lower, 13, 1)
+        run.blanked(0, a, b, f"DATA_DESKEW write of lane 3 at cycle {lower}, lateness 13 to 1")
+        earliest = lower + 40
+    assert earliest + 20 < stimulus.length, earliest
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "windows": windows,
@@ -3234,6 +3305,7 @@ SCENARIOS = {
     "descriptor_stress": descriptor_stress,
     "descriptor_latency": descriptor_latency,
     "restart_commands": restart_commands,
+    "ahead_descriptors": ahead_descriptors,
 }
 
 
