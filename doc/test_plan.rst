@@ -211,7 +211,8 @@ entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``,
 ``preamble_hold`` a fourth, ``lpddr`` and ``descriptor_stress`` a fifth, and
 ``deskew``, ``deskew_write``, ``command_deskew_write``,
 ``command_deskew_list``, ``deskew_restart``, ``deskew_descriptors``,
-``restart_commands`` and ``descriptor_latency`` a sixth.
+``restart_commands``, ``descriptor_latency`` and ``ahead_descriptors`` a
+sixth.
 
 .. list-table::
    :header-rows: 1
@@ -578,9 +579,26 @@ entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``,
        in all, or must not be when a ``COMMAND_DESKEW`` change has dropped
        its descriptor, 7 edges.
      - Descriptors of long bursts held across a step
+   * - ``ahead_descriptors``
+     - 1000
+     - Descriptors that a backward step of the matcher time leaves ahead of
+       the records it repeats. Lane 3's ``DATA_DESKEW`` raises the lateness
+       from 1 to 13 eight times, and 60 clocks after each rise a second write
+       takes it back to 1. CK runs at 464 fine units with CL 15 and BL2, so
+       each burst starts 27.19 clocks after its command. Before the ``n``-th
+       rise, ``n`` READs on consecutive CK edges fall in command clocks
+       ``P + 6`` to ``P + 18``, the newest late in ``P + 18``, and no command
+       follows them. They reach the lanes before the step takes the matcher
+       time from ``P + 18`` back to ``P + 7``, so the oldest of them is entry
+       ``n - 1`` of the descriptor list while its clock lies ahead of the
+       record. Its burst reaches past the blanked range, and its first edge
+       in each record there must be checked against it. Lane 0's strobe
+       toggles every 88 fine units and DQ0 changes at every sample, so every
+       owned edge violates.
+     - Descriptors kept ahead of the record after a backward step
    * - total
-     - 37896
-     - 12.1 MB in ``tests/cases``
+     - 38896
+     - 12.4 MB in ``tests/cases``
      -
 
 Lane testbench
@@ -668,9 +686,10 @@ four only in the phase sweep, the ringing strobes and the split cases, each at a
 few positions, so the crossing counter is not taken through every split of such
 patterns. The loss counter reaches about a hundred records, and its upper bits
 and its saturation at 65535 would need a stall of over a thousand cycles for
-each bit. A descriptor's clock field serves only to drop entries that are too
-old or ahead of the record, and the second happens only after a backward step of
-the matcher time, inside the blanking that the step brings.
+each bit. A descriptor's clock field drops entries that are too old or too far
+ahead of the record. Entries lie ahead only after a backward step of the
+matcher time, and never so far that they are dropped, so ``ahead_descriptors``
+checks only that they are kept.
 
 The enable of the data queue's SRAM matters at the ports only for what a write
 cycle without a word does. Forced on, it writes the write buffer's old word once
@@ -946,3 +965,36 @@ word should hold the record before it, which the pins do not carry, so no check
 at the macro could know the right value. Its effect on the lane's outputs would
 need a jump without blanking, and the top raises ``dsc_blank_i`` with every
 deskew write, while a lane's clock restarts only with a blanking.
+
+Ahead entries of the descriptor list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since commit ``eacd7ad`` the lane keeps list entries up to 31 clocks ahead of
+the record, which only a backward step of the matcher time produces. The
+lane's default draw then left mutant 29, which sticks the ahead term of entry
+5's ``counts`` at 0 and so drops an entry that lies ahead while it is the sixth
+newest. No run had six descriptors in the command clocks that a step puts ahead
+and a burst among them that reaches past the blanked range.
+``ahead_descriptors`` has such groups, of one to eight READs, and catches it.
+With the same term stuck at 0 in a copy of the RTL, it also fails for each of
+the entries 0 to 7 in turn.
+
+.. list-table:: Lane's default draw, ``--only design,bench,coverage,mutants``
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Runs
+     - All modules
+     - Control logic
+     - Survivors
+   * - Before ``ahead_descriptors``
+     - 28 of 30
+     - 17 of 20
+     - 7, 29, 110, 111
+   * - With ``ahead_descriptors``
+     - 29 of 30
+     - 17 of 20
+     - 7, 110, 111
+
+Mutants 110 and 111 of this draw are the first-stage valid bit and the
+even-record register that the previous paragraphs describe.
