@@ -81,8 +81,8 @@ module ephraim_trig (
   logic [23:0] packet_time;
   logic        status_request;
   logic [3:0]  lateness;
-  logic [3:0]  lateness_next;
-  logic [3:0]  command_lateness;
+  logic [3:0]  lateness_after;
+  logic [3:0]  command_lateness_next;
   logic [1:0]  control;
   logic [8:0]  command_deskew;
   logic [3:0]  burst;
@@ -107,8 +107,8 @@ module ephraim_trig (
     .lane_apply      (lane_apply),
     .command_realign (command_realign),
     .lateness        (lateness),
-    .lateness_next   (lateness_next),
-    .command_lateness (command_lateness),
+    .lateness_after  (lateness_after),
+    .command_lateness_next (command_lateness_next),
     .control         (control),
     .command_deskew  (command_deskew),
     .burst           (burst),
@@ -148,8 +148,8 @@ module ephraim_trig (
     .realign      (command_realign),
     .pin_time     (pin_time),
     .lateness     (lateness),
-    .lateness_next (lateness_next),
-    .command_lateness (command_lateness),
+    .lateness_after (lateness_after),
+    .command_lateness_next (command_lateness_next),
     .lane_apply   (lane_apply),
     .matcher_time (matcher_time),
     .lane_time    (dsc_time),

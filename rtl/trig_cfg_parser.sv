@@ -28,8 +28,8 @@ module trig_cfg_parser (
   output logic        command_realign,
 
   output logic [3:0]  lateness,
-  output logic [3:0]  lateness_next,
-  output logic [3:0]  command_lateness,
+  output logic [3:0]  lateness_after,
+  output logic [3:0]  command_lateness_next,
 
   output logic [1:0]  control,
   output logic [8:0]  command_deskew,
@@ -265,7 +265,12 @@ module trig_cfg_parser (
   end
 
   assign lane_apply = apply_delay[APPLY_DELAY-1];
+
+  // L two cycles ahead, for the descriptor queue's registered times
+  logic [3:0] lateness_next;
+
   assign lateness_next = step_delay[STEP_DELAY-1] ? target_lateness : lateness;
+  assign lateness_after = step_delay[STEP_DELAY-2] ? (lane_apply ? largest : target_lateness) : lateness_next;
 
   // Register file
   logic       register_clk;
@@ -340,6 +345,9 @@ module trig_cfg_parser (
   // descriptor time follows the new lateness from the same cycle as the
   // decoder.
   logic [3:0] realign_delay;
+  logic [3:0] command_lateness;
+
+  assign command_lateness_next = lane_apply ? command_late : command_lateness;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,9 +355,9 @@ module trig_cfg_parser (
       command_lateness <= '0;
       realign_delay <= '0;
     end else begin
+      command_lateness <= command_lateness_next;
       if (lane_apply) begin
         command_deskew <= command_written;
-        command_lateness <= command_late;
       end
       realign_delay <= {realign_delay[2:0], lane_apply & (command_written != command_deskew)};
     end

@@ -22,8 +22,8 @@ module trig_desc_queue (
 
   input  logic [23:0] pin_time,
   input  logic [3:0]  lateness,
-  input  logic [3:0]  lateness_next,
-  input  logic [3:0]  command_lateness,
+  input  logic [3:0]  lateness_after,
+  input  logic [3:0]  command_lateness_next,
   input  logic        lane_apply,
 
   output logic [23:0]      matcher_time,
@@ -34,24 +34,27 @@ module trig_desc_queue (
   // Matcher and descriptor times
   // The word in the pin registers reaches the lanes in the next cycle, and
   // lateness is the L of that cycle, so the next matcher time is
-  // pin_time - 11 - L, and the one after it uses the next L. The read
-  // address runs three cycles ahead of the descriptor time (macro, read
-  // register, ring).
+  // pin_time - 11 - L. The lanes' matcher time two cycles ahead and the
+  // descriptor time are registered from the lateness values of the cycle
+  // they are used in. The read address runs three cycles ahead of the
+  // descriptor time (macro, read register, ring).
   logic [23:0] matcher_next;
   logic [7:0]  matcher_after;
   logic [7:0]  descriptor_time;
   logic [6:0]  read_ahead;
 
   assign matcher_next = pin_time - 24'd11 - 24'(lateness);
-  assign matcher_after = pin_time[7:0] - 8'd10 - {4'd0, lateness_next};
-  assign descriptor_time = pin_time[7:0] - 8'd10 - {4'd0, command_lateness};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       matcher_time <= 24'hfffff3;
+      matcher_after <= 8'hf5;
+      descriptor_time <= 8'hf5;
       read_ahead <= 7'h77;
     end else begin
       matcher_time <= matcher_next;
+      matcher_after <= pin_time[7:0] - 8'd9 - {4'd0, lateness_after};
+      descriptor_time <= pin_time[7:0] - 8'd9 - {4'd0, command_lateness_next};
       read_ahead <= descriptor_time[6:0] + 7'd3;
     end
   end
@@ -229,24 +232,40 @@ module trig_desc_queue (
   // Records at the sending point
   // Record next_clock + k, in the ring or arriving, and whether it is due:
   // it has arrived and the lanes' matcher time reaches it when they see it.
-  logic [7:0]  next_clock;
-  logic        next_half;
-  logic [31:0] near_record [3];
-  logic        near_due [3];
+  // The ring slot of next_clock is also kept one-hot, so that the slots are
+  // picked by AND and OR rather than through a select tree.
+  logic [7:0]      next_clock;
+  logic [RING-1:0] next_slot;
+  logic            next_half;
+  logic [31:0]     near_record [3];
+  logic            near_due [3];
 
   for (genvar k = 0; k < 3; k++) begin : g_near
-    logic [7:0] clock;
-    logic       seen;
+    logic [7:0]      clock;
+    logic            seen;
+    logic [RING-1:0] slot;
+    logic [31:0]     ring_pick;
+    logic [3:0]      tag_pick;
 
     assign clock = next_clock + 8'(k);
     assign seen = ~signed_above(clock, descriptor_time);
     assign near_due[k] = seen & ~signed_above(clock, matcher_after);
+    assign slot = RING'({next_slot, next_slot} >> (RING - k));
+
+    always_comb begin
+      ring_pick = '0;
+      tag_pick = '0;
+      for (int i = 0; i < RING; i++) begin
+        ring_pick = ring_pick | ({32{slot[i]}} & ring_record[i]);
+        tag_pick = tag_pick | ({4{slot[i]}} & ring_tag[i]);
+      end
+    end
 
     always_comb begin
       if (clock == descriptor_time) begin
         near_record[k] = arrival_record;
-      end else if (seen & (ring_tag[clock[3:0]] == clock[7:4])) begin
-        near_record[k] = ring_record[clock[3:0]];
+      end else if (seen & (tag_pick == clock[7:4])) begin
+        near_record[k] = ring_pick;
       end else begin
         near_record[k] = '0;
       end
@@ -256,47 +275,62 @@ module trig_desc_queue (
   // Skipping
   // While the lanes blank, the record at the sending point is skipped when
   // the records after it, up to the range's end, hold eight descriptors or
-  // more. Each ring slot is counted from its own tag, and the arriving
-  // record's slot still holds the record 16 clocks older, which lies
-  // outside the window.
-  logic [4:0] newer_count;
+  // more. The counts are formed a cycle ahead, for each of the four points
+  // that the sending can reach, from each ring slot's own tag. They leave
+  // out the newest record, which can only delay a skip.
+  localparam int REACH = 4;
+
+  // A copy of next_clock, for the 17 distances
+  (* keep *) logic [7:0] count_clock;
+  logic [1:0] slot_descriptors [RING+1];
+  logic [7:0] slot_distance [RING+1];
+  logic       slot_in_range [RING+1];
+  logic [REACH-1:0] plenty;
+  logic [REACH-1:0] plenty_held;
+  logic       plenty_valid;
+  logic [1:0] advance_held;
   logic       skip;
 
-  function automatic logic newer(input logic [7:0] clock, input logic [7:0] from, input logic [7:0] last);
-    logic [7:0] distance;
-    distance = clock - from;
-    return (distance != 8'd0) & (distance[7:4] == 4'd0) & ~signed_above(clock, last);
-  endfunction
+  for (genvar i = 0; i <= RING; i++) begin : g_slot
+    logic [7:0] clock;
 
-  // Descriptors of each slot in the window, summed in a tree
-  logic [1:0] slot_count [RING];
-  logic [2:0] pair_count [RING/2];
-  logic [3:0] quad_count [RING/4];
-  logic [4:0] half_count [2];
-  logic [1:0] arrival_count;
-
-  for (genvar i = 0; i < RING; i++) begin : g_slot_count
-    assign slot_count[i] = newer({ring_tag[i], 4'(i)}, next_clock, range_last)
-                         ? {1'b0, ring_record[i][0]} + {1'b0, ring_record[i][16]} : 2'd0;
+    if (i < RING) begin : g_ring
+      assign clock = {ring_tag[i], 4'(i)};
+      assign slot_descriptors[i] = {1'b0, ring_record[i][0]} + {1'b0, ring_record[i][16]};
+    end else begin : g_arrival
+      assign clock = descriptor_time;
+      assign slot_descriptors[i] = {1'b0, arrival_record[0]} + {1'b0, arrival_record[16]};
+    end
+    assign slot_distance[i] = clock - count_clock;
+    assign slot_in_range[i] = (slot_distance[i][7:4] == 4'd0) & ~signed_above(clock, range_last);
   end
 
-  for (genvar i = 0; i < RING/2; i++) begin : g_pair_count
-    assign pair_count[i] = {1'b0, slot_count[2*i]} + {1'b0, slot_count[2*i+1]};
+  // One tree of sums for each point
+  for (genvar d = 0; d < REACH; d++) begin : g_point
+    logic [1:0] part [RING+1];
+    logic [2:0] pair [8];
+    logic [3:0] quad [4];
+    logic [4:0] half [2];
+    logic [4:0] total;
+
+    for (genvar i = 0; i <= RING; i++) begin : g_part
+      assign part[i] = (slot_in_range[i] & (slot_distance[i][3:0] > 4'(d))) ? slot_descriptors[i] : 2'd0;
+    end
+    for (genvar i = 0; i < 8; i++) begin : g_pair
+      assign pair[i] = {1'b0, part[2*i]} + {1'b0, part[2*i+1]};
+    end
+    for (genvar i = 0; i < 4; i++) begin : g_quad
+      assign quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
+    end
+    for (genvar i = 0; i < 2; i++) begin : g_half
+      assign half[i] = {1'b0, quad[2*i]} + {1'b0, quad[2*i+1]};
+    end
+    assign total = half[0] + half[1] + {3'd0, part[RING]};
+    assign plenty[d] = total >= 5'd8;
   end
 
-  for (genvar i = 0; i < RING/4; i++) begin : g_quad_count
-    assign quad_count[i] = {1'b0, pair_count[2*i]} + {1'b0, pair_count[2*i+1]};
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_half_count
-    assign half_count[i] = {1'b0, quad_count[2*i]} + {1'b0, quad_count[2*i+1]};
-  end
-
-  assign arrival_count = newer(descriptor_time, next_clock, range_last)
-                       ? {1'b0, arrival_record[0]} + {1'b0, arrival_record[16]} : 2'd0;
-  assign newer_count = half_count[0] + half_count[1] + {3'd0, arrival_count};
-
-  assign skip = range_open & ~signed_above(matcher_after, range_last) & (newer_count >= 5'd8) & near_due[0];
+  assign skip = range_open & ~signed_above(matcher_after, range_last) & plenty_valid & plenty_held[advance_held]
+              & near_due[0];
 
   // Descriptors sent
   // Record a goes whole, and record b follows in the same cycle with what is
@@ -392,16 +426,44 @@ module trig_desc_queue (
   assign sending_lost = (arrival_distance[7:4] != 4'b1111) & (arrival_distance[7:4] != 4'b0000);
   assign advance = {7'd0, skip} + {7'd0, due_a} + {7'd0, join_b & ~split_b};
 
+  logic            jump;
+  logic [RING-1:0] rotated_slot;
+
+  always_comb begin
+    case (advance[1:0])
+      2'd0:    rotated_slot = next_slot;
+      2'd1:    rotated_slot = {next_slot[RING-2:0], next_slot[RING-1]};
+      2'd2:    rotated_slot = {next_slot[RING-3:0], next_slot[RING-1:RING-2]};
+      default: rotated_slot = {next_slot[RING-4:0], next_slot[RING-1:RING-3]};
+    endcase
+  end
+
+  assign jump = (arrival_record[15] & signed_above(next_clock, descriptor_time)) | sending_lost;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_clock <= 8'hf4;
+      count_clock <= 8'hf4;
+      next_slot <= 16'h0010;
       next_half <= 1'b0;
-    end else if ((arrival_record[15] & signed_above(next_clock, descriptor_time)) | sending_lost) begin
-      next_clock <= descriptor_time;
-      next_half <= 1'b0;
+      plenty_held <= '0;
+      plenty_valid <= 1'b0;
+      advance_held <= '0;
     end else begin
-      next_clock <= next_clock + advance;
-      next_half <= split_b ? 1'b1 : (due_a ? 1'b0 : next_half);
+      plenty_held <= plenty;
+      plenty_valid <= ~jump;
+      advance_held <= advance[1:0];
+      if (jump) begin
+        next_clock <= descriptor_time;
+        count_clock <= descriptor_time;
+        next_slot <= RING'(1) << descriptor_time[3:0];
+        next_half <= 1'b0;
+      end else begin
+        next_clock <= next_clock + advance;
+        count_clock <= next_clock + advance;
+        next_slot <= rotated_slot;
+        next_half <= split_b ? 1'b1 : (due_a ? 1'b0 : next_half);
+      end
     end
   end
 
