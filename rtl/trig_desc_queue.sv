@@ -280,8 +280,9 @@ module trig_desc_queue (
   // out the newest record, which can only delay a skip.
   localparam int REACH = 4;
 
-  // A copy of next_clock, for the 17 distances
-  (* keep *) logic [7:0] count_clock;
+  // A copy of next_clock for the 17 distances, which keep stops synthesis
+  // from merging with next_clock
+  logic [7:0] count_clock;
   logic [1:0] slot_descriptors [RING+1];
   logic [7:0] slot_distance [RING+1];
   logic       slot_in_range [RING+1];
@@ -400,14 +401,17 @@ module trig_desc_queue (
   end
 
   // Each start counts from the lanes' matcher time when they see it, and is
-  // negative for a descriptor sent after its own clock.
-  logic [31:0] sent;
+  // negative for a descriptor sent after its own clock. The lag is added in
+  // each lane's copy, after the long wire.
+  logic [6:0] lag_a;
+  logic [6:0] lag [2];
+  logic       mark_sent;
+
+  assign lag_a = clock_a[6:0] - matcher_after[6:0];
+  assign mark_sent = (mark_a & due_a) | (mark_b & join_b & (count_a == 2'd0));
 
   for (genvar p = 0; p < 2; p++) begin : g_place
-    logic [10:0] start;
-
-    assign start = {1'b0, place[p][14:5]} + {place_clock[p][6:0] - matcher_after[6:0], 4'b0000};
-    assign sent[16*p +: 16] = place_used[p] ? {start, place[p][4:3], 1'b0, place[p][1:0]} : 16'd0;
+    assign lag[p] = (place_clock[p] == clock_a) ? lag_a : lag_a + 7'd1;
   end
 
   // Sending point
@@ -443,7 +447,6 @@ module trig_desc_queue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_clock <= 8'hf4;
-      count_clock <= 8'hf4;
       next_slot <= 16'h0010;
       next_half <= 1'b0;
       plenty_held <= '0;
@@ -455,29 +458,68 @@ module trig_desc_queue (
       advance_held <= advance[1:0];
       if (jump) begin
         next_clock <= descriptor_time;
-        count_clock <= descriptor_time;
         next_slot <= RING'(1) << descriptor_time[3:0];
         next_half <= 1'b0;
       end else begin
         next_clock <= next_clock + advance;
-        count_clock <= next_clock + advance;
         next_slot <= rotated_slot;
         next_half <= split_b ? 1'b1 : (due_a ? 1'b0 : next_half);
       end
     end
   end
 
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_clock <= 8'hf4;
+    end else begin
+      count_clock <= jump ? descriptor_time : next_clock + advance;
+    end
+  end
+
   // Sent descriptors and broadcast, one copy for each lane
   // The copies are equal, and keep stops synthesis from merging them, so that
   // each can stand over its own lane at the end of the long transport wire.
-  logic [31:0] sent_record;
+  logic [9:0] sent_start [2];
+  logic [1:0] sent_code [2];
+  logic [1:0] sent_write;
+  logic [1:0] sent_valid;
+  logic [6:0] sent_lag [2];
+  logic       sent_mark;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sent_record <= '0;
+      sent_valid <= '0;
+      sent_write <= '0;
+      sent_mark <= 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        sent_start[p] <= '0;
+        sent_code[p] <= '0;
+        sent_lag[p] <= '0;
+      end
     end else begin
-      sent_record <= {sent[31:3], sent[2] | ((mark_a & due_a) | (mark_b & join_b & ~(count_a != 2'd0))), sent[1:0]};
+      sent_mark <= mark_sent;
+      for (int p = 0; p < 2; p++) begin
+        sent_valid[p] <= place_used[p];
+        sent_write[p] <= place[p][1];
+        sent_start[p] <= place[p][14:5];
+        sent_code[p] <= place[p][4:3];
+        sent_lag[p] <= lag[p];
+      end
     end
+  end
+
+  // Lag added to each start, the mark in bit 2 of the first place
+  logic [31:0] lane_record;
+
+  for (genvar p = 0; p < 2; p++) begin : g_relabel
+    logic [10:0] start;
+    logic        mark;
+
+    assign start = {1'b0, sent_start[p]} + {sent_lag[p], 4'b0000};
+    assign mark = (p == 0) ? sent_mark : 1'b0;
+    assign lane_record[16*p +: 16] = sent_valid[p] ? {start, sent_code[p], mark, sent_write[p], 1'b1}
+                                                   : {13'd0, mark, 2'b00};
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -488,7 +530,7 @@ module trig_desc_queue (
         lane_desc[lane] <= '0;
       end else begin
         lane_time[lane] <= matcher_next[7:0];
-        lane_desc[lane] <= sent_record;
+        lane_desc[lane] <= lane_record;
       end
     end
   end
