@@ -82,7 +82,9 @@ set max_bounds {}
 set min_bounds {}
 set looser 0
 set untimed 0
-foreach lane [get_cells u_lane*] {
+# Tie cells of constant lane inputs are named after the lane, so the lanes
+# are found by their master.
+foreach lane [get_cells -filter "ref_name == trig_lane" u_lane*] {
   set lane_name [get_full_name $lane]
 
   set edge_base [expr {[lane_clock_arrival $lane_name/clk max] + $lane_mean_arrival(slow) - $lane_budget_margin}]
