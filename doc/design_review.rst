@@ -238,3 +238,43 @@ near each packet, so none of them showed there.
      - Those registers clear synchronously, so the path is timed as any other.
      - Sign-off timing of each level, and flat timing's report of the clear
        path (run ``register_writes``)
+
+Deskew writes in traffic
+------------------------
+
+These faults were shown with directed cases around deskew writes in
+traffic, at the block's ports and at a lane's own ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 35 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Deskew writes whose applies keep one blanked range open past 127
+       records leave it open for good, and the lane then blanks 134 of
+       every 256 records until reset.
+     - serious
+     - Each record takes its blanking flag when it enters stage 1, and the
+       range closes when the entering record lies beyond its end, so only
+       the end is compared.
+     - ``blanking_chain``, and the lane testbench's ``long_range``
+   * - D2
+     - A deskew write that changes L loses the descriptors of the command
+       clocks that the matcher time's step skips, and of a few next to it,
+       so their bursts go unchecked after the blanked range.
+     - serious
+     - The descriptor queue reads the records at a time that moves only
+       with the command deskew and sends each due descriptor once, two a
+       cycle, with its start counted from the clock it arrives in.
+     - ``deskew_descriptors``
+   * - D3
+     - A ``dsc_blank_i`` pulse while a disabled lane's clock is stopped
+       raises ``vio_blank_o`` for the stale record in the lane's stages.
+     - minor
+     - As for D1, the flag is taken when a record enters stage 1.
+     - The lane testbench's ``stopped_clock``

@@ -182,9 +182,10 @@ lane number to every record and gives each lane its own write strobe.
    * - ``dsc_desc_i``
      - in
      - 32
-     - Descriptor record of command clock ``M``. Bit 15, start bit 10 of the
-       first descriptor, which a descriptor never sets, marks the first record
-       of a new command alignment.
+     - Up to two descriptors that join the descriptor list, the older in
+       ``[15:0]``, each with its start, bits ``[15:5]`` and ``[31:21]``,
+       signed and counted from the start of clock ``M``. Bit 2 marks the
+       first descriptors of a new command alignment.
    * - ``dsc_blank_i``
      - in
      - 1
@@ -268,7 +269,8 @@ Lane timing contract
 
 The top keeps the lane's inputs in a fixed relation, and the lane answers at a
 fixed distance. Both are exact in every cycle outside reset, except in the
-cycle in which ``dsc_time_i`` steps with a change of ``L``.
+four cycles from the one in which ``dsc_time_i`` steps with a change of
+``L``.
 
 .. list-table::
    :header-rows: 1
@@ -285,11 +287,17 @@ cycle in which ``dsc_time_i`` steps with a change of ``L``.
    * - ``dsc_time_i`` against its value in the cycle before
      - one more (mod 256), except 13 cycles after a cycle with
        ``dsc_blank_i`` high, where it steps by ``1 + L - L'`` when ``L``
-       changes to ``L'``. The ``vio_`` outputs of that cycle still follow the
-       old count, and the lane blanks them (``vio_blank_o`` high, every other
-       ``vio_`` output zero).
+       changes to ``L'``. The ``vio_`` outputs of that cycle and of the three
+       after it still follow the old count, and the lane blanks them
+       (``vio_blank_o`` high, every other ``vio_`` output zero).
    * - ``dsc_desc_i``
-     - the descriptor record of command clock ``dsc_time_i``
+     - the descriptors of command clock ``dsc_time_i``, each once and in the
+       order of their clocks. After a forward step of ``dsc_time_i`` the
+       descriptors of the skipped clocks follow, two a cycle, until the top
+       has caught up, which it does before the blanked range ends. While the
+       lane blanks, the top may leave out a descriptor that eight newer ones
+       follow up to the range's end, since the list drops it before the first
+       record reported. A repeated clock brings nothing new.
    * - ``vio_`` outputs for strobe record ``C``
      - in the cycle in which ``dsc_time_i`` equals ``C + 6``
    * - register write, ``cfg_write_i`` high in a cycle with ``smp_time_i``

@@ -316,10 +316,14 @@ but the new value is put in use only 20 clocks after the packet, when the top
 raises ``dsc_blank_i``. By then the matcher has begun every record up to
 ``P + 4 - L_old``, where ``P`` is the packet's time, and those records keep the
 old values whatever the lateness is. Every deskew value written by then is put
-in use together, in the lanes and in the command decoder. Each stream forms
-its records with the old deskew up to record ``P + 17 - dc_old`` and with the
-new one from record ``P + 18 - dc_new``, and its edge finder or data encoder
-keeps its state across the change.
+in use together, in the lanes and in the command decoder. Each lane stream
+forms its records with the old deskew up to record ``P + 17 - dc_old`` and
+with the new one from record ``P + 18 - dc_new``. The command decoder shifts
+the words in the pin registers, which hold the word of time ``P + 20`` in the
+first cycle with the new deskew, so the command group forms its records with
+the old deskew up to record ``P + 18 - dc_old`` and with the new one from
+record ``P + 19 - dc_new``. Every edge finder, data encoder and the command
+decoder keep their state across the change.
 
 The top takes the new largest lateness ``L_new`` at the same time, and the
 matcher time follows it 13 clocks later, 33 clocks after the packet. The
@@ -330,19 +334,30 @@ in use, to record ``P + 33``, the last whose queue words a deskew of -14
 clocks can leave unwritten. A step of the matcher time by an even amount
 gives two queue reads in a row, which drops one buffered word of each queue,
 so it extends the range to ``P + 42``. The outputs that leave in the cycle of
-the step belong to blanked records.
+the step and in the three after it belong to blanked records.
 
 A change of ``COMMAND_DESKEW`` marks the first descriptor record of the new
-alignment. When it reaches a lane's descriptor list, every older descriptor is
+alignment, record ``P + 19 - dc_new``. A command in the word of time ``P + 19``
+is therefore decoded with the old deskew and dropped with the old alignment.
+When the marked record reaches a lane's descriptor list, every older descriptor is
 dropped, so no burst decoded with the old command deskew owns an edge of a
 record after the blanking, however long its latency.
 
-The step of the matcher time has one known limit. The descriptor queue reads
-three clocks ahead and clears each word as it reads it, so the descriptors of
-a few command clocks next to the step, about ``P + 20 - max(L_old, L_new)``
-to ``P + 24 - min(L_old, L_new)``, can be lost, and when ``L`` falls the
-``L_old - L_new`` command clocks that the step skips are lost as well. Only a
-burst that owns edges after the blanked range shows it.
+The descriptor queue does not follow the step. It reads the records in
+order at the descriptor time, which runs ``L - Lc + 1`` clocks ahead of the
+matcher time, where ``Lc`` is ``max(0, dc)`` of the command group in use. The
+descriptor time therefore moves only with the command deskew, and every
+record is read once. The records wait in a ring of 16 in the top until the
+matcher time reaches their clock. Each cycle the top sends the lanes the next
+two descriptors that are due, each with its start counted from the clock in
+which it arrives, so a descriptor sent late has a negative start. After a
+forward step the top is behind by the skipped clocks. While the lanes blank,
+it leaves out each descriptor that eight newer ones follow up to the range's
+end, since the list would drop it before the first record reported, and so
+it catches up before that record. The bench cases show this for steps of
+up to 13 clocks, and in ``descriptor_stress`` the catch-up after the largest
+falls ends between four records before a range's end and its last record.
+No proof covers every traffic pattern.
 
 Top
 ---
@@ -418,6 +433,10 @@ The main sizes follow from the bus and the deskew range.
      - Edge times lie in -286 to 240 fine units of their clock and windows
        reach 127 units either side, so transitions from two clocks before to
        one clock after are needed.
+   * - Descriptor ring in the top
+     - 16 records
+     - A record waits ``L - Lc + 1`` clocks at most, 14. The ring is indexed
+       by the low four bits of the clock.
    * - Blanking after reset and enable
      - 48 clocks
      - It covers the queue residency after a change of alignment (40
@@ -542,56 +561,8 @@ Limits of the design
 RTL freeze
 ----------
 
-The lane's RTL was frozen at commit ``fb958b7`` and the top's at commit
-``a67f378``. That commit gives each lane its own copy of the descriptor and descriptor time registers,
-and keeps the four lanes' sample valid and sample time registers apart, so
-that each copy can stand over its lane. It has two reasons. In run record
-``top_signoff_first`` 80 transport nets from the single descriptor register
-were over 300 fF, and in ``flat_timing_first`` ``dsc_time_i`` took more than
-its budget on both sides. The latency stays 22 clocks.
+The RTL of both levels stands at commit ``6cf1e2b``. From here on an RTL change
+needs a reason from a sign-off report, a review finding or a failing bench
+case, named in its commit message, and it starts every level whose files it
+changes again from synthesis.
 
-The lane passes its whole sign-off run on its RTL with budget version 2 (run
-record ``lane_budget_v2``). The top, built again from synthesis on that lane,
-passes its whole sign-off run in run record ``top_clocks``. Run
-``release_1_0`` rebuilt both databases unchanged. From here on an RTL change
-needs a reason from a sign-off report, a review finding or a failing test,
-named in its commit. It starts every level whose files it changes again from
-synthesis.
-
-One bench case failed on the RTL of release 1.0. A lane that was disabled
-before a READ and enabled again shortly after its command never stored that
-descriptor, because its clock was stopped while it was disabled, so the burst
-went unchecked. Commit ``10731ca`` names that failing case as its reason and
-clocks the lane's descriptor intake from the free-running clock, and the lane
-and the top were built again from synthesis on it.
-
-The later RTL changes are listed below, each with its reason. Both levels
-were built again from synthesis on them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 45 40
-
-   * - Commit
-     - Change
-     - Reason
-   * - ``b87af8d``
-     - One ``PREAMBLE`` and one ``THRESHOLD`` value for every crossing of a
-       strobe record, in the lane's preamble tracker and edge finder
-     - Bench cases ``preamble_write`` and ``threshold_write`` failed
-   * - ``73d795d``
-     - Deskew writes put in use 20 clocks after the packet and blanking
-       counted in records, a ``COMMAND_DESKEW`` change drops the old
-       alignment's descriptors
-     - Bench cases ``deskew_write`` and ``command_deskew_write`` failed
-   * - ``33230c3``, ``c960bcc``
-     - The ends of the lane's blanking range summed from the lane's
-       registered sample time
-     - The lane's global route in run ``register_writes`` was 0.22 ns short
-       on paths from ``smp_time_i``. The behaviour is the same
-   * - ``adc5f75``
-     - One ``BURST`` value per descriptor, lost blanking records reported in
-       a loss record, and a synchronous clear of the link and trigger output
-       registers
-     - Bench cases ``burst_write`` and ``blanking_loss`` failed. The clear's
-       path to the ports was timed by no check

@@ -729,9 +729,9 @@ CK, so the runs keep tDQSCK small.
 Mutants
 -------
 
-The table gives the default draw of each level on the present RTL, before and
-after the runs ``preamble_hold``, ``command_deskew_list`` and
-``deskew_restart`` were added. The figures before come from ``signoff run
+The table gives the default draw of each level on the RTL before commit
+``eacd7ad``, before and after the runs ``preamble_hold``,
+``command_deskew_list`` and ``deskew_restart`` were added. The figures before come from ``signoff run
 CONFIG --only mutants``, those after from ``--only
 lock,design,bench,coverage,mutants``.
 
@@ -991,10 +991,26 @@ the entries 0 to 7 in turn.
      - 28 of 30
      - 17 of 20
      - 7, 29, 110, 111
-   * - With ``ahead_descriptors``
+   * - With ``ahead_descriptors``, RTL of ``6cf1e2b``
      - 29 of 30
-     - 17 of 20
+     - 18 of 20
      - 7, 110, 111
 
 Mutants 110 and 111 of this draw are the first-stage valid bit and the
 even-record register that the previous paragraphs describe.
+
+Top's draw on the descriptor queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit ``6cf1e2b``, ``signoff run signoff/ephraim_trig.toml
+--only design,bench,coverage,mutants`` catches 29 of 30 mutants in all
+modules and 19 of 20 in control logic. Two survive in the descriptor queue.
+Mutant 8 drops the reset of the ring's records. The queue reads a ring slot
+only for a clock at or before the descriptor time, which moves one clock a
+cycle from reset, so every slot it reads was written after reset and the
+mutant changes no output, though the tool did not prove it. Mutant 91 (control)
+closes the top's copy of the blanked range when the lanes' matcher time
+reaches its end rather than when it passes it, one cycle early. That copy
+only allows skipping, and skipping also needs the matcher time at or before
+the range's end, so the mutant can only leave out the last cycle's skip,
+which no run showed at the ports.
