@@ -130,3 +130,11 @@ scan_ports_flat_early,both,flat,0.056,0.000,0.009,n/a,n/a,n/a,"make flat-timing 
 scan_ports_release,trig_lane,signoff,0.021,0.000,0.050,0,0,1254734,"signoff run --release on the lane of scan_ports: SIGNOFF PASS, 31 passed; its DRC left out the kit's extra rules for a release of over 10,000 cells; the top's --release run did not run"
 scan_ports_handoff,both,handoff,n/a,n/a,n/a,n/a,n/a,n/a,"make handoff once in the run's checkout after both whole runs and flat timing: check_gds pass, link_netlist pass, 27 files in the manifest; make chip-picture drew runs/ephraim_trig/chip_scan_ports.png; no clean-clone comparison"
 ci_dad98dc,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of dad98dc with an empty HOME: rc=0 in 15 min"
+deskew_traffic_lane_ring,trig_lane,detailed_place,-0.090,-0.117,-0.447,n/a,n/a,1254734,"lane RTL with a 16-record descriptor ring in each lane (working tree before eacd7ad): check_floorplan_lane FAIL, starting utilization 57.8% against 52% +/- 1; design dropped"
+deskew_traffic_lane_port,trig_lane,floorplan,n/a,n/a,n/a,n/a,n/a,1254734,"lane RTL with a second 32-bit descriptor record port and its clock (working tree before eacd7ad): floorplan stopped with FLW-0912, pins need 892.8 um of the lane's 851.52 um; starting utilization 53.0%; design dropped"
+deskew_traffic,trig_lane,signoff,0.039,0.000,0.052,0,0,1254734,"lane RTL of eacd7ad (unchanged through 6cf1e2b) from synthesis; starting utilization 52.5%; global route -0.057 ns with the flow's margin; ECO from -0.128 ns at u_strobe_queue/read_word[33], 3 weak drivers, 3 sized, 16 hold buffers; SIGNOFF PASS, 31 passed; clock slew 37.36 ps, port skew 0.262 ns, IR 0.088%, 85.8 mW"
+deskew_traffic_top_place_1,ephraim_trig,detailed_place,-10.131,-375.298,-0.690,1,n/a,n/a,"top RTL of eacd7ad on the lane of deskew_traffic: range_last to sent_record through a 17-adder chain in the descriptor queue's skip count; flow stopped at the tree stage"
+deskew_traffic_top_place_2,ephraim_trig,detailed_place,-5.457,-216.273,-0.690,n/a,n/a,n/a,"top RTL of 764b571: pin_time to next_clock through the descriptor time, the count and the advance, and a 4 ns buffer tree on the ring's select bits"
+deskew_traffic_top_place_3,ephraim_trig,detailed_place,-1.742,-219.932,-0.690,n/a,n/a,n/a,"top RTL of 5e822d7: 340 endpoints of u_link_tx entry records on spread wires; descriptor queue worst -1.156 ns at the relabelled start"
+deskew_traffic_top_place_4,ephraim_trig,detailed_place,-1.266,-315.305,-0.690,n/a,n/a,n/a,"top RTL of 6cf1e2b: 557 endpoints, 463 of them u_link_tx entry records at up to -1.27 ns, the descriptor queue's skip counts at -1.21 ns and its sent starts at -0.98 ns"
+deskew_traffic_top_grt,ephraim_trig,global_route,-1.077,-590.700,n/a,0,n/a,n/a,"top RTL of 6cf1e2b with b40eff8: tree stage repair from -4.42 ns (TNS -10642.9 ns) to -1.45 ns in clk and -1.00 ns in the lane budget's path delays; global route repair stopped at -0.969 ns, TNS -590.7 ns, 2331 endpoints, most u_link_tx entry records; stopped before detailed routing"

@@ -18,15 +18,15 @@ ephraim_trig,wire_length_um,3.27775e+06
 trig_lane,bench_cycles,2930
 trig_lane,bench_latency_cycles,22
 trig_lane,bench_records_per_clock,1
-trig_lane,cell_area_um2,554542
+trig_lane,cell_area_um2,552109
 trig_lane,core_area_um2,1.24666e+06
 trig_lane,die_area_um2,1.25473e+06
 trig_lane,excepted_endpoints,0
 trig_lane,exceptions,1
-trig_lane,hold_slack_ns,0.050424
+trig_lane,hold_slack_ns,0.052051
 trig_lane,period_ns,7.27
-trig_lane,power_mw,86.1663
-trig_lane,setup_slack_ns,0.021221
-trig_lane,synth_cells,28014
-trig_lane,timed_endpoints,25652
-trig_lane,wire_length_um,1.77907e+06
+trig_lane,power_mw,85.7913
+trig_lane,setup_slack_ns,0.038959
+trig_lane,synth_cells,28028
+trig_lane,timed_endpoints,25538
+trig_lane,wire_length_um,1.84042e+06

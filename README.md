@@ -23,14 +23,35 @@ SRAMs, and the top's strip and SRAM above them.
 
 ## Targets
 
-Every figure below is from run `scan_ports` on commit `c2417fd`, the main
-line after release 1.1 with the mends of six functional defects around
-register writes in traffic, a synchronous clear of the link and trigger
-outputs, and the flow and constraint fixes that runs `register_writes` and
-`slew_contract` called for. Both levels were built from synthesis in a fresh
-checkout with an empty build folder, and the own checks ran on the final
-databases. The lane's whole sign-off run passed, and so did the top's. The
-record is [runs/scan_ports.rst](runs/scan_ports.rst).
+The main line's RTL has changed since the last layout that was signed off.
+Since commit `eacd7ad` it mends three defects around deskew writes in
+traffic (D1 to D3 below), and commit `6cf1e2b` holds the RTL now. The lane,
+whose RTL has not changed since `eacd7ad`, was built again from synthesis
+and signed off in run `deskew_traffic`. The top was placed on the new RTL
+but not routed: its global route still misses setup by 0.97 ns, so it has no
+final layout, sign-off run or own checks on this RTL, and the chip as a
+whole is not signed off. The record is
+[runs/deskew_traffic.rst](runs/deskew_traffic.rst).
+
+| Target | Limit | Measured | Run | Commit | State |
+| --- | --- | --- | --- | --- | --- |
+| Bench runs, top and lane | all pass | 12 of 12 entries (27 cases), 15 of 15 sign-off bench items at both levels; lane testbench passes | deskew_traffic | `6cf1e2b` | closed |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks | deskew_traffic | `eacd7ad` | closed |
+| Lane setup and hold slack, sign-off | not negative | +0.039 ns slow, +0.052 ns fast | deskew_traffic | `eacd7ad` | closed |
+| Lane starting utilization, own floorplan check | 52% +/- 1 | 52.5% | deskew_traffic | `eacd7ad` | closed |
+| Top placement, setup (flow report) | near 0 before routing | -1.266 ns, TNS -315.3 ns, 557 endpoints (link entry records and the descriptor queue) | deskew_traffic | `6cf1e2b` | open |
+| Top global route, setup after repair (flow report) | near 0 before detailed routing | -0.969 ns, TNS -590.7 ns, 2,331 endpoints, most of them the link's entry records; overflow 0 | deskew_traffic | `b40eff8` | open |
+| Top layout, sign-off and own checks on this RTL | SIGNOFF PASS | not run | | `6cf1e2b` | open |
+
+Every figure in the table below is from run `scan_ports` on commit `c2417fd`,
+the last layout of both levels that was signed off: the main line after
+release 1.1 with the mends of six functional defects around register writes
+in traffic, a synchronous clear of the link and trigger outputs, and the flow
+and constraint fixes that runs `register_writes` and `slew_contract` called
+for. Both levels were built from synthesis in a fresh checkout with an empty
+build folder, and the own checks ran on the final databases. The lane's
+whole sign-off run passed, and so did the top's. The record is
+[runs/scan_ports.rst](runs/scan_ports.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
 | --- | --- | --- | --- | --- | --- |
@@ -81,14 +102,15 @@ neither padded nor cut to reach the estimate.
 | Main line, not a release | `6315a7d` | register_writes | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks | flat timing FAIL (hold -0.010 ns on 8 top endpoints, 11 lane pin bits over budget version 2) and strict antenna deck FAIL (233.9); scan shift, reset check, floorplan checks, die outline pass | [runs/register_writes.rst](runs/register_writes.rst) |
 | Main line, not a release | `173f58b` | slew_contract | SIGNOFF PASS, 31 checks | no final database: the second ECO round stopped on the lanes' `scan_in` pins (`RSZ-0090`) | flat timing on the first ECO round's layout FAIL (2 lane `scan_out` bits over budget version 2 on the top's side), hold +0.024 ns and the configuration pins within budget; nothing else run on the top | [runs/slew_contract.rst](runs/slew_contract.rst) |
 | Main line, not a release | `c2417fd` | scan_ports | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks | all pass: flat timing with 1,536 of 1,536 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck (205.0) | [runs/scan_ports.rst](runs/scan_ports.rst) |
+| Main line, not a release | `6cf1e2b` | deskew_traffic | SIGNOFF PASS, 31 checks, on the lane RTL of `eacd7ad`, which later commits leave unchanged | not laid out: global route at -0.969 ns after repair, stopped | none run on this RTL but the lane's floorplan and placement checks, which pass | [runs/deskew_traffic.rst](runs/deskew_traffic.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
 that run in release 1.1's record.
 
-Since release 1.1 the main line mends six functional defects that directed
-cases showed at the ports, each named with its failing bench case in the
-specification's RTL freeze section and kept in the design review (W1 to W6):
+Since release 1.1 the main line mends nine functional defects that directed
+cases showed at the ports, each named with its failing bench case in its
+commit message and kept in the design review (W1 to W6, D1 to D3):
 a PREAMBLE or THRESHOLD write that gave one strobe record two values, a BURST
 write that built a descriptor of both values, blanking records lost without
 a trace, a deskew write that blanked records it could not affect, and bursts
@@ -107,14 +129,24 @@ from placement, and antenna diodes out of the lane ECO's fanout count.
 Runs `slew_contract` and `scan_ports` then added a 0.30 ns transition limit
 at the lane's inputs, diodes beside SRAM inputs whose driver lies far away,
 an ECO that leaves the cells it does not change in place, and buffers at the
-lane's scan ports. Run `scan_ports` is the layout signed off.
+lane's scan ports. Three more defects came with deskew writes in traffic:
+applies that kept one blanked range open past 127 records blanked about half
+of all records until reset (D1), a deskew write that changes `L` lost the
+descriptors next to the matcher time's step (D2), and a pulse of
+`dsc_blank_i` in a disabled lane raised `vio_blank_o` for a stale record
+(D3). Each lane record now carries its blanking flag from stage 1, and the
+descriptor queue reads its records at a time that follows only the command
+deskew and sends every due descriptor once, two a clock while the lanes
+catch up (the specification, Deskew changes). Six new bench cases and a
+testbench of the lane alone cover them.
 
-Open: nothing. `signoff/pending` is empty, since its five items from runs
-`register_writes` and `slew_contract` (flat hold at the top's link buffer,
-lane pin bits over budget version 2 on both sides, the strict antenna deck
-inside each lane, and the top's second ECO round on the lanes' `scan_in`
-pins) pass on run `scan_ports`. The project lists these weaknesses, under which no check
-fails:
+Open: the top's layout on the RTL of `6cf1e2b`. Its placement misses setup
+by 1.27 ns on the link's entry records and by up to 1.21 ns in the
+descriptor queue's skip counts, and its global route still by 0.97 ns on
+2,331 endpoints, most of them the link's, so the top was not routed. Its
+sign-off run, flat timing, the scan and reset checks on final netlists, the
+strict antenna deck and the hand-off views wait for it. `signoff/pending` is empty, since no sign-off run on this RTL has
+failed. The project lists these weaknesses, under which no check fails:
 
 - The flow's bounds on the lane pins count from the lane's mean clock
   arrival as measured in the lane alone, about 0.14 ns earlier than inside
@@ -132,10 +164,16 @@ fails:
   flow and flat timing hold it to the 0.30 ns input transition limit. The
   limit and the diode reach of 100 um at the SRAM inputs are each read from
   one net and not tuned.
-- After a deskew write that changes `L`, the descriptors of a few command
-  clocks next to the step of the matcher time can be lost, and only bursts
-  that reach past the blanked range would show it. No bench case covers
-  those command clocks (the specification, Deskew changes).
+- After a forward step of the matcher time the descriptor queue catches up
+  inside the blanked range in every bench case, but in `descriptor_stress`
+  with as little as no record to spare, and no proof covers every traffic
+  pattern (the specification, Deskew changes).
+- On the RTL of `6cf1e2b` the lane's mutant draw leaves three survivors (7,
+  110, 111, 29 of 30 and 18 of 20 caught) and the top's two (8, a lost reset
+  of the descriptor ring's data, which no record reads before it is written,
+  and 91, one cycle in the end of the top's copy of the blanked range, which
+  only gates skipping; 29 of 30 and 19 of 20 caught), each described in the
+  test plan.
 - `signoff run --release` ran on `scan_ports` at the lane only, where it
   passed. The hand-off views were built once, in the run's own checkout,
   with no clean-clone comparison.
@@ -155,9 +193,10 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | What CI runs: lint, the committed bench cases against their generator, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench,coverage` at the lane, the lane through placement with its floorplan and scan checks and `signoff run --early` on its placed database, and the top's synthesis with a port stub of the lane and `signoff run --early` on that netlist. Routing, the ECO and the views are left to `make signoff` |
+| `make test` | What CI runs: lint, the committed bench cases against their generator, the lane testbench, `signoff run --only lock,design,bench,coverage,mutants` at the top and `lock,design,bench,coverage` at the lane, the lane through placement with its floorplan and scan checks and `signoff run --early` on its placed database, and the top's synthesis with a port stub of the lane and `signoff run --early` on that netlist. Routing, the ECO and the views are left to `make signoff` |
 | `make lint` | Verilator lint of all RTL |
 | `make check-cases` | Regenerates the bench cases from `tests/generate_cases.py` and the model, and compares them with the committed ones |
+| `make lane-bench` | The testbench of `trig_lane` alone (`tb/trig_lane_tb.sv`), built with Verilator, which checks the lane's outputs against the lane timing contract in every cycle |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `check-lane` | Lane flow stages and the lane's floorplan and constraint checks |
 | `make lane-cts`, `lane-grt`, `lane-route` | The lane's clock tree, global route and detailed route |
 | `make lane-final` | The lane's final database and GDS, then the post-route ECO on sign-off's parasitics (variant `eco`) and its clock reports |
