@@ -138,3 +138,5 @@ deskew_traffic_top_place_2,ephraim_trig,detailed_place,-5.457,-216.273,-0.690,n/
 deskew_traffic_top_place_3,ephraim_trig,detailed_place,-1.742,-219.932,-0.690,n/a,n/a,n/a,"top RTL of 5e822d7: 340 endpoints of u_link_tx entry records on spread wires; descriptor queue worst -1.156 ns at the relabelled start"
 deskew_traffic_top_place_4,ephraim_trig,detailed_place,-1.266,-315.305,-0.690,n/a,n/a,n/a,"top RTL of 6cf1e2b: 557 endpoints, 463 of them u_link_tx entry records at up to -1.27 ns, the descriptor queue's skip counts at -1.21 ns and its sent starts at -0.98 ns"
 deskew_traffic_top_grt,ephraim_trig,global_route,-1.077,-590.700,n/a,0,n/a,n/a,"top RTL of 6cf1e2b with b40eff8: tree stage repair from -4.42 ns (TNS -10642.9 ns) to -1.45 ns in clk and -1.00 ns in the lane budget's path delays; global route repair stopped at -0.969 ns, TNS -590.7 ns, 2331 endpoints, most u_link_tx entry records; stopped before detailed routing"
+ci_6892fba,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 6892fba with an empty HOME and SIGNOFF_CORES=4, beside the top's flow: rc=0 in 20 min"
+ci_eacd7ad,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of eacd7ad with an empty HOME and SIGNOFF_CORES=4, beside the lane's flow: rc=0 in 21 min"

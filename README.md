@@ -42,6 +42,7 @@ whole is not signed off. The record is
 | Top placement, setup (flow report) | near 0 before routing | -1.266 ns, TNS -315.3 ns, 557 endpoints (link entry records and the descriptor queue) | deskew_traffic | `6cf1e2b` | open |
 | Top global route, setup after repair (flow report) | near 0 before detailed routing | -0.969 ns, TNS -590.7 ns, 2,331 endpoints, most of them the link's entry records; overflow 0 | deskew_traffic | `b40eff8` | open |
 | Top layout, sign-off and own checks on this RTL | SIGNOFF PASS | not run | | `6cf1e2b` | open |
+| CI (`make test`), with the lane testbench | about 20 minutes | 20 minutes from a clean clone of `6892fba` with an empty HOME and four sign-off cores, beside the top's flow; later commits change documents and records only | `.ci/run` | `6892fba` | closed |
 
 Every figure in the table below is from run `scan_ports` on commit `c2417fd`,
 the last layout of both levels that was signed off: the main line after
