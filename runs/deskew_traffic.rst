@@ -114,8 +114,13 @@ stopped before detailed routing, since it was not converging.
 In the placement of ``6cf1e2b`` the middle 90% of the link's 2,183 cells
 span x = 588 to 3,577 um and those of the descriptor queue's 1,259 cells
 x = 885 to 3,012 um, with the queue's median at 1,635 um, left of its SRAM.
-Whether the queue's new ring and sending logic crowded the link's cells, or
-the link is spread for another reason, was not settled in this run.
+To tell, the top RTL of ``c2417fd`` was placed with the same lane views and
+flow files in a scratch build folder (``make BUILD=... TOP_VERILOG=...
+top-place``). It placed at +0.012 ns with no negative slack, 23,122 cells and
+562,555 um2 in 43.9% of the rows, against 30,351 cells and 655,552 um2 in
+51.1% for ``6cf1e2b``. The new queue thus adds about 7,200 cells, and with
+them the link's paths lose more than a nanosecond, so the queue has to become
+smaller or be kept away from the link before the top can close.
 
 Not done
 --------

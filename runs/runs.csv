@@ -140,3 +140,4 @@ deskew_traffic_top_place_4,ephraim_trig,detailed_place,-1.266,-315.305,-0.690,n/
 deskew_traffic_top_grt,ephraim_trig,global_route,-1.077,-590.700,n/a,0,n/a,n/a,"top RTL of 6cf1e2b with b40eff8: tree stage repair from -4.42 ns (TNS -10642.9 ns) to -1.45 ns in clk and -1.00 ns in the lane budget's path delays; global route repair stopped at -0.969 ns, TNS -590.7 ns, 2331 endpoints, most u_link_tx entry records; stopped before detailed routing"
 ci_6892fba,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 6892fba with an empty HOME and SIGNOFF_CORES=4, beside the top's flow: rc=0 in 20 min"
 ci_eacd7ad,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of eacd7ad with an empty HOME and SIGNOFF_CORES=4, beside the lane's flow: rc=0 in 21 min"
+deskew_traffic_top_place_old,ephraim_trig,detailed_place,0.012,0.000,-0.690,n/a,n/a,n/a,"top RTL of c2417fd with the lane views of deskew_traffic and the flow of b40eff8, in a scratch build folder: 23122 cells, 562555 um2, 43.9% of the rows, against 30351 cells and 655552 um2 for 6cf1e2b"

@@ -144,7 +144,9 @@ testbench of the lane alone cover them.
 Open: the top's layout on the RTL of `6cf1e2b`. Its placement misses setup
 by 1.27 ns on the link's entry records and by up to 1.21 ns in the
 descriptor queue's skip counts, and its global route still by 0.97 ns on
-2,331 endpoints, most of them the link's, so the top was not routed. Its
+2,331 endpoints, most of them the link's, so the top was not routed. The
+previous top RTL placed with the same lanes and flow at +0.012 ns, with about
+7,200 cells fewer, so the new descriptor queue's size is the cause to work on. Its
 sign-off run, flat timing, the scan and reset checks on final netlists, the
 strict antenna deck and the hand-off views wait for it. `signoff/pending` is empty, since no sign-off run on this RTL has
 failed. The project lists these weaknesses, under which no check fails:
