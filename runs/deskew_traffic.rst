@@ -122,10 +122,21 @@ top-place``). It placed at +0.012 ns with no negative slack, 23,122 cells and
 them the link's paths lose more than a nanosecond, so the queue has to become
 smaller or be kept away from the link before the top can close.
 
+Function checks
+---------------
+
+On ``6cf1e2b`` both levels ran ``signoff run CONFIG --only
+design,bench,coverage,mutants``. The top passed 15 of 15 bench items with
+lines 99.73% and branches 98.76%, and caught 29 of 30 mutants and 19 of 20 in
+control logic (survivors 8 and 91, in the test plan). The lane passed the same
+with 99.76% and 99.14%, 29 of 30 and 18 of 20 (survivors 7, 110, 111).
+``make lane-bench`` passed.
+
 Not done
 --------
 
 The top was not routed, so neither its sign-off run, nor flat timing, the
 scan and reset checks on final netlists, the strict antenna deck nor the
 hand-off views ran on this RTL. The layout signed off stays that of run
-``scan_ports`` on ``c2417fd``.
+``scan_ports`` on ``c2417fd``. Both open items stand in ``signoff/pending``
+as ``top_timing`` and ``top_signoff``.

@@ -141,3 +141,7 @@ deskew_traffic_top_grt,ephraim_trig,global_route,-1.077,-590.700,n/a,0,n/a,n/a,"
 ci_6892fba,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 6892fba with an empty HOME and SIGNOFF_CORES=4, beside the top's flow: rc=0 in 20 min"
 ci_eacd7ad,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of eacd7ad with an empty HOME and SIGNOFF_CORES=4, beside the lane's flow: rc=0 in 21 min"
 deskew_traffic_top_place_old,ephraim_trig,detailed_place,0.012,0.000,-0.690,n/a,n/a,n/a,"top RTL of c2417fd with the lane views of deskew_traffic and the flow of b40eff8, in a scratch build folder: 23122 cells, 562555 um2, 43.9% of the rows, against 30351 cells and 655552 um2 for 6cf1e2b"
+deskew_traffic_lane_sdc,trig_lane,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,"lane flow on a working tree whose constraints named a removed port dsc_lateness_i: synth_odb stopped with 'Error: 1_2_yosys.sdc, 40 stoi'; constraints put back before the next run"
+deskew_traffic_top_cts_stop,ephraim_trig,cts,n/a,n/a,n/a,n/a,n/a,n/a,"top RTL of 6cf1e2b: the tree stage stopped in the lane budget hook with STA-0363 'pin u_lane0_149/clk not found' and 'Error: cts.tcl, 90 Empty command name', since the tie cells of each lane's dsc_desc_i[18] are named after the lane; mended in b40eff8"
+deskew_traffic_function,both,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on 6cf1e2b: top 15 of 15 bench items, lines 99.73%, branches 98.76%, mutants 29 of 30 and 19 of 20 (survivors 8, 91); lane 15 of 15, lines 99.76%, branches 99.14%, mutants 29 of 30 and 18 of 20 (survivors 7, 110, 111); make lane-bench PASS"
+deskew_traffic_function_first,both,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on the RTL of eacd7ad before the stress cases: top mutants pass (survivors 8, 91), lane 28 of 30 and 17 of 20 with survivor 29, which ahead_descriptors (85ff877) then caught"

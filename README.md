@@ -40,8 +40,11 @@ whole is not signed off. The record is
 | Lane setup and hold slack, sign-off | not negative | +0.039 ns slow, +0.052 ns fast | deskew_traffic | `eacd7ad` | closed |
 | Lane starting utilization, own floorplan check | 52% +/- 1 | 52.5% | deskew_traffic | `eacd7ad` | closed |
 | Top placement, setup (flow report) | near 0 before routing | -1.266 ns, TNS -315.3 ns, 557 endpoints (link entry records and the descriptor queue) | deskew_traffic | `6cf1e2b` | open |
-| Top global route, setup after repair (flow report) | near 0 before detailed routing | -0.969 ns, TNS -590.7 ns, 2,331 endpoints, most of them the link's entry records; overflow 0 | deskew_traffic | `b40eff8` | open |
-| Top layout, sign-off and own checks on this RTL | SIGNOFF PASS | not run | | `6cf1e2b` | open |
+| Top global route, setup after repair (flow report) | near 0 before detailed routing | -0.969 ns, TNS -590.7 ns, 2,331 endpoints, most of them the link's entry records; overflow 0 (`signoff/pending`, `top_timing`) | deskew_traffic | `6cf1e2b` RTL, `b40eff8` flow | open |
+| Top placement of the previous top RTL, same lanes and flow | reference | +0.012 ns, 23,122 cells, 7,229 fewer than `6cf1e2b` | deskew_traffic_top_place_old | `c2417fd` top RTL, `b40eff8` flow | reference |
+| Mutants caught, top / lane: all and control | 85% / 70% | top 29 of 30, 19 of 20; lane 29 of 30, 18 of 20 | deskew_traffic_function | `6cf1e2b` | closed |
+| RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.8%, lane 99.8% / 99.1% | deskew_traffic_function | `6cf1e2b` | closed |
+| Top layout, sign-off and own checks on this RTL | SIGNOFF PASS | not run: no routed top exists on this RTL (`signoff/pending`, `top_signoff`) | deskew_traffic, stopped at global route | `6cf1e2b` | open |
 | CI (`make test`), with the lane testbench | about 20 minutes | 20 minutes from a clean clone of `6892fba` with an empty HOME and four sign-off cores, beside the top's flow; later commits change documents and records only | `.ci/run` | `6892fba` | closed |
 
 Every figure in the table below is from run `scan_ports` on commit `c2417fd`,
@@ -148,8 +151,9 @@ descriptor queue's skip counts, and its global route still by 0.97 ns on
 previous top RTL placed with the same lanes and flow at +0.012 ns, with about
 7,200 cells fewer, so the new descriptor queue's size is the cause to work on. Its
 sign-off run, flat timing, the scan and reset checks on final netlists, the
-strict antenna deck and the hand-off views wait for it. `signoff/pending` is empty, since no sign-off run on this RTL has
-failed. The project lists these weaknesses, under which no check fails:
+strict antenna deck and the hand-off views wait for it. `signoff/pending` lists both items (`top_timing`, `top_signoff`); no
+sign-off run on this RTL has failed, since none ran on the top. The project
+lists these weaknesses, under which no check fails:
 
 - The flow's bounds on the lane pins count from the lane's mean clock
   arrival as measured in the lane alone, about 0.14 ns earlier than inside
