@@ -145,3 +145,4 @@ deskew_traffic_lane_sdc,trig_lane,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,"lane flow o
 deskew_traffic_top_cts_stop,ephraim_trig,cts,n/a,n/a,n/a,n/a,n/a,n/a,"top RTL of 6cf1e2b: the tree stage stopped in the lane budget hook with STA-0363 'pin u_lane0_149/clk not found' and 'Error: cts.tcl, 90 Empty command name', since the tie cells of each lane's dsc_desc_i[18] are named after the lane; mended in b40eff8"
 deskew_traffic_function,both,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on 6cf1e2b: top 15 of 15 bench items, lines 99.73%, branches 98.76%, mutants 29 of 30 and 19 of 20 (survivors 8, 91); lane 15 of 15, lines 99.76%, branches 99.14%, mutants 29 of 30 and 18 of 20 (survivors 7, 110, 111); make lane-bench PASS"
 deskew_traffic_function_first,both,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on the RTL of eacd7ad before the stress cases: top mutants pass (survivors 8, 91), lane 28 of 30 and 17 of 20 with survivor 29, which ahead_descriptors (85ff877) then caught"
+ci_aa68361,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of aa68361 with an empty HOME: rc=0 in 16 min"

@@ -45,7 +45,7 @@ whole is not signed off. The record is
 | Mutants caught, top / lane: all and control | 85% / 70% | top 29 of 30, 19 of 20; lane 29 of 30, 18 of 20 | deskew_traffic_function | `6cf1e2b` | closed |
 | RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.8%, lane 99.8% / 99.1% | deskew_traffic_function | `6cf1e2b` | closed |
 | Top layout, sign-off and own checks on this RTL | SIGNOFF PASS | not run: no routed top exists on this RTL (`signoff/pending`, `top_signoff`) | deskew_traffic, stopped at global route | `6cf1e2b` | open |
-| CI (`make test`), with the lane testbench | about 20 minutes | 20 minutes from a clean clone of `6892fba` with an empty HOME and four sign-off cores, beside the top's flow; later commits change documents and records only | `.ci/run` | `6892fba` | closed |
+| CI (`make test`), with the lane testbench | about 20 minutes | 16 minutes from a clean clone of `aa68361` with an empty HOME; the later commit changes the README and the runs table only | `.ci/run` | `aa68361` | closed |
 
 Every figure in the table below is from run `scan_ports` on commit `c2417fd`,
 the last layout of both levels that was signed off: the main line after
