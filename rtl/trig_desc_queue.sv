@@ -40,10 +40,14 @@ module trig_desc_queue (
   // descriptor time (macro, read register, ring).
   logic [23:0] matcher_next;
   logic [7:0]  matcher_after;
+  logic [7:0]  after_next;
   logic [7:0]  descriptor_time;
+  logic [7:0]  descriptor_next;
   logic [6:0]  read_ahead;
 
   assign matcher_next = pin_time - 24'd11 - 24'(lateness);
+  assign after_next = pin_time[7:0] - 8'd9 - {4'd0, lateness_after};
+  assign descriptor_next = pin_time[7:0] - 8'd9 - {4'd0, command_lateness_next};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,8 +57,8 @@ module trig_desc_queue (
       read_ahead <= 7'h77;
     end else begin
       matcher_time <= matcher_next;
-      matcher_after <= pin_time[7:0] - 8'd9 - {4'd0, lateness_after};
-      descriptor_time <= pin_time[7:0] - 8'd9 - {4'd0, command_lateness_next};
+      matcher_after <= after_next;
+      descriptor_time <= descriptor_next;
       read_ahead <= descriptor_time[6:0] + 7'd3;
     end
   end
@@ -232,24 +236,37 @@ module trig_desc_queue (
   // Records at the sending point
   // Record next_clock + k, in the ring or arriving, and whether it is due:
   // it has arrived and the lanes' matcher time reaches it when they see it.
-  // The ring slot of next_clock is also kept one-hot, so that the slots are
-  // picked by AND and OR rather than through a select tree.
+  // The distances from next_clock to the descriptor time and to the lanes'
+  // matcher time are kept in registers of their own, so that no compare
+  // with next_clock lies on the loop through the advance. The ring slot of
+  // next_clock is also kept one-hot, so that the slots are picked by AND and
+  // OR rather than through a select tree.
   logic [7:0]      next_clock;
+  logic [7:0]      seen_room;
+  logic [7:0]      due_room;
   logic [RING-1:0] next_slot;
   logic            next_half;
   logic [31:0]     near_record [3];
   logic            near_due [3];
 
   for (genvar k = 0; k < 3; k++) begin : g_near
+    // Only the high bits of the clock pick the tag
+    // verilator lint_off UNUSEDSIGNAL
     logic [7:0]      clock;
+    // verilator lint_on UNUSEDSIGNAL
+    logic [7:0]      past_seen;
+    logic [7:0]      past_due;
     logic            seen;
     logic [RING-1:0] slot;
     logic [31:0]     ring_pick;
     logic [3:0]      tag_pick;
 
+    // clock less the descriptor time and less the matcher time
     assign clock = next_clock + 8'(k);
-    assign seen = ~signed_above(clock, descriptor_time);
-    assign near_due[k] = seen & ~signed_above(clock, matcher_after);
+    assign past_seen = 8'(k) - seen_room;
+    assign past_due = 8'(k) - due_room;
+    assign seen = (past_seen == 8'd0) | past_seen[7];
+    assign near_due[k] = seen & ((past_due == 8'd0) | past_due[7]);
     assign slot = RING'({next_slot, next_slot} >> (RING - k));
 
     always_comb begin
@@ -262,7 +279,7 @@ module trig_desc_queue (
     end
 
     always_comb begin
-      if (clock == descriptor_time) begin
+      if (seen_room == 8'(k)) begin
         near_record[k] = arrival_record;
       end else if (seen & (tag_pick == clock[7:4])) begin
         near_record[k] = ring_pick;
@@ -275,59 +292,83 @@ module trig_desc_queue (
   // Skipping
   // While the lanes blank, the record at the sending point is skipped when
   // the records after it, up to the range's end, hold eight descriptors or
-  // more. The counts are formed a cycle ahead, for each of the four points
-  // that the sending can reach, from each ring slot's own tag. They leave
-  // out the newest record, which can only delay a skip.
+  // more. The count is formed a cycle ahead for the records after the
+  // present point, and less those of the next one, two and three records
+  // for the other points that the sending can reach. It leaves out the
+  // newest record, which can only delay a skip. Sums are kept to five bits,
+  // and one of 32 or more wraps, which also only delays a skip.
   localparam int REACH = 4;
 
-  // A copy of next_clock for the 17 distances, which keep stops synthesis
-  // from merging with next_clock
-  logic [7:0] count_clock;
-  logic [1:0] slot_descriptors [RING+1];
-  logic [7:0] slot_distance [RING+1];
-  logic       slot_in_range [RING+1];
+  logic [7:0]       arrival_ahead;
+  logic [1:0]       part [RING+1];
+  logic [4:0]       after_sum;
+  logic [4:0]       near_sum [REACH];
   logic [REACH-1:0] plenty;
   logic [REACH-1:0] plenty_held;
-  logic       plenty_valid;
-  logic [1:0] advance_held;
-  logic       skip;
+  logic             plenty_valid;
+  logic [1:0]       advance_held;
+  logic             skip;
 
-  for (genvar i = 0; i <= RING; i++) begin : g_slot
-    logic [7:0] clock;
+  // A ring slot counts when its tag puts it within 15 records after
+  // next_clock and its clock is not past the range's end
+  logic [3:0] tag_after;
 
-    if (i < RING) begin : g_ring
-      assign clock = {ring_tag[i], 4'(i)};
-      assign slot_descriptors[i] = {1'b0, ring_record[i][0]} + {1'b0, ring_record[i][16]};
-    end else begin : g_arrival
-      assign clock = descriptor_time;
-      assign slot_descriptors[i] = {1'b0, arrival_record[0]} + {1'b0, arrival_record[16]};
-    end
-    assign slot_distance[i] = clock - count_clock;
-    assign slot_in_range[i] = (slot_distance[i][7:4] == 4'd0) & ~signed_above(clock, range_last);
+  assign tag_after = next_clock[7:4] + 4'd1;
+  for (genvar i = 0; i < RING; i++) begin : g_slot
+    logic [4:0] offset;
+    logic       counted;
+
+    assign offset = {1'b0, 4'(i)} - {1'b0, next_clock[3:0]};
+    assign counted = (ring_tag[i] == (offset[4] ? tag_after : next_clock[7:4]))
+                   & ~signed_above({ring_tag[i], 4'(i)}, range_last) & (offset[3:0] != 4'd0);
+    assign part[i] = counted ? {1'b0, ring_record[i][0]} + {1'b0, ring_record[i][16]} : 2'd0;
   end
 
-  // One tree of sums for each point
-  for (genvar d = 0; d < REACH; d++) begin : g_point
-    logic [1:0] part [RING+1];
-    logic [2:0] pair [8];
-    logic [3:0] quad [4];
-    logic [4:0] half [2];
-    logic [4:0] total;
+  assign arrival_ahead = descriptor_time - next_clock;
+  assign part[RING] = ((arrival_ahead[7:4] == 4'd0) & (arrival_ahead[3:0] != 4'd0)
+                       & ~signed_above(descriptor_time, range_last))
+                    ? {1'b0, arrival_record[0]} + {1'b0, arrival_record[16]} : 2'd0;
 
-    for (genvar i = 0; i <= RING; i++) begin : g_part
-      assign part[i] = (slot_in_range[i] & (slot_distance[i][3:0] > 4'(d))) ? slot_descriptors[i] : 2'd0;
+  // One tree for the records after the present point
+  logic [2:0] pair [8];
+  logic [3:0] quad [4];
+  logic [4:0] half [2];
+
+  for (genvar i = 0; i < 8; i++) begin : g_pair
+    assign pair[i] = {1'b0, part[2*i]} + {1'b0, part[2*i+1]};
+  end
+  for (genvar i = 0; i < 4; i++) begin : g_quad
+    assign quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
+  end
+  for (genvar i = 0; i < 2; i++) begin : g_half
+    assign half[i] = {1'b0, quad[2*i]} + {1'b0, quad[2*i+1]};
+  end
+  assign after_sum = half[0] + half[1] + {3'd0, part[RING]};
+
+  // Records one, two and three ahead, each at most one ring slot and the
+  // arrival
+  logic [2:0] near_part [1:REACH-1];
+
+  for (genvar k = 1; k < REACH; k++) begin : g_near_part
+    logic [1:0] ring_part;
+
+    always_comb begin
+      ring_part = '0;
+      for (int i = 0; i < RING; i++) begin
+        ring_part = ring_part | ((next_clock[3:0] == 4'(i - k)) ? part[i] : 2'd0);
+      end
     end
-    for (genvar i = 0; i < 8; i++) begin : g_pair
-      assign pair[i] = {1'b0, part[2*i]} + {1'b0, part[2*i+1]};
-    end
-    for (genvar i = 0; i < 4; i++) begin : g_quad
-      assign quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
-    end
-    for (genvar i = 0; i < 2; i++) begin : g_half
-      assign half[i] = {1'b0, quad[2*i]} + {1'b0, quad[2*i+1]};
-    end
-    assign total = half[0] + half[1] + {3'd0, part[RING]};
-    assign plenty[d] = total >= 5'd8;
+
+    assign near_part[k] = {1'b0, ring_part} + ((arrival_ahead == 8'(k)) ? {1'b0, part[RING]} : 3'd0);
+  end
+
+  assign near_sum[0] = '0;
+  assign near_sum[1] = {2'd0, near_part[1]};
+  assign near_sum[2] = {2'd0, near_part[1]} + {2'd0, near_part[2]};
+  assign near_sum[3] = {2'd0, near_part[1]} + {2'd0, near_part[2]} + {2'd0, near_part[3]};
+
+  for (genvar d = 0; d < REACH; d++) begin : g_point
+    assign plenty[d] = (after_sum - near_sum[d]) >= 5'd8;
   end
 
   assign skip = range_open & ~signed_above(matcher_after, range_last) & plenty_valid & plenty_held[advance_held]
@@ -339,8 +380,6 @@ module trig_desc_queue (
   // marked itself. A record's mark travels in bit 2 of the first place.
   logic [31:0] record_a;
   logic [31:0] record_b;
-  logic [7:0]  clock_a;
-  logic [7:0]  clock_b;
   logic        due_a;
   logic        due_b;
   logic        half_a;
@@ -352,13 +391,11 @@ module trig_desc_queue (
   logic        join_b;
   logic        split_b;
   logic [15:0] place [2];
-  logic [7:0]  place_clock [2];
+  logic [1:0]  place_b;
   logic [1:0]  place_used;
 
   assign record_a = skip ? near_record[1] : near_record[0];
   assign record_b = skip ? near_record[2] : near_record[1];
-  assign clock_a = next_clock + {7'd0, skip};
-  assign clock_b = clock_a + 8'd1;
   assign due_a = skip ? near_due[1] : near_due[0];
   assign due_b = skip ? near_due[2] : near_due[1];
   assign half_a = next_half & ~skip;
@@ -373,8 +410,7 @@ module trig_desc_queue (
   always_comb begin
     place[0] = '0;
     place[1] = '0;
-    place_clock[0] = clock_a;
-    place_clock[1] = clock_a;
+    place_b = '0;
     place_used = '0;
     if (due_a) begin
       if (valid_a[0]) begin
@@ -389,12 +425,12 @@ module trig_desc_queue (
     if (join_b) begin
       if (valid_b[0]) begin
         place[count_a[0]] = record_b[15:0];
-        place_clock[count_a[0]] = clock_b;
+        place_b[count_a[0]] = 1'b1;
         place_used[count_a[0]] = 1'b1;
       end
       if (valid_b[1] & ~split_b) begin
         place[count_a[0] ^ valid_b[0]] = record_b[31:16];
-        place_clock[count_a[0] ^ valid_b[0]] = clock_b;
+        place_b[count_a[0] ^ valid_b[0]] = 1'b1;
         place_used[count_a[0] ^ valid_b[0]] = 1'b1;
       end
     end
@@ -407,11 +443,11 @@ module trig_desc_queue (
   logic [6:0] lag [2];
   logic       mark_sent;
 
-  assign lag_a = clock_a[6:0] - matcher_after[6:0];
+  assign lag_a = {6'd0, skip} - due_room[6:0];
   assign mark_sent = (mark_a & due_a) | (mark_b & join_b & (count_a == 2'd0));
 
   for (genvar p = 0; p < 2; p++) begin : g_place
-    assign lag[p] = (place_clock[p] == clock_a) ? lag_a : lag_a + 7'd1;
+    assign lag[p] = lag_a + {6'd0, place_b[p]};
   end
 
   // Sending point
@@ -426,7 +462,7 @@ module trig_desc_queue (
   logic       sending_lost;
   logic [7:0] advance;
 
-  assign arrival_distance = next_clock - descriptor_time;
+  assign arrival_distance = 8'd0 - seen_room;
   assign sending_lost = (arrival_distance[7:4] != 4'b1111) & (arrival_distance[7:4] != 4'b0000);
   assign advance = {7'd0, skip} + {7'd0, due_a} + {7'd0, join_b & ~split_b};
 
@@ -442,11 +478,26 @@ module trig_desc_queue (
     endcase
   end
 
-  assign jump = (arrival_record[15] & signed_above(next_clock, descriptor_time)) | sending_lost;
+  assign jump = (arrival_record[15] & signed_above(8'd0, seen_room)) | sending_lost;
+
+  // The distances of the next cycle, for each advance
+  logic [7:0] seen_base;
+  logic [7:0] due_base;
+  logic [7:0] seen_step [4];
+  logic [7:0] due_step [4];
+
+  assign seen_base = descriptor_next - next_clock;
+  assign due_base = after_next - next_clock;
+  for (genvar a = 0; a < 4; a++) begin : g_step
+    assign seen_step[a] = seen_base - 8'(a);
+    assign due_step[a] = due_base - 8'(a);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_clock <= 8'hf4;
+      seen_room <= 8'd1;
+      due_room <= 8'd1;
       next_slot <= 16'h0010;
       next_half <= 1'b0;
       plenty_held <= '0;
@@ -458,22 +509,17 @@ module trig_desc_queue (
       advance_held <= advance[1:0];
       if (jump) begin
         next_clock <= descriptor_time;
+        seen_room <= descriptor_next - descriptor_time;
+        due_room <= after_next - descriptor_time;
         next_slot <= RING'(1) << descriptor_time[3:0];
         next_half <= 1'b0;
       end else begin
         next_clock <= next_clock + advance;
+        seen_room <= seen_step[advance[1:0]];
+        due_room <= due_step[advance[1:0]];
         next_slot <= rotated_slot;
         next_half <= split_b ? 1'b1 : (due_a ? 1'b0 : next_half);
       end
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_clock <= 8'hf4;
-    end else begin
-      count_clock <= jump ? descriptor_time : next_clock + advance;
     end
   end
 
