@@ -237,8 +237,8 @@ module trig_desc_queue (
   // Record next_clock + k, in the ring or arriving, and whether it is due:
   // it has arrived and the lanes' matcher time reaches it when they see it.
   // The distances from next_clock to the descriptor time and to the lanes'
-  // matcher time are kept in registers of their own, so that no compare
-  // with next_clock lies on the loop through the advance. The ring slot of
+  // matcher time are kept in registers of their own, so that no subtraction
+  // from next_clock lies on the loop through the advance. The ring slot of
   // next_clock is also kept one-hot, so that the slots are picked by AND and
   // OR rather than through a select tree.
   logic [7:0]      next_clock;
@@ -249,20 +249,29 @@ module trig_desc_queue (
   logic [31:0]     near_record [3];
   logic            near_due [3];
 
+  // Ring slots whose tag puts them within 15 records after next_clock
+  logic [3:0]      tag_after;
+  logic [RING-1:0] slot_ahead;
+  logic [RING-1:0] in_window;
+
+  assign tag_after = next_clock[7:4] + 4'd1;
+  for (genvar i = 0; i < RING; i++) begin : g_window
+    logic [4:0] offset;
+
+    assign offset = {1'b0, 4'(i)} - {1'b0, next_clock[3:0]};
+    assign slot_ahead[i] = offset[3:0] != 4'd0;
+    assign in_window[i] = ring_tag[i] == (offset[4] ? tag_after : next_clock[7:4]);
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_near
-    // Only the high bits of the clock pick the tag
-    // verilator lint_off UNUSEDSIGNAL
-    logic [7:0]      clock;
-    // verilator lint_on UNUSEDSIGNAL
     logic [7:0]      past_seen;
     logic [7:0]      past_due;
     logic            seen;
     logic [RING-1:0] slot;
     logic [31:0]     ring_pick;
-    logic [3:0]      tag_pick;
+    logic            window_pick;
 
-    // clock less the descriptor time and less the matcher time
-    assign clock = next_clock + 8'(k);
+    // Record next_clock + k less the descriptor time and the matcher time
     assign past_seen = 8'(k) - seen_room;
     assign past_due = 8'(k) - due_room;
     assign seen = (past_seen == 8'd0) | past_seen[7];
@@ -271,17 +280,17 @@ module trig_desc_queue (
 
     always_comb begin
       ring_pick = '0;
-      tag_pick = '0;
+      window_pick = 1'b0;
       for (int i = 0; i < RING; i++) begin
         ring_pick = ring_pick | ({32{slot[i]}} & ring_record[i]);
-        tag_pick = tag_pick | ({4{slot[i]}} & ring_tag[i]);
+        window_pick = window_pick | (slot[i] & in_window[i]);
       end
     end
 
     always_comb begin
       if (seen_room == 8'(k)) begin
         near_record[k] = arrival_record;
-      end else if (seen & (tag_pick == clock[7:4])) begin
+      end else if (seen & window_pick) begin
         near_record[k] = ring_pick;
       end else begin
         near_record[k] = '0;
@@ -301,7 +310,7 @@ module trig_desc_queue (
 
   logic [7:0]       arrival_ahead;
   logic [1:0]       part [RING+1];
-  logic [4:0]       after_sum;
+  logic [4:0]       ring_sum;
   logic [4:0]       near_sum [REACH];
   logic [REACH-1:0] plenty;
   logic [REACH-1:0] plenty_held;
@@ -309,18 +318,12 @@ module trig_desc_queue (
   logic [1:0]       advance_held;
   logic             skip;
 
-  // A ring slot counts when its tag puts it within 15 records after
-  // next_clock and its clock is not past the range's end
-  logic [3:0] tag_after;
-
-  assign tag_after = next_clock[7:4] + 4'd1;
+  // A ring slot counts when it lies within the window and its clock is not
+  // past the range's end
   for (genvar i = 0; i < RING; i++) begin : g_slot
-    logic [4:0] offset;
-    logic       counted;
+    logic counted;
 
-    assign offset = {1'b0, 4'(i)} - {1'b0, next_clock[3:0]};
-    assign counted = (ring_tag[i] == (offset[4] ? tag_after : next_clock[7:4]))
-                   & ~signed_above({ring_tag[i], 4'(i)}, range_last) & (offset[3:0] != 4'd0);
+    assign counted = in_window[i] & slot_ahead[i] & ~signed_above({ring_tag[i], 4'(i)}, range_last);
     assign part[i] = counted ? {1'b0, ring_record[i][0]} + {1'b0, ring_record[i][16]} : 2'd0;
   end
 
@@ -329,7 +332,7 @@ module trig_desc_queue (
                        & ~signed_above(descriptor_time, range_last))
                     ? {1'b0, arrival_record[0]} + {1'b0, arrival_record[16]} : 2'd0;
 
-  // One tree for the records after the present point
+  // One tree for the ring slots after the present point
   logic [2:0] pair [8];
   logic [3:0] quad [4];
   logic [4:0] half [2];
@@ -343,32 +346,41 @@ module trig_desc_queue (
   for (genvar i = 0; i < 2; i++) begin : g_half
     assign half[i] = {1'b0, quad[2*i]} + {1'b0, quad[2*i+1]};
   end
-  assign after_sum = half[0] + half[1] + {3'd0, part[RING]};
+  assign ring_sum = half[0] + half[1];
 
-  // Records one, two and three ahead, each at most one ring slot and the
-  // arrival
-  logic [2:0] near_part [1:REACH-1];
+  // Ring slots one, two and three ahead
+  logic [1:0] near_part [1:REACH-1];
 
   for (genvar k = 1; k < REACH; k++) begin : g_near_part
-    logic [1:0] ring_part;
-
     always_comb begin
-      ring_part = '0;
+      near_part[k] = '0;
       for (int i = 0; i < RING; i++) begin
-        ring_part = ring_part | ((next_clock[3:0] == 4'(i - k)) ? part[i] : 2'd0);
+        near_part[k] = near_part[k] | ((next_clock[3:0] == 4'(i - k)) ? part[i] : 2'd0);
       end
     end
-
-    assign near_part[k] = {1'b0, ring_part} + ((arrival_ahead == 8'(k)) ? {1'b0, part[RING]} : 3'd0);
   end
 
   assign near_sum[0] = '0;
-  assign near_sum[1] = {2'd0, near_part[1]};
-  assign near_sum[2] = {2'd0, near_part[1]} + {2'd0, near_part[2]};
-  assign near_sum[3] = {2'd0, near_part[1]} + {2'd0, near_part[2]} + {2'd0, near_part[3]};
+  assign near_sum[1] = {3'd0, near_part[1]};
+  assign near_sum[2] = {3'd0, near_part[1]} + {3'd0, near_part[2]};
+  assign near_sum[3] = {3'd0, near_part[1]} + {3'd0, near_part[2]} + {3'd0, near_part[3]};
 
+  // The arrival, read late from the macro's register, is added last: its
+  // count of zero to two picks one of three compares of the ring's count.
   for (genvar d = 0; d < REACH; d++) begin : g_point
-    assign plenty[d] = (after_sum - near_sum[d]) >= 5'd8;
+    logic [4:0] ring_rest;
+    logic [1:0] arrival_part;
+
+    assign ring_rest = ring_sum - near_sum[d];
+    assign arrival_part = (arrival_ahead[3:0] > 4'(d)) ? part[RING] : 2'd0;
+
+    always_comb begin
+      case (arrival_part)
+        2'd0:    plenty[d] = ring_rest >= 5'd8;
+        2'd1:    plenty[d] = (ring_rest >= 5'd7) & (ring_rest != 5'd31);
+        default: plenty[d] = (ring_rest >= 5'd6) & (ring_rest < 5'd30);
+      endcase
+    end
   end
 
   assign skip = range_open & ~signed_above(matcher_after, range_last) & plenty_valid & plenty_held[advance_held]
