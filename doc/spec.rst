@@ -561,7 +561,7 @@ Limits of the design
 RTL freeze
 ----------
 
-The RTL of both levels stands at commit ``6cf1e2b``. From here on an RTL change
+The RTL of both levels stands at commit ``17aa02b``. From here on an RTL change
 needs a reason from a sign-off report, a review finding or a failing bench
 case, named in its commit message, and it starts every level whose files it
 changes again from synthesis.

@@ -662,6 +662,31 @@ gate, and ``make test`` runs it. Sign-off takes it as an extra bench of
 ``trig_lane``, which its coverage and mutant checks run and its bench check
 does not.
 
+Descriptor queue against its reference
+--------------------------------------
+
+Commits ``26bc4f2`` and ``17aa02b`` restructured the descriptor queue for
+timing and meant to keep its behaviour cycle for cycle. ``make
+queue-lockstep`` checks that. It takes the queue of commit ``6cf1e2b`` from
+the repository's history, binds it beside the design's queue in the top's
+bench (``tb/queue_lockstep.sv``) with the same inputs, and compares
+``matcher_time``, ``lane_time`` and ``lane_desc`` in every cycle out of
+reset. It runs every entry of the top's bench and passes when each entry
+ends with ``BENCH PASS`` and no differing cycle. It is not part of ``make
+test``, because a later change of the queue's behaviour ends it by design.
+
+.. list-table:: Runs of ``make queue-lockstep``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Queue
+     - Result
+   * - Commit ``17aa02b``
+     - Pass, 12 of 12 entries with 0 differing cycles
+   * - ``17aa02b`` with the skip held off in record clock 5
+     - Fail, 1 differing cycle in ``lpddr,descriptor_stress``, all bench
+       cases still passing
+
 What is not covered
 -------------------
 
@@ -991,7 +1016,7 @@ the entries 0 to 7 in turn.
      - 28 of 30
      - 17 of 20
      - 7, 29, 110, 111
-   * - With ``ahead_descriptors``, RTL of ``6cf1e2b``
+   * - With ``ahead_descriptors``, RTL of ``6cf1e2b`` and of ``17aa02b``
      - 29 of 30
      - 18 of 20
      - 7, 110, 111
@@ -1002,13 +1027,16 @@ even-record register that the previous paragraphs describe.
 Top's draw on the descriptor queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the RTL of commit ``6cf1e2b``, ``signoff run signoff/ephraim_trig.toml
---only design,bench,coverage,mutants`` catches 29 of 30 mutants in all
-modules and 19 of 20 in control logic. Two survive in the descriptor queue.
-Mutant 8 drops the reset of the ring's records. The queue reads a ring slot
-only for a clock at or before the descriptor time, which moves one clock a
-cycle from reset, so every slot it reads was written after reset and the
-mutant changes no output, though the tool did not prove it. Mutant 91 (control)
+On the RTL of commits ``6cf1e2b`` and ``17aa02b``, ``signoff run
+signoff/ephraim_trig.toml --only design,bench,coverage,mutants`` catches 29
+of 30 mutants in all modules and 19 of 20 in control logic. Two survive in
+the descriptor queue. Mutant 8 drops the reset of the ring's records. The
+descriptor time moves one clock a cycle from reset, so every slot is written
+in the first 16 cycles. Before that the queue sends no slot's record, since
+it sends only clocks at or before the descriptor time, and its skip count
+reads slots but takes effect only while the lanes blank, which no deskew
+write can start that early. The mutant therefore changes no output, though
+the tool did not prove it. Mutant 91 (control)
 closes the top's copy of the blanked range when the lanes' matcher time
 reaches its end rather than when it passes it, one cycle early. That copy
 only allows skipping, and skipping also needs the matcher time at or before

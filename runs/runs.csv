@@ -146,3 +146,10 @@ deskew_traffic_top_cts_stop,ephraim_trig,cts,n/a,n/a,n/a,n/a,n/a,n/a,"top RTL of
 deskew_traffic_function,both,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on 6cf1e2b: top 15 of 15 bench items, lines 99.73%, branches 98.76%, mutants 29 of 30 and 19 of 20 (survivors 8, 91); lane 15 of 15, lines 99.76%, branches 99.14%, mutants 29 of 30 and 18 of 20 (survivors 7, 110, 111); make lane-bench PASS"
 deskew_traffic_function_first,both,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on the RTL of eacd7ad before the stress cases: top mutants pass (survivors 8, 91), lane 28 of 30 and 17 of 20 with survivor 29, which ahead_descriptors (85ff877) then caught"
 ci_aa68361,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of aa68361 with an empty HOME: rc=0 in 16 min"
+queue_timing_top_place_1,ephraim_trig,detailed_place,-2.295,-166.752,-0.687,n/a,n/a,661273,"top RTL of a working tree before 26bc4f2, one count tree with the range decoded from range_last - next_clock: 30851 cells; plenty_held -2.30 ns through the decode and a 16-way pick per slot, next_clock to next_slot -2.25 ns; the link's entry records -0.65 ns on 176 endpoints"
+queue_timing_top_place_2,ephraim_trig,detailed_place,-1.321,-27.066,-0.690,n/a,n/a,662964,"top RTL of a working tree before 26bc4f2, per-slot compare with range_last and registered seen_room and due_room: 30782 cells; plenty_held -1.32 ns from descriptor_time[0] through the arrival's half select; the link's entry records -0.59 ns on 135 endpoints"
+queue_timing_top_place_3,ephraim_trig,detailed_place,-1.665,-58.099,-0.690,n/a,n/a,658894,"top RTL of 26bc4f2: 30578 cells; plenty_held -1.66 ns, due_room -1.34 ns, seen_room -1.11 ns, next_clock -0.98 ns; the link's entry records -0.26 ns on 40 endpoints"
+queue_timing_top_grt_stop,ephraim_trig,global_route,n/a,n/a,n/a,n/a,n/a,n/a,"top RTL of 26bc4f2: tree stage repair ended at -1.013 ns; stopped in the global route repair at -1.051 ns on u_desc_queue.plenty_held, to start again on 17aa02b"
+queue_timing_top_place_4,ephraim_trig,detailed_place,-0.244,-1.733,-0.690,n/a,n/a,657608,"top RTL of 17aa02b, eight threads, and the same figures in a scratch build folder with four: 30317 cells, 657608 um2, 51.3% of the rows; all short endpoints are the link's entry records"
+queue_timing_function,ephraim_trig,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on 17aa02b: 15 of 15 bench items, lines 99.73%, branches 98.77%, mutants 29 of 30 and 19 of 20 (survivors 8, 91); make queue-lockstep: 12 of 12 entries with 0 differing cycles, and 1 differing cycle with the skip held off in record clock 5"
+queue_timing_lane_signoff,trig_lane,signoff,0.039,n/a,0.052,n/a,0,n/a,"signoff run signoff/trig_lane.toml on the lane layout of deskew_traffic with the top RTL of 17aa02b in its bench: SIGNOFF PASS, 31 checks; lines 99.76%, branches 99.14%, mutants 29 of 30 and 18 of 20 (survivors 7, 110, 111)"
