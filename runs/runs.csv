@@ -153,3 +153,9 @@ queue_timing_top_grt_stop,ephraim_trig,global_route,n/a,n/a,n/a,n/a,n/a,n/a,"top
 queue_timing_top_place_4,ephraim_trig,detailed_place,-0.244,-1.733,-0.690,n/a,n/a,657608,"top RTL of 17aa02b, eight threads, and the same figures in a scratch build folder with four: 30317 cells, 657608 um2, 51.3% of the rows; all short endpoints are the link's entry records"
 queue_timing_function,ephraim_trig,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on 17aa02b: 15 of 15 bench items, lines 99.73%, branches 98.77%, mutants 29 of 30 and 19 of 20 (survivors 8, 91); make queue-lockstep: 12 of 12 entries with 0 differing cycles, and 1 differing cycle with the skip held off in record clock 5"
 queue_timing_lane_signoff,trig_lane,signoff,0.039,n/a,0.052,n/a,0,n/a,"signoff run signoff/trig_lane.toml on the lane layout of deskew_traffic with the top RTL of 17aa02b in its bench: SIGNOFF PASS, 31 checks; lines 99.76%, branches 99.14%, mutants 29 of 30 and 18 of 20 (survivors 7, 110, 111)"
+ci_c546ada,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of c546ada with an empty HOME and SIGNOFF_CORES=4, beside the top's flow: rc=0 in 15 min"
+queue_timing_top_grt_1,ephraim_trig,global_route,-0.450,-66.030,n/a,0,n/a,n/a,"top RTL of 17aa02b: tree stage repair ended at -0.529 ns; global route repair at -0.378 ns, then the flow's report -0.45 ns on u_desc_queue.plenty_held, TNS -66.0 ns, overflow 0"
+queue_timing_top_route_1,ephraim_trig,detailed_route,-1.040,-136.820,n/a,n/a,n/a,n/a,"top RTL of 17aa02b: ORFS finish report -1.04 ns at u_lane2/cfg_data_i[5] through sg13g2_buf_1 drivers of 0.20 pF; sign-off's extraction before the ECO -1.42 ns on the same pin, 3,452 endpoints short"
+queue_timing_top_eco_1,ephraim_trig,eco,n/a,n/a,n/a,n/a,n/a,n/a,"top RTL of 17aa02b: the ECO buffered 213 weak drivers on 1,297 paths and sized 599 cells, changing 1,595 nets; its incremental global route stopped with GRT-0116 (congestion)"
+queue_timing_top_eco_try,ephraim_trig,eco,n/a,n/a,n/a,1,n/a,n/a,"trial of the same ECO with global_route -end_incremental -allow_congestion, not committed: overflow 1 on Metal2, setup repair ended at -0.486 ns with 1,821 endpoints short, detailed route 0 violations, then 20 antenna nets and the second detailed route stopped with DRT-0352 (congested guides)"
+queue_timing_rc_fit,ephraim_trig,analysis,n/a,n/a,n/a,n/a,n/a,n/a,"wire capacitance of the 3,463 routed nets over 200 um in sign-off's slow extraction of the first route, fitted per layer: Metal2 0.174, Metal3 0.204, Metal4 0.162, Metal5 0.236, TopMetal1 0.117 fF/um; the platform's estimate gives Metal5 0.086, and the nets extract at a median 1.83 times its estimate"

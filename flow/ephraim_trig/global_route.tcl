@@ -9,3 +9,14 @@ source [file join [file dirname [info script]] .. sram_diodes.tcl]
 # vertical track short after the clock tree (top_cts_second).
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal4 0.05
+
+
+# Wire capacitance per layer as sign-off extracts it at the slow corner,
+# fitted over the 3,463 nets longer than 200 um of the routed top in run
+# queue_timing. The platform gives Metal5 0.086 fF/um against 0.236, so
+# repair here saw the long Metal5 nets at well under half their load, and
+# the routed top missed setup by 1.42 ns at sign-off after -0.45 ns here.
+set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.74E-04
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 2.04E-04
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.62E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.36E-04
