@@ -87,7 +87,16 @@ set_output_delay {*}$outside -min 0.0 $test_out
 # rst_n is asynchronous to clk and is taken in by the reset synchronizer, or
 # by every reset pin in test_mode. Its input delay only marks it as an input
 # of this clock: a bound of one period replaces the budget, and it has no
-# hold check.
+# hold check. With test_mode free, the flow also sees the bypass to every
+# reset pin at the functional rate, where only mode shift uses it. It gets
+# the test control's five functional periods there, since a bound of one
+# period spent the post-route repair on about 7,000 reset pins
+# (queue_timing).
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  set reset_bound $period
+} else {
+  set reset_bound [expr {5 * $period}]
+}
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -159,3 +159,5 @@ queue_timing_top_route_1,ephraim_trig,detailed_route,-1.040,-136.820,n/a,n/a,n/a
 queue_timing_top_eco_1,ephraim_trig,eco,n/a,n/a,n/a,n/a,n/a,n/a,"top RTL of 17aa02b: the ECO buffered 213 weak drivers on 1,297 paths and sized 599 cells, changing 1,595 nets; its incremental global route stopped with GRT-0116 (congestion)"
 queue_timing_top_eco_try,ephraim_trig,eco,n/a,n/a,n/a,1,n/a,n/a,"trial of the same ECO with global_route -end_incremental -allow_congestion, not committed: overflow 1 on Metal2, setup repair ended at -0.486 ns with 1,821 endpoints short, detailed route 0 violations, then 20 antenna nets and the second detailed route stopped with DRT-0352 (congested guides)"
 queue_timing_rc_fit,ephraim_trig,analysis,n/a,n/a,n/a,n/a,n/a,n/a,"wire capacitance of the 3,463 routed nets over 200 um in sign-off's slow extraction of the first route, fitted per layer: Metal2 0.174, Metal3 0.204, Metal4 0.162, Metal5 0.236, TopMetal1 0.117 fF/um; the platform's estimate gives Metal5 0.086, and the nets extract at a median 1.83 times its estimate"
+queue_timing_top_grt_2,ephraim_trig,global_route,-0.790,-1934.860,n/a,0,n/a,n/a,"top RTL of 17aa02b with ec7b1c9 (fitted wire capacitance in global route): repair found 6,461 endpoints short and ended at -0.788 ns, TNS -1,886.6 ns, most of it rst_n's one-period bound through the test_mode bypass to about 7,000 reset pins, which the flow times with test_mode free"
+queue_timing_top_route_2,ephraim_trig,detailed_route,-0.350,-319.120,n/a,n/a,n/a,n/a,"same: ORFS finish report -0.35 ns; sign-off's extraction before the ECO -0.53 ns in clk at u_lane3/cfg_data_i[4]; the ECO buffered 121 weak drivers on 1,081 paths and sized 1,039 cells, most for the reset bypass's bound, changing 1,684 nets, and stopped again with GRT-0116"
