@@ -161,3 +161,10 @@ queue_timing_top_eco_try,ephraim_trig,eco,n/a,n/a,n/a,1,n/a,n/a,"trial of the sa
 queue_timing_rc_fit,ephraim_trig,analysis,n/a,n/a,n/a,n/a,n/a,n/a,"wire capacitance of the 3,463 routed nets over 200 um in sign-off's slow extraction of the first route, fitted per layer: Metal2 0.174, Metal3 0.204, Metal4 0.162, Metal5 0.236, TopMetal1 0.117 fF/um; the platform's estimate gives Metal5 0.086, and the nets extract at a median 1.83 times its estimate"
 queue_timing_top_grt_2,ephraim_trig,global_route,-0.790,-1934.860,n/a,0,n/a,n/a,"top RTL of 17aa02b with ec7b1c9 (fitted wire capacitance in global route): repair found 6,461 endpoints short and ended at -0.788 ns, TNS -1,886.6 ns, most of it rst_n's one-period bound through the test_mode bypass to about 7,000 reset pins, which the flow times with test_mode free"
 queue_timing_top_route_2,ephraim_trig,detailed_route,-0.350,-319.120,n/a,n/a,n/a,n/a,"same: ORFS finish report -0.35 ns; sign-off's extraction before the ECO -0.53 ns in clk at u_lane3/cfg_data_i[4]; the ECO buffered 121 weak drivers on 1,081 paths and sized 1,039 cells, most for the reset bypass's bound, changing 1,684 nets, and stopped again with GRT-0116"
+queue_timing_top_place_5,ephraim_trig,detailed_place,-1.004,-14.764,-0.690,n/a,n/a,661909,"top RTL of 17aa02b with aa0564c: 30566 cells; plenty_held -1.00 ns from range_last, seen_room -0.58 ns"
+queue_timing_top_speed_place,ephraim_trig,detailed_place,-0.708,-28.488,-0.690,n/a,n/a,655316,"the same with ABC_AREA=0 in a scratch build folder with four threads, not kept: 20918 synthesized cells against 23516, 26940 placed; the sending loop due_room -0.71 ns, sent_start -0.50 ns, plenty_held -0.36 ns, link -0.40 ns"
+queue_timing_top_grt_3,ephraim_trig,global_route,-0.880,-6.960,n/a,0,n/a,n/a,"top RTL of 17aa02b with aa0564c: tree stage repair ended at -0.095 ns on 2 endpoints; global route repair on sign-off's wire capacitance from 748 endpoints short to -0.825 ns on u_desc_queue.plenty_held[3], 39 endpoints, and the flow's report -0.88 ns, TNS -6.96 ns"
+queue_timing_top_route_3,ephraim_trig,detailed_route,-0.180,-0.430,n/a,n/a,n/a,n/a,"same: ORFS finish report -0.18 ns, TNS -0.43 ns; sign-off's extraction before the ECO -0.44 ns at a link slot gate and -0.41 ns at plenty_held[3]; the ECO buffered 4 weak drivers on 6 paths, sized 14 cells and added 36 hold buffers, changing 278 nets"
+queue_timing_top_eco2,ephraim_trig,eco,-0.140,-0.170,n/a,n/a,n/a,n/a,"top RTL of 17aa02b with aa0564c, second ECO round: sign-off's extraction of the first round read -0.39 ns at u_desc_queue.plenty_held[3] with 4 endpoints short in clk; the round sized 19 cells and swapped 85 pins, changing 213 nets; ORFS finish report -0.14 ns, TNS -0.17 ns"
+queue_timing_top_record,ephraim_trig,signoff,-0.313,-0.627,n/a,n/a,n/a,n/a,"signoff run --record --only bench,size,layout,timing on the second ECO round of aa0564c, read while its DRC and LVS ran: slack FAIL (setup -0.31253 ns at u_desc_queue.plenty_held[3], 4 of 15117 endpoints, hold met), electrical FAIL (slew at 3 SRAM A_DIN pins, worst 0.8427 ns against 0.5952, driven by sg13g2_dlygate4sd3_1 hold cells about 95 um away); bench, size, placement, grid, routing, antenna, parasitics, corners, macros, power, ir PASS"
+queue_timing_checks,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make check-scan check-reset CHECK_STAGE=6_final on aa0564c's final netlists: scan shift PASS (lane 4 chains, 1549 cycles; top 20 chains, 2216 cycles), reset_four_state PASS (19 control outputs, 0 unknown samples in 96 cycles)"

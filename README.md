@@ -25,27 +25,38 @@ SRAMs, and the top's strip and SRAM above them.
 
 The main line's RTL has changed since the last layout that was signed off.
 Since commit `eacd7ad` it mends three defects around deskew writes in
-traffic (D1 to D3 below), and commit `6cf1e2b` holds the RTL now. The lane,
-whose RTL has not changed since `eacd7ad`, was built again from synthesis
-and signed off in run `deskew_traffic`. The top was placed on the new RTL
-but not routed: its global route still misses setup by 0.97 ns, so it has no
-final layout, sign-off run or own checks on this RTL, and the chip as a
-whole is not signed off. The record is
-[runs/deskew_traffic.rst](runs/deskew_traffic.rst).
+traffic (D1 to D3 below), and commits `26bc4f2` and `17aa02b` restructure
+the descriptor queue for timing without changing its behaviour, which `make
+queue-lockstep` shows cycle by cycle against the queue of `6cf1e2b`. The
+RTL stands at `17aa02b`. The lane, whose RTL has not changed since
+`eacd7ad`, was built from synthesis in run `deskew_traffic`, and its whole
+sign-off run passed again in run `queue_timing` with the present top RTL in
+its bench. The top was built from synthesis in run `queue_timing` with two
+flow fixes, wire capacitance as sign-off extracts it in global route
+(`ec7b1c9`) and a flow-only bound on the reset bypass (`aa0564c`).
+The top is routed with both ECO rounds, but its sign-off timing still
+misses setup by 0.313 ns on four endpoints of the descriptor queue's skip
+count, and three SRAM data inputs see too much slew, so the chip as a
+whole is not signed off. The records are [runs/deskew_traffic.rst](runs/deskew_traffic.rst)
+and [runs/queue_timing.rst](runs/queue_timing.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
 | --- | --- | --- | --- | --- | --- |
-| Bench runs, top and lane | all pass | 12 of 12 entries (27 cases), 15 of 15 sign-off bench items at both levels; lane testbench passes | deskew_traffic | `6cf1e2b` | closed |
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks | deskew_traffic | `eacd7ad` | closed |
+| Bench runs, top and lane | all pass | 12 of 12 entries (27 cases), 15 of 15 sign-off bench items at both levels; lane testbench passes | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
+| Descriptor queue against the queue of `6cf1e2b`, `make queue-lockstep` | no differing cycle | 12 of 12 bench entries, 0 differing cycles | queue_timing_function | `17aa02b` | closed |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks, on the layout of `deskew_traffic` | queue_timing_lane_signoff | `17aa02b` | closed |
 | Lane setup and hold slack, sign-off | not negative | +0.039 ns slow, +0.052 ns fast | deskew_traffic | `eacd7ad` | closed |
 | Lane starting utilization, own floorplan check | 52% +/- 1 | 52.5% | deskew_traffic | `eacd7ad` | closed |
-| Top placement, setup (flow report) | near 0 before routing | -1.266 ns, TNS -315.3 ns, 557 endpoints (link entry records and the descriptor queue) | deskew_traffic | `6cf1e2b` | open |
-| Top global route, setup after repair (flow report) | near 0 before detailed routing | -0.969 ns, TNS -590.7 ns, 2,331 endpoints, most of them the link's entry records; overflow 0 (`signoff/pending`, `top_timing`) | deskew_traffic | `6cf1e2b` RTL, `b40eff8` flow | open |
-| Top placement of the previous top RTL, same lanes and flow | reference | +0.012 ns, 23,122 cells, 7,229 fewer than `6cf1e2b` | deskew_traffic_top_place_old | `c2417fd` top RTL, `b40eff8` flow | reference |
-| Mutants caught, top / lane: all and control | 85% / 70% | top 29 of 30, 19 of 20; lane 29 of 30, 18 of 20 | deskew_traffic_function | `6cf1e2b` | closed |
-| RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.8%, lane 99.8% / 99.1% | deskew_traffic_function | `6cf1e2b` | closed |
-| Top layout, sign-off and own checks on this RTL | SIGNOFF PASS | not run: no routed top exists on this RTL (`signoff/pending`, `top_signoff`) | deskew_traffic, stopped at global route | `6cf1e2b` | open |
-| CI (`make test`), with the lane testbench | about 20 minutes | 16 minutes from a clean clone of `aa68361` with an empty HOME; the later commit changes the README and the runs table only | `.ci/run` | `aa68361` | closed |
+| Top placement, setup (flow report) | near 0 before routing | -1.004 ns, TNS -14.8 ns, the queue's skip count | queue_timing_top_place_5 | `aa0564c` | reported |
+| Top global route, setup after repair (flow's estimate with sign-off's wire capacitance) | near 0 before detailed routing | -0.88 ns, TNS -6.96 ns, 39 endpoints after repair, the worst `plenty_held`; overflow 0 | queue_timing_top_grt_3 | `aa0564c` | reported |
+| Top detailed route, setup (ORFS finish report) | near 0 before the ECO | -0.18 ns, TNS -0.43 ns | queue_timing_top_route_3 | `aa0564c` | reported |
+| Top sign-off, setup and hold, record run `--only bench,size,layout,timing` | not negative | setup -0.313 ns, 4 of 15,117 endpoints, all `u_desc_queue.plenty_held`, TNS -0.627 ns; hold met in every mode and corner (`signoff/pending`, `top_timing`) | queue_timing_top_record | `aa0564c` | open |
+| Top sign-off, electrical | no pin over its limit | 3 SRAM data inputs over the slew limit at slow, worst `A_DIN[38]` 0.843 ns against 0.595 ns, driven by hold delay cells about 95 um away (`top_sram_slew`) | queue_timing_top_record | `aa0564c` | open |
+| Top sign-off, whole run, flat timing and hand-off | SIGNOFF PASS | not complete when this was written (`top_signoff`) | queue_timing | `aa0564c` | open |
+| Scan shift through every chain and the four-state reset check, top's final netlists | pass | lane 4 chains in 1,549 cycles, top 20 chains in 2,216 cycles; 19 control outputs, 0 unknown samples over 96 cycles | queue_timing_checks | `aa0564c` | closed |
+| Mutants caught, top / lane: all and control | 85% / 70% | top 29 of 30, 19 of 20; lane 29 of 30, 18 of 20 | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
+| RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.8%, lane 99.8% / 99.1% | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
+| CI (`make test`), with the lane testbench | about 20 minutes | 12 minutes from a clean clone of `aa0564c` with an empty HOME | `.ci/run` | `aa0564c` | closed |
 
 Every figure in the table below is from run `scan_ports` on commit `c2417fd`,
 the last layout of both levels that was signed off: the main line after
@@ -107,6 +118,7 @@ neither padded nor cut to reach the estimate.
 | Main line, not a release | `173f58b` | slew_contract | SIGNOFF PASS, 31 checks | no final database: the second ECO round stopped on the lanes' `scan_in` pins (`RSZ-0090`) | flat timing on the first ECO round's layout FAIL (2 lane `scan_out` bits over budget version 2 on the top's side), hold +0.024 ns and the configuration pins within budget; nothing else run on the top | [runs/slew_contract.rst](runs/slew_contract.rst) |
 | Main line, not a release | `c2417fd` | scan_ports | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks | all pass: flat timing with 1,536 of 1,536 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck (205.0) | [runs/scan_ports.rst](runs/scan_ports.rst) |
 | Main line, not a release | `6cf1e2b` | deskew_traffic | SIGNOFF PASS, 31 checks, on the lane RTL of `eacd7ad`, which later commits leave unchanged | not laid out: global route at -0.969 ns after repair, stopped | none run on this RTL but the lane's floorplan and placement checks, which pass | [runs/deskew_traffic.rst](runs/deskew_traffic.rst) |
+| Main line, not a release | `aa0564c` | queue_timing | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL in its bench | routed with both ECO rounds; record run FAIL on setup (-0.313 ns, 4 endpoints) and SRAM input slew (3 pins); whole run not complete when written | scan shift and the four-state reset check pass on the final netlists; flat timing, strict antenna deck and hand-off not complete | [runs/queue_timing.rst](runs/queue_timing.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
@@ -144,16 +156,17 @@ deskew and sends every due descriptor once, two a clock while the lanes
 catch up (the specification, Deskew changes). Six new bench cases and a
 testbench of the lane alone cover them.
 
-Open: the top's layout on the RTL of `6cf1e2b`. Its placement misses setup
-by 1.27 ns on the link's entry records and by up to 1.21 ns in the
-descriptor queue's skip counts, and its global route still by 0.97 ns on
-2,331 endpoints, most of them the link's, so the top was not routed. The
-previous top RTL placed with the same lanes and flow at +0.012 ns, with about
-7,200 cells fewer, so the new descriptor queue's size is the cause to work on. Its
-sign-off run, flat timing, the scan and reset checks on final netlists, the
-strict antenna deck and the hand-off views wait for it. `signoff/pending` lists both items (`top_timing`, `top_signoff`); no
-sign-off run on this RTL has failed, since none ran on the top. The project
-lists these weaknesses, under which no check fails:
+Open: the top's sign-off on the RTL of `17aa02b` with the flow of
+`aa0564c`. The queue's restructuring took the top's placement from
+-1.266 ns to -0.244 ns at the same cell count, and two flow fixes then took
+the routed top from -1.42 ns to -0.44 ns on sign-off's extraction before
+the ECO, whose two rounds left -0.313 ns. The four endpoints left are the
+skip count's `plenty_held`, whose sum from `next_clock` and `range_last`
+runs through about 45 gates, so the next step is a shorter skip count in
+the RTL, kept equal to the present queue by `make queue-lockstep`. The
+three SRAM data inputs over the slew limit are driven by hold delay cells
+about 95 um from their pins. `signoff/pending` lists `top_timing`,
+`top_sram_slew` and `top_signoff`. The project lists these weaknesses, under which no check fails:
 
 - The flow's bounds on the lane pins count from the lane's mean clock
   arrival as measured in the lane alone, about 0.14 ns earlier than inside
@@ -175,12 +188,18 @@ lists these weaknesses, under which no check fails:
   inside the blanked range in every bench case, but in `descriptor_stress`
   with as little as no record to spare, and no proof covers every traffic
   pattern (the specification, Deskew changes).
-- On the RTL of `6cf1e2b` the lane's mutant draw leaves three survivors (7,
-  110, 111, 29 of 30 and 18 of 20 caught) and the top's two (8, a lost reset
-  of the descriptor ring's data, which no record reads before it is written,
-  and 91, one cycle in the end of the top's copy of the blanked range, which
-  only gates skipping; 29 of 30 and 19 of 20 caught), each described in the
-  test plan.
+- On the RTL of `6cf1e2b` and of `17aa02b` the lane's mutant draw leaves
+  three survivors (7, 110, 111, 29 of 30 and 18 of 20 caught) and the top's
+  two (8, a lost reset of the descriptor ring's data, which no record reads
+  before it is written, and 91, one cycle in the end of the top's copy of
+  the blanked range, which only gates skipping; 29 of 30 and 19 of 20
+  caught), each described in the test plan.
+- `make queue-lockstep` compares the queue with that of `6cf1e2b` over the
+  bench's own traffic only. It shows the two match on every cycle the bench
+  drives, not for every input.
+- The wire capacitance that global route now uses was fitted on one routed
+  top and covers Metal2 to Metal5. TopMetal1 gets no figure from the
+  platform or the fit, since too few nets ran on it.
 - `signoff run --release` ran on `scan_ports` at the lane only, where it
   passed. The hand-off views were built once, in the run's own checkout,
   with no clean-clone comparison.
@@ -204,6 +223,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lint` | Verilator lint of all RTL |
 | `make check-cases` | Regenerates the bench cases from `tests/generate_cases.py` and the model, and compares them with the committed ones |
 | `make lane-bench` | The testbench of `trig_lane` alone (`tb/trig_lane_tb.sv`), built with Verilator, which checks the lane's outputs against the lane timing contract in every cycle |
+| `make queue-lockstep` | The top's bench with the descriptor queue of commit `6cf1e2b` bound beside the design's, their outputs compared in every cycle over every bench entry; not part of `make test` |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `check-lane` | Lane flow stages and the lane's floorplan and constraint checks |
 | `make lane-cts`, `lane-grt`, `lane-route` | The lane's clock tree, global route and detailed route |
 | `make lane-final` | The lane's final database and GDS, then the post-route ECO on sign-off's parasitics (variant `eco`) and its clock reports |
