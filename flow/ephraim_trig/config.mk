@@ -46,7 +46,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = trig_lane
-export ABC_AREA = 1
+# Mapped for delay: mapped for area, the descriptor queue's skip count ran
+# through about 45 gates and missed setup by 0.313 ns at sign-off
+# (queue_timing), and a delay-mapped synthesis had 2,598 cells fewer.
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7270
 
