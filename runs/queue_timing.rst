@@ -203,7 +203,8 @@ sum runs through about 40 gates as synthesis maps it for area.
 A placement with ``ABC_AREA = 0`` in a scratch build folder, not kept, gave
 20,918 synthesized cells against 23,516 and -0.708 ns, with the sending
 loop (``due_room``, ``seen_room``, ``sent_start``) at -0.5 to -0.7 ns and
-``plenty_held`` at -0.36 ns. It was not taken further in this run.
+``plenty_held`` at -0.36 ns. The section on delay-mapped synthesis below
+follows it through the whole flow.
 
 ECO rounds and sign-off
 -----------------------
@@ -241,8 +242,69 @@ netlists: the lane's 4 chains in 1,549 cycles and the top's 20 chains in
 in 96 cycles after a 3-clock reset. The top's floorplan and placement checks
 passed in the flow, and ``make die-outline`` matches the floorplan.
 
-The layout picture is ``runs/ephraim_trig/top_queue_timing.png``, ORFS's
-final picture of the second ECO round.
+The layout picture ``runs/ephraim_trig/top_queue_timing.png`` is ORFS's final
+picture of the second ECO round of the delay-mapped layout below, which the
+build folder holds.
+
+Delay-mapped synthesis
+----------------------
+
+Commit ``6587b48`` maps the top for delay (``ABC_AREA = 0``), and the top ran
+again from synthesis. The skip count became short enough, but the sending
+loop through the advance took its place, and sign-off's timing misses by
+about the same amount.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Stage, setup
+     - Mapped for area (``aa0564c``)
+     - Mapped for delay (``6587b48``)
+   * - Synthesized cells
+     - 23,516
+     - 20,918
+   * - Placement
+     - -1.004 ns, TNS -14.8 ns
+     - -0.708 ns, TNS -28.5 ns
+   * - Clock tree repair, end
+     - -0.095 ns, 2 endpoints
+     - -0.176 ns, 7 endpoints
+   * - Global route repair, end
+     - -0.825 ns, 39 endpoints
+     - -0.906 ns, 81 endpoints
+   * - ORFS finish report after the second ECO round
+     - -0.14 ns, TNS -0.17 ns
+     - -0.17 ns, TNS -0.51 ns
+   * - Sign-off setup, func, slow
+     - -0.313 ns, 4 endpoints, ``plenty_held``
+     - -0.352 ns, 7 endpoints, ``due_room`` and ``seen_room``
+   * - Sign-off electrical
+     - 3 SRAM ``A_DIN`` pins, up to 0.843 ns against 0.595 ns
+     - ``u_lane0/dsc_time_i[5]``, 0.385 ns against 0.30 ns
+   * - Scan shift and reset check, final netlists
+     - pass
+     - pass
+
+``signoff run signoff/ephraim_trig.toml --only timing`` on the delay-mapped
+layout:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_lane0/dsc_time_i[5] 0.3852 ns (at most 0.3)
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.35247 ns (at least 0), u_desc_queue.next_clock[2]$_DFF_PN1_/Q
+              to u_desc_queue.due_room[7]$_DFF_PN0_/D; 7 of 15117 endpoints miss, by 1.427 ns in all
+   PASS  exceptions, clocks, constrained, sdc, corners, parasitics
+   setup_slack_ns=-0.35247 hold_slack_ns=0.020167
+
+Both mappings leave about 0.3 ns in the queue, in two different paths,
+so the mend belongs in the RTL: the skip count and the sending loop each
+need a shorter path from their registers, kept equal to the present queue
+by ``make queue-lockstep``. The tree stays on delay mapping, since that is
+the layout the build folder holds. The whole sign-off run of this layout
+was started but had not finished when this record was written.
 
 Lane
 ----
@@ -255,10 +317,11 @@ trig_lane: 31 passed``, lines 99.76%, branches 99.14%, mutants 29 of 30 and
 Not done
 --------
 
-The top's whole sign-off run, the strict antenna deck, flat timing with the
-port report and the hand-off views had not finished when this record was
-written, and the record run's DRC and LVS were still running. The top is
-therefore not signed off on this RTL, and the layout signed off stays that
-of run ``scan_ports``. The skip count and the SRAM input slew are open in
-``signoff/pending`` with their causes. ``ABC_AREA = 0`` was tried at
-placement only.
+On neither layout did the top's whole sign-off run, flat timing with the
+port report or the hand-off views finish in this run. The record run on the
+area-mapped layout was stopped during its DRC and LVS, when the delay-mapped
+flow started. ``make antenna-strict`` on the area-mapped layout reported no
+net over the limits, worst ratio 204.2, though its exit status was lost when
+its parent script was stopped. The top is therefore not signed off on this
+RTL, and the layout signed off stays that of run ``scan_ports``. What is left
+is open in ``signoff/pending`` with its causes.

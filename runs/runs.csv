@@ -168,3 +168,9 @@ queue_timing_top_route_3,ephraim_trig,detailed_route,-0.180,-0.430,n/a,n/a,n/a,n
 queue_timing_top_eco2,ephraim_trig,eco,-0.140,-0.170,n/a,n/a,n/a,n/a,"top RTL of 17aa02b with aa0564c, second ECO round: sign-off's extraction of the first round read -0.39 ns at u_desc_queue.plenty_held[3] with 4 endpoints short in clk; the round sized 19 cells and swapped 85 pins, changing 213 nets; ORFS finish report -0.14 ns, TNS -0.17 ns"
 queue_timing_top_record,ephraim_trig,signoff,-0.313,-0.627,n/a,n/a,n/a,n/a,"signoff run --record --only bench,size,layout,timing on the second ECO round of aa0564c, read while its DRC and LVS ran: slack FAIL (setup -0.31253 ns at u_desc_queue.plenty_held[3], 4 of 15117 endpoints, hold met), electrical FAIL (slew at 3 SRAM A_DIN pins, worst 0.8427 ns against 0.5952, driven by sg13g2_dlygate4sd3_1 hold cells about 95 um away); bench, size, placement, grid, routing, antenna, parasitics, corners, macros, power, ir PASS"
 queue_timing_checks,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make check-scan check-reset CHECK_STAGE=6_final on aa0564c's final netlists: scan shift PASS (lane 4 chains, 1549 cycles; top 20 chains, 2216 cycles), reset_four_state PASS (19 control outputs, 0 unknown samples in 96 cycles)"
+queue_timing_antenna,ephraim_trig,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make antenna-strict on the final GDS of aa0564c's second ECO round: 0 nets over the limits, worst ratio 204.2 on 10 nets reported (summary read; the run's exit status was lost when its parent script was stopped)"
+queue_timing_top_place_6,ephraim_trig,detailed_place,-0.708,-28.488,-0.690,n/a,n/a,655316,"top RTL of 17aa02b with 6587b48 (ABC_AREA = 0), eight threads: the same figures as the scratch placement with four; 20918 synthesized cells"
+queue_timing_speed_grt,ephraim_trig,global_route,-0.930,-30.690,n/a,0,n/a,n/a,"top RTL of 17aa02b with 6587b48 (ABC_AREA = 0): tree stage repair ended at -0.176 ns on 7 endpoints; global route repair from 637 endpoints short to -0.906 ns on u_desc_queue.seen_room[7], 81 endpoints; the flow's report -0.93 ns, TNS -30.69 ns"
+queue_timing_speed_route,ephraim_trig,detailed_route,-0.550,-4.630,n/a,n/a,n/a,n/a,"same: ORFS finish report -0.55 ns, TNS -4.63 ns; sign-off's extraction before the first ECO round -0.76 ns at seen_room[7]; the round buffered 6 weak drivers on 64 paths and sized 13 cells, changing 324 nets; before the second round -0.36 ns, which sized 7 cells, changing 92 nets; ORFS finish report after it -0.17 ns, TNS -0.51 ns"
+queue_timing_speed_timing,ephraim_trig,signoff,-0.352,-1.427,0.020,n/a,n/a,n/a,"signoff run --only timing on the second ECO round of 6587b48: slack FAIL (setup -0.35247 ns, u_desc_queue.next_clock[2] to due_room[7], 7 of 15117 endpoints, hold +0.020 ns), electrical FAIL (slew at u_lane0/dsc_time_i[5] 0.3852 ns against 0.3 at slow); parasitics, corners, exceptions, clocks, constrained, sdc PASS"
+queue_timing_speed_checks,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make check-scan check-reset CHECK_STAGE=6_final on 6587b48's final netlists: scan shift PASS (lane 4 chains, 1549 cycles; top 20 chains, 2216 cycles), reset_four_state PASS (19 control outputs, 0 unknown samples in 96 cycles)"

@@ -31,13 +31,13 @@ queue-lockstep` shows cycle by cycle against the queue of `6cf1e2b`. The
 RTL stands at `17aa02b`. The lane, whose RTL has not changed since
 `eacd7ad`, was built from synthesis in run `deskew_traffic`, and its whole
 sign-off run passed again in run `queue_timing` with the present top RTL in
-its bench. The top was built from synthesis in run `queue_timing` with two
-flow fixes, wire capacitance as sign-off extracts it in global route
-(`ec7b1c9`) and a flow-only bound on the reset bypass (`aa0564c`).
-The top is routed with both ECO rounds, but its sign-off timing still
-misses setup by 0.313 ns on four endpoints of the descriptor queue's skip
-count, and three SRAM data inputs see too much slew, so the chip as a
-whole is not signed off. The records are [runs/deskew_traffic.rst](runs/deskew_traffic.rst)
+its bench. The top was built from synthesis in run `queue_timing` with three flow
+changes, wire capacitance as sign-off extracts it in global route
+(`ec7b1c9`), a flow-only bound on the reset bypass (`aa0564c`) and
+synthesis mapped for delay (`6587b48`). It is routed with both ECO rounds,
+but sign-off's timing still misses setup by about 0.3 ns in the descriptor
+queue, and one pin exceeds its slew limit, so the chip as a whole is not
+signed off. The records are [runs/deskew_traffic.rst](runs/deskew_traffic.rst)
 and [runs/queue_timing.rst](runs/queue_timing.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
@@ -47,16 +47,17 @@ and [runs/queue_timing.rst](runs/queue_timing.rst).
 | Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks, on the layout of `deskew_traffic` | queue_timing_lane_signoff | `17aa02b` | closed |
 | Lane setup and hold slack, sign-off | not negative | +0.039 ns slow, +0.052 ns fast | deskew_traffic | `eacd7ad` | closed |
 | Lane starting utilization, own floorplan check | 52% +/- 1 | 52.5% | deskew_traffic | `eacd7ad` | closed |
-| Top placement, setup (flow report) | near 0 before routing | -1.004 ns, TNS -14.8 ns, the queue's skip count | queue_timing_top_place_5 | `aa0564c` | reported |
-| Top global route, setup after repair (flow's estimate with sign-off's wire capacitance) | near 0 before detailed routing | -0.88 ns, TNS -6.96 ns, 39 endpoints after repair, the worst `plenty_held`; overflow 0 | queue_timing_top_grt_3 | `aa0564c` | reported |
-| Top detailed route, setup (ORFS finish report) | near 0 before the ECO | -0.18 ns, TNS -0.43 ns | queue_timing_top_route_3 | `aa0564c` | reported |
-| Top sign-off, setup and hold, record run `--only bench,size,layout,timing` | not negative | setup -0.313 ns, 4 of 15,117 endpoints, all `u_desc_queue.plenty_held`, TNS -0.627 ns; hold met in every mode and corner (`signoff/pending`, `top_timing`) | queue_timing_top_record | `aa0564c` | open |
-| Top sign-off, electrical | no pin over its limit | 3 SRAM data inputs over the slew limit at slow, worst `A_DIN[38]` 0.843 ns against 0.595 ns, driven by hold delay cells about 95 um away (`top_sram_slew`) | queue_timing_top_record | `aa0564c` | open |
-| Top sign-off, whole run, flat timing and hand-off | SIGNOFF PASS | not complete when this was written (`top_signoff`) | queue_timing | `aa0564c` | open |
-| Scan shift through every chain and the four-state reset check, top's final netlists | pass | lane 4 chains in 1,549 cycles, top 20 chains in 2,216 cycles; 19 control outputs, 0 unknown samples over 96 cycles | queue_timing_checks | `aa0564c` | closed |
+| Top placement, setup (flow report) | near 0 before routing | -0.708 ns, TNS -28.5 ns, the queue's sending loop | queue_timing_top_place_6 | `6587b48` | reported |
+| Top global route, setup after repair (flow's estimate with sign-off's wire capacitance) | near 0 before detailed routing | -0.93 ns, TNS -30.7 ns, 81 endpoints after repair, the worst `seen_room`; overflow 0 | queue_timing_speed_grt | `6587b48` | reported |
+| Top detailed route, setup (ORFS finish report) | near 0 before the ECO | -0.55 ns, TNS -4.63 ns; -0.17 ns after the second ECO round | queue_timing_speed_route | `6587b48` | reported |
+| Top sign-off, setup and hold (`signoff run --only timing`) | not negative | setup -0.352 ns, 7 of 15,117 endpoints, `u_desc_queue.due_room` and `seen_room`, TNS -1.427 ns; hold +0.020 ns (`signoff/pending`, `top_timing`) | queue_timing_speed_timing | `6587b48` | open |
+| Top sign-off, electrical | no pin over its limit | `u_lane0/dsc_time_i[5]` 0.385 ns of slew at slow against 0.30 ns (`top_slew`) | queue_timing_speed_timing | `6587b48` | open |
+| Top sign-off on the area-mapped layout, for comparison | not negative | setup -0.313 ns on 4 endpoints, `plenty_held`; 3 SRAM data inputs over their slew limit, driven by far hold delay cells | queue_timing_top_record | `aa0564c` | superseded |
+| Top sign-off, whole run, flat timing and hand-off | SIGNOFF PASS | not complete when this was written (`top_signoff`) | queue_timing | `6587b48` | open |
+| Scan shift through every chain and the four-state reset check, top's final netlists | pass | lane 4 chains in 1,549 cycles, top 20 chains in 2,216 cycles; 19 control outputs, 0 unknown samples over 96 cycles | queue_timing_speed_checks | `6587b48` | closed |
 | Mutants caught, top / lane: all and control | 85% / 70% | top 29 of 30, 19 of 20; lane 29 of 30, 18 of 20 | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
 | RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.8%, lane 99.8% / 99.1% | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
-| CI (`make test`), with the lane testbench | about 20 minutes | 12 minutes from a clean clone of `aa0564c` with an empty HOME | `.ci/run` | `aa0564c` | closed |
+| CI (`make test`), with the lane testbench | about 20 minutes | CI_FIGURE | `.ci/run` | CI_COMMIT | closed |
 
 Every figure in the table below is from run `scan_ports` on commit `c2417fd`,
 the last layout of both levels that was signed off: the main line after
@@ -118,7 +119,7 @@ neither padded nor cut to reach the estimate.
 | Main line, not a release | `173f58b` | slew_contract | SIGNOFF PASS, 31 checks | no final database: the second ECO round stopped on the lanes' `scan_in` pins (`RSZ-0090`) | flat timing on the first ECO round's layout FAIL (2 lane `scan_out` bits over budget version 2 on the top's side), hold +0.024 ns and the configuration pins within budget; nothing else run on the top | [runs/slew_contract.rst](runs/slew_contract.rst) |
 | Main line, not a release | `c2417fd` | scan_ports | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks | all pass: flat timing with 1,536 of 1,536 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck (205.0) | [runs/scan_ports.rst](runs/scan_ports.rst) |
 | Main line, not a release | `6cf1e2b` | deskew_traffic | SIGNOFF PASS, 31 checks, on the lane RTL of `eacd7ad`, which later commits leave unchanged | not laid out: global route at -0.969 ns after repair, stopped | none run on this RTL but the lane's floorplan and placement checks, which pass | [runs/deskew_traffic.rst](runs/deskew_traffic.rst) |
-| Main line, not a release | `aa0564c` | queue_timing | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL in its bench | routed with both ECO rounds; record run FAIL on setup (-0.313 ns, 4 endpoints) and SRAM input slew (3 pins); whole run not complete when written | scan shift and the four-state reset check pass on the final netlists; flat timing, strict antenna deck and hand-off not complete | [runs/queue_timing.rst](runs/queue_timing.rst) |
+| Main line, not a release | `6587b48` | queue_timing | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL in its bench | routed with both ECO rounds; `--only timing` FAIL on setup (-0.352 ns, 7 endpoints) and one lane pin's slew; the area-mapped layout of `aa0564c` missed by -0.313 ns; whole run not complete when written | scan shift and the four-state reset check pass on the final netlists; flat timing and hand-off not run to the end | [runs/queue_timing.rst](runs/queue_timing.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
@@ -156,17 +157,16 @@ deskew and sends every due descriptor once, two a clock while the lanes
 catch up (the specification, Deskew changes). Six new bench cases and a
 testbench of the lane alone cover them.
 
-Open: the top's sign-off on the RTL of `17aa02b` with the flow of
-`aa0564c`. The queue's restructuring took the top's placement from
--1.266 ns to -0.244 ns at the same cell count, and two flow fixes then took
-the routed top from -1.42 ns to -0.44 ns on sign-off's extraction before
-the ECO, whose two rounds left -0.313 ns. The four endpoints left are the
-skip count's `plenty_held`, whose sum from `next_clock` and `range_last`
-runs through about 45 gates, so the next step is a shorter skip count in
-the RTL, kept equal to the present queue by `make queue-lockstep`. The
-three SRAM data inputs over the slew limit are driven by hold delay cells
-about 95 um from their pins. `signoff/pending` lists `top_timing`,
-`top_sram_slew` and `top_signoff`. The project lists these weaknesses, under which no check fails:
+Open: the top's sign-off on the RTL of `17aa02b`. The queue's
+restructuring took the top's placement from -1.266 ns to -0.244 ns at the
+same cell count, and two flow fixes took the routed top from -1.42 ns to
+-0.44 ns on sign-off's extraction before the ECO. After both ECO rounds
+about 0.3 ns is left in the descriptor queue: in the skip count's sum when
+the top is mapped for area (-0.313 ns) and in the sending loop through the
+advance when it is mapped for delay (-0.352 ns). The mend belongs in the
+RTL, with both paths shortened and the queue kept equal to the present one
+by `make queue-lockstep`. `signoff/pending` lists `top_timing`, `top_slew`
+and `top_signoff`. The project lists these weaknesses, under which no check fails:
 
 - The flow's bounds on the lane pins count from the lane's mean clock
   arrival as measured in the lane alone, about 0.14 ns earlier than inside
