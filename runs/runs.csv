@@ -174,3 +174,5 @@ queue_timing_speed_grt,ephraim_trig,global_route,-0.930,-30.690,n/a,0,n/a,n/a,"t
 queue_timing_speed_route,ephraim_trig,detailed_route,-0.550,-4.630,n/a,n/a,n/a,n/a,"same: ORFS finish report -0.55 ns, TNS -4.63 ns; sign-off's extraction before the first ECO round -0.76 ns at seen_room[7]; the round buffered 6 weak drivers on 64 paths and sized 13 cells, changing 324 nets; before the second round -0.36 ns, which sized 7 cells, changing 92 nets; ORFS finish report after it -0.17 ns, TNS -0.51 ns"
 queue_timing_speed_timing,ephraim_trig,signoff,-0.352,-1.427,0.020,n/a,n/a,n/a,"signoff run --only timing on the second ECO round of 6587b48: slack FAIL (setup -0.35247 ns, u_desc_queue.next_clock[2] to due_room[7], 7 of 15117 endpoints, hold +0.020 ns), electrical FAIL (slew at u_lane0/dsc_time_i[5] 0.3852 ns against 0.3 at slow); parasitics, corners, exceptions, clocks, constrained, sdc PASS"
 queue_timing_speed_checks,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make check-scan check-reset CHECK_STAGE=6_final on 6587b48's final netlists: scan shift PASS (lane 4 chains, 1549 cycles; top 20 chains, 2216 cycles), reset_four_state PASS (19 control outputs, 0 unknown samples in 96 cycles)"
+ci_aa0564c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of aa0564c with an empty HOME and SIGNOFF_CORES=4, beside the top's flow: rc=0 in 12 min"
+ci_b6bb5d2,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of b6bb5d2 with an empty HOME: rc=0 in 10 min"

@@ -31,9 +31,9 @@ queue-lockstep` shows cycle by cycle against the queue of `6cf1e2b`. The
 RTL stands at `17aa02b`. The lane, whose RTL has not changed since
 `eacd7ad`, was built from synthesis in run `deskew_traffic`, and its whole
 sign-off run passed again in run `queue_timing` with the present top RTL in
-its bench. The top was built from synthesis in run `queue_timing` with three flow
-changes, wire capacitance as sign-off extracts it in global route
-(`ec7b1c9`), a flow-only bound on the reset bypass (`aa0564c`) and
+its bench. The top was built from synthesis in run `queue_timing` with
+three flow changes, wire capacitance as sign-off extracts it in global
+route (`ec7b1c9`), a flow-only bound on the reset bypass (`aa0564c`) and
 synthesis mapped for delay (`6587b48`). It is routed with both ECO rounds,
 but sign-off's timing still misses setup by about 0.3 ns in the descriptor
 queue, and one pin exceeds its slew limit, so the chip as a whole is not
@@ -57,7 +57,7 @@ and [runs/queue_timing.rst](runs/queue_timing.rst).
 | Scan shift through every chain and the four-state reset check, top's final netlists | pass | lane 4 chains in 1,549 cycles, top 20 chains in 2,216 cycles; 19 control outputs, 0 unknown samples over 96 cycles | queue_timing_speed_checks | `6587b48` | closed |
 | Mutants caught, top / lane: all and control | 85% / 70% | top 29 of 30, 19 of 20; lane 29 of 30, 18 of 20 | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
 | RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.8%, lane 99.8% / 99.1% | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
-| CI (`make test`), with the lane testbench | about 20 minutes | CI_FIGURE | `.ci/run` | CI_COMMIT | closed |
+| CI (`make test`), with the lane testbench | about 20 minutes | 10 minutes from a clean clone of `b6bb5d2` with an empty HOME; the later commit changes the README and the runs table only | `.ci/run` | `b6bb5d2` | closed |
 
 Every figure in the table below is from run `scan_ports` on commit `c2417fd`,
 the last layout of both levels that was signed off: the main line after
