@@ -285,6 +285,9 @@ about the same amount.
    * - Scan shift and reset check, final netlists
      - pass
      - pass
+   * - Strict antenna deck, final GDS
+     - no net over, worst ratio 204.2
+     - PASS, no net over, worst ratio 204.5
 
 ``signoff run signoff/ephraim_trig.toml --only timing`` on the delay-mapped
 layout:

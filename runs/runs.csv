@@ -176,3 +176,4 @@ queue_timing_speed_timing,ephraim_trig,signoff,-0.352,-1.427,0.020,n/a,n/a,n/a,"
 queue_timing_speed_checks,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make check-scan check-reset CHECK_STAGE=6_final on 6587b48's final netlists: scan shift PASS (lane 4 chains, 1549 cycles; top 20 chains, 2216 cycles), reset_four_state PASS (19 control outputs, 0 unknown samples in 96 cycles)"
 ci_aa0564c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of aa0564c with an empty HOME and SIGNOFF_CORES=4, beside the top's flow: rc=0 in 12 min"
 ci_b6bb5d2,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of b6bb5d2 with an empty HOME: rc=0 in 10 min"
+queue_timing_speed_antenna,ephraim_trig,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make antenna-strict on the final GDS of 6587b48's second ECO round: PASS, 0 nets over the limits, worst ratio 204.5 on 12 nets reported"

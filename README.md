@@ -119,7 +119,7 @@ neither padded nor cut to reach the estimate.
 | Main line, not a release | `173f58b` | slew_contract | SIGNOFF PASS, 31 checks | no final database: the second ECO round stopped on the lanes' `scan_in` pins (`RSZ-0090`) | flat timing on the first ECO round's layout FAIL (2 lane `scan_out` bits over budget version 2 on the top's side), hold +0.024 ns and the configuration pins within budget; nothing else run on the top | [runs/slew_contract.rst](runs/slew_contract.rst) |
 | Main line, not a release | `c2417fd` | scan_ports | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks | all pass: flat timing with 1,536 of 1,536 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck (205.0) | [runs/scan_ports.rst](runs/scan_ports.rst) |
 | Main line, not a release | `6cf1e2b` | deskew_traffic | SIGNOFF PASS, 31 checks, on the lane RTL of `eacd7ad`, which later commits leave unchanged | not laid out: global route at -0.969 ns after repair, stopped | none run on this RTL but the lane's floorplan and placement checks, which pass | [runs/deskew_traffic.rst](runs/deskew_traffic.rst) |
-| Main line, not a release | `6587b48` | queue_timing | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL in its bench | routed with both ECO rounds; `--only timing` FAIL on setup (-0.352 ns, 7 endpoints) and one lane pin's slew; the area-mapped layout of `aa0564c` missed by -0.313 ns; whole run not complete when written | scan shift and the four-state reset check pass on the final netlists; flat timing and hand-off not run to the end | [runs/queue_timing.rst](runs/queue_timing.rst) |
+| Main line, not a release | `6587b48` | queue_timing | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL in its bench | routed with both ECO rounds; `--only timing` FAIL on setup (-0.352 ns, 7 endpoints) and one lane pin's slew; the area-mapped layout of `aa0564c` missed by -0.313 ns; whole run not complete when written | scan shift, the four-state reset check and the strict antenna deck (204.5) pass; flat timing and hand-off not run to the end | [runs/queue_timing.rst](runs/queue_timing.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
