@@ -321,7 +321,11 @@ Not done
 --------
 
 On neither layout did the top's whole sign-off run, flat timing with the
-port report or the hand-off views finish in this run. The record run on the
+port report or the hand-off views finish in this run. A whole run on the
+delay-mapped layout, followed by flat timing, was started after CI and had
+passed lock, design, size, placement, bench and structure when this record
+was written. A flat timing run started on an incomplete sign-off run was
+stopped without a result. The record run on the
 area-mapped layout was stopped during its DRC and LVS, when the delay-mapped
 flow started. ``make antenna-strict`` on the area-mapped layout reported no
 net over the limits, worst ratio 204.2, though its exit status was lost when

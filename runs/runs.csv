@@ -177,3 +177,8 @@ queue_timing_speed_checks,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make check-scan c
 ci_aa0564c,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of aa0564c with an empty HOME and SIGNOFF_CORES=4, beside the top's flow: rc=0 in 12 min"
 ci_b6bb5d2,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of b6bb5d2 with an empty HOME: rc=0 in 10 min"
 queue_timing_speed_antenna,ephraim_trig,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make antenna-strict on the final GDS of 6587b48's second ECO round: PASS, 0 nets over the limits, worst ratio 204.5 on 12 nets reported"
+queue_timing_top_restart,ephraim_trig,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,"top flow started on a working tree just before 26bc4f2 and stopped in its floorplan a minute later, since the RTL was still being edited; restarted on 26bc4f2"
+queue_timing_function_26bc4f2,ephraim_trig,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on 26bc4f2: 15 of 15 bench items, mutants 29 of 30 and 19 of 20 (survivors 8, 91); the lockstep comparison with a bench build not yet committed: 12 of 12 entries, 0 differing cycles"
+queue_timing_top_full_aa0564c,ephraim_trig,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"whole sign-off run and the --record run on the area-mapped layout of aa0564c: stopped by hand during their DRC and LVS when the delay-mapped flow started; the record run's figures before that are in queue_timing_top_record"
+queue_timing_speed_flat_stop,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make flat-timing started by the run script on an incomplete whole sign-off run of 6587b48 (that run had been stopped to free the cores for CI); stopped by hand, no result"
+queue_timing_speed_full,ephraim_trig,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run signoff/ephraim_trig.toml -j 12 on the layout of 6587b48, then make flat-timing: started after CI, not finished when this session's work landed; lock, design, size, placement, bench and structure had passed by then"
