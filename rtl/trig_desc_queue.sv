@@ -6,8 +6,10 @@
 // until the lanes' matcher time reaches their clock. Each cycle the lanes
 // get the next two descriptors that are due, with their start counted from
 // the clock in which they arrive, so that they catch up after a forward step
-// of M. While the lanes blank, a descriptor with eight newer ones up to the
-// end of the blanked range is skipped, since the list will have dropped it.
+// of M. While the lanes blank, the sending point passes every record that
+// eight newer descriptors up to the end of the blanked range follow, counted
+// over the records formed by the decoder, which runs at least six clocks
+// ahead of D, since the list will have dropped such a record.
 // A word is written once its odd record is complete, reads and writes take
 // alternate cycles, and a one-word write buffer holds a write that meets a
 // read. The first record of a new command alignment carries bit 15 (start
@@ -208,28 +210,164 @@ module trig_desc_queue (
   // The same range as each lane's, in record clocks: from an apply to the
   // sample time + 15, to the sample time + 11 at an even step of the matcher
   // time while it is open. It closes once the lanes' next matcher time has
-  // passed it.
+  // passed it. Records may be passed while the lanes still blank at the
+  // matcher time at which they see what is sent.
   logic       range_open;
+  logic       range_open_next;
   logic [7:0] range_last;
+  logic [7:0] range_last_next;
   logic [7:0] range_end;
   logic       even_step;
+  logic       blanking_next;
 
   assign even_step = matcher_next[0] == matcher_time[0];
   assign range_end = lane_apply ? pin_time[7:0] + 8'd14 : pin_time[7:0] + 8'd11;
+
+  always_comb begin
+    range_open_next = range_open;
+    if (lane_apply) begin
+      range_open_next = 1'b1;
+    end else if (signed_above(matcher_after, range_last)) begin
+      range_open_next = 1'b0;
+    end
+    range_last_next = range_last;
+    if ((lane_apply | (range_open & even_step)) & (~range_open | ~signed_above(range_last, range_end))) begin
+      range_last_next = range_end;
+    end
+  end
+
+  assign blanking_next = range_open_next & ~signed_above(after_next, range_last_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       range_open <= 1'b0;
       range_last <= '0;
     end else begin
-      if (lane_apply) begin
-        range_open <= 1'b1;
-      end else if (signed_above(matcher_after, range_last)) begin
-        range_open <= 1'b0;
+      range_open <= range_open_next;
+      range_last <= range_last_next;
+    end
+  end
+
+  // Records formed ahead
+  // The decoder forms each record at least six clocks before the descriptor
+  // time reaches it. The descriptor counts of the last 36 records formed,
+  // newest first, show which records will be followed by eight newer
+  // descriptors up to the range's end before those are read. Formed records
+  // follow each other by clock except at the first record of a new command
+  // alignment, which counts as eight, since the lanes drop every older entry
+  // when it joins their list.
+  localparam int FORMED = 36;
+  localparam int LEVELS = 6;
+
+  logic [FORMED-1:0][1:0] formed_count;
+  logic [FORMED-1:0]      formed_mark;
+  logic [7:0]             formed_clock;
+  logic [7:0]             formed_clock_next;
+  logic [6:0]             formed_ahead;
+  logic [7:0]             beyond;
+
+  assign formed_ahead = record_clock - descriptor_time[6:0];
+  assign formed_clock_next = descriptor_time + {formed_ahead[6], formed_ahead};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      formed_count <= '0;
+      formed_mark <= '0;
+      formed_clock <= 8'hfb;
+      beyond <= '0;
+    end else begin
+      formed_count <= {formed_count[FORMED-2:0], {1'b0, record[0]} + {1'b0, record[16]}};
+      formed_mark <= {formed_mark[FORMED-2:0], realign};
+      formed_clock <= formed_clock_next;
+      beyond <= formed_clock_next - range_last_next;
+    end
+  end
+
+  // Displaced records
+  // A formed record is displaced once the records after it, up to the
+  // range's end, hold eight descriptors or a new alignment. Bit j of the
+  // flags is for the record of position j + 1, whose newer records are those
+  // of positions 0 to j. Positions before beyond hold records after the
+  // range's end. The sums saturate at eight.
+  function automatic logic [3:0] saturated(input logic [3:0] first, input logic [3:0] second);
+    logic [4:0] sum;
+    sum = {1'b0, first} + {1'b0, second};
+    return (sum[4] | sum[3]) ? 4'd8 : sum[3:0];
+  endfunction
+
+  logic [FORMED-1:0]      displaced;
+
+  logic [FORMED-1:0][3:0] weight;
+
+  for (genvar j = 0; j < FORMED; j++) begin : g_weight
+    logic counted;
+
+    assign counted = ~signed_above(beyond, 8'(j));
+    assign weight[j] = ~counted ? 4'd0 : (formed_mark[j] ? 4'd8 : {2'b00, formed_count[j]});
+  end
+
+  // Prefix sums by doubling distances
+  always_comb begin
+    logic [FORMED-1:0][3:0] level_sum;
+
+    level_sum = weight;
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int j = FORMED - 1; j >= (1 << l); j--) begin
+        level_sum[j] = saturated(level_sum[j], level_sum[j - (1 << l)]);
       end
-      if ((lane_apply | (range_open & even_step)) & (~range_open | ~signed_above(range_last, range_end))) begin
-        range_last <= range_end;
-      end
+    end
+    for (int j = 0; j < FORMED; j++) begin
+      displaced[j] = level_sum[j][3];
+    end
+  end
+
+  // The flags and their clock are registered, and a new alignment voids
+  // them until they include its record
+  logic [FORMED-1:0] displaced_held;
+  logic [7:0]        displaced_clock;
+  logic              displaced_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      displaced_held <= '0;
+      displaced_clock <= '0;
+      displaced_valid <= 1'b0;
+    end else begin
+      displaced_held <= displaced;
+      displaced_clock <= formed_clock;
+      displaced_valid <= ~realign;
+    end
+  end
+
+  // Oldest record kept
+  // Position k is the last one not displaced. The sending point moves to
+  // its record when that lies ahead, but not past the next descriptor time.
+  logic [FORMED-1:0] displaced_first;
+  logic [5:0]        kept_position;
+  logic [7:0]        kept_raw;
+  logic [7:0]        kept_limit;
+  logic [7:0]        kept_clock;
+  logic              kept_valid;
+
+  assign displaced_first = displaced_held & ~{displaced_held[FORMED-2:0], 1'b0};
+
+  always_comb begin
+    kept_position = '0;
+    for (int j = 0; j < FORMED; j++) begin
+      kept_position = kept_position | (displaced_first[j] ? 6'(j) : 6'd0);
+    end
+  end
+
+  assign kept_raw = displaced_clock - {2'b00, kept_position};
+  assign kept_limit = descriptor_time + 8'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_clock <= '0;
+      kept_valid <= 1'b0;
+    end else begin
+      kept_clock <= signed_above(kept_raw, kept_limit) ? kept_limit : kept_raw;
+      kept_valid <= displaced_valid & ~realign & displaced_held[FORMED-1] & blanking_next;
     end
   end
 
@@ -243,40 +381,53 @@ module trig_desc_queue (
   // OR rather than through a select tree.
   logic [7:0]      next_clock;
   logic [7:0]      seen_room;
-  logic [7:0]      due_room;
+  logic [6:0]      due_room;
   logic [RING-1:0] next_slot;
   logic            next_half;
-  logic [31:0]     near_record [3];
-  logic            near_due [3];
 
   // Ring slots whose tag puts them within 15 records after next_clock
   logic [3:0]      tag_after;
-  logic [RING-1:0] slot_ahead;
   logic [RING-1:0] in_window;
 
   assign tag_after = next_clock[7:4] + 4'd1;
   for (genvar i = 0; i < RING; i++) begin : g_window
-    logic [4:0] offset;
+    logic wrapped;
 
-    assign offset = {1'b0, 4'(i)} - {1'b0, next_clock[3:0]};
-    assign slot_ahead[i] = offset[3:0] != 4'd0;
-    assign in_window[i] = ring_tag[i] == (offset[4] ? tag_after : next_clock[7:4]);
+    if (i == RING - 1) begin : g_last
+      assign wrapped = 1'b0;
+    end else begin : g_other
+      assign wrapped = next_clock[3:0] > 4'(i);
+    end
+    assign in_window[i] = ring_tag[i] == (wrapped ? tag_after : next_clock[7:4]);
   end
 
-  for (genvar k = 0; k < 3; k++) begin : g_near
-    logic [7:0]      past_seen;
-    logic [7:0]      past_due;
-    logic            seen;
+  // Whether record next_clock + k has arrived, is the arriving one, and is
+  // due, registered from the distances of the next cycle
+  function automatic logic [2:0] near_flags(input logic [7:0] seen_distance, input logic [7:0] due_distance,
+                                            input logic [7:0] k);
+    logic [7:0] past_seen;
+    logic [7:0] past_due;
+    logic       seen;
+    logic       due;
+
+    past_seen = k - seen_distance;
+    past_due = k - due_distance;
+    seen = (past_seen == 8'd0) | past_seen[7];
+    due = seen & ((past_due == 8'd0) | past_due[7]);
+    return {seen, seen_distance == k, due};
+  endfunction
+
+  logic [1:0]  near_seen;
+  logic [1:0]  near_arriving;
+  logic [1:0]  near_due;
+  logic [31:0] near_record [2];
+
+  for (genvar k = 0; k < 2; k++) begin : g_near
     logic [RING-1:0] slot;
     logic [31:0]     ring_pick;
     logic            window_pick;
 
-    // Record next_clock + k less the descriptor time and the matcher time
-    assign past_seen = 8'(k) - seen_room;
-    assign past_due = 8'(k) - due_room;
-    assign seen = (past_seen == 8'd0) | past_seen[7];
-    assign near_due[k] = seen & ((past_due == 8'd0) | past_due[7]);
-    assign slot = RING'({next_slot, next_slot} >> (RING - k));
+    assign slot = (k == 0) ? next_slot : {next_slot[RING-2:0], next_slot[RING-1]};
 
     always_comb begin
       ring_pick = '0;
@@ -288,103 +439,15 @@ module trig_desc_queue (
     end
 
     always_comb begin
-      if (seen_room == 8'(k)) begin
+      if (near_arriving[k]) begin
         near_record[k] = arrival_record;
-      end else if (seen & window_pick) begin
+      end else if (near_seen[k] & window_pick) begin
         near_record[k] = ring_pick;
       end else begin
         near_record[k] = '0;
       end
     end
   end
-
-  // Skipping
-  // While the lanes blank, the record at the sending point is skipped when
-  // the records after it, up to the range's end, hold eight descriptors or
-  // more. The count is formed a cycle ahead for the records after the
-  // present point, and less those of the next one, two and three records
-  // for the other points that the sending can reach. It leaves out the
-  // newest record, which can only delay a skip. Sums are kept to five bits,
-  // and one of 32 or more wraps, which also only delays a skip.
-  localparam int REACH = 4;
-
-  logic [7:0]       arrival_ahead;
-  logic [1:0]       part [RING+1];
-  logic [4:0]       ring_sum;
-  logic [4:0]       near_sum [REACH];
-  logic [REACH-1:0] plenty;
-  logic [REACH-1:0] plenty_held;
-  logic             plenty_valid;
-  logic [1:0]       advance_held;
-  logic             skip;
-
-  // A ring slot counts when it lies within the window and its clock is not
-  // past the range's end
-  for (genvar i = 0; i < RING; i++) begin : g_slot
-    logic counted;
-
-    assign counted = in_window[i] & slot_ahead[i] & ~signed_above({ring_tag[i], 4'(i)}, range_last);
-    assign part[i] = counted ? {1'b0, ring_record[i][0]} + {1'b0, ring_record[i][16]} : 2'd0;
-  end
-
-  assign arrival_ahead = descriptor_time - next_clock;
-  assign part[RING] = ((arrival_ahead[7:4] == 4'd0) & (arrival_ahead[3:0] != 4'd0)
-                       & ~signed_above(descriptor_time, range_last))
-                    ? {1'b0, arrival_record[0]} + {1'b0, arrival_record[16]} : 2'd0;
-
-  // One tree for the ring slots after the present point
-  logic [2:0] pair [8];
-  logic [3:0] quad [4];
-  logic [4:0] half [2];
-
-  for (genvar i = 0; i < 8; i++) begin : g_pair
-    assign pair[i] = {1'b0, part[2*i]} + {1'b0, part[2*i+1]};
-  end
-  for (genvar i = 0; i < 4; i++) begin : g_quad
-    assign quad[i] = {1'b0, pair[2*i]} + {1'b0, pair[2*i+1]};
-  end
-  for (genvar i = 0; i < 2; i++) begin : g_half
-    assign half[i] = {1'b0, quad[2*i]} + {1'b0, quad[2*i+1]};
-  end
-  assign ring_sum = half[0] + half[1];
-
-  // Ring slots one, two and three ahead
-  logic [1:0] near_part [1:REACH-1];
-
-  for (genvar k = 1; k < REACH; k++) begin : g_near_part
-    always_comb begin
-      near_part[k] = '0;
-      for (int i = 0; i < RING; i++) begin
-        near_part[k] = near_part[k] | ((next_clock[3:0] == 4'(i - k)) ? part[i] : 2'd0);
-      end
-    end
-  end
-
-  assign near_sum[0] = '0;
-  assign near_sum[1] = {3'd0, near_part[1]};
-  assign near_sum[2] = {3'd0, near_part[1]} + {3'd0, near_part[2]};
-  assign near_sum[3] = {3'd0, near_part[1]} + {3'd0, near_part[2]} + {3'd0, near_part[3]};
-
-  // The arrival, read late from the macro's register, is added last: its
-  // count of zero to two picks one of three compares of the ring's count.
-  for (genvar d = 0; d < REACH; d++) begin : g_point
-    logic [4:0] ring_rest;
-    logic [1:0] arrival_part;
-
-    assign ring_rest = ring_sum - near_sum[d];
-    assign arrival_part = (arrival_ahead[3:0] > 4'(d)) ? part[RING] : 2'd0;
-
-    always_comb begin
-      case (arrival_part)
-        2'd0:    plenty[d] = ring_rest >= 5'd8;
-        2'd1:    plenty[d] = (ring_rest >= 5'd7) & (ring_rest != 5'd31);
-        default: plenty[d] = (ring_rest >= 5'd6) & (ring_rest < 5'd30);
-      endcase
-    end
-  end
-
-  assign skip = range_open & ~signed_above(matcher_after, range_last) & plenty_valid & plenty_held[advance_held]
-              & near_due[0];
 
   // Descriptors sent
   // Record a goes whole, and record b follows in the same cycle with what is
@@ -394,7 +457,6 @@ module trig_desc_queue (
   logic [31:0] record_b;
   logic        due_a;
   logic        due_b;
-  logic        half_a;
   logic [1:0]  valid_a;
   logic [1:0]  valid_b;
   logic        mark_a;
@@ -406,14 +468,13 @@ module trig_desc_queue (
   logic [1:0]  place_b;
   logic [1:0]  place_used;
 
-  assign record_a = skip ? near_record[1] : near_record[0];
-  assign record_b = skip ? near_record[2] : near_record[1];
-  assign due_a = skip ? near_due[1] : near_due[0];
-  assign due_b = skip ? near_due[2] : near_due[1];
-  assign half_a = next_half & ~skip;
-  assign valid_a = {record_a[16], record_a[0] & ~half_a};
+  assign record_a = near_record[0];
+  assign record_b = near_record[1];
+  assign due_a = near_due[0];
+  assign due_b = near_due[1];
+  assign valid_a = {record_a[16], record_a[0] & ~next_half};
   assign valid_b = {record_b[16], record_b[0]};
-  assign mark_a = record_a[15] & ~half_a;
+  assign mark_a = record_a[15] & ~next_half;
   assign mark_b = record_b[15];
   assign count_a = {1'b0, valid_a[0]} + {1'b0, valid_a[1]};
   assign join_b = due_a & due_b & ~(mark_b & ((count_a != 2'd0) | mark_a)) & (count_a != 2'd2);
@@ -455,7 +516,7 @@ module trig_desc_queue (
   logic [6:0] lag [2];
   logic       mark_sent;
 
-  assign lag_a = {6'd0, skip} - due_room[6:0];
+  assign lag_a = 7'd0 - due_room;
   assign mark_sent = (mark_a & due_a) | (mark_b & join_b & (count_a == 2'd0));
 
   for (genvar p = 0; p < 2; p++) begin : g_place
@@ -472,65 +533,103 @@ module trig_desc_queue (
   logic [7:0] arrival_distance;
   // verilator lint_on UNUSEDSIGNAL
   logic       sending_lost;
-  logic [7:0] advance;
+  logic [1:0] advance;
 
   assign arrival_distance = 8'd0 - seen_room;
   assign sending_lost = (arrival_distance[7:4] != 4'b1111) & (arrival_distance[7:4] != 4'b0000);
-  assign advance = {7'd0, skip} + {7'd0, due_a} + {7'd0, join_b & ~split_b};
+  assign advance = {1'b0, due_a} + {1'b0, join_b & ~split_b};
 
   logic            jump;
   logic [RING-1:0] rotated_slot;
 
   always_comb begin
-    case (advance[1:0])
+    case (advance)
       2'd0:    rotated_slot = next_slot;
       2'd1:    rotated_slot = {next_slot[RING-2:0], next_slot[RING-1]};
-      2'd2:    rotated_slot = {next_slot[RING-3:0], next_slot[RING-1:RING-2]};
-      default: rotated_slot = {next_slot[RING-4:0], next_slot[RING-1:RING-3]};
+      default: rotated_slot = {next_slot[RING-3:0], next_slot[RING-1:RING-2]};
     endcase
   end
 
   assign jump = (arrival_record[15] & signed_above(8'd0, seen_room)) | sending_lost;
 
-  // The distances of the next cycle, for each advance
+  // The distances of the next cycle, for each advance, and whether the
+  // oldest record kept lies beyond the sending point after it
   logic [7:0] seen_base;
   logic [7:0] due_base;
-  logic [7:0] seen_step [4];
-  logic [7:0] due_step [4];
+  logic [7:0] kept_base;
+  logic [7:0] seen_step [3];
+  logic [7:0] due_step [3];
+  logic       kept_ahead [3];
+  logic       move;
 
   assign seen_base = descriptor_next - next_clock;
   assign due_base = after_next - next_clock;
-  for (genvar a = 0; a < 4; a++) begin : g_step
+  assign kept_base = kept_clock - next_clock;
+  for (genvar a = 0; a < 3; a++) begin : g_step
     assign seen_step[a] = seen_base - 8'(a);
     assign due_step[a] = due_base - 8'(a);
+    assign kept_ahead[a] = kept_valid & signed_above(kept_base, 8'(a));
+  end
+  assign move = kept_ahead[advance];
+
+  logic [7:0] jump_seen;
+  logic [7:0] jump_due;
+  logic [7:0] move_seen;
+  logic [7:0] move_due;
+  logic [2:0] step_flags [3][2];
+  logic [2:0] jump_flags [2];
+  logic [2:0] move_flags [2];
+
+  assign jump_seen = descriptor_next - descriptor_time;
+  assign jump_due = after_next - descriptor_time;
+  assign move_seen = descriptor_next - kept_clock;
+  assign move_due = after_next - kept_clock;
+  for (genvar k = 0; k < 2; k++) begin : g_flags
+    for (genvar a = 0; a < 3; a++) begin : g_advance
+      assign step_flags[a][k] = near_flags(seen_step[a], due_step[a], 8'(k));
+    end
+    assign jump_flags[k] = near_flags(jump_seen, jump_due, 8'(k));
+    assign move_flags[k] = near_flags(move_seen, move_due, 8'(k));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_clock <= 8'hf4;
       seen_room <= 8'd1;
-      due_room <= 8'd1;
+      due_room <= 7'd1;
       next_slot <= 16'h0010;
       next_half <= 1'b0;
-      plenty_held <= '0;
-      plenty_valid <= 1'b0;
-      advance_held <= '0;
+      near_seen <= 2'b11;
+      near_arriving <= 2'b10;
+      near_due <= 2'b11;
     end else begin
-      plenty_held <= plenty;
-      plenty_valid <= ~jump;
-      advance_held <= advance[1:0];
       if (jump) begin
         next_clock <= descriptor_time;
-        seen_room <= descriptor_next - descriptor_time;
-        due_room <= after_next - descriptor_time;
+        seen_room <= jump_seen;
+        due_room <= jump_due[6:0];
         next_slot <= RING'(1) << descriptor_time[3:0];
         next_half <= 1'b0;
+        for (int k = 0; k < 2; k++) begin
+          {near_seen[k], near_arriving[k], near_due[k]} <= jump_flags[k];
+        end
+      end else if (move) begin
+        next_clock <= kept_clock;
+        seen_room <= move_seen;
+        due_room <= move_due[6:0];
+        next_slot <= RING'(1) << kept_clock[3:0];
+        next_half <= 1'b0;
+        for (int k = 0; k < 2; k++) begin
+          {near_seen[k], near_arriving[k], near_due[k]} <= move_flags[k];
+        end
       end else begin
-        next_clock <= next_clock + advance;
-        seen_room <= seen_step[advance[1:0]];
-        due_room <= due_step[advance[1:0]];
+        next_clock <= next_clock + {6'd0, advance};
+        seen_room <= seen_step[advance];
+        due_room <= due_step[advance][6:0];
         next_slot <= rotated_slot;
         next_half <= split_b ? 1'b1 : (due_a ? 1'b0 : next_half);
+        for (int k = 0; k < 2; k++) begin
+          {near_seen[k], near_arriving[k], near_due[k]} <= step_flags[advance][k];
+        end
       end
     end
   end

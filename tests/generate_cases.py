@@ -3061,6 +3061,72 @@ def descriptor_stress():
     return run
 
 
+def catch_up():
+    """LPDDR-400 BL2 WRITEs on CS0 or CS1 at every CK edge with WL 1, so that sixteen descriptors arrive in
+    every eleven clocks and each burst owns the edges of one CK. Lane 0's strobe toggles every 88 fine units
+    and all eight DQ lines change at every sample, so every record has a violation. Lane 3's DATA_DESKEW
+    takes the lateness from 12 to 0 and 71 clocks later back to 12, six times, with the packets at a
+    different phase of the CK pattern each time. After each fall the matcher time steps by 13 clocks, and
+    the top must catch up on the descriptors of the skipped clocks before the first record after the range.
+    The first twelve records after every range are checked at their first edge."""
+    run = Run("catch_up", 1100, seed=221)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    memory.period, memory.cas, memory.write_latency = TCK, 3, 1
+    memory.run_clock(37.0, 256 * (stimulus.length + 80))
+    quiet_strobes(memory)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(170, 90)),
+        (BROADCAST + WRITE_WINDOW, window(120, 120)),
+        (BROADCAST + READ_WINDOW, window(120, 120)),
+        (BROADCAST + PREAMBLE, 0),
+        (BROADCAST + LANE_CK_PERIOD, TCK),
+        (LATENCY, latency(3, 1)),
+        (CK_PERIOD, TCK),
+        (BURST, burst_register(0, cs1=True)),
+        (lane_address(3, DATA_DESKEW), 192),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+
+    # Each burst starts 11 samples after its command, one CK after the CK edge, so one strobe edge lies 8
+    # fine units before its start and one 88 after it
+    first = 48 + 176 * math.ceil((256 * (n0 + 30) - 48) / 176)
+    last = 256 * (stimulus.length + 80)
+    toggling_lines(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at every owned edge")
+    rng = random.Random(222)
+    for k in range(memory.edge(256 * (n0 + 40)), len(memory.ck)):
+        memory.command(k, "write", rng.randrange(2))
+
+    # At thresholds of 170 and 90 a rising edge interpolates one fine unit later than first_edge places it
+    def edge_of(clock):
+        edge = first_edge(first, clock)
+        return edge + ((edge + 8 - first) // 88) % 2
+
+    # Falls 141 clocks apart move the packet by 9 clocks against the CK pattern of 11 clocks. A packet's
+    # word holds no samples and no command, so the records of its clock and the next may have no owned
+    # edge, and the strobe edges after it may be carried for a few clocks.
+    phases = set()
+    packet = n0 + 150
+    for _ in range(6):
+        phases.add(packet % 11)
+        for value, before, after in ((0, 12, 0), (192, 0, 12)):
+            run.exact_write(packet, lane_address(3, DATA_DESKEW), value)
+            a, b = deskew_blanking(packet, before, after)
+            note = f"DATA_DESKEW write of lane 3 at cycle {packet}, lateness {before} to {after}"
+            run.blanked(0, a, b, note)
+            for clock in range(max(a - 4, packet + 2), a):
+                run.violation(0, 256 * clock + 128, f"record {clock - packet} before the range of the {note}")
+            for clock in range(b + 1, b + 13):
+                edge = edge_of(clock)
+                run.violation(0, edge, f"record {clock - packet} after the {note}", edge=edge)
+            packet += 71 if value == 0 else 70
+    assert len(phases) == 6
+    assert packet + 40 < stimulus.length, packet
+    return run
+
+
 def command_word(stimulus, time):
     """Cycle of the word that holds a bus time on the command probe."""
     cycle = math.floor(time / 256)
@@ -3278,6 +3344,111 @@ def ahead_descriptors():
     return run
 
 
+def burst_first_edge(run, memory, edges, k, period, after, note):
+    """Requires the first edge after a record that the BL2 burst of the command at CK edge k owns, at CL 15."""
+    start = 16 * (math.ceil(memory.ck[k] / 16) + ((15 * period + 8) >> 4))
+    begin, end = start - (period >> 2), start + period - (period >> 2)
+    edge = edges[bisect.bisect_left(edges, max(begin, 256 * (after + 1)))]
+    assert edge < end, (edge, after)
+    run.violation(0, edge, note, edge=edge)
+
+
+def kept_records():
+    """Few commands with long bursts around deskew writes, where the top may not leave out a descriptor that
+    fewer than eight newer ones follow up to the range's end, and must not pass a record before it has read
+    it. CK runs at 512 fine units with CL and WL of 15 and BL2, so each burst starts 30 clocks after its
+    command. First the command deskew is -220 samples and lane 3's DATA_DESKEW holds the lateness at 13, so
+    the decoder forms records 34 clocks ahead of the matcher time. Writes that keep every value blank the
+    records from P - 8 to P + 33, and a group of eight commands on consecutive CK edges, the oldest in
+    command clock P + 8 to P + 12, has bursts past the range. The oldest burst must own its first edge
+    there, since only seven descriptors follow it. Then the lateness is 0, and COMMAND_DESKEW writes of 4
+    to 7 clocks raise the command lateness above it, so that the descriptor time steps back behind the
+    matcher time until its step. Commands in the first and fifth record after the new alignment's first
+    record have bursts past the range, and each must own its first edge. Lane 0's strobe toggles every 88
+    fine units and DQ0 changes at every sample, so every owned edge violates."""
+    run = Run("kept_records", 1200, seed=251)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    period = 512
+    memory.cas, memory.write_latency = 15, 15
+    memory.run_clock(37.0, 256 * (stimulus.length + 80), period=period)
+    quiet_strobes(memory)
+    stimulus.set_delay(("command",), 0, 16 * -220)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(20, 20)),
+        (BROADCAST + READ_WINDOW, window(-32, 72)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, period),
+        (LATENCY, latency(15, 15)),
+        (CK_PERIOD, period),
+        (BURST, burst_register(0, cs1=True)),
+        (lane_address(3, DATA_DESKEW), 208),
+        (COMMAND_DESKEW, -220 & 0x1FFF),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at every owned edge")
+    edges = toggle_edges(first, last)
+    state = {"data": 208, "command": -220, "strobe": 0}
+
+    # A packet's word holds no command, and it voids the corrected words on either side of it at a
+    # deskew of -220 samples
+    def free_edges(k, count, spacing):
+        found = []
+        while len(found) < count:
+            word = command_word(stimulus, memory.ck[k])
+            if not any(word + d in stimulus.packets for d in (-1, 0, 1)):
+                found.append(k)
+                k += spacing - 1
+            k += 1
+        return found
+
+    # Lateness 13 and command deskew -220 samples. Each group of eight commands begins in clock P + 8 to
+    # P + 12, and its oldest burst owns the first edge of its records after the range.
+    rng = random.Random(252)
+    earliest = n0 + 90
+    for offset in range(8, 13):
+        k = memory.edge(256 * (earliest + offset))
+        packet = clock_of(memory.ck[k]) - offset
+        a, b, _, _ = deskew_group(run, packet, [(0, "data", 208)], state)
+        note = f"deskew write at cycle {packet}, lateness 13 kept"
+        run.blanked(0, a, b, note)
+        group = free_edges(k, 8, 1)
+        assert group[0] == k and clock_of(memory.ck[group[-1]]) <= b
+        for edge in group:
+            memory.command(edge, rng.choice(("read", "write")), rng.randrange(2))
+        burst_first_edge(run, memory, edges, k, period, b,
+                         f"oldest of eight commands from clock {offset:+d} of the {note}")
+        earliest = packet + 75
+
+    # Lateness 0, then the command lateness raised above it, with commands after the new alignment's first
+    # record
+    packet = earliest
+    deskew_group(run, packet, [(0, "data", 0), (1, "command", 0)], state)
+    earliest = packet + 60
+    for clocks in (4, 5, 6, 7):
+        k = memory.edge(256 * (earliest + 20 - clocks))
+        packet = clock_of(memory.ck[k]) - 20 + clocks
+        a, b, flags, _ = deskew_group(run, packet, [(0, "command", 16 * clocks)], state)
+        note = f"COMMAND_DESKEW write at cycle {packet}, lateness 0 to {clocks}"
+        run.blanked(0, a, b, note)
+        assert clock_of(memory.ck[k]) == flags[0] + 1
+        assert free_edges(k, 2, 2) == [k, k + 2]
+        for number in range(2):
+            memory.command(k + 2 * number, rng.choice(("read", "write")), rng.randrange(2))
+            burst_first_edge(run, memory, edges, k + 2 * number, period, b,
+                             f"command in record {4 * number + 1} after the new alignment, {note}")
+        lower = packet + 70
+        a, b, _, _ = deskew_group(run, lower, [(0, "command", 0)], state)
+        run.blanked(0, a, b, f"COMMAND_DESKEW write at cycle {lower}, lateness {clocks} to 0")
+        earliest = lower + 60
+    assert earliest + 20 < stimulus.length, earliest
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "windows": windows,
@@ -3303,9 +3474,11 @@ SCENARIOS = {
     "blanking_chain": blanking_chain,
     "deskew_descriptors": deskew_descriptors,
     "descriptor_stress": descriptor_stress,
+    "catch_up": catch_up,
     "descriptor_latency": descriptor_latency,
     "restart_commands": restart_commands,
     "ahead_descriptors": ahead_descriptors,
+    "kept_records": kept_records,
 }
 
 
