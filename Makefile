@@ -21,11 +21,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: all help lint check-cases lane-bench queue-lockstep test signoff views FORCE
+.PHONY: all help lint check-cases lane-bench descriptor-sweep test signoff views FORCE
 FORCE:
 
 help:
-	@echo "targets: test lint check-cases lane-bench queue-lockstep top-synth-early lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset flat-timing antenna-strict handoff chip-picture signoff views"
+	@echo "targets: test lint check-cases lane-bench descriptor-sweep top-synth-early lane-synth lane-floorplan lane-place lane-abstract check-lane lane-cts lane-route lane-final top-synth top-floorplan top-place check-top check-scan check-reset flat-timing antenna-strict handoff chip-picture signoff views"
 
 # Port-only stand-ins for the two kit cells keep the kit's models out of lint
 lint: $(BUILD)/lint/kit_stubs.sv
@@ -73,40 +73,25 @@ lane-bench: $(LANE_BENCH)/obj/trig_lane_tb
 	$< > $(LANE_BENCH)/run.log 2>&1; grep '^ERROR\|^SUMMARY\|^BENCH' $(LANE_BENCH)/run.log; \
 	  grep -v '^- ' $(LANE_BENCH)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
 
-# The descriptor queue against its RTL of commit 6cf1e2b, cycle by cycle over
-# every entry of the top's bench. The restructuring of the queue for timing
-# kept its behaviour, and this shows it; a later change of behaviour ends it.
-QUEUE_LOCKSTEP := $(BUILD)/queue_lockstep
-QUEUE_REFERENCE := 6cf1e2b
-QUEUE_DESIGN ?= rtl/trig_desc_queue.sv
+# Random cases of deskew writes in dense command traffic, built in the build
+# tree from the reference model and run on the top bench, which finds each
+# case through a +test path relative to tests/cases. Every case checks the
+# first twelve records after each blanked range against the descriptors of
+# all command clocks up to them. Not part of test.
+SWEEP := $(BUILD)/sweep
+SWEEP_SEEDS ?= 1-200
+SWEEP_JOBS ?= 4
 
-$(QUEUE_LOCKSTEP)/reference.sv:
+$(SWEEP)/obj/bench: $(LANE_BENCH)/clock_gate.sv $(LANE_RTL) $(TOP_RTL) \
+    tb/trig_link_controller.sv tb/ephraim_trig_tb.sv
 	@mkdir -p $(dir $@)
-	git show $(QUEUE_REFERENCE):rtl/trig_desc_queue.sv \
-	  | sed 's/^module trig_desc_queue (/module trig_desc_queue_reference (/' > $@.new
-	grep -q '^module trig_desc_queue_reference (' $@.new
-	mv $@.new $@
-
-$(QUEUE_LOCKSTEP)/obj/lockstep: $(QUEUE_LOCKSTEP)/reference.sv $(LANE_BENCH)/clock_gate.sv \
-    $(LANE_RTL) $(filter-out rtl/trig_desc_queue.sv,$(TOP_RTL)) $(QUEUE_DESIGN) \
-    tb/trig_link_controller.sv tb/ephraim_trig_tb.sv tb/queue_lockstep.sv
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  -Wno-UNOPTFLAT -Wno-ZERODLY --top-module ephraim_trig_tb -Mdir $(dir $@) -o lockstep \
-	  $(LANE_BENCH_MODELS) $(LANE_RTL) $(filter-out rtl/trig_desc_queue.sv,$(TOP_RTL)) $(QUEUE_DESIGN) \
-	  $(QUEUE_LOCKSTEP)/reference.sv tb/trig_link_controller.sv tb/ephraim_trig_tb.sv tb/queue_lockstep.sv \
-	  > $(QUEUE_LOCKSTEP)/build.log 2>&1 || { tail -20 $(QUEUE_LOCKSTEP)/build.log; exit 1; }
+	  -Wno-UNOPTFLAT -Wno-ZERODLY --top-module ephraim_trig_tb -Mdir $(dir $@) -o bench \
+	  $(LANE_BENCH_MODELS) $(LANE_RTL) $(TOP_RTL) tb/trig_link_controller.sv tb/ephraim_trig_tb.sv \
+	  > $(SWEEP)/build.log 2>&1 || { tail -20 $(SWEEP)/build.log; exit 1; }
 
-queue-lockstep: $(QUEUE_LOCKSTEP)/obj/lockstep
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("designs/ephraim_trig.json"))["bench"]["plusargs"]))' \
-	  > $(QUEUE_LOCKSTEP)/entries
-	test -s $(QUEUE_LOCKSTEP)/entries
-	status=0; while read -r entry; do \
-	  $< $$entry > $(QUEUE_LOCKSTEP)/run.log 2>&1; \
-	  line=$$(grep '^LOCKSTEP [0-9]* cycles' $(QUEUE_LOCKSTEP)/run.log); \
-	  echo "$$entry: $${line:-no LOCKSTEP line}"; \
-	  echo "$$line" | grep -q ' cycles, 0 differing$$' && ! echo "$$line" | grep -q '^LOCKSTEP 0 cycles' \
-	    && grep -qx 'BENCH PASS' $(QUEUE_LOCKSTEP)/run.log || status=1; \
-	done < $(QUEUE_LOCKSTEP)/entries; exit $$status
+descriptor-sweep: $(SWEEP)/obj/bench
+	$(PYTHON) tests/sweep_descriptors.py --out $(SWEEP) --bench $< --jobs $(SWEEP_JOBS) $(SWEEP_SEEDS)
 
 SIGNOFF_CORES ?= 8
 

@@ -208,8 +208,8 @@ testbench plays one after the other from their own resets, each with its own
 summary and ``CASE`` verdict line. The three ``lane_enable`` runs share one
 entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``,
 ``blanking_loss`` and ``blanking_chain`` a third, ``strobe`` and
-``preamble_hold`` a fourth, ``lpddr`` and ``descriptor_stress`` a fifth, and
-``deskew``, ``deskew_write``, ``command_deskew_write``,
+``preamble_hold`` a fourth, ``lpddr``, ``descriptor_stress``, ``catch_up`` and
+``kept_records`` a fifth, and ``deskew``, ``deskew_write``, ``command_deskew_write``,
 ``command_deskew_list``, ``deskew_restart``, ``deskew_descriptors``,
 ``restart_commands``, ``descriptor_latency`` and ``ahead_descriptors`` a
 sixth.
@@ -559,6 +559,24 @@ sixth.
        clocks apart each mark a record. The first twelve records after each
        of the 39 ranges must be checked at their first edge.
      - R3 and R4, a full descriptor list across every kind of step
+   * - ``catch_up``
+     - 1100
+     - LPDDR-400 BL2 WRITEs on CS0 or CS1 at every CK edge with WL 1, so
+       each burst starts 11 samples after its command and owns the strobe
+       edges of one CK, and sixteen descriptors arrive in every eleven
+       clocks. Lane 0's strobe toggles every 88 fine units between levels
+       beyond both thresholds (170 and 90), all eight DQ lines change at
+       every sample, and both windows reach 120 fine units each way, so
+       every record has a violation. Lane 3's ``DATA_DESKEW`` takes the
+       lateness from 12 to 0 and 71 clocks later back to 12, six times. The
+       falls lie 141 clocks apart, so each meets another phase of the CK
+       pattern, which repeats every 11 clocks. After each fall the matcher
+       time steps by 13 clocks at ``P + 33``, and the top must catch up on
+       the descriptors of the skipped clocks before record ``P + 34``. Every
+       record after the configuration and outside the twelve ranges is
+       checked, and the first twelve after each range at their first edge.
+     - R3 and R4, catch-up after a fall of the lateness with two
+       descriptors in many clocks
    * - ``descriptor_latency``
      - 2830
      - Bursts that start long after their commands, across the same kinds of
@@ -596,9 +614,30 @@ sixth.
        toggles every 88 fine units and DQ0 changes at every sample, so every
        owned edge violates.
      - Descriptors kept ahead of the record after a backward step
+   * - ``kept_records``
+     - 1200
+     - Few commands with long bursts, where the top must neither leave out
+       a descriptor that fewer than eight newer ones follow up to the
+       range's end nor pass a record that it has not read. CK runs at 512
+       fine units with CL and WL of 15 and BL2, so each burst starts 30
+       clocks after its command. First ``COMMAND_DESKEW`` is -220 samples
+       and lane 3's ``DATA_DESKEW`` holds the lateness at 13, so the decoder
+       forms records 34 clocks ahead of the matcher time. Five deskew writes
+       that keep every value blank records ``P - 8`` to ``P + 33``. Before
+       each, eight commands on consecutive CK edges begin in command clock
+       ``P + 8`` to ``P + 12``, and the first edge after the range of the
+       oldest burst, which seven descriptors follow, must be checked. Then
+       the lateness is 0, and ``COMMAND_DESKEW`` writes of 4 to 7 clocks
+       raise the command lateness above it, so the descriptor time steps
+       back behind the matcher time until the step. The first edge after the
+       range of the bursts of commands in the first and the fifth record
+       after the new alignment's first record must be checked. Lane 0's
+       strobe toggles every 88 fine units and DQ0 changes at every sample,
+       so every owned edge violates.
+     - R3 and R4, descriptors passed while the lanes blank
    * - total
-     - 38896
-     - 12.4 MB in ``tests/cases``
+     - 41196
+     - 13.2 MB in ``tests/cases``
      -
 
 Lane testbench
@@ -662,30 +701,37 @@ gate, and ``make test`` runs it. Sign-off takes it as an extra bench of
 ``trig_lane``, which its coverage and mutant checks run and its bench check
 does not.
 
-Descriptor queue against its reference
---------------------------------------
+Random sweep of the descriptor catch-up
+---------------------------------------
 
-Commits ``26bc4f2`` and ``17aa02b`` restructured the descriptor queue for
-timing and meant to keep its behaviour cycle for cycle. ``make
-queue-lockstep`` checks that. It takes the queue of commit ``6cf1e2b`` from
-the repository's history, binds it beside the design's queue in the top's
-bench (``tb/queue_lockstep.sv``) with the same inputs, and compares
-``matcher_time``, ``lane_time`` and ``lane_desc`` in every cycle out of
-reset. It runs every entry of the top's bench and passes when each entry
-ends with ``BENCH PASS`` and no differing cycle. It is not part of ``make
-test``, because a later change of the queue's behaviour ends it by design.
+``make descriptor-sweep`` builds random cases of deskew writes in dense
+command traffic in ``build/sweep`` from the reference model and runs each on
+the top's bench, four at a time. A case draws CK from 176 to 256 fine units,
+CL from 3 to 5, WL from 1 to 5, BL2 or BL4, one or both chip selects, and
+READs, WRITEs or a mix at every CK edge or in dense groups. Lane 0 violates
+at every owned edge. Sixteen to twenty groups of deskew writes of lane 3's
+data, lane 2's strobe and the command group move the largest lateness up
+and down, in single writes, in several writes of one apply and in a second
+apply while a range is open. The draws favour the densest traffic and large
+falls of the lateness, since a uniform draw rarely reaches the limit of the
+catch-up. Every case is checked for legal input before it runs (at most 16
+descriptors in 11 clocks and two in one clock, every command decoded at its
+own clock, and the blanked ranges as the model forms them), and the first
+twelve records after each range are checked at their first owned edge. The
+target runs seeds 1 to 200 by default (``SWEEP_SEEDS``) and fails when any
+case cannot be built or run, or fails. It is not part of ``make test``.
 
-.. list-table:: Runs of ``make queue-lockstep``
+.. list-table:: Runs of the sweep
    :header-rows: 1
    :widths: 40 60
 
-   * - Queue
+   * - Descriptor queue
      - Result
-   * - Commit ``17aa02b``
-     - Pass, 12 of 12 entries with 0 differing cycles
-   * - ``17aa02b`` with the skip held off in record clock 5
-     - Fail, 1 differing cycle in ``lpddr,descriptor_stress``, all bench
-       cases still passing
+   * - The present RTL, seeds 1 to 1000
+     - 1000 pass
+   * - The RTL of commit ``3eba516``, seeds 1 to 1000
+     - 973 pass, 27 fail, each in the first one to three records after a
+       fall of the lateness at a CK of 176 to 182 fine units with WL 1
 
 What is not covered
 -------------------
@@ -1042,3 +1088,74 @@ reaches its end rather than when it passes it, one cycle early. That copy
 only allows skipping, and skipping also needs the matcher time at or before
 the range's end, so the mutant can only leave out the last cycle's skip,
 which no run showed at the ports.
+
+Survivors of the top's default draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the twelve entries before ``kept_records`` was added, the top's default
+draw caught 26 of 30 mutants in all modules and every mutant in control
+logic. The four survivors lie in the descriptor queue. ``kept_records``
+catches two of them, and the other two change nothing at the ports.
+
+.. list-table:: Survivors of the top's default draw
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Mutant
+     - Run that catches it
+     - Effect
+   * - 19, the seen flag of record ``next_clock + 1`` stuck at 1 in the
+       flags registered after a cycle that sends nothing
+     - ``kept_records``, 6 errors
+     - A due record that has not been read is sent empty
+   * - 20, the saturation of the level-3 sum at position 30 lost
+     - None
+     - Shows only after the top has caught up
+   * - 25, 4 added to position 26 at the level-0 sum of position 27
+     - ``kept_records``, 19 errors
+     - A needed record is passed
+   * - 31, ``ring_record`` without reset
+     - None
+     - No slot is sent before it is written
+
+Mutant 19 shows only while the matcher time runs ahead of the descriptor
+time, after a write that raises the command lateness above the old largest
+lateness. The sending point then waits until the descriptor time reaches it.
+From there on, with the mutant, every cycle that sends nothing is followed by
+one that sends the arriving record together with the next one, empty, since
+it has not been read. If the new alignment's first record falls on a skipped
+record, the sending goes back to it and nothing is lost. If it falls on a
+sent one, every second record of the new alignment is lost up to the step.
+``kept_records`` raises the command lateness from 0 to 4, 5, 6 and 7 clocks,
+and at the odd values the mutant loses the command in the first record after
+the new alignment's first record, whose burst lies past the range.
+
+The prefix sums of the displacement count double their distance at each
+level, so the operand of mutant 25 reaches only the sums of the odd flags
+from 27 on. It moves the oldest record kept only when the true boundary lies
+at an even position from 28 to 34 and six or seven descriptors follow the
+record there. With the decoder 34 clocks ahead of the matcher time, the
+oldest of eight commands reaches position 28 before it is due, and the mutant
+passes it.
+
+Mutant 20 makes a sum of 16 over positions 15 to 30 read as 0, which only
+moves the oldest record kept back to position 31. That needs fewer than eight
+descriptors at positions 0 to 14 that lie up to the range's end, so the
+decoder must have formed at least ten records past it. The decoder runs
+``7 + L - dc`` clocks ahead of the matcher time, and when it runs far enough
+ahead for that, it had already formed the records up to near the range's end
+at the step. The first move then passes everything that eight newer
+descriptors follow, and the top sends only what falls due after it. When the
+mutant later gives an older kept record, the top only sends descriptors that
+the lanes' list drops. Variants of ``catch_up`` with ``COMMAND_DESKEW`` of -220, -100 and 0
+samples and falls of the lateness from 12 and 13 to 0, 3 and 6 were run on
+the RTL with this mutant. In every one the top had caught up at least six
+records before the first record after the range, with and without the
+mutant, and no output changed.
+
+Mutant 31 drops the reset of the ring's records, as mutant 8 did, and the
+argument above still holds. The ring is written in every cycle at the
+descriptor time, so every slot is written in the first 16 cycles after
+reset. A slot is sent only for a record at or before the descriptor time
+whose tag, which is reset, matches the slot's, and the displacement count
+takes its counts from the decoder's records and reads no slot.
