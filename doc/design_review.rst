@@ -278,3 +278,15 @@ traffic, at the block's ports and at a lane's own ports.
      - minor
      - As for D1, the flag is taken when a record enters stage 1.
      - The lane testbench's ``stopped_clock``
+   * - D4
+     - At a CK of 176 fine units with a command at every CK edge, a fall of L
+       from 12 to 0 leaves the descriptor queue behind at the range's end,
+       since it could only leave out a descriptor once eight newer ones had
+       been read. Record ``P + 34``, and in some phases ``P + 35``, is
+       matched without the bursts that own its edges.
+     - serious
+     - The queue counts the descriptors of the records that the command
+       decoder has formed, six clocks ahead of the read, and moves its
+       sending point past every record that eight of them follow. The
+       specification's Deskew changes gives the bound on the catch-up.
+     - ``catch_up``, and the random sweep ``make descriptor-sweep``

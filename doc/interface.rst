@@ -294,11 +294,13 @@ four cycles from the one in which ``dsc_time_i`` steps with a change of
      - the descriptors of command clock ``dsc_time_i``, each once and in the
        order of their clocks. After a forward step of ``dsc_time_i`` the
        descriptors of the skipped clocks follow, two a cycle, until the top
-       has caught up, which in every bench case is before the blanked range
-       ends (*ephraim-trig design specification*, Deskew changes). While the
-       lane blanks, the top may leave out a descriptor that eight newer ones
-       follow up to the range's end, since the list drops it before the first
-       record reported. A repeated clock brings nothing new.
+       has caught up, which is before the first record after the blanked
+       range for all traffic at a CK of 176 fine units or more
+       (*ephraim-trig design specification*, Deskew changes). While the lane
+       blanks, the top may leave out a descriptor that eight newer ones
+       follow up to the range's end, or that a newer marked record follows,
+       since the list drops it before the first record reported. A repeated
+       clock brings nothing new.
    * - ``vio_`` outputs for strobe record ``C``
      - in the cycle in which ``dsc_time_i`` equals ``C + 6``
    * - register write, ``cfg_write_i`` high in a cycle with ``smp_time_i``

@@ -350,14 +350,59 @@ descriptor time therefore moves only with the command deskew, and every
 record is read once. The records wait in a ring of 16 in the top until the
 matcher time reaches their clock. Each cycle the top sends the lanes the next
 two descriptors that are due, each with its start counted from the clock in
-which it arrives, so a descriptor sent late has a negative start. After a
-forward step the top is behind by the skipped clocks. While the lanes blank,
-it leaves out each descriptor that eight newer ones follow up to the range's
-end, since the list would drop it before the first record reported, and so
-it catches up before that record. The bench cases show this for steps of
-up to 13 clocks, and in ``descriptor_stress`` the catch-up after the largest
-falls ends between four records before a range's end and its last record.
-No proof covers every traffic pattern.
+which it arrives, so a descriptor sent late has a negative start.
+
+While the lanes blank, the top passes every record that eight newer
+descriptors up to the range's end follow, since the list would drop it before
+the first record reported. It counts the descriptors of the last 36 records
+that the command decoder has formed, and the decoder runs at least six clocks
+ahead of the descriptor time. The first record of a new command alignment
+counts as eight, since its mark drops every older entry. The count takes
+three cycles, so the records sent in a cycle are among the eight newest of
+those formed up to two clocks after the one that is read in that cycle.
+
+After a forward step the top is behind by the skipped clocks, and it catches
+up before the first record after the range, ``R + 1``, for all traffic the
+block is rated for. The worst case has ``L = Lc`` after the step, where a
+record is due in the cycle it is read. From the cycle in which the lanes'
+matcher time for the descriptors sent steps to ``R - 13 - L`` to the one in
+which it reaches ``R + 1``, the top has ``15 + L`` cycles with two places
+each. In that time it sends at most the nine descriptors that were still
+needed at the step (the eight newest of the records formed up to two clocks
+after it, and the other descriptor of the oldest of their records) and the
+descriptors of the ``12 + L`` clocks after those, up to ``R + 1``. A CK of
+176 fine units has at most ``floor(256 * n / 176) + 1`` rising edges in
+``n`` clocks, and each clock holds at most two descriptors, so no more of them
+fall due in the last cycles than the two places a cycle can send.
+
+.. list-table:: Catch-up after a forward step, CK at 176 fine units
+   :header-rows: 1
+
+   * - ``L`` after the step
+     - Places
+     - Descriptors at most
+     - Spare places
+   * - 0
+     - 30
+     - 9 + 18 = 27
+     - 3
+   * - 6
+     - 42
+     - 9 + 27 = 36
+     - 6
+   * - 13
+     - 56
+     - 9 + 37 = 46
+     - 10
+
+A mark can take one place, since a marked second record does not share a
+cycle with the first. An odd step ends the range at ``P + 42`` and gives nine
+more cycles. Where ``L`` exceeds ``Lc`` after the step, the records arrive
+earlier than they fall due, and where several writes follow each other the
+count starts again at the last step, whose range ends last. The new
+alignment's first record is formed 23 clocks after the packet, before the
+step, so the two cycles in which a new alignment voids the count come
+before the catch-up.
 
 Top
 ---
@@ -561,7 +606,7 @@ Limits of the design
 RTL freeze
 ----------
 
-The RTL of both levels stands at commit ``17aa02b``. From here on an RTL change
+The RTL of both levels stands at commit ``e3d7bdf``. From here on an RTL change
 needs a reason from a sign-off report, a review finding or a failing bench
 case, named in its commit message, and it starts every level whose files it
 changes again from synthesis.
