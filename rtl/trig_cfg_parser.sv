@@ -188,48 +188,65 @@ module trig_cfg_parser (
   logic [3:0][3:0] strobe_late;
   logic [3:0][3:0] data_late;
   logic [3:0]      command_late;
+  logic [3:0][3:0] strobe_late_next;
+  logic [3:0][3:0] data_late_next;
+  logic [3:0]      command_late_next;
+
+  always_comb begin
+    strobe_late_next = strobe_late;
+    data_late_next = data_late;
+    command_late_next = command_late;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (cfg_write[lane] & (cfg_address == STROBE_DESKEW)) begin
+        strobe_late_next[lane] = lateness_of(cfg_data[12], cfg_data[11:8]);
+      end
+      if (cfg_write[lane] & (cfg_address == DATA_DESKEW)) begin
+        data_late_next[lane] = lateness_of(cfg_data[8], cfg_data[7:4]);
+      end
+    end
+    if (top_write & (cfg_address == COMMAND_DESKEW[2:0])) begin
+      command_late_next = lateness_of(cfg_data[8], cfg_data[7:4]);
+    end
+  end
+
+  // Largest lateness
+  // Each stream's lateness is compared with every step, the steps are ORed
+  // over the nine streams and the resulting thermometer code is encoded. It
+  // is formed from the values being written and registered beside them, so
+  // that the descriptor queue's times start from a register.
+  logic [12:0] late_above;
+  logic [3:0]  largest_next;
+  logic [3:0]  largest;
+
+  always_comb begin
+    late_above = '0;
+    for (int step = 0; step < 13; step++) begin
+      late_above[step] = command_late_next > 4'(step);
+      for (int lane = 0; lane < 4; lane++) begin
+        late_above[step] = late_above[step]
+                         | (strobe_late_next[lane] > 4'(step))
+                         | (data_late_next[lane] > 4'(step));
+      end
+    end
+    largest_next = '0;
+    for (int step = 0; step < 13; step++) begin
+      if (late_above[step]) begin
+        largest_next = 4'(step + 1);
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe_late <= '0;
       data_late <= '0;
       command_late <= '0;
+      largest <= '0;
     end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (cfg_write[lane] & (cfg_address == STROBE_DESKEW)) begin
-          strobe_late[lane] <= lateness_of(cfg_data[12], cfg_data[11:8]);
-        end
-        if (cfg_write[lane] & (cfg_address == DATA_DESKEW)) begin
-          data_late[lane] <= lateness_of(cfg_data[8], cfg_data[7:4]);
-        end
-      end
-      if (top_write & (cfg_address == COMMAND_DESKEW[2:0])) begin
-        command_late <= lateness_of(cfg_data[8], cfg_data[7:4]);
-      end
-    end
-  end
-
-  // Largest lateness
-  // Each stream's lateness is compared with every step, the steps are ORed
-  // over the nine streams and the resulting thermometer code is encoded.
-  logic [12:0] late_above;
-  logic [3:0]  largest;
-
-  always_comb begin
-    late_above = '0;
-    for (int step = 0; step < 13; step++) begin
-      late_above[step] = command_late > 4'(step);
-      for (int lane = 0; lane < 4; lane++) begin
-        late_above[step] = late_above[step]
-                         | (strobe_late[lane] > 4'(step))
-                         | (data_late[lane] > 4'(step));
-      end
-    end
-    largest = '0;
-    for (int step = 0; step < 13; step++) begin
-      if (late_above[step]) begin
-        largest = 4'(step + 1);
-      end
+      strobe_late <= strobe_late_next;
+      data_late <= data_late_next;
+      command_late <= command_late_next;
+      largest <= largest_next;
     end
   end
 

@@ -306,12 +306,42 @@ module trig_desc_queue (
     assign weight[j] = ~counted ? 4'd0 : (formed_mark[j] ? 4'd8 : {2'b00, formed_count[j]});
   end
 
-  // Prefix sums by doubling distances
+  // Prefix sums by doubling distances, over two cycles: distances 1, 2 and
+  // 4 into the partial sums, then 8, 16 and 32. A new alignment voids the
+  // sums of each stage until they include its record.
+  localparam int FIRST_LEVELS = 3;
+
+  logic [FORMED-1:0][3:0] partial_next;
+  logic [FORMED-1:0][3:0] partial_sum;
+  logic [7:0]             partial_clock;
+  logic                   partial_valid;
+
+  always_comb begin
+    partial_next = weight;
+    for (int l = 0; l < FIRST_LEVELS; l++) begin
+      for (int j = FORMED - 1; j >= (1 << l); j--) begin
+        partial_next[j] = saturated(partial_next[j], partial_next[j - (1 << l)]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_sum <= '0;
+      partial_clock <= '0;
+      partial_valid <= 1'b0;
+    end else begin
+      partial_sum <= partial_next;
+      partial_clock <= formed_clock;
+      partial_valid <= ~realign;
+    end
+  end
+
   always_comb begin
     logic [FORMED-1:0][3:0] level_sum;
 
-    level_sum = weight;
-    for (int l = 0; l < LEVELS; l++) begin
+    level_sum = partial_sum;
+    for (int l = FIRST_LEVELS; l < LEVELS; l++) begin
       for (int j = FORMED - 1; j >= (1 << l); j--) begin
         level_sum[j] = saturated(level_sum[j], level_sum[j - (1 << l)]);
       end
@@ -321,8 +351,6 @@ module trig_desc_queue (
     end
   end
 
-  // The flags and their clock are registered, and a new alignment voids
-  // them until they include its record
   logic [FORMED-1:0] displaced_held;
   logic [7:0]        displaced_clock;
   logic              displaced_valid;
@@ -334,8 +362,8 @@ module trig_desc_queue (
       displaced_valid <= 1'b0;
     end else begin
       displaced_held <= displaced;
-      displaced_clock <= formed_clock;
-      displaced_valid <= ~realign;
+      displaced_clock <= partial_clock;
+      displaced_valid <= partial_valid & ~realign;
     end
   end
 

@@ -26,3 +26,11 @@ export HOLD_SLACK_MARGIN = 0.05
 # extraction, as in the lane.
 export CAP_MARGIN = 25
 export SLEW_MARGIN = 25
+
+# Setup repair here and in global route sizes, swaps pins, clones and splits
+# loads, but does not rebuffer. In run catch_up its buffer move put 42
+# minimum-size buffers in series, 5.2 ns within 40 um, on the path to
+# u_cfg_parser.target_lateness[0], and global route ended at -1.51 ns; the
+# same placement without the move ended at -0.97 ns. repair_design still
+# buffers long wires and heavy loads.
+export SETUP_MOVE_SEQUENCE = unbuffer,sizeup,swap,clone,split
