@@ -358,8 +358,8 @@ the first record reported. It counts the descriptors of the last 36 records
 that the command decoder has formed, and the decoder runs at least six clocks
 ahead of the descriptor time. The first record of a new command alignment
 counts as eight, since its mark drops every older entry. The count takes
-three cycles, so the records sent in a cycle are among the eight newest of
-those formed up to two clocks after the one that is read in that cycle.
+four cycles, so the records sent in a cycle are among the eight newest of
+those formed up to one clock after the one that is read in that cycle.
 
 After a forward step the top is behind by the skipped clocks, and it catches
 up before the first record after the range, ``R + 1``, for all traffic the
@@ -368,9 +368,9 @@ record is due in the cycle it is read. From the cycle in which the lanes'
 matcher time for the descriptors sent steps to ``R - 13 - L`` to the one in
 which it reaches ``R + 1``, the top has ``15 + L`` cycles with two places
 each. In that time it sends at most the nine descriptors that were still
-needed at the step (the eight newest of the records formed up to two clocks
+needed at the step (the eight newest of the records formed up to one clock
 after it, and the other descriptor of the oldest of their records) and the
-descriptors of the ``12 + L`` clocks after those, up to ``R + 1``. A CK of
+descriptors of the ``13 + L`` clocks after those, up to ``R + 1``. A CK of
 176 fine units has at most ``floor(256 * n / 176) + 1`` rising edges in
 ``n`` clocks, and each clock holds at most two descriptors, so no more of them
 fall due in the last cycles than the two places a cycle can send.
@@ -384,16 +384,16 @@ fall due in the last cycles than the two places a cycle can send.
      - Spare places
    * - 0
      - 30
-     - 9 + 18 = 27
-     - 3
+     - 9 + 19 = 28
+     - 2
    * - 6
      - 42
-     - 9 + 27 = 36
-     - 6
+     - 9 + 28 = 37
+     - 5
    * - 13
      - 56
-     - 9 + 37 = 46
-     - 10
+     - 9 + 38 = 47
+     - 9
 
 A mark can take one place, since a marked second record does not share a
 cycle with the first. An odd step ends the range at ``P + 42`` and gives nine
@@ -401,7 +401,7 @@ more cycles. Where ``L`` exceeds ``Lc`` after the step, the records arrive
 earlier than they fall due, and where several writes follow each other the
 count starts again at the last step, whose range ends last. The new
 alignment's first record is formed 23 clocks after the packet, before the
-step, so the two cycles in which a new alignment voids the count come
+step, so the three cycles in which a new alignment voids the count come
 before the catch-up.
 
 Top

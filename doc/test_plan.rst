@@ -727,8 +727,8 @@ case cannot be built or run, or fails. It is not part of ``make test``.
 
    * - Descriptor queue
      - Result
-   * - The present RTL, seeds 1 to 1000
-     - 1000 pass
+   * - The RTL of commits ``e3d7bdf`` and ``c2882a8``, seeds 1 to 1000
+     - 1000 pass on each
    * - The RTL of commit ``3eba516``, seeds 1 to 1000
      - 973 pass, 27 fail, each in the first one to three records after a
        fall of the lateness at a CK of 176 to 182 fine units with WL 1
