@@ -4,6 +4,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config_cts.mk
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# The overflow still fell at the thirtieth iteration in run catch_up
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export HOLD_SLACK_MARGIN = 0.08
 

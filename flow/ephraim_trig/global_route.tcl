@@ -10,6 +10,10 @@ source [file join [file dirname [info script]] .. sram_diodes.tcl]
 set_global_routing_layer_adjustment Metal2 0.45
 set_global_routing_layer_adjustment Metal4 0.05
 
+# In run catch_up three gcells at the north edge (y 1728 to 1771 um, x 2362
+# and 3096 um) kept one horizontal track too few after 30 iterations.
+set_global_routing_layer_adjustment Metal3 0.35
+
 
 # Wire capacitance per layer as sign-off extracts it at the slow corner,
 # fitted over the 3,463 nets longer than 200 um of the routed top in run
