@@ -47,7 +47,7 @@
       "+test=workload",
       "+test=windows",
       "+test=strobe,preamble_hold",
-      "+test=lpddr,descriptor_stress,catch_up,kept_records",
+      "+test=lpddr,descriptor_stress,catch_up,kept_records,kept_boundary",
       "+test=deskew,deskew_write,command_deskew_write,command_deskew_list,deskew_restart,deskew_descriptors,restart_commands,descriptor_latency,ahead_descriptors",
       "+test=config",
       "+test=reset",

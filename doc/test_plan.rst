@@ -208,8 +208,8 @@ testbench plays one after the other from their own resets, each with its own
 summary and ``CASE`` verdict line. The three ``lane_enable`` runs share one
 entry, ``preamble_write`` and ``threshold_write`` another, ``burst_write``,
 ``blanking_loss`` and ``blanking_chain`` a third, ``strobe`` and
-``preamble_hold`` a fourth, ``lpddr``, ``descriptor_stress``, ``catch_up`` and
-``kept_records`` a fifth, and ``deskew``, ``deskew_write``, ``command_deskew_write``,
+``preamble_hold`` a fourth, ``lpddr``, ``descriptor_stress``, ``catch_up``,
+``kept_records`` and ``kept_boundary`` a fifth, and ``deskew``, ``deskew_write``, ``command_deskew_write``,
 ``command_deskew_list``, ``deskew_restart``, ``deskew_descriptors``,
 ``restart_commands``, ``descriptor_latency`` and ``ahead_descriptors`` a
 sixth.
@@ -635,9 +635,30 @@ sixth.
        strobe toggles every 88 fine units and DQ0 changes at every sample,
        so every owned edge violates.
      - R3 and R4, descriptors passed while the lanes blank
+   * - ``kept_boundary``
+     - 760
+     - The oldest record that the top keeps while the lanes blank, at the
+       boundary of the displacement count, with the largest lateness set by
+       one lane's strobe. Lane 1's ``STROBE_DESKEW`` alone holds the lateness
+       at 13. It is written with 3840 and 3584, above the register's limit,
+       and both are clamped to 3520, the delay of lane 1's strobe probe. The
+       command group has a deskew of -220 samples and every other stream 0.
+       CK runs at 512 fine units with CL and WL of 15 and BL2, so each burst
+       starts 30 clocks after its command, and the decoder forms records 34
+       clocks ahead of the matcher time. Six writes of lane 1's
+       ``STROBE_DESKEW`` keep the value in use and blank records ``P - 8`` to
+       ``P + 33``. Before each, eight commands begin in command clock
+       ``P + 4`` to ``P + 9``. The seven newer ones lie within 28 clocks of
+       the oldest, and at most three of them 9 to 16 clocks after it, so the
+       oldest command's record is the last one kept when the decoder has
+       formed the record 28 clocks after it. The first edge after the range
+       of the oldest burst must be checked. Lane 0's strobe toggles every 88
+       fine units and DQ0 changes at every sample, so every owned edge
+       violates.
+     - R4, largest lateness from one strobe, oldest record kept
    * - total
-     - 41196
-     - 13.2 MB in ``tests/cases``
+     - 41956
+     - 13.4 MB in ``tests/cases``
      -
 
 Lane testbench
@@ -1092,10 +1113,12 @@ which no run showed at the ports.
 Survivors of the top's default draw
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the twelve entries before ``kept_records`` was added, the top's default
-draw caught 26 of 30 mutants in all modules and every mutant in control
-logic. The four survivors lie in the descriptor queue. ``kept_records``
-catches two of them, and the other two change nothing at the ports.
+The top's default draw on the present RTL holds 30 mutants in all modules,
+besides two that the tool proves equivalent. The twelve entries without
+``kept_boundary`` catch 27 of them and all 20 of the control draw.
+Three survive. ``kept_boundary`` catches two of them, and the third changes
+nothing at the ports. An earlier draw on the first form of the descriptor
+queue left survivors of its own, which ``kept_records`` catches.
 
 .. list-table:: Survivors of the top's default draw
    :header-rows: 1
@@ -1104,58 +1127,53 @@ catches two of them, and the other two change nothing at the ports.
    * - Mutant
      - Run that catches it
      - Effect
-   * - 19, the seen flag of record ``next_clock + 1`` stuck at 1 in the
-       flags registered after a cycle that sends nothing
-     - ``kept_records``, 6 errors
-     - A due record that has not been read is sent empty
-   * - 20, the saturation of the level-3 sum at position 30 lost
-     - None
-     - Shows only after the top has caught up
-   * - 25, 4 added to position 26 at the level-0 sum of position 27
-     - ``kept_records``, 19 errors
-     - A needed record is passed
+   * - 24, the sign bit of a ``STROBE_DESKEW`` write to lane 1 stuck at 1
+       in the top's lateness of that stream
+     - ``kept_boundary``, 225 errors
+     - The largest lateness leaves out lane 1's strobe
+   * - 25, bit 2 of the partial sum of position 19 stuck at 1 where the
+       level-3 sum of position 27 adds it
+     - ``kept_boundary``, 34 errors
+     - A record that the lanes still need is passed
    * - 31, ``ring_record`` without reset
      - None
      - No slot is sent before it is written
 
-Mutant 19 shows only while the matcher time runs ahead of the descriptor
-time, after a write that raises the command lateness above the old largest
-lateness. The sending point then waits until the descriptor time reaches it.
-From there on, with the mutant, every cycle that sends nothing is followed by
-one that sends the arriving record together with the next one, empty, since
-it has not been read. If the new alignment's first record falls on a skipped
-record, the sending goes back to it and nothing is lost. If it falls on a
-sent one, every second record of the new alignment is lost up to the step.
-``kept_records`` raises the command lateness from 0 to 4, 5, 6 and 7 clocks,
-and at the odd values the mutant loses the command in the first record after
-the new alignment's first record, whose burst lies past the range.
+The tool places mutant 24 at the clamp of a stream's lateness to 13 clocks,
+but the input it forces is the sign bit of the written value, which selects a
+lateness of 0. The top then gives lane 1's strobe a lateness of 0 whatever is
+written. This shows only where that stream alone sets the largest lateness,
+which no other run has. In ``kept_boundary`` the matcher time then runs 13
+clocks early, and every trigger leaves 22 clocks after its strobe word
+instead of 35. The clamp itself cannot show at the ports. A written clock part
+of 14 or 15 is clamped to 3520 in the lane, and the top's thermometer code of
+the largest lateness ends at 13, so a stream lateness above 13 would still
+give 13.
 
-The prefix sums of the displacement count double their distance at each
-level, so the operand of mutant 25 reaches only the sums of the odd flags
-from 27 on. It moves the oldest record kept only when the true boundary lies
-at an even position from 28 to 34 and six or seven descriptors follow the
-record there. With the decoder 34 clocks ahead of the matcher time, the
-oldest of eight commands reaches position 28 before it is due, and the mutant
-passes it.
+The partial sums of the displacement count add distances 1, 2 and 4, so the
+partial sum of position 19 counts the descriptors of positions 12 to 19. It
+is operand B only of the level-3 sum of position 27, which with the level-4
+sum gives the flag of the record at position 28. With mutant 25 that flag is
+set whenever positions 0 to 27 hold four to seven counted descriptors and
+positions 12 to 19 at most three. The oldest record kept moves only when the
+true boundary lies at position 28 itself, where the record is followed by six
+or seven descriptors and makes the eighth. The top then keeps the record of
+position 27 and passes the one at 28, although its descriptor is still among
+the eight newest at the range's end. Where the true boundary lies further
+back, the mutant's flag and the true one both start a run of displaced
+records, and the OR of their positions names an older record, which only
+keeps more. At a ``COMMAND_DESKEW`` of -220 samples and a lateness of 13 the
+decoder runs 34 clocks ahead of the matcher time, so the record at position
+28 falls due six clocks later and the sending point has not yet reached it.
+In ``kept_records`` the clocks that a packet voids put four of the seven newer
+commands at positions 12 to 19 whenever the oldest lies at position 28, where
+bit 2 of the partial sum is already set. ``kept_boundary`` places at most
+three there.
 
-Mutant 20 makes a sum of 16 over positions 15 to 30 read as 0, which only
-moves the oldest record kept back to position 31. That needs fewer than eight
-descriptors at positions 0 to 14 that lie up to the range's end, so the
-decoder must have formed at least ten records past it. The decoder runs
-``7 + L - dc`` clocks ahead of the matcher time, and when it runs far enough
-ahead for that, it had already formed the records up to near the range's end
-at the step. The first move then passes everything that eight newer
-descriptors follow, and the top sends only what falls due after it. When the
-mutant later gives an older kept record, the top only sends descriptors that
-the lanes' list drops. Variants of ``catch_up`` with ``COMMAND_DESKEW`` of -220, -100 and 0
-samples and falls of the lateness from 12 and 13 to 0, 3 and 6 were run on
-the RTL with this mutant. In every one the top had caught up at least six
-records before the first record after the range, with and without the
-mutant, and no output changed.
-
-Mutant 31 drops the reset of the ring's records, as mutant 8 did, and the
-argument above still holds. The ring is written in every cycle at the
-descriptor time, so every slot is written in the first 16 cycles after
-reset. A slot is sent only for a record at or before the descriptor time
-whose tag, which is reset, matches the slot's, and the displacement count
-takes its counts from the decoder's records and reads no slot.
+Mutant 31 drops the reset of the ring's records. A slot is sent only for a
+record at or before the descriptor time whose tag, which is reset, matches
+the slot's. The ring writes the slot of each record in the cycle in which the
+descriptor time reaches it, and that time moves one clock a cycle from reset,
+so every slot is written within the first 16 cycles and before it can be
+sent. The displacement count takes its counts from the decoder's records and
+reads no slot, so no output changes.

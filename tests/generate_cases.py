@@ -3449,6 +3449,82 @@ def kept_records():
     return run
 
 
+def kept_boundary():
+    """Groups of eight commands with long bursts, whose oldest record lies at the boundary of the top's
+    displacement count while the lanes blank, and lane 1's STROBE_DESKEW alone holds the lateness at 13. The writes of 3840 and 3584 are clamped to 3520, the probe's
+    delay, so every write keeps the value in use and blanks the records from P - 8 to P + 33. CK runs at 512
+    fine units with CL and WL of 15 and BL2, and COMMAND_DESKEW is -220 samples, so the decoder forms records
+    34 clocks ahead of the matcher time. The oldest command of each group lies in command clock P + 4 to
+    P + 9, and the seven after it lie within 28 clocks, at most three of them 9 to 16 clocks after it. When
+    the decoder has formed the record 28 clocks after the oldest, the top must keep it, and its burst must own
+    its first edge after the range. Lane 0's strobe toggles every 88 fine units and DQ0 changes at every
+    sample, so every owned edge violates."""
+    run = Run("kept_boundary", 760, seed=261)
+    stimulus, memory = run.stimulus, run.memory
+    n0 = stimulus.reset(0, 4)
+    period = 512
+    memory.cas, memory.write_latency = 15, 15
+    memory.run_clock(37.0, 256 * (stimulus.length + 80), period=period)
+    quiet_strobes(memory)
+    stimulus.set_delay(("command",), 0, 16 * -220)
+    stimulus.set_delay(("strobe", 1), 0, 3520)
+    stimulus.configure(n0, [
+        (BROADCAST + THRESHOLD, thresholds(176, 80)),
+        (BROADCAST + WRITE_WINDOW, window(20, 20)),
+        (BROADCAST + READ_WINDOW, window(-32, 72)),
+        (BROADCAST + PREAMBLE, 4),
+        (BROADCAST + LANE_CK_PERIOD, period),
+        (LATENCY, latency(15, 15)),
+        (CK_PERIOD, period),
+        (BURST, burst_register(0, cs1=True)),
+        (lane_address(1, STROBE_DESKEW), 0xF00),
+        (COMMAND_DESKEW, -220 & 0x1FFF),
+        (CONTROL, 3),
+        (BROADCAST + LANE_CONTROL, 1),
+    ])
+    first, last = 256 * (n0 + 30), 256 * (stimulus.length + 80)
+    toggling_strobe(memory, 0, first, last)
+    run.allowed(0, first, last, "violations at every owned edge")
+    edges = toggle_edges(first, last)
+
+    # A packet's word holds no command, and it voids the corrected words on either side of it
+    def free(k):
+        word = command_word(stimulus, memory.ck[k])
+        return not any(word + d in stimulus.packets for d in (-1, 0, 1))
+
+    rng = random.Random(262)
+    earliest = n0 + 90
+    for number, offset in enumerate(range(4, 10)):
+        k = memory.edge(256 * (earliest + offset))
+        packet = clock_of(memory.ck[k]) - offset
+        value = (0xE00, 0xF00)[number % 2]
+        run.exact_write(packet, lane_address(1, STROBE_DESKEW), value)
+        a, b = deskew_blanking(packet, 13, 13)
+        note = f"STROBE_DESKEW write of {value} to lane 1 at cycle {packet}, lateness 13 kept"
+        run.blanked(0, a, b, note)
+
+        # Seven newer commands within 28 clocks, at most three of them 9 to 16 clocks after the oldest
+        oldest = clock_of(memory.ck[k])
+        group = [k]
+        middle = 0
+        j = k + 1
+        while len(group) < 8:
+            distance = clock_of(memory.ck[j]) - oldest
+            assert distance <= 28
+            if free(j) and (not 9 <= distance <= 16 or middle < 3):
+                group.append(j)
+                middle += 9 <= distance <= 16
+            j += 1
+        assert free(k) and clock_of(memory.ck[group[-1]]) <= b
+        for edge in group:
+            memory.command(edge, rng.choice(("read", "write")), rng.randrange(2))
+        burst_first_edge(run, memory, edges, k, period, b,
+                         f"oldest of eight commands from clock {offset:+d} of the {note}")
+        earliest = packet + 75
+    assert earliest + 20 < stimulus.length, earliest
+    return run
+
+
 SCENARIOS = {
     "workload": workload,
     "windows": windows,
@@ -3479,6 +3555,7 @@ SCENARIOS = {
     "restart_commands": restart_commands,
     "ahead_descriptors": ahead_descriptors,
     "kept_records": kept_records,
+    "kept_boundary": kept_boundary,
 }
 
 
