@@ -348,6 +348,38 @@ while {$removed} {
   }
 }
 
+# SRAM tie cells under their pins
+# Global placement left 103 of the 206 tie cells of the descriptor SRAM's
+# unused BIST and mask inputs above the macro, among the pin registers,
+# while every pin lies on its south edge. Their wires crossed the macro's
+# supply straps, and 324 routing violations around the macro stayed after
+# ten iterations of detailed route (run catch_up). Each tie cell that drives
+# one SRAM pin alone goes a row under that pin, and legalization below
+# finds it a site.
+set tie_moved 0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    set row_height [[$driver getMaster] getHeight]
+    $driver setLocation [expr {$pin_x - [[$driver getMaster] getWidth] / 2}] \
+      [expr {[$macro_box yMin] - 2 * $row_height}]
+    incr tie_moved
+  }
+}
+utl::info FLW 414 "$tie_moved SRAM tie cells under their pins"
+
 detailed_placement
 estimate_parasitics -placement
 
