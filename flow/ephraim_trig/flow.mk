@@ -189,7 +189,7 @@ TOP_ECO_PARASITICS := $(BUILD)/signoff/ephraim_trig.routed
 # (register_writes).
 TOP_ECO_MARGINS := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.07 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
   ECO_SRAM_REACH=150 ECO_WEAK_DELAY=0.35 ECO_WEAK_REACH=80 \
-  ECO_CONSTRAINTS_TCL=$(ROOT)/flow/ephraim_trig/eco_constraints.tcl ECO_DIODES_NO_FANOUT=1
+  ECO_CONSTRAINTS_TCL=$(ROOT)/flow/ephraim_trig/lane_budget.tcl ECO_DIODES_NO_FANOUT=1
 
 $(TOP_STAMPS)/parasitics.done: $(TOP_STAMPS)/final.done
 	-signoff run signoff/ephraim_trig.toml -D variant=base --only parasitics \
@@ -199,9 +199,9 @@ $(TOP_STAMPS)/parasitics.done: $(TOP_STAMPS)/final.done
 	touch $@
 
 # The ECO's script, settings and budget, by content
-$(TOP_STAMPS)/eco.sha: flow/eco.tcl flow/ephraim_trig/eco_constraints.tcl $(TOP_LANE_BUDGET_INPUTS) FORCE
+$(TOP_STAMPS)/eco.sha: flow/eco.tcl $(TOP_LANE_BUDGET_INPUTS) FORCE
 	@mkdir -p $(dir $@)
-	@{ cat flow/eco.tcl flow/ephraim_trig/eco_constraints.tcl $(TOP_LANE_BUDGET_INPUTS); echo '$(subst $(ROOT)/,,$(TOP_ECO_MARGINS))'; } | sha256sum > $@.new
+	@{ cat flow/eco.tcl $(TOP_LANE_BUDGET_INPUTS); echo '$(subst $(ROOT)/,,$(TOP_ECO_MARGINS))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/parasitics.done $(TOP_STAMPS)/eco.sha
