@@ -181,4 +181,23 @@ queue_timing_top_restart,ephraim_trig,synthesis,n/a,n/a,n/a,n/a,n/a,n/a,"top flo
 queue_timing_function_26bc4f2,ephraim_trig,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only design,bench,coverage,mutants on 26bc4f2: 15 of 15 bench items, mutants 29 of 30 and 19 of 20 (survivors 8, 91); the lockstep comparison with a bench build not yet committed: 12 of 12 entries, 0 differing cycles"
 queue_timing_top_full_aa0564c,ephraim_trig,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"whole sign-off run and the --record run on the area-mapped layout of aa0564c: stopped by hand during their DRC and LVS when the delay-mapped flow started; the record run's figures before that are in queue_timing_top_record"
 queue_timing_speed_flat_stop,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make flat-timing started by the run script on an incomplete whole sign-off run of 6587b48 (that run had been stopped to free the cores for CI); stopped by hand, no result"
-queue_timing_speed_full,ephraim_trig,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run signoff/ephraim_trig.toml -j 12 on the layout of 6587b48, then make flat-timing: started after CI, not finished when this session's work landed; lock, design, size, placement, bench and structure had passed by then"
+queue_timing_speed_full,ephraim_trig,signoff,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run signoff/ephraim_trig.toml -j 12 on the layout of 6587b48, then make flat-timing: started after CI; both ended with the session, the sign-off run after its grid check and flat timing in its first corner, with no verdict; lock, design, size, placement, bench, structure, crossings, antenna and grid had passed"
+catch_up_case,ephraim_trig,function,n/a,n/a,n/a,n/a,n/a,n/a,"bench case catch_up (six falls of L from 12 to 0 at CK 176 with a WRITE at every CK edge) on the RTL of 3eba516: CASE FAIL, 22 errors, records P + 34 and P + 35 after four of the six falls; passes on e3d7bdf"
+catch_up_sweep,ephraim_trig,function,n/a,n/a,n/a,n/a,n/a,n/a,"make descriptor-sweep SWEEP_SEEDS=1-1000: 1000 of 1000 pass on e3d7bdf and again on c2882a8 (181 s at 4 jobs); 973 of 1000 on 3eba516, every failure in the first one to three records after a fall of L"
+catch_up_function_e3d7bdf,ephraim_trig,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only lock,design,bench,coverage,mutants on e3d7bdf before kept_records: 15 of 15 bench items, mutants 26 of 30 and 20 of 20 (survivors 19, 20, 25, 31); kept_records then caught 19 and 25 on the mutated bench"
+catch_up_top_place_1,ephraim_trig,detailed_place,-0.414,-7.521,-0.690,n/a,n/a,n/a,"top RTL of e3d7bdf: the descriptor queue no longer limits placement"
+catch_up_top_grt_1,ephraim_trig,global_route,-1.511,-9.620,n/a,0,n/a,n/a,"top RTL of e3d7bdf: tree stage repair ended at -0.73 ns; global route repair on sign-off's wire capacitance ended at -1.511 ns at u_cfg_parser.target_lateness[0] through 42 sg13g2_buf_1 and buf_2 in series (rebuffer cells of the buffer move, 5.2 ns within 40 um), then the lateness paths into the queue (near_due -1.09 ns, due_room -1.06 ns) and displaced_held -0.58 ns; stopped by hand in detailed route"
+catch_up_grt_no_buffer,ephraim_trig,global_route,-0.970,-10.790,n/a,0,n/a,n/a,"scratch build folder, not kept: the placement of e3d7bdf with clock tree and global route repair without the buffer move; tree stage TNS -0.23 ns against -0.73 ns; global route ended at -0.97 ns at displaced_held[35] (20 endpoints), due_room -0.77 ns and near_due -0.75 ns from the deskew lateness max"
+catch_up_function_c2882a8,ephraim_trig,function,n/a,n/a,n/a,n/a,n/a,n/a,"signoff run --only lock,design,bench,coverage,mutants on c2882a8 before kept_boundary: 15 of 15 bench items, mutants 27 of 30 and 20 of 20 (survivors 24, 25, 31); kept_boundary then caught 24 and 25 on the mutated bench; a Yosys equivalence proof of u_cfg_parser against 2e82e1d, 411 of 411 cells"
+catch_up_top_place_2,ephraim_trig,detailed_place,-0.334,-7.745,-0.690,n/a,n/a,692923,"top RTL of c2882a8: 28898 cells, 54.1% of the rows; worst the link's entry records"
+catch_up_top_grt_2,ephraim_trig,global_route,n/a,n/a,n/a,3,n/a,n/a,"top RTL of c2882a8: tree stage repair without the buffer move ended at -0.06 ns in clk; global route stopped with GRT-0116, 3 horizontal overflows at the north edge after 30 iterations"
+catch_up_top_grt_3,ephraim_trig,global_route,-0.830,-11.000,n/a,0,n/a,n/a,"the same with 8c74d37 (Metal3 reserve 0.35, 60 iterations): overflow 0; repair on sign-off's wire capacitance ended at -0.83 ns at u_combiner.lane_status (an sg13g2_nand3_1 into 0.136 pF), the link's entry records -0.52 ns (22 endpoints), u_cfg_parser.read_delay -0.67 ns; the descriptor queue is not among them"
+catch_up_grt_buffer,ephraim_trig,global_route,-0.830,-11.000,n/a,0,n/a,n/a,"scratch build folder, not kept: the same clock tree database with the buffer move back in the global route repair; the same endpoints and figures, so the committed sequence stays"
+catch_up_lane_signoff,trig_lane,signoff,0.039,n/a,0.052,n/a,0,n/a,"signoff run signoff/trig_lane.toml -j 4 on the lane layout of deskew_traffic with the top RTL of c2882a8 and the bench of 4da0c48 (30 cases): SIGNOFF PASS, 31 checks; lines 100%, branches 99.57%, mutants 29 of 30 and 18 of 20 (survivors 7, 110, 111, as before)"
+catch_up_top_route_1,ephraim_trig,detailed_route,n/a,n/a,n/a,0,324,n/a,"top RTL of c2882a8 with 8c74d37: detailed route kept 324 violations after ten iterations (Metal4 and TopMetal1 shorts and spacing around the descriptor SRAM, on the nets of its tie cells placed above it), falling by three or four an iteration; stopped by hand"
+catch_up_top_grt_4,ephraim_trig,global_route,-0.680,-8.580,n/a,0,n/a,n/a,"top RTL of c2882a8 with 8c049df (the SRAM tie cells moved under their pins, 206 of 206): tree stage repair ended at -0.06 ns in clk; global route repair on sign-off's wire capacitance ended at -0.68 ns, TNS -8.58 ns, on the link's entry and lane slot records and u_cfg_parser.read_delay and write_delay; overflow 0"
+catch_up_top_route_2,ephraim_trig,detailed_route,-0.370,-1.000,n/a,n/a,0,n/a,"same: detailed route converged to 0 violations; ORFS finish report -0.37 ns, TNS -1.00 ns"
+catch_up_top_eco_stop,ephraim_trig,eco,n/a,n/a,n/a,n/a,n/a,n/a,"first ECO round with 61dc0f1 (a 0.22 ns transition limit at the lanes' inputs): stopped at once with STA-0100, since set_max_transition takes no pins; reverted in 20fc607"
+catch_up_top_eco,ephraim_trig,eco,-0.020,-0.020,n/a,n/a,n/a,n/a,"top of 20fc607, first ECO round: sign-off's extraction before it read -0.71 ns at a link slot gate and hold -0.02 ns; it buffered 19 weak drivers on 40 paths, swapped pins on 2 cells and added 4 hold buffers, changing 368 nets; the second round read -0.02 ns at u_cfg_parser.read_delay[8], added 2 hold buffers and changed 8 nets"
+catch_up_top_timing,ephraim_trig,signoff,0.112,n/a,0.020,n/a,n/a,n/a,"signoff run --only timing on the second ECO round of 20fc607: parasitics, electrical, slack, corners, exceptions, constrained, clocks and sdc pass; setup +0.11151 ns, hold +0.020421 ns over 45,892 endpoints; no pin over its slew limit"
+catch_up_ci,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 20fc607 with an empty HOME: passes in 11 min 42 s; the top's mutants 29 of 30 (survivor 31) with kept_boundary in the bench"
