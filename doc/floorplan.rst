@@ -338,7 +338,11 @@ only the last 32 um of lane 2's data pins and the first 32 um of lane 3's lie
 under the macro. The descriptor queue sits between the macro's pins and those
 control pins, with its output copies standing over their own lanes. The
 command decoder stays at the east end under the command group, 200 um east of
-the macro.
+the macro. The 206 tie cells of the macro's unused BIST and mask inputs go a
+row under their pins in the clock-tree stage. Global placement had left half
+of them above the macro among the pin registers, and their wires then
+crossed the macro's supply straps, where detailed route could not converge
+(run record ``catch_up``).
 
 An earlier top had the macro at the east end of the strip, where it stood over
 all of lane 3's pins. Their inputs had to run round it or over it, and once the

@@ -201,3 +201,5 @@ catch_up_top_eco_stop,ephraim_trig,eco,n/a,n/a,n/a,n/a,n/a,n/a,"first ECO round 
 catch_up_top_eco,ephraim_trig,eco,-0.020,-0.020,n/a,n/a,n/a,n/a,"top of 20fc607, first ECO round: sign-off's extraction before it read -0.71 ns at a link slot gate and hold -0.02 ns; it buffered 19 weak drivers on 40 paths, swapped pins on 2 cells and added 4 hold buffers, changing 368 nets; the second round read -0.02 ns at u_cfg_parser.read_delay[8], added 2 hold buffers and changed 8 nets"
 catch_up_top_timing,ephraim_trig,signoff,0.112,n/a,0.020,n/a,n/a,n/a,"signoff run --only timing on the second ECO round of 20fc607: parasitics, electrical, slack, corners, exceptions, constrained, clocks and sdc pass; setup +0.11151 ns, hold +0.020421 ns over 45,892 endpoints; no pin over its slew limit"
 catch_up_ci,both,ci,n/a,n/a,n/a,n/a,n/a,n/a,".ci/run on a clean clone of 20fc607 with an empty HOME: passes in 11 min 42 s; the top's mutants 29 of 30 (survivor 31) with kept_boundary in the bench"
+catch_up_checks,both,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make check-scan check-reset CHECK_STAGE=6_final on the lane of deskew_traffic and the top of 20fc607: scan shift PASS (lane 4 chains in 1,549 cycles, top 20 chains in 2,299 cycles at 40 ns); reset_four_state PASS, 19 control outputs, 0 unknown samples over 96 cycles"
+catch_up_antenna,ephraim_trig,checks,n/a,n/a,n/a,n/a,n/a,n/a,"make antenna-strict on the top's GDS of 20fc607 (second ECO round): PASS, worst ratio 204.5 against 220"
