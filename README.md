@@ -15,49 +15,49 @@ OpenROAD-flow-scripts. The specification is [doc/spec.rst](doc/spec.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 chip integrator's notes are in [doc/integration.rst](doc/integration.rst).
 
-![ephraim_trig, the assembled chip with its four lanes](runs/ephraim_trig/chip_scan_ports.png)
+![ephraim_trig, the assembled chip with its four lanes](runs/ephraim_trig/chip_catch_up.png)
 
-The picture is the hand-off GDS of run `scan_ports` (`make
-chip-picture`), with the four lanes along the south edge, each with its four
-SRAMs, and the top's strip and SRAM above them.
+The picture is the hand-off GDS of run `catch_up` (`make chip-picture`),
+with the four lanes along the south edge, each with its four SRAMs, and the
+top's strip and SRAM above them.
 
 ## Targets
 
-The main line's RTL has changed since the last layout that was signed off.
-Since commit `eacd7ad` it mends three defects around deskew writes in
-traffic (D1 to D3 below), and commits `26bc4f2` and `17aa02b` restructure
-the descriptor queue for timing without changing its behaviour, which `make
-queue-lockstep` shows cycle by cycle against the queue of `6cf1e2b`. The
-RTL stands at `17aa02b`. The lane, whose RTL has not changed since
-`eacd7ad`, was built from synthesis in run `deskew_traffic`, and its whole
-sign-off run passed again in run `queue_timing` with the present top RTL in
-its bench. The top was built from synthesis in run `queue_timing` with
-three flow changes, wire capacitance as sign-off extracts it in global
-route (`ec7b1c9`), a flow-only bound on the reset bypass (`aa0564c`) and
-synthesis mapped for delay (`6587b48`). It is routed with both ECO rounds,
-but sign-off's timing still misses setup by about 0.3 ns in the descriptor
-queue, and one pin exceeds its slew limit, so the chip as a whole is not
-signed off. The records are [runs/deskew_traffic.rst](runs/deskew_traffic.rst)
-and [runs/queue_timing.rst](runs/queue_timing.rst).
+The main line's RTL stands at `c2882a8`. Since the last layout that was
+signed off at both levels with every own check passing (run `scan_ports`,
+`c2417fd`), it mends four defects around deskew writes in traffic (D1 to D4
+below), and the descriptor queue was rebuilt for them and for timing. The
+lane, whose RTL has not changed since `eacd7ad`, was built from synthesis in
+run `deskew_traffic`, and its whole sign-off run passed again in run
+`catch_up` with the present top RTL and bench. The top was built from
+synthesis in run `catch_up` with the flow of `20fc607`. Its whole sign-off
+run passed 31 checks and failed only `record`, since the recorded figures
+were those of `scan_ports`; `--record` runs renewed them, and the whole run
+was started again on the same layout, and had not finished when this was
+written. Flat timing fails on two lane reset pins in
+mode shift, so the chip is not signed off with every own check passing. The
+record is [runs/catch_up.rst](runs/catch_up.rst).
 
 | Target | Limit | Measured | Run | Commit | State |
 | --- | --- | --- | --- | --- | --- |
-| Bench runs, top and lane | all pass | 12 of 12 entries (27 cases), 15 of 15 sign-off bench items at both levels; lane testbench passes | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
-| Descriptor queue against the queue of `6cf1e2b`, `make queue-lockstep` | no differing cycle | 12 of 12 bench entries, 0 differing cycles | queue_timing_function | `17aa02b` | closed |
-| Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks, on the layout of `deskew_traffic` | queue_timing_lane_signoff | `17aa02b` | closed |
-| Lane setup and hold slack, sign-off | not negative | +0.039 ns slow, +0.052 ns fast | deskew_traffic | `eacd7ad` | closed |
+| Bench runs, top and lane | all pass | 12 of 12 entries (30 cases), 15 of 15 sign-off bench items at both levels; lane testbench passes | catch_up_top_signoff, catch_up_lane_signoff | `4da0c48` | closed |
+| Descriptor catch-up after a forward step of the matcher time | done before the first record after the range, all rated traffic | the specification's bound leaves 2 of 30 places at `L = 0`; `catch_up` passes (22 errors on `3eba516`); 1,000 of 1,000 sweep seeds pass (973 on `3eba516`) | catch_up_case, catch_up_sweep | `c2882a8` | closed |
+| Lane sign-off, whole run | SIGNOFF PASS | PASS, 31 checks, on the layout of `deskew_traffic` | catch_up_lane_signoff | `4da0c48` | closed |
+| Lane setup and hold slack, sign-off | not negative | +0.039 ns slow, +0.052 ns fast | deskew_traffic, catch_up_lane_signoff | `eacd7ad` | closed |
 | Lane starting utilization, own floorplan check | 52% +/- 1 | 52.5% | deskew_traffic | `eacd7ad` | closed |
-| Top placement, setup (flow report) | near 0 before routing | -0.708 ns, TNS -28.5 ns, the queue's sending loop | queue_timing_top_place_6 | `6587b48` | reported |
-| Top global route, setup after repair (flow's estimate with sign-off's wire capacitance) | near 0 before detailed routing | -0.93 ns, TNS -30.7 ns, 81 endpoints after repair, the worst `seen_room`; overflow 0 | queue_timing_speed_grt | `6587b48` | reported |
-| Top detailed route, setup (ORFS finish report) | near 0 before the ECO | -0.55 ns, TNS -4.63 ns; -0.17 ns after the second ECO round | queue_timing_speed_route | `6587b48` | reported |
-| Top sign-off, setup and hold (`signoff run --only timing`) | not negative | setup -0.352 ns, 7 of 15,117 endpoints, `u_desc_queue.due_room` and `seen_room`, TNS -1.427 ns; hold +0.020 ns (`signoff/pending`, `top_timing`) | queue_timing_speed_timing | `6587b48` | open |
-| Top sign-off, electrical | no pin over its limit | `u_lane0/dsc_time_i[5]` 0.385 ns of slew at slow against 0.30 ns (`top_slew`) | queue_timing_speed_timing | `6587b48` | open |
-| Top sign-off on the area-mapped layout, for comparison | not negative | setup -0.313 ns on 4 endpoints, `plenty_held`; 3 SRAM data inputs over their slew limit, driven by far hold delay cells | queue_timing_top_record | `aa0564c` | superseded |
-| Top sign-off, whole run, flat timing and hand-off | SIGNOFF PASS | not complete when this was written (`top_signoff`) | queue_timing | `6587b48` | open |
-| Scan shift through every chain and the four-state reset check, top's final netlists | pass | lane 4 chains in 1,549 cycles, top 20 chains in 2,216 cycles; 19 control outputs, 0 unknown samples over 96 cycles | queue_timing_speed_checks | `6587b48` | closed |
-| Mutants caught, top / lane: all and control | 85% / 70% | top 29 of 30, 19 of 20; lane 29 of 30, 18 of 20 | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
-| RTL coverage, lines / branches | 90% / 90% | top 99.7% / 98.8%, lane 99.8% / 99.1% | queue_timing_function, queue_timing_lane_signoff | `17aa02b` | closed |
-| CI (`make test`), with the lane testbench | about 20 minutes | 10 minutes from a clean clone of `b6bb5d2` with an empty HOME; the later commit changes the README and the runs table only | `.ci/run` | `b6bb5d2` | closed |
+| Top placement, setup (flow report) | near 0 before routing | -0.334 ns, TNS -7.745 ns, the link's entry records | catch_up_top_place_2 | `c2882a8` | reported |
+| Top global route, setup after repair (sign-off's wire capacitance) | near 0 before detailed routing | -0.68 ns, TNS -8.58 ns; overflow 0 | catch_up_top_grt_4 | `8c049df` | reported |
+| Top detailed route, setup (ORFS finish report) | near 0 before the ECO | -0.37 ns, TNS -1.00 ns, 0 violations; sign-off's extraction -0.71 ns before the first ECO round, -0.02 ns after it | catch_up_top_route_2, catch_up_top_eco | `20fc607` | reported |
+| Top sign-off, setup and hold | not negative | +0.112 ns slow, +0.020 ns fast, 45,892 endpoints | catch_up_top_timing | `20fc607` | closed |
+| Top sign-off, electrical | no pin over its limit | none over | catch_up_top_timing | `20fc607` | closed |
+| Top sign-off, whole run | SIGNOFF PASS | 31 of 32 checks pass; `record` FAIL on six figures recorded for `scan_ports` (synthesized cells 23,349 against 16,853), renewed in `runs/signoff.csv` by `--record` runs; the whole run repeated after them had not finished when this was written | catch_up_top_signoff | `20fc607` | open |
+| Flat setup and hold slack, own check | not negative | +0.019 ns slow, +0.025 ns fast | catch_up_flat | `20fc607` | closed |
+| Lane ports within budget version 2, modes func and shift, own check | all | func 1,544 of 1,544 timed bits; shift 1,542 of 1,544, `u_lane0/rst_n` 3.232 ns and `u_lane3/rst_n` 3.132 ns against 3.00 ns (`signoff/pending`, `top_flat_reset`) | catch_up_flat | `20fc607` | open |
+| Scan shift through every chain and the four-state reset check, final netlists | pass | lane 4 chains in 1,549 cycles, top 20 chains in 2,299 cycles; 19 control outputs, 0 unknown samples over 96 cycles | catch_up_checks | `20fc607` | closed |
+| Strict antenna deck on the top's GDS | ratio 220 at most | 204.5 | catch_up_antenna | `20fc607` | closed |
+| Mutants caught, top / lane: all and control | 85% / 70% | top 29 of 30 (survivor 31), 20 of 20; lane 29 of 30, 18 of 20 | catch_up_ci, catch_up_lane_signoff | `20fc607`, `4da0c48` | closed |
+| RTL coverage, lines / branches | 90% / 90% | top 99.6% / 98.8%, lane 100% / 99.6% | catch_up_top_signoff, catch_up_lane_signoff | `20fc607`, `4da0c48` | closed |
+| CI (`make test`), with the lane testbench | about 20 minutes | 12 minutes from a clean clone of `20fc607` with an empty HOME | catch_up_ci | `20fc607` | closed |
 
 Every figure in the table below is from run `scan_ports` on commit `c2417fd`,
 the last layout of both levels that was signed off: the main line after
@@ -120,14 +120,15 @@ neither padded nor cut to reach the estimate.
 | Main line, not a release | `c2417fd` | scan_ports | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks | all pass: flat timing with 1,536 of 1,536 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck (205.0) | [runs/scan_ports.rst](runs/scan_ports.rst) |
 | Main line, not a release | `6cf1e2b` | deskew_traffic | SIGNOFF PASS, 31 checks, on the lane RTL of `eacd7ad`, which later commits leave unchanged | not laid out: global route at -0.969 ns after repair, stopped | none run on this RTL but the lane's floorplan and placement checks, which pass | [runs/deskew_traffic.rst](runs/deskew_traffic.rst) |
 | Main line, not a release | `6587b48` | queue_timing | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL in its bench | routed with both ECO rounds; `--only timing` FAIL on setup (-0.352 ns, 7 endpoints) and one lane pin's slew; the area-mapped layout of `aa0564c` missed by -0.313 ns; whole run not complete when written | scan shift, the four-state reset check and the strict antenna deck (204.5) pass; flat timing and hand-off not run to the end | [runs/queue_timing.rst](runs/queue_timing.rst) |
+| Main line, not a release | `20fc607` | catch_up | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL and bench | SIGNOFF FAIL on `record` alone (31 of 32 checks pass; figures of `scan_ports`), figures renewed, whole run repeated | scan shift, the four-state reset check and the strict antenna deck (204.5) pass; flat timing FAIL (2 lane reset pins over budget version 2 in mode shift) | [runs/catch_up.rst](runs/catch_up.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
 that run in release 1.1's record.
 
-Since release 1.1 the main line mends nine functional defects that directed
+Since release 1.1 the main line mends ten functional defects that directed
 cases showed at the ports, each named with its failing bench case in its
-commit message and kept in the design review (W1 to W6, D1 to D3):
+commit message and kept in the design review (W1 to W6, D1 to D4):
 a PREAMBLE or THRESHOLD write that gave one strobe record two values, a BURST
 write that built a descriptor of both values, blanking records lost without
 a trace, a deskew write that blanked records it could not affect, and bursts
@@ -155,18 +156,25 @@ descriptors next to the matcher time's step (D2), and a pulse of
 descriptor queue reads its records at a time that follows only the command
 deskew and sends every due descriptor once, two a clock while the lanes
 catch up (the specification, Deskew changes). Six new bench cases and a
-testbench of the lane alone cover them.
+testbench of the lane alone cover them. At the densest rated traffic that
+catch-up still ended after the first records past the range (D4). The queue
+now counts the descriptors of the records that the command decoder has
+formed, six clocks ahead of the read, and passes every record that eight
+newer ones follow, which bounds the catch-up for all rated traffic. Run
+`catch_up` laid the top out on this RTL with the largest deskew lateness
+registered, the count's sums over two cycles, no buffer move in setup
+repair, more horizontal capacity in global route and the SRAM's tie cells
+under their pins.
 
-Open: the top's sign-off on the RTL of `17aa02b`. The queue's
-restructuring took the top's placement from -1.266 ns to -0.244 ns at the
-same cell count, and two flow fixes took the routed top from -1.42 ns to
--0.44 ns on sign-off's extraction before the ECO. After both ECO rounds
-about 0.3 ns is left in the descriptor queue: in the skip count's sum when
-the top is mapped for area (-0.313 ns) and in the sending loop through the
-advance when it is mapped for delay (-0.352 ns). The mend belongs in the
-RTL, with both paths shortened and the queue kept equal to the present one
-by `make queue-lockstep`. `signoff/pending` lists `top_timing`, `top_slew`
-and `top_signoff`. The project lists these weaknesses, under which no check fails:
+Open: flat timing's budget check in mode shift. The flow bounds the reset
+bypass from `rst_n` by five functional periods only (`aa0564c`) and leaves
+the lanes' reset pins out of the lane budget, so nothing held the bypass to
+the lanes' `rst_n` to the budget's 3.00 ns, and two pins arrive 0.232 ns and
+0.132 ns late. `signoff/pending` lists it as `top_flat_reset`, with the
+mend: a bound on those pins in the flow from the clock-tree stage on, and
+the top's layout and sign-off again.
+
+The project lists these weaknesses, under which no check fails:
 
 - The flow's bounds on the lane pins count from the lane's mean clock
   arrival as measured in the lane alone, about 0.14 ns earlier than inside
@@ -184,19 +192,18 @@ and `top_signoff`. The project lists these weaknesses, under which no check fail
   flow and flat timing hold it to the 0.30 ns input transition limit. The
   limit and the diode reach of 100 um at the SRAM inputs are each read from
   one net and not tuned.
-- After a forward step of the matcher time the descriptor queue catches up
-  inside the blanked range in every bench case, but in `descriptor_stress`
-  with as little as no record to spare, and no proof covers every traffic
-  pattern (the specification, Deskew changes).
-- On the RTL of `6cf1e2b` and of `17aa02b` the lane's mutant draw leaves
-  three survivors (7, 110, 111, 29 of 30 and 18 of 20 caught) and the top's
-  two (8, a lost reset of the descriptor ring's data, which no record reads
-  before it is written, and 91, one cycle in the end of the top's copy of
-  the blanked range, which only gates skipping; 29 of 30 and 19 of 20
-  caught), each described in the test plan.
-- `make queue-lockstep` compares the queue with that of `6cf1e2b` over the
-  bench's own traffic only. It shows the two match on every cycle the bench
-  drives, not for every input.
+- The lane's mutant draw leaves three survivors (7, 110, 111; 29 of 30 and
+  18 of 20 caught) and the top's one (31, a lost reset of the descriptor
+  ring's data, which no record reads before it is written; 29 of 30 and 20
+  of 20 caught), each described in the test plan.
+- `make queue-lockstep`, which showed that commits `26bc4f2` and `17aa02b`
+  kept the queue's behaviour, runs at commit `3eba516` (`git checkout
+  3eba516 && make queue-lockstep`). The queue's behaviour changed with
+  `e3d7bdf`, and the target left the tree.
+- The top's setup repair after the clock tree and in global route runs
+  without the resizer's buffer move, since the move built a chain of 42
+  buffers in run `catch_up`. One trial with the move back in global route
+  gave the same result; no other setting was compared.
 - The wire capacitance that global route now uses was fitted on one routed
   top and covers Metal2 to Metal5. TopMetal1 gets no figure from the
   platform or the fit, since too few nets ran on it.
@@ -223,7 +230,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make lint` | Verilator lint of all RTL |
 | `make check-cases` | Regenerates the bench cases from `tests/generate_cases.py` and the model, and compares them with the committed ones |
 | `make lane-bench` | The testbench of `trig_lane` alone (`tb/trig_lane_tb.sv`), built with Verilator, which checks the lane's outputs against the lane timing contract in every cycle |
-| `make queue-lockstep` | The top's bench with the descriptor queue of commit `6cf1e2b` bound beside the design's, their outputs compared in every cycle over every bench entry; not part of `make test` |
+| `make descriptor-sweep` | Random cases of deskew writes in dense command traffic, built from the model and run on the top's bench, seeds 1 to 200 unless `SWEEP_SEEDS` says otherwise; not part of `make test` |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `check-lane` | Lane flow stages and the lane's floorplan and constraint checks |
 | `make lane-cts`, `lane-grt`, `lane-route` | The lane's clock tree, global route and detailed route |
 | `make lane-final` | The lane's final database and GDS, then the post-route ECO on sign-off's parasitics (variant `eco`) and its clock reports |
@@ -253,8 +260,9 @@ all of which `make signoff` makes. It fails on a missing input, on a sign-off
 run whose recorded inputs differ from the final database or the lane's views,
 and on a port report older than sign-off's netlists. The views of release 1.1
 were built in the clean clone of run `release_1_1`, after its `make signoff`,
-and those of run `scan_ports` in that run's checkout, after its sign-off runs
-and flat timing.
+and those of runs `scan_ports` and `catch_up` in each run's checkout, after
+its sign-off runs and flat timing. Those of `catch_up` come from the first
+whole sign-off run of the top, which failed only on its figure record.
 
 | View | In `build/handoff/` | Made from |
 | --- | --- | --- |
