@@ -57,7 +57,7 @@ record is [runs/catch_up.rst](runs/catch_up.rst).
 | Strict antenna deck on the top's GDS | ratio 220 at most | 204.5 | catch_up_antenna | `20fc607` | closed |
 | Mutants caught, top / lane: all and control | 85% / 70% | top 29 of 30 (survivor 31), 20 of 20; lane 29 of 30, 18 of 20 | catch_up_ci, catch_up_lane_signoff | `20fc607`, `4da0c48` | closed |
 | RTL coverage, lines / branches | 90% / 90% | top 99.6% / 98.8%, lane 100% / 99.6% | catch_up_top_signoff, catch_up_lane_signoff | `20fc607`, `4da0c48` | closed |
-| CI (`make test`), with the lane testbench | about 20 minutes | 12 minutes from a clean clone of `20fc607` with an empty HOME | catch_up_ci | `20fc607` | closed |
+| CI (`make test`), with the lane testbench | about 20 minutes | 12 minutes from a clean clone of `53f9e63` with an empty HOME; later commits change documents and records only | catch_up_ci_final | `53f9e63` | closed |
 
 Every figure in the table below is from run `scan_ports` on commit `c2417fd`,
 the last layout of both levels that was signed off: the main line after
