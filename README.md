@@ -33,8 +33,7 @@ run `deskew_traffic`, and its whole sign-off run passed again in run
 synthesis in run `catch_up` with the flow of `20fc607`. Its whole sign-off
 run passed 31 checks and failed only `record`, since the recorded figures
 were those of `scan_ports`; `--record` runs renewed them, and the whole run
-was started again on the same layout, and had not finished when this was
-written. Flat timing fails on two lane reset pins in
+repeated on the same layout gave SIGNOFF PASS, 32 checks. Flat timing fails on two lane reset pins in
 mode shift, so the chip is not signed off with every own check passing. The
 record is [runs/catch_up.rst](runs/catch_up.rst).
 
@@ -50,7 +49,7 @@ record is [runs/catch_up.rst](runs/catch_up.rst).
 | Top detailed route, setup (ORFS finish report) | near 0 before the ECO | -0.37 ns, TNS -1.00 ns, 0 violations; sign-off's extraction -0.71 ns before the first ECO round, -0.02 ns after it | catch_up_top_route_2, catch_up_top_eco | `20fc607` | reported |
 | Top sign-off, setup and hold | not negative | +0.112 ns slow, +0.020 ns fast, 45,892 endpoints | catch_up_top_timing | `20fc607` | closed |
 | Top sign-off, electrical | no pin over its limit | none over | catch_up_top_timing | `20fc607` | closed |
-| Top sign-off, whole run | SIGNOFF PASS | 31 of 32 checks pass; `record` FAIL on six figures recorded for `scan_ports` (synthesized cells 23,349 against 16,853), renewed in `runs/signoff.csv` by `--record` runs; the whole run repeated after them had not finished when this was written | catch_up_top_signoff | `20fc607` | open |
+| Top sign-off, whole run | SIGNOFF PASS | PASS, 32 checks, after `--record` runs renewed six figures recorded for `scan_ports` (synthesized cells 23,349 against 16,853), on which a first whole run failed `record` alone | catch_up_top_signoff_2 | `20fc607` | closed |
 | Flat setup and hold slack, own check | not negative | +0.019 ns slow, +0.025 ns fast | catch_up_flat | `20fc607` | closed |
 | Lane ports within budget version 2, modes func and shift, own check | all | func 1,544 of 1,544 timed bits; shift 1,542 of 1,544, `u_lane0/rst_n` 3.232 ns and `u_lane3/rst_n` 3.132 ns against 3.00 ns (`signoff/pending`, `top_flat_reset`) | catch_up_flat | `20fc607` | open |
 | Scan shift through every chain and the four-state reset check, final netlists | pass | lane 4 chains in 1,549 cycles, top 20 chains in 2,299 cycles; 19 control outputs, 0 unknown samples over 96 cycles | catch_up_checks | `20fc607` | closed |
@@ -120,7 +119,7 @@ neither padded nor cut to reach the estimate.
 | Main line, not a release | `c2417fd` | scan_ports | SIGNOFF PASS, 31 checks; `--release` PASS | SIGNOFF PASS, 32 checks | all pass: flat timing with 1,536 of 1,536 lane bits within budget version 2, scan shift, reset check, floorplan checks, die outline, strict antenna deck (205.0) | [runs/scan_ports.rst](runs/scan_ports.rst) |
 | Main line, not a release | `6cf1e2b` | deskew_traffic | SIGNOFF PASS, 31 checks, on the lane RTL of `eacd7ad`, which later commits leave unchanged | not laid out: global route at -0.969 ns after repair, stopped | none run on this RTL but the lane's floorplan and placement checks, which pass | [runs/deskew_traffic.rst](runs/deskew_traffic.rst) |
 | Main line, not a release | `6587b48` | queue_timing | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL in its bench | routed with both ECO rounds; `--only timing` FAIL on setup (-0.352 ns, 7 endpoints) and one lane pin's slew; the area-mapped layout of `aa0564c` missed by -0.313 ns; whole run not complete when written | scan shift, the four-state reset check and the strict antenna deck (204.5) pass; flat timing and hand-off not run to the end | [runs/queue_timing.rst](runs/queue_timing.rst) |
-| Main line, not a release | `20fc607` | catch_up | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL and bench | SIGNOFF FAIL on `record` alone (31 of 32 checks pass; figures of `scan_ports`), figures renewed, whole run repeated | scan shift, the four-state reset check and the strict antenna deck (204.5) pass; flat timing FAIL (2 lane reset pins over budget version 2 in mode shift) | [runs/catch_up.rst](runs/catch_up.rst) |
+| Main line, not a release | `20fc607` | catch_up | SIGNOFF PASS, 31 checks, on the layout of `deskew_traffic` with this top RTL and bench | SIGNOFF PASS, 32 checks (a first whole run failed only `record`, on figures of `scan_ports`, which `--record` renewed) | scan shift, the four-state reset check and the strict antenna deck (204.5) pass; flat timing FAIL (2 lane reset pins over budget version 2 in mode shift) | [runs/catch_up.rst](runs/catch_up.rst) |
 
 Release 1.1 is the hand-off release. The main line's history since release
 1.0 is in the first section of the first run's record, and the changes since
